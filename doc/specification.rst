@@ -111,3 +111,87 @@ signal                content
 The band fields are valid with every beat. Rows and columns that lie outside the picture or on the far side of a virtual boundary carry the nearest valid sample, so no unknown value enters the window. The window applies the padding rules itself, from the band fields, ``stripe_id`` and the pad flags of the filter set.
 
 The filter-set memories have one read port for the window and filters (``set_rd_en``, ``set_rd_slot``, ``set_rd_addr[6:0]``, ``set_rd_data[63:0]`` one cycle later). Configuration writes only go to the slot that the column stream does not use, so the two never meet on one memory. A slot is freed 16 cycles after the last column beat of its CTU's last band, by which time its last sample has left.
+
+Throughput
+----------
+
+8K at 120 frames/s is 7,680 x 4,320 x 120 luma samples a second, 0.7373 luma samples per ``core_clk`` cycle for each of the six stripes at 900 MHz. With one lane a band of 512 luma samples takes 139 column beats of four cycles, 556 cycles, so a stripe filters at most 921 luma samples per 1,000 cycles. The margin of 25% covers the waits for configuration slots, halo sets and output holds. With two lanes the peak is twice that. The top bench's sustained workload prints the lowest steady-state rate of the six stripes as ``FIGURE luma_per_kcycle``.
+
+Stripe drift
+------------
+
+Stripe ``k`` needs the last three columns of its west neighbour's last CTU of a row before it filters the first CTU of that processing row, and the first three columns of its east neighbour's first CTU before it filters its own last CTU. Stripe ``k`` therefore trails stripe ``k-1`` by up to one CTU row less one CTU. Stripe 5 trails stripe 0 by up to five CTU rows. This is a fixed offset, not a loss of rate. Picture numbers tell the pictures apart on ``fs_`` (interface, section Pictures open at once).
+
+The halo memory takes the column sets of processing row ``r`` in the order west, east, then west of row ``r+1``. A set waits for the previous one to be released. The release of a west set depends only on the west neighbour's stream and the stripe's own input, and that of an east set on the east neighbour's stream and the stripe's own input, so the chain of waits ends at stripe 0, which takes no west set, and stripe 5, which takes no east set. The stripe progress model simulates the six stripes with these capacities and finds no deadlock (Verification, section Reference model).
+
+Floorplan
+---------
+
+The die is a landscape rectangle of 764 x 454 um. The partitions sit in two rows of three: the lower row holds stripes 0, 1 and 2 from west to east, and the upper row stripes 3, 4 and 5 from east to west, so that every stripe sits next to both of its neighbours and stripes 2 and 3 face each other across the spine. The upper row is mirrored about the spine, so every partition has its pins on the edge that faces the spine. The spine, 40 um high between the rows, holds all of the top's cells.
+
+============================= ================================================================
+item                          size
+============================= ================================================================
+partition outline             248 x 207 um (51,336 um\ :sup:`2`)
+macro band                    six facing pairs of 16.72 + 6 + 16.72 um, 236.6 um wide, 84 um high
+logic region                  about 172 x 119 um above the band, between the side macros
+channel between partitions    10 um
+spine                         764 x 40 um
+die                           3 x 248 + 2 x 10 = 764 um wide, 2 x 207 + 40 = 454 um high
+============================= ================================================================
+
+The partition outline follows from its macros and the planned logic. Macros take 22,141 um\ :sup:`2` and the planned 28,000 cells about 5,200 um\ :sup:`2`, so 51,336 um\ :sup:`2` gives the planned utilization of 54%. The band's width sets the outline's width. Its height is the band, 84 um, plus the logic region and the side macros above it.
+
+Inside a partition, drawn for the lower row with the spine to the north, twelve 256x128 macros form a band along the south edge. Each pair is placed R180 and MX, so that both macros' pins face the shared 6 um channel and their read data pins lie at the north end, next to the logic. The CTU luma buffer takes the three central pairs, nearest the window registers, and the CTU chroma buffer and luma line buffer the outer pairs. Above the band, the two chroma line buffers stand as a facing pair at the west edge, and the left-column memory as a single macro at the east edge, pins toward the logic. The two filter-set memories sit in the north-west corner above the west pair, next to the configuration pins, and the halo memory beside the east single. The window registers sit at the south centre of the logic region, and the output registers at its north edge. No read data pin lies more than about 150 um from the window registers. Macros block M1 to M4, so wires over them use M5 and M6.
+
+All partition pins lie on the spine edge, grouped by interface from west to east: ``halo_w_``, ``pix_``, ``cfg_``, clock and reset, ``out_`` and ``out_hold``, ``halo_e_``. Partition signals use M1 to M6. The top uses M1 to M7, and every third M7 track, counted from the die's west edge, is reserved for the chip's motion-compensation reference bus: no top shape, signal or supply, lies on one. Nothing of the top crosses a partition except power and the reserved tracks, so all east-west traffic of the top runs in the spine on M2, M4 and M6. The busiest cross-section carries about 510 nets against about 1,450 tracks on M4 and M6.
+
+The input ports, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are at the spine's west end on M4 and M6. The ``fs_`` ports, ``fab_clk``, ``fab_rst_n`` and ``scan_out`` are at its east end.
+
+Clocks
+------
+
+============ =========== ========================================================================
+clock        period      registers
+============ =========== ========================================================================
+``core_clk`` 1.111 ns    partitions and the top, except the output FIFO's read side
+``fab_clk``  1.250 ns    the output FIFO's read side and the ``fs_`` port registers
+both         10 ns       scan shift
+============ =========== ========================================================================
+
+The two functional clocks are asynchronous. Two modes are timed: ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). Capture runs at the functional clocks and is covered by ``func``. Every mode is timed at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV on cells and nets, 10% on the macros (which have a typical view only), 35 ps setup and 8 ps hold uncertainty.
+
+``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. Inside a partition the macro clock pins are on a branch of their own, about 60 ps ahead of the flops. This meets the macros' 50 ps input hold without a buffer on each of their 2,258 inputs and adds the same time to the read path. ``fab_clk`` enters at the east end and serves only the output merge.
+
+Clock gates (``alf_clock_gate`` around the kit's integrated clock gate) stop each filter unit when its filter is off for the band and when the pipeline is idle. Every gate is enabled while its reset is asserted, and takes ``scan_en`` on its test enable.
+
+Resets
+------
+
+Each domain has an asynchronous reset input, synchronized in the top: asserted asynchronously, released on the clock. All other flops have a synchronous reset, since the kit's scan flops have no reset pin. The synchronizer flops are bypassed in ``test_mode`` and are the only non-scan flops. A reset pipeline along the spine brings the core reset to each partition's ``rst_n``.
+
+The output FIFO is the only data crossing. Each half of it is reset by both resets, the other domain's reset through a synchronizer, so a reset of either domain empties it. What a reset of each domain alone does at the ports is stated in the interface document, section Resets.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 1.0% in the partition and 2.0% at the top, since their drops add. A partition's grid runs from M1 and M2 rails through M5 and M6 straps, and its M6 straps are its supply pins. The top's grid adds M8 and M9 straps over the whole die, joined to the partitions' M6 pins through M7 by single-track via stacks placed between reserved tracks. IR analysis counts 2.0 mW per 256x128 macro, 0.7 mW per 128x64 and 0.5 mW per 256x32, on top of the cells' power on the workload.
+
+Test
+----
+
+Full scan uses the kit's scan flop, with separate chains for each clock domain, so no lockup latch is needed. Each partition has four chains on ``core_clk``, stitched by location, and the top brings them out beside its own ``core_clk`` and ``fab_clk`` chains: 26 chains in all (interface, section Top ports). ``scan_en`` is buffered as a tree.
+
+Budgets
+-------
+
+================== =================================================================================================
+item               budget
+================== =================================================================================================
+luma path          sample select, clip and pair sum, product, two adder-tree stages, round and clip, output register: at most ten cycles from window complete
+line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the 60 ps clock lead
+partition ports    0.50 ns input and output delay against the mean clock arrival, minimum 0
+top ports          ``sao``: 445 ps input delay and 445 ps output delay on ready; ``fs_``: 625 ps both ways
+top links          one register slice every 270 um or less
+cells              partition 28,000, top 16,000, 184,000 in all, with about 15% growth after synthesis for hold and repair
+================== =================================================================================================

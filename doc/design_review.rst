@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D4 are faults in the plan that were found while the specification was written.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fifteen 16.72 um macros in facing pairs with 6 um channels need 298.8 um against a 256 um partition outline.
+     - high
+     - U-shaped partition of 248 x 207 um: twelve macros in a south band (236.6 um), a facing pair at the west edge and a single macro at the east edge above it. Die 764 x 454 um.
+     - the floorplan script's placement and the CI floorplan check (macros inside, no overlap, channels, orientation, pin side), measured utilization in runs/
+   * - R2
+     - The first column of every 4 x 4 block waited twelve cycles for the column that completes its class, and left about 20 cycles after its diamond was complete.
+     - high
+     - A sample's window includes its block's classification region. The classifier runs on the arriving columns and the filter window lags them by five columns (see S2).
+     - the latency assertion in ``alf_window``, in every bench run
+   * - R3
+     - Rows 124 to 127 of CTU (r-1, c) were filtered with the set of CTU (r, c): with ALF on above and off below, 512 luma samples were left unfiltered.
+     - high
+     - Every CTU's configuration carries its own set and the set of the CTB above; the deferred band uses the set above, its enables and its pad flags.
+     - partition bench run ``vb_sets``
+   * - R4
+     - A far stripe has about 18 luma samples in flight when the output is held; 16-sample packers overflowed, hung, or stopped at a partial fill.
+     - high
+     - A buffer of 16 + R entries for each stripe and component, R derived per stripe; ``out_hold`` rises when any buffer has fewer than R free entries.
+     - top bench runs ``fs_random`` and ``fs_long``, the scoreboard, the watchdog and the overflow assertion in ``alf_output_merge``
+   * - R5
+     - A core reset alone cleared the FIFO's write pointer but not its read pointer, so eight stale beats were sent; a fabric reset alone let queued beats be overwritten.
+     - high
+     - Each half of the FIFO is reset by both resets, the other one through a synchronizer; while either is in reset the core side sees the FIFO full and ``fs_valid`` is low.
+     - top bench runs ``core_reset`` and ``fab_reset``, with a transfer in the first cycle after each reset
+   * - R6
+     - A unit's clock gate closed when its idle flag was reset, so its stage valids saw no edge during reset and stayed unknown.
+     - medium
+     - Every clock gate is enabled while its reset is asserted, and reset lasts longer than the deepest gated pipeline.
+     - the four-state reset simulation (no control output unknown after reset); gate-level simulation from random starts
+   * - R7
+     - Edge padding tied to the stripe number left stripe 2 of a 3,840-wide picture waiting for halo columns from an idle stripe 3.
+     - medium
+     - Every picture is six stripes of 2 to 10 CTUs, so the picture edges are always at stripes 0 and 5; heights are multiples of 8 up to 4,320.
+     - partition bench run ``h224`` (two-CTU stripes, one full and one partial CTU row)
+   * - R8
+     - A 26-bit-short tag could not carry the block position, stripe, component and picture.
+     - medium
+     - ``fs_tag`` carries picture number, stripe, component, block row and column (widened to 28 bits by S4).
+     - the top bench's scoreboard, which places each beat by its tag alone
+   * - R9
+     - The macros' 50 ps hold needed one to three buffers on each of 2,258 macro inputs.
+     - medium
+     - The macro clock pins are on a branch of their own, about 60 ps ahead of the flops.
+     - the clock-tree run's hold report at FF and the hold-buffer count in runs/ (first full pass)
+   * - R10
+     - Both neighbours' edge columns for a CTU row are 12,800 bits against 8,192 in the halo memory.
+     - medium
+     - The halo memory holds one neighbour's set at a time, admitted strictly in the order of use (see S1).
+     - the stripe progress model; partition bench run ``halo_wait``; top bench run ``stream_stall``
+   * - R11
+     - The lane count changed the ``out_`` width while the plan said it changed no interface.
+     - medium
+     - The lane count sets the luma slots of ``out_`` and nothing else.
+     - synthesis at both lane counts, recorded in runs/
+   * - R12
+     - The CTU buffer is nearly full in the steady state, so a loose word layout overflows it.
+     - medium
+     - Dense band slots and an occupancy table in the specification; an assertion checks the occupancy.
+     - the occupancy assertion in ``alf_stripe``; partition bench run ``max_rate``
+   * - R13
+     - Each stripe waits for its west neighbour's last CTU of the row, so stripe 5 runs up to 45 CTUs behind stripe 0 at 8K.
+     - medium
+     - Accepted as a fixed offset; throughput is each stripe's steady-state rate.
+     - top bench run ``workload``; the stripe progress model
+   * - R14
+     - A new picture's header could change the geometry of CTUs still in flight.
+     - medium
+     - Picture head fields take effect from the next CTU and are kept per CTU with its filter sets.
+     - partition bench run ``heights``; top bench run ``heights``
+   * - R15
+     - Asynchronously reset flops fall outside full scan, since the kit's scan flops have no reset pin.
+     - medium
+     - Synchronous reset everywhere except the reset synchronizers, which are bypassed in test mode and are the only non-scan flops.
+     - scan shift simulation through every chain (first full pass)
+   * - R16
+     - Wide power vias would lie on reserved M7 tracks, which are 0.192 um apart.
+     - medium
+     - The top's grid uses single-track via stacks between reserved tracks.
+     - the layer check on the routed top (first full pass)
+   * - R17
+     - With 50-bit halo links the spine carries about 510 nets, not 400.
+     - low
+     - The figure is corrected; it stays within about 1,450 tracks on M4 and M6.
+     - top placement and global routing (first full pass)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At 8K start-up with stream 2 twenty CTU times late, stripe 1's halo memory took stripe 0's columns of the next row while it still waited for stripe 2's, and no set could be released. West rows 124 to 127 kept for the deferred band blocked the east link again.
+     - high
+     - Sets are admitted strictly in the order of use (west row r, east row r, west row r+1), each after the previous one is released. The rows kept for the deferred band go to a reserved band of their own link and are not part of the test.
+     - the stripe progress model's late-start scenario; partition bench run ``halo_wait``; top bench run ``stream_stall``
+   * - S2
+     - With the window defined as the union of the classification region and the diamond, all 16 samples of a block complete in one cycle and one lane needs 16 cycles to send them: the last left 22 cycles after.
+     - high
+     - The classifier works ahead on the arriving columns; the filter window lags by five columns, and a sample's window is complete when its diamond is in the filter window. The ten cycles count from there.
+     - the latency assertion in ``alf_window``, in every bench run
+   * - S3
+     - With loop filtering across tiles disabled at column 1,280, stripe 1 filtered with columns of the other tile, against H.266.
+     - high
+     - Each filter set carries pad flags for the four edges of its CTB. The window pads at a flagged edge as at a virtual boundary (top and bottom) or the picture edge (left and right), and still consumes the halo columns.
+     - partition bench run ``pads``; the reference model
+   * - S4
+     - With 7,680 x 512 pictures stripe 5 trails stripe 0 by more than two pictures, so one parity bit gives two pictures the same tag.
+     - medium
+     - A three-bit picture number; ``fs_tag`` is 28 bits. The interface document states that at most six pictures are open at once.
+     - top bench run ``many_pictures`` (twelve small pictures back to back)
+
+Found while specifying
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The first columns of each CTU need the last three columns of the CTU before it in every band, but the plan's rolling CTU buffer has already freed them.
+     - high
+     - The macro planned for gradient sums holds these columns for the three latest CTUs (the left-column memory). The classifier needs no memory of its own: at the virtual boundary it reads the line buffer.
+     - every partition bench run with more than one CTU a stripe
+   * - D2
+     - The plan's line buffer held seven luma rows; with the virtual boundary the deferred band needs only rows 124 to 127, but both the row above and the current row's rows must be resident while a CTU row is in flight.
+     - low
+     - The luma line buffer is a ring of 17 CTU slots of rows 124 to 127, which fills the three macros.
+     - partition bench run ``vb_sets``
+   * - D3
+     - A single chroma filter per set cannot hold different Cb and Cr filters, which H.266 allows through the alternative filter index.
+     - medium
+     - A set holds a Cb and a Cr filter, which brings it to the planned 3,240 bits.
+     - every partition bench run (the cases use different Cb and Cr filters)
+   * - D4
+     - A CTU processed with its own columns needs three columns of the next CTU, which arrive only after the whole CTU.
+     - medium
+     - The CTU buffer holds the CTU being filtered and leads by bands of the next; a band of CTU c is filtered once band ``j`` of CTU ``c+1`` has arrived.
+     - partition bench run ``max_rate``
