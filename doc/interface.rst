@@ -64,7 +64,7 @@ Within a set, at word offset ``o`` from the set's first word:
 54             flags: ``[0]`` luma ALF on, ``[1]`` Cb ALF on, ``[2]`` Cr ALF on, ``[3]`` CC-ALF Cb on, ``[4]`` CC-ALF Cr on, ``[5]`` pad left, ``[6]`` pad right, ``[7]`` pad top, ``[8]`` pad bottom
 ============== =================================================================
 
-Coefficients are two's complement. Luma and chroma coefficients lie in -128 to 127, CC-ALF coefficients in -64 to 64. Luma coefficients are the CTB's filter for each class after its filter set is resolved, before the transpose that classification selects. Clip index ``k`` selects the clipping value 1024, 181, 32 or 6 (``k`` = 0 to 3).
+Coefficients are two's complement. Luma and chroma coefficients lie in -128 to 127, CC-ALF coefficients in -64 to 64. Luma coefficients are the CTB's filter for each class after its filter set is resolved, before the transpose that classification selects. Clip index ``k`` selects the clipping value 1024, 128, 32 or 8 (``k`` = 0 to 3; ITU-T H.266, clause 7.4.3.18, at a bit depth of 10).
 
 The pad flags say that filtering across that edge of the CTB is disabled (tile, slice or subpicture boundary, as ITU-T H.266 clause 8.8.5.5 derives it). The design pads at such an edge as at a virtual boundary or the picture edge, and still consumes the halo columns across it.
 
