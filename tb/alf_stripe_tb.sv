@@ -340,7 +340,7 @@ module alf_stripe_tb;
     else if (meta.size() < META_WORDS) error($sformatf("meta.hex holds %0d words, not %0d", meta.size(), META_WORDS));
     if (read_hex(case_file("luma"), 10, luma_expected, problem) < 0) error(problem);
     if (read_hex(case_file("chroma"), 9, chroma_expected, problem) < 0) error(problem);
-    wait (pix_loaded && cfg_loaded && halo_w_loaded && halo_e_loaded);
+    while (!(pix_loaded && cfg_loaded && halo_w_loaded && halo_e_loaded)) #0.1;
     #0.1;
     if (pix_broken || cfg_broken || halo_w_broken || halo_e_broken) error("a case file could not be read");
 
@@ -398,7 +398,7 @@ module alf_stripe_tb;
     last_progress = cycle;
 
     if (reset_in_traffic) begin
-      wait (luma_index >= luma_expected.size() / 3);
+      while (luma_index < luma_expected.size() / 3) @(posedge core_clk);
       @(negedge core_clk);
       rst_n = 1'b0;
       $display("rst_n asserted at cycle %0d, after %0d luma samples, with %0d of %0d pix beats sent", cycle,
@@ -408,7 +408,7 @@ module alf_stripe_tb;
       last_progress = cycle;
     end
 
-    wait (luma_index == luma_expected.size() && chroma_index == chroma_expected.size());
+    while (luma_index != luma_expected.size() || chroma_index != chroma_expected.size()) @(posedge core_clk);
     $display("all %0d luma and %0d chroma samples out at cycle %0d", luma_index, chroma_index, cycle);
     if (measure_rate) begin
       if (rate_end > rate_start && rate_start >= 0)

@@ -21,8 +21,8 @@ module alf_top_tb;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [25:0] scan_in = '0;
@@ -373,7 +373,7 @@ module alf_top_tb;
     if (read_hex(case_file("meta"), 8, meta, problem) < 0) error(problem);
     else if (meta.size() < META_WORDS) error($sformatf("meta.hex holds %0d words, not %0d", meta.size(), META_WORDS));
     if (read_hex(case_file("fs"), 47, fs_expected, problem) < 0) error(problem);
-    wait (sao_loaded == '1);
+    while (sao_loaded != '1) #0.1;
     #0.1;
     if (sao_broken != '0) error("a stream file could not be read");
 
@@ -470,6 +470,11 @@ module alf_top_tb;
       end
     endcase
 
+    // both resets fall after time zero, so that every asynchronous reset sees an edge
+    #0.05;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+
     load_case();
     if (stalled_stream >= 0) begin
       stall_at = sao_count[stalled_stream] / 3;
@@ -484,16 +489,16 @@ module alf_top_tb;
     last_progress = core_cycle;
 
     if (core_reset_in_traffic) begin
-      wait (received_count >= fs_expected.size() / 3);
+      while (received_count < fs_expected.size() / 3) @(posedge core_clk);
       apply_core_reset();
     end
     if (fab_reset_in_traffic) begin
-      wait (received_count >= fs_expected.size() / 3);
+      while (received_count < fs_expected.size() / 3) @(posedge core_clk);
       apply_fab_reset();
     end
 
     // end of traffic: every beat in, or quiet where a fabric reset may have lost some
-    wait (streams_done());
+    while (!streams_done()) @(posedge core_clk);
     begin
       longint quiet_from;
       int seen;
