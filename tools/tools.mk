@@ -1,0 +1,27 @@
+# tool binding of the flow: synthesis is gatesyn, the layout steps run on
+# laypnr, which takes OpenROAD's commands and the ORFS stage scripts
+
+SYNTHESIS_EXE := /usr/local/bin/gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version
+
+# synthesis at SS 0.63 V 100 C, RVT and LVT, macros' views last
+SYNTH_THREADS := 8
+SYNTH_VTS := RVT LVT
+SYNTH_LIB_NAMES := SIMPLE_%_SS_nldm_211120.lib.gz AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz \
+                   INVBUF_%_SS_nldm_220122.lib.gz SEQ_%_SS_nldm_220123.lib
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(foreach name,$(SYNTH_LIB_NAMES),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(name))))
+SYNTH_MACRO_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+
+# $(call synthesize,top,rtl files,sdc,out dir)
+synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(DONT_USE_CELLS)' \
+	$(SYNTHESIS_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 \
+	&& ! grep -E '^(Warning|Error): \[SDC-' $(4)/synth.log
+
+# $(call layout_script,script) runs one of the flow's own Tcl scripts
+layout_script = $(LAYOUT_EXE) -no_splash -exit $(1)
