@@ -1,0 +1,49 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+REPO := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR := $(REPO)/build/flow/alf_stripe
+
+# design and kit
+export DESIGN_NAME = alf_stripe
+export DESIGN_NICKNAME = alf_stripe
+export PLATFORM = asap7
+export PLATFORM_DIR = $(REPO)/build/platform/asap7
+export ASAP7_USE_VT = RVT LVT
+export SDC_FILE = $(REPO)/constraints/alf_stripe.sdc
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/netlist.v
+
+MEMORIES = fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# corners: setup at SS 0.63 V 100 C, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: the outline is fixed, and the core keeps a 1.08 um margin so that
+# flipped macros flush with it land their pins on M4 tracks
+export DIE_AREA = 0 0 248 207
+export CORE_AREA = 1.08 1.08 246.888 205.74
+export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(BUILD_DIR)/floorplan/pins.tcl
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers: M1 carries the cells' pins and rails, nothing goes above M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# run
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 0
