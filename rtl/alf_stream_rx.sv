@@ -1,0 +1,243 @@
+module alf_stream_rx
+  import alf_pkg::*;
+#(
+  parameter bit HAS_WEST = 1'b1,
+  parameter bit HAS_EAST = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [47:0] in_data,
+
+  output logic        pix_valid,
+  input  logic        pix_ready,
+  output logic [47:0] pix_data,
+
+  output logic        cfg_valid,
+  input  logic        cfg_ready,
+  output logic [7:0]  cfg_addr,
+  output logic [63:0] cfg_data,
+
+  output logic        west_valid,
+  input  logic        west_ready,
+  output logic [47:0] west_data,
+
+  output logic        east_valid,
+  input  logic        east_ready,
+  output logic [47:0] east_data
+);
+
+  localparam int BAND_BEATS = 192;
+  localparam int LAST_BAND = 31;
+
+  // input slice
+  logic        beat_valid;
+  logic        beat_ready;
+  logic [47:0] beat;
+
+  alf_spine_slice #(
+    .WIDTH(BEAT_BITS)
+  ) u_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .out_valid(beat_valid),
+    .out_ready(beat_ready),
+    .out_data(beat)
+  );
+
+  logic is_sample;
+  logic is_picture;
+  logic is_ctu;
+  logic is_set;
+
+  assign is_sample = beat_valid && beat[47:46] == KIND_SAMPLE;
+  assign is_picture = beat_valid && beat[47:46] == KIND_PICTURE;
+  assign is_ctu = beat_valid && beat[47:46] == KIND_CTU;
+  assign is_set = beat_valid && beat[47:46] == KIND_SET;
+
+  // picture head
+  logic [2:0]  picture_q;
+  logic [3:0]  width_q;
+  logic [12:0] height_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picture_q <= '0;
+      width_q <= '0;
+      height_q <= '0;
+    end else if (is_picture) begin
+      picture_q <= beat[45:43];
+      width_q <= beat[42:39];
+      height_q <= beat[38:26];
+    end
+  end
+
+  // configuration output register
+  logic cfg_free;
+  logic stage_valid_q;
+  logic head_take;
+
+  assign cfg_free = !cfg_valid || cfg_ready;
+  assign head_take = is_ctu && cfg_free && !stage_valid_q;
+
+  // clear the pair memory after reset, since its pending flags start unknown
+  logic [6:0] sweep_address_q;
+  logic       sweep_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_address_q <= '0;
+      sweep_done_q <= 1'b0;
+    end else if (!sweep_done_q) begin
+      sweep_address_q <= sweep_address_q + 7'd1;
+      sweep_done_q <= sweep_address_q == 7'd127;
+    end
+  end
+
+  // set words: read the word's entry, then store the first half or complete the word
+  logic        set_issue;
+  logic [6:0]  stage_word_q;
+  logic        stage_upper_q;
+  logic [31:0] stage_half_q;
+  logic [63:0] entry_read;
+  logic        partner_waiting;
+  logic [63:0] entry_write;
+
+  assign set_issue = is_set && sweep_done_q && cfg_free && !stage_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= set_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_issue) begin
+      stage_word_q <= beat[45:39];
+      stage_upper_q <= beat[38];
+      stage_half_q <= beat[31:0];
+    end
+  end
+
+  // bit 32 of an entry flags a half that waits for its partner
+  assign partner_waiting = entry_read[32];
+  assign entry_write = partner_waiting ? 64'd0 : {31'd0, 1'b1, stage_half_q};
+
+  alf_sram_128x64 u_pairs (
+    .clk(clk),
+    .enable(set_issue || stage_valid_q || !sweep_done_q),
+    .write(stage_valid_q || !sweep_done_q),
+    .address(sweep_done_q ? (stage_valid_q ? stage_word_q : beat[45:39]) : sweep_address_q),
+    .write_data(sweep_done_q ? entry_write : 64'd0),
+    .read_data(entry_read)
+  );
+
+  // configuration writes: CTU head or a completed word
+  logic        word_done;
+  logic [63:0] head_fields;
+
+  assign word_done = stage_valid_q && partner_waiting;
+  assign head_fields = {34'b0, beat[39:36], beat[45:40], height_q, width_q, picture_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+    end else if (cfg_free) begin
+      cfg_valid <= word_done || head_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_done) begin
+      cfg_addr <= {1'b0, stage_word_q};
+      cfg_data <= stage_upper_q ? {stage_half_q, entry_read[31:0]} : {entry_read[31:0], stage_half_q};
+    end else if (head_take) begin
+      cfg_addr <= CFG_CTU_HEAD;
+      cfg_data <= head_fields;
+    end
+  end
+
+  // place of the sample beat in its CTU
+  logic       west_edge_q;
+  logic       east_edge_q;
+  logic [7:0] column_beat_q;
+  logic [4:0] band_q;
+  logic       sample_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_edge_q <= 1'b0;
+      east_edge_q <= 1'b0;
+      column_beat_q <= '0;
+      band_q <= '0;
+    end else if (head_take) begin
+      west_edge_q <= beat[39:36] == 4'd0;
+      east_edge_q <= beat[39:36] == width_q - 4'd1;
+      column_beat_q <= '0;
+      band_q <= '0;
+    end else if (sample_take) begin
+      if (column_beat_q == 8'(BAND_BEATS - 1)) begin
+        column_beat_q <= '0;
+        band_q <= band_q + 5'd1;
+      end else begin
+        column_beat_q <= column_beat_q + 8'd1;
+      end
+    end
+  end
+
+  // halo taps: west luma 0, 1, chroma 0, luma 2, chroma 1; east the mirror
+  logic        west_tap;
+  logic        east_tap;
+  logic [47:0] halo_beat;
+
+  assign west_tap = HAS_WEST && west_edge_q && (column_beat_q <= 8'd3 || column_beat_q == 8'd5);
+  assign east_tap = HAS_EAST && east_edge_q && column_beat_q >= 8'(BAND_BEATS - 5);
+  assign halo_beat = {beat[47:45], band_q == 5'(LAST_BAND), beat[43:0]};
+
+  // a sample beat leaves once every destination has taken it
+  logic pix_done_q;
+  logic west_done_q;
+  logic east_done_q;
+  logic pix_ok;
+  logic west_ok;
+  logic east_ok;
+
+  assign pix_valid = is_sample && !pix_done_q;
+  assign pix_data = beat;
+  assign west_valid = is_sample && west_tap && !west_done_q;
+  assign east_valid = is_sample && east_tap && !east_done_q;
+
+  assign pix_ok = pix_done_q || pix_ready;
+  assign west_ok = !west_tap || west_done_q || west_ready;
+  assign east_ok = !east_tap || east_done_q || east_ready;
+  assign sample_take = is_sample && pix_ok && west_ok && east_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sample_take) begin
+      pix_done_q <= 1'b0;
+      west_done_q <= 1'b0;
+      east_done_q <= 1'b0;
+    end else begin
+      pix_done_q <= pix_done_q || (pix_valid && pix_ready);
+      west_done_q <= west_done_q || (west_valid && west_ready);
+      east_done_q <= east_done_q || (east_valid && east_ready);
+    end
+  end
+
+  assign beat_ready = is_picture || head_take || set_issue || sample_take;
+
+  // halo copies go straight out; the top adds slices where a neighbour is far
+  assign west_data = halo_beat;
+  assign east_data = halo_beat;
+
+  // a completed word must always find the configuration register free
+  a_word_lands : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_valid_q |-> cfg_free);
+
+endmodule
