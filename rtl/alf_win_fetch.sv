@@ -56,7 +56,10 @@ module alf_win_fetch (
   logic band_read_issued;
   logic [5:0] issue_offset;
   read_kind_t issue_kind;
+  read_kind_t read_kind;
   read_kind_t data_kind;
+  logic read_bank;
+  logic [1:0] read_transpose;
   logic data_bank;
   logic [1:0] data_transpose;
   logic [59:0] low_word;
@@ -124,6 +127,7 @@ module alf_win_fetch (
       set_rd_en <= 1'b0;
       set_rd_slot <= 1'b0;
       set_rd_addr <= '0;
+      read_kind <= READ_NONE;
       data_kind <= READ_NONE;
     end else begin
       if (band_start) begin
@@ -135,7 +139,8 @@ module alf_win_fetch (
       set_rd_en <= issue_en;
       set_rd_slot <= issue_slot;
       set_rd_addr <= {issue_deferred, issue_offset};
-      data_kind <= issue_en ? issue_kind : READ_NONE;
+      read_kind <= issue_en ? issue_kind : READ_NONE;
+      data_kind <= read_kind;
     end
   end
 
@@ -145,8 +150,10 @@ module alf_win_fetch (
       high_bank <= class_bank;
       high_transpose <= transpose;
     end
-    data_bank <= high_bank;
-    data_transpose <= high_transpose;
+    read_bank <= high_bank;
+    read_transpose <= high_transpose;
+    data_bank <= read_bank;
+    data_transpose <= read_transpose;
   end
 
   // returned words

@@ -89,6 +89,7 @@ module alf_window (
   logic [12:0] current_h;
   logic [3:0] current_s;
 
+  logic set_above;
   logic flags_valid;
   logic flags_new;
   logic [8:0] flags;
@@ -217,13 +218,16 @@ module alf_window (
   assign current_h = col_valid ? band_h : band_h_q;
   assign current_s = col_valid ? band_s : band_s_q;
 
-  // filter-set reads
+  // filter-set reads; the deferred band of the picture's last rows has no CTU
+  // below it, so it is filtered with the own set of the CTU that holds it
+  assign set_above = band_deferred && {1'b0, band_y} + 14'd4 < {1'b0, band_h};
+
   alf_win_fetch u_fetch (
     .clk(clk),
     .rst_n(rst_n),
     .band_start(col_valid && col_first),
     .band_slot(band_slot),
-    .band_deferred(band_deferred),
+    .band_deferred(set_above),
     .class_valid(class_valid),
     .class_bank(class_block[0]),
     .class_index(class_index),
