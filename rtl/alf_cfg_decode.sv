@@ -17,6 +17,7 @@ module alf_cfg_decode (
 
   // CTU heads of the two filter-set slots
   output logic [1:0] ctu_valid,
+  output logic [1:0] ctu_configured,
   output logic [2:0] ctu_pic [2],
   output logic [3:0] ctu_s [2],
   output logic [12:0] ctu_h [2],
@@ -76,6 +77,25 @@ module alf_cfg_decode (
         open_slot <= next_slot;
         next_slot <= !next_slot;
       end
+    end
+  end
+
+  // a slot is configured once its 110 set words are in memory
+  logic [6:0] words [2];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (head_go && next_slot == slot[0]) begin
+        words[slot] <= '0;
+      end else if (set_wr_done && set_wr_slot == slot[0] && words[slot] != 7'd110) begin
+        words[slot] <= words[slot] + 7'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      ctu_configured[slot] = ctu_valid[slot] && words[slot] == 7'd110;
     end
   end
 

@@ -14,6 +14,7 @@ module alf_line_buffer (
 
   // CTU heads of the two filter-set slots
   input  logic [1:0] ctu_valid,
+  input  logic [1:0] ctu_configured,
   input  logic [2:0] ctu_pic [2],
   input  logic [3:0] ctu_s [2],
   input  logic [12:0] ctu_h [2],
@@ -169,7 +170,7 @@ module alf_line_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .stripe_id(stripe_id),
-    .ctu_valid(ctu_valid),
+    .ctu_valid(ctu_configured),
     .ctu_pic(ctu_pic),
     .ctu_s(ctu_s),
     .ctu_h(ctu_h),

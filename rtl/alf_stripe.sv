@@ -133,6 +133,7 @@ module alf_stripe (
   logic [63:0] set_wr_data;
   logic set_wr_done;
   logic [1:0] ctu_valid;
+  logic [1:0] ctu_configured;
   logic [2:0] ctu_pic [2];
   logic [3:0] ctu_s [2];
   logic [12:0] ctu_h [2];
@@ -156,6 +157,7 @@ module alf_stripe (
     .set_wr_data(set_wr_data),
     .set_wr_done(set_wr_done),
     .ctu_valid(ctu_valid),
+    .ctu_configured(ctu_configured),
     .ctu_pic(ctu_pic),
     .ctu_s(ctu_s),
     .ctu_h(ctu_h),
@@ -195,6 +197,7 @@ module alf_stripe (
     .halo_data(halo_data_q),
     .halo_ready(halo_take),
     .ctu_valid(ctu_valid),
+    .ctu_configured(ctu_configured),
     .ctu_pic(ctu_pic),
     .ctu_s(ctu_s),
     .ctu_h(ctu_h),
