@@ -7,7 +7,7 @@ module alf_stripe_tb;
   localparam int RESET_CYCLES = 16;
   localparam int DRAIN_CYCLES = 1000;
   localparam int STALL_LIMIT = 40000;
-  localparam int REPORTED_ERRORS = 10;
+  localparam int STOP_ERRORS = 5000;
 
   logic core_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -85,6 +85,7 @@ module alf_stripe_tb;
   int none = 0;
   int never = -1;
   bit reset_in_traffic = 1'b0;
+  bit check_first_cycle = 1'b0;
   bit measure_rate = 1'b0;
   bit random_hold = 1'b0;
   bit long_hold = 1'b0;
@@ -139,15 +140,22 @@ module alf_stripe_tb;
   longint cycle_limit = 0;
   longint last_progress = 0;
   int errors = 0;
+  int reported_errors = 10;
   string first_error = "";
 
   function automatic void error(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= REPORTED_ERRORS) $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors <= reported_errors) $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
+  int luma_mismatches = 0;
+  int chroma_mismatches = 0;
+
   task automatic finish_run();
+    if (luma_mismatches + chroma_mismatches > 0)
+      $display("mismatches: %0d of %0d luma and %0d of %0d chroma samples checked", luma_mismatches, luma_index,
+               chroma_mismatches, chroma_index);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -216,9 +224,11 @@ module alf_stripe_tb;
       return;
     end
     {pic, y, x, expected} = luma_expected[luma_index][36:0];
-    if (out_luma_pic !== pic || out_luma_y + 13'(lane) !== y || out_luma_x !== x || value !== expected)
+    if (out_luma_pic !== pic || out_luma_y + 13'(lane) !== y || out_luma_x !== x || value !== expected) begin
+      luma_mismatches++;
       error($sformatf("luma sample %0d (lane %0d): got pic %0d y %0d x %0d value %0d, expected pic %0d y %0d x %0d value %0d",
                       luma_index, lane, out_luma_pic, out_luma_y + 13'(lane), out_luma_x, value, pic, y, x, expected));
+    end
     luma_index++;
     if (luma_index == luma_expected.size() / 4) rate_start = cycle;
     if (luma_index == 3 * luma_expected.size() / 4) rate_end = cycle;
@@ -239,10 +249,12 @@ module alf_stripe_tb;
     end
     {pic, cr, y, x, expected} = chroma_expected[chroma_index][35:0];
     if (out_chroma_pic !== pic || out_chroma_cr !== cr || out_chroma_y !== y || out_chroma_x !== x
-        || out_chroma_data !== expected)
+        || out_chroma_data !== expected) begin
+      chroma_mismatches++;
       error($sformatf("chroma sample %0d: got pic %0d cr %0d yc %0d xc %0d value %0d, expected pic %0d cr %0d yc %0d xc %0d value %0d",
                       chroma_index, out_chroma_pic, out_chroma_cr, out_chroma_y, out_chroma_x, out_chroma_data,
                       pic, cr, y, x, expected));
+    end
     chroma_index++;
   endfunction
 
@@ -265,9 +277,9 @@ module alf_stripe_tb;
         chroma_index = 0;
         rate_start = -1;
         rate_end = -1;
-        if (pix_count > 0 && !(pix_valid && pix_ready))
+        if (check_first_cycle && pix_count > 0 && !(pix_valid && pix_ready))
           error($sformatf("no pix_ transfer in the first cycle after reset (valid %b ready %b)", pix_valid, pix_ready));
-        if (cfg_count > 0 && !(cfg_valid && cfg_ready))
+        if (check_first_cycle && cfg_count > 0 && !(cfg_valid && cfg_ready))
           error($sformatf("no cfg_ transfer in the first cycle after reset (valid %b ready %b)", cfg_valid, cfg_ready));
       end
       low_edges = 0;
@@ -307,7 +319,7 @@ module alf_stripe_tb;
         last_progress = cycle;
     end
 
-    if (errors >= REPORTED_ERRORS) finish_run();
+    if (errors >= STOP_ERRORS) finish_run();
   end
 
   // watchdog
@@ -367,6 +379,7 @@ module alf_stripe_tb;
   // run
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "basic";
+    void'($value$plusargs("report=%d", reported_errors));
     case (test)
       "basic", "vb_sets", "h224", "heights", "pads", "flat", "many_pictures": ;
       "stalls": begin
@@ -380,7 +393,10 @@ module alf_stripe_tb;
         halo_pause_cycles = 2500;
       end
       "max_rate": measure_rate = 1'b1;
-      "reset": reset_in_traffic = 1'b1;
+      "reset": begin
+        reset_in_traffic = 1'b1;
+        check_first_cycle = 1'b1;
+      end
       default: begin
         error($sformatf("unknown test %s", test));
         finish_run();

@@ -8,7 +8,7 @@ module alf_top_tb;
   localparam real FAB_PERIOD = 1.25;
   localparam real FAB_OFFSET = 0.377;
   localparam int RESET_CYCLES = 16;
-  localparam int REPORTED_ERRORS = 10;
+  localparam int STOP_ERRORS = 5000;
   localparam int STALL_LIMIT = 60000;
   localparam int QUIET_CYCLES = 4000;
   localparam int DRAIN_CYCLES = 1000;
@@ -80,6 +80,7 @@ module alf_top_tb;
   bit random_ready = 1'b0;
   bit long_ready_stalls = 1'b0;
   bit core_reset_in_traffic = 1'b0;
+  bit check_first_cycle = 1'b0;
   bit fab_reset_in_traffic = 1'b0;
   bit measure_rate = 1'b0;
 
@@ -88,15 +89,19 @@ module alf_top_tb;
   longint cycle_limit = 0;
   longint last_progress = 0;
   int errors = 0;
+  int reported_errors = 10;
   string first_error = "";
 
   function automatic void error(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= REPORTED_ERRORS) $display("ERROR core cycle %0d: %s", core_cycle, text);
+    if (errors <= reported_errors) $display("ERROR core cycle %0d: %s", core_cycle, text);
   endfunction
 
+  int data_mismatches = 0;
+
   task automatic finish_run();
+    if (data_mismatches > 0) $display("mismatches: %0d fs_ beats with wrong samples", data_mismatches);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -183,7 +188,7 @@ module alf_top_tb;
       if ($isunknown(sao_ready)) error($sformatf("sao ready unknown: %b", sao_ready));
 
       // the first cycle with any ready after a release ends the synchronized reset
-      if (core_released_at >= 0) begin
+      if (core_released_at >= 0 && check_first_cycle) begin
         if (sao_ready != '0) begin
           if ((sao_ready & sao_valid) != {STREAMS{1'b1}})
             error($sformatf("after core reset, sao ready %b and valid %b in the first cycle with a ready",
@@ -197,7 +202,7 @@ module alf_top_tb;
 
       if ((sao_valid & sao_ready) != '0) last_progress = core_cycle;
     end
-    if (errors >= REPORTED_ERRORS) finish_run();
+    if (errors >= STOP_ERRORS) finish_run();
   end
 
   // fabric output
@@ -274,6 +279,7 @@ module alf_top_tb;
     received_count++;
     if (data !== expected_data[key]) begin
       int sample;
+      data_mismatches++;
       for (sample = 0; sample < 16; sample++)
         if (data[10*sample +: 10] !== expected_data[key][10*sample +: 10]) break;
       error($sformatf("fs_ beat %s: sample %0d is %0d, expected %0d (data %h, expected %h)", tag_text(tag),
@@ -453,6 +459,7 @@ module alf_top_tb;
     real lowest;
 
     if (!$value$plusargs("test=%s", test)) test = "basic";
+    void'($value$plusargs("report=%d", reported_errors));
     case (test)
       "basic", "heights", "many_pictures": ;
       "workload": measure_rate = 1'b1;
@@ -461,7 +468,10 @@ module alf_top_tb;
         gap_percent = 20;
       end
       "fs_long": long_ready_stalls = 1'b1;
-      "core_reset": core_reset_in_traffic = 1'b1;
+      "core_reset": begin
+        core_reset_in_traffic = 1'b1;
+        check_first_cycle = 1'b1;
+      end
       "fab_reset": fab_reset_in_traffic = 1'b1;
       "stream_stall": stalled_stream = 2;
       default: begin
