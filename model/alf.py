@@ -5,8 +5,7 @@ CHROMA_CTB_SIZE = CTB_SIZE // 2
 BIT_DEPTH = 10
 SAMPLE_MAX = (1 << BIT_DEPTH) - 1
 
-# AlfClip of ITU-T H.266, clause 7.4.3.18, at BitDepth 10: 1 << (BitDepth - {0, 3, 5, 7}).
-# An earlier draft used 1024, 181, 32, 6. The published text and the decoders follow the powers of two.
+# AlfClip at a bit depth of 10 (ITU-T H.266, clause 7.4.3.18), not the 181 and 6 of an earlier draft
 CLIP_VALUES = (1024, 128, 32, 8)
 
 NUM_CLASSES = 25
@@ -211,8 +210,8 @@ def classify_block(picture, x0, y0):
     limits = vertical_side(ctb_limits(picture, ctu_row, ctu_col, 1), y0, CTB_SIZE, vb)
     plane = picture.luma
 
-    # window rows and activity scale; a pad edge only clamps the reads and
-    # keeps the full window, as the published decoders do
+    # window rows and activity scale
+    # a pad edge only clamps the reads and keeps the full window, as the open decoders do
     if vb and row_in_ctb == CTB_SIZE - 8:
         rows = range(-2, 4)
         scale = 96

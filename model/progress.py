@@ -37,8 +37,6 @@ WORDS = {
     "left_columns": 256,
     "filter_sets": 256,
 }
-HALO_BAND_WORDS = 7
-HALO_WORDS = 256
 SLOT_FREE_DELAY = 16
 
 # beats of a band that carry the edge columns: the west edge ends at beat 5,
@@ -129,7 +127,6 @@ class Model:
         if bands_in_row(self.height, self.rows - 1) == CTB_SIZE // BAND_ROWS:
             raise ValueError("a last CTU row of 128 rows needs a set for processing row R, which is not modelled")
         self.beat_cycles = 4 // scenario.lanes
-        self.ctu_cycles = COLUMN_BEATS * self.beat_cycles * CTB_SIZE // BAND_ROWS
 
         self.band_in = [dict() for _ in range(STRIPES)]
         self.config_end = [dict() for _ in range(STRIPES)]

@@ -3,8 +3,6 @@ import random
 from model.alf import CTB_SIZE, has_virtual_boundary
 
 STRIPES = 6
-SET_HALF_WORDS = 110
-SET_ABOVE_HALF_WORD = 128
 SET_ABOVE_WORD = 64
 CFG_CTU_HEAD = 0x80
 VB_HALO_BIT = 1 << 44

@@ -109,7 +109,7 @@ def test_luma_virtual_boundary_shift():
 
 
 def test_luma_virtual_boundary_padding():
-    # c0 pairs with c9 under every transpose; c9 is horizontal and sees a flat row
+    # c0 pairs with c9 under every transpose, and c9 is horizontal and sees a flat row
     values = row_values(HEIGHT)
     picture = make_picture(sets=uniform(luma_set({0: 64, 9: 64})))
     picture.luma = [[values[y]] * WIDTH for y in range(HEIGHT)]
@@ -152,7 +152,7 @@ def test_luma_picture_bottom():
 
 
 def test_pad_left_edge():
-    # c9 pairs with c0 under every transpose; the picture is flat vertically
+    # c9 pairs with c0 under every transpose, and the picture is flat vertically
     for pad, expected in ((False, 500), (True, 0)):
         left = luma_set({0: 64, 9: 64})
         right = luma_set({0: 64, 9: 64})
