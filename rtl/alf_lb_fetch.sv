@@ -57,6 +57,28 @@ module alf_lb_fetch (
   localparam logic [1:0] CONTEXT_RIGHT = 2'd2;
   localparam logic [1:0] CONTEXT_DONE = 2'd3;
 
+  localparam logic [15:0] LUMA_MACROS = 16'b0100_1110_0011_1111;
+  localparam logic [15:0] CHROMA_MACROS = 16'b0111_0001_1100_0000;
+
+  function automatic int source_of(input logic [1:0] group, input logic [1:0] index);
+    case (group)
+      CONTEXT_LEFT: return 3 + int'(index);
+      CONTEXT_RIGHT: return 6 + int'(index);
+      default: return int'(index);
+    endcase
+  endfunction
+
+  // first part at or after part whose mask bit is set
+  function automatic logic [1:0] first_part(input logic [2:0] mask);
+    if (mask[0]) begin
+      return 2'd0;
+    end
+    if (mask[1]) begin
+      return 2'd1;
+    end
+    return 2'd2;
+  endfunction
+
   logic active;
 
   // cursors of the luma (0) and chroma (1) channels
@@ -67,29 +89,31 @@ module alf_lb_fetch (
   assign last_word[0] = 6'd42;
   assign last_word[1] = 6'd21;
 
-  // group in issue on each channel
+  // group in issue on each channel, one read a cycle
   logic [1:0] group_context [2];
   logic [5:0] group_word [2];
   logic [2:0] pending [2];
-  logic [1:0] halo_word [2][3];
+  logic [1:0] part [2];
+  logic [1:0] halo_word [2];
   logic [1:0] stage_full;
   logic [1:0] stage_move;
   logic [1:0] stage_free;
   logic [1:0] busy;
 
   // read tags, one stage at the address registers and one at the macro outputs
-  logic tag_a_valid [2][3];
-  logic [3:0] tag_a_macro [2][3];
-  logic tag_a_halo [2][3];
-  logic [1:0] tag_a_word [2][3];
-  logic tag_a_east [2];
+  logic [1:0] tag_a_valid;
+  logic [3:0] tag_a_macro [2];
+  logic [1:0] tag_a_part [2];
+  logic [1:0] tag_a_word [2];
   logic [1:0] tag_a_last;
-  logic tag_b_valid [2][3];
-  logic [15:0] tag_b_select [2][3];
-  logic tag_b_halo [2][3];
-  logic [1:0] tag_b_word [2][3];
-  logic tag_b_east [2];
+  logic [1:0] tag_a_east;
+  logic [1:0] tag_b_valid;
+  logic [15:0] tag_b_select [2];
+  logic [1:0] tag_b_part [2];
+  logic [1:0] tag_b_word [2];
+  logic [1:0] tag_b_halo;
   logic [1:0] tag_b_last;
+  logic [1:0] tag_b_east;
 
   // write progress checks
   function automatic logic band_complete(input logic [7:0] band, input logic [7:0] written);
@@ -105,6 +129,7 @@ module alf_lb_fetch (
   endfunction
 
   logic [1:0] check;
+  logic [1:0] start;
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
@@ -132,143 +157,119 @@ module alf_lb_fetch (
         end
         default: check[channel] = 1'b0;
       endcase
-    end
-  end
-
-  // group starts
-  logic [1:0] start;
-
-  always_comb begin
-    for (int channel = 0; channel < 2; channel++) begin
-      busy[channel] = pending[channel] != 3'd0;
-      for (int part = 0; part < 3; part++) begin
-        busy[channel] = busy[channel] || tag_a_valid[channel][part] || tag_b_valid[channel][part];
-      end
+      busy[channel] = pending[channel] != 3'd0 || tag_a_valid[channel] || tag_b_valid[channel];
       start[channel] = active && cursor_context[channel] != CONTEXT_DONE && !busy[channel]
                     && stage_free[channel] && check[channel];
     end
   end
 
-  // read targets of the parts in issue
-  logic [3:0] target_macro [2][3];
-  logic [7:0] target_address [2][3];
-  logic target_halo [2][3];
-  logic target_last [2][3];
+  // read target of each channel's next read
+  logic [3:0] target_macro [2];
+  logic [7:0] target_address [2];
+  logic target_halo [2];
+  logic target_last_word [2];
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      for (int part = 0; part < 3; part++) begin
-        int source;
-        logic [5:0] word;
-        logic [5:0] offset;
-        source = 3 * ((group_context[channel] == CONTEXT_LEFT) ? 1 : (group_context[channel] == CONTEXT_RIGHT) ? 2 : 0)
-               + part;
-        case (group_context[channel])
-          CONTEXT_LEFT: word = last_word[channel];
-          CONTEXT_RIGHT: word = 6'd0;
-          default: word = group_word[channel];
+      int source;
+      logic [5:0] word;
+      logic [5:0] offset;
+      source = source_of(group_context[channel], part[channel]);
+      case (group_context[channel])
+        CONTEXT_LEFT: word = last_word[channel];
+        CONTEXT_RIGHT: word = 6'd0;
+        default: word = group_word[channel];
+      endcase
+      target_halo[channel] = 1'b0;
+      target_last_word[channel] = 1'b1;
+      offset = '0;
+      if (channel == 0) begin
+        case (src_type[source])
+          SRC_RING: begin
+            offset = {3'b000, src_luma_mod[source]} + word;
+            target_macro[channel] = 4'(offset % 6'd6);
+            target_address[channel] = src_luma_base[source] + 8'(offset / 6'd6);
+          end
+          SRC_LINE: begin
+            target_macro[channel] = 4'd9 + 4'(word % 6'd3);
+            target_address[channel] = src_luma_base[source] + 8'(word / 6'd3);
+          end
+          SRC_LEFT: begin
+            target_macro[channel] = 4'd14;
+            target_address[channel] = src_luma_base[source];
+          end
+          default: begin
+            target_macro[channel] = 4'd15;
+            target_address[channel] = src_luma_base[source] + {6'd0, halo_word[channel]};
+            target_halo[channel] = 1'b1;
+            target_last_word[channel] = halo_word[channel] == 2'd3;
+          end
         endcase
-        target_halo[channel][part] = 1'b0;
-        target_last[channel][part] = 1'b1;
-        if (channel == 0) begin
-          case (src_type[source])
-            SRC_RING: begin
-              offset = {3'b000, src_luma_mod[source]} + word;
-              target_macro[channel][part] = 4'(offset % 6'd6);
-              target_address[channel][part] = src_luma_base[source] + 8'(offset / 6'd6);
-            end
-            SRC_LINE: begin
-              target_macro[channel][part] = 4'd9 + 4'(word % 6'd3);
-              target_address[channel][part] = src_luma_base[source] + 8'(word / 6'd3);
-            end
-            SRC_LEFT: begin
-              target_macro[channel][part] = 4'd14;
-              target_address[channel][part] = src_luma_base[source];
-            end
-            default: begin
-              target_macro[channel][part] = 4'd15;
-              target_address[channel][part] = src_luma_base[source] + {6'd0, halo_word[channel][part]};
-              target_halo[channel][part] = 1'b1;
-              target_last[channel][part] = halo_word[channel][part] == 2'd3;
-            end
-          endcase
-        end else begin
-          case (src_type[source])
-            SRC_RING: begin
-              offset = {4'b0000, src_chroma_mod[source]} + word;
-              target_macro[channel][part] = 4'd6 + 4'(offset % 6'd3);
-              target_address[channel][part] = src_chroma_base[source] + 8'(offset / 6'd3);
-            end
-            SRC_LINE: begin
-              target_macro[channel][part] = 4'd12 + {3'b000, word[0]};
-              target_address[channel][part] = src_chroma_base[source] + {3'b000, word[5:1]};
-            end
-            SRC_LEFT: begin
-              target_macro[channel][part] = 4'd14;
-              target_address[channel][part] = src_chroma_base[source];
-            end
-            default: begin
-              target_macro[channel][part] = 4'd15;
-              target_address[channel][part] = src_chroma_base[source] + {6'd0, halo_word[channel][part]};
-              target_halo[channel][part] = 1'b1;
-              target_last[channel][part] = halo_word[channel][part] == 2'd2;
-            end
-          endcase
-        end
+      end else begin
+        case (src_type[source])
+          SRC_RING: begin
+            offset = {4'b0000, src_chroma_mod[source]} + word;
+            target_macro[channel] = 4'd6 + 4'(offset % 6'd3);
+            target_address[channel] = src_chroma_base[source] + 8'(offset / 6'd3);
+          end
+          SRC_LINE: begin
+            target_macro[channel] = 4'd12 + {3'b000, word[0]};
+            target_address[channel] = src_chroma_base[source] + {3'b000, word[5:1]};
+          end
+          SRC_LEFT: begin
+            target_macro[channel] = 4'd14;
+            target_address[channel] = src_chroma_base[source];
+          end
+          default: begin
+            target_macro[channel] = 4'd15;
+            target_address[channel] = src_chroma_base[source] + {6'd0, halo_word[channel]};
+            target_halo[channel] = 1'b1;
+            target_last_word[channel] = halo_word[channel] == 2'd2;
+          end
+        endcase
       end
     end
   end
 
-  // one read a macro a cycle; luma parts first, then chroma parts
-  logic issue [2][3];
+  // luma reads first; chroma waits where both want the left-column or halo memory
+  logic [1:0] issue;
+  logic [1:0] group_last;
+  logic [2:0] pending_after [2];
 
   always_comb begin
-    logic [15:0] claimed;
-    claimed = '0;
+    issue[0] = pending[0] != 3'd0;
+    issue[1] = pending[1] != 3'd0 && !(issue[0] && target_macro[0] == target_macro[1]);
     read_enable = '0;
     for (int macro = 0; macro < 16; macro++) begin
       read_address[macro] = '0;
     end
     for (int channel = 0; channel < 2; channel++) begin
-      for (int part = 0; part < 3; part++) begin
-        issue[channel][part] = pending[channel][part] && !claimed[target_macro[channel][part]];
-        if (issue[channel][part]) begin
-          claimed[target_macro[channel][part]] = 1'b1;
-          read_enable[target_macro[channel][part]] = 1'b1;
-          read_address[target_macro[channel][part]] = target_address[channel][part];
-        end
+      if (issue[channel]) begin
+        read_enable[target_macro[channel]] = 1'b1;
+        read_address[target_macro[channel]] = target_address[channel];
       end
-    end
-  end
-
-  // the group's last reads leave in the cycle that clears its pending parts
-  logic [1:0] group_last;
-
-  always_comb begin
-    for (int channel = 0; channel < 2; channel++) begin
-      group_last[channel] = pending[channel] != 3'd0;
-      for (int part = 0; part < 3; part++) begin
-        if (pending[channel][part] && !(issue[channel][part] && target_last[channel][part])) begin
-          group_last[channel] = 1'b0;
-        end
+      pending_after[channel] = pending[channel];
+      if (target_last_word[channel]) begin
+        pending_after[channel][part[channel]] = 1'b0;
       end
+      group_last[channel] = issue[channel] && pending_after[channel] == 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 2; channel++) begin
-      for (int part = 0; part < 3; part++) begin
-        tag_a_macro[channel][part] <= target_macro[channel][part];
-        tag_a_halo[channel][part] <= target_halo[channel][part];
-        tag_a_word[channel][part] <= halo_word[channel][part];
-        tag_b_halo[channel][part] <= tag_a_halo[channel][part];
-        tag_b_word[channel][part] <= tag_a_word[channel][part];
-        for (int macro = 0; macro < 16; macro++) begin
-          tag_b_select[channel][part][macro] <= tag_a_valid[channel][part] && tag_a_macro[channel][part] == 4'(macro);
-        end
-      end
+      tag_a_macro[channel] <= target_macro[channel];
+      tag_a_part[channel] <= part[channel];
+      tag_a_word[channel] <= halo_word[channel];
       tag_a_east[channel] <= group_context[channel] == CONTEXT_RIGHT;
+      tag_b_part[channel] <= tag_a_part[channel];
+      tag_b_word[channel] <= tag_a_word[channel];
+      tag_b_halo[channel] <= tag_a_macro[channel] == 4'd15;
       tag_b_east[channel] <= tag_a_east[channel];
+      for (int macro = 0; macro < 15; macro++) begin
+        tag_b_select[channel][macro] <= tag_a_valid[channel] && tag_a_macro[channel] == 4'(macro);
+      end
+      tag_b_select[channel][15] <= 1'b0;
     end
   end
 
@@ -276,7 +277,9 @@ module alf_lb_fetch (
     if (!rst_n) begin
       active <= 1'b0;
       band_done <= 1'b0;
+      tag_a_valid <= '0;
       tag_a_last <= '0;
+      tag_b_valid <= '0;
       tag_b_last <= '0;
       for (int channel = 0; channel < 2; channel++) begin
         cursor_context[channel] <= CONTEXT_DONE;
@@ -284,37 +287,35 @@ module alf_lb_fetch (
         group_context[channel] <= CONTEXT_MAIN;
         group_word[channel] <= '0;
         pending[channel] <= '0;
-        for (int part = 0; part < 3; part++) begin
-          tag_a_valid[channel][part] <= 1'b0;
-          tag_b_valid[channel][part] <= 1'b0;
-        end
+        part[channel] <= '0;
+        halo_word[channel] <= '0;
       end
     end else begin
       band_done <= 1'b0;
+      tag_a_valid <= issue;
+      tag_a_last <= group_last;
+      tag_b_valid <= tag_a_valid;
+      tag_b_last <= tag_a_last;
       for (int channel = 0; channel < 2; channel++) begin
-        tag_a_last[channel] <= group_last[channel];
-        tag_b_last[channel] <= tag_a_last[channel];
-        for (int part = 0; part < 3; part++) begin
-          tag_a_valid[channel][part] <= issue[channel][part];
-          tag_b_valid[channel][part] <= tag_a_valid[channel][part];
-          if (issue[channel][part]) begin
-            halo_word[channel][part] <= halo_word[channel][part] + 2'd1;
-            if (target_last[channel][part]) begin
-              pending[channel][part] <= 1'b0;
-            end
+        if (issue[channel]) begin
+          halo_word[channel] <= halo_word[channel] + 2'd1;
+          if (target_last_word[channel]) begin
+            pending[channel] <= pending_after[channel];
+            part[channel] <= first_part(pending_after[channel]);
+            halo_word[channel] <= '0;
           end
         end
 
         if (start[channel]) begin
+          logic [2:0] mask;
+          for (int index = 0; index < 3; index++) begin
+            mask[index] = src_type[source_of(cursor_context[channel], 2'(index))] != SRC_REP;
+          end
           group_context[channel] <= cursor_context[channel];
           group_word[channel] <= cursor_word[channel];
-          for (int part = 0; part < 3; part++) begin
-            int source;
-            source = 3 * ((cursor_context[channel] == CONTEXT_LEFT) ? 1 : (cursor_context[channel] == CONTEXT_RIGHT) ? 2 : 0)
-                   + part;
-            pending[channel][part] <= src_type[source] != SRC_REP;
-            halo_word[channel][part] <= '0;
-          end
+          pending[channel] <= mask;
+          part[channel] <= first_part(mask);
+          halo_word[channel] <= '0;
           case (cursor_context[channel])
             CONTEXT_LEFT: begin
               cursor_context[channel] <= CONTEXT_MAIN;
@@ -350,79 +351,61 @@ module alf_lb_fetch (
 
   assign band_take = band_valid && !active && !band_done && band_room;
 
-  // capture into the first group stage
+  // one read word a channel a cycle; a halo word is placed where the memory word would hold its samples
+  logic [119:0] luma_word;
+  logic [119:0] chroma_word;
+
+  always_comb begin
+    luma_word = '0;
+    chroma_word = '0;
+    for (int macro = 0; macro < 15; macro++) begin
+      if (tag_b_select[0][macro] && LUMA_MACROS[macro]) begin
+        luma_word = luma_word | read_data[macro][119:0];
+      end
+      if (tag_b_select[1][macro] && CHROMA_MACROS[macro]) begin
+        chroma_word = chroma_word | read_data[macro][119:0];
+      end
+    end
+    if (tag_b_halo[0]) begin
+      for (int column = 0; column < 3; column++) begin
+        luma_word[40 * column + 10 * tag_b_word[0] +: 10] = read_data[15][10 * column +: 10];
+      end
+    end
+    // a halo word holds three of the eight samples of the two halo chroma columns
+    for (int index = 0; index < 3; index++) begin
+      int sample;
+      int column;
+      sample = 3 * int'(tag_b_word[1]) + index;
+      column = sample / 4 + (tag_b_east[1] ? 0 : 1);
+      if (tag_b_halo[1] && sample < 8) begin
+        chroma_word[40 * column + 10 * (sample % 4) +: 10] = read_data[15][10 * index +: 10];
+      end
+    end
+  end
+
+  // the first group stage fills part by part, or sample by sample from the halo memory
   logic [9:0] luma_fill [3][10];
   logic [9:0] chroma_fill [3][2][6];
 
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 3; part++) begin
-      logic [119:0] word;
-
-      // luma
-      word = '0;
-      for (int macro = 0; macro < 16; macro++) begin
-        if (tag_b_select[0][part][macro] && macro != 15) begin
-          word = word | read_data[macro][119:0];
+    for (int column = 0; column < 3; column++) begin
+      for (int row = 0; row < 10; row++) begin
+        int section;
+        int word_row;
+        section = (row < 3) ? 0 : (row < 7) ? 1 : 2;
+        word_row = (row < 3) ? row + 1 : (row < 7) ? row - 3 : row - 7;
+        if (tag_b_valid[0] && tag_b_part[0] == 2'(section) && (!tag_b_halo[0] || tag_b_word[0] == 2'(word_row))) begin
+          luma_fill[column][row] <= luma_word[40 * column + 10 * word_row +: 10];
         end
       end
-      if (tag_b_valid[0][part] && !tag_b_halo[0][part]) begin
-        for (int column = 0; column < 3; column++) begin
-          for (int row = 0; row < 4; row++) begin
-            if (part == 0 && row >= 1) begin
-              luma_fill[column][row - 1] <= word[40 * column + 10 * row +: 10];
-            end
-            if (part == 1) begin
-              luma_fill[column][3 + row] <= word[40 * column + 10 * row +: 10];
-            end
-            if (part == 2 && row <= 2) begin
-              luma_fill[column][7 + row] <= word[40 * column + 10 * row +: 10];
-            end
-          end
-        end
-      end
-      if (tag_b_valid[0][part] && tag_b_halo[0][part]) begin
-        for (int column = 0; column < 3; column++) begin
-          for (int row = 0; row < 4; row++) begin
-            if (tag_b_word[0][part] == 2'(row)) begin
-              if (part == 0 && row >= 1) begin
-                luma_fill[column][row - 1] <= read_data[15][10 * column +: 10];
-              end
-              if (part == 1) begin
-                luma_fill[column][3 + row] <= read_data[15][10 * column +: 10];
-              end
-              if (part == 2 && row <= 2) begin
-                luma_fill[column][7 + row] <= read_data[15][10 * column +: 10];
-              end
-            end
-          end
-        end
-      end
-
-      // chroma
-      word = '0;
-      for (int macro = 0; macro < 16; macro++) begin
-        if (tag_b_select[1][part][macro] && macro != 15) begin
-          word = word | read_data[macro][119:0];
-        end
-      end
-      if (tag_b_valid[1][part] && !tag_b_halo[1][part]) begin
-        for (int column = 0; column < 3; column++) begin
-          for (int sample = 0; sample < 4; sample++) begin
-            chroma_fill[column][sample / 2][2 * part + sample % 2] <= word[40 * column + 10 * sample +: 10];
-          end
-        end
-      end
-      if (tag_b_valid[1][part] && tag_b_halo[1][part]) begin
-        // a halo word holds three of the eight samples of the two halo chroma columns
-        for (int slot = 0; slot < 3; slot++) begin
-          for (int word_index = 0; word_index < 3; word_index++) begin
-            int sample;
-            int column;
-            sample = 3 * word_index + slot;
-            column = sample / 4 + (tag_b_east[1] ? 0 : 1);
-            if (sample < 8 && tag_b_word[1][part] == 2'(word_index)) begin
-              chroma_fill[column][(sample % 4) / 2][2 * part + sample % 2] <= read_data[15][10 * slot +: 10];
-            end
+      for (int sample = 0; sample < 4; sample++) begin
+        for (int section = 0; section < 3; section++) begin
+          logic hit;
+          int halo_sample;
+          halo_sample = 4 * (column - (tag_b_east[1] ? 0 : 1)) + sample;
+          hit = !tag_b_halo[1] || (halo_sample >= 0 && halo_sample < 8 && tag_b_word[1] == 2'(halo_sample / 3));
+          if (tag_b_valid[1] && tag_b_part[1] == 2'(section) && hit) begin
+            chroma_fill[column][sample / 2][2 * section + sample % 2] <= chroma_word[40 * column + 10 * sample +: 10];
           end
         end
       end
@@ -431,12 +414,9 @@ module alf_lb_fetch (
 
   // second group stage, read by the column stream
   always_comb begin
+    stage_move[0] = stage_full[0] && (!luma_group_valid || luma_group_pop);
+    stage_move[1] = stage_full[1] && (!chroma_group_valid || chroma_group_pop);
     for (int channel = 0; channel < 2; channel++) begin
-      logic valid;
-      logic pop;
-      valid = (channel == 0) ? luma_group_valid : chroma_group_valid;
-      pop = (channel == 0) ? luma_group_pop : chroma_group_pop;
-      stage_move[channel] = stage_full[channel] && (!valid || pop);
       stage_free[channel] = !stage_full[channel] || stage_move[channel];
     end
   end

@@ -38,7 +38,7 @@ module alf_skid_buffer #(
       valid <= '0;
       head <= 1'b0;
       tail <= 1'b0;
-      in_ready <= 1'b1;
+      in_ready <= 1'b0;
     end else begin
       if (push) begin
         valid[tail] <= 1'b1;

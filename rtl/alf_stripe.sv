@@ -38,7 +38,6 @@ module alf_stripe (
   localparam int LANES = alf_pkg::LUMA_LANES;
 
   logic clk;
-  logic rst_q;
   logic [2:0] stripe_q;
   logic hold_q;
 
@@ -48,27 +47,9 @@ module alf_stripe (
   assign scan_out = '0;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst_n;
     stripe_q <= stripe_id;
     hold_q <= out_hold;
   end
-
-  // The link buffers take the reset pin itself, so that a beat offered in the first cycle after reset is taken,
-  // and the pin masks ready and the out_ valids, which must be low from the first reset edge on. Everything
-  // else runs on the registered reset.
-  logic pix_ready_q;
-  logic cfg_ready_q;
-  logic halo_w_ready_q;
-  logic halo_e_ready_q;
-  logic [LANES-1:0] luma_valid_q;
-  logic chroma_valid_q;
-
-  assign pix_ready = pix_ready_q && rst_n;
-  assign cfg_ready = cfg_ready_q && rst_n;
-  assign halo_w_ready = halo_w_ready_q && rst_n;
-  assign halo_e_ready = halo_e_ready_q && rst_n;
-  assign out_luma_valid = luma_valid_q & {LANES{rst_n}};
-  assign out_chroma_valid = chroma_valid_q && rst_n;
 
   // input links
   logic pix_valid_q;
@@ -86,7 +67,7 @@ module alf_stripe (
     .rst_n(rst_n),
     .in_valid(pix_valid),
     .in_data(pix_data),
-    .in_ready(pix_ready_q),
+    .in_ready(pix_ready),
     .out_valid(pix_valid_q),
     .out_data(pix_data_q),
     .out_ready(pix_take)
@@ -97,7 +78,7 @@ module alf_stripe (
     .rst_n(rst_n),
     .in_valid(cfg_valid),
     .in_data({cfg_addr, cfg_data}),
-    .in_ready(cfg_ready_q),
+    .in_ready(cfg_ready),
     .out_valid(cfg_valid_q),
     .out_data(cfg_q),
     .out_ready(cfg_take)
@@ -108,7 +89,7 @@ module alf_stripe (
     .rst_n(rst_n),
     .in_valid(halo_w_valid),
     .in_data(halo_w_data),
-    .in_ready(halo_w_ready_q),
+    .in_ready(halo_w_ready),
     .out_valid(halo_valid_q[0]),
     .out_data(halo_data_q[0]),
     .out_ready(halo_take[0])
@@ -119,7 +100,7 @@ module alf_stripe (
     .rst_n(rst_n),
     .in_valid(halo_e_valid),
     .in_data(halo_e_data),
-    .in_ready(halo_e_ready_q),
+    .in_ready(halo_e_ready),
     .out_valid(halo_valid_q[1]),
     .out_data(halo_data_q[1]),
     .out_ready(halo_take[1])
@@ -146,7 +127,7 @@ module alf_stripe (
 
   alf_cfg_decode u_cfg_decode (
     .clk(clk),
-    .rst_n(rst_q),
+    .rst_n(rst_n),
     .cfg_valid(cfg_valid_q),
     .cfg_addr(cfg_q[71:64]),
     .cfg_data(cfg_q[63:0]),
@@ -187,7 +168,7 @@ module alf_stripe (
 
   alf_line_buffer u_line_buffer (
     .clk(clk),
-    .rst_n(rst_q),
+    .rst_n(rst_n),
     .stripe_id(stripe_q),
     .hold(hold_q),
     .pix_valid(pix_valid_q),
@@ -232,7 +213,7 @@ module alf_stripe (
 
   alf_window u_window (
     .clk(clk),
-    .rst_n(rst_q),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .stripe_id(stripe_q),
     .col_valid(col_valid),
@@ -254,12 +235,12 @@ module alf_stripe (
     .set_rd_slot(set_rd_slot),
     .set_rd_addr(set_rd_addr),
     .set_rd_data(set_rd_data),
-    .out_luma_valid(luma_valid_q),
+    .out_luma_valid(out_luma_valid),
     .out_luma_data(out_luma_data),
     .out_luma_x(out_luma_x),
     .out_luma_y(out_luma_y),
     .out_luma_pic(out_luma_pic),
-    .out_chroma_valid(chroma_valid_q),
+    .out_chroma_valid(out_chroma_valid),
     .out_chroma_cr(out_chroma_cr),
     .out_chroma_data(out_chroma_data),
     .out_chroma_x(out_chroma_x),
@@ -317,7 +298,7 @@ module alf_stripe (
 
   // occupancy of the band rings
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_n) begin
       assert (ring_used <= 8'd34)
         else $error("CTU buffers hold %0d band slots, %0d luma and %0d chroma words", ring_used,
                     43 * ring_used, 22 * ring_used);
@@ -350,7 +331,7 @@ module alf_stripe (
   always_ff @(posedge clk) begin
     luma_after_hold <= luma_count;
     chroma_after_hold <= chroma_count;
-    if (rst_q) begin
+    if (rst_n) begin
       assert (luma_count <= 7'(16 * LANES))
         else $error("%0d luma samples left after out_hold", luma_count);
       assert (chroma_count <= 7'(8 * LANES))
