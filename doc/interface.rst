@@ -66,7 +66,7 @@ Within a set, at word offset ``o`` from the set's first word:
 
 Coefficients are two's complement. Luma and chroma coefficients lie in -128 to 127, CC-ALF coefficients in -64 to 64. Luma coefficients are the CTB's filter for each class after its filter set is resolved, before the transpose that classification selects. Clip index ``k`` selects the clipping value 1024, 128, 32 or 8 (``k`` = 0 to 3; ITU-T H.266, clause 7.4.3.18, at a bit depth of 10).
 
-The pad flags say that filtering across that edge of the CTB is disabled (tile, slice or subpicture boundary, as ITU-T H.266 clause 8.8.5.5 derives it). The design pads at such an edge as at a virtual boundary or the picture edge, and still consumes the halo columns across it.
+The pad flags say that filtering across that edge of the CTB is disabled (tile, slice or subpicture boundary, as ITU-T H.266 clause 8.8.5.5 derives it). A read across a flagged edge takes the nearest sample inside the CTB, as at the picture edge (the sample padding of clause 8.8.5.6), in classification, luma, chroma and CC-ALF, with the shift and the classification window unchanged. The halo columns across such an edge are still consumed.
 
 Fabric output
 -------------
@@ -172,14 +172,14 @@ Halo links
 
 The top copies the edge columns of each input stream to the neighbours: luma columns 0 to 2 and chroma columns 0 and 1 of the stripe to the west neighbour's ``halo_e_``, and luma columns ``128S-3`` to ``128S-1`` and chroma columns ``64S-2`` and ``64S-1`` to the east neighbour's ``halo_w_``. Stripe 0 has no west neighbour and stripe 5 no east neighbour; their ``halo_w_`` and ``halo_e_`` are tied off and never read.
 
-A halo beat is the copied sample beat with bit ``[44]`` set when it comes from the last band (rows 124 to 127) of a CTU whose row has a virtual boundary. Such a beat belongs to the deferred band of the next processing row. Each band gives five halo beats on each link, in stream order (west edge: luma 0, luma 1, chroma 0, luma 2, chroma 1).
+A halo beat is the copied sample beat with bit ``[44]`` set when it comes from the last band (rows 124 to 127) of a CTU whose row has a virtual boundary. Such a beat belongs to the deferred band of the next processing row. Each band gives five halo beats on each link, in stream order: luma 0, luma 1, chroma 0, luma 2, chroma 1 from the west edge of a stripe, and luma ``128S-3``, chroma ``64S-2``, luma ``128S-2``, luma ``128S-1``, chroma ``64S-1`` from its east edge.
 
 A partition takes halo column sets strictly in the order it uses them: west set of processing row ``r``, east set of row ``r``, west set of row ``r+1``. A set is admitted once the previous set has been read for the last time, and ``halo_w_ready`` or ``halo_e_ready`` stays low until then. Beats with bit 44 set go to a reserved band of their own link and are admitted whenever that band is free.
 
 Partition output
 ~~~~~~~~~~~~~~~~
 
-Luma samples leave in the order of the filtering: processing row by processing row, within it CTU by CTU, band by band from the top, and within a band column by column from the west, each column from the top. With two lanes the two lanes carry rows ``2n`` and ``2n+1`` of the band's column. Chroma samples leave in the same band order, each chroma column as Cb top, Cr top, Cb bottom, Cr bottom. A sample leaves at most ten ``core_clk`` cycles after its window is complete (specification, section Latency). ``out_hold`` is registered at the port; the samples of windows already started still leave while it is high.
+Luma samples leave in the order of the filtering: processing row by processing row, within it CTU by CTU, band by band from the top, and within a band column by column from the west, each column from the top. Where the last CTU row is 128 rows high, its rows 124 to 127 leave as a last band of each CTU of the last processing row (specification, section Processing rows and bands). With two lanes the two lanes carry rows ``2n`` and ``2n+1`` of the band's column. Chroma samples leave in the same band order, each chroma column as Cb top, Cr top, Cb bottom, Cr bottom. A sample leaves at most ten ``core_clk`` cycles after its window is complete (specification, section Latency). ``out_hold`` is registered at the port; the samples of windows already started still leave while it is high.
 
 Resets
 ------
