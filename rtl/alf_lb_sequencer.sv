@@ -215,20 +215,22 @@ module alf_lb_sequencer (
                   || (input_end && (!has_deferred_end || (defer_later && first_ctu)));
   assign slot_last = kind == KIND_DEFERRED_END || (input_end && !has_deferred_end);
 
-  // sources of the main, left and right column groups
-  logic [2:0] next_type [9];
-  logic [7:0] next_luma_base [9];
-  logic [2:0] next_luma_mod [9];
-  logic [7:0] next_chroma_base [9];
-  logic [1:0] next_chroma_mod [9];
-  logic [5:0] next_left_halo;
-  logic next_left_reserved;
-  logic [5:0] next_right_halo;
-  logic next_right_reserved;
+  // sources of the main, left and right column groups, one part a cycle
+  logic [1:0] prep;
+  logic [1:0] prep_kind;
+  logic [4:0] prep_band;
+  logic [2:0] next_type [3];
+  logic [7:0] next_luma_base [3];
+  logic [2:0] next_luma_mod [3];
+  logic [7:0] next_chroma_base [3];
+  logic [1:0] next_chroma_mod [3];
   logic [7:0] next_main_seq;
   logic [7:0] next_right_seq;
   logic [4:0] newest_band;
   logic newest_own_line;
+
+  assign prep_kind = part_kind[prep];
+  assign prep_band = part_band[prep];
 
   function automatic void ring_source(input logic [5:0] ring_slot, output logic [7:0] luma_base,
                                       output logic [2:0] luma_mod, output logic [7:0] chroma_base,
@@ -249,85 +251,76 @@ module alf_lb_sequencer (
 
   always_comb begin
     logic [7:0] halo_base;
-    logic [4:0] line_slot;
+    logic [4:0] line_base;
+    logic [4:0] line_column;
+    logic [5:0] ring_slot;
     logic [1:0] left_region;
-    line_slot = '0;
-    for (int entry = 0; entry < 9; entry++) begin
+    for (int entry = 0; entry < 3; entry++) begin
       next_type[entry] = SRC_REP;
       next_luma_base[entry] = '0;
       next_luma_mod[entry] = '0;
       next_chroma_base[entry] = '0;
       next_chroma_mod[entry] = '0;
     end
-    next_left_halo = '0;
-    next_left_reserved = 1'b0;
-    next_right_halo = '0;
-    next_right_reserved = 1'b0;
     left_region = (region == 2'd0) ? 2'd2 : region - 2'd1;
+    line_column = '0;
+    ring_slot = '0;
+    halo_base = {prep_band, 3'b000} - {3'b000, prep_band};
+    line_base = (prep_kind == PART_LINE_OWN) ? line_own : line_above;
 
-    for (int part = 0; part < 3; part++) begin
-      halo_base = {part_band[part], 3'b000} - {3'b000, part_band[part]};
+    // main
+    if (prep_kind == PART_INPUT) begin
+      next_type[0] = SRC_RING;
+      ring_source(ring_add(ring_base_slot, {1'b0, prep_band}), next_luma_base[0], next_luma_mod[0],
+                  next_chroma_base[0], next_chroma_mod[0]);
+    end else if (prep_kind != PART_REP) begin
+      next_type[0] = SRC_LINE;
+      line_source(line_add(line_base, {1'b0, col}), next_luma_base[0], next_chroma_base[0]);
+    end
 
-      // main
-      if (part_kind[part] == PART_INPUT) begin
-        next_type[part] = SRC_RING;
-        ring_source(ring_add(ring_base_slot, {1'b0, part_band[part]}), next_luma_base[part], next_luma_mod[part],
-                    next_chroma_base[part], next_chroma_mod[part]);
-      end else if (part_kind[part] != PART_REP) begin
-        next_type[part] = SRC_LINE;
-        line_slot = line_add((part_kind[part] == PART_LINE_OWN) ? line_own : line_above, {1'b0, col});
-        line_source(line_slot, next_luma_base[part], next_chroma_base[part]);
-      end
-
-      // left
-      if (part_kind[part] != PART_REP && !(first_ctu && stripe_id == 3'd0)) begin
-        if (first_ctu) begin
-          if (part_kind[part] == PART_INPUT) begin
-            next_type[3 + part] = SRC_HALO;
-            next_luma_base[3 + part] = halo_base;
-            next_chroma_base[3 + part] = halo_base + 8'd4;
-            next_left_halo = {1'b0, part_band[part]} + 6'd1;
-          end else begin
-            next_type[3 + part] = SRC_RESERVED;
-            next_luma_base[3 + part] = 8'd217;
-            next_chroma_base[3 + part] = 8'd221;
-            next_left_reserved = 1'b1;
-          end
-        end else if (part_kind[part] == PART_INPUT) begin
-          next_type[3 + part] = SRC_LEFT;
-          next_luma_base[3 + part] = {left_region, part_band[part], 1'b0};
-          next_chroma_base[3 + part] = {left_region, part_band[part], 1'b1};
+    // left
+    if (prep_kind != PART_REP && !(first_ctu && stripe_id == 3'd0)) begin
+      if (first_ctu) begin
+        if (prep_kind == PART_INPUT) begin
+          next_type[1] = SRC_HALO;
+          next_luma_base[1] = halo_base;
+          next_chroma_base[1] = halo_base + 8'd4;
         end else begin
-          next_type[3 + part] = SRC_LINE;
-          line_slot = line_add((part_kind[part] == PART_LINE_OWN) ? line_own : line_above, {1'b0, col - 4'd1});
-          line_source(line_slot, next_luma_base[3 + part], next_chroma_base[3 + part]);
+          next_type[1] = SRC_RESERVED;
+          next_luma_base[1] = 8'd217;
+          next_chroma_base[1] = 8'd221;
         end
+      end else if (prep_kind == PART_INPUT) begin
+        next_type[1] = SRC_LEFT;
+        next_luma_base[1] = {left_region, prep_band, 1'b0};
+        next_chroma_base[1] = {left_region, prep_band, 1'b1};
+      end else begin
+        next_type[1] = SRC_LINE;
+        line_column = {1'b0, col - 4'd1};
+        line_source(line_add(line_base, line_column), next_luma_base[1], next_chroma_base[1]);
       end
+    end
 
-      // right
-      if (part_kind[part] != PART_REP && !(last_ctu && stripe_id == 3'd5)) begin
-        if (last_ctu) begin
-          if (part_kind[part] == PART_INPUT) begin
-            next_type[6 + part] = SRC_HALO;
-            next_luma_base[6 + part] = halo_base;
-            next_chroma_base[6 + part] = halo_base + 8'd4;
-            next_right_halo = {1'b0, part_band[part]} + 6'd1;
-          end else begin
-            next_type[6 + part] = SRC_RESERVED;
-            next_luma_base[6 + part] = 8'd224;
-            next_chroma_base[6 + part] = 8'd228;
-            next_right_reserved = 1'b1;
-          end
-        end else if (part_kind[part] == PART_INPUT) begin
-          next_type[6 + part] = SRC_RING;
-          ring_source(ring_add(ring_add(ring_base_slot, {1'b0, ring_bands}), {1'b0, part_band[part]}),
-                      next_luma_base[6 + part], next_luma_mod[6 + part],
-                      next_chroma_base[6 + part], next_chroma_mod[6 + part]);
+    // right
+    if (prep_kind != PART_REP && !(last_ctu && stripe_id == 3'd5)) begin
+      if (last_ctu) begin
+        if (prep_kind == PART_INPUT) begin
+          next_type[2] = SRC_HALO;
+          next_luma_base[2] = halo_base;
+          next_chroma_base[2] = halo_base + 8'd4;
         end else begin
-          next_type[6 + part] = SRC_LINE;
-          line_slot = line_add((part_kind[part] == PART_LINE_OWN) ? line_own : line_above, {1'b0, col + 4'd1});
-          line_source(line_slot, next_luma_base[6 + part], next_chroma_base[6 + part]);
+          next_type[2] = SRC_RESERVED;
+          next_luma_base[2] = 8'd224;
+          next_chroma_base[2] = 8'd228;
         end
+      end else if (prep_kind == PART_INPUT) begin
+        next_type[2] = SRC_RING;
+        ring_slot = ring_add(ring_add(ring_base_slot, {1'b0, ring_bands}), {1'b0, prep_band});
+        ring_source(ring_slot, next_luma_base[2], next_luma_mod[2], next_chroma_base[2], next_chroma_mod[2]);
+      end else begin
+        next_type[2] = SRC_LINE;
+        line_column = {1'b0, col + 4'd1};
+        line_source(line_add(line_base, line_column), next_luma_base[2], next_chroma_base[2]);
       end
     end
   end
@@ -352,11 +345,27 @@ module alf_lb_sequencer (
   // band offered to the fetch engine
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
-      src_type <= next_type;
-      src_luma_base <= next_luma_base;
-      src_luma_mod <= next_luma_mod;
-      src_chroma_base <= next_chroma_base;
-      src_chroma_mod <= next_chroma_mod;
+      for (int entry = 0; entry < 3; entry++) begin
+        src_type[3 * entry + int'(prep)] <= next_type[entry];
+        src_luma_base[3 * entry + int'(prep)] <= next_luma_base[entry];
+        src_luma_mod[3 * entry + int'(prep)] <= next_luma_mod[entry];
+        src_chroma_base[3 * entry + int'(prep)] <= next_chroma_base[entry];
+        src_chroma_mod[3 * entry + int'(prep)] <= next_chroma_mod[entry];
+      end
+      if (prep == 2'd0) begin
+        left_halo_bands <= '0;
+        left_halo_reserved <= 1'b0;
+        right_halo_bands <= '0;
+        right_halo_reserved <= 1'b0;
+      end
+      if (prep_kind == PART_INPUT) begin
+        left_halo_bands <= {1'b0, prep_band} + 6'd1;
+        right_halo_bands <= {1'b0, prep_band} + 6'd1;
+      end
+      if (prep_kind == PART_LINE_ABOVE || prep_kind == PART_LINE_OWN) begin
+        left_halo_reserved <= 1'b1;
+        right_halo_reserved <= 1'b1;
+      end
       left_rep <= first_ctu && stripe_id == 3'd0;
       right_rep <= last_ctu && stripe_id == 3'd5;
       main_seq <= next_main_seq;
@@ -364,10 +373,6 @@ module alf_lb_sequencer (
       left_seq <= input_base - 8'd1;
       right_local <= !last_ctu;
       right_seq <= next_right_seq;
-      left_halo_bands <= next_left_halo;
-      left_halo_reserved <= next_left_reserved;
-      right_halo_bands <= next_right_halo;
-      right_halo_reserved <= next_right_reserved;
       band_ctu <= col;
       band_deferred <= kind != KIND_INPUT;
       band_vb_below <= kind == KIND_INPUT && vb && index == 5'd30;
@@ -436,6 +441,7 @@ module alf_lb_sequencer (
       kind <= KIND_INPUT;
       index <= '0;
       revisit <= 1'b0;
+      prep <= '0;
       band_valid <= 1'b0;
       ring_tail <= '0;
       line_tail <= '0;
@@ -489,8 +495,12 @@ module alf_lb_sequencer (
         end
 
         PREPARE: begin
-          band_valid <= 1'b1;
-          state <= OFFER;
+          prep <= prep + 2'd1;
+          if (prep == 2'd2) begin
+            prep <= '0;
+            band_valid <= 1'b1;
+            state <= OFFER;
+          end
         end
 
         OFFER: begin
