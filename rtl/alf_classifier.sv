@@ -21,25 +21,22 @@ module alf_classifier (
   };
   localparam logic [1:0] TRANSPOSE_TABLE [8] = '{2'd0, 2'd1, 2'd0, 2'd2, 2'd2, 2'd3, 2'd1, 2'd3};
 
-  logic [3:0][10:0] lap_h;
-  logic [3:0][10:0] lap_v;
-  logic [3:0][10:0] lap_d0;
-  logic [3:0][10:0] lap_d1;
+  logic [3:0][12:0] lap_h;
+  logic [3:0][12:0] lap_v;
+  logic [3:0][12:0] lap_d0;
+  logic [3:0][12:0] lap_d1;
   logic [3:0] slot_on;
-  logic [12:0] column_h;
-  logic [12:0] column_v;
-  logic [12:0] column_d0;
-  logic [12:0] column_d1;
+  logic column_zero;
   logic [15:0] part_h;
   logic [15:0] part_v;
   logic [15:0] part_d0;
   logic [15:0] part_d1;
   logic quad_start;
   logic quad_end;
-  logic [15:0] quad_h;
-  logic [15:0] quad_v;
-  logic [15:0] quad_d0;
-  logic [15:0] quad_d1;
+  logic [15:0] base_h;
+  logic [15:0] base_v;
+  logic [15:0] base_d0;
+  logic [15:0] base_d1;
   logic [15:0] acc_h;
   logic [15:0] acc_v;
   logic [15:0] acc_d0;
@@ -48,6 +45,8 @@ module alf_classifier (
   logic [15:0] prev_v;
   logic [15:0] prev_d0;
   logic [15:0] prev_d1;
+  logic [15:0] edge_v;
+  logic [15:0] edge_term;
   logic block_valid;
   logic [4:0] block_index;
   logic block_reduced;
@@ -55,17 +54,20 @@ module alf_classifier (
   logic [15:0] sum_v;
   logic [15:0] sum_d0;
   logic [15:0] sum_d1;
-  logic v_gt_h;
-  logic d0_gt_d1;
-  logic [31:0] product_hd0;
-  logic [31:0] product_hd1;
-  logic [31:0] product_vd0;
-  logic [31:0] product_vd1;
   logic [16:0] activity_sum;
   logic [17:0] activity_scaled;
   logic [2:0] activity_class;
-  logic [4:0] rank_block;
+  logic order_valid;
+  logic [4:0] order_block;
+  logic order_v_gt_h;
+  logic order_d0_gt_d1;
+  logic [15:0] order_hv_max;
+  logic [15:0] order_hv_min;
+  logic [15:0] order_d_max;
+  logic [15:0] order_d_min;
+  logic [2:0] order_activity;
   logic rank_valid;
+  logic [4:0] rank_block;
   logic rank_v_gt_h;
   logic rank_d0_gt_d1;
   logic [15:0] rank_hv_max;
@@ -85,10 +87,21 @@ module alf_classifier (
   logic [1:0] strength;
   logic [4:0] direction_offset;
 
-  function automatic logic [10:0] laplacian(input logic [9:0] centre, input logic [9:0] a, input logic [9:0] b);
-    logic signed [12:0] value;
-    value = {2'b00, centre, 1'b0} - {3'b000, a} - {3'b000, b};
-    laplacian = value[12] ? 11'(-value) : value[10:0];
+  function automatic logic [12:0] laplacian(input logic [9:0] centre, input logic [9:0] a, input logic [9:0] b);
+    laplacian = {2'b00, centre, 1'b0} - {3'b000, a} - {3'b000, b};
+  endfunction
+
+  // |v| summed as (v xor sign) plus the count of negative terms, so that no
+  // laplacian needs a carry chain of its own before the sum
+  function automatic logic [15:0] magnitude_sum(input logic [3:0][12:0] value, input logic [3:0] enable);
+    logic [15:0] total;
+    total = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (enable[s]) begin
+        total = total + 16'(value[s][10:0] ^ {11{value[s][12]}}) + 16'(value[s][12]);
+      end
+    end
+    magnitude_sum = total;
   endfunction
 
   // laplacians of one column; rows of the column's parity, -2..5 of the block
@@ -103,70 +116,47 @@ module alf_classifier (
     end
   end
 
-  // reduced window next to the virtual boundary
-  assign slot_on = {!window_bottom_cut, 1'b1, 1'b1, !window_top_cut};
-
-  always_comb begin
-    column_h = '0;
-    column_v = '0;
-    column_d0 = '0;
-    column_d1 = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (slot_on[s]) begin
-        column_h = column_h + 13'(lap_h[s]);
-        column_v = column_v + 13'(lap_v[s]);
-        column_d0 = column_d0 + 13'(lap_d0[s]);
-        column_d1 = column_d1 + 13'(lap_d1[s]);
-      end
-    end
-  end
-
   // a clamped west edge repeats column 0 in columns -3..-1; column -2 arrives
-  // before column 0, so its share (no horizontal gradient, the vertical one of
-  // column 0 in the other three) is added with column 0
-  always_comb begin
-    part_h = 16'(column_h);
-    part_v = 16'(column_v);
-    part_d0 = 16'(column_d0);
-    part_d1 = 16'(column_d1);
-    if (clamp_left && column_x == -9'sd2) begin
-      part_h = '0;
-      part_v = '0;
-      part_d0 = '0;
-      part_d1 = '0;
-    end else if (clamp_left && column_x == 9'sd0) begin
-      part_v = 16'(column_v) + 16'(column_v);
-      part_d0 = 16'(column_d0) + 16'(column_v);
-      part_d1 = 16'(column_d1) + 16'(column_v);
-    end
-  end
+  // before column 0, so it counts nothing, and its share (no horizontal
+  // gradient, the vertical one of column 0 in the other three) is added with column 1
+  assign column_zero = clamp_left && column_x == -9'sd2;
+
+  // reduced window next to the virtual boundary
+  assign slot_on = {4{!column_zero}} & {!window_bottom_cut, 1'b1, 1'b1, !window_top_cut};
+
+  assign edge_term = column_x == 9'sd1 ? edge_v : 16'd0;
+  assign part_h = magnitude_sum(lap_h, slot_on);
+  assign part_v = magnitude_sum(lap_v, slot_on) + edge_term;
+  assign part_d0 = magnitude_sum(lap_d0, slot_on) + edge_term;
+  assign part_d1 = magnitude_sum(lap_d1, slot_on) + edge_term;
 
   // sums over four columns; a block takes two of them
   assign quad_start = column_x[1:0] == 2'b10;
   assign quad_end = column_x[1:0] == 2'b01;
-  assign quad_h = (quad_start ? 16'd0 : acc_h) + part_h;
-  assign quad_v = (quad_start ? 16'd0 : acc_v) + part_v;
-  assign quad_d0 = (quad_start ? 16'd0 : acc_d0) + part_d0;
-  assign quad_d1 = (quad_start ? 16'd0 : acc_d1) + part_d1;
+  assign base_h = quad_start ? 16'd0 : acc_h;
+  assign base_v = quad_start ? 16'd0 : acc_v;
+  assign base_d0 = quad_start ? 16'd0 : acc_d0;
+  assign base_d1 = quad_start ? 16'd0 : acc_d1;
 
   always_ff @(posedge clk) begin
     if (column_valid) begin
-      acc_h <= quad_h;
-      acc_v <= quad_v;
-      acc_d0 <= quad_d0;
-      acc_d1 <= quad_d1;
+      acc_h <= base_h + part_h;
+      acc_v <= base_v + part_v;
+      acc_d0 <= base_d0 + part_d0;
+      acc_d1 <= base_d1 + part_d1;
       if (quad_end) begin
-        prev_h <= quad_h;
-        prev_v <= quad_v;
-        prev_d0 <= quad_d0;
-        prev_d1 <= quad_d1;
+        prev_h <= base_h + part_h;
+        prev_v <= base_v + part_v;
+        prev_d0 <= base_d0 + part_d0;
+        prev_d1 <= base_d1 + part_d1;
       end
-      sum_h <= prev_h + quad_h;
-      sum_v <= prev_v + quad_v;
-      sum_d0 <= prev_d0 + quad_d0;
-      sum_d1 <= prev_d1 + quad_d1;
+      sum_h <= prev_h + base_h + part_h;
+      sum_v <= prev_v + base_v + part_v;
+      sum_d0 <= prev_d0 + base_d0 + part_d0;
+      sum_d1 <= prev_d1 + base_d1 + part_d1;
       block_index <= 5'((column_x >>> 2) - 9'sd1);
       block_reduced <= window_top_cut | window_bottom_cut;
+      edge_v <= clamp_left ? magnitude_sum(lap_v, slot_on) : 16'd0;
     end
   end
 
@@ -178,38 +168,47 @@ module alf_classifier (
     end
   end
 
-  // cross products and activity
-  assign product_hd0 = sum_h * sum_d0;
-  assign product_hd1 = sum_h * sum_d1;
-  assign product_vd0 = sum_v * sum_d0;
-  assign product_vd1 = sum_v * sum_d1;
-  assign v_gt_h = sum_v > sum_h;
-  assign d0_gt_d1 = sum_d0 > sum_d1;
-
+  // ordering and activity
   assign activity_sum = {1'b0, sum_v} + {1'b0, sum_h};
   assign activity_scaled = block_reduced ? (({1'b0, activity_sum} + {activity_sum, 1'b0}) >> 9) : 18'(activity_sum >> 8);
   assign activity_class = activity_scaled > 18'd15 ? ACTIVITY_TABLE[15] : ACTIVITY_TABLE[activity_scaled[3:0]];
 
   always_ff @(posedge clk) begin
     if (block_valid) begin
-      rank_block <= block_index;
-      rank_v_gt_h <= v_gt_h;
-      rank_d0_gt_d1 <= d0_gt_d1;
-      rank_hv_max <= v_gt_h ? sum_v : sum_h;
-      rank_hv_min <= v_gt_h ? sum_h : sum_v;
-      rank_d_max <= d0_gt_d1 ? sum_d0 : sum_d1;
-      rank_d_min <= d0_gt_d1 ? sum_d1 : sum_d0;
-      rank_d_cross <= d0_gt_d1 ? (v_gt_h ? product_hd0 : product_vd0) : (v_gt_h ? product_hd1 : product_vd1);
-      rank_hv_cross <= v_gt_h ? (d0_gt_d1 ? product_vd1 : product_vd0) : (d0_gt_d1 ? product_hd1 : product_hd0);
-      rank_activity <= activity_class;
+      order_block <= block_index;
+      order_v_gt_h <= sum_v > sum_h;
+      order_d0_gt_d1 <= sum_d0 > sum_d1;
+      order_hv_max <= sum_v > sum_h ? sum_v : sum_h;
+      order_hv_min <= sum_v > sum_h ? sum_h : sum_v;
+      order_d_max <= sum_d0 > sum_d1 ? sum_d0 : sum_d1;
+      order_d_min <= sum_d0 > sum_d1 ? sum_d1 : sum_d0;
+      order_activity <= activity_class;
+    end
+  end
+
+  // cross products
+  always_ff @(posedge clk) begin
+    if (order_valid) begin
+      rank_block <= order_block;
+      rank_v_gt_h <= order_v_gt_h;
+      rank_d0_gt_d1 <= order_d0_gt_d1;
+      rank_hv_max <= order_hv_max;
+      rank_hv_min <= order_hv_min;
+      rank_d_max <= order_d_max;
+      rank_d_min <= order_d_min;
+      rank_d_cross <= order_d_max * order_hv_min;
+      rank_hv_cross <= order_hv_max * order_d_min;
+      rank_activity <= order_activity;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      order_valid <= 1'b0;
       rank_valid <= 1'b0;
     end else begin
-      rank_valid <= block_valid;
+      order_valid <= block_valid;
+      rank_valid <= order_valid;
     end
   end
 
@@ -246,6 +245,6 @@ module alf_classifier (
   assign class_block = rank_block;
   assign class_index = {2'b00, rank_activity} + direction_offset;
   assign transpose = TRANSPOSE_TABLE[{dir1, dir2[1]}];
-  assign busy = block_valid | rank_valid;
+  assign busy = block_valid | order_valid | rank_valid;
 
 endmodule

@@ -39,7 +39,7 @@ module alf_window (
 
   localparam int LANES = LUMA_LANES;
   localparam int LUMA_PHASES = 4 / LANES;
-  localparam int ALIGN_STAGES = LANES - 1;
+  localparam int ALIGN_STAGES = (LANES == 2) ? 2 : 0;
   localparam int LUMA_DEPTH = 5 + ALIGN_STAGES;
   localparam int CHROMA_DEPTH = 5;
   localparam int FILTER_CENTRE = WINDOW_LAG_COLUMNS + 3;
@@ -108,11 +108,19 @@ module alf_window (
   logic luma_right_fill;
   luma_column_t luma_entry;
   luma_column_t luma_column [12];
+  luma_column_t luma_head [2];
+  luma_column_t luma_body [2:11];
+  logic luma_head_clk;
+  logic luma_body_clk;
+  logic chroma_head_clk;
+  logic chroma_body_clk;
   logic chroma_beat;
   logic chroma_left_fill;
   logic chroma_right_fill;
   chroma_column_t chroma_entry;
   chroma_column_t chroma_column [5];
+  chroma_column_t chroma_head;
+  chroma_column_t chroma_body [1:4];
 
   logic luma_on;
   logic classify;
@@ -261,26 +269,50 @@ module alf_window (
   // columns that arrived before the band's flags are clamped again then
   assign luma_right_fill = clamp_right && column_x >= 9'sd128;
   assign luma_left_fill = clamp_left && column_x == 9'sd0;
-  assign luma_entry = luma_right_fill ? luma_column[0] : clamp_luma(col_luma, clamp_top, clamp_bottom);
+  assign luma_entry = luma_right_fill ? luma_head[0] : clamp_luma(col_luma, clamp_top, clamp_bottom);
 
-  always_ff @(posedge clk) begin
+  // the column registers are clocked only when they move or are clamped again
+  alf_clock_gate u_gate_luma_head (
+    .clk(clk),
+    .enable(col_valid || flags_new || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(luma_head_clk)
+  );
+
+  alf_clock_gate u_gate_luma_body (
+    .clk(clk),
+    .enable(col_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(luma_body_clk)
+  );
+
+  always_ff @(posedge luma_head_clk) begin
     if (col_valid) begin
-      luma_column[0] <= luma_entry;
+      luma_head[0] <= luma_entry;
       if (luma_left_fill) begin
-        luma_column[1] <= luma_entry;
-        luma_column[2] <= luma_entry;
-        luma_column[3] <= luma_entry;
+        luma_head[1] <= luma_entry;
+      end else if (flags_new) begin
+        luma_head[1] <= clamp_luma(luma_head[0], clamp_top, clamp_bottom);
       end else begin
-        luma_column[1] <= flags_new ? clamp_luma(luma_column[0], clamp_top, clamp_bottom) : luma_column[0];
-        luma_column[2] <= luma_column[1];
-        luma_column[3] <= luma_column[2];
+        luma_head[1] <= luma_head[0];
       end
-      for (int k = 4; k < 12; k++) begin
-        luma_column[k] <= luma_column[k - 1];
-      end
-    end else if (flags_new) begin
-      luma_column[0] <= clamp_luma(luma_column[0], clamp_top, clamp_bottom);
-      luma_column[1] <= clamp_luma(luma_column[1], clamp_top, clamp_bottom);
+    end else begin
+      luma_head[0] <= clamp_luma(luma_head[0], clamp_top, clamp_bottom);
+      luma_head[1] <= clamp_luma(luma_head[1], clamp_top, clamp_bottom);
+    end
+  end
+
+  always_ff @(posedge luma_body_clk) begin
+    luma_body[2] <= luma_left_fill ? luma_entry : luma_head[1];
+    luma_body[3] <= luma_left_fill ? luma_entry : luma_body[2];
+    for (int k = 4; k < 12; k++) begin
+      luma_body[k] <= luma_body[k - 1];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      luma_column[k] = k < 2 ? luma_head[k] : luma_body[k];
     end
   end
 
@@ -288,22 +320,42 @@ module alf_window (
   assign chroma_beat = col_valid && col_chroma_valid;
   assign chroma_right_fill = clamp_right && column_x >= 9'sd129;
   assign chroma_left_fill = clamp_left && column_x == 9'sd1;
-  assign chroma_entry = chroma_right_fill ? chroma_column[0] : clamp_chroma(col_chroma, clamp_top, clamp_bottom);
+  assign chroma_entry = chroma_right_fill ? chroma_head : clamp_chroma(col_chroma, clamp_top, clamp_bottom);
 
-  always_ff @(posedge clk) begin
-    if (chroma_beat) begin
-      chroma_column[0] <= chroma_entry;
-      if (chroma_left_fill) begin
-        chroma_column[1] <= chroma_entry;
-        chroma_column[2] <= chroma_entry;
-      end else begin
-        chroma_column[1] <= flags_new ? clamp_chroma(chroma_column[0], clamp_top, clamp_bottom) : chroma_column[0];
-        chroma_column[2] <= chroma_column[1];
-      end
-      chroma_column[3] <= chroma_column[2];
-      chroma_column[4] <= chroma_column[3];
-    end else if (flags_new) begin
-      chroma_column[0] <= clamp_chroma(chroma_column[0], clamp_top, clamp_bottom);
+  alf_clock_gate u_gate_chroma_head (
+    .clk(clk),
+    .enable(chroma_beat || flags_new || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(chroma_head_clk)
+  );
+
+  alf_clock_gate u_gate_chroma_body (
+    .clk(clk),
+    .enable(chroma_beat || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(chroma_body_clk)
+  );
+
+  always_ff @(posedge chroma_head_clk) begin
+    chroma_head <= chroma_beat ? chroma_entry : clamp_chroma(chroma_head, clamp_top, clamp_bottom);
+  end
+
+  always_ff @(posedge chroma_body_clk) begin
+    if (chroma_left_fill) begin
+      chroma_body[1] <= chroma_entry;
+      chroma_body[2] <= chroma_entry;
+    end else begin
+      chroma_body[1] <= flags_new ? clamp_chroma(chroma_head, clamp_top, clamp_bottom) : chroma_head;
+      chroma_body[2] <= chroma_body[1];
+    end
+    chroma_body[3] <= chroma_body[2];
+    chroma_body[4] <= chroma_body[3];
+  end
+
+  always_comb begin
+    chroma_column[0] = chroma_head;
+    for (int k = 1; k < 5; k++) begin
+      chroma_column[k] = chroma_body[k];
     end
   end
 
