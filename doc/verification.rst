@@ -125,6 +125,7 @@ case              stripe pictures  ``H``             content
 ``many_pictures`` 3      12        8                 picture numbers 3 to 7, 0 to 6, so that numbers wrap and repeat
 ``workload``      4      2         64                uniform random samples
 ``flat``          1      1         16                only CC-ALF enabled
+``h256``          4      1         256               two full CTU rows, so the last row's deferred rows close each CTU of the last processing row; luma off in one CTB and Cb in another
 ================= ====== ========= ================= ===========================================================================
 
 ``python3 -m pytest model/test_cases.py`` (about 15 seconds) decodes the six streams of every case as the interface defines the packets, without the generator's code, and checks the counts in ``meta.hex``, the ``pix``, ``cfg`` and halo files against the decoded streams, the output order against a sort key of processing row, CTU, band, column and row, and every ``luma.hex`` and ``chroma.hex`` value against ``fs.hex``. For ``basic``, ``flat`` and ``many_pictures`` it filters the decoded pictures again and compares every ``fs.hex`` beat. The larger cases are not filtered again there. Each check was seen to fail once on a deliberately damaged case file.

@@ -103,6 +103,15 @@ def case_h224(generator):
     return 2, 0, [make_picture(generator, 2, 224, 2)]
 
 
+def case_h256(generator):
+    # two full CTU rows: the last one keeps its virtual boundary and its
+    # deferred rows follow each CTU's own bands
+    picture = make_picture(generator, 2, 256, 4)
+    picture.sets[1][8].luma_on = False
+    picture.sets[1][9].cb_on = False
+    return 2, 4, [picture]
+
+
 def case_heights(generator):
     return 2, 5, [make_picture(generator, 2, height, number)
                   for height, number in ((16, 5), (136, 6), (24, 7))]
@@ -147,6 +156,7 @@ CASES = {
     "many_pictures": case_many_pictures,
     "workload": case_workload,
     "flat": case_flat,
+    "h256": case_h256,
 }
 
 

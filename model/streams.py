@@ -64,6 +64,17 @@ def processing_rows(height):
     return result
 
 
+def output_bands(height):
+    # band tops of each processing row in output order; the deferred rows of a
+    # last CTU row of 128 rows are a last band of each CTU of the row before
+    rows = processing_rows(height)
+    result = [list(range(first, last + 1, 4)) for first, last in rows]
+    if ctu_height(height, ctu_rows(height) - 1) == CTB_SIZE:
+        final = result.pop()
+        result[-1].extend(final)
+    return result
+
+
 # one CTU on its stream
 
 def ctu_sample_beats(picture, ctus_per_stripe, stripe, row, column):
@@ -176,9 +187,9 @@ def luma_output(pictures, filtered, ctus_per_stripe, stripe):
     result = []
     x_base = stripe * ctus_per_stripe * CTB_SIZE
     for picture, (luma, _, _) in zip(pictures, filtered):
-        for first, last in processing_rows(picture.height):
+        for band_tops in output_bands(picture.height):
             for column in range(ctus_per_stripe):
-                for band_top in range(first, last + 1, 4):
+                for band_top in band_tops:
                     for x in range(column * CTB_SIZE, (column + 1) * CTB_SIZE):
                         for y in range(band_top, band_top + 4):
                             result.append((picture.number & 7, y, x, luma[y][x_base + x]))
@@ -190,9 +201,9 @@ def chroma_output(pictures, filtered, ctus_per_stripe, stripe):
     result = []
     xc_base = stripe * ctus_per_stripe * CTB_SIZE // 2
     for picture, (_, cb, cr) in zip(pictures, filtered):
-        for first, last in processing_rows(picture.height):
+        for band_tops in output_bands(picture.height):
             for column in range(ctus_per_stripe):
-                for band_top in range(first, last + 1, 4):
+                for band_top in band_tops:
                     yc = band_top // 2
                     for xc in range(column * CTB_SIZE // 2, (column + 1) * CTB_SIZE // 2):
                         for y, plane, component in ((yc, cb, 0), (yc, cr, 1), (yc + 1, cb, 0), (yc + 1, cr, 1)):

@@ -168,13 +168,24 @@ def test_output_order(case):
         picture_index += [index] * (picture.height * 128 * s)
     luma = [(field(v, 36, 34), field(v, 33, 21), field(v, 20, 10)) for v in files["luma"]]
     assert len(luma) == len(picture_index)
-    keyed = [(picture_index[n], (y + 4) // 128, x // 128, (y + 4) // 4, x, y) for n, (_, y, x) in enumerate(luma)]
+    heights = []
+    for picture in pictures:
+        heights += [picture.height] * (picture.height * 128 * s)
+
+    def processing_row(n, y):
+        # the deferred rows of a last CTU row of 128 rows close the processing row above
+        row = (y + 4) // 128
+        if heights[n] % 128 == 0 and y >= heights[n] - 4:
+            row -= 1
+        return row
+
+    keyed = [(picture_index[n], processing_row(n, y), x // 128, (y + 4) // 4, x, y) for n, (_, y, x) in enumerate(luma)]
     assert keyed == sorted(keyed)
     assert len(set(keyed)) == len(keyed)
 
     chroma = [(field(v, 33, 32), field(v, 31, 20), field(v, 19, 10)) for v in files["chroma"]]
     assert len(chroma) == len(picture_index) // 2
-    keyed = [(picture_index[2 * n], (2 * y + 4) // 128, x // 64, (2 * y + 4) // 4, x, y % 2, cr)
+    keyed = [(picture_index[2 * n], processing_row(2 * n, 2 * y), x // 64, (2 * y + 4) // 4, x, y % 2, cr)
              for n, (cr, y, x) in enumerate(chroma)]
     assert keyed == sorted(keyed)
     assert len(set(keyed)) == len(keyed)
