@@ -64,7 +64,7 @@
       "+test=flat +case=flat",
       "+test=many_pictures +case=many_pictures",
       "+test=stalls +case=pads +seed=1",
-      "+test=hold_long +case=h224 +seed=2",
+      "+test=hold_long +case=h256 +seed=2",
       "+test=halo_wait +case=vb_sets",
       "+test=max_rate +case=workload",
       "+test=reset +case=basic +seed=3"

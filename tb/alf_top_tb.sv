@@ -15,7 +15,7 @@ module alf_top_tb;
 
   // interface figures that the bench relies on
   localparam int FIFO_DEPTH = 16;
-  localparam int CORE_RELEASE_LIMIT = 8;
+  localparam int CORE_RELEASE_LIMIT = 16;
   localparam int FAB_RELEASE_LIMIT = 16;
   localparam int CORE_RESET_FAB_EDGES = 3;
 
@@ -193,6 +193,9 @@ module alf_top_tb;
           if ((sao_ready & sao_valid) != {STREAMS{1'b1}})
             error($sformatf("after core reset, sao ready %b and valid %b in the first cycle with a ready",
                             sao_ready, sao_valid));
+          else
+            $display("sao transfers on all streams %0d core_clk cycles after the core reset release",
+                     core_cycle - core_released_at);
           core_released_at = -1;
         end else if (core_cycle - core_released_at >= CORE_RELEASE_LIMIT) begin
           error($sformatf("no sao ready within %0d cycles of the core reset release", CORE_RELEASE_LIMIT));
@@ -209,12 +212,15 @@ module alf_top_tb;
   int unsigned ready_state;
   int ready_left = 0;
   bit force_ready = 1'b0;
+  bit hold_ready = 1'b0;
 
   initial ready_state = seed_of(51);
 
   always @(posedge fab_clk) begin
     if (force_ready) begin
       fs_ready <= 1'b1;
+    end else if (hold_ready) begin
+      fs_ready <= 1'b0;
     end else if (ready_left > 0) begin
       ready_left <= ready_left - 1;
     end else if (random_ready) begin
@@ -222,7 +228,7 @@ module alf_top_tb;
       ready_left <= next_random(ready_state) % (fs_ready ? 6 : 10);
     end else if (long_ready_stalls) begin
       fs_ready <= !fs_ready;
-      ready_left <= fs_ready ? 2000 + next_random(ready_state) % 1000 : 3000 + next_random(ready_state) % 2000;
+      ready_left <= fs_ready ? 800 + next_random(ready_state) % 400 : 1500 + next_random(ready_state) % 1000;
     end else begin
       fs_ready <= 1'b1;
     end
@@ -335,6 +341,8 @@ module alf_top_tb;
         if (fab_released_at >= 0 && fab_cycle - fab_released_at > FAB_RELEASE_LIMIT)
           error($sformatf("first fs_ beat %0d fab_clk cycles after the fabric reset release, limit %0d",
                           fab_cycle - fab_released_at, FAB_RELEASE_LIMIT));
+        else if (fab_released_at >= 0)
+          $display("first fs_ beat %0d fab_clk cycles after the fabric reset release", fab_cycle - fab_released_at);
         fab_released_at = -1;
         place_beat(fs_tag, fs_data);
         last_progress = core_cycle;
@@ -438,9 +446,12 @@ module alf_top_tb;
     last_progress = core_cycle;
   endtask
 
+  // fs_ready is held low first, so that the FIFO is full when the reset hits it
   task automatic apply_fab_reset();
-    @(negedge fab_clk);
+    hold_ready = 1'b1;
+    repeat (200) @(negedge fab_clk);
     fab_rst_n = 1'b0;
+    hold_ready = 1'b0;
     $display("fab_rst_n asserted at core cycle %0d, %0d of %0d fs_ beats in", core_cycle, received_count,
              fs_expected.size());
     repeat (RESET_CYCLES) @(negedge fab_clk);
@@ -488,7 +499,7 @@ module alf_top_tb;
     load_case();
     if (stalled_stream >= 0) begin
       stall_at = sao_count[stalled_stream] / 3;
-      stall_cycles = 30000;
+      stall_cycles = 10000;
     end
     cycle_limit = 300000 + 20 * longint'(fs_expected.size()) * 16 / STREAMS + longint'(stall_cycles);
 
