@@ -184,6 +184,84 @@ def expected_output(number, height, ctus, stripe, luma, cb, cr):
     return luma_out, chroma_out
 
 
+# case folders: the stripe's picture rebuilt from its pix_, halo_ and cfg_ beats
+
+def ctu_input_bands(height, row):
+    return -(-min(CTB_SIZE, height - CTB_SIZE * row) // 4)
+
+
+def put_sample_beat(view, beat, top, x, xc):
+    if (beat >> 45) & 1:
+        for component in range(2):
+            for i in range(2):
+                view.chroma[component][(top // 2 + i, xc)] = (beat >> (20 * component + 10 * i)) & 1023
+    else:
+        for i in range(4):
+            view.luma[(top + i, x)] = (beat >> (10 * i)) & 1023
+
+
+def read_case(folder):
+    meta = read_hex(folder / "meta.hex")
+    ctus, stripe = meta[0], meta[1]
+    cfg = read_hex(folder / "cfg.hex")
+    pix = read_hex(folder / "pix.hex")
+    halo = {"w": read_hex(folder / "halo_w.hex"), "e": read_hex(folder / "halo_e.hex")}
+
+    views = []
+    for entry in cfg:
+        address, data = entry >> 64, entry & ((1 << 64) - 1)
+        if address == 0x80:
+            number, height = data & 7, (data >> 7) & 8191
+            row, column = (data >> 20) & 63, (data >> 26) & 15
+            if row == 0 and column == 0:
+                views.append(StripeView(number, ctus, height, stripe))
+            current = [[0] * SET_WORDS, [0] * SET_WORDS]
+            views[-1].sets[(row, column)] = current
+        elif address < ABOVE_BASE + SET_WORDS:
+            current[address >= ABOVE_BASE][address % ABOVE_BASE] = data
+
+    position = 0
+    for view in views:
+        for row in range(ctu_rows(view.height)):
+            for c in range(ctus):
+                for band in range(ctu_input_bands(view.height, row)):
+                    top = CTB_SIZE * row + 4 * band
+                    for m in range(CTB_SIZE // 2):
+                        for k, (x, xc) in enumerate(((2 * m, None), (2 * m + 1, None), (None, m))):
+                            put_sample_beat(view, pix[position + k], top, CTB_SIZE * c + (x or 0),
+                                            CTB_SIZE // 2 * c + (xc or 0))
+                        position += 3
+
+    # halo beats in the neighbour's stream order
+    order = {"w": ((-3, None), (None, -2), (-2, None), (-1, None), (None, -1)),
+             "e": ((0, None), (1, None), (None, 0), (2, None), (None, 1))}
+    for side in ("w", "e"):
+        if (side == "w" and stripe == 0) or (side == "e" and stripe == STRIPES - 1):
+            continue
+        position = 0
+        for view in views:
+            base, base_c = (0, 0) if side == "w" else (ctus * CTB_SIZE, ctus * CTB_SIZE // 2)
+            for row in range(ctu_rows(view.height)):
+                for band in range(ctu_input_bands(view.height, row)):
+                    top = CTB_SIZE * row + 4 * band
+                    for k, (x, xc) in enumerate(order[side]):
+                        put_sample_beat(view, halo[side][position + k], top, base + (x or 0),
+                                        base_c + (xc or 0))
+                    position += 5
+    return views
+
+
+def make_from_case(folder):
+    beats, words = [], []
+    slot = 0
+    views = read_case(folder)
+    for view in views:
+        more_beats, more_words, slot = column_beats(view, slot)
+        beats += more_beats
+        words += more_words
+    return beats, words, read_hex(folder / "luma.hex"), read_hex(folder / "chroma.hex"), views[0].stripe
+
+
 # random pictures through the model
 
 def random_set(generator, flags):
@@ -242,6 +320,7 @@ def make_random(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder for the bench's files")
+    parser.add_argument("--case", type=pathlib.Path, help="case folder to take instead of a random picture")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--ctus", type=int, default=2, help="CTUs per stripe")
     parser.add_argument("--stripe", type=int, default=1)
@@ -251,7 +330,10 @@ def main():
     parser.add_argument("--texture", choices=("noise", "ramps"), default="ramps")
     arguments = parser.parse_args()
 
-    beats, words, luma_out, chroma_out = make_random(arguments)
+    if arguments.case:
+        beats, words, luma_out, chroma_out, arguments.stripe = make_from_case(arguments.case)
+    else:
+        beats, words, luma_out, chroma_out = make_random(arguments)
     arguments.out.mkdir(parents=True, exist_ok=True)
     write_hex(arguments.out / "beats.hex", beats, (BEAT_BITS + 3) // 4)
     write_hex(arguments.out / "sets.hex", [word for memory in words for word in memory], 16)
