@@ -67,7 +67,7 @@
       "+test=hold_long +case=h256 +seed=2",
       "+test=halo_wait +case=vb_sets",
       "+test=max_rate +case=workload",
-      "+test=reset +case=basic +seed=3"
+      "+test=reset +case=vb_sets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

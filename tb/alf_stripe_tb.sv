@@ -204,6 +204,7 @@ module alf_stripe_tb;
 
   // output checks
   int low_edges = 0;
+  int high_edges = 0;
   bit hold_seen = 1'b0;
   int luma_after_hold = 0;
   int chroma_after_hold = 0;
@@ -277,12 +278,18 @@ module alf_stripe_tb;
         chroma_index = 0;
         rate_start = -1;
         rate_end = -1;
-        if (check_first_cycle && pix_count > 0 && !(pix_valid && pix_ready))
-          error($sformatf("no pix_ transfer in the first cycle after reset (valid %b ready %b)", pix_valid, pix_ready));
-        if (check_first_cycle && cfg_count > 0 && !(cfg_valid && cfg_ready))
-          error($sformatf("no cfg_ transfer in the first cycle after reset (valid %b ready %b)", cfg_valid, cfg_ready));
+        high_edges = 0;
       end
       low_edges = 0;
+      high_edges++;
+
+      // the reset ends at the first edge that samples rst_n high, and the first cycle after it ends at the next
+      if (check_first_cycle && high_edges == 2) begin
+        if (pix_count > 0 && !(pix_valid && pix_ready))
+          error($sformatf("no pix_ transfer in the first cycle after reset (valid %b ready %b)", pix_valid, pix_ready));
+        if (cfg_count > 0 && !(cfg_valid && cfg_ready))
+          error($sformatf("no cfg_ transfer in the first cycle after reset (valid %b ready %b)", cfg_valid, cfg_ready));
+      end
     end
 
     if (rst_n) begin
