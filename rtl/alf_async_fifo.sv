@@ -107,7 +107,7 @@ module alf_async_fifo #(
 
     alf_clock_gate u_gate (
       .clk(wr_clk),
-      .enable((write && write_count_q[ADDR-1:0] == ADDR'(index)) || !write_reset_n),
+      .enable((write && write_count_q[ADDR-1:0] == ADDR'(index)) || !wr_rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

@@ -1,0 +1,270 @@
+Top
+===
+
+``alf_top`` holds the six partitions and everything between them and the ports: one stream decoder for each input stream, the register slices of the spine, the output merge with its FIFO to ``fab_clk``, and the reset synchronizers and pipelines. All of it sits in the spine between the two rows of partitions. The ports and beats are those of the interface document, and the floorplan, clocks and resets those of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - module
+     - function
+   * - ``alf_top``
+     - partitions ``u_stripe_0`` to ``u_stripe_5``, links, resets, scan ports
+   * - ``alf_stream_rx``
+     - input slice, beat decode, configuration writes, halo taps
+   * - ``alf_spine_slice``
+     - register slice of a valid/ready link, with a skid register
+   * - ``alf_spine_pipe``
+     - register slice of a valid-only link
+   * - ``alf_top_slice_chain``, ``alf_top_pipe_chain``
+     - a chain of slices, its length a parameter
+   * - ``alf_output_merge``
+     - sample buffers, packers, arbiter and FIFO
+   * - ``alf_sample_buffer``
+     - 16 + R samples of one stripe and component, with the tags of their blocks
+   * - ``alf_packer``
+     - order of a block's samples in ``fs_data``, and the ``fs_tag`` fields
+   * - ``alf_rr_arbiter``
+     - round robin over the 18 buffers
+   * - ``alf_async_fifo``
+     - Gray-pointer FIFO from ``core_clk`` to ``fab_clk``, with the ``fs_`` port registers
+   * - ``alf_reset_sync``
+     - reset synchronizer, asserted at once and released on the clock
+   * - ``alf_reset_pipe``
+     - registers that carry a synchronized reset along the spine
+   * - ``alf_sync``
+     - two-flop synchronizer of a level
+
+Stream decode
+-------------
+
+Each stream enters a two-entry slice and is decoded at its head. A picture head updates the picture number, ``S`` and ``H`` that the next CTU head carries. A CTU head becomes the ``cfg_`` write at ``0x80``. A sample beat goes to ``pix_`` and, at the stripe's edges, to the neighbours' halo links. The beat leaves the head only when every destination it needs has taken it, and a flag for each destination keeps a beat from being delivered twice while another destination waits.
+
+Set words may arrive in any order, so the first half of every word has to be kept until its partner comes. Up to 110 halves can wait at once, 3,520 bits for each stream, which is more than the top's cell budget allows in registers. Each decoder therefore keeps the waiting halves in a 128 x 64 macro (``alf_sram_128x64``) at the word's configuration address, and bit 32 of an entry flags a waiting half. A set word reads its entry in one cycle. In the next it either stores itself with the flag or, if its partner waits, sends the completed word to ``cfg_`` and clears the flag. Set words thus take two cycles each, about 440 cycles for a CTU against about 17,800 cycles of filtering. The flags start unknown, so after a reset the decoder clears all 128 entries (128 cycles) before it takes the first set word. A read is issued only when the configuration register will be free in the next cycle, so a completed word never waits.
+
+Halo beats are the sample beats at these places of a band, with bit 44 set in band 31 of the CTU. Band 31 exists only in a CTU of 128 rows, and every such CTU row has a virtual boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - copy
+     - CTU
+     - beats of the band (0 to 191)
+     - destination
+   * - luma 0, luma 1, chroma 0, luma 2, chroma 1
+     - column 0
+     - 0, 1, 2, 3, 5
+     - ``halo_e_`` of stripe ``k-1``
+   * - luma 125, chroma 62, luma 126, luma 127, chroma 63
+     - column ``S-1``
+     - 187 to 191
+     - ``halo_w_`` of stripe ``k+1``
+
+Stripe 0 has no west copy and stripe 5 no east copy. The ``halo_w_`` of stripe 0 and the ``halo_e_`` of stripe 5 are tied off.
+
+Spine links
+-----------
+
+No wire between two registers of a link is longer than 270 um. Distances are Manhattan, from the partition pin centres at x = 124, 382 and 640 um on the spine edges, with the spine's registers on its centre line, 20 um from either edge. The ``sao_`` ports are at x = 0 and the merge's registers at about x = 740 um. A link of length ``d`` needs ``ceil(d / 270) - 1`` registers between its end registers. The decoder drives ``pix_`` and the halo links straight from its input slice, so that slice counts as one of the registers on those paths and is placed within 270 um of every pin it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 14 34
+
+   * - link
+     - from, to
+     - stripes
+     - length (um)
+     - slices in the link
+   * - ``sao_``
+     - port, decoder input slice
+     - 0, 5
+     - 144
+     - 0, the decoder's slice is at the pin
+   * - ``sao_``
+     - port, decoder input slice
+     - 1, 4
+     - 402
+     - 1 at the pin, the decoder's slice at about x = 190
+   * - ``sao_``
+     - port, decoder input slice
+     - 2, 3
+     - 660
+     - 2 (at the pin and at about x = 210), the decoder's slice at about x = 420
+   * - ``pix_``
+     - decoder, partition
+     - all
+     - under 270
+     - 0
+   * - ``cfg_``
+     - decoder, partition
+     - all
+     - under 270
+     - 0 beyond the decoder's configuration register
+   * - halo east
+     - stripe 0 to 1, 1 to 2
+     - 0, 1
+     - 402, 469
+     - 1
+   * - halo east
+     - stripe 2 to 3, 3 to 4, 4 to 5
+     - 2, 3, 4
+     - 233, 65, 87
+     - 0
+   * - halo west
+     - stripe 1 to 0, 2 to 1, 3 to 2
+     - 1, 2, 3
+     - 87, 65, 233
+     - 0
+   * - halo west
+     - stripe 4 to 3, 5 to 4
+     - 4, 5
+     - 469, 402
+     - 1
+   * - ``out_``, ``out_hold``
+     - partition, merge
+     - 0, 5
+     - 636
+     - 2
+   * - ``out_``, ``out_hold``
+     - partition, merge
+     - 1, 4
+     - 378
+     - 1
+   * - ``out_``, ``out_hold``
+     - partition, merge
+     - 2, 3
+     - 120
+     - 0
+
+The counts are written out in ``alf_top`` for each link (``SAO_SLICES``, ``PIX_SLICES``, ``CFG_SLICES``, ``HALO_WEST_SLICES``, ``HALO_EAST_SLICES``, ``OUT_SLICES``, ``HOLD_SLICES``) and passed to the chain instances. Valid/ready links use ``alf_spine_slice``, whose ready is a register, and ``out_`` and ``out_hold`` use ``alf_spine_pipe``. The last ``out_`` slice, or the partition's own output register for stripes 2 and 3, feeds the merge's buffers directly.
+
+Output merge
+------------
+
+For each stripe and component the merge has a sample buffer of 16 + R entries (of ``LUMA_LANES`` samples for luma). Samples enter at the tail in the partition's order, and the 16 oldest always form the next block, a 4 x 4 luma block column by column or an 8 x 2 Cb or Cr block. The packer reorders them into ``fs_data``. When the arbiter takes the block, every entry moves 16 samples towards the head. The tag of each block (picture number, block row and block column) is taken from the block's first sample and kept in a slot of its own. ``out_hold`` of a stripe is a register that is high while any of its three buffers holds more than 16 samples, that is, has fewer than R free entries.
+
+R counts the samples that can still arrive once a buffer holds more than 16. Let the hold register rise at clock edge ``t``. Samples written from ``t`` on left the partition's output register at edges ``t - OUT - 1`` to ``t + HOLD``, where ``OUT`` and ``HOLD`` are the stripe's slice counts and the last edge is the one at which ``out_hold`` reaches the pin. That is ``OUT + HOLD + 2`` edges with at most ``LUMA_LANES`` luma samples and one chroma sample each. After that the partition sends at most ``16 * LUMA_LANES`` luma and ``8 * LUMA_LANES`` chroma samples (interface, section Partition output). Cb and Cr alternate on ``out_chroma_``, so one chroma component gets at most half of the chroma samples, rounded up.
+
+::
+
+    FLIGHT   = OUT + HOLD + 2
+    R_luma   = LUMA_LANES * (FLIGHT + 16)
+    R_chroma = ceil((FLIGHT + 8 * LUMA_LANES) / 2)
+
+======== ====== ====== ======== ============ ========== ==============
+stripes  FLIGHT lanes  R luma   luma entries R chroma   chroma entries
+======== ====== ====== ======== ============ ========== ==============
+0, 5     6      1      22       38           7          23
+1, 4     4      1      20       36           6          22
+2, 3     2      1      18       34           5          21
+0, 5     6      2      44       60           11         27
+1, 4     4      2      40       56           10         26
+2, 3     2      2      36       52           9          25
+======== ====== ====== ======== ============ ========== ==============
+
+Because ``out_hold`` is high only while a buffer holds a whole block, the arbiter can always drain a held buffer, so a hold never waits on itself. An assertion in ``alf_sample_buffer`` stops the simulation if a sample arrives at a full buffer (design review R4). A second one checks that every block starts at a multiple of 16 samples from the head, which holds as long as the partition sends whole blocks.
+
+The round-robin arbiter takes at most one block a cycle, and none while the FIFO is full. The grant goes back to the buffers in the same cycle, so a buffer can take a sample in the cycle its block leaves.
+
+Output FIFO
+-----------
+
+The FIFO carries ``{fs_tag, fs_data}``, 188 bits, in 8 entries. The ``fs_`` port register is the head entry: the read pointer moves on when a beat leaves the port, so the FIFO holds at most 8 beats in all, the port register included. ``fs_ready`` only selects what the port register loads next. Pointers cross in Gray code through ``alf_sync``.
+
+The depth follows from the pointer round trip. A written entry reaches the read side after the write pointer register and two ``fab_clk`` flops. It is loaded into the port register and leaves at the next ``fab_clk`` edge at the earliest, and its freed place reaches the write side after the read pointer register and two ``core_clk`` flops. That is about four ``core_clk`` and four ``fab_clk`` cycles, 9.4 ns or 7.5 ``fab_clk`` cycles. To keep the port busy in every ``fab_clk`` cycle, the FIFO must cover one round trip at the fabric rate, so it needs 8 entries, which is also a power of two for the Gray code. With one lane the write side needs at most 0.75 beats per ``core_clk`` cycle (six stripes, each with one luma and one chroma block per 16 cycles), or 0.84 per ``fab_clk`` cycle. With two lanes the fabric port is the limit, and the merge holds the partitions.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - synchronizer
+     - clock
+     - use
+   * - ``u_core_reset_sync``
+     - core_clk
+     - ``core_rst_n``, four stages, at the west end. It feeds the reset pipelines and gates ``sao<k>_ready``.
+   * - ``u_fab_reset_sync``
+     - fab_clk
+     - ``fab_rst_n``, two stages, at the east end
+   * - ``u_merge/u_fifo/u_write_cross``
+     - core_clk
+     - the synchronized ``fab_rst_n`` into the FIFO's write half
+   * - ``u_merge/u_fifo/u_read_cross``
+     - fab_clk
+     - the core reset into the FIFO's read half
+
+These are the only flops with an asynchronous reset, and ``test_mode`` bypasses each of them. Every other flop has a synchronous reset or none. The core reset reaches each unit through an ``alf_reset_pipe`` of three stages, enough to reach x = 740 um at 270 um a stage. All pipelines have the same length, so every ``core_clk`` register of the top and the partitions is reset and released in the same cycle, and no beat left in one unit can enter another that has already left reset.
+
+The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - event
+     - outcome
+   * - ``core_rst_n`` low
+     - ``sao<k>_ready`` falls at once. Three ``core_clk`` edges later every ``core_clk`` register of the top and the partitions is reset. The FIFO's read half is reset at the first ``fab_clk`` edge, so ``fs_valid`` is low from then on, and beats in the FIFO are lost.
+   * - ``core_rst_n`` released
+     - The pipelined core reset ends seven ``core_clk`` edges after ``core_rst_n`` rises (four synchronizer and three pipeline stages). ``sao<k>_ready`` is high in the next cycle, and a transfer in it is accepted. The FIFO's read half leaves reset two ``fab_clk`` edges after the write half. The FIFO is empty, so ``fs_valid`` stays low until the first new beat.
+   * - ``fab_rst_n`` low
+     - ``fs_valid`` falls at the first ``fab_clk`` edge. The FIFO's write half is reset at the first ``core_clk`` edge through ``u_write_cross``, and up to 8 beats, those in the FIFO and the port register, are lost. The write side sees the FIFO full, the buffers fill, and ``out_hold`` holds the partitions. Samples in the buffers and partitions are kept.
+   * - ``fab_rst_n`` released
+     - The read half runs two ``fab_clk`` edges after ``fab_rst_n`` rises and honours ``fs_ready`` from its first cycle. The write half follows two ``core_clk`` edges later and writes once the read half's flag has crossed. With blocks waiting, the first beat is on ``fs_`` about ten ``fab_clk`` edges after ``fab_rst_n`` rises.
+   * - both
+     - as a core reset
+
+Two statements of the interface document, section Resets, hold only in part. After a fabric reset ``fs_`` can transfer in the first cycle after the synchronized reset ends, but the FIFO has just been emptied, so the first beat comes about eight cycles later. After a core reset the read half leaves reset later than four ``fab_clk`` cycles after ``core_rst_n`` rises. This makes no difference at the port, because the FIFO is empty and ``fs_valid`` stays low until new beats arrive.
+
+There is logic between a register and a port in two places only. ``sao<k>_ready`` is the slice's ready register gated with the synchronizer output, so that it falls when ``core_rst_n`` falls rather than three cycles later. ``fs_ready`` drives the load select of the ``fs_`` port register and the read pointer, which a valid/ready port cannot avoid.
+
+Clock gates and scan
+--------------------
+
+Every sample buffer has a clock gate that closes while the buffer neither takes a sample nor gives a block, and every buffer entry and FIFO entry has one that opens only when the entry loads. These gates replace the hold path of each entry. Every gate is enabled while its reset is asserted and takes ``scan_en`` on its test enable.
+
+Scan chains 0 to 23 pass through the partitions (stripe ``k`` chain ``j`` is ``4k+j``). ``scan_out[25:24]``, the top's own ``core_clk`` and ``fab_clk`` chains, are tied low until the layout stitches them, and ``scan_in[25:24]`` is unread until then.
+
+Verification
+------------
+
+``tb/unit/top_run.sh``, run from the repository root, builds the top's unit benches with Verilator under ``build/top/unit`` and fails unless every run ends in ``TEST PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - bench
+     - checks
+     - runs
+   * - ``top_fifo_tb``
+     - order, no duplicate or unknown word, at most 8 words lost per reset, ``fs_valid`` low from the second edge of a fabric reset and the fourth of a core reset, the link rule
+     - random rates, 60 random resets of either or both domains, some of them one cycle long
+   * - ``top_merge_tb``
+     - every block's tag and data in each source's order, the partition's hold rule at its worst, losses only in a fabric reset, the assertions of the merge and the FIFO
+     - random and long ``fs_ready`` stalls, gaps, core and fabric resets, one and two lanes
+   * - ``top_rx_tb``
+     - every ``cfg_``, ``pix_`` and halo beat in order against a model, with shuffled set words, and no halo beat from an edge stripe
+     - with and without random stalls on every link
+
+The merge bench has one run that must fail. With one more cycle on the hold path than the merge assumes (``+extra_hold=1``), the overflow assertion stops it, which shows that the reserve is tight and that the check works. Two altered copies of the FIFO, one without the early core reset of the read half and one without the fabric reset of the write half, failed the FIFO bench, the first on ``fs_valid`` late in a core reset and the second on a stale word.
+
+The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL, among them ``core_reset``, ``fab_reset``, ``fs_long`` and ``stream_stall``. Its ``workload`` run gave ``FIGURE luma_per_kcycle 550.5``, below the goal of 737.3. Stripe 0 reached 886 luma samples per 1,000 cycles. The other stripes waited on their partitions: their ``pix_`` links were idle in 88% of the cycles, and ``out_hold`` was high in under 1%.
+
+Size
+----
+
+Synthesis of the top with the partitions as black boxes, flattened, at SS and 1,111 ps, gave these counts, against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops) and the FIFO (1,700).
+
+====== ======= ========= =========== ===============
+lanes  cells   registers clock gates macros
+====== ======= ========= =========== ===============
+1      26,072  10,628    506         6 of 128 x 64
+2      30,143  12,500    506         6 of 128 x 64
+====== ======= ========= =========== ===============
