@@ -19,7 +19,6 @@ module alf_lb_column (
   input  logic push_left_rep,
   input  logic push_right_rep,
   input  logic push_last_of_ctu,
-  input  logic push_deferred_end,
 
   // column groups
   input  logic [9:0] luma_group [3][10],
@@ -47,12 +46,11 @@ module alf_lb_column (
   output logic [3:0] band_s,
 
   // filter-set slots
-  output logic [1:0] slot_free,
-  output logic [1:0] slot_deferred_end
+  output logic [1:0] slot_free
 );
 
   localparam int BEAT_CYCLES = 4 / alf_pkg::LUMA_LANES;
-  localparam int FIELD_BITS = 46;
+  localparam int FIELD_BITS = 45;
 
   // band fields queue
   logic [FIELD_BITS-1:0] queue [2];
@@ -68,8 +66,7 @@ module alf_lb_column (
   always_ff @(posedge clk) begin
     if (band_push) begin
       queue[queue_tail] <= {push_ctu, push_y, push_deferred, push_vb_below, push_slot, push_pic, push_h, push_s,
-                            push_above_rep, push_below_rep, push_left_rep, push_right_rep, push_last_of_ctu,
-                            push_deferred_end};
+                            push_above_rep, push_below_rep, push_left_rep, push_right_rep, push_last_of_ctu};
     end
   end
 
@@ -103,10 +100,9 @@ module alf_lb_column (
   logic left_rep;
   logic right_rep;
   logic last_of_ctu;
-  logic deferred_end;
 
   assign {head_ctu, head_y, head_deferred, head_vb_below, head_slot, head_pic, head_h, head_s,
-          above_rep, below_rep, left_rep, right_rep, last_of_ctu, deferred_end} = head;
+          above_rep, below_rep, left_rep, right_rep, last_of_ctu} = head;
 
   // position in the band
   logic signed [8:0] x;
@@ -218,7 +214,6 @@ module alf_lb_column (
       col_valid <= 1'b0;
       col_chroma_valid <= 1'b0;
       slot_free <= '0;
-      slot_deferred_end <= '0;
       for (int slot = 0; slot < 2; slot++) begin
         free_count[slot] <= '0;
       end
@@ -257,9 +252,6 @@ module alf_lb_column (
             end
           end
         end
-        if (x == -9'sd3 && deferred_end) begin
-          slot_deferred_end[head_slot] <= 1'b1;
-        end
         if (x == 9'sd135 && last_of_ctu) begin
           free_count[head_slot] <= 5'(alf_pkg::SLOT_FREE_DELAY);
         end
@@ -270,9 +262,6 @@ module alf_lb_column (
         slot_free[slot] <= free_count[slot] == 5'd2;
         if (free_count[slot] != 5'd0 && !(emit && x == 9'sd135 && last_of_ctu && head_slot == slot[0])) begin
           free_count[slot] <= free_count[slot] - 5'd1;
-        end
-        if (slot_free[slot]) begin
-          slot_deferred_end[slot] <= 1'b0;
         end
       end
     end

@@ -45,7 +45,6 @@ module alf_lb_sequencer (
   output logic band_above_rep,
   output logic band_below_rep,
   output logic band_last_of_ctu,
-  output logic band_deferred_end,
 
   // memory release points for the write sides
   output logic [7:0] ring_tail,
@@ -203,17 +202,11 @@ module alf_lb_sequencer (
     endcase
   end
 
-  // with two CTUs a stripe, a full last CTU row keeps both slots and filters its deferred rows as a row of
-  // their own, in output order; with more CTUs they follow each CTU's own bands
-  logic defer_later;
-  logic revisit;
+  // a 128-row last CTU row ends each CTU with its deferred rows, the 33rd band
   logic input_end;
-  logic slot_last;
 
   assign input_end = kind == KIND_INPUT && index + 5'd1 == ring_bands;
-  assign last_band = (kind == KIND_DEFERRED_END && !(revisit && first_ctu))
-                  || (input_end && (!has_deferred_end || (defer_later && first_ctu)));
-  assign slot_last = kind == KIND_DEFERRED_END || (input_end && !has_deferred_end);
+  assign last_band = kind == KIND_DEFERRED_END || (input_end && !has_deferred_end);
 
   // sources of the main, left and right column groups, one part a cycle
   logic [1:0] prep;
@@ -382,8 +375,7 @@ module alf_lb_sequencer (
       band_s <= width;
       band_above_rep <= part_kind[0] == PART_REP;
       band_below_rep <= part_kind[2] == PART_REP;
-      band_last_of_ctu <= slot_last;
-      band_deferred_end <= kind == KIND_DEFERRED_END;
+      band_last_of_ctu <= last_band;
       case (kind)
         KIND_DEFERRED: band_y <= {row, 7'd0} - 13'd4;
         KIND_DEFERRED_END: band_y <= {row, 7'd0} + 13'd124;
@@ -440,7 +432,6 @@ module alf_lb_sequencer (
       line_own <= '0;
       kind <= KIND_INPUT;
       index <= '0;
-      revisit <= 1'b0;
       prep <= '0;
       band_valid <= 1'b0;
       ring_tail <= '0;
@@ -478,7 +469,6 @@ module alf_lb_sequencer (
             input_bands <= h_vb ? 6'd32 : {1'b0, h_ring_bands};
             has_deferred <= h_row != 6'd0;
             has_deferred_end <= h_h == ({h_row, 7'd0} + 13'd128);
-            defer_later <= h_h == ({h_row, 7'd0} + 13'd128) && h_s == 4'd2;
             first_ctu <= h_col == 4'd0;
             last_ctu <= h_col + 4'd1 == h_s;
             line_above <= line_sub(line_own, {1'b0, h_s});
@@ -539,7 +529,6 @@ module alf_lb_sequencer (
               if (last_ctu && vb) begin
                 line_own <= line_add(line_own, {1'b0, width});
               end
-              revisit <= 1'b0;
               slot <= !slot;
               state <= LOAD;
             end else begin
@@ -547,22 +536,6 @@ module alf_lb_sequencer (
               if (kind == KIND_DEFERRED) begin
                 kind <= KIND_INPUT;
                 index <= '0;
-              end else if (kind == KIND_DEFERRED_END) begin
-                // second CTU of the deferred row
-                col <= col + 4'd1;
-                first_ctu <= 1'b0;
-                last_ctu <= 1'b1;
-                slot <= !slot;
-                input_base <= input_base + {2'b00, input_bands};
-              end else if (input_end && defer_later) begin
-                // back to the first CTU of the row for its deferred rows
-                revisit <= 1'b1;
-                kind <= KIND_DEFERRED_END;
-                col <= '0;
-                first_ctu <= 1'b1;
-                last_ctu <= 1'b0;
-                slot <= !slot;
-                input_base <= input_base - {2'b00, input_bands};
               end else if (input_end) begin
                 kind <= KIND_DEFERRED_END;
               end else begin

@@ -21,7 +21,6 @@ module alf_line_buffer (
   input  logic [5:0] ctu_row [2],
   input  logic [3:0] ctu_col [2],
   output logic [1:0] slot_free,
-  output logic [1:0] slot_deferred_end,
 
   // column stream
   output logic col_valid,
@@ -164,7 +163,6 @@ module alf_line_buffer (
   logic next_above_rep;
   logic next_below_rep;
   logic next_last_of_ctu;
-  logic next_deferred_end;
 
   alf_lb_sequencer u_sequencer (
     .clk(clk),
@@ -207,7 +205,6 @@ module alf_line_buffer (
     .band_above_rep(next_above_rep),
     .band_below_rep(next_below_rep),
     .band_last_of_ctu(next_last_of_ctu),
-    .band_deferred_end(next_deferred_end),
     .ring_tail(ring_tail),
     .line_tail(line_tail),
     .halo_open(halo_open_request),
@@ -293,7 +290,6 @@ module alf_line_buffer (
     .push_left_rep(left_rep),
     .push_right_rep(right_rep),
     .push_last_of_ctu(next_last_of_ctu),
-    .push_deferred_end(next_deferred_end),
     .luma_group(luma_group),
     .luma_group_valid(luma_group_valid),
     .luma_group_pop(luma_group_pop),
@@ -315,8 +311,7 @@ module alf_line_buffer (
     .band_pic(band_pic),
     .band_h(band_h),
     .band_s(band_s),
-    .slot_free(slot_free),
-    .slot_deferred_end(slot_deferred_end)
+    .slot_free(slot_free)
   );
 
   // macro pins, all from registers; reads win, a write waits a cycle

@@ -121,7 +121,6 @@ module alf_stripe (
   logic [5:0] ctu_row [2];
   logic [3:0] ctu_col [2];
   logic [1:0] slot_free;
-  logic [1:0] slot_deferred_end;
 
   assign cfg_take = cfg_accept;
 
@@ -185,7 +184,6 @@ module alf_stripe (
     .ctu_row(ctu_row),
     .ctu_col(ctu_col),
     .slot_free(slot_free),
-    .slot_deferred_end(slot_deferred_end),
     .col_valid(col_valid),
     .col_luma(col_luma),
     .col_chroma_valid(col_chroma_valid),
@@ -261,12 +259,7 @@ module alf_stripe (
       set_read[slot] = set_rd_en && set_rd_slot == slot[0];
       set_write[slot] = set_wr_valid && set_wr_slot == slot[0] && !set_read[slot];
       set_enable[slot] = set_read[slot] || set_write[slot];
-      // the own set serves the deferred rows of a last CTU row that ends on a full CTU
-      if (set_read[slot]) begin
-        set_address[slot] = {set_rd_addr[6] && !slot_deferred_end[slot], set_rd_addr[5:0]};
-      end else begin
-        set_address[slot] = set_wr_addr;
-      end
+      set_address[slot] = set_read[slot] ? set_rd_addr : set_wr_addr;
     end
   end
 

@@ -91,6 +91,7 @@ module alf_lb_column_tb;
   int hold_percent;
   int corrupt;
   int seed;
+  string fault;
   string case_folder;
   string expected_file;
 
@@ -115,6 +116,9 @@ module alf_lb_column_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "";
     end
     $readmemh({case_folder, "/meta.hex"}, meta);
     pix_count = meta[12];
@@ -244,6 +248,24 @@ module alf_lb_column_tb;
         seen <= seen + 1;
       end
     end
+  end
+
+  // faults that the partition's own assertions must catch
+  initial begin
+    wait (seen == column_count / 2);
+    if (fault == "occupancy") begin
+      $display("fault: 35 CTU buffer band slots in use");
+      force dut.u_line_buffer.ring_used = 8'd35;
+    end
+    if (fault == "hold") begin
+      $display("fault: luma samples keep leaving while out_hold is high");
+      force dut.out_hold = 1'b1;
+      force dut.out_luma_valid = '1;
+    end
+    repeat (40) @(posedge clk);
+    release dut.u_line_buffer.ring_used;
+    release dut.out_hold;
+    release dut.out_luma_valid;
   end
 
   initial begin

@@ -197,7 +197,6 @@ def band_list(picture):
     height = picture.height
     width = picture.width
     last = rows_of(height) - 1
-    later = []
     for row in range(last + 1):
         for ctu in range(width):
             number = row * width + ctu
@@ -207,11 +206,7 @@ def band_list(picture):
                 y0 = CTU * row + 4 * band
                 yield number, ctu, y0, False, has_vb(height, row) and band == 30
             if row == last and has_vb(height, row):
-                if width == 2:
-                    later.append((number, ctu, CTU * row + 124, True, False))
-                else:
-                    yield number, ctu, CTU * row + 124, True, False
-    yield from later
+                yield number, ctu, CTU * row + 124, True, False
 
 
 def expected_beats(stripe, pictures):
