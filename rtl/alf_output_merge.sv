@@ -42,9 +42,8 @@ module alf_output_merge
   logic                              fifo_full;
 
   for (genvar stripe = 0; stripe < 6; stripe++) begin : g_stripe
-    // cycles of samples in flight once a buffer holds more than 16: the out_ and out_hold
-    // slices, the partition's out register and the hold register, then what the partition
-    // still sends (16 luma and 8 chroma per lane); Cb and Cr alternate, so each gets half
+    // reserve: samples sent in the out_hold round trip plus those the partition still sends
+    // once it sees out_hold; Cb and Cr alternate, so each gets half of the chroma ones
     localparam int FLIGHT = OUT_SLICES[stripe] + HOLD_SLICES[stripe] + 2;
     localparam int RESERVE_LUMA = LUMA_LANES * (FLIGHT + 16);
     localparam int RESERVE_CHROMA = (FLIGHT + 8 * LUMA_LANES + 1) / 2;

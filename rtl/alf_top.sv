@@ -36,7 +36,7 @@ module alf_top
   output logic [25:0]  scan_out
 );
 
-  // register slices on each link, derived in the Top section of the design documents
+  // register slices per link
   localparam int SAO_SLICES [6] = '{0, 1, 2, 2, 1, 0};
   localparam int PIX_SLICES [6] = '{0, 0, 0, 0, 0, 0};
   localparam int CFG_SLICES [6] = '{0, 0, 0, 0, 0, 0};
@@ -245,7 +245,7 @@ module alf_top
       .out_data(cfg_word[stripe])
     );
 
-    // halo links: west edge columns to the west neighbour's halo_e_, east ones to the east neighbour's halo_w_
+    // halo links to the neighbours
     if (stripe > 0) begin : g_west_link
       alf_top_slice_chain #(
         .WIDTH(48),
