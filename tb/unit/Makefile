@@ -70,3 +70,8 @@ faults: $(BUILD)/lanes_1/sim $(BUILD)/cases.done
 	    +columns=$$count +fault=$$fault > $(BUILD)/fault_$$fault.log 2>&1 || true; \
 	  grep 'Assertion failed' $(BUILD)/fault_$$fault.log; \
 	done
+	count=$$(wc -l < $(BUILD)/cases/s1_h136/columns.hex); \
+	$(BUILD)/lanes_1/sim +case=$(BUILD)/cases/s1_h136 +expected=$(BUILD)/cases/s1_h136/columns.hex \
+	  +columns=$$count +corrupt=5000 > $(BUILD)/fault_corrupt.log 2>&1; \
+	grep -A2 '^beat 5000' $(BUILD)/fault_corrupt.log; \
+	grep -x FAIL $(BUILD)/fault_corrupt.log
