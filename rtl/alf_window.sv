@@ -74,26 +74,17 @@ module alf_window (
   endfunction
 
   logic signed [8:0] column_x;
-  logic beat_q;
-  logic signed [8:0] column_x_q;
   logic [3:0] band_ctu_q;
   logic [12:0] band_y_q;
   logic band_deferred_q;
   logic band_vb_below_q;
   logic [12:0] band_h_q;
   logic [3:0] band_s_q;
-  logic [3:0] current_ctu;
-  logic [12:0] current_y;
-  logic current_deferred;
-  logic current_vb_below;
-  logic [12:0] current_h;
-  logic [3:0] current_s;
 
   logic set_above;
   logic flags_valid;
   logic flags_new;
   logic [8:0] flags;
-  logic flags_usable;
   logic [1:0][5:0][7:0] chroma_coeff;
   logic [1:0][5:0][1:0] chroma_clip;
   logic [1:0][6:0][7:0] cc_coeff;
@@ -125,6 +116,7 @@ module alf_window (
   logic luma_on;
   logic classify;
   logic signed [8:0] classify_x;
+  logic classify_clamp_left;
   logic classifier_clk;
   logic classifier_busy;
   logic class_valid;
@@ -201,7 +193,6 @@ module alf_window (
   // band fields held between beats
   always_ff @(posedge clk) begin
     if (col_valid) begin
-      column_x_q <= column_x;
       band_ctu_q <= band_ctu;
       band_y_q <= band_y;
       band_deferred_q <= band_deferred;
@@ -210,21 +201,6 @@ module alf_window (
       band_s_q <= band_s;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_q <= 1'b0;
-    end else begin
-      beat_q <= col_valid;
-    end
-  end
-
-  assign current_ctu = col_valid ? band_ctu : band_ctu_q;
-  assign current_y = col_valid ? band_y : band_y_q;
-  assign current_deferred = col_valid ? band_deferred : band_deferred_q;
-  assign current_vb_below = col_valid ? band_vb_below : band_vb_below_q;
-  assign current_h = col_valid ? band_h : band_h_q;
-  assign current_s = col_valid ? band_s : band_s_q;
 
   // filter-set reads; the deferred band of the picture's last rows has no CTU
   // below it, so it is filtered with the own set of the CTU that holds it
@@ -254,22 +230,28 @@ module alf_window (
     .luma_clip(luma_clip)
   );
 
-  // the previous band's flags are still held during a first column
-  assign flags_usable = flags_valid && !(col_valid && col_first);
-
-  // padding: nearest sample at picture edges and at flagged CTB edges
-  assign clamp_left = (flags_usable && flags[FLAG_PAD_LEFT]) || (stripe_id == 3'd0 && current_ctu == 4'd0);
-  assign clamp_right = (flags_usable && flags[FLAG_PAD_RIGHT]) || (stripe_id == 3'd5 && current_ctu == current_s - 4'd1);
-  assign clamp_top = current_deferred || (current_y[6:0] == 7'd0 && (current_y == 13'd0 || (flags_usable && flags[FLAG_PAD_TOP])));
-  assign clamp_bottom = current_vb_below || (current_deferred && flags_usable && flags[FLAG_PAD_BOTTOM])
-                     || ({1'b0, current_y} + 14'd4 >= {1'b0, current_h});
+  // padding: nearest sample at picture edges and at flagged CTB edges, decided
+  // from the held band fields; a band's first column enters unclamped, and it
+  // and the next one are clamped again once the band's flags have arrived
+  assign clamp_left = (flags_valid && flags[FLAG_PAD_LEFT]) || (stripe_id == 3'd0 && band_ctu_q == 4'd0);
+  assign clamp_right = (flags_valid && flags[FLAG_PAD_RIGHT]) || (stripe_id == 3'd5 && band_ctu_q == band_s_q - 4'd1);
+  assign clamp_top = band_deferred_q || (band_y_q[6:0] == 7'd0 && (band_y_q == 13'd0 || (flags_valid && flags[FLAG_PAD_TOP])));
+  assign clamp_bottom = band_vb_below_q || (band_deferred_q && flags_valid && flags[FLAG_PAD_BOTTOM])
+                     || ({1'b0, band_y_q} + 14'd4 >= {1'b0, band_h_q});
 
   // luma columns: class window in 0..4, filter window in 5..11
-  // columns west of a clamped edge take column 0 when it arrives; the two
-  // columns that arrived before the band's flags are clamped again then
   assign luma_right_fill = clamp_right && column_x >= 9'sd128;
   assign luma_left_fill = clamp_left && column_x == 9'sd0;
-  assign luma_entry = luma_right_fill ? luma_head[0] : clamp_luma(col_luma, clamp_top, clamp_bottom);
+
+  always_comb begin
+    if (col_first) begin
+      luma_entry = col_luma;
+    end else if (luma_right_fill) begin
+      luma_entry = luma_head[0];
+    end else begin
+      luma_entry = clamp_luma(col_luma, clamp_top, clamp_bottom);
+    end
+  end
 
   // the column registers are clocked only when they move or are clamped again
   alf_clock_gate u_gate_luma_head (
@@ -320,7 +302,16 @@ module alf_window (
   assign chroma_beat = col_valid && col_chroma_valid;
   assign chroma_right_fill = clamp_right && column_x >= 9'sd129;
   assign chroma_left_fill = clamp_left && column_x == 9'sd1;
-  assign chroma_entry = chroma_right_fill ? chroma_head : clamp_chroma(col_chroma, clamp_top, clamp_bottom);
+
+  always_comb begin
+    if (col_first) begin
+      chroma_entry = col_chroma;
+    end else if (chroma_right_fill) begin
+      chroma_entry = chroma_head;
+    end else begin
+      chroma_entry = clamp_chroma(col_chroma, clamp_top, clamp_bottom);
+    end
+  end
 
   alf_clock_gate u_gate_chroma_head (
     .clk(clk),
@@ -361,8 +352,21 @@ module alf_window (
 
   // classification of the column before the newest one
   assign luma_on = flags_valid && flags[FLAG_LUMA];
-  assign classify_x = column_x_q - 9'sd1;
-  assign classify = beat_q && luma_on && classify_x >= -9'sd2 && classify_x <= 9'sd129;
+  // the classifier works in the cycle after the beat, from registered controls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      classify <= 1'b0;
+    end else begin
+      classify <= col_valid && luma_on && column_x >= -9'sd1 && column_x <= 9'sd130;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_valid) begin
+      classify_x <= column_x - 9'sd1;
+      classify_clamp_left <= clamp_left;
+    end
+  end
 
   alf_clock_gate u_gate_classifier (
     .clk(clk),
@@ -381,7 +385,7 @@ module alf_window (
     .column_right(luma_column[0]),
     .window_top_cut(band_deferred_q),
     .window_bottom_cut(band_vb_below_q),
-    .clamp_left(clamp_left),
+    .clamp_left(classify_clamp_left),
     .busy(classifier_busy),
     .class_valid(class_valid),
     .class_block(class_block),
