@@ -14,7 +14,7 @@ module alf_top_tb;
   localparam int DRAIN_CYCLES = 1000;
 
   // interface figures that the bench relies on
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 8;
   localparam int CORE_RELEASE_LIMIT = 16;
   localparam int FAB_RELEASE_LIMIT = 16;
   localparam int CORE_RESET_FAB_EDGES = 3;
