@@ -23,7 +23,7 @@ read_rtl -top $::env(SYNTH_TOP) -include rtl {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
