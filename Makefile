@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 LEVEL := alf_stripe
-BUILD := build/flow/$(LEVEL)
+BUILD ?= build/flow/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 PLATFORM_DIR := build/platform/asap7
 MEMORIES := fakeram_256x128 fakeram7_128x64 fakeram7_256x32
@@ -21,10 +21,10 @@ STRIPE_RTL ?= $(RTL_FILES)
 CONFIG := flow/$(LEVEL)/config.mk
 RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
-	WORK_HOME=$(CURDIR)/$(BUILD)/orfs OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all setup synth floorplan place report early check-floorplan check-selftest clean-flow FORCE
-all: report
+all: report check-floorplan
 
 # A stage reruns when the content of its inputs changes: each stage's .inputs
 # file holds their checksums and is rewritten only when one of them differs.
@@ -57,7 +57,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
-	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/write_def.tcl)
+	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/dont_use.tcl flow/write_def.tcl)
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	rm -rf $(BUILD)/orfs $(BUILD)/floorplan
 	python3 flow/floorplan.py $(CONFIG) $(PLATFORM_DIR) $(BUILD)/floorplan
@@ -68,43 +68,54 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(call save_def,2_floorplan)
 	touch $@
 
-# placement: global placement, scan stitching, port buffers, repair and legalisation
+# placement: global placement, scan stitching, port buffers, repair and
+# legalisation; 3_place is the database after the timing repair that follows
 place: $(STAMPS)/place.done
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl)
+	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/dont_use.tcl)
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call save_def,3_5_place_dp)
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(call save_def,3_place)
 	touch $@
 
-# placed timing at the slow corner, and the floorplan and scan check
+# placed timing at the slow corner, and the SLVT count of the placed design
 report: $(STAMPS)/report.done
 $(STAMPS)/report.inputs: $(STAMPS)/place.done FORCE
-	$(call inputs,$(RESULTS)/3_place.odb constraints/$(LEVEL).sdc flow/report_place.tcl scripts/check_floorplan.py)
+	$(call inputs,$(RESULTS)/3_place.odb constraints/$(LEVEL).sdc flow/report_place.tcl)
 $(STAMPS)/report.done: $(STAMPS)/report.inputs
 	mkdir -p $(BUILD)/reports
 	RESULTS=$(RESULTS) REPORTS=$(BUILD)/reports SDC=constraints/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(call layout_script,flow/report_place.tcl) | tee $(BUILD)/reports/place.log
+		$(call layout_script,flow/report_place.tcl) > $(BUILD)/reports/place.log
 	python3 scripts/count_slvt.py $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/floorplan/plan.json \
-		--def $(RESULTS)/3_place.def --lef-dir $(PLATFORM_DIR)/lef | tee $(BUILD)/reports/check_floorplan.log
+	cat $(BUILD)/reports/place_summary.txt
 	touch $@
 
-check-floorplan: $(STAMPS)/report.done
+# the placed design and the flow's settings against the floorplan and scan targets
+check-floorplan: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/reports
+	python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/floorplan/plan.json \
+		--def $(RESULTS)/3_place.def --lef-dir $(PLATFORM_DIR)/lef | tee $(BUILD)/reports/check_floorplan.log
 
 # constraints and taps of the placed partition, judged by sign-off's early run
-early: $(STAMPS)/report.done
+early: $(STAMPS)/place.done
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def
 
-# the two checks must each fail on a bad input
-check-selftest: $(STAMPS)/report.done
+# the two checks must each fail on a bad input, and for that input's fault
+check-selftest: $(STAMPS)/place.done
 	mkdir -p $(BUILD)/selftest
 	printf 'module bad (input a, output y);\n  INVx1_ASAP7_75t_SL u_bad (.A(a), .Y(y));\nendmodule\n' > $(BUILD)/selftest/slvt.v
-	! python3 scripts/count_slvt.py $(BUILD)/selftest/slvt.v
+	! python3 scripts/count_slvt.py $(BUILD)/selftest/slvt.v > $(BUILD)/selftest/slvt.log
+	grep -q ': 1 instances, 1 SLVT' $(BUILD)/selftest/slvt.log
 	sed -e '/u_ctu_luma_2[./]u_ram/s/ S ;/ N ;/' $(RESULTS)/3_place.def > $(BUILD)/selftest/flipped.def
 	! python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/floorplan/plan.json \
-		--def $(BUILD)/selftest/flipped.def --lef-dir $(PLATFORM_DIR)/lef
+		--def $(BUILD)/selftest/flipped.def --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/selftest/flipped.log
+	grep -q '^FAIL macro u_ctu_luma_2: orientation R0' $(BUILD)/selftest/flipped.log
+	grep -q '^FAIL macro u_ctu_luma_2 pin edge' $(BUILD)/selftest/flipped.log
+	@echo "check-selftest: both checks fail on their bad inputs"
 
 define save_def
 	RESULTS=$(RESULTS) STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/write_def.tcl)

@@ -1,6 +1,6 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 REPO := $(abspath $(FLOW_DIR)/..)
-BUILD_DIR := $(REPO)/build/flow/alf_stripe
+BUILD_DIR ?= $(REPO)/build/flow/alf_stripe
 
 # design and kit
 export DESIGN_NAME = alf_stripe
@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(BUILD_DIR)/floorplan/pins.tcl
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # power grid
@@ -43,6 +44,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # run
 export NUM_CORES = 8
