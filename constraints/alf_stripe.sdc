@@ -18,9 +18,9 @@ if {$alf_mode eq "func"} {
   # func: test_mode is low in mission mode
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$alf_mode eq "shift"} {
-  # shift: every scan flop takes its scan input
+  # shift: every scan flop takes its scan input and the clock gates are open
   set_case_analysis 1 [get_ports scan_en]
-  # shift: the clock gates are held open through their test enable
+  # shift: test_mode is high throughout a test
   set_case_analysis 1 [get_ports test_mode]
 }
 

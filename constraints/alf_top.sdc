@@ -1,0 +1,116 @@
+# The flow reads this file as it stands, with scan_en and test_mode free.
+# alf_top_func.sdc and alf_top_shift.sdc set alf_mode and source it.
+if {![info exists alf_mode]} {
+  set alf_mode flow
+}
+
+# core_clk and fab_clk; they are asynchronous, and every path between them is
+# bounded below by a maximum delay on the crossing itself
+set core_period [expr {$alf_mode eq "shift" ? 10000 : 1111}]
+set fab_period [expr {$alf_mode eq "shift" ? 10000 : 1250}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
+
+# scan controls
+if {$alf_mode eq "func"} {
+  # func: scan shift is off and the clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$alf_mode eq "shift"} {
+  # shift: every scan flop takes its scan input and the clock gates are open
+  set_case_analysis 1 [get_ports scan_en]
+}
+if {$alf_mode eq "shift"} {
+  # shift: the reset synchronizers are bypassed
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # func and the flow: the reset synchronizers are in use; the test-mode
+  # bypass would join the clocks through the FIFO's reset crossings
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {sao*_ready scan_out*}]
+set_load 10 [get_ports {fs_data* fs_tag* fs_valid}]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fab_outside [at_mean_arrival fab_clk]
+
+# sao streams, core_clk
+set sao_inputs [get_ports {sao*_data* sao*_valid}]
+set_input_delay {*}$core_outside -max 445 $sao_inputs
+set_input_delay {*}$core_outside -min 0 $sao_inputs
+set_output_delay {*}$core_outside -max 445 [get_ports sao*_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports sao*_ready]
+
+# fs stream, fab_clk
+set fs_outputs [get_ports {fs_data* fs_tag* fs_valid}]
+set_output_delay {*}$fab_outside -max 625 $fs_outputs
+set_output_delay {*}$fab_outside -min 0 $fs_outputs
+set_input_delay {*}$fab_outside -max 625 [get_ports fs_ready]
+set_input_delay {*}$fab_outside -min 0 [get_ports fs_ready]
+
+# scan chains: 0 to 24 on core_clk, 25 on fab_clk
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set clock [expr {[string match {*\[25\]} [get_name $port]] ? "fab" : "core"}]
+  set outside [set ${clock}_outside]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$outside -max 500 $port
+    set_input_delay {*}$outside -min 0 $port
+  } else {
+    set_output_delay {*}$outside -max 500 $port
+    set_output_delay {*}$outside -min 0 $port
+  }
+}
+
+# scan_en and test_mode settle over several slow cycles before a capture and
+# have no functional budget; they count from the core_clk edge
+set controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 0 $controls
+set_input_delay {*}$core_outside -min 0 $controls
+
+# resets: core_rst_n and fab_rst_n are asynchronous inputs; each must reach its
+# synchronizer (and, in test mode, the logic behind it) within one core_clk
+# period, and has no hold relation to either clock
+set resets [get_ports {core_rst_n fab_rst_n}]
+set_max_delay 1111 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# output FIFO: the Gray pointers and the live flag cross through two-flop
+# synchronizers, so each is bounded to one core_clk period to keep the bits of
+# a pointer within one capture edge, and has no hold relation
+set fifo u_merge?u_fifo
+set write_pointer [get_cells $fifo?write_gray_q*]
+set read_pointer [get_cells [list $fifo?read_gray_q* $fifo?read_live_q*]]
+set_max_delay 1111 -ignore_clock_latency -from $write_pointer -to [get_cells $fifo?u_write_pointer?first*]
+set_false_path -hold -from $write_pointer -to [get_cells $fifo?u_write_pointer?first*]
+set_max_delay 1111 -ignore_clock_latency -from $read_pointer -to [get_cells [list $fifo?u_read_pointer?first* $fifo?u_read_live?first*]]
+set_false_path -hold -from $read_pointer -to [get_cells [list $fifo?u_read_pointer?first* $fifo?u_read_live?first*]]
+
+# output FIFO: an entry is written at least two fab_clk cycles before the read
+# side can see the pointer that covers it, so its path to the fs_ registers is
+# bounded to one core_clk period and has no hold relation
+set entries [get_cells $fifo?g_entry*stored*]
+set_max_delay 1111 -ignore_clock_latency -from $entries -to [get_cells $fifo?rd_data*]
+set_false_path -hold -from $entries -to [get_cells $fifo?rd_data*]
+
+# output FIFO: each half is also reset by the other domain's reset, through a
+# reset synchronizer; the asynchronous clear of its first flops is bounded like
+# the reset ports and has no removal relation
+set cross_clears [get_pins [list $fifo?u_write_cross?chain*/RESET* $fifo?u_read_cross?chain*/RESET*]]
+set_max_delay 1111 -ignore_clock_latency -to $cross_clears
+set_false_path -hold -to $cross_clears
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories inside the partitions have a typical view only
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories

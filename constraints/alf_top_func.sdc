@@ -1,0 +1,2 @@
+set alf_mode func
+source constraints/alf_top.sdc

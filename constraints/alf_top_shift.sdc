@@ -1,0 +1,2 @@
+set alf_mode shift
+source constraints/alf_top.sdc
