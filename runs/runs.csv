@@ -1,0 +1,8 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+01_synth_lanes1,2026-12-20,6dd431a,alf_stripe,synthesis,-209,,,,,6609,50521
+02_synth_lanes2,2026-12-20,6dd431a,alf_stripe,synthesis,-144,,,,,7623,57720
+03_place,2026-12-20,6dd431a,alf_stripe,placement,-77.3,-2180.7,2.4,0.0997,,7916,56086
+04_place_effort,2026-12-20,6dd431a,alf_stripe,placement,-33.9,-357.4,1.4,0.0986,,8098,54817
+05_synth_lanes1,2026-12-20,f5120be,alf_stripe,synthesis,-61,,,,,5686,43788
+06_synth_lanes2,2026-12-20,f5120be,alf_stripe,synthesis,2,,,,,7003,53162
+07_place,2026-12-20,f5120be,alf_stripe,placement,22.8,0.0,2.3,0.0988,,7165,48517
