@@ -21,32 +21,31 @@ module alf_classifier (
   };
   localparam logic [1:0] TRANSPOSE_TABLE [8] = '{2'd0, 2'd1, 2'd0, 2'd2, 2'd2, 2'd3, 2'd1, 2'd3};
 
-  logic [3:0][12:0] lap_h;
-  logic [3:0][12:0] lap_v;
-  logic [3:0][12:0] lap_d0;
-  logic [3:0][12:0] lap_d1;
+  // directions: horizontal, vertical, diagonal 0 and 1
+  localparam int DIR_H = 0;
+  localparam int DIR_V = 1;
+  localparam int DIR_D0 = 2;
+  localparam int DIR_D1 = 3;
+
+  // a value as two words whose sum (modulo 2^16) it is
+  typedef logic [1:0][15:0] split_t;
+
+  logic [3:0][3:0][12:0] lap;
+  logic [3:0][3:0][15:0] magnitude;
+  logic [3:0][15:0] negatives;
   logic [3:0] slot_on;
   logic column_zero;
-  logic [15:0] part_h;
-  logic [15:0] part_v;
-  logic [15:0] part_d0;
-  logic [15:0] part_d1;
   logic quad_start;
   logic quad_end;
-  logic [15:0] base_h;
-  logic [15:0] base_v;
-  logic [15:0] base_d0;
-  logic [15:0] base_d1;
-  logic [15:0] acc_h;
-  logic [15:0] acc_v;
-  logic [15:0] acc_d0;
-  logic [15:0] acc_d1;
-  logic [15:0] prev_h;
-  logic [15:0] prev_v;
-  logic [15:0] prev_d0;
-  logic [15:0] prev_d1;
-  logic [15:0] edge_v;
-  logic [15:0] edge_term;
+  logic at_edge;
+  split_t early [4];
+  split_t acc_next [4];
+  split_t acc [4];
+  split_t edge_v;
+  split_t edge_next;
+  logic [3:0][15:0] prev;
+  logic [3:0][15:0] sum;
+  logic quad_closed;
   logic block_valid;
   logic [4:0] block_index;
   logic block_reduced;
@@ -91,17 +90,22 @@ module alf_classifier (
     laplacian = {2'b00, centre, 1'b0} - {3'b000, a} - {3'b000, b};
   endfunction
 
-  // |v| summed as (v xor sign) plus the count of negative terms, so that no
-  // laplacian needs a carry chain of its own before the sum
-  function automatic logic [15:0] magnitude_sum(input logic [3:0][12:0] value, input logic [3:0] enable);
-    logic [15:0] total;
-    total = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (enable[s]) begin
-        total = total + 16'(value[s][10:0] ^ {11{value[s][12]}}) + 16'(value[s][12]);
-      end
-    end
-    magnitude_sum = total;
+  function automatic split_t add3(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    add3[0] = a ^ b ^ c;
+    add3[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // four magnitudes, their negative count and a split word, reduced without a carry chain
+  function automatic split_t reduce(input logic [3:0][15:0] m, input logic [15:0] count, input split_t base);
+    split_t a;
+    split_t b;
+    split_t c;
+    split_t d;
+    a = add3(m[0], m[1], m[2]);
+    b = add3(m[3], count, base[0]);
+    c = add3(a[0], a[1], b[0]);
+    d = add3(c[0], c[1], b[1]);
+    reduce = add3(d[0], d[1], base[1]);
   endfunction
 
   // laplacians of one column; rows of the column's parity, -2..5 of the block
@@ -109,10 +113,10 @@ module alf_classifier (
     for (int s = 0; s < 4; s++) begin
       int i;
       i = 2 * s + 1 + int'(column_x[0]);
-      lap_h[s] = laplacian(column_centre[i], column_left[i], column_right[i]);
-      lap_v[s] = laplacian(column_centre[i], column_centre[i - 1], column_centre[i + 1]);
-      lap_d0[s] = laplacian(column_centre[i], column_left[i - 1], column_right[i + 1]);
-      lap_d1[s] = laplacian(column_centre[i], column_right[i - 1], column_left[i + 1]);
+      lap[DIR_H][s] = laplacian(column_centre[i], column_left[i], column_right[i]);
+      lap[DIR_V][s] = laplacian(column_centre[i], column_centre[i - 1], column_centre[i + 1]);
+      lap[DIR_D0][s] = laplacian(column_centre[i], column_left[i - 1], column_right[i + 1]);
+      lap[DIR_D1][s] = laplacian(column_centre[i], column_right[i - 1], column_left[i + 1]);
     end
   end
 
@@ -120,50 +124,76 @@ module alf_classifier (
   // before column 0, so it counts nothing, and its share (no horizontal
   // gradient, the vertical one of column 0 in the other three) is added with column 1
   assign column_zero = clamp_left && column_x == -9'sd2;
+  assign at_edge = column_x == 9'sd1;
 
   // reduced window next to the virtual boundary
   assign slot_on = {4{!column_zero}} & {!window_bottom_cut, 1'b1, 1'b1, !window_top_cut};
 
-  assign edge_term = column_x == 9'sd1 ? edge_v : 16'd0;
-  assign part_h = magnitude_sum(lap_h, slot_on);
-  assign part_v = magnitude_sum(lap_v, slot_on) + edge_term;
-  assign part_d0 = magnitude_sum(lap_d0, slot_on) + edge_term;
-  assign part_d1 = magnitude_sum(lap_d1, slot_on) + edge_term;
+  // |v| as (v xor sign) plus the count of negative terms
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      negatives[d] = '0;
+      for (int s = 0; s < 4; s++) begin
+        magnitude[d][s] = '0;
+        if (slot_on[s]) begin
+          magnitude[d][s] = 16'(lap[d][s][10:0] ^ {11{lap[d][s][12]}});
+          negatives[d] = negatives[d] + 16'(lap[d][s][12]);
+        end
+      end
+    end
+  end
 
   // sums over four columns; a block takes two of them
   assign quad_start = column_x[1:0] == 2'b10;
   assign quad_end = column_x[1:0] == 2'b01;
-  assign base_h = quad_start ? 16'd0 : acc_h;
-  assign base_v = quad_start ? 16'd0 : acc_v;
-  assign base_d0 = quad_start ? 16'd0 : acc_d0;
-  assign base_d1 = quad_start ? 16'd0 : acc_d1;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      early[d] = quad_start ? '0 : acc[d];
+      if (d != DIR_H && at_edge) begin
+        early[d] = add3(early[d][0], early[d][1], edge_v[0]);
+        early[d] = add3(early[d][0], early[d][1], edge_v[1]);
+      end
+      acc_next[d] = reduce(magnitude[d], negatives[d], early[d]);
+    end
+    edge_next = reduce(magnitude[DIR_V], negatives[DIR_V], '0);
+  end
 
   always_ff @(posedge clk) begin
     if (column_valid) begin
-      acc_h <= base_h + part_h;
-      acc_v <= base_v + part_v;
-      acc_d0 <= base_d0 + part_d0;
-      acc_d1 <= base_d1 + part_d1;
-      if (quad_end) begin
-        prev_h <= base_h + part_h;
-        prev_v <= base_v + part_v;
-        prev_d0 <= base_d0 + part_d0;
-        prev_d1 <= base_d1 + part_d1;
-      end
-      sum_h <= prev_h + base_h + part_h;
-      sum_v <= prev_v + base_v + part_v;
-      sum_d0 <= prev_d0 + base_d0 + part_d0;
-      sum_d1 <= prev_d1 + base_d1 + part_d1;
+      acc <= acc_next;
+      edge_v <= clamp_left ? edge_next : '0;
       block_index <= 5'((column_x >>> 2) - 9'sd1);
       block_reduced <= window_top_cut | window_bottom_cut;
-      edge_v <= clamp_left ? magnitude_sum(lap_v, slot_on) : 16'd0;
+    end
+  end
+
+  // the cycle after a quad's last column: block sums, and the quad kept for the next block
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      sum[d] = prev[d] + acc[d][0] + acc[d][1];
+    end
+  end
+
+  assign sum_h = sum[DIR_H];
+  assign sum_v = sum[DIR_V];
+  assign sum_d0 = sum[DIR_D0];
+  assign sum_d1 = sum[DIR_D1];
+
+  always_ff @(posedge clk) begin
+    if (quad_closed) begin
+      for (int d = 0; d < 4; d++) begin
+        prev[d] <= acc[d][0] + acc[d][1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      quad_closed <= 1'b0;
       block_valid <= 1'b0;
     end else begin
+      quad_closed <= column_valid && quad_end;
       block_valid <= column_valid && quad_end && column_x >= 9'sd5;
     end
   end
@@ -245,6 +275,6 @@ module alf_classifier (
   assign class_block = rank_block;
   assign class_index = {2'b00, rank_activity} + direction_offset;
   assign transpose = TRANSPOSE_TABLE[{dir1, dir2[1]}];
-  assign busy = block_valid | order_valid | rank_valid;
+  assign busy = quad_closed | block_valid | order_valid | rank_valid;
 
 endmodule
