@@ -131,3 +131,136 @@ case              stripe pictures  ``H``             content
 ``python3 -m pytest model/test_cases.py`` (about 15 seconds) decodes the six streams of every case as the interface defines the packets, without the generator's code, and checks the counts in ``meta.hex``, the ``pix``, ``cfg`` and halo files against the decoded streams, the output order against a sort key of processing row, CTU, band, column and row, and every ``luma.hex`` and ``chroma.hex`` value against ``fs.hex``. For ``basic``, ``flat`` and ``many_pictures`` it filters the decoded pictures again and compares every ``fs.hex`` beat. The larger cases are not filtered again there. Each check was seen to fail once on a deliberately damaged case file.
 
 The cases do not cover a last CTU row of 128 rows (processing row ``R``), raster-scan slice corners, or ``S`` above 2. ``h224`` (4.4 MB) and ``heights`` (3.5 MB) are larger than the 3 MB aimed at, because the fabric beats of all six stripes and the six streams of a 224-row picture are fixed by the file formats.
+
+Testbenches
+-----------
+
+``tb/alf_stripe_tb.sv`` drives one ``alf_stripe`` and ``tb/alf_top_tb.sv`` the whole ``alf_top``, each from one case folder of ``tests/cases``. Both are self-checking. A run prints ``BENCH PASS`` as its last line, or its first ``ERROR`` lines (ten by default) followed by ``BENCH FAIL`` with the first error. The benches use no DPI, write no file and reach nothing inside the design. They build in Verilator (``--binary --timing``) and in the simulator that ``tools/`` names. Their runs are listed in ``designs/alf_stripe.json`` and ``designs/alf_top.json``, whose bench file lists also hold the models of the kit's macros and clock gate in ``tb/models``, so that a bench builds without a sign-off configuration.
+
+================ =====================================================================================
+plusarg          meaning
+================ =====================================================================================
+``+case=NAME``   the case folder ``tests/cases/NAME``, read from the project's root
+``+test=NAME``   the run, from the tables below
+``+seed=N``      seed of the benches' own xorshift generator (default 1), so a seed gives the same stimulus in every simulator
+``+period_ns=T`` ``core_clk`` period in ns (default 1.111), with the high phase rounded to 1 ps
+``+report=N``    number of ``ERROR`` lines printed (default 10)
+================ =====================================================================================
+
+Every line of a case file must hold exactly the number of hex digits that its format gives. A missing file, a short line, a character that is not hex, or a count that differs from ``meta.hex`` fails the run, as does a case made for another ``LUMA_LANES``.
+
+The links are driven by ``tb/alf_tb_source.sv``, one instance a link. It holds ``valid`` and the data until the transfer, shows its first beat while the reset is asserted, and drives random data while ``valid`` is low, so that a design that takes data without ``valid`` fails. It can add random gaps, a start delay after each reset and long pauses, and it checks its own link rule. ``tb/alf_tb_pkg.sv`` holds the case reader and the random generator.
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+The bench drives ``pix_``, ``cfg_``, ``halo_w_`` and ``halo_e_`` from ``pix.hex``, ``cfg.hex``, ``halo_w.hex`` and ``halo_e.hex``, and ``stripe_id`` from ``meta.hex``. ``L`` is the width of ``out_luma_valid``. The review column of the run tables names the row of the design review that a run covers.
+
+================= ================= ======= ================================================================================
+run               case              review  stimulus
+================= ================= ======= ================================================================================
+``basic``         ``basic``                 every link without gaps, ``out_hold`` low
+``vb_sets``       ``vb_sets``       R3      as ``basic``
+``h224``          ``h224``          R7      as ``basic``
+``heights``       ``heights``       R14     as ``basic``
+``pads``          ``pads``          S3      as ``basic``
+``flat``          ``flat``                  as ``basic``
+``many_pictures`` ``many_pictures`` S4      as ``basic``
+``stalls``        ``pads``                  30% random gaps on every link, ``out_hold`` in random runs of 1 to 60 cycles
+``hold_long``     ``h256``          R4      ``out_hold`` high for 2,000 to 3,000 cycles and low for 1,500 to 2,500
+``halo_wait``     ``vb_sets``       R10, S1 ``halo_w_`` starts 6,000 cycles late, ``halo_e_`` 12,000, both pause 2,500 cycles every 40 beats
+``max_rate``      ``workload``      R12     as ``basic``, prints ``FIGURE luma_per_kcycle``
+``reset``         ``vb_sets``               ``rst_n`` asserted for 16 cycles once a third of the luma samples are out, while the input still flows, then the case replayed from the start
+================= ================= ======= ================================================================================
+
+============================= ======================================================================================================
+check                         rule
+============================= ======================================================================================================
+luma samples                  every valid lane, lane 0 first, is compared in order with ``luma.hex``: picture, row (``out_luma_y`` plus the lane), column and value
+chroma samples                every valid sample is compared in order with ``chroma.hex``: picture, component, row, column and value
+nothing else                  a sample beyond the expected count fails, and the bench runs 1,000 cycles after the last expected sample
+input taken                   every beat of the four links has been taken at the end
+reset                         at every rising edge that samples ``rst_n`` low, except the first one of a reset, every ``ready`` and every ``out_`` valid is low
+first cycle (``reset`` run)   ``pix_`` and ``cfg_`` transfer at the second rising edge that samples ``rst_n`` high, after both held ``valid`` through the reset
+``out_hold``                  at the edges after the first one that samples ``out_hold`` high, and while it stays high, at most ``16L`` luma and ``8L`` chroma samples come out
+unknown values                no ``valid`` or ``ready`` is unknown once the reset has acted
+watchdog                      40,000 cycles without a transfer or an output, or more than 200,000 cycles plus 40 a sample, fail the run
+============================= ======================================================================================================
+
+Top bench
+~~~~~~~~~
+
+The bench drives ``sao0_`` to ``sao5_`` from ``sao0.hex`` to ``sao5.hex`` and takes ``fs_`` beats into a frame store. ``core_clk`` runs at ``+period_ns``. ``fab_clk`` runs at 1.25 ns from 0.377 ns on, with a random jitter of up to 3 ps on every half period, so the phase between the clocks never repeats. ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
+
+================= ================= ======= ================================================================================
+run               case              review  stimulus
+================= ================= ======= ================================================================================
+``workload``      ``workload``      R13     ``fs_ready`` high, prints ``FIGURE luma_per_kcycle``
+``fs_random``     ``flat``          R4      ``fs_ready`` in random runs of 1 to 10 ``fab_clk`` cycles, 20% random gaps on the streams
+``fs_long``       ``flat``          R4      ``fs_ready`` low for 1,500 to 2,500 ``fab_clk`` cycles and high for 800 to 1,200
+``core_reset``    ``flat``          R5      ``core_rst_n`` asserted for 16 cycles once a third of the beats are in, then every stream restarts from the start of the case
+``fab_reset``     ``flat``          R5      ``fs_ready`` held low for 200 ``fab_clk`` cycles to fill the FIFO, then ``fab_rst_n`` asserted for 16
+``stream_stall``  ``flat``          R10, S1 stream 2 stops for 10,000 cycles after a third of its beats
+``many_pictures`` ``many_pictures`` S4      ``fs_ready`` high
+``heights``       ``heights``       R14     ``fs_ready`` high
+``basic``         ``basic``                 ``fs_ready`` high
+================= ================= ======= ================================================================================
+
+============================= ======================================================================================================
+check                         rule
+============================= ======================================================================================================
+frame store                   a beat is placed by its tag alone. A tag that ``fs.hex`` does not hold for the open picture with that number, or one already placed, fails. A beat whose data differs fails with its first differing sample. A picture's buffer is released once all its beats are in, and the next picture with its number opens then.
+end of run                    every expected beat is in, after the streams have ended and ``fs_`` has been quiet for 4,000 ``core_clk`` cycles at most
+``fs_`` link                  a beat that waits for ``fs_ready`` stays valid with the same tag and data
+core reset                    ``sao`` ready is low from the second ``core_clk`` edge of the reset on. ``fs_valid`` is low from the fourth ``fab_clk`` edge of the reset until its release. Beats seen at the first three edges are placed in the store as it was, and the store is emptied at the release.
+core release (``core_reset``) in the first cycle in which any ``sao`` ready is high every stream transfers, and that cycle comes within 16 ``core_clk`` cycles of the release
+fabric reset                  ``fs_valid`` is low from the second ``fab_clk`` edge of the reset on. At most 8 beats, the FIFO with its port register (Top, section Output FIFO), may be missing at the end of the run, and every beat received must be right and unique. With ``fs_ready`` held high, the first beat after the release comes within 16 ``fab_clk`` cycles.
+watchdog                      60,000 ``core_clk`` cycles without a transfer, or more than 300,000 cycles plus the expected work, fail the run
+============================= ======================================================================================================
+
+Steady-state rate
+~~~~~~~~~~~~~~~~~
+
+For each stripe the bench counts the luma beats of that stripe on ``fs_`` (16 samples each) and takes the ``core_clk`` cycle at which beat ``N/4`` and beat ``3N/4`` arrive, where ``N`` is the stripe's luma beat count in ``fs.hex``. The steady-state rate is ``16 * (3N/4 - N/4)`` samples over the cycles between the two, times 1,000. ``FIGURE luma_per_kcycle`` is the lowest rate of the six stripes. The window leaves out the start, where the stripes wait for their neighbours, and the drain. With the two one-row pictures of ``workload`` it holds the second half of the first picture, the wait between the pictures and the first half of the second, that is one processing row and one full wait between rows. The partition's ``max_rate`` run applies the same window to its ``out_`` luma samples.
+
+Readings of the interface
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These checks rest on readings where the interface document leaves a choice open.
+
+* Every partition port is a register, so the edge at which a synchronous reset acts can still show the outputs of the cycle before. The reset checks start at the second edge that samples ``rst_n`` low. The reset ends at the first edge that samples ``rst_n`` high, and the first cycle after it ends at the next edge, where the transfer is required. A transfer at the first edge that samples ``rst_n`` high would need readies gated by ``rst_n``, which registered ports do not allow.
+* Only ``pix_`` and ``cfg_`` must transfer in the first cycle after the reset. The halo links may hold a set back by the set order.
+* The depth of the reset synchronizers is not stated. The first cycle in which any ``sao`` ready is high is taken as the end of the synchronized core reset, and ``fs_`` must deliver within 16 ``fab_clk`` cycles of the end of a fabric reset, which covers two synchronizers and the pointer crossing of the FIFO.
+* Where pictures reuse a number, ``fs.hex`` lists them in stream order (section Test cases), so the n-th beat of a tag belongs to the n-th picture with that number.
+
+Results
+~~~~~~~
+
+Both benches were run with the sign-off command (``--only design,bench``, Verilator) on the RTL of commit 5239f05, and every run once more in the team's simulator. CPU seconds are Verilator's.
+
+========== ==== ====== =========== ==========================================
+bench      runs passed CPU seconds ``luma_per_kcycle``
+========== ==== ====== =========== ==========================================
+alf_stripe 12   12     4.4         913.4 (``max_rate``)
+alf_top    9    9      35.7        550.5 (``workload``), against a goal of 737.3
+========== ==== ====== =========== ==========================================
+
+================= ================ =========== ============================================================
+top run           core_clk cycles  CPU seconds note
+================= ================ =========== ============================================================
+``workload``      100,625          8.0
+``fs_random``     20,259           1.8
+``fs_long``       22,850           2.1
+``core_reset``    25,107           2.4         ``sao`` transfers 7 cycles after the release
+``fab_reset``     23,229           2.1         8 beats lost, first beat 9 ``fab_clk`` cycles after the release
+``stream_stall``  29,034           2.0
+``many_pictures`` 46,854           3.7
+``heights``       155,221          11.1
+``basic``         36,290           2.6
+================= ================ =========== ============================================================
+
+The top's rate is below the goal. Within each picture every stripe filters at 886 to 920 luma samples per 1,000 cycles, but stripes 1 to 5 stand still for 8,500 to 11,300 cycles between the two pictures of ``workload``, while their streams are held. This is the wait of about one CTU time in every processing row that the progress model explains (section Stripe progress model). With ``S`` = 2 a CTU time is half a processing row, so the wait weighs far more here than at ``S`` = 10.
+
+In the team's simulator every run passes by its own verdict, but each top run also reports 36 failures of the latency assertion of ``alf_window``, six partitions at each of the first three ``core_clk`` edges, while the partitions' ``rst_n`` is still unknown behind the reset pipeline. The simulator then exits with 1. Verilator starts from zero and does not show them.
+
+Every check of both benches was seen to fail once: on stand-ins of the two designs, which were not kept, with a planted fault each (a dropped or an extra sample, a ready high in reset or one cycle late after it, ``out_hold`` ignored, an output that stops, a wrong tag, a flipped sample, a repeated or withdrawn ``fs_`` beat, ``sao`` ready in reset, 40 beats lost in a fabric reset), and on the RTL with one sample altered in a copy of ``luma.hex`` and of ``fs.hex``, where both benches failed at that sample. Gate-level runs, coverage and mutants were not run with these benches, nor the top at two lanes.
