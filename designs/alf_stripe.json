@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 5,
     "plusargs": [
       "+test=basic +case=basic",
       "+test=vb_sets +case=vb_sets",

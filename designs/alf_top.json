@@ -80,7 +80,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 36,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=fs_random +case=flat +seed=1",
