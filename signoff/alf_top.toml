@@ -14,6 +14,42 @@ sdc = ["constraints/alf_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/alf_top_shift.sdc"]
 
+# the streams keep their functional budgets in shift mode too
+[[timing.port]]
+name = "sao*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the scan controls have no functional budget and count from the clock edge;
+# the scan chains, clocks and resets take 0.5 ns each way
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # the hardened partition, timed by its own views once they are written
 [[macro]]
 name = "alf_stripe"
