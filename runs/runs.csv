@@ -6,3 +6,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 05_synth_lanes1,2026-12-20,f5120be,alf_stripe,synthesis,-61,,,,,5686,43788
 06_synth_lanes2,2026-12-20,f5120be,alf_stripe,synthesis,2,,,,,7003,53162
 07_place,2026-12-20,f5120be,alf_stripe,placement,22.8,0.0,2.3,0.0988,,7165,48517
+08_top_constraints,2026-12-20,f5120be,alf_top,synthesis,,,,,,6915,28379
