@@ -740,6 +740,13 @@ module alf_window (
         luma_windows_history[k] <= luma_windows_history[k - 1];
         chroma_windows_history[k] <= chroma_windows_history[k - 1];
       end
+    end
+  end
+
+  // only with the reset known to be released: a simulator that starts from
+  // unknown values would take an unknown reset for a released one
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (luma_margin >= 0)
         else $error("alf_window: luma sample left more than %0d cycles after its window was complete", MAX_LATENCY);
       assert (chroma_margin >= 0)
