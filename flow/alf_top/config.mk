@@ -1,0 +1,61 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD ?= $(REPO)/build/flow/alf_top
+
+# design and kit
+export DESIGN_NAME = alf_top
+export DESIGN_NICKNAME = alf_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(REPO)/build/platform/asap7
+export ASAP7_USE_VT = RVT LVT
+export SDC_FILE ?= $(REPO)/constraints/alf_top.sdc
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/netlist.v
+
+# partition views and the spine's memories
+export TOP_STRIPE_LEF ?= $(TOP_BUILD)/views/alf_stripe.lef
+export TOP_STRIPE_SLOW_LIB ?= $(TOP_BUILD)/views/alf_stripe_slow.lib
+export TOP_STRIPE_FAST_LIB ?= $(TOP_BUILD)/views/alf_stripe_fast.lib
+MEMORIES = fakeram7_128x64
+export ADDITIONAL_LEFS = $(TOP_STRIPE_LEF) $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# corners: setup at SS 0.63 V 100 C, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_STRIPE_SLOW_LIB) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_STRIPE_FAST_LIB) $(MEMORY_LIBS)
+
+# M8 and M9 carry only the grid, and the platform gives them no resistance
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# floorplan: core and die start equal so that the partitions can be placed;
+# the spine hook then keeps only the spine's rows and makes it the core
+export TOP_UPPER_ORIENTATION ?= R180
+export DIE_AREA = 0 0 764 454
+export CORE_AREA = 0 0 764 454
+export TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
+export MAKE_TRACKS = $(TOP_BUILD)/floorplan/tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_BUILD)/floorplan/spine.tcl
+export IO_CONSTRAINTS = $(TOP_BUILD)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 2.16
+
+# power grid, then the blockages that keep the reserved tracks and the partitions free
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/reserve.tcl
+
+# routing layers: signals on M2 to M7, M8 and M9 for the grid alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
+
+# run
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+"""Writes the floorplan of alf_top as Tcl for the layout flow.
+
+Usage: floorplan.py CONFIG_MK PLATFORM_DIR STRIPE_LEF OUT_DIR
+"""
+
+import json
+import math
+import os
+import re
+import sys
+
+CHANNEL = 10.0
+SPINE_HEIGHT = 40.0
+STRIPE_NAME = "alf_stripe"
+
+# stripes of each row from west to east; the upper row is turned to face the spine
+ROWS = {"lower": [0, 1, 2], "upper": [5, 4, 3]}
+
+# every third M7 track from the die's west edge is reserved: the third, sixth and so on
+RESERVED_PERIOD = 3
+RESERVED_PHASE = 2
+
+# the two memories of a column are at least this far apart
+MEMORY_GAP = 1.0
+
+# spine grid, as in the partition: M5 and M6 straps; top grid: M7 single-track straps, M8 and M9 straps
+SPINE_M5 = {"width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 0.3}
+SPINE_M6 = {"width": 0.288, "spacing": 0.096, "pitch": 5.4, "offset": 0.513}
+M7_STRAP_WIDTH = 0.032
+M7_STRAP_PERIODS = 10
+M7_STRAP_MARGIN = 0.5
+UPPER = {"width": 1.6, "pitch": 10.8}
+M8_FIRST_GROUND = 4.7
+M9_FIRST_GROUND = 2.0
+
+# top pins on M4 and M6 at the spine's ends, every second track of each layer
+PIN_LAYERS = ("M4", "M6")
+PIN_TRACK_STEP = 2
+PIN_EDGE_MARGIN = 0.6
+PIN_STRAP_CLEARANCE = 0.1
+WEST_GROUPS = [
+    ["sao0_*"], ["sao1_*"], ["sao2_*"],
+    ["core_clk", "core_rst_n", "scan_en", "test_mode", "scan_in*"],
+    ["sao3_*"], ["sao4_*"], ["sao5_*"],
+]
+EAST_GROUPS = [
+    ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]",
+     "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"],
+    ["fs_data*"],
+    ["fs_valid", "fs_ready", "fab_clk", "fab_rst_n", "fs_tag*"],
+    ["scan_out*"],
+]
+
+
+def read_config(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(DIE_AREA)\s*[?:]?=\s*(.+)", line)
+            if match:
+                values[match.group(1)] = [float(word) for word in match.group(2).split()]
+            match = re.match(r"\s*export\s+TOP_UPPER_ORIENTATION\s*[?:]?=\s*(\S+)", line)
+            if match:
+                values["TOP_UPPER_ORIENTATION"] = match.group(1)
+    missing = {"DIE_AREA", "TOP_UPPER_ORIENTATION"} - set(values)
+    if missing:
+        sys.exit(f"floorplan: {path} must give {sorted(missing)}")
+    if values["TOP_UPPER_ORIENTATION"] not in ("MX", "R180"):
+        sys.exit("floorplan: the upper row faces the spine only as MX or R180")
+    return values
+
+
+def read_text(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def read_tracks(platform):
+    """Offset and pitch of each layer's tracks across its direction, from the platform's make_tracks."""
+    tracks = {}
+    text = read_text(os.path.join(platform, "openRoad", "make_tracks.tcl"))
+    for match in re.finditer(r"make_tracks\s+(M\d)\s+-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)\s+-y_offset\s+(\S+)\s+-y_pitch\s+(\S+)", text):
+        layer = match.group(1)
+        if layer not in tracks:
+            tracks[layer] = {"x": (float(match.group(2)), float(match.group(3))), "y": (float(match.group(4)), float(match.group(5)))}
+    return tracks
+
+
+def read_tech(platform):
+    """Direction, pitch and wire width of each metal, from the technology LEF."""
+    lef = [name for name in os.listdir(os.path.join(platform, "lef")) if name.startswith("asap7_tech")]
+    if len(lef) != 1:
+        sys.exit("floorplan: no single technology LEF in the platform")
+    text = read_text(os.path.join(platform, "lef", lef[0]))
+    layers = {}
+    for match in re.finditer(r"LAYER (M\d)\s+TYPE ROUTING ;(.*?)END \1", text, re.S):
+        body = match.group(2)
+        layers[match.group(1)] = {
+            "direction": re.search(r"DIRECTION (\w+)", body).group(1),
+            "pitch": float(re.search(r"PITCH ([\d.]+)", body).group(1)),
+            "width": float(re.search(r"\bWIDTH ([\d.]+) ;", body).group(1)),
+        }
+    return layers
+
+
+def read_macro(path):
+    """Size, the pins as {name: [(layer, rect)]} and the macro name of a one-macro LEF."""
+    text = read_text(path)
+    name = re.search(r"^MACRO (\S+)", text, re.M).group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
+    pins = {}
+    for pin in re.finditer(r"PIN (\S+)(.*?)END \1\b", text, re.S):
+        shapes = []
+        for port in re.finditer(r"LAYER (\S+) ;((?:\s*RECT[^;]+;)+)", pin.group(2)):
+            for rect in re.finditer(r"RECT\s+([-\d.\s]+);", port.group(2)):
+                shapes.append((port.group(1), tuple(map(float, rect.group(1).split()))))
+        pins[pin.group(1)] = shapes
+    return name, width, height, pins
+
+
+def snap_up(value, offset, pitch):
+    steps = math.ceil(round((value - offset) / pitch, 6))
+    return round(offset + steps * pitch, 4)
+
+
+def on_grid(value, offset, pitch):
+    steps = (value - offset) / pitch
+    return abs(steps - round(steps)) < 1e-6
+
+
+def plan_partitions(die, stripe_size, upper_orientation):
+    width, height = stripe_size
+    if abs(die[2] - (3 * width + 2 * CHANNEL)) > 1e-6 or abs(die[3] - (2 * height + SPINE_HEIGHT)) > 1e-6:
+        sys.exit("floorplan: the die is not three partitions and two channels wide, two partitions and the spine high")
+    placed = {}
+    for row, stripes in ROWS.items():
+        y = 0.0 if row == "lower" else height + SPINE_HEIGHT
+        for column, stripe in enumerate(stripes):
+            placed[stripe] = {
+                "x": column * (width + CHANNEL),
+                "y": y,
+                "orientation": "R0" if row == "lower" else upper_orientation,
+                "row": row,
+                "column": column,
+            }
+    return placed
+
+
+def plan_rows(die, stripe_height, row_height):
+    bottom = snap_up(stripe_height, 0.0, row_height)
+    top = round(math.floor(round((stripe_height + SPINE_HEIGHT) / row_height, 6)) * row_height, 4)
+    return bottom, top
+
+
+def pin_x(partition, width, local):
+    """x of a partition pin in the die, for the partition's orientation."""
+    flipped = partition["orientation"] in ("R180", "MY")
+    return partition["x"] + (width - local if flipped else local)
+
+
+def plan_memories(partitions, stripe, memory, tracks, rows, row_height):
+    """One memory per stripe, in the spine's middle over its stripe's cfg_ pins. The two memories of a
+    column are pushed apart where they would meet, each with its pins away from the other."""
+    _, stripe_width, _, stripe_pins = stripe
+    _, width, height, pins = memory
+    lowest = min((rect[1] + rect[3]) / 2 for shapes in pins.values() for layer, rect in shapes
+                 if layer == "M4" and rect[0] == 0.0)
+    cfg = [(rect[0] + rect[2]) / 2 for name, shapes in stripe_pins.items() if name.startswith("cfg_")
+           for _, rect in shapes]
+    if not cfg:
+        sys.exit("floorplan: the partition has no cfg_ pins")
+    cfg_local = sum(cfg) / len(cfg)
+    m4_offset, m4_pitch = tracks["M4"]["y"]
+    m5_offset, m5_pitch = tracks["M5"]["x"]
+
+    # rows line up and every M4 pin sits on a track
+    y = snap_up((rows[0] + rows[1] - height) / 2, 0.0, row_height)
+    for _ in range(64):
+        if on_grid(y + lowest, m4_offset, m4_pitch):
+            break
+        y = round(y + row_height, 4)
+    else:
+        sys.exit("floorplan: no row puts the memory pins on M4 tracks")
+
+    centres = {index: pin_x(partition, stripe_width, cfg_local) for index, partition in partitions.items()}
+    placed = {}
+    for column in range(len(ROWS["lower"])):
+        pair = sorted((ROWS["lower"][column], ROWS["upper"][column]), key=lambda index: centres[index])
+        west, east = pair
+        middle = (centres[west] + centres[east]) / 2
+        west_centre = min(centres[west], middle - (width + MEMORY_GAP) / 2)
+        east_centre = max(centres[east], middle + (width + MEMORY_GAP) / 2)
+        # the west memory's pins face west (R0), the east one's east (MY); pins land on M5 tracks
+        x = snap_up(west_centre - width / 2 + 0.012, m5_offset, m5_pitch) - 0.012
+        placed[west] = {"x": round(x, 4), "y": y, "orientation": "R0", "width": width, "height": height}
+        x = snap_up(max(east_centre - width / 2, x + width + MEMORY_GAP) + width - 0.012, m5_offset, m5_pitch)
+        placed[east] = {"x": round(x + 0.012 - width, 4), "y": y, "orientation": "MY", "width": width, "height": height}
+    return placed
+
+
+def strap_ranges(origin, low, high, strap):
+    """(y0, y1) of each strap of a VDD/VSS pair pattern from origin, inside low..high."""
+    ranges = []
+    start = origin + strap["offset"]
+    while start < high:
+        for index in range(2):
+            y0 = start + index * (strap["width"] + strap["spacing"])
+            if low <= y0 and y0 + strap["width"] <= high:
+                ranges.append((y0, y0 + strap["width"]))
+        start += strap["pitch"]
+    return ranges
+
+
+def pin_slots(spine, tracks, m6_straps):
+    """Candidate (y, layer) pin places along a spine end, every second track of M4 and M6."""
+    low = spine[0] + PIN_EDGE_MARGIN
+    high = spine[1] - PIN_EDGE_MARGIN
+    slots = []
+    for layer in PIN_LAYERS:
+        offset, pitch = tracks[layer]["y"]
+        y = snap_up(low, offset, pitch)
+        index = 0
+        while y <= high:
+            clear = layer != "M6" or all(y < y0 - PIN_STRAP_CLEARANCE or y > y1 + PIN_STRAP_CLEARANCE
+                                         for y0, y1 in m6_straps)
+            if index % PIN_TRACK_STEP == 0 and clear:
+                slots.append((y, layer))
+            index += 1
+            y = round(y + pitch, 4)
+    return sorted(slots)
+
+
+def pins_tcl(die, groups_by_edge, slots):
+    def tcl_groups(groups):
+        return " ".join("{" + " ".join(patterns) + "}" for patterns in groups)
+
+    edges = " ".join(f"{edge} {x} {{{tcl_groups(groups)}}}" for (edge, groups), x in
+                     zip(groups_by_edge.items(), (die[0], die[2])))
+    places = " ".join(f"{{{y} {layer}}}" for y, layer in slots)
+    return f"""# pin places along each spine end, south to north: every second M4 and M6 track, clear of the M6 straps
+set places {{{places}}}
+
+# port groups of each end, south to north
+set edges {{{edges}}}
+
+set placed {{}}
+foreach {{edge x groups}} $edges {{
+  set names {{}}
+  foreach patterns $groups {{
+    foreach pattern $patterns {{
+      set found [lsort -dictionary [lmap port [get_ports -quiet $pattern] {{get_name $port}}]]
+      if {{![llength $found]}} {{
+        error "floorplan: no port matches $pattern"
+      }}
+      foreach name $found {{
+        if {{$name ni $placed}} {{
+          lappend names $name
+          lappend placed $name
+        }}
+      }}
+    }}
+  }}
+  set count [llength $names]
+  if {{$count > [llength $places]}} {{
+    error "floorplan: $count pins for [llength $places] places at the $edge end"
+  }}
+
+  # spread the pins evenly over the places
+  for {{set index 0}} {{$index < $count}} {{incr index}} {{
+    set place [lindex $places [expr {{$count > 1 ? round($index * ([llength $places] - 1.0) / ($count - 1)) : 0}}]]
+    place_pin -pin_name [lindex $names $index] -layer [lindex $place 1] -location [list $x [lindex $place 0]]
+  }}
+  utl::info FLW 912 "$count pins at the $edge end"
+}}
+
+set ports [llength [concat [all_inputs] [all_outputs]]]
+if {{[llength $placed] != $ports}} {{
+  error "floorplan: [llength $placed] of $ports ports have a place"
+}}
+"""
+
+
+def macros_tcl(partitions, memories, memory_name):
+    lines = [
+        "set block [ord::get_db_block]",
+        "",
+        "# partitions and memories, by master and name",
+        "set stripes {}",
+        "set memories {}",
+        "foreach inst [$block getInsts] {",
+        "  set master [[$inst getMaster] getName]",
+        f"  if {{$master eq \"{STRIPE_NAME}\"}} {{",
+        "    if {![regexp {(\\d+)$} [$inst getName] -> index]} {",
+        '      error "floorplan: partition [$inst getName] has no stripe number"',
+        "    }",
+        "    dict set stripes $index $inst",
+        f"  }} elseif {{$master eq \"{memory_name}\"}} {{",
+        "    if {![regexp {g_spine\\\\?\\[(\\d+)\\\\?\\]} [$inst getName] -> index]} {",
+        '      error "floorplan: memory [$inst getName] belongs to no stripe"',
+        "    }",
+        "    dict set memories $index $inst",
+        "  } elseif {[[$inst getMaster] isBlock]} {",
+        '    error "floorplan: no place for the macro [$inst getName] ($master)"',
+        "  }",
+        "}",
+        f"if {{[dict size $stripes] != {len(partitions)} || [dict size $memories] != {len(memories)}}} {{",
+        f'  error "floorplan: [dict size $stripes] partitions and [dict size $memories] memories, not {len(partitions)} and {len(memories)}"',
+        "}",
+        "",
+        "proc place_block {inst x y orientation} {",
+        "  $inst setOrient $orientation",
+        "  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]",
+        "  $inst setPlacementStatus LOCKED",
+        '  utl::info FLW 910 "[$inst getName] at $x $y $orientation"',
+        "}",
+        "",
+    ]
+    for stripe, place in sorted(partitions.items()):
+        lines.append(f"place_block [dict get $stripes {stripe}] {place['x']:.4f} {place['y']:.4f} {place['orientation']}")
+    lines.append("")
+    for stripe, place in sorted(memories.items()):
+        lines.append(f"place_block [dict get $memories {stripe}] {place['x']:.4f} {place['y']:.4f} {place['orientation']}")
+    lines.append("")
+    return "\n".join(lines)
+
+
+def spine_tcl(rows):
+    bottom, top = rows
+    return f"""# placement rows only in the spine; the partitions and channels keep none
+set block [ord::get_db_block]
+set bottom [expr {{round({bottom} * 1000)}}]
+set top [expr {{round({top} * 1000)}}]
+set left {{}}
+set right {{}}
+foreach row [$block getRows] {{
+  set box [$row getBBox]
+  if {{[$box yMin] < $bottom || [$box yMax] > $top}} {{
+    odb::dbRow_destroy $row
+    continue
+  }}
+  lappend left [$box xMin]
+  lappend right [$box xMax]
+}}
+if {{![llength $left]}} {{
+  error "floorplan: no row lies in the spine"
+}}
+
+# the core is the spine, so the core grid and utilization cover it alone
+set core [odb::Rect]
+$core init [tcl::mathfunc::min {{*}}$left] $bottom [tcl::mathfunc::max {{*}}$right] $top
+$block setCoreArea $core
+utl::info FLW 911 "spine rows: [llength $left], core [expr {{[$core xMin] / 1000.0}}] [expr {{$bottom / 1000.0}}] [expr {{[$core xMax] / 1000.0}}] [expr {{$top / 1000.0}}]"
+"""
+
+
+def tracks_tcl(platform_tracks, m7):
+    offset, pitch = m7
+    lines = [
+        "source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl",
+        "",
+        "# M7 without the reserved tracks: the kept phases of three, each at three pitches",
+        "set m7 [[ord::get_db_tech] findLayer M7]",
+        "odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m7]",
+    ]
+    y_offset, y_pitch = platform_tracks["M7"]["y"]
+    for phase in range(RESERVED_PERIOD):
+        if phase == RESERVED_PHASE:
+            continue
+        lines.append(f"make_tracks M7 -x_offset {offset + phase * pitch:.3f} -x_pitch {RESERVED_PERIOD * pitch:.3f}"
+                     f" -y_offset {y_offset:.3f} -y_pitch {y_pitch:.3f}")
+    lines.append("")
+    return "\n".join(lines)
+
+
+def plan_tcl(values):
+    lines = []
+    for name, value in values.items():
+        if isinstance(value, (list, tuple)):
+            lines.append(f"set ::top_{name} {{{' '.join(str(item) for item in value)}}}")
+        else:
+            lines.append(f"set ::top_{name} {value}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    config_path, platform, stripe_lef, out = sys.argv[1:]
+    config = read_config(config_path)
+    die = config["DIE_AREA"]
+    layers = read_tech(platform)
+    tracks = read_tracks(platform)
+    row_height = float(re.search(r"SITE asap7sc7p5t.*?SIZE [\d.]+ BY ([\d.]+)", read_text(
+        os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")), re.S).group(1))
+
+    # M7: vertical, and its tracks as the platform makes them
+    if layers["M7"]["direction"] != "VERTICAL":
+        sys.exit("floorplan: M7 is not vertical, so its reserved tracks can't be counted from the west edge")
+    m7_offset, m7_pitch = tracks["M7"]["x"]
+    if abs(m7_pitch - layers["M7"]["pitch"]) > 1e-9:
+        sys.exit("floorplan: the platform's M7 tracks differ from the technology's pitch")
+    reserved_first = round(m7_offset + RESERVED_PHASE * m7_pitch, 4)
+    reserved_pitch = round(RESERVED_PERIOD * m7_pitch, 4)
+    kept = [round(m7_offset + phase * m7_pitch, 4) for phase in range(RESERVED_PERIOD) if phase != RESERVED_PHASE]
+
+    stripe = read_macro(stripe_lef)
+    if stripe[0] != STRIPE_NAME:
+        sys.exit(f"floorplan: {stripe_lef} holds {stripe[0]}, not {STRIPE_NAME}")
+    stripe_size = (stripe[1], stripe[2])
+    memory_lef = os.path.join(platform, "lef", "fakeram7_128x64.lef")
+    memory = read_macro(memory_lef)
+
+    partitions = plan_partitions(die, stripe_size, config["TOP_UPPER_ORIENTATION"])
+    rows = plan_rows(die, stripe_size[1], row_height)
+    spine = (stripe_size[1], stripe_size[1] + SPINE_HEIGHT)
+    memories = plan_memories(partitions, stripe, memory, tracks, rows, row_height)
+    m6_straps = strap_ranges(rows[0], rows[0], rows[1], SPINE_M6)
+    slots = pin_slots(spine, tracks, m6_straps)
+
+    values = {
+        "die": die,
+        "spine": [die[0], spine[0], die[2], spine[1]],
+        "rows": list(rows),
+        "reserved_first": reserved_first,
+        "reserved_pitch": reserved_pitch,
+        "reserved_width": layers["M7"]["width"],
+        "m7_kept": kept,
+        "m7_strap_width": M7_STRAP_WIDTH,
+        "m7_strap_pitch": round(M7_STRAP_PERIODS * reserved_pitch, 4),
+        "m7_first_ground": snap_up(M7_STRAP_MARGIN, kept[0], reserved_pitch),
+        "upper_width": UPPER["width"],
+        "upper_pitch": UPPER["pitch"],
+        "m8_first_ground": M8_FIRST_GROUND,
+        "m9_first_ground": M9_FIRST_GROUND,
+        "spine_m5": [SPINE_M5[key] for key in ("width", "spacing", "pitch", "offset")],
+        "spine_m6": [SPINE_M6[key] for key in ("width", "spacing", "pitch", "offset")],
+        "channel": CHANNEL,
+    }
+
+    os.makedirs(out, exist_ok=True)
+    outputs = {
+        "plan.tcl": plan_tcl(values),
+        "tracks.tcl": tracks_tcl(tracks, (m7_offset, m7_pitch)),
+        "spine.tcl": spine_tcl(rows),
+        "macros.tcl": macros_tcl(partitions, memories, memory[0]),
+        "pins.tcl": pins_tcl(die, {"west": WEST_GROUPS, "east": EAST_GROUPS}, slots),
+    }
+    for name, text in outputs.items():
+        with open(os.path.join(out, name), "w") as handle:
+            handle.write(text)
+    summary = dict(values, partitions=partitions, memories=memories, pin_slots=len(slots),
+                   stripe_lef=os.path.abspath(stripe_lef))
+    with open(os.path.join(out, "plan.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+
+    for index, place in sorted(partitions.items()):
+        print(f"u_stripe_{index}  {place['orientation']:3s} {place['x']:8.3f} {place['y']:8.3f}")
+    for index, place in sorted(memories.items()):
+        print(f"memory {index}   {place['orientation']:3s} {place['x']:8.3f} {place['y']:8.3f}")
+    print(f"rows {rows[0]} to {rows[1]}, reserved M7 tracks from {reserved_first} every {reserved_pitch}, {len(slots)} pin places an end")
+
+
+if __name__ == "__main__":
+    main()
