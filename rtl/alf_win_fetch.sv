@@ -113,8 +113,12 @@ module alf_win_fetch (
 
   assign band_read_issued = issue_en && !band_start && !class_valid && !high_pending;
 
+  // reset as well, since they reach the read port's address between reads
   always_ff @(posedge clk) begin
-    if (band_start) begin
+    if (!rst_n) begin
+      slot_q <= 1'b0;
+      deferred_q <= 1'b0;
+    end else if (band_start) begin
       slot_q <= band_slot;
       deferred_q <= band_deferred;
     end

@@ -131,9 +131,28 @@ module filt_window_tb;
     load_slot(slot, ctu);
   endtask
 
+  // control outputs are known once reset has acted
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && $isunknown({out_luma_valid, out_chroma_valid, set_rd_en, set_rd_slot, set_rd_addr,
+                                  out_luma_x, out_luma_y, out_luma_pic, out_chroma_cr, out_chroma_x,
+                                  out_chroma_y, out_chroma_pic})) begin
+      if (errors < 20) begin
+        $display("BENCH unknown control output at %0t: valid %b %b rd %b %b %h x %h y %h pic %h cr %b cx %h cy %h cpic %h", $time,
+                 out_luma_valid, out_chroma_valid, set_rd_en, set_rd_slot, set_rd_addr, out_luma_x, out_luma_y,
+                 out_luma_pic, out_chroma_cr, out_chroma_x, out_chroma_y, out_chroma_pic);
+      end
+      errors++;
+    end
+  end
+
   // output checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       for (int i = 0; i < LANES; i++) begin
         if (out_luma_valid[i]) begin
           logic [36:0] got;
@@ -197,6 +216,12 @@ module filt_window_tb;
     load_slot(0, 0);
     load_slot(1, 1);
     beat = '0;
+    // an unknown reset at the start, as behind a reset pipeline
+    if ($test$plusargs("unknown_start")) begin
+      rst_n = 1'bx;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b0;
+    end
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
