@@ -167,7 +167,7 @@ stripes  FLIGHT lanes  R luma   luma entries R chroma   chroma entries
 
 Because ``out_hold`` is high only while a buffer holds a whole block, the arbiter can always drain a held buffer, so a hold never waits on itself. An assertion in ``alf_sample_buffer`` stops the simulation if a sample arrives at a full buffer (design review R4). A second one checks that every block starts at a multiple of 16 samples from the head, which holds as long as the partition sends whole blocks.
 
-The round-robin arbiter takes at most one block a cycle, and none while the FIFO is full. The grant goes back to the buffers in the same cycle, so a buffer can take a sample in the cycle its block leaves.
+The round-robin arbiter grants at most one block a cycle. The granted block is written into the FIFO and leaves its buffer in the next cycle, so that the wide select of 18 blocks has a cycle of its own. A grant therefore needs room for one more beat than the FIFO's fill shows while a write is under way. The buffer counts a granted block as gone when it decides ``out_hold``, and takes a sample in the cycle its block leaves.
 
 Output FIFO
 -----------

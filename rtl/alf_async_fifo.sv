@@ -10,6 +10,7 @@ module alf_async_fifo #(
   input  logic             wr_rst_lead_n,
   input  logic             wr_valid,
   output logic             wr_full,
+  output logic             wr_almost_full,
   input  logic [WIDTH-1:0] wr_data,
 
   input  logic             rd_clk,
@@ -84,8 +85,13 @@ module alf_async_fifo #(
     .out(read_live_seen)
   );
 
-  assign wr_full = !read_live_seen
-                   || write_gray_q == {~read_gray_seen[ADDR:ADDR-1], read_gray_seen[ADDR-2:0]};
+  logic [ADDR:0] write_fill;
+  logic          pointers_full;
+
+  assign write_fill = write_count_q - from_gray(read_gray_seen);
+  assign pointers_full = write_gray_q == {~read_gray_seen[ADDR:ADDR-1], read_gray_seen[ADDR-2:0]};
+  assign wr_full = !read_live_seen || pointers_full;
+  assign wr_almost_full = wr_full || write_fill == (ADDR + 1)'(DEPTH - 1);
   assign write = wr_valid && !wr_full;
 
   always_ff @(posedge wr_clk) begin
@@ -174,8 +180,9 @@ module alf_async_fifo #(
 
   assign read_fill = from_gray(write_gray_seen) - read_count_q;
 
+  // a write may meet the read half going into a core reset, which empties the FIFO anyway
   a_no_write_when_full : assert property (@(posedge wr_clk) disable iff (write_reset_n !== 1'b1)
-    !(wr_valid && wr_full));
+    !(wr_valid && pointers_full));
   a_no_read_when_empty : assert property (@(posedge rd_clk) disable iff (read_reset_n !== 1'b1)
     rd_valid |-> read_fill != '0);
   a_fill_bound : assert property (@(posedge rd_clk) disable iff (read_reset_n !== 1'b1)

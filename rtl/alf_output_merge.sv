@@ -38,8 +38,10 @@ module alf_output_merge
 
   logic [SOURCES-1:0]                request;
   logic [SOURCES-1:0]                grant;
+  logic [SOURCES-1:0]                taken_q;
   logic [SOURCES-1:0][WORD_BITS-1:0] word;
   logic                              fifo_full;
+  logic                              fifo_almost_full;
 
   for (genvar stripe = 0; stripe < 6; stripe++) begin : g_stripe
     // reserve: samples sent in the out_hold round trip plus those the partition still sends
@@ -103,7 +105,8 @@ module alf_output_merge
       .block_valid(luma_block_valid),
       .block(luma_block),
       .block_tag(luma_block_tag),
-      .block_taken(grant[3*stripe]),
+      .block_granted(grant[3*stripe]),
+      .block_taken(taken_q[3*stripe]),
       .crowded_next(crowded[0])
     );
 
@@ -120,7 +123,7 @@ module alf_output_merge
       .data(word[3*stripe][159:0])
     );
 
-    assign request[3*stripe] = luma_block_valid;
+    assign request[3*stripe] = luma_block_valid && !taken_q[3*stripe];
 
     // Cb and Cr
     for (genvar plane = 0; plane < 2; plane++) begin : g_chroma
@@ -145,7 +148,8 @@ module alf_output_merge
         .block_valid(block_valid),
         .block(block),
         .block_tag(block_tag),
-        .block_taken(grant[SOURCE]),
+        .block_granted(grant[SOURCE]),
+        .block_taken(taken_q[SOURCE]),
         .crowded_next(crowded[1+plane])
       );
 
@@ -162,7 +166,7 @@ module alf_output_merge
         .data(word[SOURCE][159:0])
       );
 
-      assign request[SOURCE] = block_valid;
+      assign request[SOURCE] = block_valid && !taken_q[SOURCE];
     end
 
     // hold
@@ -182,23 +186,36 @@ module alf_output_merge
       luma_valid_in == '0 || luma_valid_in == '1);
   end
 
-  // one block a cycle into the FIFO
+  // one block a cycle into the FIFO; a granted block is read and taken in the next cycle,
+  // so the grant must leave room for the write still to come
+  logic arbitrate;
+
+  assign arbitrate = !fifo_full && !(fifo_almost_full && taken_q != '0);
+
   alf_rr_arbiter #(
     .REQUESTERS(SOURCES)
   ) u_arbiter (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .enable(!fifo_full),
+    .enable(arbitrate),
     .request(request),
     .grant(grant)
   );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= grant;
+    end
+  end
 
   logic [WORD_BITS-1:0] granted_word;
 
   always_comb begin
     granted_word = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      granted_word = granted_word | ({WORD_BITS{grant[source]}} & word[source]);
+      granted_word = granted_word | ({WORD_BITS{taken_q[source]}} & word[source]);
     end
   end
 
@@ -211,8 +228,9 @@ module alf_output_merge
     .wr_clk(core_clk),
     .wr_rst_n(core_rst_n),
     .wr_rst_lead_n(core_rst_lead_n),
-    .wr_valid(grant != '0),
+    .wr_valid(taken_q != '0),
     .wr_full(fifo_full),
+    .wr_almost_full(fifo_almost_full),
     .wr_data(granted_word),
     .rd_clk(fab_clk),
     .rd_rst_n(fab_rst_n),

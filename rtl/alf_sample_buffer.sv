@@ -15,6 +15,7 @@ module alf_sample_buffer #(
   output logic                 block_valid,
   output logic [159:0]         block,
   output logic [TAG_BITS-1:0]  block_tag,
+  input  logic                 block_granted,
   input  logic                 block_taken,
 
   output logic                 crowded_next
@@ -36,8 +37,10 @@ module alf_sample_buffer #(
   assign count_next = base + COUNT_BITS'(in_valid);
   assign block_valid = count_q >= COUNT_BITS'(BLOCK_ENTRIES);
 
-  // more than 16 samples held means fewer than RESERVE free
-  assign crowded_next = count_next > COUNT_BITS'(BLOCK_ENTRIES);
+  // more than 16 samples held means fewer than RESERVE free; a granted block leaves
+  // with the next edge and no longer counts
+  assign crowded_next = block_granted ? {1'b0, count_next} > (COUNT_BITS + 1)'(2 * BLOCK_ENTRIES)
+                                      : count_next > COUNT_BITS'(BLOCK_ENTRIES);
 
   // idle gate
   logic active;
