@@ -60,5 +60,29 @@ for name in "${streams[@]}"; do
     done
   done
 done
+# fault runs: each must fail
+fault_case=${streams[0]}
+"$out/obj_l$lanes/filt_tb" +dir="$out/$fault_case" +corrupt=1000 > "$out/fault_corrupt.log" 2>&1
+if grep -q "^BENCH luma 1000:" "$out/fault_corrupt.log" && grep -q "^BENCH FAIL$" "$out/fault_corrupt.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAIL fault corrupt: the bench did not report the flipped expectation ($out/fault_corrupt.log)"
+fi
+sed "s/MAX_LATENCY = 10;/MAX_LATENCY = 8;/" rtl/alf_pkg.sv > "$out/alf_pkg_latency.sv"
+sed "s|rtl/alf_pkg.sv|$out/alf_pkg_latency.sv|" tb/unit/filt_files.f > "$out/files_latency.f"
+if build latency "$out/files_latency.f"; then
+  "$out/obj_latency/filt_tb" +dir="$out/$fault_case" > "$out/fault_latency.log" 2>&1
+  if grep -q "Assertion failed.*luma sample left more than 8 cycles" "$out/fault_latency.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAIL fault latency: no latency assertion with MAX_LATENCY = 8 ($out/fault_latency.log)"
+  fi
+else
+  failed=$((failed + 1))
+  echo "FAIL fault latency: build failed ($out/build_latency.log)"
+fi
+
 echo "filt unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

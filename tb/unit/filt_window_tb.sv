@@ -63,6 +63,7 @@ module filt_window_tb;
   int errors = 0;
   int gap = 0;
   int seed = 1;
+  int corrupt = -1;
   int period_ps = 1111;
   string folder = "build/filt/case";
 
@@ -211,6 +212,10 @@ module filt_window_tb;
     $readmemh({folder, "/sets.hex"}, set_words, 0, ctu_count * 128 - 1);
     $readmemh({folder, "/luma.hex"}, luma_expected, 0, luma_count - 1);
     $readmemh({folder, "/chroma.hex"}, chroma_expected, 0, chroma_count - 1);
+    // a deliberately wrong expectation, to see the comparison fail
+    if ($value$plusargs("corrupt=%d", corrupt) && corrupt < luma_count) begin
+      luma_expected[corrupt][0] = !luma_expected[corrupt][0];
+    end
     $display("BENCH %0d beats, %0d CTUs, %0d luma, %0d chroma, stripe %0d, %0d lanes, gap %0d",
              beat_count, ctu_count, luma_count, chroma_count, stripe_id, LANES, gap);
     load_slot(0, 0);
