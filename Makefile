@@ -82,7 +82,9 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(call save_def,3_place)
 	touch $@
 
-# placed timing at the slow corner, and the SLVT count of the placed design
+# placed timing at the slow corner and the SLVT count of the placed design; the
+# stage fails on a constraint that matches nothing, an unconstrained endpoint or
+# a supply shape that is not joined
 report: $(STAMPS)/report.done
 $(STAMPS)/report.inputs: $(STAMPS)/place.done FORCE
 	$(call inputs,$(RESULTS)/3_place.odb constraints/$(LEVEL).sdc flow/report_place.tcl)
@@ -90,6 +92,8 @@ $(STAMPS)/report.done: $(STAMPS)/report.inputs
 	mkdir -p $(BUILD)/reports
 	RESULTS=$(RESULTS) REPORTS=$(BUILD)/reports SDC=constraints/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call layout_script,flow/report_place.tcl) > $(BUILD)/reports/place.log
+	! grep -E 'not found|does nothing' $(BUILD)/reports/place.log
+	! grep . $(BUILD)/reports/place_check_setup.rpt
 	python3 scripts/count_slvt.py $(RESULTS)/3_place.def
 	cat $(BUILD)/reports/place_summary.txt
 	touch $@

@@ -27,6 +27,10 @@ report_checks -corner fast -path_delay min -group_path_count 20 -fields {slew ca
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
 
+# every supply shape joined to its net
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # areas: utilization over the core, and of the rows left to the cells
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -20,6 +20,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# hold inside the partition reads a few ps worse in the top's flat timing,
+# so the repairs after the clock tree keep 10 ps (library units) in hand
+export HOLD_SLACK_MARGIN = 10
+
 # floorplan: the outline is fixed, and the core keeps a 1.08 um margin so that
 # flipped macros flush with it land their pins on M4 tracks
 export DIE_AREA = 0 0 248 207
@@ -48,4 +52,3 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # run
 export NUM_CORES = 8
-export SKIP_REPORT_METRICS = 0
