@@ -31,3 +31,5 @@ SLVT instances                   0
 The floorplan and scan check passed all 48 of its items, with utilization inside its window of 54 +- 6 points. Sign-off's early run on ``3_place.def`` gave SIGNOFF PARTIAL with lock, placement (taps of all 48,517 cells), sdc, constrained and exceptions passing in both modes.
 
 Not covered here: clock tree, routing, extracted parasitics and the fast corner with real clocks. The memories' timing rests on their typical-only view and is an estimate. Utilization is 4.4 points over the target because the RTL is 1.56 times the planned cell count, so the outline will have to grow at RTL freeze unless the RTL shrinks.
+
+A run from a fresh checkout at ef09e70 (run 09), with the platform copy and every stage built anew, gave 43,432 cells at synthesis and placed WNS 54.9 ps, TNS 0, 46,946 placed cells and 58.1% utilization. The floorplan check passed all 48 items there too, and both checks failed on their bad inputs. Its worst ends had moved to the products of the chroma and luma filters.

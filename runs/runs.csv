@@ -7,3 +7,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 06_synth_lanes2,2026-12-20,f5120be,alf_stripe,synthesis,2,,,,,7003,53162
 07_place,2026-12-20,f5120be,alf_stripe,placement,22.8,0.0,2.3,0.0988,,7165,48517
 08_top_constraints,2026-12-20,f5120be,alf_top,synthesis,,,,,,6915,28379
+09_place_clean,2026-12-20,ef09e70,alf_stripe,placement,54.9,0.0,2.9,0.0998,,6999,46946
