@@ -21,7 +21,7 @@ module alf_classifier (
   };
   localparam logic [1:0] TRANSPOSE_TABLE [8] = '{2'd0, 2'd1, 2'd0, 2'd2, 2'd2, 2'd3, 2'd1, 2'd3};
 
-  // directions: horizontal, vertical, diagonal 0 and 1
+  // gradient directions
   localparam int DIR_H = 0;
   localparam int DIR_V = 1;
   localparam int DIR_D0 = 2;
@@ -108,7 +108,7 @@ module alf_classifier (
     reduce = add3(d[0], d[1], base[1]);
   endfunction
 
-  // laplacians of one column; rows of the column's parity, -2..5 of the block
+  // laplacians of one column, in the rows of its parity among -2..5
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       int i;
@@ -120,9 +120,9 @@ module alf_classifier (
     end
   end
 
-  // a clamped west edge repeats column 0 in columns -3..-1; column -2 arrives
+  // A clamped west edge repeats column 0 in columns -3..-1. Column -2 arrives
   // before column 0, so it counts nothing, and its share (no horizontal
-  // gradient, the vertical one of column 0 in the other three) is added with column 1
+  // gradient, the vertical one of column 0 in the other three) is added with column 1.
   assign column_zero = clamp_left && column_x == -9'sd2;
   assign at_edge = column_x == 9'sd1;
 
@@ -168,7 +168,7 @@ module alf_classifier (
     end
   end
 
-  // the cycle after a quad's last column: block sums, and the quad kept for the next block
+  // block sums in the cycle after a quad's last column, and the quad kept for the next block
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       sum[d] = prev[d] + acc[d][0] + acc[d][1];

@@ -25,7 +25,9 @@ module alf_luma_filter #(
   logic signed [17:0] centre_wide;
   logic signed [17:0] unclipped;
 
-  // sample registers, with one more stage when two lanes share the coefficient fetch
+  // sample registers
+  // with two lanes a block's coefficients arrive later after its first column,
+  // so the samples wait ALIGN_STAGES more cycles
   always_ff @(posedge clk) begin
     centre_stage[0] <= centre;
     first_stage[0] <= first;

@@ -24,7 +24,7 @@ module alf_win_cc_select (
 
   assign centre = view[1][1];
 
-  // next to the virtual boundary: no vertical reach, or row +2 read from row +1
+  // next to the virtual boundary, no vertical reach or row +2 read from row +1
   always_comb begin
     for (int j = 0; j < 7; j++) begin
       int dy;

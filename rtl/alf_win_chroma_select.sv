@@ -7,7 +7,7 @@ module alf_win_chroma_select (
   output logic [5:0][9:0] second
 );
 
-  // 5x5 diamond: (dx, dy) of the first sample of each pair, the second at (-dx, -dy)
+  // 5x5 diamond, (dx, dy) of the first sample of each pair and the second at (-dx, -dy)
   localparam int TAP_DX [6] = '{0, 1, 0, -1, 2, 1};
   localparam int TAP_DY [6] = '{2, 1, 1, 1, 0, 0};
 

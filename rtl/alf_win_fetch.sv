@@ -68,7 +68,7 @@ module alf_win_fetch (
   logic [11:0][7:0] ordered_coeff;
   logic [11:0][1:0] ordered_clip;
 
-  // read schedule: the flags at a band's first column, a block's two words, then the chroma words
+  // read schedule, the flags at a band's first column, a block's two words, then the chroma words
   always_comb begin
     issue_en = 1'b1;
     issue_kind = READ_NONE;

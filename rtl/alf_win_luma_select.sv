@@ -7,7 +7,7 @@ module alf_win_luma_select (
   output logic [11:0][9:0] second
 );
 
-  // 7x7 diamond: (dx, dy) of the first sample of each pair, the second at (-dx, -dy)
+  // 7x7 diamond, (dx, dy) of the first sample of each pair and the second at (-dx, -dy)
   localparam int TAP_DX [12] = '{0, 1, 0, -1, 2, 1, 0, -1, -2, 3, 2, 1};
   localparam int TAP_DY [12] = '{3, 2, 2, 2, 1, 1, 1, 1, 1, 0, 0, 0};
 

@@ -202,8 +202,9 @@ module alf_window (
     end
   end
 
-  // filter-set reads; the deferred band of the picture's last rows has no CTU
-  // below it, so it is filtered with the own set of the CTU that holds it
+  // filter-set reads
+  // the deferred band of a picture's last four rows has no CTU below it, so it
+  // takes the own set of the CTU that holds it
   assign set_above = band_deferred && {1'b0, band_y} + 14'd4 < {1'b0, band_h};
 
   alf_win_fetch u_fetch (
@@ -230,16 +231,17 @@ module alf_window (
     .luma_clip(luma_clip)
   );
 
-  // padding: nearest sample at picture edges and at flagged CTB edges, decided
-  // from the held band fields; a band's first column enters unclamped, and it
-  // and the next one are clamped again once the band's flags have arrived
+  // padding at picture edges and flagged CTB edges
+  // the decisions come from the held band fields, so a band's first column
+  // enters unclamped, and it and the next one are clamped again when the
+  // band's flags arrive
   assign clamp_left = (flags_valid && flags[FLAG_PAD_LEFT]) || (stripe_id == 3'd0 && band_ctu_q == 4'd0);
   assign clamp_right = (flags_valid && flags[FLAG_PAD_RIGHT]) || (stripe_id == 3'd5 && band_ctu_q == band_s_q - 4'd1);
   assign clamp_top = band_deferred_q || (band_y_q[6:0] == 7'd0 && (band_y_q == 13'd0 || (flags_valid && flags[FLAG_PAD_TOP])));
   assign clamp_bottom = band_vb_below_q || (band_deferred_q && flags_valid && flags[FLAG_PAD_BOTTOM])
                      || ({1'b0, band_y_q} + 14'd4 >= {1'b0, band_h_q});
 
-  // luma columns: class window in 0..4, filter window in 5..11
+  // luma columns, class window in 0..4 and filter window in 5..11
   assign luma_right_fill = clamp_right && column_x >= 9'sd128;
   assign luma_left_fill = clamp_left && column_x == 9'sd0;
 
@@ -393,7 +395,7 @@ module alf_window (
     .transpose(transpose)
   );
 
-  // luma issue: the rows of a column once it is the filter window's centre
+  // luma issue, the rows of the filter window's centre column
   assign luma_column_ready = col_valid && column_x >= 9'(FILTER_CENTRE);
 
   always_ff @(posedge clk) begin
@@ -465,7 +467,7 @@ module alf_window (
     );
   end
 
-  // luma side band: position, centre and shift of every sample in the filter
+  // luma side band
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       luma_valid_pipe <= '0;
@@ -526,7 +528,7 @@ module alf_window (
     end
   end
 
-  // chroma issue: Cb top, Cr top, Cb bottom, Cr bottom once column xc+2 has arrived
+  // chroma issue once column xc+2 has arrived, as Cb top, Cr top, Cb bottom, Cr bottom
   assign chroma_column_ready = chroma_beat && column_x >= 9'sd5 && column_x <= 9'sd131;
 
   always_ff @(posedge clk) begin
@@ -691,8 +693,11 @@ module alf_window (
     end
   end
 
-  // latency check: by cycle t every sample whose window was complete in cycle
-  // t - MAX_LATENCY has left; samples leave in the order their windows complete
+  // latency check
+  // A window is complete in the first cycle in which the filter window holds
+  // column x+3, the cycle after that column's beat. Samples leave in the order
+  // in which their windows complete, so by cycle t every sample whose window
+  // was complete by cycle t - MAX_LATENCY must have left.
   logic [15:0] luma_windows;
   logic [15:0] luma_windows_history [MAX_LATENCY + 1];
   logic [15:0] luma_left;
@@ -743,8 +748,8 @@ module alf_window (
     end
   end
 
-  // only with the reset known to be released: a simulator that starts from
-  // unknown values would take an unknown reset for a released one
+  // checked only with the reset known to be released, because a simulator that
+  // starts from unknown values would take an unknown reset for a released one
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (luma_margin >= 0)
