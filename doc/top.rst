@@ -67,11 +67,11 @@ Stripe 0 has no west copy and stripe 5 no east copy. The ``halo_w_`` of stripe 0
 Spine links
 -----------
 
-No wire between two registers of a link is longer than 270 um. Distances are Manhattan, from the partition pin centres at x = 124, 382 and 640 um on the spine edges, with the spine's registers on its centre line, 20 um from either edge. The ``sao_`` ports are at x = 0 and the merge's registers at about x = 740 um. A link of length ``d`` needs ``ceil(d / 270) - 1`` registers between its end registers. The decoder drives ``pix_`` and the halo links straight from its input slice, so that slice counts as one of the registers on those paths and is placed within 270 um of every pin it drives.
+No wire between two registers of a link is longer than 270 um. Distances are Manhattan. The top's registers lie on the spine's centre line, 20 um from the partitions' pin edges, the ``sao_`` ports at x = 0 and the merge's registers at about x = 740 um. Each stream decoder, with its input slice and its pair memory, sits at the ``cfg_`` pins of its own partition, near the pin centres at x = 124, 382 and 640 um. The halo pins are at the ends of a partition's pin row (specification, section Floorplan), facing the neighbour once the upper row is turned, so a decoder is 43 to 185 um in x from the halo pins it drives. A link of length ``d`` needs ``ceil(d / 270) - 1`` registers between its end registers. The decoder drives ``pix_`` and the halo links from its input slice with a few gates, so these links need no slice of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 12 14 34
+   :widths: 14 30 10 14 32
 
    * - link
      - from, to
@@ -79,50 +79,30 @@ No wire between two registers of a link is longer than 270 um. Distances are Man
      - length (um)
      - slices in the link
    * - ``sao_``
-     - port, decoder input slice
+     - port, decoder
      - 0, 5
      - 144
-     - 0, the decoder's slice is at the pin
+     - 1, at the pin
    * - ``sao_``
-     - port, decoder input slice
+     - port, decoder
      - 1, 4
      - 402
-     - 1 at the pin, the decoder's slice at about x = 190
+     - 2, at the pin and at about x = 190
    * - ``sao_``
-     - port, decoder input slice
+     - port, decoder
      - 2, 3
      - 660
-     - 2 (at the pin and at about x = 210), the decoder's slice at about x = 420
-   * - ``pix_``
+     - 3, at the pin and at about x = 215 and 430
+   * - ``pix_``, ``cfg_``
      - decoder, partition
      - all
-     - under 270
+     - under 60
      - 0
-   * - ``cfg_``
-     - decoder, partition
+   * - halo
+     - decoder, neighbour
      - all
-     - under 270
-     - 0 beyond the decoder's configuration register
-   * - halo east
-     - stripe 0 to 1, 1 to 2
-     - 0, 1
-     - 402, 469
-     - 1
-   * - halo east
-     - stripe 2 to 3, 3 to 4, 4 to 5
-     - 2, 3, 4
-     - 233, 65, 87
+     - under 230
      - 0
-   * - halo west
-     - stripe 1 to 0, 2 to 1, 3 to 2
-     - 1, 2, 3
-     - 87, 65, 233
-     - 0
-   * - halo west
-     - stripe 4 to 3, 5 to 4
-     - 4, 5
-     - 469, 402
-     - 1
    * - ``out_``, ``out_hold``
      - partition, merge
      - 0, 5
@@ -138,8 +118,17 @@ No wire between two registers of a link is longer than 270 um. Distances are Man
      - 2, 3
      - 120
      - 0
+   * - core reset
+     - synchronizer, each unit
+     - all
+     - up to 740
+     - 3 pipeline stages, the same for every unit
 
-The counts are written out in ``alf_top`` for each link (``SAO_SLICES``, ``PIX_SLICES``, ``CFG_SLICES``, ``HALO_WEST_SLICES``, ``HALO_EAST_SLICES``, ``OUT_SLICES``, ``HOLD_SLICES``) and passed to the chain instances. Valid/ready links use ``alf_spine_slice``, whose ready is a register, and ``out_`` and ``out_hold`` use ``alf_spine_pipe``. The last ``out_`` slice, or the partition's own output register for stripes 2 and 3, feeds the merge's buffers directly.
+With every partition pin at its partition's centre the halo links would be 258 um in x and 278 um in all, and would need one slice each.
+
+The counts are written out in ``alf_top`` for each link (``SAO_SLICES``, ``PIX_SLICES``, ``CFG_SLICES``, ``HALO_WEST_SLICES``, ``HALO_EAST_SLICES``, ``OUT_SLICES``, ``HOLD_SLICES``) and passed to the chain instances. Valid/ready links use ``alf_spine_slice``, and ``out_`` and ``out_hold`` use ``alf_spine_pipe``. The last ``out_`` slice, or the partition's own output register for stripes 2 and 3, feeds the merge's buffers directly.
+
+``alf_spine_slice`` holds two entries in turn, so its ready is a register and it passes a beat every cycle. Its ``out_ready`` moves only a head pointer and two flags, never the data. This matters at the decoders, whose readies come from the partitions late in the cycle (the partition's port budget is 0.5 ns), and it also keeps the partition's inputs fed from registers through a two-way select and a few gates.
 
 Output merge
 ------------
@@ -199,7 +188,7 @@ Resets
      - fab_clk
      - the core reset into the FIFO's read half
 
-These are the only flops with an asynchronous reset, and ``test_mode`` bypasses each of them. Every other flop has a synchronous reset or none. The core reset reaches each unit through an ``alf_reset_pipe`` of three stages, enough to reach x = 740 um at 270 um a stage. All pipelines have the same length, so every ``core_clk`` register of the top and the partitions is reset and released in the same cycle, and no beat left in one unit can enter another that has already left reset.
+These are the only flops with an asynchronous reset, and ``test_mode`` bypasses each of them. Every other flop has a synchronous reset or none. The core reset reaches each unit through an ``alf_reset_pipe`` of three stages, enough to reach x = 740 um at 270 um a stage. Each partition's ``rst_n`` has a pipeline of its own, so that its last register drives the pin alone. All pipelines have the same length, so every ``core_clk`` register of the top and the partitions is reset and released in the same cycle, and no beat left in one unit can enter another that has already left reset.
 
 The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset.
 
@@ -255,16 +244,16 @@ Verification
 
 The merge bench has one run that must fail. With one more cycle on the hold path than the merge assumes (``+extra_hold=1``), the overflow assertion stops it, which shows that the reserve is tight and that the check works. Two altered copies of the FIFO, one without the early core reset of the read half and one without the fabric reset of the write half, failed the FIFO bench, the first on ``fs_valid`` late in a core reset and the second on a stale word.
 
-The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL, among them ``core_reset``, ``fab_reset``, ``fs_long`` and ``stream_stall``. Its ``workload`` run gave ``FIGURE luma_per_kcycle 550.5``, below the goal of 737.3. Stripe 0 reached 886 luma samples per 1,000 cycles. The other stripes waited on their partitions: their ``pix_`` links were idle in 88% of the cycles, and ``out_hold`` was high in under 1%.
+The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL, among them ``core_reset``, ``fab_reset``, ``fs_long`` and ``stream_stall``. Its ``workload`` run gave ``FIGURE luma_per_kcycle 550.2``, below the goal of 737.3. Stripe 0 reached 886 luma samples per 1,000 cycles. The other stripes waited on their partitions: their ``pix_`` links were idle in 88% of the cycles, and ``out_hold`` was high in under 1%.
 
 Size
 ----
 
-Synthesis of the top with the partitions as black boxes, flattened, at SS and 1,111 ps, gave these counts, against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops) and the FIFO (1,700).
+Synthesis of the top, flattened, at SS with the top's func constraints and the partitions' stand-in timing views, gave these counts (the six partitions included as one cell each), against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops), the FIFO (1,700) and the two-entry slices (about 1,800). Synthesis estimated the clock as met at one lane and 4 ps short at two, with the ``sao<k>_ready`` ports as the latest paths.
 
 ====== ======= ========= =========== ===============
 lanes  cells   registers clock gates macros
 ====== ======= ========= =========== ===============
-1      26,072  10,628    506         6 of 128 x 64
-2      30,143  12,500    506         6 of 128 x 64
+1      27,960  10,934    506         6 of 128 x 64
+2      31,943  12,806    506         6 of 128 x 64
 ====== ======= ========= =========== ===============

@@ -11,37 +11,52 @@ module alf_spine_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             take;
-  logic             main_free;
+  // two entries in turn; out_ready moves only the head pointer and the flags, never the data,
+  // so a late ready from a partition reaches few flops
+  logic [1:0][WIDTH-1:0] entry;
+  logic [1:0]            held;
+  logic                  head;
+  logic                  tail;
+  logic                  space_q;
+  logic                  push;
+  logic                  pop;
+  logic [1:0]            held_next;
 
-  assign in_ready = rst_n && !skid_valid;
-  assign take = in_valid && in_ready;
-  assign main_free = !out_valid || out_ready;
+  assign in_ready = space_q && rst_n;
+  assign push = in_valid && in_ready;
+  assign pop = out_valid && out_ready;
+  assign out_valid = held[head];
+  assign out_data = entry[head];
+
+  always_comb begin
+    held_next = held;
+    if (pop) begin
+      held_next[head] = 1'b0;
+    end
+    if (push) begin
+      held_next[tail] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (main_free) begin
-      out_valid <= skid_valid || take;
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
+      held <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
+      space_q <= 1'b1;
+    end else begin
+      held <= held_next;
+      head <= head ^ pop;
+      tail <= tail ^ push;
+      space_q <= held_next != 2'b11;
     end
   end
 
-  // the skid register only loads while empty, so in_ready stays a register
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= in_data;
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && tail == 1'(index)) begin
+        entry[index] <= in_data;
+      end
     end
   end
 

@@ -164,12 +164,19 @@ module alf_stream_rx
     end
   end
 
-  // place of the sample beat in its CTU
+  // place of the sample beat in its CTU; the taps are kept as flags so that the halo
+  // valids leave the decoder a few gates after its input slice
   logic       west_edge_q;
   logic       east_edge_q;
   logic [7:0] column_beat_q;
   logic [4:0] band_q;
   logic       sample_take;
+  logic [7:0] column_beat_next;
+  logic       west_tap_q;
+  logic       east_tap_q;
+  logic       last_band_q;
+
+  assign column_beat_next = column_beat_q == 8'(BAND_BEATS - 1) ? 8'd0 : column_beat_q + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,29 +184,32 @@ module alf_stream_rx
       east_edge_q <= 1'b0;
       column_beat_q <= '0;
       band_q <= '0;
+      west_tap_q <= 1'b0;
+      east_tap_q <= 1'b0;
+      last_band_q <= 1'b0;
     end else if (head_take) begin
       west_edge_q <= beat[39:36] == 4'd0;
       east_edge_q <= beat[39:36] == width_q - 4'd1;
       column_beat_q <= '0;
       band_q <= '0;
+      west_tap_q <= HAS_WEST && beat[39:36] == 4'd0;
+      east_tap_q <= 1'b0;
+      last_band_q <= 1'b0;
     end else if (sample_take) begin
-      if (column_beat_q == 8'(BAND_BEATS - 1)) begin
-        column_beat_q <= '0;
+      column_beat_q <= column_beat_next;
+      if (column_beat_next == 8'd0) begin
         band_q <= band_q + 5'd1;
-      end else begin
-        column_beat_q <= column_beat_q + 8'd1;
+        last_band_q <= band_q == 5'(LAST_BAND - 1);
       end
+      // west luma 0, 1, chroma 0, luma 2, chroma 1; east luma 125, chroma 62, luma 126, 127, chroma 63
+      west_tap_q <= HAS_WEST && west_edge_q && (column_beat_next <= 8'd3 || column_beat_next == 8'd5);
+      east_tap_q <= HAS_EAST && east_edge_q && column_beat_next >= 8'(BAND_BEATS - 5);
     end
   end
 
-  // halo taps: west luma 0, 1, chroma 0, luma 2, chroma 1; east the mirror
-  logic        west_tap;
-  logic        east_tap;
   logic [47:0] halo_beat;
 
-  assign west_tap = HAS_WEST && west_edge_q && (column_beat_q <= 8'd3 || column_beat_q == 8'd5);
-  assign east_tap = HAS_EAST && east_edge_q && column_beat_q >= 8'(BAND_BEATS - 5);
-  assign halo_beat = {beat[47:45], band_q == 5'(LAST_BAND), beat[43:0]};
+  assign halo_beat = {beat[47:45], last_band_q, beat[43:0]};
 
   // a sample beat leaves once every destination has taken it
   logic pix_done_q;
@@ -211,12 +221,12 @@ module alf_stream_rx
 
   assign pix_valid = is_sample && !pix_done_q;
   assign pix_data = beat;
-  assign west_valid = is_sample && west_tap && !west_done_q;
-  assign east_valid = is_sample && east_tap && !east_done_q;
+  assign west_valid = is_sample && west_tap_q && !west_done_q;
+  assign east_valid = is_sample && east_tap_q && !east_done_q;
 
   assign pix_ok = pix_done_q || pix_ready;
-  assign west_ok = !west_tap || west_done_q || west_ready;
-  assign east_ok = !east_tap || east_done_q || east_ready;
+  assign west_ok = !west_tap_q || west_done_q || west_ready;
+  assign east_ok = !east_tap_q || east_done_q || east_ready;
   assign sample_take = is_sample && pix_ok && west_ok && east_ok;
 
   always_ff @(posedge clk) begin

@@ -37,11 +37,11 @@ module alf_top
 );
 
   // register slices per link
-  localparam int SAO_SLICES [6] = '{0, 1, 2, 2, 1, 0};
+  localparam int SAO_SLICES [6] = '{1, 2, 3, 3, 2, 1};
   localparam int PIX_SLICES [6] = '{0, 0, 0, 0, 0, 0};
   localparam int CFG_SLICES [6] = '{0, 0, 0, 0, 0, 0};
-  localparam int HALO_WEST_SLICES [6] = '{0, 0, 0, 0, 1, 1};
-  localparam int HALO_EAST_SLICES [6] = '{1, 1, 0, 0, 0, 0};
+  localparam int HALO_WEST_SLICES [6] = '{0, 0, 0, 0, 0, 0};
+  localparam int HALO_EAST_SLICES [6] = '{0, 0, 0, 0, 0, 0};
   localparam int OUT_SLICES [6] = '{2, 1, 0, 0, 1, 2};
   localparam int HOLD_SLICES [6] = '{2, 1, 0, 0, 1, 2};
   localparam int RESET_STAGES = 3;
@@ -54,6 +54,7 @@ module alf_top
   logic       core_reset_lead_n;
   logic       west_rst_n;
   logic [5:0] stripe_rst_n;
+  logic [5:0] spine_rst_n;
   logic       east_rst_n;
   logic       fab_reset_n;
 
@@ -75,6 +76,7 @@ module alf_top
     .rst_out_n(west_rst_n)
   );
 
+  // each partition's rst_n has a pipeline of its own, to keep its last register at the pin
   for (genvar stripe = 0; stripe < 6; stripe++) begin : g_reset
     alf_reset_pipe #(
       .STAGES(RESET_STAGES)
@@ -82,6 +84,14 @@ module alf_top
       .clk(core_clk),
       .rst_in_n(core_reset_lead_n),
       .rst_out_n(stripe_rst_n[stripe])
+    );
+
+    alf_reset_pipe #(
+      .STAGES(RESET_STAGES)
+    ) u_reset_spine (
+      .clk(core_clk),
+      .rst_in_n(core_reset_lead_n),
+      .rst_out_n(spine_rst_n[stripe])
     );
   end
 
@@ -198,7 +208,7 @@ module alf_top
       .HAS_EAST(stripe != 5)
     ) u_rx (
       .clk(core_clk),
-      .rst_n(stripe_rst_n[stripe]),
+      .rst_n(spine_rst_n[stripe]),
       .in_valid(rx_valid),
       .in_ready(rx_ready),
       .in_data(rx_data),
@@ -222,7 +232,7 @@ module alf_top
       .STAGES(PIX_SLICES[stripe])
     ) u_pix_link (
       .clk(core_clk),
-      .rst_n(stripe_rst_n[stripe]),
+      .rst_n(spine_rst_n[stripe]),
       .in_valid(rx_pix_valid),
       .in_ready(rx_pix_ready),
       .in_data(rx_pix_data),
@@ -236,7 +246,7 @@ module alf_top
       .STAGES(CFG_SLICES[stripe])
     ) u_cfg_link (
       .clk(core_clk),
-      .rst_n(stripe_rst_n[stripe]),
+      .rst_n(spine_rst_n[stripe]),
       .in_valid(rx_cfg_valid),
       .in_ready(rx_cfg_ready),
       .in_data(rx_cfg_word),
@@ -252,7 +262,7 @@ module alf_top
         .STAGES(HALO_WEST_SLICES[stripe])
       ) u_halo_west_link (
         .clk(core_clk),
-        .rst_n(stripe_rst_n[stripe]),
+        .rst_n(spine_rst_n[stripe]),
         .in_valid(west_valid[stripe]),
         .in_ready(west_ready[stripe]),
         .in_data(west_data[stripe]),
@@ -272,7 +282,7 @@ module alf_top
         .STAGES(HALO_EAST_SLICES[stripe])
       ) u_halo_east_link (
         .clk(core_clk),
-        .rst_n(stripe_rst_n[stripe]),
+        .rst_n(spine_rst_n[stripe]),
         .in_valid(east_valid[stripe]),
         .in_ready(east_ready[stripe]),
         .in_data(east_data[stripe]),
@@ -300,7 +310,7 @@ module alf_top
       .STAGES(OUT_SLICES[stripe])
     ) u_out_link (
       .clk(core_clk),
-      .rst_n(stripe_rst_n[stripe]),
+      .rst_n(spine_rst_n[stripe]),
       .in_data(out_at_stripe[stripe]),
       .out_data(out_at_merge[stripe])
     );
@@ -312,7 +322,7 @@ module alf_top
       .STAGES(HOLD_SLICES[stripe])
     ) u_hold_link (
       .clk(core_clk),
-      .rst_n(stripe_rst_n[stripe]),
+      .rst_n(spine_rst_n[stripe]),
       .in_data(hold_at_merge[stripe]),
       .out_data(hold_at_stripe[stripe])
     );
