@@ -3,7 +3,8 @@
 
 SYNTHESIS_EXE := /usr/local/bin/gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
-TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version
+EQUIVALENCE_EXE := /usr/local/bin/eqcheck
+TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version; $(EQUIVALENCE_EXE) --version
 
 # synthesis at SS 0.63 V 100 C, RVT and LVT, macros' views last
 SYNTH_THREADS := 8
@@ -25,3 +26,12 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)'
 
 # $(call layout_script,script) runs one of the flow's own Tcl scripts
 layout_script = $(LAYOUT_EXE) -no_splash -exit $(1)
+
+# $(call prove_equal,top,clock,rtl files,netlist,synthesis stages,work dir)
+# proves the netlist equal to the RTL with scan_en held low and the scan
+# outputs left out; eqcheck runs in the real folder, its inputs one below
+prove_equal = work=$$(realpath -m $(6)) && rm -rf $$work && mkdir -p $$work/in \
+	&& $(SYNTHESIS_EXE) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+		-o $$work/in/ref.v --findings $$work/in/findings.txt --remove-port scan_out $(3) > $$work/ref.log 2>&1 \
+	&& python3 tools/equiv.py $$work $(1) $(2) $(4) $(5) scan_out $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
+	&& cd $$work && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $$work/run.log; exit $$status
