@@ -23,7 +23,7 @@ RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all setup synth floorplan place report early check-floorplan check-selftest clean-flow FORCE
+.PHONY: all setup synth floorplan place report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
 # A stage reruns when the content of its inputs changes: each stage's .inputs
@@ -103,6 +103,18 @@ check-floorplan: $(STAMPS)/place.done
 	mkdir -p $(BUILD)/reports
 	python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/floorplan/plan.json \
 		--def $(RESULTS)/3_place.def --lef-dir $(PLATFORM_DIR)/lef | tee $(BUILD)/reports/check_floorplan.log
+
+# the placed netlist proved equal to the RTL, with scan held off
+equiv: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/equiv
+	RESULTS=$(RESULTS) NETLIST=$(BUILD)/equiv/placed.v $(call layout_script,flow/write_netlist.tcl)
+	$(call prove_equal,$(LEVEL),core_clk,$(STRIPE_RTL),$(BUILD)/equiv/placed.v,$(BUILD)/synth/stages,$(BUILD)/equiv/proof)
+
+# picture of the placed partition
+picture: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/reports
+	DEF=$(RESULTS)/3_place.def IMAGE=$(BUILD)/reports/place.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # constraints and taps of the placed partition, judged by sign-off's early run
 early: $(STAMPS)/place.done

@@ -18,7 +18,7 @@ place       global placement, scan chains, repair            ``3_place.odb``, ``
 report      slow-corner timing, areas, SLVT count            ``reports/place_summary.txt``
 =========== ================================================ ============================================
 
-``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that both the floorplan check and the SLVT count fail on a bad input.
+``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that both the floorplan check and the SLVT count fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` draws the placed partition.
 
 The RTL files are those that ``designs/alf_stripe.json`` lists. ``3_place`` is the database after the timing repair that follows legalisation, and ``3_5_place_dp`` the one before it.
 
