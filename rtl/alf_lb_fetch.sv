@@ -366,19 +366,23 @@ module alf_lb_fetch (
         chroma_word = chroma_word | read_data[macro][119:0];
       end
     end
-    if (tag_b_halo[0]) begin
-      for (int column = 0; column < 3; column++) begin
-        luma_word[40 * column + 10 * tag_b_word[0] +: 10] = read_data[15][10 * column +: 10];
+    for (int row = 0; row < 4; row++) begin
+      if (tag_b_halo[0] && tag_b_word[0] == 2'(row)) begin
+        for (int column = 0; column < 3; column++) begin
+          luma_word[40 * column + 10 * row +: 10] = read_data[15][10 * column +: 10];
+        end
       end
     end
+
     // a halo word holds three of the eight samples of the two halo chroma columns
-    for (int index = 0; index < 3; index++) begin
-      int sample;
-      int column;
-      sample = 3 * int'(tag_b_word[1]) + index;
-      column = sample / 4 + (tag_b_east[1] ? 0 : 1);
-      if (tag_b_halo[1] && sample < 8) begin
-        chroma_word[40 * column + 10 * (sample % 4) +: 10] = read_data[15][10 * index +: 10];
+    for (int word = 0; word < 3; word++) begin
+      for (int index = 0; index < 3; index++) begin
+        for (int east = 0; east < 2; east++) begin
+          if (3 * word + index < 8 && tag_b_halo[1] && tag_b_word[1] == 2'(word) && tag_b_east[1] == east[0]) begin
+            chroma_word[40 * ((3 * word + index) / 4 + 1 - east) + 10 * ((3 * word + index) % 4) +: 10]
+              = read_data[15][10 * index +: 10];
+          end
+        end
       end
     end
   end

@@ -101,7 +101,8 @@ module alf_lb_write (
   assign pix_ready = active && band_room && (!completes || entry_free);
   assign accept = pix_valid && pix_ready;
 
-  // word addresses in the ring and line memories
+  // word addresses in the ring and line memories; word w of ring slot s sits at 43s + w across the six luma
+  // macros (22s + w across the three chroma ones), so the three bands that a column group reads seldom share one
   function automatic void ring_luma(input logic [5:0] ring, input logic [5:0] index,
                                     output logic [3:0] macro, output logic [7:0] address);
     logic [5:0] offset;
@@ -248,7 +249,7 @@ module alf_lb_write (
           write_main_pending <= 1'b1;
           write_chroma <= !is_luma;
           write_band_last <= !is_luma && pair == 6'd63;
-          // the last three columns of a ring band are kept for the next CTU
+          // word 42 holds columns 125 to 127, overlapping word 41, and is the next CTU's left context too
           write_left_pending <= pair == 6'd63 && (band < {1'b0, ring_bands});
         end
 
