@@ -73,6 +73,7 @@ if {$groups < 4} {
   error "report: only $groups path groups in $reports/$stage.slack.rpt"
 }
 puts "top: $stage [string trim [sta::format_time [sta::worst_slack_cmd max] 1]] ps worst setup slack of all paths"
+puts "top: $stage [string trim [sta::format_time [sta::worst_slack_cmd min] 1]] ps worst hold slack of all paths, both corners, ideal clocks"
 
 # busiest cross-section of the spine: nets whose pins span each vertical cut,
 # against the horizontal tracks of M2, M4 and M6 across the spine

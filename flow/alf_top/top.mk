@@ -14,25 +14,35 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/alf_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_IMAGE := doc/images/alf_top_placed.png
 
-# constraints, and the partition's views: the stand-in ones until the partition has its own
+# constraints, and the partition's views: the stand-in ones from its ports and
+# budget (TOP_VIEWS_FROM = stand-in), ones written from its placed database
+# (placed), or any others given by name
 TOP_SDC ?= constraints/alf_top.sdc
-TOP_STRIPE_LEF ?= $(TOP_BUILD)/views/alf_stripe.lef
-TOP_STRIPE_SLOW_LIB ?= $(TOP_BUILD)/views/alf_stripe_slow.lib
-TOP_STRIPE_FAST_LIB ?= $(TOP_BUILD)/views/alf_stripe_fast.lib
+TOP_VIEWS_FROM ?= stand-in
+TOP_STRIPE_DB ?= build/flow/alf_stripe/orfs/results/asap7/alf_stripe/base/3_place.odb
+TOP_VIEW_DIR := $(TOP_BUILD)/$(if $(filter placed,$(TOP_VIEWS_FROM)),views_placed,views)
+TOP_STRIPE_LEF ?= $(TOP_VIEW_DIR)/alf_stripe.lef
+TOP_STRIPE_SLOW_LIB ?= $(TOP_VIEW_DIR)/alf_stripe_slow.lib
+TOP_STRIPE_FAST_LIB ?= $(TOP_VIEW_DIR)/alf_stripe_fast.lib
 TOP_VIEWS := $(TOP_STRIPE_LEF) $(TOP_STRIPE_SLOW_LIB) $(TOP_STRIPE_FAST_LIB)
-TOP_STAND_IN := $(filter $(TOP_BUILD)/views/%,$(TOP_VIEWS))
+TOP_VIEW_STAMP := $(if $(filter $(TOP_BUILD)/views/%,$(TOP_VIEWS)),$(TOP_STAMPS)/views.done) \
+	$(if $(filter $(TOP_BUILD)/views_placed/%,$(TOP_VIEWS)),$(TOP_STAMPS)/placed_views.done)
 
 TOP_THREADS := 4
 TOP_MEMORIES := fakeram7_128x64
+TOP_STRIPE_MEMORIES := fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+TOP_CORNER_LIBS = $(filter-out %_FAKE.lib,$(wildcard $(foreach vt,RVT LVT,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))) \
+	$(foreach memory,$(TOP_STRIPE_MEMORIES),$(TOP_PLATFORM)/lib/NLDM/$(memory).lib)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
-TOP_RTL = $(shell python3 $(TOP_DIR)/rtl_files.py rtl)
+TOP_RTL_DIR ?= rtl
+TOP_RTL = $(shell python3 $(TOP_DIR)/rtl_files.py $(TOP_RTL_DIR))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SDC_FILE=$(CURDIR)/$(TOP_SDC) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) TOP_STRIPE_LEF=$(abspath $(TOP_STRIPE_LEF)) \
 	TOP_STRIPE_SLOW_LIB=$(abspath $(TOP_STRIPE_SLOW_LIB)) TOP_STRIPE_FAST_LIB=$(abspath $(TOP_STRIPE_FAST_LIB))
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-check top-clean TOP_FORCE
+.PHONY: top-views top-placed-views top-synth top-floorplan top-place top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
@@ -54,9 +64,29 @@ endef
 # stand-in partition views from the partition's ports and budget
 top-views: $(TOP_STAMPS)/views.done
 $(TOP_STAMPS)/views.inputs: TOP_FORCE
-	$(call top_inputs,rtl/alf_stripe.sv rtl/alf_pkg.sv $(TOP_DIR)/stripe_stand_in.py)
+	$(call top_inputs,$(TOP_RTL_DIR)/alf_stripe.sv $(TOP_RTL_DIR)/alf_pkg.sv $(TOP_DIR)/stripe_stand_in.py)
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.inputs
-	python3 $(TOP_DIR)/stripe_stand_in.py rtl/alf_stripe.sv rtl/alf_pkg.sv $(TOP_BUILD)/views
+	python3 $(TOP_DIR)/stripe_stand_in.py $(TOP_RTL_DIR)/alf_stripe.sv $(TOP_RTL_DIR)/alf_pkg.sv $(TOP_BUILD)/views
+	touch $@
+
+# views of the placed partition: each corner in a session of its own, from its
+# func-mode constraints without the port driver, which the top gives itself
+top-placed-views: $(TOP_STAMPS)/placed_views.done
+$(TOP_STAMPS)/placed_views.inputs: TOP_FORCE
+	$(call top_inputs,$(TOP_STRIPE_DB) constraints/alf_stripe.sdc $(TOP_DIR)/stripe_views.tcl)
+$(TOP_STAMPS)/placed_views.done: $(TOP_STAMPS)/placed_views.inputs
+	rm -rf $(TOP_BUILD)/views_placed && mkdir -p $(TOP_BUILD)/views_placed $(TOP_BUILD)/logs
+	cp $(TOP_STRIPE_DB) $(TOP_BUILD)/views_placed/alf_stripe.odb
+	{ echo 'set alf_mode func'; grep -v '^set_driving_cell' constraints/alf_stripe.sdc; } > $(TOP_BUILD)/views_placed/views.sdc
+	for name in slow fast; do \
+		libs='$(call TOP_CORNER_LIBS,SS)'; lef=STRIPE_LEF_OUT=$(TOP_BUILD)/views_placed/alf_stripe.lef; \
+		if [ $$name = fast ]; then libs='$(call TOP_CORNER_LIBS,FF)'; lef=; fi; \
+		env STRIPE_DB=$(TOP_BUILD)/views_placed/alf_stripe.odb STRIPE_SDC=$(TOP_BUILD)/views_placed/views.sdc \
+			STRIPE_LIBS="$$libs" PLATFORM_DIR=$(TOP_PLATFORM) CORNER=$$name \
+			STRIPE_LIB_OUT=$(TOP_BUILD)/views_placed/alf_stripe_$$name.lib $$lef \
+			$(call layout_script,$(TOP_DIR)/stripe_views.tcl) > $(TOP_BUILD)/logs/views_$$name.log 2>&1 || exit 1; \
+	done
+	grep -h 'FLW-0930' $(TOP_BUILD)/logs/views_slow.log
 	touch $@
 
 # synthesis with the partitions as black boxes
@@ -68,7 +98,7 @@ $(TOP_STAMPS)/synth.done: SYNTH_MACRO_LIBS = $(TOP_STRIPE_SLOW_LIB) $(foreach me
 $(TOP_STAMPS)/synth.done: SYNTH_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_STRIPE_LEF) $(foreach memory,$(TOP_MEMORIES),$(TOP_PLATFORM)/lef/$(memory).lef)
-$(TOP_STAMPS)/synth.inputs: $(if $(TOP_STAND_IN),$(TOP_STAMPS)/views.done) TOP_FORCE
+$(TOP_STAMPS)/synth.inputs: $(TOP_VIEW_STAMP) TOP_FORCE
 	@test -f $(TOP_PLATFORM)/config.mk || { echo "top: no platform in $(TOP_PLATFORM); make setup makes it"; exit 1; }
 	$(call top_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) $(TOP_DIR)/rtl_files.py tools/synth.tcl tools/tools.mk,'$(TOP_DONT_USE)' $(TOP_THREADS) $(TOP_MEMORIES))
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
