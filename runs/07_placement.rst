@@ -33,3 +33,11 @@ The floorplan and scan check passed all 48 of its items, with utilization inside
 Not covered here: clock tree, routing, extracted parasitics and the fast corner with real clocks. The memories' timing rests on their typical-only view and is an estimate. Utilization is 4.4 points over the target because the RTL is 1.56 times the planned cell count, so the outline will have to grow at RTL freeze unless the RTL shrinks.
 
 A run from a fresh checkout at ef09e70 (run 09), with the platform copy and every stage built anew, gave 43,432 cells at synthesis and placed WNS 54.9 ps, TNS 0, 46,946 placed cells and 58.1% utilization. The floorplan check passed all 48 items there too, and both checks failed on their bad inputs. Its worst ends had moved to the products of the chroma and luma filters.
+
+Run 12, at 410e8a0, is the latest. It placed 45,661 cells with WNS 51.6 ps, TNS 0 and 57.9% utilization, passed all 48 items of the floorplan check, and was proved equal to the RTL with ``scan_en`` held low. Sign-off's early run passed lock, placement (taps of all 45,661 cells), exceptions, constrained and sdc. The worst ends are the classifier's accumulators and the luma filter's partial sums and products:
+
+::
+
+   u_window.u_classifier.acc[1][2]$_DFFE_PP_/D                   1045.19  993.59   51.60 (MET)
+   u_window.g_lane[0].u_luma_filter.partial_q[2][20]$_DFF_P_/D   1027.61  973.26   54.35 (MET)
+   u_window.u_classifier.acc[2][4]$_DFFE_PP_/D                   1034.65  976.31   58.33 (MET)

@@ -8,3 +8,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 07_place,2026-12-20,f5120be,alf_stripe,placement,22.8,0.0,2.3,0.0988,,7165,48517
 08_top_constraints,2026-12-20,f5120be,alf_top,synthesis,,,,,,6915,28379
 09_place_clean,2026-12-20,ef09e70,alf_stripe,placement,54.9,0.0,2.9,0.0998,,6999,46946
+10_synth_lanes1,2026-12-20,410e8a0,alf_stripe,synthesis,5,,,,,5478,41784
+11_synth_lanes2,2026-12-20,410e8a0,alf_stripe,synthesis,1,,,,,6580,49032
+12_place,2026-12-20,410e8a0,alf_stripe,placement,51.6,0.0,2.1,0.0996,,6888,45661
