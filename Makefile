@@ -139,3 +139,6 @@ endef
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# the top level through placement
+include flow/alf_top/top.mk
