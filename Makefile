@@ -26,8 +26,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 .PHONY: all setup synth floorplan place report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
-# A stage reruns when the content of its inputs changes: each stage's .inputs
-# file holds their checksums and is rewritten only when one of them differs.
+# a stage reruns when the content of its inputs changes: each stage's .inputs
+# file holds their checksums and is rewritten only when one of them differs
 define inputs
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new

@@ -1,6 +1,6 @@
-# The flow reads this file as it stands, with scan_en and test_mode free so
-# that shift paths are timed and repaired at the functional period too.
-# alf_stripe_func.sdc and alf_stripe_shift.sdc set alf_mode and source it.
+# the flow reads this file as it stands, with scan_en and test_mode free so
+# that shift paths are timed and repaired at the functional period too;
+# alf_stripe_func.sdc and alf_stripe_shift.sdc set alf_mode and source it
 if {![info exists alf_mode]} {
   set alf_mode flow
 }

@@ -1,5 +1,5 @@
-# The flow reads this file as it stands, with scan_en and test_mode free.
-# alf_top_func.sdc and alf_top_shift.sdc set alf_mode and source it.
+# the flow reads this file as it stands, with scan_en free;
+# alf_top_func.sdc and alf_top_shift.sdc set alf_mode and source it
 if {![info exists alf_mode]} {
   set alf_mode flow
 }

@@ -12,7 +12,7 @@ PIN_LAYER = "M5"
 PIN_PITCH = 0.576
 PIN_GROUP_GAP = 4.032
 
-# M4 and M5 tracks of the platform (make_tracks.tcl)
+# tracks and rows of the platform
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
 ROW_HEIGHT, SITE_WIDTH = 0.27, 0.054
@@ -161,7 +161,8 @@ def plan(die, core, platform):
     for index, pair in enumerate(BAND_PAIRS):
         x = core_x0 + index * step
         if index == len(BAND_PAIRS) - 1:
-            x = core_x1 - pair_width - 0.05
+            # snapping to M5 tracks moves a macro east by up to a pitch
+            x = core_x1 - pair_width - M5_PITCH
         _, band_top = placer.place_pair(pair, x, core_y0)
 
     # west edge: chroma line buffers, filter sets above them in the corner

@@ -1,7 +1,7 @@
-# four scan chains on core_clk, stitched by location after global placement.
-# Chain c takes the flops of the c-th quarter of the width, runs down the west
+# four scan chains on core_clk, stitched by location after global placement;
+# chain c takes the flops of the c-th quarter of the width, runs down the west
 # half of its strip and back up the east half, so both of its ends lie near the
-# scan pins on the north edge.
+# scan pins on the north edge
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 4

@@ -1,6 +1,6 @@
-# full scan: every DFFHQN becomes the SDFH of the same drive and flavour.
+# full scan: every DFFHQN becomes the SDFH of the same drive and flavour;
 # SDFH has only QN and stores the complement of D as DFFHQN does, so D and QN
-# keep their nets. scan_in stays open until the chains are stitched by location.
+# keep their nets; the SI pins stay open until the chains are stitched by location
 set block [ord::get_db_block]
 set db [ord::get_db]
 
