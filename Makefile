@@ -82,9 +82,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(call save_def,3_place)
 	touch $@
 
-# placed timing at the slow corner and the SLVT count of the placed design; the
-# stage fails on a constraint that matches nothing, an unconstrained endpoint or
-# a supply shape that is not joined
+# placed timing at the slow corner; the stage fails on a constraint that
+# matches nothing, an unconstrained endpoint or a supply shape that is not joined
 report: $(STAMPS)/report.done
 $(STAMPS)/report.inputs: $(STAMPS)/place.done FORCE
 	$(call inputs,$(RESULTS)/3_place.odb constraints/$(LEVEL).sdc flow/report_place.tcl)
@@ -94,7 +93,6 @@ $(STAMPS)/report.done: $(STAMPS)/report.inputs
 		$(call layout_script,flow/report_place.tcl) > $(BUILD)/reports/place.log
 	! grep -E 'not found|does nothing' $(BUILD)/reports/place.log
 	! grep . $(BUILD)/reports/place_check_setup.rpt
-	python3 scripts/count_slvt.py $(RESULTS)/3_place.def
 	cat $(BUILD)/reports/place_summary.txt
 	touch $@
 
@@ -108,6 +106,7 @@ check-floorplan: $(STAMPS)/place.done
 equiv: $(STAMPS)/place.done
 	mkdir -p $(BUILD)/equiv
 	RESULTS=$(RESULTS) NETLIST=$(BUILD)/equiv/placed.v $(call layout_script,flow/write_netlist.tcl)
+	python3 scripts/count_slvt.py $(BUILD)/equiv/placed.v
 	$(call prove_equal,$(LEVEL),core_clk,$(STRIPE_RTL),$(BUILD)/equiv/placed.v,$(BUILD)/synth/stages,$(BUILD)/equiv/proof)
 
 # picture of the placed partition
@@ -133,8 +132,10 @@ check-selftest: $(STAMPS)/place.done
 	grep -q '^FAIL macro u_ctu_luma_2 pin edge' $(BUILD)/selftest/flipped.log
 	@echo "check-selftest: both checks fail on their bad inputs"
 
+# every database the flow saves is also written as DEF, and counted for SLVT
 define save_def
 	RESULTS=$(RESULTS) STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/write_def.tcl)
+	python3 scripts/count_slvt.py $(RESULTS)/$(1).def
 endef
 
 clean-flow:
