@@ -187,10 +187,13 @@ Resets
    * - ``u_merge/u_fifo/u_read_cross``
      - fab_clk
      - the core reset into the FIFO's read half
+   * - ``u_merge/u_fifo/u_write_live``
+     - fab_clk
+     - the write half's live flag into the read half, which takes no beat while it is low
 
 These are the only flops with an asynchronous reset, and ``test_mode`` bypasses each of them. Every other flop has a synchronous reset or none. The core reset reaches each unit through an ``alf_reset_pipe`` of three stages, enough to reach x = 740 um at 270 um a stage. Each partition's ``rst_n`` has a pipeline of its own, so that its last register drives the pin alone. All pipelines have the same length, so every ``core_clk`` register of the top and the partitions is reset and released in the same cycle, and no beat left in one unit can enter another that has already left reset.
 
-The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset.
+The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset. In the other direction the read half takes no beat until ``u_write_live`` shows the write half live. That synchronizer clears at once when the write half goes into reset, because after a fabric reset shorter than two ``fab_clk`` cycles the read half can leave reset before its copy of the write pointer has seen the pointer return to zero. The pointer and flag synchronizers (``alf_sync``) have no reset. Both halves stay in reset longer than these two stages take to flush.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +237,7 @@ Verification
      - runs
    * - ``top_fifo_tb``
      - order, no duplicate or unknown word, at most 8 words lost per reset, ``fs_valid`` low from the second edge of a fabric reset and the fourth of a core reset, the link rule
-     - random rates, 60 random resets of either or both domains, some of them one cycle long
+     - random rates, 60 random resets of either or both domains, some shorter than a cycle, twelve seeds at two clock ratios
    * - ``top_merge_tb``
      - every block's tag and data in each source's order, the partition's hold rule at its worst, losses only in a fabric reset, the assertions of the merge and the FIFO
      - random and long ``fs_ready`` stalls, gaps, core and fabric resets, one and two lanes
@@ -242,7 +245,7 @@ Verification
      - every ``cfg_``, ``pix_`` and halo beat in order against a model, with shuffled set words, and no halo beat from an edge stripe
      - with and without random stalls on every link
 
-The merge bench has one run that must fail. With one more cycle on the hold path than the merge assumes (``+extra_hold=1``), the overflow assertion stops it, which shows that the reserve is tight and that the check works. Two altered copies of the FIFO, one without the early core reset of the read half and one without the fabric reset of the write half, failed the FIFO bench, the first on ``fs_valid`` late in a core reset and the second on a stale word.
+The merge bench has one run that must fail. With one more cycle on the hold path than the merge assumes (``+extra_hold=1``), the overflow assertion stops it, which shows that the reserve is tight and that the check works. Three altered copies of the FIFO failed the FIFO bench: one without the early core reset of the read half (``fs_valid`` late in a core reset), one without the fabric reset of the write half (a stale word) and one without ``u_write_live`` (a read from an empty FIFO in 9 of 80 seeded runs).
 
 The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL, among them ``core_reset``, ``fab_reset``, ``fs_long`` and ``stream_stall``. Its ``workload`` run gave ``FIGURE luma_per_kcycle 550.2``, below the goal of 737.3. Stripe 0 reached 886 luma samples per 1,000 cycles. The other stripes waited on their partitions: their ``pix_`` links were idle in 88% of the cycles, and ``out_hold`` was high in under 1%.
 

@@ -65,6 +65,7 @@ module alf_async_fifo #(
   logic [ADDR:0] write_count_q;
   logic [ADDR:0] write_gray_q;
   logic [ADDR:0] read_gray_seen;
+  logic          write_live_q;
   logic          read_live_q;
   logic          read_live_seen;
   logic          write;
@@ -73,14 +74,12 @@ module alf_async_fifo #(
     .WIDTH(ADDR + 1)
   ) u_read_pointer (
     .clk(wr_clk),
-    .rst_n(write_reset_n),
     .in(read_gray_q),
     .out(read_gray_seen)
   );
 
   alf_sync u_read_live (
     .clk(wr_clk),
-    .rst_n(write_reset_n),
     .in(read_live_q),
     .out(read_live_seen)
   );
@@ -90,9 +89,17 @@ module alf_async_fifo #(
 
   assign write_fill = write_count_q - from_gray(read_gray_seen);
   assign pointers_full = write_gray_q == {~read_gray_seen[ADDR:ADDR-1], read_gray_seen[ADDR-2:0]};
-  assign wr_full = !read_live_seen || pointers_full;
+  assign wr_full = !write_live_q || !read_live_seen || pointers_full;
   assign wr_almost_full = wr_full || write_fill == (ADDR + 1)'(DEPTH - 1);
   assign write = wr_valid && !wr_full;
+
+  always_ff @(posedge wr_clk) begin
+    if (!write_reset_n) begin
+      write_live_q <= 1'b0;
+    end else begin
+      write_live_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge wr_clk) begin
     if (!write_reset_n) begin
@@ -130,6 +137,7 @@ module alf_async_fifo #(
   logic [ADDR:0] read_gray_q;
   logic [ADDR:0] read_count_next;
   logic [ADDR:0] write_gray_seen;
+  logic          write_live_seen;
   logic          have_head;
   logic          have_next;
 
@@ -137,13 +145,22 @@ module alf_async_fifo #(
     .WIDTH(ADDR + 1)
   ) u_write_pointer (
     .clk(rd_clk),
-    .rst_n(read_reset_n),
     .in(write_gray_q),
     .out(write_gray_seen)
   );
 
+  // after a short fabric reset the read half can run before its copy of the write pointer
+  // has seen the write half's reset, so it takes nothing until the write half is live again;
+  // this synchronizer clears at once when the write half goes into reset
+  alf_reset_sync u_write_live (
+    .clk(rd_clk),
+    .rst_in_n(write_live_q),
+    .test_mode(test_mode),
+    .rst_out_n(write_live_seen)
+  );
+
   assign read_count_next = read_count_q + 1'b1;
-  assign have_head = read_gray_q != write_gray_seen;
+  assign have_head = write_live_seen && read_gray_q != write_gray_seen;
   assign have_next = to_gray(read_count_next) != write_gray_seen;
 
   always_ff @(posedge rd_clk) begin
@@ -186,6 +203,6 @@ module alf_async_fifo #(
   a_no_read_when_empty : assert property (@(posedge rd_clk) disable iff (read_reset_n !== 1'b1)
     rd_valid |-> read_fill != '0);
   a_fill_bound : assert property (@(posedge rd_clk) disable iff (read_reset_n !== 1'b1)
-    read_fill <= (ADDR + 1)'(DEPTH));
+    write_live_seen |-> read_fill <= (ADDR + 1)'(DEPTH));
 
 endmodule

@@ -1,23 +1,18 @@
 module alf_sync #(
-  parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] in,
   output logic [WIDTH-1:0] out
 );
 
+  // no reset: both halves of the FIFO stay in reset for longer than these two stages take
+  // to flush, and a plain chain is what the crossing check expects
   logic [WIDTH-1:0] first;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first <= RESET_VALUE;
-      out <= RESET_VALUE;
-    end else begin
-      first <= in;
-      out <= first;
-    end
+    first <= in;
+    out <= first;
   end
 
 endmodule

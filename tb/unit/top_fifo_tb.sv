@@ -117,11 +117,18 @@ module top_fifo_tb;
     rd_ready <= $urandom_range(99) < read_percent;
   end
 
-  // random resets of either domain or both, some of one cycle
-  task automatic pulse(bit core, bit fab, int width);
-    if (core) core_rst_n = 1'b0;
-    if (fab) fab_rst_n = 1'b0;
-    #(width * 1.0);
+  // random resets of either domain or both, some shorter than a cycle; a reset falls on a
+  // falling edge of its own clock, as at the top's bench, and rises at any time
+  task automatic pulse(bit core, bit fab, real width);
+    if (core) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+    end
+    if (fab) begin
+      @(negedge fab_clk);
+      fab_rst_n = 1'b0;
+    end
+    #(width);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
   endtask
@@ -139,7 +146,7 @@ module top_fifo_tb;
       int kind;
       #($urandom_range(400, 40) * 1.0 + $urandom_range(999) / 1000.0);
       kind = $urandom_range(2);
-      pulse(kind != 1, kind != 0, $urandom_range(20, 1));
+      pulse(kind != 1, kind != 0, $urandom_range(200, 2) / 10.0);
       resets++;
     end
 

@@ -63,9 +63,12 @@ merge_files=(tb/models/ICGx1_ASAP7_75t_R.sv rtl/alf_clock_gate.sv rtl/alf_reset_
 rx_files=(rtl/alf_pkg.sv tb/models/fakeram7_128x64.sv rtl/alf_sram_128x64.sv rtl/alf_spine_slice.sv
           rtl/alf_stream_rx.sv tb/unit/top_rx_tb.sv)
 
+# resets shorter than a cycle meet the clocks at other phases with every seed
 if build fifo top_fifo_tb "${fifo_files[@]}"; then
-  run fifo
-  run fifo +slow_fab
+  for seed in 1 2 3 4 5 6 7 8 9 10 11 12; do
+    run fifo +verilator+seed+$seed
+    run fifo +verilator+seed+$seed +slow_fab
+  done
   run fifo +write_percent=100 +read_percent=100
   run fifo +read_percent=10
 fi
