@@ -252,11 +252,11 @@ The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_to
 Size
 ----
 
-Synthesis of the top, flattened, at SS with the top's func constraints and the partitions' stand-in timing views, gave these counts (the six partitions included as one cell each), against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops), the FIFO (1,700) and the two-entry slices (about 1,800). Synthesis estimated the clock as met at one lane and 4 ps short at two, with the ``sao<k>_ready`` ports as the latest paths.
+Synthesis of the top, flattened, at SS with the top's func constraints and the partitions' stand-in timing views, gave these counts (the six partitions included as one cell each), against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops), the FIFO (1,700) and the two-entry slices (about 1,800). The constraints bound the asynchronous clears of ``u_write_cross`` and ``u_read_cross`` as crossings, and the clear of ``u_write_live`` needs the same bound. With it added, synthesis estimated the clock as met at both lane counts, with the ``sao<k>_ready`` ports as the latest paths. Without it the clear is timed as a ``core_clk`` to ``fab_clk`` path and misses by about 90 ps.
 
 ====== ======= ========= =========== ===============
 lanes  cells   registers clock gates macros
 ====== ======= ========= =========== ===============
-1      27,960  10,934    506         6 of 128 x 64
-2      31,943  12,806    506         6 of 128 x 64
+1      27,956  10,937    506         6 of 128 x 64
+2      31,949  12,809    506         6 of 128 x 64
 ====== ======= ========= =========== ===============
