@@ -214,7 +214,7 @@ The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core r
 
 Two statements of the interface document, section Resets, hold only in part. After a fabric reset ``fs_`` can transfer in the first cycle after the synchronized reset ends, but the FIFO has just been emptied, so the first beat comes about eight cycles later. After a core reset the read half leaves reset later than four ``fab_clk`` cycles after ``core_rst_n`` rises. This makes no difference at the port, because the FIFO is empty and ``fs_valid`` stays low until new beats arrive.
 
-There is logic between a register and a port in two places only. ``sao<k>_ready`` is the slice's ready register gated with the synchronizer output, so that it falls when ``core_rst_n`` falls rather than three cycles later. ``fs_ready`` drives the load select of the ``fs_`` port register and the read pointer, which a valid/ready port cannot avoid.
+There is logic between a register and a port in two places only. ``sao<k>_ready`` is the first slice's ready register, gated with that slice's reset and with the synchronizer output, so that it falls when ``core_rst_n`` falls rather than three cycles later. ``fs_ready`` drives the load select of the ``fs_`` port register and the read pointer, which a valid/ready port cannot avoid.
 
 Clock gates and scan
 --------------------
