@@ -11,7 +11,8 @@ estimate_parasitics -placement
 
 write_timing_model -library_name alf_stripe_$::env(CORNER) -cell_name alf_stripe $::env(STRIPE_LIB_OUT)
 # the grid makes supply pins only where the M6 straps meet the outline; the
-# top joins the straps from M7 all along, so every M6 strap becomes pin
+# top joins the straps from M7 all along, so every M6 strap becomes pin. The
+# layers in use are blocked whole, since no top signal may cross a partition.
 if {[info exists ::env(STRIPE_LEF_OUT)]} {
   set block [ord::get_db_block]
   set m6 [[ord::get_db_tech] findLayer M6]
@@ -28,5 +29,5 @@ if {[info exists ::env(STRIPE_LEF_OUT)]} {
     }
     utl::info FLW 930 "$name: $straps M6 straps made pins"
   }
-  write_abstract_lef $::env(STRIPE_LEF_OUT)
+  write_abstract_lef -bloat_occupied_layers $::env(STRIPE_LEF_OUT)
 }
