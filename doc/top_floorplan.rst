@@ -1,0 +1,190 @@
+Handbell-ALF top floorplan
+==========================
+
+The top level ``alf_top`` is a die of 764 x 454 um that holds the six ``alf_stripe`` partitions in two rows of three, with the spine between the rows. The partitions are hard blocks. All of the top's standard cells and its six memories are placed in the spine, which is also the only place where the top routes signals. The top's power grid runs from rails in the spine up to M8 and M9 straps over the whole die, and every third M7 track is kept free for the chip's motion-compensation reference bus.
+
+The layout flow is described in ``flow/alf_top`` and driven by the make targets in ``flow/alf_top/top.mk``. The tools that run each step are listed in ``tools/README.rst``.
+
+Sizes
+-----
+
+The sizes follow from the partition outline, the 10 um channel between partitions and the 40 um spine of the specification (section Floorplan).
+
+=================== ======================================= =================================================
+item                size                                    derivation
+=================== ======================================= =================================================
+partition           248 x 207 um                            outline of ``alf_stripe``
+die                 764 x 454 um                            3 x 248 + 2 x 10 wide, 2 x 207 + 40 high
+spine               764 x 40 um, y = 207 to 247             between the two rows
+placement rows      147 rows, y = 207.09 to 246.78          whole rows of 0.27 um inside the spine
+core                0 to 763.992 x 207.09 to 246.78 um      the rows, which are whole sites of 0.054 um
+row keep-out        2.16 um from a partition, 3.0 x 2.16    room for pin access at the partition edges and
+                    um around a memory                      at the memories' pins
+free row area       23,517 um\ :sup:`2`                     after the keep-outs
+=================== ======================================= =================================================
+
+The core is set to the spine after the rows outside it are removed, so that the core grid, the placer and the utilization figures cover the spine alone. The channels hold no rows and no cells.
+
+Partitions
+----------
+
+================ ======================= =============
+instance         lower-left corner (um)  orientation
+================ ======================= =============
+``u_stripe_0``   0, 0                    R0
+``u_stripe_1``   258, 0                  R0
+``u_stripe_2``   516, 0                  R0
+``u_stripe_5``   0, 247                  R180
+``u_stripe_4``   258, 247                R180
+``u_stripe_3``   516, 247                R180
+================ ======================= =============
+
+The partitions are placed by instance and are locked. A partition is drawn with its pins on its north edge, grouped from west to east as ``halo_w_``, ``pix_``, ``cfg_``, clock and reset, ``out_`` and ``out_hold``, ``halo_e_``. The lower row keeps that drawing. The upper row has its pins on the spine too, and the stripes in it run from east to west, so its west neighbour (stripe ``k-1``) lies to its east.
+
+The upper row is turned by 180 degrees (R180) and is not mirrored about the spine (MX), which the specification names. Both orientations put the pins on the spine edge. Under MX the upper row keeps ``halo_w_`` at its west end, away from the neighbour that feeds it, and four halo links of the upper row then cross a whole partition. Under R180 each halo group faces its neighbour, as in the lower row. The table gives the distance in x from the stream decoder of a stripe, which sits at its own ``cfg_`` pins, to the halo pins that it drives.
+
+============== ========== ==========
+halo link      MX (um)    R180 (um)
+============== ========== ==========
+0 to 1, 1 to 2 185        185
+1 to 0, 2 to 1 154        154
+2 to 3         73         134
+3 to 2         104        43
+3 to 4         331        185
+4 to 3         362        154
+4 to 5         331        185
+5 to 4         362        154
+============== ========== ==========
+
+The links carry no register slice, and the specification allows at most 270 um between slices, so MX would need a slice on four links. The rest of the floorplan, the grid and the reserved tracks do not depend on the choice, which is the setting ``TOP_UPPER_ORIENTATION`` in ``flow/alf_top/config.mk``.
+
+Memories
+--------
+
+Each input stream's decoder holds one ``fakeram7_128x64`` (16.72 x 21.6 um) to pair the halves of the set words. The six memories stand in the middle of the spine, each centred on the ``cfg_`` pins of its own stripe, where their read data go. The two memories of a column face away from each other so that each has its pins towards open rows.
+
+============= ================ ========================= =============
+memory        stripe           lower-left corner (um)    orientation
+============= ================ ========================= =============
+``g_spine[0]`` 0               84.864, 218.16            R0
+``g_spine[5]`` 5               146.504, 218.16           MY
+``g_spine[1]`` 1               342.864, 218.16           R0
+``g_spine[4]`` 4               404.504, 218.16           MY
+``g_spine[2]`` 2               600.864, 218.16           R0
+``g_spine[3]`` 3               662.504, 218.16           MY
+============= ================ ========================= =============
+
+The height 218.16 um puts the memory on whole rows and every M4 pin of it on an M4 track, and the x positions put its pin edge on an M5 track. A memory is found by the ``g_spine[k]`` in its instance name, and a block that is neither a partition nor such a memory stops the floorplan.
+
+Pins
+----
+
+All top ports are at the two ends of the spine, on M4 and M6. A pin place is every second track of M4 (0.096 um) and of M6 (0.128 um) from 0.6 um inside the spine's edges, and M6 places stay 0.1 um clear of the spine's M6 straps. That gives 655 places at each end. The pins of an end are spread evenly over them in the order of the table, from south to north.
+
+====== ===== =====================================================================================
+end    pins  groups from south to north
+====== ===== =====================================================================================
+west   330   ``sao0_``, ``sao1_``, ``sao2_``, then ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, then ``sao3_``, ``sao4_``, ``sao5_``
+east   218   ``scan_out[11:0]``, ``fs_data``, then ``fs_valid``, ``fs_ready``, ``fab_clk``, ``fab_rst_n``, ``fs_tag``, then ``scan_out[25:12]``
+====== ===== =====================================================================================
+
+The streams of the lower row come in at the south half of the west end and those of the upper row at the north half, next to the partitions that they feed. ``core_clk`` lands near the middle of the west end (y = 225.4 um).
+
+Reserved M7 tracks
+------------------
+
+M7 is vertical with a pitch of 0.064 um in the technology LEF, and the platform's tracks start at x = 0.016 um. Counting from the die's west edge, the third, sixth and every further third track is reserved, which puts the reserved tracks at x = 0.144 + 0.192 k um. There are 3,979 of them.
+
+The flow keeps them free in three ways.
+
+* The M7 track grid is made of the two kept phases only, at x = 0.016 + 0.192 k and 0.080 + 0.192 k, so the router has no track on a reserved position.
+* Each reserved track gets a routing blockage as wide as an M7 wire (0.032 um) over the die's height. A shape next to it then keeps the layer's spacing (0.032 um) to the bus wire that will run there.
+* A check counts every M7 shape of the top, supply wires and their vias, pins and signal wires, that lies on a reserved track or closer to one than that spacing. It runs after the power grid and stops the flow on any such shape. Its self-test puts a supply strap and a signal wire on reserved tracks of a clean grid and must find both.
+
+The blockages are added after the power grid, because the grid builder drops every strap of a macro grid once any blockage lies on that layer over the macro. Over the partitions, M7 between the grid's straps is blocked too, so that no signal of the top crosses a partition.
+
+Power grid
+----------
+
+The spine has the partition's own rails and straps. Above them the top adds single-track M7 straps and M8 and M9 straps. Every strap layer keeps one VSS/VDD pattern over the whole die, whichever grid draws it, so the straps over a partition and over the spine line up.
+
+===== ============ ========================================================== =================================
+layer width (um)   places (um)                                                drawn
+===== ============ ========================================================== =================================
+M1    0.018        along the rows                                             spine
+M2    0.018        along the rows                                             spine
+M5    0.12         pairs every 5.4, from x = 0.3                              spine
+M6    0.288        pairs every 5.4, from 0.513 above the core's lower edge    spine
+M7    0.032        VSS at x = 0.592 + 1.92 k, VDD at 1.552 + 1.92 k           spine and partitions
+M8    1.6          VSS at y = 4.7 + 10.8 k, VDD at 10.1 + 10.8 k (centres)    spine and partitions
+M9    1.6          VSS at x = 2.0 + 10.8 k, VDD at 7.4 + 10.8 k (centres)     whole die, the top's supply pins
+===== ============ ========================================================== =================================
+
+The M7 straps lie on kept tracks of the phase at 0.016 um, five reserved-track periods apart, so every strap and every via enclosure on M7 is one track wide and 0.064 um from the nearest reserved track. The M8 straps stop at the partitions' edges, so the channels have M9 straps only. They hold no load.
+
+A partition's M6 supply pins join M8 through the M7 straps above them. Each M7 strap takes a single column of V6 cuts where it crosses an M6 pin of its net and a single column of V7 cuts where it crosses an M8 strap of its net, so no via is wider than one track.
+
+=========== ============ =========================================================
+connection  cut pitch    reason
+=========== ============ =========================================================
+M6 to M7    0.08 um      the deck wants 45 nm between V6 cuts; 3 cuts on a 0.288 um pin
+M7 to M8    0.078 um     V7 spacing of 0.046 um; 20 cuts on a 1.6 um strap
+M8 to M9    0.114 um     a closer V8 array fails sign-off's wire check of the GDS
+=========== ============ =========================================================
+
+The platform gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mOhm per um at minimum width, the extraction rules' values, for every stage.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop limit of 3% per rail is shared as 1.0% in the partition and 2.0% at the top, which is 14 mV at 0.7 V. Over a partition each net has about 129 M7 straps (248 um over 1.92 um) and about 19 M8 straps (207 um over 10.8 um), so about 2,450 stacks in parallel. At 8.2 Ohm a cut, a V7 column of 20 cuts has 0.41 Ohm and a V6 column of 3 cuts 2.7 Ohm. An M7 strap runs at most 2.7 um, half the pin pitch, from an M8 strap to an M6 pin of its net, which is 34 Ohm at 12.5 Ohm per um. That bounds the stacks at 15 mOhm, or 1.5 mV (0.2%) for every 100 mA that a partition draws on a rail.
+
+In M8 and M9 each net covers 1.6 um of every 10.8 um, so at sign-off's 0.4 Ohm a square for M9 the net's straps act as 2.7 Ohm a square in each direction. The drop across them depends on where the chip feeds the M9 straps, which is not yet known, and no drop analysis has been run on this grid.
+
+Placement
+---------
+
+The placer works on the spine's rows at a target density of 0.5. With about 5,200 um\ :sup:`2` of cells in 23,517 um\ :sup:`2` of rows the spine is about 23% full, and 24% counting the memories and taps over the whole spine. A denser target packs the logic between the middle column's memories and the partition edges. At 0.65 the setup slack after repair was 40 ps better than at 0.5, but global routing left 2,804 tracks over the routable capacity against 165 at 0.5. At 0.35 the wires grew and both timing and overflow were worse.
+
+.. image:: images/alf_top_placed.png
+   :width: 100%
+
+The picture shows the placed die with the supply nets hidden. The partitions carry their stand-in obstructions, and the six memories stand in the spine with the top's cells around them.
+
+Flow
+----
+
+========================= =============================================================================================
+target                    result
+========================= =============================================================================================
+``top-views``             stand-in partition views (``build/flow/alf_top/views``)
+``top-placed-views``      views of the placed partition (``build/flow/alf_top/views_placed``)
+``top-synth``             the top's netlist, with the partitions as black boxes
+``top-floorplan``         floorplan, taps, power grid and reserved tracks; databases and DEFs of each step
+``top-place``             global placement, repair of slews and loads, legalization and setup repair
+``top-report``            cells, spine utilization, slow-corner setup by path group, spine cross-section, global route
+``top-image``             ``doc/images/alf_top_placed.png``
+``top-check``             the self-test of the reserved-track check
+========================= =============================================================================================
+
+Each stage reruns when the content of one of its inputs changes. The inputs are the constraints ``TOP_SDC`` (default ``constraints/alf_top.sdc``) and the partition views ``TOP_STRIPE_LEF``, ``TOP_STRIPE_SLOW_LIB`` and ``TOP_STRIPE_FAST_LIB``. Synthesis and every layout step run on 4 threads.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+``TOP_VIEWS_FROM`` chooses the partition's views. With ``stand-in``, the default, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the 248 x 207 um outline, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
+
+========================================= ============================== ==================
+pins                                      arc                            value
+========================================= ============================== ==================
+functional inputs                         setup to ``core_clk``          576 ps (1,111 - 500 - 35)
+functional outputs                        clock to output, slow          576 ps
+functional outputs                        clock to output, fast          40 ps
+``scan_in``, ``scan_en``, ``test_mode``   setup to ``core_clk``          30 ps
+``scan_out``                              clock to output                40 to 60 ps
+every input                               hold                           0 ps
+========================================= ============================== ==================
+
+The scan pins spend no budget, since they move data only in shift mode, at 10 ns.
+
+With ``placed``, the views are written from the partition's placed database (``TOP_STRIPE_DB``), one corner a session, from its func-mode constraints without the port driver. The partition's grid makes supply pins only where its M6 straps meet the outline, which leaves nothing for the M7 straps to join over the partition. The flow therefore makes every M6 strap of VDD and VSS part of its pin before it writes the abstract, and blocks every layer in use over the whole outline, since no top signal may cross a partition. The partition's own views must carry the straps as pins and block their layers in the same way.
