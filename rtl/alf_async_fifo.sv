@@ -7,7 +7,7 @@ module alf_async_fifo #(
 
   input  logic             wr_clk,
   input  logic             wr_rst_n,
-  input  logic             wr_rst_lead_n,
+  input  logic             wr_rst_early_n,
   input  logic             wr_valid,
   output logic             wr_full,
   output logic             wr_almost_full,
@@ -50,11 +50,11 @@ module alf_async_fifo #(
 
   assign write_reset_n = wr_rst_n && write_cross_n;
 
-  // the lead asserts at once and the pipelined reset releases last, so the read half
+  // the early reset asserts at once and the pipelined one releases last, so the read half
   // is in reset before the write pointer can jump and until it has settled
   alf_reset_sync u_read_cross (
     .clk(rd_clk),
-    .rst_in_n(wr_rst_n && wr_rst_lead_n),
+    .rst_in_n(wr_rst_n && wr_rst_early_n),
     .test_mode(test_mode),
     .rst_out_n(read_cross_n)
   );

@@ -7,7 +7,7 @@ module alf_output_merge
 ) (
   input  logic                      core_clk,
   input  logic                      core_rst_n,
-  input  logic                      core_rst_lead_n,
+  input  logic                      core_rst_early_n,
   input  logic                      fab_clk,
   input  logic                      fab_rst_n,
   input  logic                      scan_en,
@@ -227,7 +227,7 @@ module alf_output_merge
     .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_rst_n(core_rst_n),
-    .wr_rst_lead_n(core_rst_lead_n),
+    .wr_rst_early_n(core_rst_early_n),
     .wr_valid(taken_q != '0),
     .wr_full(fifo_full),
     .wr_almost_full(fifo_almost_full),

@@ -51,28 +51,28 @@ module alf_top
   localparam int OUT_BITS = 11 * LANES + 64;
 
   // resets
-  logic       core_reset_lead_n;
+  logic       core_reset_early_n;
   logic       west_rst_n;
   logic [5:0] stripe_rst_n;
   logic [5:0] spine_rst_n;
   logic       east_rst_n;
   logic       fab_reset_n;
 
-  // four stages keep the lead low until the pipelined resets have fallen
+  // four stages keep this early reset low until the pipelined resets have fallen
   alf_reset_sync #(
     .STAGES(RESET_STAGES + 1)
   ) u_core_reset_sync (
     .clk(core_clk),
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_reset_lead_n)
+    .rst_out_n(core_reset_early_n)
   );
 
   alf_reset_pipe #(
     .STAGES(RESET_STAGES)
   ) u_reset_west (
     .clk(core_clk),
-    .rst_in_n(core_reset_lead_n),
+    .rst_in_n(core_reset_early_n),
     .rst_out_n(west_rst_n)
   );
 
@@ -82,7 +82,7 @@ module alf_top
       .STAGES(RESET_STAGES)
     ) u_reset_stripe (
       .clk(core_clk),
-      .rst_in_n(core_reset_lead_n),
+      .rst_in_n(core_reset_early_n),
       .rst_out_n(stripe_rst_n[stripe])
     );
 
@@ -90,7 +90,7 @@ module alf_top
       .STAGES(RESET_STAGES)
     ) u_reset_spine (
       .clk(core_clk),
-      .rst_in_n(core_reset_lead_n),
+      .rst_in_n(core_reset_early_n),
       .rst_out_n(spine_rst_n[stripe])
     );
   end
@@ -99,7 +99,7 @@ module alf_top
     .STAGES(RESET_STAGES)
   ) u_reset_east (
     .clk(core_clk),
-    .rst_in_n(core_reset_lead_n),
+    .rst_in_n(core_reset_early_n),
     .rst_out_n(east_rst_n)
   );
 
@@ -193,7 +193,7 @@ module alf_top
     );
 
     // ready falls with the pin, before the pipelined reset arrives
-    assign sao_ready[stripe] = link_ready && core_reset_lead_n;
+    assign sao_ready[stripe] = link_ready && core_reset_early_n;
 
     // stream decode
     logic        rx_pix_valid;
@@ -566,7 +566,7 @@ module alf_top
   ) u_merge (
     .core_clk(core_clk),
     .core_rst_n(east_rst_n),
-    .core_rst_lead_n(core_reset_lead_n),
+    .core_rst_early_n(core_reset_early_n),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_reset_n),
     .scan_en(scan_en),

@@ -19,16 +19,16 @@ module top_fifo_tb;
   end
 
   // resets as the top builds them
-  logic core_lead_n;
+  logic core_early_n;
   logic core_pipe_n;
   logic fab_sync_n;
 
   alf_reset_sync #(.STAGES(4)) u_core_sync (
-    .clk(core_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_lead_n)
+    .clk(core_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_early_n)
   );
 
   alf_reset_pipe #(.STAGES(3)) u_core_pipe (
-    .clk(core_clk), .rst_in_n(core_lead_n), .rst_out_n(core_pipe_n)
+    .clk(core_clk), .rst_in_n(core_early_n), .rst_out_n(core_pipe_n)
   );
 
   alf_reset_sync u_fab_sync (
@@ -50,7 +50,7 @@ module top_fifo_tb;
     .scan_en(1'b0),
     .wr_clk(core_clk),
     .wr_rst_n(core_pipe_n),
-    .wr_rst_lead_n(core_lead_n),
+    .wr_rst_early_n(core_early_n),
     .wr_valid(wr_valid),
     .wr_full(wr_full),
     .wr_data(wr_data),

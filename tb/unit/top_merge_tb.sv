@@ -23,16 +23,16 @@ module top_merge_tb;
     forever #0.625 fab_clk = !fab_clk;
   end
 
-  logic core_lead_n;
+  logic core_early_n;
   logic core_pipe_n;
   logic fab_sync_n;
 
   alf_reset_sync #(.STAGES(4)) u_core_sync (
-    .clk(core_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_lead_n)
+    .clk(core_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_early_n)
   );
 
   alf_reset_pipe #(.STAGES(3)) u_core_pipe (
-    .clk(core_clk), .rst_in_n(core_lead_n), .rst_out_n(core_pipe_n)
+    .clk(core_clk), .rst_in_n(core_early_n), .rst_out_n(core_pipe_n)
   );
 
   alf_reset_sync u_fab_sync (
@@ -219,7 +219,7 @@ module top_merge_tb;
   ) dut (
     .core_clk(core_clk),
     .core_rst_n(core_pipe_n),
-    .core_rst_lead_n(core_lead_n),
+    .core_rst_early_n(core_early_n),
     .fab_clk(fab_clk),
     .fab_rst_n(fab_sync_n),
     .scan_en(1'b0),
