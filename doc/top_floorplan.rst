@@ -63,16 +63,16 @@ Memories
 
 Each input stream's decoder holds one ``fakeram7_128x64`` (16.72 x 21.6 um) to pair the halves of the set words. The six memories stand in the middle of the spine, each centred on the ``cfg_`` pins of its own stripe, where their read data go. The two memories of a column face away from each other so that each has its pins towards open rows.
 
-============= ================ ========================= =============
-memory        stripe           lower-left corner (um)    orientation
-============= ================ ========================= =============
-``g_spine[0]`` 0               84.864, 218.16            R0
-``g_spine[5]`` 5               146.504, 218.16           MY
-``g_spine[1]`` 1               342.864, 218.16           R0
-``g_spine[4]`` 4               404.504, 218.16           MY
-``g_spine[2]`` 2               600.864, 218.16           R0
-``g_spine[3]`` 3               662.504, 218.16           MY
-============= ================ ========================= =============
+============== ====== ======================== ===========
+memory         stripe lower-left corner (um)   orientation
+============== ====== ======================== ===========
+``g_spine[0]`` 0      84.864, 218.16           R0
+``g_spine[5]`` 5      146.504, 218.16          MY
+``g_spine[1]`` 1      342.864, 218.16          R0
+``g_spine[4]`` 4      404.504, 218.16          MY
+``g_spine[2]`` 2      600.864, 218.16          R0
+``g_spine[3]`` 3      662.504, 218.16          MY
+============== ====== ======================== ===========
 
 The height 218.16 um puts the memory on whole rows and every M4 pin of it on an M4 track, and the x positions put its pin edge on an M5 track. A memory is found by the ``g_spine[k]`` in its instance name, and a block that is neither a partition nor such a memory stops the floorplan.
 
@@ -144,7 +144,7 @@ In M8 and M9 each net covers 1.6 um of every 10.8 um, so at sign-off's 0.4 Ohm a
 Placement
 ---------
 
-The placer works on the spine's rows at a target density of 0.5. With about 5,200 um\ :sup:`2` of cells in 23,517 um\ :sup:`2` of rows the spine is about 23% full, and 24% counting the memories and taps over the whole spine. A denser target packs the logic between the middle column's memories and the partition edges. At 0.65 the setup slack after repair was 40 ps better than at 0.5, but global routing left 2,804 tracks over the routable capacity against 165 at 0.5. At 0.35 the wires grew and both timing and overflow were worse.
+The placer works on the spine's rows at a target density of 0.5. With about 5,500 um\ :sup:`2` of cells in 23,517 um\ :sup:`2` of rows the rows are about 24% full, and the spine 25% counting the memories and taps. A denser target packs the logic between the middle column's memories and the partition edges. At 0.65 the setup slack after repair was 40 ps better than at 0.5, but global routing left 2,804 tracks over the routable capacity against 165 at 0.5. At 0.35 the wires grew and both timing and overflow were worse.
 
 .. image:: images/alf_top_placed.png
    :width: 100%
