@@ -36,7 +36,7 @@ The stream carries the CTUs of its stripe in raster order. Each CTU is sent as:
 
 1. a picture head, only ahead of the first CTU of a picture;
 2. a CTU head;
-3. 220 set words, the half-words 0 to 219 of the CTU's configuration in any order;
+3. 220 set words: the half-words of the CTU's configuration in ascending order of their index, so that the two halves of a word follow one another;
 4. the CTU's sample beats, band by band from the top, ``ceil(h/4)`` bands where ``h`` is the CTU's height (128, or ``hL`` in the last CTU row).
 
 Within a band the beats come in column pairs: for ``m`` = 0 to 63, the luma beat of column ``2m``, the luma beat of column ``2m+1``, then the chroma beat of chroma column ``m``. A band is therefore 192 beats, and a full CTU 6,144.
@@ -187,11 +187,11 @@ Resets
 ========================= ======================================================================================================
 event                     outcome
 ========================= ======================================================================================================
-``core_rst_n`` low        every ``core_clk`` register is reset, and all samples and configuration inside the core domain are lost. ``sao<k>_ready`` is low. The output FIFO is emptied: beats already in it are lost, and ``fs_valid`` is low from at most three ``fab_clk`` cycles after the reset is asserted until at most four ``fab_clk`` cycles after it is released.
+``core_rst_n`` low        every ``core_clk`` register is reset, and all samples and configuration inside the core domain are lost. ``sao<k>_ready`` falls at once. The output FIFO is emptied: beats already in it are lost, and ``fs_valid`` is low from the first ``fab_clk`` edge after the reset is asserted until a new beat has been filtered.
 ``fab_rst_n`` low         every ``fab_clk`` register is reset and the output FIFO is emptied: beats in it are lost. ``fs_valid`` is low. The core side sees the FIFO full, so the merge holds the partitions, and samples already in the merge buffers and partitions are kept and sent once the reset ends.
 both                      as a core reset.
-after a core reset        every stream restarts with a picture head. A transfer on ``sao<k>_`` in the first cycle after the synchronized reset ends is accepted.
-after a fabric reset      a transfer on ``fs_`` can happen in the first ``fab_clk`` cycle after the synchronized reset ends.
+after a core reset        every stream restarts with a picture head. ``sao<k>_ready`` rises at most eight ``core_clk`` edges after ``core_rst_n`` rises, and a transfer in that first cycle is accepted.
+after a fabric reset      the FIFO's read side honours ``fs_ready`` from the first ``fab_clk`` cycle after the synchronized reset ends. The FIFO has just been emptied, so the first beat, taken from the kept samples, is on ``fs_`` within 16 ``fab_clk`` cycles after ``fab_rst_n`` rises; at most 8 beats (those in the FIFO and the port register) are lost.
 ========================= ======================================================================================================
 
 The partition's ``rst_n`` is synchronous and clears every register of the partition. While it is low, ``pix_ready``, ``cfg_ready``, ``halo_w_ready`` and ``halo_e_ready`` are low and every ``out_`` valid is low.
