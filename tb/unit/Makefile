@@ -12,7 +12,7 @@ VERILATOR := verilator --binary --timing --assert -Wno-fatal -j 3 --top-module a
 # name:CTUs per stripe:picture heights:stripe
 CASES := s1_h136:2:136:1 s0_h136:2:136:0 s5_h136:2:136:5 s2_h128:2:128:2 s2_wide_h128:3:128:2 \
          s3_wide_h256:3:256:3 s3_h256:2:256:3 s1_pictures:2:64,128,136,8,256:1 s4_wide_pictures:4:64,128,136,8,256:4 \
-         s4_h264:2:264:4
+         s4_h264:2:264:4 s2_full_h264:10:264:2 s0_full_h136:10:136:0 s5_full_h256:10:256:5
 CASE_NAMES := $(foreach case,$(CASES),$(word 1,$(subst :, ,$(case))))
 MODEL_CASES := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/meta.hex))))
 
@@ -55,7 +55,7 @@ $(BUILD)/lanes_%.done: $(BUILD)/lanes_%/sim $(BUILD)/cases.done
 	  count=$$(wc -l < $$expected); \
 	  for run in "+valid=100 +hold=0" "+valid=60 +hold=30 +seed=5"; do \
 	    result=$$($(BUILD)/lanes_$*/sim +case=$$folder +expected=$$expected +columns=$$count $$run 2>&1 | grep -v '^-' \
-	              | tail -2 | tr '\n' ' ' || true); \
+	              | tail -3 | tr '\n' ' ' || true); \
 	    echo "$$name $$run: $$result" | tee -a $(BUILD)/lanes_$*/summary.txt; \
 	  done; \
 	done

@@ -197,6 +197,8 @@ module alf_lb_column_tb;
   int cycle;
   int last_beat;
   int first_beat;
+  int ring_peak;
+  int line_peak;
   logic [2:0] hold_history;
   logic [271:0] want;
   logic [271:0] got;
@@ -214,9 +216,17 @@ module alf_lb_column_tb;
       cycle <= 0;
       last_beat <= -100;
       first_beat <= -1;
+      ring_peak <= 0;
+      line_peak <= 0;
       hold_history <= '0;
     end else begin
       cycle <= cycle + 1;
+      if (int'(dut.u_line_buffer.ring_used) > ring_peak) begin
+        ring_peak <= int'(dut.u_line_buffer.ring_used);
+      end
+      if (int'(dut.u_line_buffer.line_used) > line_peak) begin
+        line_peak <= int'(dut.u_line_buffer.line_used);
+      end
       hold_history <= {hold_history[1:0], out_hold};
       if (dut.u_line_buffer.col_valid) begin
         want = expected[seen];
@@ -277,6 +287,7 @@ module alf_lb_column_tb;
       @(posedge clk);
     end
     repeat (50) @(posedge clk);
+    $display("peak band slots: %0d of 34 in the CTU buffers, %0d of 17 in the line buffers", ring_peak, line_peak);
     $display("%0d of %0d column beats, %0d errors, cycles %0d to %0d (%0d per beat)", seen, column_count, errors,
              first_beat, last_beat, (last_beat - first_beat) / ((seen > 1) ? seen - 1 : 1));
     if (errors == 0 && seen == column_count) begin
