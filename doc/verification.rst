@@ -112,7 +112,7 @@ file           digits   content
 
 The output order is the one of the interface (section Partition output), one sample a line. It is the same sequence for one and two lanes, so every case is made for any ``LUMA_LANES``. ``fs.hex`` lists the pictures in stream order, so where pictures reuse a number the n-th beat of a tag belongs to the n-th picture with that number. In CTU row 0 the set above is sent with arbitrary words from a fixed seed, so a partition that used it would fail.
 
-All cases have ``S`` = 2 (1,536 columns). Samples are directional sawtooth patterns per 64 x 64 region with noise, so that classes and transposes vary, except in ``workload``. Coefficients are mostly small, with the range limits (-128, 127 and -64, 64) one time in ten, and clip indices are random.
+All cases but ``wide`` and ``three`` have ``S`` = 2 (1,536 columns). Samples are directional sawtooth patterns per 64 x 64 region with noise, so that classes and transposes vary, except in ``workload``. Coefficients are mostly small, with the range limits (-128, 127 and -64, 64) one time in ten, and clip indices are random.
 
 ================= ====== ========= ================= ===========================================================================
 case              stripe pictures  ``H``             content
@@ -126,6 +126,8 @@ case              stripe pictures  ``H``             content
 ``workload``      4      2         64                uniform random samples
 ``flat``          1      1         16                only CC-ALF enabled
 ``h256``          4      1         256               two full CTU rows, so the last row's deferred rows close each CTU of the last processing row; luma off in one CTB and Cb in another
+``wide``          2      1         136               ten CTUs a stripe (``S`` = 10, 7,680 columns), so the line-buffer ring wraps
+``three``         5      1         136               three CTUs a stripe, east picture edge
 ================= ====== ========= ================= ===========================================================================
 
 ``python3 -m pytest model/test_cases.py`` (about 15 seconds) decodes the six streams of every case as the interface defines the packets, without the generator's code, and checks the counts in ``meta.hex``, the ``pix``, ``cfg`` and halo files against the decoded streams, the output order against a sort key of processing row, CTU, band, column and row, and every ``luma.hex`` and ``chroma.hex`` value against ``fs.hex``. For ``basic``, ``flat`` and ``many_pictures`` it filters the decoded pictures again and compares every ``fs.hex`` beat. The larger cases are not filtered again there. Each check was seen to fail once on a deliberately damaged case file.

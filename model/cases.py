@@ -112,6 +112,18 @@ def case_h256(generator):
     return 2, 4, [picture]
 
 
+def case_wide(generator):
+    # ten CTUs a stripe and two CTU rows: the widest stripe, and the line ring wraps
+    picture = make_picture(generator, 10, 136, 2)
+    return 10, 2, [picture]
+
+
+def case_three(generator):
+    # three CTUs a stripe, two CTU rows, east picture edge
+    picture = make_picture(generator, 3, 136, 7)
+    return 3, 5, [picture]
+
+
 def case_heights(generator):
     return 2, 5, [make_picture(generator, 2, height, number)
                   for height, number in ((16, 5), (136, 6), (24, 7))]
@@ -157,6 +169,8 @@ CASES = {
     "workload": case_workload,
     "flat": case_flat,
     "h256": case_h256,
+    "wide": case_wide,
+    "three": case_three,
 }
 
 
