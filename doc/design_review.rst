@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D4 are faults in the plan that were found while the specification was written.
+The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D9 are faults in the plan that were found while the specification and the first layouts were made.
 
 First review
 ------------
@@ -166,3 +166,28 @@ Found while specifying
      - medium
      - The CTU buffer holds the CTU being filtered and leads by bands of the next; a band of CTU c is filtered once band ``j`` of CTU ``c+1`` has arrived.
      - partition bench run ``max_rate``
+   * - D5
+     - With the upper row mirrored about the spine, each upper partition's west-neighbour halo pins sit at the far end from that neighbour, since the upper row runs from east to west: four halo links of 331 to 362 um, over the 270 um slice spacing.
+     - low
+     - The upper row is turned by 180 degrees, which faces its pins to the spine as mirroring does and puts every halo link under 185 um.
+     - the top's placement run (runs/top_01_placement.rst) and the floorplan check
+   * - D6
+     - Partition pins on M4 and M6 on the spine edge cannot be reached: M4 and M6 run east to west in the kit, and a pin on a north edge needs a north-south layer within the partition's M6.
+     - low
+     - Partition pins are on M5. The top's west and east pins stay on M4 and M6.
+     - the partition's placement and the top's global routing
+   * - D7
+     - Set half-words in any order forced each stream decoder to hold up to 110 halves, which needed a memory at the top beyond the planned 108.
+     - medium
+     - The stream sends a CTU's half-words in ascending order, so each decoder holds one half-word.
+     - every top bench run
+   * - D8
+     - The planned 28,000 partition and 16,000 top cells are short: the first synthesis gave about 41,800 and 29,200, dominated by the window and filters and by the top's output buffers.
+     - medium
+     - The partition outline grows at RTL freeze to keep 54% utilization, and the die follows. The buffers are sized by the hold path (R per stripe), not reduced.
+     - the synthesis and placement records in runs/
+   * - D9
+     - With one reserved halo band per link each stripe waits about one CTU time per processing row; at two CTUs a stripe the top's sustained rate fell to 550 luma samples per 1,000 cycles.
+     - medium
+     - Two reserved bands per link, which the halo memory holds (245 of 256 words).
+     - top bench run ``workload``; the stripe progress model
