@@ -192,17 +192,34 @@ module alf_async_fifo #(
     end
   end
 
-  // checks
+`ifndef SYNTHESIS
+  // checks start once each half's reset has been low at four edges in a row and then
+  // released; a reset pipeline holds at most three power-up values, which must not count
   logic [ADDR:0] read_fill;
+  bit            write_reset_seen = 1'b0;
+  bit [1:0]      write_reset_low = 2'd0;
+  bit            read_reset_seen = 1'b0;
+  bit [1:0]      read_reset_low = 2'd0;
 
   assign read_fill = from_gray(write_gray_seen) - read_count_q;
 
+  always @(posedge wr_clk) begin
+    write_reset_low <= write_reset_n === 1'b0 ? write_reset_low + 2'd1 : 2'd0;
+    if (write_reset_n === 1'b0 && write_reset_low == 2'd3) write_reset_seen <= 1'b1;
+  end
+
+  always @(posedge rd_clk) begin
+    read_reset_low <= read_reset_n === 1'b0 ? read_reset_low + 2'd1 : 2'd0;
+    if (read_reset_n === 1'b0 && read_reset_low == 2'd3) read_reset_seen <= 1'b1;
+  end
+
   // a write may meet the read half going into a core reset, which empties the FIFO anyway
-  a_no_write_when_full : assert property (@(posedge wr_clk) disable iff (write_reset_n !== 1'b1)
+  a_no_write_when_full : assert property (@(posedge wr_clk) disable iff (!write_reset_seen || write_reset_n !== 1'b1)
     !(wr_valid && pointers_full));
-  a_no_read_when_empty : assert property (@(posedge rd_clk) disable iff (read_reset_n !== 1'b1)
+  a_no_read_when_empty : assert property (@(posedge rd_clk) disable iff (!read_reset_seen || read_reset_n !== 1'b1)
     rd_valid |-> read_fill != '0);
-  a_fill_bound : assert property (@(posedge rd_clk) disable iff (read_reset_n !== 1'b1)
+  a_fill_bound : assert property (@(posedge rd_clk) disable iff (!read_reset_seen || read_reset_n !== 1'b1)
     write_live_seen |-> read_fill <= (ADDR + 1)'(DEPTH));
+`endif
 
 endmodule

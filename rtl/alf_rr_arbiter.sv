@@ -25,7 +25,19 @@ module alf_rr_arbiter #(
     end
   end
 
-  a_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
-  a_granted_requests : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~request) == '0);
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low at four edges in a row and then released; a
+  // reset pipeline holds at most three power-up values, which must not count as a reset
+  bit reset_seen = 1'b0;
+  bit [1:0] reset_low = 2'd0;
+
+  always @(posedge clk) begin
+    reset_low <= rst_n === 1'b0 ? reset_low + 2'd1 : 2'd0;
+    if (rst_n === 1'b0 && reset_low == 2'd3) reset_seen <= 1'b1;
+  end
+
+  a_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(grant));
+  a_granted_requests : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (grant & ~request) == '0);
+`endif
 
 endmodule

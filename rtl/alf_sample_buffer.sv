@@ -126,12 +126,24 @@ module alf_sample_buffer #(
 
   assign block_tag = slot_tag[0];
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low at four edges in a row and then released; a
+  // reset pipeline holds at most three power-up values, which must not count as a reset
+  bit reset_seen = 1'b0;
+  bit [1:0] reset_low = 2'd0;
+
+  always @(posedge clk) begin
+    reset_low <= rst_n === 1'b0 ? reset_low + 2'd1 : 2'd0;
+    if (rst_n === 1'b0 && reset_low == 2'd3) reset_seen <= 1'b1;
+  end
+
   // overflow means the reserve was derived too small
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     in_valid |-> base < COUNT_BITS'(ENTRIES));
-  a_block_aligned : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_block_aligned : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     in_valid && in_first |-> base[BLOCK_SHIFT-1:0] == '0);
-  a_taken_whole : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_taken_whole : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     block_taken |-> block_valid);
+`endif
 
 endmodule

@@ -12,7 +12,8 @@ module alf_spine_slice #(
 );
 
   // two entries in turn; out_ready moves only the head pointer and the flags, never the data,
-  // so a late ready from a partition reaches few flops
+  // so a late ready from a partition reaches few flops. in_ready is a register, low in reset,
+  // so that a port slice drives its pin from a flop
   logic [1:0][WIDTH-1:0] entry;
   logic [1:0]            held;
   logic                  head;
@@ -22,7 +23,7 @@ module alf_spine_slice #(
   logic                  pop;
   logic [1:0]            held_next;
 
-  assign in_ready = space_q && rst_n;
+  assign in_ready = space_q;
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
   assign out_valid = held[head];
@@ -43,7 +44,7 @@ module alf_spine_slice #(
       held <= '0;
       head <= 1'b0;
       tail <= 1'b0;
-      space_q <= 1'b1;
+      space_q <= 1'b0;
     end else begin
       held <= held_next;
       head <= head ^ pop;

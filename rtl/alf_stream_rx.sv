@@ -79,71 +79,30 @@ module alf_stream_rx
 
   // configuration output register
   logic cfg_free;
-  logic stage_valid_q;
   logic head_take;
 
   assign cfg_free = !cfg_valid || cfg_ready;
-  assign head_take = is_ctu && cfg_free && !stage_valid_q;
+  assign head_take = is_ctu && cfg_free;
 
-  // clear the pair memory after reset, since its pending flags start unknown
-  logic [6:0] sweep_address_q;
-  logic       sweep_done_q;
+  // set words: the halves of a word come in turn, so the lower one waits in a register
+  logic        set_upper;
+  logic        set_take;
+  logic        word_done;
+  logic [31:0] lower_half_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_address_q <= '0;
-      sweep_done_q <= 1'b0;
-    end else if (!sweep_done_q) begin
-      sweep_address_q <= sweep_address_q + 7'd1;
-      sweep_done_q <= sweep_address_q == 7'd127;
-    end
-  end
-
-  // set words: read the word's entry, then store the first half or complete the word
-  logic        set_issue;
-  logic [6:0]  stage_word_q;
-  logic        stage_upper_q;
-  logic [31:0] stage_half_q;
-  logic [63:0] entry_read;
-  logic        partner_waiting;
-  logic [63:0] entry_write;
-
-  assign set_issue = is_set && sweep_done_q && cfg_free && !stage_valid_q;
+  assign set_upper = beat[38];
+  assign set_take = is_set && (!set_upper || cfg_free);
+  assign word_done = is_set && set_upper && cfg_free;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid_q <= 1'b0;
-    end else begin
-      stage_valid_q <= set_issue;
+    if (is_set && !set_upper) begin
+      lower_half_q <= beat[31:0];
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (set_issue) begin
-      stage_word_q <= beat[45:39];
-      stage_upper_q <= beat[38];
-      stage_half_q <= beat[31:0];
-    end
-  end
-
-  // bit 32 of an entry flags a half that waits for its partner
-  assign partner_waiting = entry_read[32];
-  assign entry_write = partner_waiting ? 64'd0 : {31'd0, 1'b1, stage_half_q};
-
-  alf_sram_128x64 u_pairs (
-    .clk(clk),
-    .enable(set_issue || stage_valid_q || !sweep_done_q),
-    .write(stage_valid_q || !sweep_done_q),
-    .address(sweep_done_q ? (stage_valid_q ? stage_word_q : beat[45:39]) : sweep_address_q),
-    .write_data(sweep_done_q ? entry_write : 64'd0),
-    .read_data(entry_read)
-  );
 
   // configuration writes: CTU head or a completed word
-  logic        word_done;
   logic [63:0] head_fields;
 
-  assign word_done = stage_valid_q && partner_waiting;
   assign head_fields = {34'b0, beat[39:36], beat[45:40], height_q, width_q, picture_q};
 
   always_ff @(posedge clk) begin
@@ -156,8 +115,8 @@ module alf_stream_rx
 
   always_ff @(posedge clk) begin
     if (word_done) begin
-      cfg_addr <= {1'b0, stage_word_q};
-      cfg_data <= stage_upper_q ? {stage_half_q, entry_read[31:0]} : {entry_read[31:0], stage_half_q};
+      cfg_addr <= {1'b0, beat[45:39]};
+      cfg_data <= {beat[31:0], lower_half_q};
     end else if (head_take) begin
       cfg_addr <= CFG_CTU_HEAD;
       cfg_data <= head_fields;
@@ -241,13 +200,34 @@ module alf_stream_rx
     end
   end
 
-  assign beat_ready = is_picture || head_take || set_issue || sample_take;
+  assign beat_ready = is_picture || head_take || set_take || sample_take;
 
   // halo copies go straight out; the top adds slices where a neighbour is far
   assign west_data = halo_beat;
   assign east_data = halo_beat;
 
-  // a completed word must always find the configuration register free
-  a_word_lands : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_valid_q |-> cfg_free);
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low at four edges in a row and then released; a
+  // reset pipeline holds at most three power-up values, which must not count as a reset
+  bit         reset_seen = 1'b0;
+  bit [1:0]   reset_low = 2'd0;
+  logic       lower_held_q;
+  logic [6:0] lower_word_q;
+
+  always @(posedge clk) begin
+    reset_low <= rst_n === 1'b0 ? reset_low + 2'd1 : 2'd0;
+    if (rst_n === 1'b0 && reset_low == 2'd3) reset_seen <= 1'b1;
+    if (rst_n === 1'b0) begin
+      lower_held_q <= 1'b0;
+    end else if (set_take) begin
+      lower_held_q <= !set_upper;
+      lower_word_q <= beat[45:39];
+    end
+  end
+
+  // the upper half of a word must follow its lower half
+  a_halves_in_turn : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    set_take |-> (set_upper ? lower_held_q && lower_word_q == beat[45:39] : !lower_held_q));
+`endif
 
 endmodule

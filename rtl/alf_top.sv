@@ -52,6 +52,8 @@ module alf_top
 
   // resets
   logic       core_reset_early_n;
+  logic       port_rst_n;
+  logic       port_slice_rst_n;
   logic       west_rst_n;
   logic [5:0] stripe_rst_n;
   logic [5:0] spine_rst_n;
@@ -67,6 +69,18 @@ module alf_top
     .test_mode(test_mode),
     .rst_out_n(core_reset_early_n)
   );
+
+  // the port slices have a pipeline of their own at the west end; the early reset also
+  // clears them, so that each sao<k>_ready falls at the first edge of a core reset
+  alf_reset_pipe #(
+    .STAGES(RESET_STAGES)
+  ) u_reset_port (
+    .clk(core_clk),
+    .rst_in_n(core_reset_early_n),
+    .rst_out_n(port_rst_n)
+  );
+
+  assign port_slice_rst_n = port_rst_n && core_reset_early_n;
 
   alf_reset_pipe #(
     .STAGES(RESET_STAGES)
@@ -172,28 +186,40 @@ module alf_top
   logic [5:0]                 hold_at_merge;
 
   for (genvar stripe = 0; stripe < 6; stripe++) begin : g_spine
-    // sao link; the first register sits at the pin
-    logic        link_ready;
+    // sao link; the port slice's ready register drives the pin
+    logic        port_valid;
+    logic        port_ready;
+    logic [47:0] port_data;
     logic        rx_valid;
     logic        rx_ready;
     logic [47:0] rx_data;
 
+    alf_spine_slice #(
+      .WIDTH(48)
+    ) u_sao_port (
+      .clk(core_clk),
+      .rst_n(port_slice_rst_n),
+      .in_valid(sao_valid[stripe]),
+      .in_ready(sao_ready[stripe]),
+      .in_data(sao_data[stripe]),
+      .out_valid(port_valid),
+      .out_ready(port_ready),
+      .out_data(port_data)
+    );
+
     alf_top_slice_chain #(
       .WIDTH(48),
-      .STAGES(SAO_SLICES[stripe])
+      .STAGES(SAO_SLICES[stripe] - 1)
     ) u_sao_link (
       .clk(core_clk),
       .rst_n(west_rst_n),
-      .in_valid(sao_valid[stripe]),
-      .in_ready(link_ready),
-      .in_data(sao_data[stripe]),
+      .in_valid(port_valid),
+      .in_ready(port_ready),
+      .in_data(port_data),
       .out_valid(rx_valid),
       .out_ready(rx_ready),
       .out_data(rx_data)
     );
-
-    // ready falls with the pin, before the pipelined reset arrives
-    assign sao_ready[stripe] = link_ready && core_reset_early_n;
 
     // stream decode
     logic        rx_pix_valid;
@@ -328,14 +354,30 @@ module alf_top
     );
   end
 
+  // the partitions' chains start and end in registers at the ports, which are stages of
+  // the chains; the layout must leave them out of the top's own chains
+  logic [23:0] scan_in_q;
+  logic [23:0] stripe_scan_out;
+  logic [23:0] scan_out_q;
+
+  always_ff @(posedge core_clk) begin
+    scan_in_q <= scan_in[23:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    scan_out_q <= stripe_scan_out;
+  end
+
+  assign scan_out[23:0] = scan_out_q;
+
   // partitions
   alf_stripe u_stripe_0 (
     .core_clk(core_clk),
     .rst_n(stripe_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0]),
+    .scan_in(scan_in_q[3:0]),
+    .scan_out(stripe_scan_out[3:0]),
     .stripe_id(3'd0),
     .pix_data(pix_data[0]),
     .pix_valid(pix_valid[0]),
@@ -368,8 +410,8 @@ module alf_top
     .rst_n(stripe_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4]),
+    .scan_in(scan_in_q[7:4]),
+    .scan_out(stripe_scan_out[7:4]),
     .stripe_id(3'd1),
     .pix_data(pix_data[1]),
     .pix_valid(pix_valid[1]),
@@ -402,8 +444,8 @@ module alf_top
     .rst_n(stripe_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_in(scan_in_q[11:8]),
+    .scan_out(stripe_scan_out[11:8]),
     .stripe_id(3'd2),
     .pix_data(pix_data[2]),
     .pix_valid(pix_valid[2]),
@@ -436,8 +478,8 @@ module alf_top
     .rst_n(stripe_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_in(scan_in_q[15:12]),
+    .scan_out(stripe_scan_out[15:12]),
     .stripe_id(3'd3),
     .pix_data(pix_data[3]),
     .pix_valid(pix_valid[3]),
@@ -470,8 +512,8 @@ module alf_top
     .rst_n(stripe_rst_n[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_in(scan_in_q[19:16]),
+    .scan_out(stripe_scan_out[19:16]),
     .stripe_id(3'd4),
     .pix_data(pix_data[4]),
     .pix_valid(pix_valid[4]),
@@ -504,8 +546,8 @@ module alf_top
     .rst_n(stripe_rst_n[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20]),
+    .scan_in(scan_in_q[23:20]),
+    .scan_out(stripe_scan_out[23:20]),
     .stripe_id(3'd5),
     .pix_data(pix_data[5]),
     .pix_valid(pix_valid[5]),

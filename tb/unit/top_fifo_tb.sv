@@ -8,8 +8,8 @@ module top_fifo_tb;
   real  fab_half = 0.625;
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
 
   always #0.5555 core_clk = !core_clk;
 
@@ -138,6 +138,10 @@ module top_fifo_tb;
     void'($value$plusargs("read_percent=%d", read_percent));
     if ($test$plusargs("slow_fab")) fab_half = 1.37;
 
+    // both resets fall with an edge, so that the synchronizers clear at once as in silicon
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
     #5.3;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;

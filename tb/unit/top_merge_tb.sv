@@ -13,8 +13,8 @@ module top_merge_tb;
   // clocks and resets as the top builds them
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
 
   always #0.5555 core_clk = !core_clk;
 
@@ -46,6 +46,7 @@ module top_merge_tb;
   bit  gaps;
   bit  do_core_reset;
   bit  do_fab_reset;
+  bit  split_lanes;
 
   function automatic logic [9:0] sample_value(int picture, int stripe, int component, int y, int x);
     logic [63:0] hash;
@@ -126,6 +127,8 @@ module top_merge_tb;
           luma_y <= 13'(y0 + luma_row);
           luma_pic <= 3'(picture);
           luma_valid <= '1;
+          // a partition fault for the lane check: one column with only lane 0 valid
+          if (split_lanes && stripe == 0 && band == 2 && luma_column == 5) luma_valid <= LANES'(1);
           if (hold) luma_budget -= LANES;
           luma_row += LANES;
           if (luma_row == 4) begin
@@ -366,8 +369,13 @@ module top_merge_tb;
     gaps = $test$plusargs("gaps");
     do_core_reset = $test$plusargs("core_reset");
     do_fab_reset = $test$plusargs("fab_reset");
+    split_lanes = $test$plusargs("split_lanes");
     void'($value$plusargs("extra_hold=%d", extra_hold));
 
+    // both resets fall with an edge, so that the synchronizers clear at once as in silicon
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
     repeat (5) @(negedge core_clk);
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;

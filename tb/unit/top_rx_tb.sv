@@ -16,6 +16,7 @@ module top_rx_tb;
   logic [47:0] expected_west[$];
   logic [47:0] expected_east[$];
   int          seed = 7;
+  bit          shuffle;
 
   function automatic logic [47:0] sample_beat(int ctu, int band, int position);
     logic [63:0] hash;
@@ -37,12 +38,14 @@ module top_rx_tb;
     stream.push_back({2'b10, 6'(row), 4'(column), 36'b0});
     expected_cfg.push_back({8'h80, 34'b0, 4'(column), 6'(row), 13'(height), 4'(width), 3'(picture)});
 
-    // set words in a shuffled order
+    // set words in ascending order of their index; +shuffle breaks the order to see the decoder's check fire
     for (int index = 0; index < 110; index++) begin
       halves.push_back(index);
+    end
+    for (int index = 0; index < 110; index++) begin
       halves.push_back(128 + index);
     end
-    halves.shuffle();
+    if (shuffle) halves.shuffle();
     foreach (halves[position]) begin
       int index;
       int word;
@@ -221,6 +224,7 @@ module top_rx_tb;
     int cycles;
 
     stalls = !$test$plusargs("no_stalls");
+    shuffle = $test$plusargs("shuffle");
     void'($urandom(seed));
     add_ctu(3, 2, 136, 0, 0, 0);
     add_ctu(3, 2, 136, 0, 1, 1);
@@ -233,7 +237,7 @@ module top_rx_tb;
     foreach (expected_west[index]) west_queue.push_back({24'b0, expected_west[index]});
     foreach (expected_east[index]) east_queue.push_back({24'b0, expected_east[index]});
 
-    repeat (4) @(posedge clk);
+    repeat (8) @(negedge clk);
     rst_n = 1'b1;
 
     cycles = 0;
