@@ -97,10 +97,12 @@ set entries [get_cells $fifo?g_entry*stored*]
 set_max_delay 1111 -ignore_clock_latency -from $entries -to [get_cells $fifo?rd_data*]
 set_false_path -hold -from $entries -to [get_cells $fifo?rd_data*]
 
-# output FIFO: each half is also reset by the other domain's reset, through a
-# reset synchronizer; the asynchronous clear of its first flops is bounded like
-# the reset ports and has no removal relation
-set cross_clears [get_pins [list $fifo?u_write_cross?chain*/RESET* $fifo?u_read_cross?chain*/RESET*]]
+# output FIFO: each half is also reset by the other domain's reset, and the read
+# half waits for the write half's live flag, each through a reset synchronizer;
+# the asynchronous clear of their flops comes from the other clock, so it is
+# bounded like the reset ports and has no removal relation
+set cross_clears [get_pins [list $fifo?u_write_cross?chain*/RESET* $fifo?u_read_cross?chain*/RESET* \
+  $fifo?u_write_live?chain*/RESET*]]
 set_max_delay 1111 -ignore_clock_latency -to $cross_clears
 set_false_path -hold -to $cross_clears
 
@@ -110,7 +112,5 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memories inside the partitions have a typical view only
-set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeram7_256x32}]
-set_timing_derate -early 0.90 -cell_delay $memories
-set_timing_derate -late 1.10 -cell_delay $memories
+# the top holds no memory; the partitions' memories are derated in the
+# partition's own constraints, from which its timing views are written
