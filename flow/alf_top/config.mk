@@ -11,27 +11,33 @@ export ASAP7_USE_VT = RVT LVT
 export SDC_FILE ?= $(REPO)/constraints/alf_top.sdc
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/netlist.v
 
-# partition views and the spine's memories
+# partition views; the top holds no memory of its own
 export TOP_STRIPE_LEF ?= $(TOP_BUILD)/views/alf_stripe.lef
 export TOP_STRIPE_SLOW_LIB ?= $(TOP_BUILD)/views/alf_stripe_slow.lib
 export TOP_STRIPE_FAST_LIB ?= $(TOP_BUILD)/views/alf_stripe_fast.lib
-MEMORIES = fakeram7_128x64
-export ADDITIONAL_LEFS = $(TOP_STRIPE_LEF) $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
-MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export ADDITIONAL_LEFS = $(TOP_STRIPE_LEF)
 
 # corners: setup at SS 0.63 V 100 C, hold at SS and FF
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_STRIPE_SLOW_LIB) $(MEMORY_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_STRIPE_FAST_LIB) $(MEMORY_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_STRIPE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_STRIPE_FAST_LIB)
 
 # M8 and M9 carry only the grid, and the platform gives them no resistance
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
-# floorplan: core and die start equal so that the partitions can be placed;
-# the spine hook then keeps only the spine's rows and makes it the core
+# floorplan: the die is three partitions and two channels wide, two partitions
+# and the spine high, so a new partition outline is this one setting
+export TOP_STRIPE_OUTLINE = 248 207
+export TOP_CHANNEL = 10
+export TOP_SPINE_HEIGHT = 40
 export TOP_UPPER_ORIENTATION ?= R180
-export DIE_AREA = 0 0 764 454
-export CORE_AREA = 0 0 764 454
+TOP_DIE_SIZE := $(shell echo $(TOP_STRIPE_OUTLINE) $(TOP_CHANNEL) $(TOP_SPINE_HEIGHT) | \
+	awk '{ print 3 * $$1 + 2 * $$3, 2 * $$2 + $$4 }')
+
+# core and die start equal so that the partitions can be placed; the spine
+# hook then keeps only the spine's rows and makes it the core
+export DIE_AREA = 0 0 $(TOP_DIE_SIZE)
+export CORE_AREA = 0 0 $(TOP_DIE_SIZE)
 export TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 export MAKE_TRACKS = $(TOP_BUILD)/floorplan/tracks.tcl

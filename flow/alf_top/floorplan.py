@@ -10,8 +10,6 @@ import os
 import re
 import sys
 
-CHANNEL = 10.0
-SPINE_HEIGHT = 40.0
 STRIPE_NAME = "alf_stripe"
 
 # stripes of each row from west to east; the upper row is turned to face the spine
@@ -20,9 +18,6 @@ ROWS = {"lower": [0, 1, 2], "upper": [5, 4, 3]}
 # every third M7 track from the die's west edge is reserved: the third, sixth and so on
 RESERVED_PERIOD = 3
 RESERVED_PHASE = 2
-
-# the two memories of a column are at least this far apart
-MEMORY_GAP = 1.0
 
 # spine grid, as in the partition: M5 and M6 straps; top grid: M7 single-track straps, M8 and M9 straps
 SPINE_M5 = {"width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 0.3}
@@ -54,21 +49,42 @@ EAST_GROUPS = [
 
 
 def read_config(path):
+    """The partition outline, channel, spine height and upper-row orientation; the die follows from them."""
+    patterns = {
+        "TOP_STRIPE_OUTLINE": 2,
+        "TOP_CHANNEL": 1,
+        "TOP_SPINE_HEIGHT": 1,
+    }
     values = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*export\s+(DIE_AREA)\s*[?:]?=\s*(.+)", line)
-            if match:
-                values[match.group(1)] = [float(word) for word in match.group(2).split()]
-            match = re.match(r"\s*export\s+TOP_UPPER_ORIENTATION\s*[?:]?=\s*(\S+)", line)
-            if match:
-                values["TOP_UPPER_ORIENTATION"] = match.group(1)
-    missing = {"DIE_AREA", "TOP_UPPER_ORIENTATION"} - set(values)
+            match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.+)", line)
+            if not match:
+                continue
+            name, value = match.group(1), match.group(2).strip()
+            if name in patterns:
+                numbers = [float(word) for word in value.split()]
+                if len(numbers) != patterns[name]:
+                    sys.exit(f"floorplan: {name} needs {patterns[name]} numbers, not '{value}'")
+                values[name] = numbers
+            elif name == "TOP_UPPER_ORIENTATION":
+                values[name] = value
+    missing = set(patterns) | {"TOP_UPPER_ORIENTATION"}
+    missing -= set(values)
     if missing:
         sys.exit(f"floorplan: {path} must give {sorted(missing)}")
     if values["TOP_UPPER_ORIENTATION"] not in ("MX", "R180"):
         sys.exit("floorplan: the upper row faces the spine only as MX or R180")
-    return values
+    width, height = values["TOP_STRIPE_OUTLINE"]
+    channel = values["TOP_CHANNEL"][0]
+    spine = values["TOP_SPINE_HEIGHT"][0]
+    return {
+        "outline": (width, height),
+        "channel": channel,
+        "spine_height": spine,
+        "die": [0.0, 0.0, round(3 * width + 2 * channel, 4), round(2 * height + spine, 4)],
+        "TOP_UPPER_ORIENTATION": values["TOP_UPPER_ORIENTATION"],
+    }
 
 
 def read_text(path):
@@ -124,79 +140,27 @@ def snap_up(value, offset, pitch):
     return round(offset + steps * pitch, 4)
 
 
-def on_grid(value, offset, pitch):
-    steps = (value - offset) / pitch
-    return abs(steps - round(steps)) < 1e-6
-
-
-def plan_partitions(die, stripe_size, upper_orientation):
-    width, height = stripe_size
-    if abs(die[2] - (3 * width + 2 * CHANNEL)) > 1e-6 or abs(die[3] - (2 * height + SPINE_HEIGHT)) > 1e-6:
-        sys.exit("floorplan: the die is not three partitions and two channels wide, two partitions and the spine high")
+def plan_partitions(config):
+    width, height = config["outline"]
+    channel = config["channel"]
     placed = {}
     for row, stripes in ROWS.items():
-        y = 0.0 if row == "lower" else height + SPINE_HEIGHT
+        y = 0.0 if row == "lower" else height + config["spine_height"]
         for column, stripe in enumerate(stripes):
             placed[stripe] = {
-                "x": column * (width + CHANNEL),
-                "y": y,
-                "orientation": "R0" if row == "lower" else upper_orientation,
+                "x": round(column * (width + channel), 4),
+                "y": round(y, 4),
+                "orientation": "R0" if row == "lower" else config["TOP_UPPER_ORIENTATION"],
                 "row": row,
                 "column": column,
             }
     return placed
 
 
-def plan_rows(die, stripe_height, row_height):
+def plan_rows(stripe_height, spine_height, row_height):
     bottom = snap_up(stripe_height, 0.0, row_height)
-    top = round(math.floor(round((stripe_height + SPINE_HEIGHT) / row_height, 6)) * row_height, 4)
+    top = round(math.floor(round((stripe_height + spine_height) / row_height, 6)) * row_height, 4)
     return bottom, top
-
-
-def pin_x(partition, width, local):
-    """x of a partition pin in the die, for the partition's orientation."""
-    flipped = partition["orientation"] in ("R180", "MY")
-    return partition["x"] + (width - local if flipped else local)
-
-
-def plan_memories(partitions, stripe, memory, tracks, rows, row_height):
-    """One memory per stripe, in the spine's middle over its stripe's cfg_ pins. The two memories of a
-    column are pushed apart where they would meet, each with its pins away from the other."""
-    _, stripe_width, _, stripe_pins = stripe
-    _, width, height, pins = memory
-    lowest = min((rect[1] + rect[3]) / 2 for shapes in pins.values() for layer, rect in shapes
-                 if layer == "M4" and rect[0] == 0.0)
-    cfg = [(rect[0] + rect[2]) / 2 for name, shapes in stripe_pins.items() if name.startswith("cfg_")
-           for _, rect in shapes]
-    if not cfg:
-        sys.exit("floorplan: the partition has no cfg_ pins")
-    cfg_local = sum(cfg) / len(cfg)
-    m4_offset, m4_pitch = tracks["M4"]["y"]
-    m5_offset, m5_pitch = tracks["M5"]["x"]
-
-    # rows line up and every M4 pin sits on a track
-    y = snap_up((rows[0] + rows[1] - height) / 2, 0.0, row_height)
-    for _ in range(64):
-        if on_grid(y + lowest, m4_offset, m4_pitch):
-            break
-        y = round(y + row_height, 4)
-    else:
-        sys.exit("floorplan: no row puts the memory pins on M4 tracks")
-
-    centres = {index: pin_x(partition, stripe_width, cfg_local) for index, partition in partitions.items()}
-    placed = {}
-    for column in range(len(ROWS["lower"])):
-        pair = sorted((ROWS["lower"][column], ROWS["upper"][column]), key=lambda index: centres[index])
-        west, east = pair
-        middle = (centres[west] + centres[east]) / 2
-        west_centre = min(centres[west], middle - (width + MEMORY_GAP) / 2)
-        east_centre = max(centres[east], middle + (width + MEMORY_GAP) / 2)
-        # the west memory's pins face west (R0), the east one's east (MY); pins land on M5 tracks
-        x = snap_up(west_centre - width / 2 + 0.012, m5_offset, m5_pitch) - 0.012
-        placed[west] = {"x": round(x, 4), "y": y, "orientation": "R0", "width": width, "height": height}
-        x = snap_up(max(east_centre - width / 2, x + width + MEMORY_GAP) + width - 0.012, m5_offset, m5_pitch)
-        placed[east] = {"x": round(x + 0.012 - width, 4), "y": y, "orientation": "MY", "width": width, "height": height}
-    return placed
 
 
 def strap_ranges(origin, low, high, strap):
@@ -281,13 +245,12 @@ if {{[llength $placed] != $ports}} {{
 """
 
 
-def macros_tcl(partitions, memories, memory_name):
+def macros_tcl(partitions):
     lines = [
         "set block [ord::get_db_block]",
         "",
-        "# partitions and memories, by master and name",
+        "# partitions by master and name; the top holds no other block",
         "set stripes {}",
-        "set memories {}",
         "foreach inst [$block getInsts] {",
         "  set master [[$inst getMaster] getName]",
         f"  if {{$master eq \"{STRIPE_NAME}\"}} {{",
@@ -295,17 +258,12 @@ def macros_tcl(partitions, memories, memory_name):
         '      error "floorplan: partition [$inst getName] has no stripe number"',
         "    }",
         "    dict set stripes $index $inst",
-        f"  }} elseif {{$master eq \"{memory_name}\"}} {{",
-        "    if {![regexp {g_spine\\\\?\\[(\\d+)\\\\?\\]} [$inst getName] -> index]} {",
-        '      error "floorplan: memory [$inst getName] belongs to no stripe"',
-        "    }",
-        "    dict set memories $index $inst",
         "  } elseif {[[$inst getMaster] isBlock]} {",
         '    error "floorplan: no place for the macro [$inst getName] ($master)"',
         "  }",
         "}",
-        f"if {{[dict size $stripes] != {len(partitions)} || [dict size $memories] != {len(memories)}}} {{",
-        f'  error "floorplan: [dict size $stripes] partitions and [dict size $memories] memories, not {len(partitions)} and {len(memories)}"',
+        f"if {{[dict size $stripes] != {len(partitions)}}} {{",
+        f'  error "floorplan: [dict size $stripes] partitions, not {len(partitions)}"',
         "}",
         "",
         "proc place_block {inst x y orientation} {",
@@ -318,9 +276,6 @@ def macros_tcl(partitions, memories, memory_name):
     ]
     for stripe, place in sorted(partitions.items()):
         lines.append(f"place_block [dict get $stripes {stripe}] {place['x']:.4f} {place['y']:.4f} {place['orientation']}")
-    lines.append("")
-    for stripe, place in sorted(memories.items()):
-        lines.append(f"place_block [dict get $memories {stripe}] {place['x']:.4f} {place['y']:.4f} {place['orientation']}")
     lines.append("")
     return "\n".join(lines)
 
@@ -388,7 +343,7 @@ def main():
         sys.exit(__doc__)
     config_path, platform, stripe_lef, out = sys.argv[1:]
     config = read_config(config_path)
-    die = config["DIE_AREA"]
+    die = config["die"]
     layers = read_tech(platform)
     tracks = read_tracks(platform)
     row_height = float(re.search(r"SITE asap7sc7p5t.*?SIZE [\d.]+ BY ([\d.]+)", read_text(
@@ -404,17 +359,18 @@ def main():
     reserved_pitch = round(RESERVED_PERIOD * m7_pitch, 4)
     kept = [round(m7_offset + phase * m7_pitch, 4) for phase in range(RESERVED_PERIOD) if phase != RESERVED_PHASE]
 
+    # the partition's views must have the outline that the die is derived from
     stripe = read_macro(stripe_lef)
     if stripe[0] != STRIPE_NAME:
         sys.exit(f"floorplan: {stripe_lef} holds {stripe[0]}, not {STRIPE_NAME}")
-    stripe_size = (stripe[1], stripe[2])
-    memory_lef = os.path.join(platform, "lef", "fakeram7_128x64.lef")
-    memory = read_macro(memory_lef)
+    if any(abs(drawn - given) > 1e-6 for drawn, given in zip(stripe[1:3], config["outline"])):
+        sys.exit(f"floorplan: {stripe_lef} is {stripe[1]} x {stripe[2]} um, but TOP_STRIPE_OUTLINE gives "
+                 f"{config['outline'][0]} x {config['outline'][1]}")
+    stripe_size = config["outline"]
 
-    partitions = plan_partitions(die, stripe_size, config["TOP_UPPER_ORIENTATION"])
-    rows = plan_rows(die, stripe_size[1], row_height)
-    spine = (stripe_size[1], stripe_size[1] + SPINE_HEIGHT)
-    memories = plan_memories(partitions, stripe, memory, tracks, rows, row_height)
+    partitions = plan_partitions(config)
+    rows = plan_rows(stripe_size[1], config["spine_height"], row_height)
+    spine = (stripe_size[1], stripe_size[1] + config["spine_height"])
     m6_straps = strap_ranges(rows[0], rows[0], rows[1], SPINE_M6)
     slots = pin_slots(spine, tracks, m6_straps)
 
@@ -435,7 +391,7 @@ def main():
         "m9_first_ground": M9_FIRST_GROUND,
         "spine_m5": [SPINE_M5[key] for key in ("width", "spacing", "pitch", "offset")],
         "spine_m6": [SPINE_M6[key] for key in ("width", "spacing", "pitch", "offset")],
-        "channel": CHANNEL,
+        "channel": config["channel"],
     }
 
     os.makedirs(out, exist_ok=True)
@@ -443,21 +399,20 @@ def main():
         "plan.tcl": plan_tcl(values),
         "tracks.tcl": tracks_tcl(tracks, (m7_offset, m7_pitch)),
         "spine.tcl": spine_tcl(rows),
-        "macros.tcl": macros_tcl(partitions, memories, memory[0]),
+        "macros.tcl": macros_tcl(partitions),
         "pins.tcl": pins_tcl(die, {"west": WEST_GROUPS, "east": EAST_GROUPS}, slots),
     }
     for name, text in outputs.items():
         with open(os.path.join(out, name), "w") as handle:
             handle.write(text)
-    summary = dict(values, partitions=partitions, memories=memories, pin_slots=len(slots),
+    summary = dict(values, outline=list(stripe_size), partitions=partitions, pin_slots=len(slots),
                    stripe_lef=os.path.abspath(stripe_lef))
     with open(os.path.join(out, "plan.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
 
     for index, place in sorted(partitions.items()):
         print(f"u_stripe_{index}  {place['orientation']:3s} {place['x']:8.3f} {place['y']:8.3f}")
-    for index, place in sorted(memories.items()):
-        print(f"memory {index}   {place['orientation']:3s} {place['x']:8.3f} {place['y']:8.3f}")
+    print(f"die {die[2]} x {die[3]} from partitions of {stripe_size[0]} x {stripe_size[1]}")
     print(f"rows {rows[0]} to {rows[1]}, reserved M7 tracks from {reserved_first} every {reserved_pitch}, {len(slots)} pin places an end")
 
 

@@ -2,7 +2,6 @@ set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $::env(STRIPE_LEF)
 read_def $::env(STAGE_DEF)
 

@@ -74,7 +74,3 @@ foreach inst [$block getInsts] {
   add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
-
-# spine memories: their M4 supply pins take vias from the M5 straps that cross them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid memories -layers {M4 M5}

@@ -12,19 +12,16 @@ proc um2 {box} {
   expr {[$box dx] * [$box dy] / $::dbu / $::dbu}
 }
 
-# the top's own cells, apart from the partitions, memories, taps and end caps
+# the top's own cells, apart from the partitions, taps and end caps
 set cells 0
 set registers 0
 set cell_area 0.0
 set tap_area 0.0
-set memory_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[$master getName] eq "alf_stripe"} {
     continue
-  } elseif {[$master isBlock]} {
-    set memory_area [expr {$memory_area + $area}]
   } elseif {[string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
   } else {
@@ -42,10 +39,10 @@ set row_area 0.0
 foreach row [$block getRows] {
   set row_area [expr {$row_area + [um2 [$row getBBox]]}]
 }
-set utilization [expr {100.0 * ($cell_area + $tap_area + $memory_area) / $spine}]
+set utilization [expr {100.0 * ($cell_area + $tap_area) / $spine}]
 set density [expr {100.0 * ($cell_area + $tap_area) / $row_area}]
-puts [format "top: %s cells %d (registers %d), cell area %.0f um2, taps %.0f um2, memories %.0f um2" \
-  $stage $cells $registers $cell_area $tap_area $memory_area]
+puts [format "top: %s cells %d (registers %d), cell area %.0f um2, taps %.0f um2" \
+  $stage $cells $registers $cell_area $tap_area]
 puts [format "top: %s spine utilization %.1f%% of %.0f um2, rows filled %.1f%% of %.0f um2" \
   $stage $utilization $spine $density $row_area]
 

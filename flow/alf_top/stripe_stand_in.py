@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Writes stand-in LEF and Liberty views of alf_stripe for the top's layout.
 
-Usage: stripe_stand_in.py STRIPE_RTL PACKAGE_RTL OUT_DIR
+Usage: stripe_stand_in.py STRIPE_RTL PACKAGE_RTL OUT_DIR WIDTH HEIGHT
 """
 
 import os
 import re
 import sys
 
-WIDTH, HEIGHT = 248.0, 207.0
+# outline in um, from the top's floorplan settings
+WIDTH, HEIGHT = None, None
 
 # pin plan of the partition floorplan
 PIN_LAYER = "M5"
@@ -26,8 +27,9 @@ PIN_GROUPS = [
     ["halo_e_*"],
 ]
 
-# supply straps of the partition grid: M6 from the core's lower edge, full width
-CORE_Y0, CORE_Y1 = 1.08, 205.74
+# supply straps of the partition grid: M6 from the core's lower edge, full width; the
+# partition's core keeps these margins from its outline below and above
+CORE_MARGIN_LOW, CORE_MARGIN_HIGH = 1.08, 1.26
 STRAP_WIDTH, STRAP_SPACING, STRAP_PITCH, STRAP_OFFSET = 0.288, 0.096, 5.4, 0.513
 OBS_CLEARANCE = 0.064
 
@@ -131,8 +133,8 @@ def pin_positions(groups):
 
 def straps():
     shapes = {"VDD": [], "VSS": []}
-    y = CORE_Y0 + STRAP_OFFSET
-    while y + 2 * STRAP_WIDTH + STRAP_SPACING <= CORE_Y1:
+    y = CORE_MARGIN_LOW + STRAP_OFFSET
+    while y + 2 * STRAP_WIDTH + STRAP_SPACING <= HEIGHT - CORE_MARGIN_HIGH:
         shapes["VDD"].append((y, y + STRAP_WIDTH))
         low = y + STRAP_WIDTH + STRAP_SPACING
         shapes["VSS"].append((low, low + STRAP_WIDTH))
@@ -282,9 +284,11 @@ def write_liberty(path, corner, ports):
 
 
 def main():
-    if len(sys.argv) != 4:
+    global WIDTH, HEIGHT
+    if len(sys.argv) != 6:
         sys.exit(__doc__)
-    stripe_rtl, package_rtl, out = sys.argv[1:]
+    stripe_rtl, package_rtl, out = sys.argv[1:4]
+    WIDTH, HEIGHT = float(sys.argv[4]), float(sys.argv[5])
     ports = read_ports(stripe_rtl, read_package(package_rtl))
     positions = pin_positions(pin_order(ports))
     os.makedirs(out, exist_ok=True)

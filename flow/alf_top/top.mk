@@ -29,8 +29,8 @@ TOP_VIEW_STAMP := $(if $(filter $(TOP_BUILD)/views/%,$(TOP_VIEWS)),$(TOP_STAMPS)
 	$(if $(filter $(TOP_BUILD)/views_placed/%,$(TOP_VIEWS)),$(TOP_STAMPS)/placed_views.done)
 
 TOP_THREADS := 4
-TOP_MEMORIES := fakeram7_128x64
 TOP_STRIPE_MEMORIES := fakeram_256x128 fakeram7_128x64 fakeram7_256x32
+TOP_STRIPE_OUTLINE := $(shell sed -n 's/^export TOP_STRIPE_OUTLINE *= *//p' $(TOP_DIR)/config.mk)
 TOP_CORNER_LIBS = $(filter-out %_FAKE.lib,$(wildcard $(foreach vt,RVT LVT,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))) \
 	$(foreach memory,$(TOP_STRIPE_MEMORIES),$(TOP_PLATFORM)/lib/NLDM/$(memory).lib)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
@@ -64,9 +64,10 @@ endef
 # stand-in partition views from the partition's ports and budget
 top-views: $(TOP_STAMPS)/views.done
 $(TOP_STAMPS)/views.inputs: TOP_FORCE
-	$(call top_inputs,$(TOP_RTL_DIR)/alf_stripe.sv $(TOP_RTL_DIR)/alf_pkg.sv $(TOP_DIR)/stripe_stand_in.py)
+	$(call top_inputs,$(TOP_RTL_DIR)/alf_stripe.sv $(TOP_RTL_DIR)/alf_pkg.sv $(TOP_DIR)/stripe_stand_in.py,$(TOP_STRIPE_OUTLINE))
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.inputs
-	python3 $(TOP_DIR)/stripe_stand_in.py $(TOP_RTL_DIR)/alf_stripe.sv $(TOP_RTL_DIR)/alf_pkg.sv $(TOP_BUILD)/views
+	python3 $(TOP_DIR)/stripe_stand_in.py $(TOP_RTL_DIR)/alf_stripe.sv $(TOP_RTL_DIR)/alf_pkg.sv $(TOP_BUILD)/views \
+		$(TOP_STRIPE_OUTLINE)
 	touch $@
 
 # views of the placed partition: each corner in a session of its own, from its
@@ -94,20 +95,19 @@ top-synth: $(TOP_STAMPS)/synth.done
 $(TOP_STAMPS)/synth.done: PLATFORM_DIR = $(TOP_PLATFORM)
 $(TOP_STAMPS)/synth.done: SYNTH_THREADS = $(TOP_THREADS)
 $(TOP_STAMPS)/synth.done: DONT_USE_CELLS = $(TOP_DONT_USE)
-$(TOP_STAMPS)/synth.done: SYNTH_MACRO_LIBS = $(TOP_STRIPE_SLOW_LIB) $(foreach memory,$(TOP_MEMORIES),$(TOP_PLATFORM)/lib/NLDM/$(memory).lib)
+$(TOP_STAMPS)/synth.done: SYNTH_MACRO_LIBS = $(TOP_STRIPE_SLOW_LIB)
 $(TOP_STAMPS)/synth.done: SYNTH_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(TOP_STRIPE_LEF) $(foreach memory,$(TOP_MEMORIES),$(TOP_PLATFORM)/lef/$(memory).lef)
+	$(foreach vt,R L,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_STRIPE_LEF)
 $(TOP_STAMPS)/synth.inputs: $(TOP_VIEW_STAMP) TOP_FORCE
 	@test -f $(TOP_PLATFORM)/config.mk || { echo "top: no platform in $(TOP_PLATFORM); make setup makes it"; exit 1; }
-	$(call top_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) $(TOP_DIR)/rtl_files.py tools/synth.tcl tools/tools.mk,'$(TOP_DONT_USE)' $(TOP_THREADS) $(TOP_MEMORIES))
+	$(call top_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) $(TOP_DIR)/rtl_files.py tools/synth.tcl tools/tools.mk,'$(TOP_DONT_USE)' $(TOP_THREADS))
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,alf_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth)
 	grep -h 'FLOW-040' $(TOP_BUILD)/synth/synth.log
 	touch $@
 
-# floorplan: partitions, spine rows, memories, pins, taps, power grid and the reserved tracks
+# floorplan: partitions, spine rows, pins, taps, power grid and the reserved tracks
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done TOP_FORCE
 	$(call top_inputs,$(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_VIEWS) $(TOP_PLATFORM)/config.mk \
