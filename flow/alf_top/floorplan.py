@@ -29,6 +29,14 @@ UPPER = {"width": 1.6, "pitch": 10.8}
 M8_FIRST_GROUND = 4.7
 M9_FIRST_GROUND = 2.0
 
+# registers that belong at the spine's ends, kept there by regions of the rows: the sao
+# port slices with their reset pipeline and the core reset synchronizer, and the
+# registers that start and end the partitions' scan chains
+PORT_REGIONS = {
+    "west": {"width": 24.0, "patterns": ["g_spine[*].u_sao_port.*", "u_reset_port.*", "u_core_reset_sync.*", "scan_in_q*"]},
+    "east": {"width": 12.0, "patterns": ["scan_out_q*"]},
+}
+
 # top pins on M4 and M6 at the spine's ends, every second track of each layer
 PIN_LAYERS = ("M4", "M6")
 PIN_TRACK_STEP = 2
@@ -280,6 +288,44 @@ def macros_tcl(partitions):
     return "\n".join(lines)
 
 
+def regions_tcl(die, rows):
+    lines = [
+        "# port registers in regions at the spine's ends; other cells may share them",
+        "proc port_region {name x0 x1 y0 y1 patterns} {",
+        "  set block [ord::get_db_block]",
+        "  set region [odb::dbRegion_create $block $name]",
+        "  odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \\",
+        "    [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]",
+        "  $region setRegionType INCLUSIVE",
+        "  set group [odb::dbGroup_create $region $name]",
+        "  set found [dict create]",
+        "  foreach inst [$block getInsts] {",
+        "    set plain [string map {\\\\ {}} [$inst getName]]",
+        "    foreach pattern $patterns {",
+        "      if {[string match $pattern $plain]} {",
+        "        $group addInst $inst",
+        "        dict incr found $pattern",
+        "        break",
+        "      }",
+        "    }",
+        "  }",
+        "  foreach pattern $patterns {",
+        "    if {![dict exists $found $pattern]} {",
+        '      error "floorplan: no cell matches $pattern for the region $name"',
+        "    }",
+        "  }",
+        '  utl::info FLW 913 "$name region: [tcl::mathfunc::int [::tcl::mathop::+ {*}[dict values $found]]] cells in x = $x0 to $x1"',
+        "}",
+        "",
+    ]
+    for end, region in PORT_REGIONS.items():
+        x0, x1 = (die[0], die[0] + region["width"]) if end == "west" else (die[2] - region["width"], die[2])
+        patterns = " ".join("{" + pattern.replace("[", "\\[").replace("]", "\\]") + "}" for pattern in region["patterns"])
+        lines.append(f"port_region {end}_ports {x0} {x1} {rows[0]} {rows[1]} [list {patterns}]")
+    lines.append("")
+    return "\n".join(lines)
+
+
 def spine_tcl(rows):
     bottom, top = rows
     return f"""# placement rows only in the spine; the partitions and channels keep none
@@ -398,7 +444,7 @@ def main():
     outputs = {
         "plan.tcl": plan_tcl(values),
         "tracks.tcl": tracks_tcl(tracks, (m7_offset, m7_pitch)),
-        "spine.tcl": spine_tcl(rows),
+        "spine.tcl": spine_tcl(rows) + "\n" + regions_tcl(die, rows),
         "macros.tcl": macros_tcl(partitions),
         "pins.tcl": pins_tcl(die, {"west": WEST_GROUPS, "east": EAST_GROUPS}, slots),
     }
