@@ -289,9 +289,23 @@ module alf_stripe (
 
   assign set_rd_data = set_rd_slot_q ? set_data[1] : set_data[0];
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low at an edge and then high again, so that a start
+  // from unknown or random register values does not trip them
+  bit reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && rst_n === 1'b1;
+
   // occupancy of the band rings
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (checking) begin
       assert (ring_used <= 8'd34)
         else $error("CTU buffers hold %0d band slots, %0d luma and %0d chroma words", ring_used,
                     43 * ring_used, 22 * ring_used);
@@ -321,15 +335,21 @@ module alf_stripe (
     end
   end
 
-  always_ff @(posedge clk) begin
-    luma_after_hold <= luma_count;
-    chroma_after_hold <= chroma_count;
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      luma_after_hold <= '0;
+      chroma_after_hold <= '0;
+    end else begin
+      luma_after_hold <= luma_count;
+      chroma_after_hold <= chroma_count;
+    end
+    if (checking) begin
       assert (luma_count <= 7'(16 * LANES))
         else $error("%0d luma samples left after out_hold", luma_count);
       assert (chroma_count <= 7'(8 * LANES))
         else $error("%0d chroma samples left after out_hold", chroma_count);
     end
   end
+`endif
 
 endmodule

@@ -748,15 +748,22 @@ module alf_window (
     end
   end
 
-  // checked only with the reset known to be released, because a simulator that
-  // starts from unknown values would take an unknown reset for a released one
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // checked only once rst_n has been low at an edge and then high again, because a start
+  // from unknown or random values leaves the counters meaningless until the reset acts
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n === 1'b1) begin
       assert (luma_margin >= 0)
         else $error("alf_window: luma sample left more than %0d cycles after its window was complete", MAX_LATENCY);
       assert (chroma_margin >= 0)
         else $error("alf_window: chroma sample left more than %0d cycles after its window was complete", MAX_LATENCY);
     end
   end
+`endif
 
 endmodule

@@ -7,7 +7,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/a
 MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x32.sv \
           tb/models/ICGx1_ASAP7_75t_R.sv
 BENCH := tb/unit/alf_lb_column_tb.sv
-VERILATOR := verilator --binary --timing --assert -Wno-fatal -j 3 --top-module alf_lb_column_tb
+VERILATOR := verilator --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -j 3 \
+             --top-module alf_lb_column_tb
 
 # name:CTUs per stripe:picture heights:stripe
 CASES := s1_h136:2:136:1 s0_h136:2:136:0 s5_h136:2:136:5 s2_h128:2:128:2 s2_wide_h128:3:128:2 \
@@ -45,7 +46,9 @@ $(BUILD)/cases.done: tb/unit/column_stream.py
 	done
 	touch $@
 
-# each case plain, then with 40% input gaps and 30% out_hold
+# each case plain, with 40% input gaps and 30% out_hold, and from random register and memory
+# values with the reset 20 cycles late
+LATE := +reset_late=20 +verilator+rand+reset+2 +verilator+seed+3
 $(BUILD)/lanes_%.done: $(BUILD)/lanes_%/sim $(BUILD)/cases.done
 	rm -f $(BUILD)/lanes_$*/summary.txt
 	for name in $(CASE_NAMES) $(addprefix model_,$(MODEL_CASES)); do \
@@ -53,7 +56,7 @@ $(BUILD)/lanes_%.done: $(BUILD)/lanes_%/sim $(BUILD)/cases.done
 	  case $$name in model_*) folder=tests/cases/$${name#model_};; esac; \
 	  expected=$(BUILD)/cases/$$name/columns.hex; \
 	  count=$$(wc -l < $$expected); \
-	  for run in "+valid=100 +hold=0" "+valid=60 +hold=30 +seed=5"; do \
+	  for run in "+valid=100 +hold=0" "+valid=60 +hold=30 +seed=5" "+valid=100 +hold=0 $(LATE)"; do \
 	    result=$$($(BUILD)/lanes_$*/sim +case=$$folder +expected=$$expected +columns=$$count $$run 2>&1 | grep -v '^-' \
 	              | tail -3 | tr '\n' ' ' || true); \
 	    echo "$$name $$run: $$result" | tee -a $(BUILD)/lanes_$*/summary.txt; \
@@ -66,9 +69,12 @@ $(BUILD)/lanes_%.done: $(BUILD)/lanes_%/sim $(BUILD)/cases.done
 faults: $(BUILD)/lanes_1/sim $(BUILD)/cases.done
 	for fault in occupancy hold; do \
 	  count=$$(wc -l < $(BUILD)/cases/s1_h136/columns.hex); \
-	  $(BUILD)/lanes_1/sim +case=$(BUILD)/cases/s1_h136 +expected=$(BUILD)/cases/s1_h136/columns.hex \
-	    +columns=$$count +fault=$$fault > $(BUILD)/fault_$$fault.log 2>&1 || true; \
-	  grep 'Assertion failed' $(BUILD)/fault_$$fault.log; \
+	  for start in plain late; do \
+	    extra=; if [ $$start = late ]; then extra="$(LATE)"; fi; \
+	    $(BUILD)/lanes_1/sim +case=$(BUILD)/cases/s1_h136 +expected=$(BUILD)/cases/s1_h136/columns.hex \
+	      +columns=$$count +fault=$$fault $$extra > $(BUILD)/fault_$${fault}_$$start.log 2>&1 || true; \
+	    grep 'Assertion failed' $(BUILD)/fault_$${fault}_$$start.log; \
+	  done; \
 	done
 	count=$$(wc -l < $(BUILD)/cases/s1_h136/columns.hex); \
 	$(BUILD)/lanes_1/sim +case=$(BUILD)/cases/s1_h136 +expected=$(BUILD)/cases/s1_h136/columns.hex \

@@ -8,7 +8,8 @@ module alf_lb_column_tb;
   localparam int MAX_COLUMNS = 1 << 18;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
+  bit armed = 1'b0;
 
   always #0.556 clk = !clk;
 
@@ -209,6 +210,13 @@ module alf_lb_column_tb;
                 dut.u_line_buffer.col_first, dut.u_line_buffer.col_x, dut.u_line_buffer.col_chroma_valid,
                 dut.u_line_buffer.col_chroma, dut.u_line_buffer.col_luma};
 
+  // a late reset leaves the bench's own registers at their start values until it acts
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen <= 0;
@@ -219,7 +227,7 @@ module alf_lb_column_tb;
       ring_peak <= 0;
       line_peak <= 0;
       hold_history <= '0;
-    end else begin
+    end else if (armed) begin
       cycle <= cycle + 1;
       if (int'(dut.u_line_buffer.ring_used) > ring_peak) begin
         ring_peak <= int'(dut.u_line_buffer.ring_used);
@@ -262,7 +270,7 @@ module alf_lb_column_tb;
 
   // faults that the partition's own assertions must catch
   initial begin
-    wait (seen == column_count / 2);
+    wait (armed && rst_n && seen == column_count / 2);
     if (fault == "occupancy") begin
       $display("fault: 35 CTU buffer band slots in use");
       force dut.u_line_buffer.ring_used = 8'd35;
@@ -278,8 +286,16 @@ module alf_lb_column_tb;
     release dut.out_luma_valid;
   end
 
+  // +reset_late=N runs N cycles from the start values before the reset, as behind a reset pipeline
   initial begin
     int limit;
+    int reset_late;
+    if (!$value$plusargs("reset_late=%d", reset_late)) begin
+      reset_late = 0;
+    end
+    rst_n = reset_late == 0 ? 1'b0 : 1'b1;
+    repeat (reset_late) @(posedge clk);
+    rst_n <= 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     limit = 40 * column_count + 20000;
