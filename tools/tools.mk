@@ -4,7 +4,7 @@
 SYNTHESIS_EXE := /usr/local/bin/gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
 EQUIVALENCE_EXE := /usr/local/bin/eqcheck
-TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version; $(EQUIVALENCE_EXE) --version
+TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version; $(EQUIVALENCE_EXE) --version; $(SIMULATOR_EXE) --version
 
 # synthesis at SS 0.63 V 100 C, RVT and LVT, macros' views last
 SYNTH_THREADS := 8
@@ -24,8 +24,18 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)'
 	$(SYNTHESIS_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 \
 	&& ! grep -E '^(Warning|Error): \[SDC-' $(4)/synth.log
 
+# settings of the layout steps that only laypnr takes: the tree builder
+# spends skew on timing up to a tenth of the period unless -max_skew bounds
+# it, and sign-off holds the port registers within 5% of the period of the mean
+LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 30'
+
 # $(call layout_script,script) runs one of the flow's own Tcl scripts
 layout_script = $(LAYOUT_EXE) -no_splash -exit $(1)
+
+# $(call simulate,top,files,defines,log) runs a gate-level bench in poppy,
+# four-state, without the cells' timing; it exits 1 on $$error
+SIMULATOR_EXE := /usr/local/bin/poppy
+simulate = $(SIMULATOR_EXE) sim --top $(1) -nospecify --threads $(SYNTH_THREADS) $(foreach define,$(3),-D $(define)) $(2) > $(4) 2>&1
 
 # $(call prove_equal,top,clock,rtl files,netlist,synthesis stages,work dir)
 # proves the netlist equal to the RTL with scan_en held low and the scan
