@@ -21,9 +21,10 @@ STRIPE_RTL ?= $(RTL_FILES)
 CONFIG := flow/$(LEVEL)/config.mk
 RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
-	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(LAYOUT_FLOW_ARGS)
 
-.PHONY: all setup synth floorplan place report equiv picture early check-floorplan check-selftest clean-flow FORCE
+.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views handoff check-scan check-slvt check-layout check-figures signoff check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
 # a stage reruns when the content of its inputs changes: each stage's .inputs
@@ -81,6 +82,183 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(call save_def,3_place)
 	touch $@
+
+# clock tree: the registers' tree, the memories' branch, and setup and hold
+# repaired with propagated clocks
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) constraints/$(LEVEL).sdc \
+		flow/cts_detach.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl,"$(LAYOUT_FLOW_ARGS)")
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call save_def,4_cts)
+	touch $@
+
+# clock arrivals and timing after the tree, from placement parasitics
+report-cts: $(STAMPS)/cts.done
+	mkdir -p $(BUILD)/reports
+	DB=$(RESULTS)/4_cts.odb SDC=constraints/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(BUILD)/reports \
+		STAGE=cts PARASITICS=placement $(call layout_script,flow/report_clock.tcl) > $(BUILD)/reports/cts_clock.log
+	DB=$(RESULTS)/4_cts.odb SDC=constraints/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(BUILD)/reports \
+		STAGE=cts PARASITICS=placement $(call layout_script,flow/report_timing.tcl) > $(BUILD)/reports/cts_timing.log
+	cat $(BUILD)/reports/cts_clock_summary.txt $(BUILD)/reports/cts_summary.txt
+
+# global routing with its repairs; detailed routing waits until this stage
+# shows no overflow and timing close to met
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	$(call inputs,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) flow/global_route_layers.tcl)
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	$(call save_def,5_1_grt)
+	touch $@
+
+report-grt: $(STAMPS)/grt.done
+	mkdir -p $(BUILD)/reports
+	for script in report_clock report_timing; do \
+		DB=$(RESULTS)/5_1_grt.odb GUIDES=$(RESULTS)/route.guide SDC=constraints/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+			REPORTS=$(BUILD)/reports STAGE=grt PARASITICS=global_routing \
+			$(call layout_script,flow/$$script.tcl) > $(BUILD)/reports/grt_$$script.log || exit 1; \
+	done
+	grep -h 'GRT-9010\|GRT-9011' $(BUILD)/orfs/logs/asap7/$(LEVEL)/base/5_1_grt.log | tail -2
+	cat $(BUILD)/reports/grt_clock_summary.txt $(BUILD)/reports/grt_summary.txt
+
+# detailed routing with antenna repair, then filler cells
+route: $(STAMPS)/route.done
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	$(call inputs,$(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide $(CONFIG))
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,5_route)
+	touch $@
+
+# final database, netlist and extraction, then the GDS merged with the
+# cells' layouts; the kit ships the memories as abstracts only, so they stay
+# empty cells in the GDS
+final: $(STAMPS)/final.done
+$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+	$(call inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG))
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	python3 scripts/count_slvt.py $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	touch $@
+
+# clock arrivals and timing of the routed partition, from its extraction
+report-final: $(STAMPS)/final.done
+	mkdir -p $(BUILD)/reports
+	for script in report_clock report_timing; do \
+		DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef \
+			SDC=constraints/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(BUILD)/reports STAGE=final PARASITICS=spef \
+			$(call layout_script,flow/$$script.tcl) > $(BUILD)/reports/final_$$script.log || exit 1; \
+	done
+	cat $(BUILD)/reports/final_clock_summary.txt $(BUILD)/reports/final_summary.txt
+
+# views for the top: each corner's Liberty in a session of its own, since
+# with several corners loaded every view takes the slow clock-to-output, from
+# the func-mode constraints without the port drivers, which the top gives
+# itself; the abstract comes from the slow session
+VIEWS := $(BUILD)/views
+views: $(STAMPS)/views.done
+$(STAMPS)/views.inputs: $(STAMPS)/final.done FORCE
+	$(call inputs,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef constraints/$(LEVEL).sdc flow/write_views.tcl)
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	{ echo 'set alf_mode func'; grep -v '^set_driving_cell' constraints/$(LEVEL).sdc; } > $(VIEWS)/views.sdc
+	for corner in slow typical fast; do \
+		lef=; if [ $$corner = slow ]; then lef=LEF_OUT=$(VIEWS)/$(LEVEL).lef; fi; \
+		env DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+			CORNER=$$corner LIB_OUT=$(VIEWS)/$(LEVEL)_$$corner.lib $$lef \
+			$(call layout_script,flow/write_views.tcl) > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	grep -h 'FLW-0930' $(VIEWS)/slow.log
+	touch $@
+
+# hand-off to the top, at fixed paths
+HANDOFF := build/handoff/$(LEVEL)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef _slow.lib _typical.lib _fast.lib .v .spef .sdc)
+handoff: $(HANDOFF_FILES)
+$(HANDOFF)/$(LEVEL).gds: $(STAMPS)/final.done
+	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.gds $@
+$(HANDOFF)/$(LEVEL).v: $(STAMPS)/final.done
+	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.v $@
+$(HANDOFF)/$(LEVEL).spef: $(STAMPS)/final.done
+	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.spef $@
+$(HANDOFF)/$(LEVEL).sdc: $(STAMPS)/final.done
+	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.sdc $@
+$(HANDOFF)/$(LEVEL).lef: $(STAMPS)/views.done
+	mkdir -p $(HANDOFF) && cp $(VIEWS)/$(notdir $@) $@
+$(HANDOFF)/$(LEVEL)_%.lib: $(STAMPS)/views.done
+	mkdir -p $(HANDOFF) && cp $(VIEWS)/$(notdir $@) $@
+
+# the routed partition's own checks: a scan shift through every chain in the
+# simulator with the kit's cell models, no SLVT cell, the floorplan and
+# layers, and the clock and IR figures of the whole sign-off run
+SCAN_MODELS := $(foreach memory,$(MEMORIES),tb/models/$(memory).sv)
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 8
+
+check-scan: $(STAMPS)/final.done
+	rm -rf $(BUILD)/scan && mkdir -p $(BUILD)/scan
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(BUILD)/scan/cells.v
+	flops=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[RL] ' $(RESULTS)/6_final.v) && \
+		$(call simulate,scan_shift_tb,flow/scan_shift_tb.sv $(RESULTS)/6_final.v $(BUILD)/scan/cells.v $(SCAN_MODELS),SCAN_FLOPS=$$flops,$(BUILD)/scan/scan.log)
+	grep '^scan:' $(BUILD)/scan/scan.log
+	grep -q '^SCAN PASS' $(BUILD)/scan/scan.log
+
+check-slvt: $(STAMPS)/final.done
+	python3 scripts/count_slvt.py $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+
+check-layout: $(STAMPS)/final.done
+	mkdir -p $(BUILD)/reports
+	python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/floorplan/plan.json \
+		--def $(RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef | tee $(BUILD)/reports/check_layout.log
+
+check-figures:
+	python3 scripts/check_signoff_figures.py $(SIGNOFF_OUT)/report.json
+
+# the partition from the RTL to GDS and its views, the whole sign-off run, and
+# the own checks; each of them runs, and the target fails if any does
+signoff: handoff
+	mkdir -p $(BUILD)/reports
+	status=0; \
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(BUILD)/reports/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(BUILD)/reports/signoff.log || status=1; \
+	for check in check-scan check-slvt check-layout check-figures; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# the own checks of the routed partition each fail on a bad input, and for
+# that input's fault
+check-selftest-final: $(STAMPS)/final.done
+	rm -rf $(BUILD)/selftest_final && mkdir -p $(BUILD)/selftest_final
+	python3 scripts/scan_fault.py $(RESULTS)/6_final.v $(BUILD)/selftest_final/misordered.v
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(BUILD)/selftest_final/cells.v
+	flops=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[RL] ' $(RESULTS)/6_final.v) && \
+		! $(call simulate,scan_shift_tb,flow/scan_shift_tb.sv $(BUILD)/selftest_final/misordered.v $(BUILD)/selftest_final/cells.v $(SCAN_MODELS),SCAN_FLOPS=$$flops,$(BUILD)/selftest_final/scan.log)
+	grep -q '^SCAN FAIL' $(BUILD)/selftest_final/scan.log
+	sed -e '0,/ NEW M6 /s// NEW M7 /' $(RESULTS)/6_final.def > $(BUILD)/selftest_final/m7.def
+	! python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/floorplan/plan.json \
+		--def $(BUILD)/selftest_final/m7.def --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/selftest_final/m7.log
+	grep -q "^FAIL layers used: .*above M6: \['M7'\]" $(BUILD)/selftest_final/m7.log
+	printf '{"figures": {"clock_skew_ns": 0.02, "clock_latency_ns": 0.3, "ir_drop_pct": 1.4}}\n' > $(BUILD)/selftest_final/ir.json
+	! python3 scripts/check_signoff_figures.py $(BUILD)/selftest_final/ir.json > $(BUILD)/selftest_final/ir.log
+	grep -q '^FAIL static IR drop' $(BUILD)/selftest_final/ir.log
+	printf '{"figures": {"clock_skew_ns": 0.02, "ir_drop_pct": 0.4}}\n' > $(BUILD)/selftest_final/latency.json
+	! python3 scripts/check_signoff_figures.py $(BUILD)/selftest_final/latency.json > $(BUILD)/selftest_final/latency.log
+	grep -q '^FAIL register insertion delay: the report has no figure' $(BUILD)/selftest_final/latency.log
+	@echo "check-selftest-final: the scan, layout and figure checks fail on their bad inputs"
+
+# picture of the routed partition
+picture-routed: $(STAMPS)/final.done
+	mkdir -p $(BUILD)/reports
+	DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/reports/routed.png RESOLUTION=0.5 PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # placed timing at the slow corner; the stage fails on a constraint that
 # matches nothing, an unconstrained endpoint or a supply shape that is not joined

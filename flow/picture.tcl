@@ -5,4 +5,4 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_{R,L}_1x_220121a.lef $platform/le
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.25 $::env(IMAGE)
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}] $::env(IMAGE)

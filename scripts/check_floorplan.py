@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py --config CONFIG_MK --plan PLAN_JSON --def PLACED_DEF --lef-dir DIR"""
+"""Usage: check_floorplan.py --config CONFIG_MK --plan PLAN_JSON --def PLACED_OR_ROUTED_DEF --lef-dir DIR"""
 
 import argparse
 import json
@@ -143,6 +143,8 @@ def check_utilization(checker, design, masters, plan):
         area = master["width"] * master["height"]
         if master["class"].startswith("BLOCK"):
             macros += area
+        elif "SPACER" in master["class"]:
+            continue
         elif "WELLTAP" in master["class"] or "ENDCAP" in master["class"]:
             taps += area
         else:

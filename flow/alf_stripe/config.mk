@@ -9,6 +9,7 @@ export PLATFORM = asap7
 export PLATFORM_DIR = $(REPO)/build/platform/asap7
 export ASAP7_USE_VT = RVT LVT
 export SDC_FILE = $(REPO)/constraints/alf_stripe.sdc
+export STRIPE_SDC = $(SDC_FILE)
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/netlist.v
 
 MEMORIES = fakeram_256x128 fakeram7_128x64 fakeram7_256x32
@@ -49,6 +50,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# clock tree: the registers alone, the memories on a branch of their own
+# about 60 ps ahead (design review R9), then ports, setup and hold repaired
+# against the built tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_LEAD = 60
+
+# routing: antenna repair after global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # run
 export NUM_CORES = 8

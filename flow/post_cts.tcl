@@ -1,0 +1,41 @@
+# after the tree: the memories' branch, then the port budgets against the
+# built tree, and setup and hold repair with propagated clocks
+source [file join [file dirname [info script]] cts_macro_branch.tcl]
+
+# the repairs may resize, swap and move the tree's cells, which shifted the
+# registers' insertion delay by 26 ps against the memories' branch; the
+# tree's buffers, gates and nets are kept as built
+set clock_cells {}
+set clock_nets 0
+set frontier [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  $net setDoNotTouch 1
+  incr clock_nets
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV|ICG)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+utl::info FLW 914 "cts: [llength $clock_cells] clock cells and $clock_nets clock nets kept as built"
+
+set ::clock_tree_built 1
+read_sdc $::env(STRIPE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
