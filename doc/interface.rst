@@ -187,10 +187,10 @@ Resets
 ========================= ======================================================================================================
 event                     outcome
 ========================= ======================================================================================================
-``core_rst_n`` low        every ``core_clk`` register is reset, and all samples and configuration inside the core domain are lost. ``sao<k>_ready`` falls at once. The output FIFO is emptied: beats already in it are lost, and ``fs_valid`` is low from the first ``fab_clk`` edge after the reset is asserted until a new beat has been filtered.
+``core_rst_n`` low        every ``core_clk`` register is reset, and all samples and configuration inside the core domain are lost. ``sao<k>_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls on, and from the first where the fall comes at least one ``core_clk`` period before that edge. Beats transferred before then are lost. The output FIFO is emptied: beats already in it are lost, and ``fs_valid`` is low from the first ``fab_clk`` edge after the reset is asserted until a new beat has been filtered.
 ``fab_rst_n`` low         every ``fab_clk`` register is reset and the output FIFO is emptied: beats in it are lost. ``fs_valid`` is low. The core side sees the FIFO full, so the merge holds the partitions, and samples already in the merge buffers and partitions are kept and sent once the reset ends.
 both                      as a core reset.
-after a core reset        every stream restarts with a picture head. ``sao<k>_ready`` rises at most eight ``core_clk`` edges after ``core_rst_n`` rises, and a transfer in that first cycle is accepted.
+after a core reset        every stream restarts with a picture head. ``sao<k>_ready`` rises at the eighth ``core_clk`` edge after ``core_rst_n`` rises, or at the ninth where the release meets an edge, and a transfer in that first cycle is accepted.
 after a fabric reset      the FIFO's read side honours ``fs_ready`` from the first ``fab_clk`` cycle after the synchronized reset ends. The FIFO has just been emptied, so the first beat, taken from the kept samples, is on ``fs_`` within 16 ``fab_clk`` cycles after ``fab_rst_n`` rises; at most 8 beats (those in the FIFO and the port register) are lost.
 ========================= ======================================================================================================
 

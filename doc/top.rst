@@ -41,7 +41,7 @@ Stream decode
 
 Each stream enters a two-entry slice and is decoded at its head. A picture head updates the picture number, ``S`` and ``H`` that the next CTU head carries. A CTU head becomes the ``cfg_`` write at ``0x80``. A sample beat goes to ``pix_`` and, at the stripe's edges, to the neighbours' halo links. The beat leaves the head only when every destination it needs has taken it, and a flag for each destination keeps a beat from being delivered twice while another destination waits.
 
-Set words may arrive in any order, so the first half of every word has to be kept until its partner comes. Up to 110 halves can wait at once, 3,520 bits for each stream, which is more than the top's cell budget allows in registers. Each decoder therefore keeps the waiting halves in a 128 x 64 macro (``alf_sram_128x64``) at the word's configuration address, and bit 32 of an entry flags a waiting half. A set word reads its entry in one cycle. In the next it either stores itself with the flag or, if its partner waits, sends the completed word to ``cfg_`` and clears the flag. Set words thus take two cycles each, about 440 cycles for a CTU against about 17,800 cycles of filtering. The flags start unknown, so after a reset the decoder clears all 128 entries (128 cycles) before it takes the first set word. A read is issued only when the configuration register will be free in the next cycle, so a completed word never waits.
+Set words come in ascending order of their half-word index (interface, section Packet order), so the upper half of a word always follows its lower half. The decoder keeps the lower half in a 32-bit register and writes the whole word to ``cfg_`` when the upper half arrives. A lower half is taken at once, and an upper half as soon as the configuration register is free, so the 220 set words of a CTU take 220 cycles when ``cfg_`` does not wait. The top therefore holds no memory. The assertion ``a_halves_in_turn`` stops a simulation in which an upper half does not follow the lower half of its own word.
 
 Halo beats are the sample beats at these places of a band, with bit 44 set in band 31 of the CTU. Band 31 exists only in a CTU of 128 rows, and every such CTU row has a virtual boundary.
 
@@ -67,7 +67,7 @@ Stripe 0 has no west copy and stripe 5 no east copy. The ``halo_w_`` of stripe 0
 Spine links
 -----------
 
-No wire between two registers of a link is longer than 270 um. Distances are Manhattan. The top's registers lie on the spine's centre line, 20 um from the partitions' pin edges, the ``sao_`` ports at x = 0 and the merge's registers at about x = 740 um. Each stream decoder, with its input slice and its pair memory, sits at the ``cfg_`` pins of its own partition, near the pin centres at x = 124, 382 and 640 um. The halo pins are at the ends of a partition's pin row (specification, section Floorplan), facing the neighbour once the upper row is turned, so a decoder is 43 to 185 um in x from the halo pins it drives. A link of length ``d`` needs ``ceil(d / 270) - 1`` registers between its end registers. The decoder drives ``pix_`` and the halo links from its input slice with a few gates, so these links need no slice of their own.
+No wire between two registers of a link is longer than 270 um. Distances are Manhattan. The top's registers lie on the spine's centre line, 20 um from the partitions' pin edges, the ``sao_`` ports at x = 0 and the merge's registers at about x = 740 um. The placer put the merge between x = 305 and 570 um instead (Handbell-ALF top floorplan, section Placement), where every ``out_`` link still met its timing. Each stream decoder, with its input slice, sits at the ``cfg_`` pins of its own partition, near the pin centres at x = 124, 382 and 640 um. The halo pins are at the ends of a partition's pin row (specification, section Floorplan), facing the neighbour once the upper row is turned, so a decoder is 43 to 185 um in x from the halo pins it drives. A link of length ``d`` needs ``ceil(d / 270) - 1`` registers between its end registers. The decoder drives ``pix_`` and the halo links from its input slice with a few gates, so these links need no slice of their own.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,9 @@ No wire between two registers of a link is longer than 270 um. Distances are Man
 
 With every partition pin at its partition's centre the halo links would be 258 um in x and 278 um in all, and would need one slice each.
 
-The counts are written out in ``alf_top`` for each link (``SAO_SLICES``, ``PIX_SLICES``, ``CFG_SLICES``, ``HALO_WEST_SLICES``, ``HALO_EAST_SLICES``, ``OUT_SLICES``, ``HOLD_SLICES``) and passed to the chain instances. Valid/ready links use ``alf_spine_slice``, and ``out_`` and ``out_hold`` use ``alf_spine_pipe``. The last ``out_`` slice, or the partition's own output register for stripes 2 and 3, feeds the merge's buffers directly.
+The first slice of every ``sao_`` link is the port slice at the pin, whose ready register drives ``sao<k>_ready`` (section Resets).
+
+The counts are written out in ``alf_top`` for each link (``SAO_SLICES``, ``PIX_SLICES``, ``CFG_SLICES``, ``HALO_WEST_SLICES``, ``HALO_EAST_SLICES``, ``OUT_SLICES``, ``HOLD_SLICES``) and passed to the chain instances. Valid/ready links use ``alf_spine_slice``, and ``out_`` and ``out_hold`` use ``alf_spine_pipe``. The last ``out_`` slice, or the partition's own output register for stripes 2 and 3, feeds the merge's buffers directly. Placed with the views of the placed partition, these paths of stripes 2 and 3 have 234 ps and 278 ps of slack at the slow corner after repair, and 88 ps and 99 ps with the stand-in views, which spend the partition's whole port budget, so they take no register of their own.
 
 ``alf_spine_slice`` holds two entries in turn, so its ready is a register and it passes a beat every cycle. Its ``out_ready`` moves only a head pointer and two flags, never the data. This matters at the decoders, whose readies come from the partitions late in the cycle (the partition's port budget is 0.5 ns), and it also keeps the partition's inputs fed from registers through a two-way select and a few gates.
 
@@ -177,7 +179,7 @@ Resets
      - use
    * - ``u_core_reset_sync``
      - core_clk
-     - ``core_rst_n``, four stages, at the west end. It feeds the reset pipelines and gates ``sao<k>_ready``.
+     - ``core_rst_n``, four stages, at the west end. It feeds the reset pipelines, the early clear of the port slices and the FIFO's read half.
    * - ``u_fab_reset_sync``
      - fab_clk
      - ``fab_rst_n``, two stages, at the east end
@@ -193,6 +195,8 @@ Resets
 
 These are the only flops with an asynchronous reset, and ``test_mode`` bypasses each of them. Every other flop has a synchronous reset or none. The core reset reaches each unit through an ``alf_reset_pipe`` of three stages, enough to reach x = 740 um at 270 um a stage. Each partition's ``rst_n`` has a pipeline of its own, so that its last register drives the pin alone. All pipelines have the same length, so every ``core_clk`` register of the top and the partitions is reset and released in the same cycle, and no beat left in one unit can enter another that has already left reset.
 
+``sao<k>_ready`` is the ready register of the port slice, the first ``alf_spine_slice`` of each ``sao_`` link, with no gate between it and the pin. The six port slices take their reset from a pipeline of their own (``u_reset_port``), whose last stage sits with them at the west end, ANDed with the synchronizer output. The slices are therefore cleared at the first or second ``core_clk`` edge of a core reset, so that ``sao<k>_ready`` falls there, and released with every other unit. The ready register is low in reset and rises one edge after the release, when the units behind the port slice are already running. The path from ``core_rst_n`` through the synchronizer's clear to the port slices is bounded by the reset ports' maximum delay of one ``core_clk`` period, and ends at a register rather than at the pin.
+
 The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset. In the other direction the read half takes no beat until ``u_write_live`` shows the write half live. That synchronizer clears at once when the write half goes into reset, because after a fabric reset shorter than two ``fab_clk`` cycles the read half can leave reset before its copy of the write pointer has seen the pointer return to zero. The pointer and flag synchronizers (``alf_sync``) have no reset. Both halves stay in reset longer than these two stages take to flush.
 
 .. list-table::
@@ -202,9 +206,9 @@ The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core r
    * - event
      - outcome
    * - ``core_rst_n`` low
-     - ``sao<k>_ready`` falls at once. Three ``core_clk`` edges later every ``core_clk`` register of the top and the partitions is reset. The FIFO's read half is reset at the first ``fab_clk`` edge, so ``fs_valid`` is low from then on, and beats in the FIFO are lost.
+     - ``sao<k>_ready`` falls at the first ``core_clk`` edge that follows the fall by one period or more, the second edge at the latest, and a beat taken before then is lost. From the fourth edge on every ``core_clk`` register of the top and the partitions is reset. The FIFO's read half is reset at the first ``fab_clk`` edge, so ``fs_valid`` is low from then on, and beats in the FIFO are lost.
    * - ``core_rst_n`` released
-     - The pipelined core reset ends seven ``core_clk`` edges after ``core_rst_n`` rises (four synchronizer and three pipeline stages). ``sao<k>_ready`` is high in the next cycle, and a transfer in it is accepted. The FIFO's read half leaves reset two ``fab_clk`` edges after the write half. The FIFO is empty, so ``fs_valid`` stays low until the first new beat.
+     - The pipelined core reset ends seven ``core_clk`` edges after ``core_rst_n`` rises (four synchronizer and three pipeline stages). ``sao<k>_ready`` rises at the eighth edge, and a transfer in the cycle after it is accepted. The FIFO's read half leaves reset two ``fab_clk`` edges after the write half. The FIFO is empty, so ``fs_valid`` stays low until the first new beat.
    * - ``fab_rst_n`` low
      - ``fs_valid`` falls at the first ``fab_clk`` edge. The FIFO's write half is reset at the first ``core_clk`` edge through ``u_write_cross``, and up to 8 beats, those in the FIFO and the port register, are lost. The write side sees the FIFO full, the buffers fill, and ``out_hold`` holds the partitions. Samples in the buffers and partitions are kept.
    * - ``fab_rst_n`` released
@@ -212,21 +216,19 @@ The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core r
    * - both
      - as a core reset
 
-Two statements of the interface document, section Resets, hold only in part. After a fabric reset ``fs_`` can transfer in the first cycle after the synchronized reset ends, but the FIFO has just been emptied, so the first beat comes about eight cycles later. After a core reset the read half leaves reset later than four ``fab_clk`` cycles after ``core_rst_n`` rises. This makes no difference at the port, because the FIFO is empty and ``fs_valid`` stays low until new beats arrive.
-
-There is logic between a register and a port in two places only. ``sao<k>_ready`` is the first slice's ready register, gated with that slice's reset and with the synchronizer output, so that it falls when ``core_rst_n`` falls rather than three cycles later. ``fs_ready`` drives the load select of the ``fs_`` port register and the read pointer, which a valid/ready port cannot avoid.
+There is logic between a register and a port in one place only: ``fs_ready`` drives the load select of the ``fs_`` port register and the read pointer, which a valid/ready port cannot avoid.
 
 Clock gates and scan
 --------------------
 
 Every sample buffer has a clock gate that closes while the buffer neither takes a sample nor gives a block, and every buffer entry and FIFO entry has one that opens only when the entry loads. These gates replace the hold path of each entry. Every gate is enabled while its reset is asserted and takes ``scan_en`` on its test enable.
 
-Scan chains 0 to 23 pass through the partitions (stripe ``k`` chain ``j`` is ``4k+j``). ``scan_out[25:24]``, the top's own ``core_clk`` and ``fab_clk`` chains, are tied low until the layout stitches them, and ``scan_in[25:24]`` is unread until then.
+Scan chains 0 to 23 pass through the partitions (stripe ``k`` chain ``j`` is ``4k+j``). Each of them starts in a register at the west end (``scan_in_q``) and ends in one at the east end (``scan_out_q``), both on ``core_clk``, so the chain is two flops longer than the partition's own. Without them the end of a chain of stripe 0 or 5 crossed the whole die to its port within the port budget, and missed by 79 ps in func mode. These registers are plain flops whose data input is the chain itself, so the layout must leave them out of the top's own chains when it swaps and stitches the top's flops. ``scan_out[25:24]``, the top's own ``core_clk`` and ``fab_clk`` chains, are tied low until the layout stitches them, and ``scan_in[25:24]`` is unread until then.
 
 Verification
 ------------
 
-``tb/unit/top_run.sh``, run from the repository root, builds the top's unit benches with Verilator under ``build/top/unit`` and fails unless every run ends in ``TEST PASS``.
+``tb/unit/top_run.sh``, run from the repository root, builds the top's unit benches with Verilator under ``build/top/unit`` and fails unless every run ends in ``TEST PASS`` and every fault run is stopped by the assertion that it names.
 
 .. list-table::
    :header-rows: 1
@@ -242,21 +244,64 @@ Verification
      - every block's tag and data in each source's order, the partition's hold rule at its worst, losses only in a fabric reset, the assertions of the merge and the FIFO
      - random and long ``fs_ready`` stalls, gaps, core and fabric resets, one and two lanes
    * - ``top_rx_tb``
-     - every ``cfg_``, ``pix_`` and halo beat in order against a model, with shuffled set words, and no halo beat from an edge stripe
+     - every ``cfg_``, ``pix_`` and halo beat in order against a model, with set words in ascending order, and no halo beat from an edge stripe
      - with and without random stalls on every link
+   * - ``top_assert_tb``
+     - a sample buffer, the arbiter and the FIFO, each run with one fault after the reset
+     - clean, and one run for each fault below
 
-The merge bench has one run that must fail. With one more cycle on the hold path than the merge assumes (``+extra_hold=1``), the overflow assertion stops it, which shows that the reserve is tight and that the check works. Three altered copies of the FIFO failed the FIFO bench: one without the early core reset of the read half (``fs_valid`` late in a core reset), one without the fabric reset of the write half (a stale word) and one without ``u_write_live`` (a read from an empty FIFO in 9 of 80 seeded runs).
+Every assertion of the top is off until its reset has been low at four edges in a row and has then been released. A reset pipeline holds at most three power-up values, which can look like a short reset followed by a release. The benches drop their resets with an edge after time zero, as the system bench does, so that the synchronizers clear at once as they do in silicon. Each bench also runs from a random power-up state (``+verilator+rand+reset+2``), the FIFO and the merge with three seeds each.
 
-The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL, among them ``core_reset``, ``fab_reset``, ``fs_long`` and ``stream_stall``. Its ``workload`` run gave ``FIGURE luma_per_kcycle 550.2``, below the goal of 737.3. Stripe 0 reached 886 luma samples per 1,000 cycles. The other stripes waited on their partitions: their ``pix_`` links were idle in 88% of the cycles, and ``out_hold`` was high in under 1%.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - assertion
+     - fault
+     - run
+   * - ``a_no_overflow``
+     - one more cycle on the hold path than the merge assumes; 21 samples into 20 entries
+     - merge ``+extra_hold=1``; assert ``+fault=overflow``
+   * - ``a_block_aligned``
+     - a block's first sample at entry 3
+     - assert ``+fault=aligned``
+   * - ``a_taken_whole``
+     - a block taken from an empty buffer
+     - assert ``+fault=taken``
+   * - ``a_one_hot``
+     - the grant forced to two requesters
+     - assert ``+fault=one_hot``
+   * - ``a_granted_requests``
+     - the grant forced to a requester that does not ask
+     - assert ``+fault=granted``
+   * - ``a_no_write_when_full``
+     - a writer that ignores ``wr_full``
+     - assert ``+fault=full``
+   * - ``a_no_read_when_empty``
+     - ``rd_valid`` forced high with the FIFO empty
+     - assert ``+fault=empty``
+   * - ``a_fill_bound``
+     - a write pointer twelve words ahead of the read pointer
+     - assert ``+fault=fill``
+   * - ``a_lanes_together``
+     - one luma column with only lane 0 valid, at two lanes
+     - merge at two lanes ``+split_lanes``
+   * - ``a_halves_in_turn``
+     - set words in a shuffled order
+     - rx ``+shuffle``
+
+All 57 runs passed, the ten fault runs each stopped at their own assertion among them. Three altered copies of the FIFO had earlier failed the FIFO bench: one without the early core reset of the read half (``fs_valid`` late in a core reset), one without the fabric reset of the write half (a stale word) and one without ``u_write_live`` (a read from an empty FIFO in 9 of 80 seeded runs).
+
+The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL. The ``core_reset`` run saw every stream transfer 8 ``core_clk`` cycles after the release, and the ``fab_reset`` run lost 8 beats and had its first beat 8 ``fab_clk`` cycles after the release. The ``workload`` run gave ``FIGURE luma_per_kcycle 553.4``, below the goal of 737.3. From a random power-up state the system bench stops at 2 ns on the ``out_hold`` assertion of ``alf_stripe``, which counts samples from registers that its reset has not yet reached. With the partition's assertions held off in a scratch copy until their reset had acted, the nine runs passed at three seeds, so the top's own assertions stayed quiet.
 
 Size
 ----
 
-Synthesis of the top, flattened, at SS with the top's func constraints and the partitions' stand-in timing views, gave these counts (the six partitions included as one cell each), against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops), the FIFO (1,700) and the two-entry slices (about 1,800). The constraints bound the asynchronous clears of ``u_write_cross`` and ``u_read_cross`` as crossings, and the clear of ``u_write_live`` needs the same bound. With it added, synthesis estimated the clock as met at both lane counts, with the ``sao<k>_ready`` ports as the latest paths. Without it the clear is timed as a ``core_clk`` to ``fab_clk`` path and misses by about 90 ps.
+Synthesis of the top, flattened, at SS with the flow's constraints and the partitions' stand-in timing views, gave these counts (the six partitions included as one cell each), against the 32,000 cells of the top's limits and the 16,000 of the specification's budget. The difference to the budget is mostly the sample buffers (about 5,800 flops), the FIFO (1,700) and the two-entry slices (about 1,800). Synthesis estimated the clock as met at both lane counts. At one lane the latest path runs from a decoder's input slice to the halo pins of the neighbour, and at two lanes from a partition's ``out_luma_y`` into the merge's tag slots.
 
-====== ======= ========= =========== ===============
+====== ======= ========= =========== ======
 lanes  cells   registers clock gates macros
-====== ======= ========= =========== ===============
-1      27,956  10,937    506         6 of 128 x 64
-2      31,949  12,809    506         6 of 128 x 64
-====== ======= ========= =========== ===============
+====== ======= ========= =========== ======
+1      28,337  10,886    506         none
+2      35,380  12,758    506         none
+====== ======= ========= =========== ======

@@ -1,14 +1,14 @@
 Handbell-ALF top floorplan
 ==========================
 
-The top level ``alf_top`` is a die of 764 x 454 um that holds the six ``alf_stripe`` partitions in two rows of three, with the spine between the rows. The partitions are hard blocks. All of the top's standard cells and its six memories are placed in the spine, which is also the only place where the top routes signals. The top's power grid runs from rails in the spine up to M8 and M9 straps over the whole die, and every third M7 track is kept free for the chip's motion-compensation reference bus.
+The top level ``alf_top`` is a die of 764 x 454 um that holds the six ``alf_stripe`` partitions in two rows of three, with the spine between the rows. The partitions are hard blocks. All of the top's standard cells are placed in the spine, which is also the only place where the top routes signals. The top holds no memory. The top's power grid runs from rails in the spine up to M8 and M9 straps over the whole die, and every third M7 track is kept free for the chip's motion-compensation reference bus.
 
 The layout flow is described in ``flow/alf_top`` and driven by the make targets in ``flow/alf_top/top.mk``. The tools that run each step are listed in ``tools/README.rst``.
 
 Sizes
 -----
 
-The sizes follow from the partition outline, the 10 um channel between partitions and the 40 um spine of the specification (section Floorplan).
+The sizes follow from the partition outline, the 10 um channel between partitions and the 40 um spine of the specification (section Floorplan). The outline is the one setting ``TOP_STRIPE_OUTLINE`` in ``flow/alf_top/config.mk``, from which the flow derives the die, the rows and the partitions' places, and the stand-in views their size. The floorplan stops when the partition's LEF has another size, so a new outline is one change of that setting.
 
 =================== ======================================= =================================================
 item                size                                    derivation
@@ -18,9 +18,8 @@ die                 764 x 454 um                            3 x 248 + 2 x 10 wid
 spine               764 x 40 um, y = 207 to 247             between the two rows
 placement rows      147 rows, y = 207.09 to 246.78          whole rows of 0.27 um inside the spine
 core                0 to 763.992 x 207.09 to 246.78 um      the rows, which are whole sites of 0.054 um
-row keep-out        2.16 um from a partition, 3.0 x 2.16    room for pin access at the partition edges and
-                    um around a memory                      at the memories' pins
-free row area       23,517 um\ :sup:`2`                     after the keep-outs
+row keep-out        2.16 um from a partition                room for pin access at the partition edges
+row area            27,057 um\ :sup:`2`                     the spine's rows, as placement counts them
 =================== ======================================= =================================================
 
 The core is set to the spine after the rows outside it are removed, so that the core grid, the placer and the utilization figures cover the spine alone. The channels hold no rows and no cells.
@@ -39,7 +38,7 @@ instance         lower-left corner (um)  orientation
 ``u_stripe_3``   516, 247                R180
 ================ ======================= =============
 
-The partitions are placed by instance and are locked. A partition is drawn with its pins on its north edge, grouped from west to east as ``halo_w_``, ``pix_``, ``cfg_``, clock and reset, ``out_`` and ``out_hold``, ``halo_e_``. The lower row keeps that drawing. The upper row has its pins on the spine too, and the stripes in it run from east to west, so its west neighbour (stripe ``k-1``) lies to its east.
+The partitions are placed by instance and are locked. A block that is not a partition stops the floorplan. A partition is drawn with its pins on its north edge, grouped from west to east as ``halo_w_``, ``pix_``, ``cfg_``, clock and reset, ``out_`` and ``out_hold``, ``halo_e_``. The lower row keeps that drawing. The upper row has its pins on the spine too, and the stripes in it run from east to west, so its west neighbour (stripe ``k-1``) lies to its east.
 
 The upper row is turned by 180 degrees (R180) and is not mirrored about the spine (MX), which the specification names. Both orientations put the pins on the spine edge. Under MX the upper row keeps ``halo_w_`` at its west end, away from the neighbour that feeds it, and four halo links of the upper row then cross a whole partition. Under R180 each halo group faces its neighbour, as in the lower row. The table gives the distance in x from the stream decoder of a stripe, which sits at its own ``cfg_`` pins, to the halo pins that it drives.
 
@@ -58,23 +57,19 @@ halo link      MX (um)    R180 (um)
 
 The links carry no register slice, and the specification allows at most 270 um between slices, so MX would need a slice on four links. The rest of the floorplan, the grid and the reserved tracks do not depend on the choice, which is the setting ``TOP_UPPER_ORIENTATION`` in ``flow/alf_top/config.mk``.
 
-Memories
---------
+Port regions
+------------
 
-Each input stream's decoder holds one ``fakeram7_128x64`` (16.72 x 21.6 um) to pair the halves of the set words. The six memories stand in the middle of the spine, each centred on the ``cfg_`` pins of its own stripe, where their read data go. The two memories of a column face away from each other so that each has its pins towards open rows.
+The registers that must sit at the spine's ends are kept there by regions of the rows, which other cells may share. The placer otherwise draws them inland: in a run without the regions the core reset synchronizer stood at x = 477 um, the register of a partition's first scan input at x = 228 um and that of a chain's end at x = 567 um.
 
-============== ====== ======================== ===========
-memory         stripe lower-left corner (um)   orientation
-============== ====== ======================== ===========
-``g_spine[0]`` 0      84.864, 218.16           R0
-``g_spine[5]`` 5      146.504, 218.16          MY
-``g_spine[1]`` 1      342.864, 218.16          R0
-``g_spine[4]`` 4      404.504, 218.16          MY
-``g_spine[2]`` 2      600.864, 218.16          R0
-``g_spine[3]`` 3      662.504, 218.16          MY
-============== ====== ======================== ===========
+=========== ============ ===============================================================================================
+region      x (um)       cells
+=========== ============ ===============================================================================================
+west ports  0 to 24      the ``sao_`` port slices with their reset pipeline, the core reset synchronizer, ``scan_in_q``
+east ports  752 to 764   ``scan_out_q``
+=========== ============ ===============================================================================================
 
-The height 218.16 um puts the memory on whole rows and every M4 pin of it on an M4 track, and the x positions put its pin edge on an M5 track. A memory is found by the ``g_spine[k]`` in its instance name, and a block that is neither a partition nor such a memory stops the floorplan.
+The registers are found by instance name, and a name pattern that matches no register stops the floorplan. Synthesis names only the registers after their module, so the gates that drive a register of the region, and the gates that only its registers feed, such as a slice's output select, join it too. With the registers alone the gates stayed outside, and global routing left 135 tracks over capacity at the region's edge against 15 with them.
 
 Pins
 ----
@@ -144,12 +139,14 @@ In M8 and M9 each net covers 1.6 um of every 10.8 um, so at sign-off's 0.4 Ohm a
 Placement
 ---------
 
-The placer works on the spine's rows at a target density of 0.5. With about 5,500 um\ :sup:`2` of cells in 23,517 um\ :sup:`2` of rows the rows are about 24% full, and the spine 25% counting the memories and taps. A denser target packs the logic between the middle column's memories and the partition edges. At 0.65 the setup slack after repair was 40 ps better than at 0.5, but global routing left 2,804 tracks over the routable capacity against 165 at 0.5. At 0.35 the wires grew and both timing and overflow were worse.
+The placer works on the spine's rows at a target density of 0.5. With about 5,400 um\ :sup:`2` of cells in 27,057 um\ :sup:`2` of rows the rows are about 20% full, and the spine 18% counting the taps. The density was chosen while the spine still held six memories. At 0.65 the setup slack after repair was 40 ps better than at 0.5, but global routing left 2,804 tracks over the routable capacity against 165 at 0.5. At 0.35 the wires grew and both timing and overflow were worse.
+
+The busiest cross-section of the spine lies at the east edge of the west region (x = 24 um), where the port slices' outputs, the reset pipelines and the first scan stages leave for the rest of the spine. About 1,400 nets cross there, against 2,495 tracks of M2, M4 and M6. Global routing there fills the tightest gcell to 100% of what detailed routing can use.
 
 .. image:: images/alf_top_placed.png
    :width: 100%
 
-The picture shows the placed die with the supply nets hidden. The partitions carry their stand-in obstructions, and the six memories stand in the spine with the top's cells around them.
+The picture shows the placed die with the supply nets hidden, from views of the placed partition, whose layers are blocked whole. The densest part is the output merge, which the placer puts between x = 305 and 570 um, among the partitions' output pins, rather than at the east end that the slice counts of the top's spine links assume. Its ``fs_`` port registers reach the pins at the east end with 173 ps of slack. The west region shows at the left end.
 
 Flow
 ----
@@ -172,7 +169,7 @@ Each stage reruns when the content of one of its inputs changes. The inputs are 
 Partition views
 ~~~~~~~~~~~~~~~
 
-``TOP_VIEWS_FROM`` chooses the partition's views. With ``stand-in``, the default, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the 248 x 207 um outline, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
+``TOP_VIEWS_FROM`` chooses the partition's views. With ``stand-in``, the default, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
 
 ========================================= ============================== ==================
 pins                                      arc                            value
