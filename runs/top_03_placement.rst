@@ -41,12 +41,7 @@ busiest spine cross-section (nets) 993          946    1,416  1,393
 global route overflow (tracks)     119          0      15     15
 ================================== ============ ====== ====== ========
 
-"Placed" is the database after legalization and the setup repair that follows it (``3_6_place_repair_timing``), and GP the one after global placement (``3_3_place_gp``). Top_02's figures are those of its own record, made with the six memories in the spine. The spine's utilization fell with them. The cross-section counts nets against 2,495 tracks of M2, M4 and M6. In top_04 it peaks at the west region's edge, where the tightest gcell reaches what detailed routing can use:
-
-::
-
-   [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (21.7, 217.7) (23.9, 220.0) um: 100% of what detailed routing can fill; 0.0% of the die is above 100%.
+"Placed" is the database after legalization and the setup repair that follows it (``3_6_place_repair_timing``), and GP the one after global placement (``3_3_place_gp``). Top_02's figures are those of its own record, made with the six memories in the spine. The spine's utilization fell with them. The cross-section counts nets against 2,495 tracks of M2, M4 and M6. In top_04 it peaks at the west region's edge (x = 24 um). Global routing left 15 gcell edges one track over capacity, all with free tracks, and filled the tightest gcell, at (21.7, 217.7) um on that edge, to 100% of what detailed routing can use.
 
 Worst paths of top_04 at the slow corner, after repair, by group:
 
