@@ -195,7 +195,7 @@ Resets
 
 These are the only flops with an asynchronous reset, and ``test_mode`` bypasses each of them. Every other flop has a synchronous reset or none. The core reset reaches each unit through an ``alf_reset_pipe`` of three stages, enough to reach x = 740 um at 270 um a stage. Each partition's ``rst_n`` has a pipeline of its own, so that its last register drives the pin alone. All pipelines have the same length, so every ``core_clk`` register of the top and the partitions is reset and released in the same cycle, and no beat left in one unit can enter another that has already left reset.
 
-``sao<k>_ready`` is the ready register of the port slice, the first ``alf_spine_slice`` of each ``sao_`` link, with no gate between it and the pin. The six port slices take their reset from a pipeline of their own (``u_reset_port``), whose last stage sits with them at the west end, ANDed with the synchronizer output. The slices are therefore cleared at the first or second ``core_clk`` edge of a core reset, so that ``sao<k>_ready`` falls there, and released with every other unit. The ready register is low in reset and rises one edge after the release, when the units behind the port slice are already running. The path from ``core_rst_n`` through the synchronizer's clear to the port slices is bounded by the reset ports' maximum delay of one ``core_clk`` period, and ends at a register rather than at the pin.
+``sao<k>_ready`` is the ready register of the port slice, the first ``alf_spine_slice`` of each ``sao_`` link, with no gate between it and the pin. The six port slices are reset by the AND of the synchronizer output and a pipeline of their own (``u_reset_port``), which sits with them at the west end. The slices are therefore cleared at the first or second ``core_clk`` edge of a core reset, so that ``sao<k>_ready`` falls there, and released with every other unit. The ready register is low in reset and rises one edge after the release, when the units behind the port slice are already running. The path from ``core_rst_n`` through the synchronizer's clear to the port slices is bounded by the reset ports' maximum delay of one ``core_clk`` period, and ends at a register rather than at the pin.
 
 The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset. In the other direction the read half takes no beat until ``u_write_live`` shows the write half live. That synchronizer clears at once when the write half goes into reset, because after a fabric reset shorter than two ``fab_clk`` cycles the read half can leave reset before its copy of the write pointer has seen the pointer return to zero. The pointer and flag synchronizers (``alf_sync``) have no reset. Both halves stay in reset longer than these two stages take to flush.
 
