@@ -292,7 +292,7 @@ Every assertion of the top is off until its reset has been low at four edges in 
 
 All 57 runs passed, the ten fault runs each stopped at their own assertion among them. Three altered copies of the FIFO had earlier failed the FIFO bench: one without the early core reset of the read half (``fs_valid`` late in a core reset), one without the fabric reset of the write half (a stale word) and one without ``u_write_live`` (a read from an empty FIFO in 9 of 80 seeded runs).
 
-The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL. The ``core_reset`` run saw every stream transfer 8 ``core_clk`` cycles after the release, and the ``fab_reset`` run lost 8 beats and had its first beat 8 ``fab_clk`` cycles after the release. The ``workload`` run gave ``FIGURE luma_per_kcycle 553.4``, below the goal of 737.3. From a random power-up state the system bench stops at 2 ns on the ``out_hold`` assertion of ``alf_stripe``, which counts samples from registers that its reset has not yet reached. With the partition's assertions held off in a scratch copy until their reset had acted, the nine runs passed at three seeds, so the top's own assertions stayed quiet. The team's simulator ran ``basic`` from an unknown start and from random two-state starts of ``alf_top`` at three seeds, and each run passed and exited 0. The other runs were not repeated there.
+The system bench (``tb/alf_top_tb.sv``) passed all nine runs of ``designs/alf_top.json`` in Verilator with the partitions' RTL. The ``core_reset`` run saw every stream transfer 8 ``core_clk`` cycles after the release, and the ``fab_reset`` run lost 8 beats and had its first beat 8 ``fab_clk`` cycles after the release. The ``workload`` run gave ``FIGURE luma_per_kcycle 553.4``, below the goal of 737.3. From a random power-up state (``+verilator+rand+reset+2``) the nine runs passed at seeds 7, 11 and 13 with the partition's RTL of 86a5044. With the partition's RTL before 05decc1 they stopped at 2 ns on the partition's ``out_hold`` assertion, and passed at the same seeds once a scratch copy held the partition's assertions off until its reset had acted, so the top's own assertions stayed quiet in both. The team's simulator ran ``basic`` from an unknown start and from random two-state starts of ``alf_top`` at three seeds, and each run passed and exited 0. The other runs were not repeated there.
 
 Size
 ----
