@@ -19,21 +19,17 @@ module alf_lb_fetch (
   input  logic [7:0] left_seq,
   input  logic right_local,
   input  logic [7:0] right_seq,
-  input  logic [5:0] left_halo_bands,
-  input  logic left_halo_reserved,
-  input  logic [5:0] right_halo_bands,
-  input  logic right_halo_reserved,
+  input  logic [7:0] left_halo_seq,
+  input  logic [7:0] right_halo_seq,
 
   // write progress
   input  logic [7:0] written_band,
   input  logic [5:0] written_luma,
   input  logic [4:0] written_chroma,
-  input  logic halo_set_open,
-  input  logic halo_set_link,
-  input  logic [5:0] halo_set_written,
-  input  logic [1:0] halo_reserved_full,
+  input  logic [7:0] halo_written [2],
 
-  // macro reads: 0-5 CTU luma, 6-8 CTU chroma, 9-11 line luma, 12-13 line chroma, 14 left columns, 15 halo
+  // macro reads: 0-5 CTU luma, 6-8 CTU chroma, 9-11 line luma, 12-13 line chroma, 14 left columns and
+  // west halo, 15 east halo
   output logic [15:0] read_enable,
   output logic [7:0] read_address [16],
   input  logic [127:0] read_data [16],
@@ -106,26 +102,18 @@ module alf_lb_fetch (
   logic [1:0] tag_a_part [2];
   logic [1:0] tag_a_word [2];
   logic [1:0] tag_a_last;
-  logic [1:0] tag_a_east;
   logic [1:0] tag_b_valid;
   logic [15:0] tag_b_select [2];
   logic [1:0] tag_b_part [2];
   logic [1:0] tag_b_word [2];
   logic [1:0] tag_b_halo;
   logic [1:0] tag_b_last;
-  logic [1:0] tag_b_east;
 
   // write progress checks
   function automatic logic band_complete(input logic [7:0] band, input logic [7:0] written);
     logic [7:0] ahead;
     ahead = written - band;
     return ahead != 8'd0 && !ahead[7];
-  endfunction
-
-  function automatic logic halo_ready(input logic [5:0] bands, input logic reserved, input logic link);
-    logic set_ok;
-    set_ok = bands == 6'd0 || (halo_set_open && halo_set_link == link && halo_set_written >= bands);
-    return set_ok && (!reserved || halo_reserved_full[link]);
   endfunction
 
   logic [1:0] check;
@@ -140,7 +128,7 @@ module alf_lb_fetch (
           if (left_local) begin
             check[channel] = band_complete(left_seq, written_band);
           end else begin
-            check[channel] = halo_ready(left_halo_bands, left_halo_reserved, 1'b0);
+            check[channel] = band_complete(left_halo_seq, halo_written[0]);
           end
         end
         CONTEXT_MAIN: begin
@@ -152,7 +140,7 @@ module alf_lb_fetch (
             check[channel] = band_complete(right_seq, written_band)
                           || (right_seq == written_band && words != 6'd0);
           end else begin
-            check[channel] = halo_ready(right_halo_bands, right_halo_reserved, 1'b1);
+            check[channel] = band_complete(right_halo_seq, halo_written[1]);
           end
         end
         default: check[channel] = 1'b0;
@@ -261,11 +249,9 @@ module alf_lb_fetch (
       tag_a_macro[channel] <= target_macro[channel];
       tag_a_part[channel] <= part[channel];
       tag_a_word[channel] <= halo_word[channel];
-      tag_a_east[channel] <= group_context[channel] == CONTEXT_RIGHT;
       tag_b_part[channel] <= tag_a_part[channel];
       tag_b_word[channel] <= tag_a_word[channel];
       tag_b_halo[channel] <= tag_a_macro[channel] == 4'd15;
-      tag_b_east[channel] <= tag_a_east[channel];
       for (int macro = 0; macro < 15; macro++) begin
         tag_b_select[channel][macro] <= tag_a_valid[channel] && tag_a_macro[channel] == 4'(macro);
       end
@@ -374,14 +360,12 @@ module alf_lb_fetch (
       end
     end
 
-    // a halo word holds three of the eight samples of the two halo chroma columns
+    // a halo word holds three of the eight samples of the east neighbour's chroma columns 0 and 1
     for (int word = 0; word < 3; word++) begin
       for (int index = 0; index < 3; index++) begin
-        for (int east = 0; east < 2; east++) begin
-          if (3 * word + index < 8 && tag_b_halo[1] && tag_b_word[1] == 2'(word) && tag_b_east[1] == east[0]) begin
-            chroma_word[40 * ((3 * word + index) / 4 + 1 - east) + 10 * ((3 * word + index) % 4) +: 10]
-              = read_data[15][10 * index +: 10];
-          end
+        if (3 * word + index < 8 && tag_b_halo[1] && tag_b_word[1] == 2'(word)) begin
+          chroma_word[40 * ((3 * word + index) / 4) + 10 * ((3 * word + index) % 4) +: 10]
+            = read_data[15][10 * index +: 10];
         end
       end
     end
@@ -406,7 +390,7 @@ module alf_lb_fetch (
         for (int section = 0; section < 3; section++) begin
           logic hit;
           int halo_sample;
-          halo_sample = 4 * (column - (tag_b_east[1] ? 0 : 1)) + sample;
+          halo_sample = 4 * column + sample;
           hit = !tag_b_halo[1] || (halo_sample >= 0 && halo_sample < 8 && tag_b_word[1] == 2'(halo_sample / 3));
           if (tag_b_valid[1] && tag_b_part[1] == 2'(section) && hit) begin
             chroma_fill[column][sample / 2][2 * section + sample % 2] <= chroma_word[40 * column + 10 * sample +: 10];

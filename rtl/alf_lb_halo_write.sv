@@ -8,166 +8,130 @@ module alf_lb_halo_write (
   input  logic [47:0] link_data [2],
   output logic [1:0] link_ready,
 
-  // set order from the sequencer
-  input  logic set_open_request,
-  input  logic set_open_link,
-  input  logic [4:0] set_open_bands,
-  input  logic set_release,
-  input  logic [1:0] reserved_release,
+  // bands of each ring read for the last time, counted from reset
+  input  logic [7:0] released [2],
 
-  // halo memory writes
-  output logic write_valid,
-  output logic [7:0] write_address,
-  output logic [29:0] write_data,
-  input  logic write_grant,
+  // west ring in the left-column memory, a luma and a chroma word a band
+  output logic west_write_valid,
+  output logic [7:0] west_write_address,
+  output logic [119:0] west_write_data,
+  input  logic west_write_grant,
 
-  // what the read side may use
-  output logic set_open,
-  output logic set_link,
-  output logic [5:0] set_written,
-  output logic [1:0] reserved_full
+  // east ring in the halo memory, seven words a band
+  output logic east_write_valid,
+  output logic [7:0] east_write_address,
+  output logic [29:0] east_write_data,
+  input  logic east_write_grant,
+
+  // bands of each ring complete in memory, counted from reset
+  output logic [7:0] written [2]
 );
 
-  logic [4:0] set_bands;
-  logic [5:0] set_started;
-  logic [1:0] reserved_busy;
+  localparam int WEST_BANDS = 32;
+  localparam int EAST_BANDS = 36;
 
   logic [39:0] beat [2][5];
   logic [2:0] count [2];
   logic [1:0] writing;
-  logic [2:0] word [2];
-  logic [1:0] to_reserved;
-  logic [4:0] band [2];
+  logic [7:0] admitted [2];
+  logic west_word;
+  logic [5:0] east_slot;
+  logic [5:0] east_next_slot;
+  logic [2:0] east_word;
 
-  logic [1:0] accept;
-  logic [1:0] band_start_ok;
+  logic [1:0] room;
   logic [1:0] starts;
-  logic writer;
+  logic [1:0] accept;
 
   always_comb begin
+    room[0] = admitted[0] - released[0] < 8'(WEST_BANDS) && stripe_id != 3'd0;
+    room[1] = admitted[1] - released[1] < 8'(EAST_BANDS) && stripe_id != 3'd5;
     for (int link = 0; link < 2; link++) begin
-      if (link_data[link][44]) begin
-        band_start_ok[link] = !reserved_busy[link];
-      end else begin
-        band_start_ok[link] = set_open && set_link == link[0] && set_started < {1'b0, set_bands};
-      end
-      // stripe 0 has no west neighbour and stripe 5 no east neighbour
-      if ((link == 0 && stripe_id == 3'd0) || (link == 1 && stripe_id == 3'd5)) begin
-        band_start_ok[link] = 1'b0;
-      end
       starts[link] = count[link] == 3'd0;
-      link_ready[link] = !writing[link] && (!starts[link] || band_start_ok[link]);
+      link_ready[link] = !writing[link] && (!starts[link] || room[link]);
       accept[link] = link_valid[link] && link_ready[link];
     end
   end
 
-  // staging of one band of five beats per link
+  // five beats a band; bit 44 is not needed, since the ring takes the bands in stream order
   always_ff @(posedge clk) begin
     for (int link = 0; link < 2; link++) begin
       if (accept[link]) begin
         beat[link][count[link]] <= link_data[link][39:0];
-        if (starts[link]) begin
-          to_reserved[link] <= link_data[link][44];
-          band[link] <= set_started[4:0];
-        end
       end
     end
   end
 
-  // one halo memory write a cycle, west first
-  assign writer = !writing[0];
-  assign write_valid = writing[0] || writing[1];
+  // west: luma 125, chroma 62, luma 126, luma 127, chroma 63, stored as the left-column
+  // words of a CTU's columns 125 to 127, chroma 62 and 63 in the upper two places
+  assign west_write_valid = writing[0];
+  assign west_write_address = {2'b11, written[0][4:0], west_word};
+  assign west_write_data = west_word ? {beat[0][4], beat[0][1], 40'd0} : {beat[0][3], beat[0][2], beat[0][0]};
 
-  logic [39:0] luma_column [3];
-  logic [39:0] chroma_column [2];
+  // east: luma 0, luma 1, chroma 0, luma 2, chroma 1; words 0 to 3 hold the three luma
+  // samples of one row, words 4 to 6 the eight chroma samples in turn
   logic [9:0] chroma_sample [8];
 
   always_comb begin
-    luma_column[0] = beat[writer][0];
-    luma_column[2] = beat[writer][3];
-    chroma_column[1] = beat[writer][4];
-    if (!writer) begin
-      luma_column[1] = beat[writer][2];
-      chroma_column[0] = beat[writer][1];
-    end else begin
-      luma_column[1] = beat[writer][1];
-      chroma_column[0] = beat[writer][2];
+    for (int sample = 0; sample < 4; sample++) begin
+      chroma_sample[sample] = beat[1][2][10 * sample +: 10];
+      chroma_sample[sample + 4] = beat[1][4][10 * sample +: 10];
     end
-    for (int sample = 0; sample < 8; sample++) begin
-      chroma_sample[sample] = chroma_column[sample / 4][10 * (sample % 4) +: 10];
-    end
-    case (word[writer])
-      3'd4: write_data = {chroma_sample[2], chroma_sample[1], chroma_sample[0]};
-      3'd5: write_data = {chroma_sample[5], chroma_sample[4], chroma_sample[3]};
-      3'd6: write_data = {10'd0, chroma_sample[7], chroma_sample[6]};
-      default: write_data = {luma_column[2][10 * word[writer][1:0] +: 10], luma_column[1][10 * word[writer][1:0] +: 10],
-                             luma_column[0][10 * word[writer][1:0] +: 10]};
+    case (east_word)
+      3'd4: east_write_data = {chroma_sample[2], chroma_sample[1], chroma_sample[0]};
+      3'd5: east_write_data = {chroma_sample[5], chroma_sample[4], chroma_sample[3]};
+      3'd6: east_write_data = {10'd0, chroma_sample[7], chroma_sample[6]};
+      default: east_write_data = {beat[1][3][10 * east_word[1:0] +: 10], beat[1][1][10 * east_word[1:0] +: 10],
+                                  beat[1][0][10 * east_word[1:0] +: 10]};
     endcase
-    if (to_reserved[writer]) begin
-      write_address = (writer ? 8'd224 : 8'd217) + {5'd0, word[writer]};
-    end else begin
-      write_address = {band[writer], 3'b000} - {3'b000, band[writer]} + {5'd0, word[writer]};
-    end
   end
+
+  assign east_write_valid = writing[1];
+  assign east_write_address = 8'({east_slot, 3'b000} - {3'b000, east_slot} + {6'd0, east_word});
+  assign east_next_slot = (east_slot == 6'(EAST_BANDS - 1)) ? 6'd0 : east_slot + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_open <= 1'b0;
-      set_link <= 1'b0;
-      set_bands <= '0;
-      set_started <= '0;
-      set_written <= '0;
-      reserved_busy <= '0;
-      reserved_full <= '0;
       writing <= '0;
+      west_word <= 1'b0;
+      east_slot <= '0;
+      east_word <= '0;
       for (int link = 0; link < 2; link++) begin
         count[link] <= '0;
-        word[link] <= '0;
+        admitted[link] <= '0;
+        written[link] <= '0;
       end
     end else begin
       for (int link = 0; link < 2; link++) begin
         if (accept[link]) begin
+          count[link] <= count[link] + 3'd1;
+          if (starts[link]) begin
+            admitted[link] <= admitted[link] + 8'd1;
+          end
           if (count[link] == 3'd4) begin
             writing[link] <= 1'b1;
-            word[link] <= '0;
-          end
-          count[link] <= count[link] + 3'd1;
-          if (starts[link] && link_data[link][44]) begin
-            reserved_busy[link] <= 1'b1;
-          end
-        end
-        if (reserved_release[link]) begin
-          reserved_busy[link] <= 1'b0;
-          reserved_full[link] <= 1'b0;
-        end
-      end
-
-      if (accept[0] && starts[0] && !link_data[0][44] || accept[1] && starts[1] && !link_data[1][44]) begin
-        set_started <= set_started + 6'd1;
-      end
-
-      if (write_valid && write_grant) begin
-        word[writer] <= word[writer] + 3'd1;
-        if (word[writer] == 3'd6) begin
-          writing[writer] <= 1'b0;
-          count[writer] <= '0;
-          if (to_reserved[writer]) begin
-            reserved_full[writer] <= 1'b1;
-          end else begin
-            set_written <= set_written + 6'd1;
           end
         end
       end
 
-      if (set_release) begin
-        set_open <= 1'b0;
+      if (west_write_grant) begin
+        west_word <= !west_word;
+        if (west_word) begin
+          writing[0] <= 1'b0;
+          count[0] <= '0;
+          written[0] <= written[0] + 8'd1;
+        end
       end
-      if (set_open_request) begin
-        set_open <= 1'b1;
-        set_link <= set_open_link;
-        set_bands <= set_open_bands;
-        set_started <= '0;
-        set_written <= '0;
+
+      if (east_write_grant) begin
+        east_word <= east_word + 3'd1;
+        if (east_word == 3'd6) begin
+          east_word <= '0;
+          writing[1] <= 1'b0;
+          count[1] <= '0;
+          east_slot <= east_next_slot;
+          written[1] <= written[1] + 8'd1;
+        end
       end
     end
   end

@@ -28,10 +28,8 @@ module alf_lb_sequencer (
   output logic [7:0] left_seq,
   output logic right_local,
   output logic [7:0] right_seq,
-  output logic [5:0] left_halo_bands,
-  output logic left_halo_reserved,
-  output logic [5:0] right_halo_bands,
-  output logic right_halo_reserved,
+  output logic [7:0] left_halo_seq,
+  output logic [7:0] right_halo_seq,
 
   // band fields for the column stream
   output logic [3:0] band_ctu,
@@ -50,13 +48,8 @@ module alf_lb_sequencer (
   output logic [7:0] ring_tail,
   output logic [4:0] line_tail,
 
-  // halo set order
-  output logic halo_open,
-  output logic halo_open_link,
-  output logic [4:0] halo_open_bands,
-  output logic halo_release_set,
-  output logic halo_release_west,
-  output logic halo_release_east
+  // halo bands read for the last time, counted per ring (0 west, 1 east)
+  output logic [7:0] halo_released [2]
 );
 
   localparam logic [2:0] SRC_REP = 3'd0;
@@ -64,7 +57,9 @@ module alf_lb_sequencer (
   localparam logic [2:0] SRC_LINE = 3'd2;
   localparam logic [2:0] SRC_LEFT = 3'd3;
   localparam logic [2:0] SRC_HALO = 3'd4;
-  localparam logic [2:0] SRC_RESERVED = 3'd5;
+
+  localparam int EAST_BANDS = 36;
+  localparam logic [1:0] WEST_REGION = 2'd3;
 
   localparam logic [1:0] KIND_DEFERRED = 2'd0;
   localparam logic [1:0] KIND_INPUT = 2'd1;
@@ -149,8 +144,10 @@ module alf_lb_sequencer (
   logic [4:0] index;
   logic last_band;
 
-  // halo set order
-  logic halo_pending;
+  // halo rings: count of the first band of the current row on each link, and its east slot
+  logic [7:0] west_base;
+  logic [7:0] east_base;
+  logic [5:0] east_base_slot;
 
   logic [2:0] h_pic;
   logic [3:0] h_s;
@@ -225,6 +222,32 @@ module alf_lb_sequencer (
   assign prep_kind = part_kind[prep];
   assign prep_band = part_band[prep];
 
+  // a part's halo band: an input band of the row, band 31 of the row above, or the row's own band 31
+  logic [7:0] halo_offset;
+  logic [7:0] west_seq;
+  logic [7:0] east_seq;
+  logic [6:0] east_sum;
+  logic [5:0] east_slot;
+
+  always_comb begin
+    case (prep_kind)
+      PART_LINE_ABOVE: halo_offset = 8'hff;
+      PART_LINE_OWN: halo_offset = 8'd31;
+      default: halo_offset = {3'b000, prep_band};
+    endcase
+    west_seq = west_base + halo_offset;
+    east_seq = east_base + halo_offset;
+    if (prep_kind == PART_LINE_ABOVE) begin
+      east_sum = (east_base_slot == 6'd0) ? 7'(EAST_BANDS - 1) : {1'b0, east_base_slot} - 7'd1;
+    end else begin
+      east_sum = {1'b0, east_base_slot} + {2'b00, halo_offset[4:0]};
+      if (east_sum >= 7'(EAST_BANDS)) begin
+        east_sum = east_sum - 7'(EAST_BANDS);
+      end
+    end
+    east_slot = east_sum[5:0];
+  end
+
   function automatic void ring_source(input logic [5:0] ring_slot, output logic [7:0] luma_base,
                                       output logic [2:0] luma_mod, output logic [7:0] chroma_base,
                                       output logic [1:0] chroma_mod);
@@ -258,7 +281,7 @@ module alf_lb_sequencer (
     left_region = (region == 2'd0) ? 2'd2 : region - 2'd1;
     line_column = '0;
     ring_slot = '0;
-    halo_base = {prep_band, 3'b000} - {3'b000, prep_band};
+    halo_base = 8'({east_slot, 3'b000} - {3'b000, east_slot});
     line_base = (prep_kind == PART_LINE_OWN) ? line_own : line_above;
 
     // main
@@ -271,18 +294,12 @@ module alf_lb_sequencer (
       line_source(line_add(line_base, {1'b0, col}), next_luma_base[0], next_chroma_base[0]);
     end
 
-    // left
+    // left; the west ring is a fourth region of the left-column memory
     if (prep_kind != PART_REP && !(first_ctu && stripe_id == 3'd0)) begin
       if (first_ctu) begin
-        if (prep_kind == PART_INPUT) begin
-          next_type[1] = SRC_HALO;
-          next_luma_base[1] = halo_base;
-          next_chroma_base[1] = halo_base + 8'd4;
-        end else begin
-          next_type[1] = SRC_RESERVED;
-          next_luma_base[1] = 8'd217;
-          next_chroma_base[1] = 8'd221;
-        end
+        next_type[1] = SRC_LEFT;
+        next_luma_base[1] = {WEST_REGION, west_seq[4:0], 1'b0};
+        next_chroma_base[1] = {WEST_REGION, west_seq[4:0], 1'b1};
       end else if (prep_kind == PART_INPUT) begin
         next_type[1] = SRC_LEFT;
         next_luma_base[1] = {left_region, prep_band, 1'b0};
@@ -297,15 +314,9 @@ module alf_lb_sequencer (
     // right
     if (prep_kind != PART_REP && !(last_ctu && stripe_id == 3'd5)) begin
       if (last_ctu) begin
-        if (prep_kind == PART_INPUT) begin
-          next_type[2] = SRC_HALO;
-          next_luma_base[2] = halo_base;
-          next_chroma_base[2] = halo_base + 8'd4;
-        end else begin
-          next_type[2] = SRC_RESERVED;
-          next_luma_base[2] = 8'd224;
-          next_chroma_base[2] = 8'd228;
-        end
+        next_type[2] = SRC_HALO;
+        next_luma_base[2] = halo_base;
+        next_chroma_base[2] = halo_base + 8'd4;
       end else if (prep_kind == PART_INPUT) begin
         next_type[2] = SRC_RING;
         ring_slot = ring_add(ring_add(ring_base_slot, {1'b0, ring_bands}), {1'b0, prep_band});
@@ -345,19 +356,10 @@ module alf_lb_sequencer (
         src_chroma_base[3 * entry + int'(prep)] <= next_chroma_base[entry];
         src_chroma_mod[3 * entry + int'(prep)] <= next_chroma_mod[entry];
       end
-      if (prep == 2'd0) begin
-        left_halo_bands <= '0;
-        left_halo_reserved <= 1'b0;
-        right_halo_bands <= '0;
-        right_halo_reserved <= 1'b0;
-      end
-      if (prep_kind == PART_INPUT) begin
-        left_halo_bands <= {1'b0, prep_band} + 6'd1;
-        right_halo_bands <= {1'b0, prep_band} + 6'd1;
-      end
-      if (prep_kind == PART_LINE_ABOVE || prep_kind == PART_LINE_OWN) begin
-        left_halo_reserved <= 1'b1;
-        right_halo_reserved <= 1'b1;
+      // the newest halo band that the band reads; parts come in ring order
+      if (prep_kind != PART_REP) begin
+        left_halo_seq <= west_seq;
+        right_halo_seq <= east_seq;
       end
       left_rep <= first_ctu && stripe_id == 3'd0;
       right_rep <= last_ctu && stripe_id == 3'd5;
@@ -403,21 +405,26 @@ module alf_lb_sequencer (
     end
   end
 
-  // halo sets and reserved bands that the band reads for the last time
-  logic release_set;
-  logic release_west;
-  logic release_east;
-  logic [12:0] next_set_top;
-  logic more_rows;
+  // halo bands that no later band of the row reads: all before input band index, all of
+  // the row after its last input band except band 31, and all of it after a 33rd band
+  logic [5:0] halo_done;
+  logic west_link;
+  logic east_link;
+  logic [6:0] east_base_sum;
 
-  assign release_set = kind == KIND_INPUT && index + 5'd1 == ring_bands
-                    && ((first_ctu && stripe_id != 3'd0) || (last_ctu && stripe_id != 3'd5));
-  assign release_west = first_ctu && stripe_id != 3'd0
-                     && ((kind == KIND_INPUT && index == 5'd0 && has_deferred) || kind == KIND_DEFERRED_END);
-  assign release_east = last_ctu && stripe_id != 3'd5
-                     && ((kind == KIND_INPUT && index == 5'd0 && has_deferred) || kind == KIND_DEFERRED_END);
-  assign next_set_top = {row, 7'd0} + 13'd128;
-  assign more_rows = height > next_set_top;
+  always_comb begin
+    case (kind)
+      KIND_DEFERRED_END: halo_done = 6'd32;
+      default: halo_done = input_end ? {1'b0, ring_bands} : {1'b0, index};
+    endcase
+    east_base_sum = {1'b0, east_base_slot} + {1'b0, input_bands};
+    if (east_base_sum >= 7'(EAST_BANDS)) begin
+      east_base_sum = east_base_sum - 7'(EAST_BANDS);
+    end
+  end
+
+  assign west_link = first_ctu && stripe_id != 3'd0;
+  assign east_link = last_ctu && stripe_id != 3'd5;
 
   // band and CTU stepping
   always_ff @(posedge clk) begin
@@ -436,18 +443,13 @@ module alf_lb_sequencer (
       band_valid <= 1'b0;
       ring_tail <= '0;
       line_tail <= '0;
-      halo_pending <= 1'b1;
-      halo_open <= 1'b0;
-      halo_open_link <= 1'b0;
-      halo_open_bands <= '0;
-      halo_release_set <= 1'b0;
-      halo_release_west <= 1'b0;
-      halo_release_east <= 1'b0;
+      west_base <= '0;
+      east_base <= '0;
+      east_base_slot <= '0;
+      for (int link = 0; link < 2; link++) begin
+        halo_released[link] <= '0;
+      end
     end else begin
-      halo_open <= 1'b0;
-      halo_release_set <= 1'b0;
-      halo_release_west <= 1'b0;
-      halo_release_east <= 1'b0;
       for (int entry = 0; entry < 2; entry++) begin
         if (slot_free[entry]) begin
           taken[entry] <= 1'b0;
@@ -456,8 +458,7 @@ module alf_lb_sequencer (
 
       case (state)
         LOAD: begin
-          // a picture's first CTU waits until the halo sets of the previous picture are done
-          if (ctu_valid[slot] && !taken[slot] && (halo_pending || h_row != 6'd0 || h_col != 4'd0)) begin
+          if (ctu_valid[slot] && !taken[slot]) begin
             taken[slot] <= 1'b1;
             pic <= h_pic;
             width <= h_s;
@@ -475,12 +476,6 @@ module alf_lb_sequencer (
             kind <= (h_row != 6'd0) ? KIND_DEFERRED : KIND_INPUT;
             index <= '0;
             state <= PREPARE;
-            if (h_row == 6'd0 && h_col == 4'd0) begin
-              halo_pending <= 1'b0;
-              halo_open <= 1'b1;
-              halo_open_link <= stripe_id == 3'd0;
-              halo_open_bands <= h_ring_bands;
-            end
           end
         end
 
@@ -505,23 +500,22 @@ module alf_lb_sequencer (
         default: begin
           // every read of the band is issued: release what it read last and step on
           if (band_done) begin
-            halo_release_west <= release_west;
-            halo_release_east <= release_east;
-            if (release_set) begin
-              halo_release_set <= 1'b1;
-              if (!last_ctu && stripe_id != 3'd5) begin
-                halo_open <= 1'b1;
-                halo_open_link <= 1'b1;
-                halo_open_bands <= ring_bands;
-              end else if (more_rows) begin
-                halo_open <= 1'b1;
-                halo_open_link <= stripe_id == 3'd0;
-                halo_open_bands <= bands_of_row(height, row + 6'd1);
-              end else begin
-                halo_pending <= 1'b1;
+            if (kind != KIND_DEFERRED) begin
+              if (west_link) begin
+                halo_released[0] <= west_base + {2'b00, halo_done};
+              end
+              if (east_link) begin
+                halo_released[1] <= east_base + {2'b00, halo_done};
               end
             end
             if (last_band) begin
+              if (west_link) begin
+                west_base <= west_base + {2'b00, input_bands};
+              end
+              if (east_link) begin
+                east_base <= east_base + {2'b00, input_bands};
+                east_base_slot <= east_base_sum[5:0];
+              end
               input_base <= input_base + {2'b00, input_bands};
               ring_base <= ring_base + {3'b000, ring_bands};
               ring_base_slot <= ring_add(ring_base_slot, {1'b0, ring_bands});

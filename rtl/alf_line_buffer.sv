@@ -93,21 +93,17 @@ module alf_line_buffer (
   assign ring_used = ring_head - ring_tail;
   assign line_used = (line_head >= line_tail) ? line_head - line_tail : line_head + 5'd17 - line_tail;
 
-  // halo links
-  logic halo_open_request;
-  logic halo_open_link;
-  logic [4:0] halo_open_bands;
-  logic halo_release_set;
-  logic halo_release_west;
-  logic halo_release_east;
+  // halo rings: the west one in the left-column memory, the east one in the halo memory
+  logic [7:0] halo_released [2];
+  logic [7:0] halo_written [2];
+  logic west_write_valid;
+  logic [7:0] west_write_address;
+  logic [119:0] west_write_data;
+  logic west_write_grant;
   logic halo_write_valid;
   logic [7:0] halo_write_address;
   logic [29:0] halo_write_data;
   logic halo_write_grant;
-  logic halo_set_open;
-  logic halo_set_link;
-  logic [5:0] halo_set_written;
-  logic [1:0] halo_reserved_full;
 
   alf_lb_halo_write u_halo_write (
     .clk(clk),
@@ -116,19 +112,16 @@ module alf_line_buffer (
     .link_valid(halo_valid),
     .link_data(halo_data),
     .link_ready(halo_ready),
-    .set_open_request(halo_open_request),
-    .set_open_link(halo_open_link),
-    .set_open_bands(halo_open_bands),
-    .set_release(halo_release_set),
-    .reserved_release({halo_release_east, halo_release_west}),
-    .write_valid(halo_write_valid),
-    .write_address(halo_write_address),
-    .write_data(halo_write_data),
-    .write_grant(halo_write_grant),
-    .set_open(halo_set_open),
-    .set_link(halo_set_link),
-    .set_written(halo_set_written),
-    .reserved_full(halo_reserved_full)
+    .released(halo_released),
+    .west_write_valid(west_write_valid),
+    .west_write_address(west_write_address),
+    .west_write_data(west_write_data),
+    .west_write_grant(west_write_grant),
+    .east_write_valid(halo_write_valid),
+    .east_write_address(halo_write_address),
+    .east_write_data(halo_write_data),
+    .east_write_grant(halo_write_grant),
+    .written(halo_written)
   );
 
   // band sequencing
@@ -148,10 +141,8 @@ module alf_line_buffer (
   logic [7:0] left_seq;
   logic right_local;
   logic [7:0] right_seq;
-  logic [5:0] left_halo_bands;
-  logic left_halo_reserved;
-  logic [5:0] right_halo_bands;
-  logic right_halo_reserved;
+  logic [7:0] left_halo_seq;
+  logic [7:0] right_halo_seq;
   logic [3:0] next_ctu;
   logic [12:0] next_y;
   logic next_deferred;
@@ -190,10 +181,8 @@ module alf_line_buffer (
     .left_seq(left_seq),
     .right_local(right_local),
     .right_seq(right_seq),
-    .left_halo_bands(left_halo_bands),
-    .left_halo_reserved(left_halo_reserved),
-    .right_halo_bands(right_halo_bands),
-    .right_halo_reserved(right_halo_reserved),
+    .left_halo_seq(left_halo_seq),
+    .right_halo_seq(right_halo_seq),
     .band_ctu(next_ctu),
     .band_y(next_y),
     .band_deferred(next_deferred),
@@ -207,12 +196,7 @@ module alf_line_buffer (
     .band_last_of_ctu(next_last_of_ctu),
     .ring_tail(ring_tail),
     .line_tail(line_tail),
-    .halo_open(halo_open_request),
-    .halo_open_link(halo_open_link),
-    .halo_open_bands(halo_open_bands),
-    .halo_release_set(halo_release_set),
-    .halo_release_west(halo_release_west),
-    .halo_release_east(halo_release_east)
+    .halo_released(halo_released)
   );
 
   // macro reads
@@ -248,17 +232,12 @@ module alf_line_buffer (
     .left_seq(left_seq),
     .right_local(right_local),
     .right_seq(right_seq),
-    .left_halo_bands(left_halo_bands),
-    .left_halo_reserved(left_halo_reserved),
-    .right_halo_bands(right_halo_bands),
-    .right_halo_reserved(right_halo_reserved),
+    .left_halo_seq(left_halo_seq),
+    .right_halo_seq(right_halo_seq),
     .written_band(written_band),
     .written_luma(written_luma),
     .written_chroma(written_chroma),
-    .halo_set_open(halo_set_open),
-    .halo_set_link(halo_set_link),
-    .halo_set_written(halo_set_written),
-    .halo_reserved_full(halo_reserved_full),
+    .halo_written(halo_written),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),
@@ -314,7 +293,8 @@ module alf_line_buffer (
     .slot_free(slot_free)
   );
 
-  // macro pins, all from registers; reads win, a write waits a cycle
+  // macro pins, all from registers; reads win, a write waits a cycle. The west halo write
+  // shares the data register, so it also waits for a cycle without a CTU or line write
   logic [15:0] grant_main;
   logic [15:0] enable;
   logic [15:0] write;
@@ -331,6 +311,7 @@ module alf_line_buffer (
 
   assign write_main_grant = grant_main != 16'd0;
   assign write_left_grant = write_valid && write_left_pending && !read_enable[14];
+  assign west_write_grant = west_write_valid && !read_enable[14] && !write_main_grant && !write_left_grant;
   assign halo_write_grant = halo_write_valid && !read_enable[15];
 
   always_ff @(posedge clk) begin
@@ -342,8 +323,8 @@ module alf_line_buffer (
         enable[macro] <= read_enable[macro] || grant_main[macro];
         write[macro] <= grant_main[macro];
       end
-      enable[14] <= read_enable[14] || write_left_grant;
-      write[14] <= write_left_grant;
+      enable[14] <= read_enable[14] || write_left_grant || west_write_grant;
+      write[14] <= write_left_grant || west_write_grant;
       enable[15] <= read_enable[15] || halo_write_grant;
       write[15] <= halo_write_grant;
     end
@@ -360,11 +341,16 @@ module alf_line_buffer (
     if (!read_enable[14] && write_left_grant) begin
       address[14] <= write_left_address;
     end
+    if (!read_enable[14] && west_write_grant) begin
+      address[14] <= west_write_address;
+    end
     if (!read_enable[15] && halo_write_grant) begin
       address[15] <= halo_write_address;
     end
     if (write_main_grant || write_left_grant) begin
       write_data_q <= {8'd0, write_data};
+    end else if (west_write_grant) begin
+      write_data_q <= {8'd0, west_write_data};
     end
     if (halo_write_grant) begin
       halo_data_q <= {2'd0, halo_write_data};
