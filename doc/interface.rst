@@ -174,7 +174,7 @@ The top copies the edge columns of each input stream to the neighbours: luma col
 
 A halo beat is the copied sample beat with bit ``[44]`` set when it comes from the last band (rows 124 to 127) of a CTU whose row has a virtual boundary. Such a beat belongs to the deferred band of the next processing row. Each band gives five halo beats on each link, in stream order: luma 0, luma 1, chroma 0, luma 2, chroma 1 from the west edge of a stripe, and luma ``128S-3``, chroma ``64S-2``, luma ``128S-2``, luma ``128S-1``, chroma ``64S-1`` from its east edge.
 
-A partition takes halo column sets strictly in the order it uses them: west set of processing row ``r``, east set of row ``r``, west set of row ``r+1``. A set is admitted once the previous set has been read for the last time, and ``halo_w_ready`` or ``halo_e_ready`` stays low until then. Beats with bit 44 set go to a reserved band of their own link and are admitted whenever that band is free.
+A partition takes each link's halo beats in stream order into a ring of bands of that link: 32 bands for ``halo_w_`` and 36 for ``halo_e_``. The first beat of a band is admitted once the band one ring length older on the same link has been read for the last time, and ``halo_w_ready`` or ``halo_e_ready`` stays low until then. The partition places a band by its place in the stream and does not read bit 44.
 
 Partition output
 ~~~~~~~~~~~~~~~~

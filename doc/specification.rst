@@ -44,9 +44,9 @@ CTU luma buffer  6       pre-ALF luma of the CTU being filtered and of the next 
 CTU chroma       3       the same for Cb and Cr
 luma line buffer 3       rows 124 to 127 of the CTU row above, for the deferred band
 chroma line      2       Cb and Cr rows 62 and 63 of the CTU row above
-left columns     1       the last three luma and two chroma columns of each band of the three latest CTUs
+left columns     1       the last three luma and two chroma columns of each band of the three latest CTUs, and the west halo ring
 filter sets      2       the configuration of the current and of the next CTU, both sets each
-halo             1       the edge columns of one neighbour stripe for one processing row, and a reserved band for each link
+halo             1       the east halo ring
 ================ ======= ===================================================================================
 
 The CTU luma buffer is a ring of 34 band slots of 43 words. A word holds 12 samples, three columns of the band's four rows, and a slot holds columns 0 to 128 of one input band (the last two samples of word 42 are not used). Input bands 0 to 30 of every CTU are written into the ring in order, and band 31 (rows 124 to 127) goes to the line buffer. While band ``j`` of CTU ``c`` is filtered, input bands ``j-2`` to 30 of CTU ``c`` and 0 to ``j`` of CTU ``c+1`` are resident, 34 slots. The slot of input band ``j-2`` of CTU ``c`` is freed once the band is filtered, and input band ``j+1`` of CTU ``c+1`` is written into it while band ``j+1`` is filtered; its first columns are read only at the end of that band. The CTU chroma buffer is a ring of 34 slots of 22 words, each word three chroma columns of both rows of Cb and Cr.
@@ -54,6 +54,10 @@ The CTU luma buffer is a ring of 34 band slots of 43 words. A word holds 12 samp
 The luma line buffer is a ring of 17 slots of 43 words, one slot for the deferred band of each CTU, and the chroma line buffer a ring of 23 slots of 22 words. At most ``S + 3`` slots are resident, 13 at ``S = 10``.
 
 The left-column memory holds, for each band of the last three CTUs, one word of luma (columns 125 to 127, four rows) and one of chroma. The next CTU reads them as its columns -3 to -1 (chroma -2 and -1).
+
+Each halo link fills a ring of bands of its own, in the order of the neighbour's stream, so band 31 of a CTU row is stored like any other band. The west ring takes the fourth quarter of the left-column memory (words 192 to 255), 32 bands of one luma and one chroma word laid out as a left-column entry, so the first CTU of a row reads its west columns as the other CTUs read their left columns. The east ring holds 36 bands of seven words in the halo memory. Words 0 to 3 carry the three luma columns of one row each, and words 4 to 6 the eight chroma samples. A band is admitted once the band one ring length older on the same link has been read for the last time. Input band ``j`` of a CTU row is read for the last time by band ``j+2`` of its processing row, and band 31 by band 1 of the next processing row (or by the 33rd band).
+
+The ring lengths follow from a cycle of waits at two CTUs a stripe. Stripe ``k`` cannot start a processing row before stream ``k`` has sent its first CTU of the row, whose west edge fills stripe ``k-1``'s east ring, and stripe ``k-1`` reads that ring only in its last CTU, which in turn needs stream ``k-1`` to have sent its last CTU into stripe ``k``'s west ring. One of the two rings must therefore hold a whole CTU row and band 31 of the row above. The stripe progress model runs with a west ring of 32 bands, or with an east ring of 33, and deadlocks with 31 and 32. The west ring takes what the left-column memory leaves free. The east ring takes what the halo memory holds, and its four bands beyond the bound raise the 8K rate from 917.9 to 920.9 luma samples per 1,000 cycles in the model.
 
 Occupancy of the memories at ``S = 10``:
 
@@ -64,9 +68,9 @@ CTU luma buffer  1,462          1,536        95%
 CTU chroma       748            768          97%
 luma line buffer 731            768          95%
 chroma line      506            512          99%
-left columns     186            256          73%
+left columns     250            256          98%
 filter sets      110 each       128 each     86%
-halo             231            256          90%
+halo             252            256          98%
 ================ ============== ============ =====
 
 Partition structure
@@ -123,7 +127,7 @@ Stripe drift
 
 Stripe ``k`` needs the last three columns of its west neighbour's last CTU of a row before it filters the first CTU of that processing row, and the first three columns of its east neighbour's first CTU before it filters its own last CTU. Stripe ``k`` therefore trails stripe ``k-1`` by up to one CTU row less one CTU. Stripe 5 trails stripe 0 by up to five CTU rows. This is a fixed offset, not a loss of rate. Picture numbers tell the pictures apart on ``fs_`` (interface, section Pictures open at once).
 
-The halo memory takes the column sets of processing row ``r`` in the order west, east, then west of row ``r+1``. A set waits for the previous one to be released. The release of a west set depends only on the west neighbour's stream and the stripe's own input, and that of an east set on the east neighbour's stream and the stripe's own input, so the chain of waits ends at stripe 0, which takes no west set, and stripe 5, which takes no east set. The stripe progress model simulates the six stripes with these capacities and finds no deadlock (Verification, section Reference model).
+Each halo link has a ring of its own (section Memories), so the two links never wait for each other. A band on the west link waits only for stripe ``k`` to read the west ring of its first CTU, and a band on the east link for stripe ``k`` to read the east ring of its last CTU. At two CTUs a stripe the next row's halo bands fill the rings while the current row is still filtered, so a stripe does not stand still between rows. The stripe progress model simulates the six stripes with these capacities and finds no deadlock (Verification, section Reference model).
 
 Floorplan
 ---------

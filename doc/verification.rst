@@ -55,41 +55,45 @@ test                                     hand-worked value                      
 Stripe progress model
 ~~~~~~~~~~~~~~~~~~~~~
 
-``model/progress.py`` simulates the six input streams and the six partitions at band granularity with the capacities of the specification (section Memories). A stream sends one beat a cycle and stops on a beat that any of its destinations cannot take: its own partition (a CTU buffer or line buffer slot, a left-column entry, a filter-set slot for a CTU head) and the halo links of both neighbours, with the strict set order and one reserved band per link of the interface (section Halo links). A band of the column stream takes 139 beats of ``4/L`` cycles. It starts once its own rows, its west columns (left-column memory or west halo) and its CTU's configuration are in, and it ends no earlier than eight beats after the first columns of the next CTU (or the east halo) have arrived. Slots are freed when the last band that reads them ends, a filter-set slot 16 cycles later, and a west halo set after the first three beats of its last band. The output side never holds the partition. Every allocation waits for the release that is one capacity older, so a cyclic wait shows as a state in which no event can be computed, which the model reports as a deadlock. A watchdog also fails a run in which a partition makes no output for 5,000,000 cycles.
+``model/progress.py`` simulates the six input streams and the six partitions at band granularity with the capacities of the specification (section Memories). A stream sends one beat a cycle and stops on a beat that any of its destinations cannot take: its own partition (a CTU buffer or line buffer slot, a left-column entry, a filter-set slot for a CTU head) and the halo links of both neighbours, each of which fills a ring of bands of its own (interface, section Halo links). A band of the column stream takes 139 beats of ``4/L`` cycles. It starts once its own rows, its west columns (left-column memory or west halo) and its CTU's configuration are in, and it ends no earlier than eight beats after the first columns of the next CTU (or the east halo) have arrived. Slots and halo ring entries are freed when the last band that reads them ends, a filter-set slot 16 cycles later. The output side never holds the partition. Every allocation waits for the release that is one capacity older, so a cyclic wait shows as a state in which no event can be computed, which the model reports as a deadlock. A watchdog also fails a run in which a partition makes no output for 5,000,000 cycles.
 
-The figures below come from ``python3 -m model.progress``: two pictures of 8K (``S`` = 10, ``H`` = 4,320), with the rate measured between a quarter and three quarters of each stripe's bands. A CTU time is 17,792 cycles, the filtering of one CTU at one lane.
+The figures below come from ``python3 -m model.progress``: two pictures of 8K (``S`` = 10, ``H`` = 4,320), and two pictures of two CTUs a stripe, 64 rows high as the top bench's workload and 1,080 rows high, with the rate measured between a quarter and three quarters of each stripe's bands. A CTU time is 17,792 cycles, the filtering of one CTU at one lane.
 
 ===================================== ======== ===================== ======================== ==============
 scenario                              deadlock luma per 1,000 cycles stripe 5 behind stripe 0 last band ends
 ===================================== ======== ===================== ======================== ==============
-one lane                              none     832.2 on every stripe 44 CTUs                  14,010,942
-two lanes                             none     1,660.7               44 CTUs                  7,025,726
-stream 2 starts 20 CTU times late     none     832.2                 44 CTUs                  14,062,242
-stream 3 stalled for 2,000,000 cycles none     641.8 to 832.2        44 CTUs                  15,983,068
-two reserved bands per halo link      none     915.5                 41 CTUs                  12,764,879
+one lane                              none     920.9 on every stripe 42 CTUs                  12,729,692
+two lanes                             none     1,840.7               42 CTUs                  6,372,489
+stream 2 starts 20 CTU times late     none     916.3 to 920.9        44 CTUs                  12,800,002
+stream 3 stalled for 2,000,000 cycles none     695.4 to 920.9        46 CTUs                  14,717,246
+two CTUs a stripe, 64 rows            none     889.8 to 920.9        0 CTUs                   40,104
+two CTUs a stripe, 1,080 rows         none     920.3 to 920.9        0 CTUs                   609,359
 ===================================== ======== ===================== ======================== ==============
 
-Each stripe trails its west neighbour by at most 10 or 11 CTUs, about one CTU row. In the stalled run the stall reaches every stripe through the halo links, and it falls inside the measured part of stripe 0 only, hence its lower figure.
+At 8K each stripe trails its west neighbour by at most 10 or 11 CTUs, about one CTU row. In the stalled run the stall reaches every stripe through the halo links, and it falls inside the measured part of stripe 0 only, hence its lower figure. At two CTUs a stripe and 64 rows, stripes 2 to 5 wait between the two pictures for the west neighbour's last CTU of the new picture, which its stream can only send once a filter-set slot is free. With three filter-set slots the model gives 920.9 there.
 
-The peak occupancy is the same in every run:
+The peak occupancy in the 8K runs:
 
-================ =========================== ========== =====
-memory           slots used                  words used words
-================ =========================== ========== =====
-CTU luma buffer  34 of 34                    1,462      1,536
-CTU chroma       34 of 34                    748        768
-luma line buffer 12 of 17                    516        768
-chroma line      12 of 23                    264        512
-left columns     3 of 3                      186        256
-filter sets      2 of 2                      220        256
-halo             one set and one band a link 231        256
-================ =========================== ========== =====
+================ ================ ========== =====
+memory           slots used       words used words
+================ ================ ========== =====
+CTU luma buffer  34 of 34         1,462      1,536
+CTU chroma       34 of 34         748        768
+luma line buffer 12 of 17         516        768
+chroma line      12 of 23         264        512
+left columns     3 of 3           186        192
+filter sets      2 of 2           220        256
+west halo ring   32 of 32         64         64
+east halo ring   33 of 36         231        252
+================ ================ ========== =====
 
-The one-lane rate is 10% below the peak of 921 because of the single reserved band per halo link. Stream ``k`` cannot pass band 31 of its first CTU of row ``r`` until stripe ``k-1`` has read the previous reserved band, in its last CTU of processing row ``r``, while stripe ``k-1`` cannot run more than one CTU row ahead of stripe ``k``. This costs about one CTU time in every processing row. A second reserved band per link removes the wait (915.5) and fits in the halo memory (245 of 256 words).
+The west ring is full only in the late and stalled runs (25 bands otherwise). At two CTUs a stripe and 1,080 rows the east ring reaches its 36 bands.
 
-The CTU buffers, the left-column memory and the filter-set memory have the least capacity that runs: with one picture at one lane the model deadlocks with 33 ring slots, two left-column entries or one filter-set slot. The line buffers run with 12 slots and deadlock with 11.
+Before the rings, the halo memory held one set of 31 bands at a time, in the order west set of a row, east set, west set of the next row, and a reserved band per link for band 31. The model then gave 832.2 at 8K with one reserved band, 915.5 with two, and 572.7 at two CTUs a stripe and 64 rows with either. A stream could not send its first CTU of a row until its west neighbour had released the east set of the previous row in its last CTU, so every stripe stood still for about one CTU time in each processing row, which at two CTUs a stripe is half the row.
 
-``python3 -m pytest model/test_progress.py`` (about 25 seconds) runs the scenarios and asserts that none deadlocks, that every stripe reaches 737.3 luma samples per 1,000 cycles at one lane and twice that at two lanes, and that no peak exceeds its capacity. It also asserts that a ring of 33 slots is reported as a deadlock and that a stall of 6,000,000 cycles trips the watchdog. Each of these checks was seen to fail once on a deliberately wrong copy of the model: five cycles a beat, a free slot granted one allocation early, the deadlock report and the watchdog switched off.
+The CTU buffers, the left-column memory and the filter-set memory have the least capacity that runs: with one picture at one lane the model deadlocks with 33 ring slots, two left-column entries or one filter-set slot. The line buffers run with 12 slots and deadlock with 11. The halo rings need a west ring of 32 bands or an east ring of 33: at two CTUs a stripe and 1,080 rows the model deadlocks with rings of 31 and 32 bands (specification, section Memories).
+
+``python3 -m pytest model/test_progress.py`` (about 20 seconds) runs the scenarios and asserts that none deadlocks, that every stripe reaches 737.3 luma samples per 1,000 cycles at one lane and twice that at two lanes, and that no peak exceeds its capacity. It also asserts that a ring of 33 slots and halo rings of 31 and 32 bands are reported as deadlocks and that a stall of 6,000,000 cycles trips the watchdog. Each of these checks was seen to fail once on a deliberately wrong copy of the model: five cycles a beat, a free slot granted one allocation early, the deadlock report and the watchdog switched off. The halo ring check failed on a copy that granted a west ring entry one allocation early, and the two-CTU rate check on the model with halo sets, which gives 572.7.
 
 Test cases
 ----------

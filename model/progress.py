@@ -20,6 +20,8 @@ CAPACITY = {
     "chroma_line": 23,
     "left_columns": 3,
     "filter_sets": 2,
+    "halo_west": 32,
+    "halo_east": 36,
 }
 WORDS_PER_SLOT = {
     "luma_ring": 43,
@@ -28,6 +30,8 @@ WORDS_PER_SLOT = {
     "chroma_line": 22,
     "left_columns": 62,
     "filter_sets": 110,
+    "halo_west": 2,
+    "halo_east": 7,
 }
 WORDS = {
     "luma_ring": 1536,
@@ -36,6 +40,8 @@ WORDS = {
     "chroma_line": 512,
     "left_columns": 256,
     "filter_sets": 256,
+    "halo_west": 64,
+    "halo_east": 256,
 }
 SLOT_FREE_DELAY = 16
 
@@ -45,8 +51,7 @@ WEST_EDGE_BEATS = 6
 EAST_EDGE_BEATS = 5
 NEXT_CTU_BEATS = 12
 
-# column beats of a band: columns -3 to -1 first, columns 128 to 135 last
-WEST_COLUMN_BEATS = 3
+# column beats of a band after the last column of the CTU: columns 128 to 135
 EAST_COLUMN_BEATS = 8
 
 
@@ -60,7 +65,6 @@ class Scenario:
     start_delay: dict = field(default_factory=dict)
     # stream: (index of the CTU in the stream, cycles) stalls the stream ahead of that CTU's head
     stalls: dict = field(default_factory=dict)
-    reserved_bands: int = 1
     capacities: dict = field(default_factory=dict)
     watchdog: int = 5_000_000
 
@@ -179,10 +183,11 @@ class Model:
                             line_keys.append((picture, row, column))
                         else:
                             ring_keys.append((picture, row, column, band))
+        halo_keys = [(picture, row, band) for picture in range(self.scenario.pictures) for row in range(self.rows)
+                     for band in range(bands_in_row(self.height, row))]
         capacity = dict(CAPACITY, **self.scenario.capacities)
         self.resources = []
-        self.halo_sets = []
-        self.halo_reserved = []
+        self.halo_rings = []
         for stripe in range(STRIPES):
             resources = {
                 "luma_ring": Sequence(ring_keys, capacity["luma_ring"]),
@@ -194,29 +199,17 @@ class Model:
             }
             self.resources.append(resources)
 
-            # one set at a time: west set of row r, east set of row r, west set of row r + 1
-            keys = []
-            for picture in range(self.scenario.pictures):
-                for row in range(self.rows):
-                    if stripe > 0:
-                        keys.append(("west", picture, row))
-                    if stripe < STRIPES - 1:
-                        keys.append(("east", picture, row))
-            self.halo_sets.append(Sequence(keys, 1))
-            vb_rows = [(picture, row) for picture in range(self.scenario.pictures)
-                       for row in range(self.rows) if has_vb(self.height, row)]
-            self.halo_reserved.append({
-                "west": Sequence(vb_rows, self.scenario.reserved_bands) if stripe > 0 else None,
-                "east": Sequence(vb_rows, self.scenario.reserved_bands) if stripe < STRIPES - 1 else None,
+            # a ring of bands for each link, filled in stream order
+            self.halo_rings.append({
+                "west": Sequence(halo_keys, capacity["halo_west"]) if stripe > 0 else None,
+                "east": Sequence(halo_keys, capacity["halo_east"]) if stripe < STRIPES - 1 else None,
             })
 
     # input streams
 
     def halo_target(self, stripe, link, picture, row, band):
-        # the halo set or reserved band that the edge beats of this band go to
-        if has_vb(self.height, row) and band == VB_BAND:
-            return self.halo_reserved[stripe][link], (picture, row)
-        return self.halo_sets[stripe], (link, picture, row)
+        # the ring entry that the edge beats of this band go to
+        return self.halo_rings[stripe][link], (picture, row, band)
 
     def admit(self, target, time):
         sequence, key = target
@@ -357,17 +350,21 @@ class Model:
                 resources["left_columns"].release((picture, row, column - 1), end)
             resources["filter_sets"].release((picture, row, column), end + SLOT_FREE_DELAY)
 
-        # halo sets, released when their columns have been read for the last time
-        if band == last and column == 0 and stripe > 0:
-            self.halo_sets[stripe].release(("west", picture, row), start + WEST_COLUMN_BEATS * self.beat_cycles)
-        if band == last and column == self.ctus - 1 and stripe < STRIPES - 1:
-            self.halo_sets[stripe].release(("east", picture, row), end)
-        if band == 1 and row >= 1 and has_vb(self.height, row - 1):
-            if column == 0 and stripe > 0:
-                self.halo_reserved[stripe]["west"].release(
-                    (picture, row - 1), start + WEST_COLUMN_BEATS * self.beat_cycles)
-            if column == self.ctus - 1 and stripe < STRIPES - 1:
-                self.halo_reserved[stripe]["east"].release((picture, row - 1), end)
+        # halo bands whose last reader this band is; the partition releases them when the
+        # band ends, though it reads the west columns at its start
+        links = []
+        if column == 0 and stripe > 0:
+            links.append(self.halo_rings[stripe]["west"])
+        if column == self.ctus - 1 and stripe < STRIPES - 1:
+            links.append(self.halo_rings[stripe]["east"])
+        done = []
+        if band >= 2:
+            done = [(picture, row, band - 2)] + ([(picture, row, band - 1)] if band == last else [])
+        if band == 1 and row >= 1:
+            done.append((picture, row - 1, VB_BAND))
+        for ring in links:
+            for key in done:
+                ring.release(key, end)
 
     # run
 
@@ -422,19 +419,17 @@ class Model:
                 drift_first[stripe] = max(drift_first[stripe], bisect.bisect_right(completions[0], time) - n - 1)
 
         peaks = {}
-        for name in CAPACITY:
+        for name in self.resources[0]:
             peaks[name] = max(self.resources[stripe][name].peak() for stripe in range(STRIPES))
-        halo_sets = max(self.halo_sets[stripe].peak() for stripe in range(STRIPES))
-        reserved = max((link.peak() for stripe in range(STRIPES) for link in self.halo_reserved[stripe].values()
-                        if link), default=0)
+        for link in ("west", "east"):
+            peaks[f"halo_{link}"] = max(self.halo_rings[stripe][link].peak() for stripe in range(STRIPES)
+                                        if self.halo_rings[stripe][link])
         finish = max(end for stripe in range(STRIPES) for _, end in self.band_out[stripe].values())
         return {
             "rates": rates,
             "drift_west": drift_west,
             "drift_first": drift_first,
             "peaks": peaks,
-            "halo_sets": halo_sets,
-            "halo_reserved": reserved,
             "finish": finish,
         }
 
@@ -446,7 +441,8 @@ def scenarios():
         Scenario("8k_two_lanes", lanes=2),
         Scenario("8k_stream2_late", start_delay={2: 20 * ctu_cycles}),
         Scenario("8k_stream3_stalled", stalls={3: (150, 2_000_000)}),
-        Scenario("8k_two_reserved_bands", reserved_bands=2),
+        Scenario("two_ctus", ctus_per_stripe=2, height=64),
+        Scenario("two_ctus_tall", ctus_per_stripe=2, height=1080),
     ]
 
 
@@ -458,7 +454,6 @@ def report(name, result, lanes):
     for name_, peak in result["peaks"].items():
         lines.append(f"  peak {name_}: {peak} of {CAPACITY[name_]} slots, "
                      f"{peak * WORDS_PER_SLOT[name_]} of {WORDS[name_]} words")
-    lines.append(f"  peak halo: {result['halo_sets']} set and {result['halo_reserved']} reserved band per link")
     lines.append(f"  last band ends at cycle {result['finish']}")
     return "\n".join(lines)
 

@@ -11,11 +11,9 @@ def run(name):
     return scenario, Model(scenario).run()
 
 
-def check_occupancy(result, reserved_bands=1):
+def check_occupancy(result):
     for name, peak in result["peaks"].items():
         assert peak <= CAPACITY[name], name
-    assert result["halo_sets"] <= 1
-    assert result["halo_reserved"] <= reserved_bands
 
 
 def test_8k_one_lane():
@@ -43,14 +41,23 @@ def test_stream_3_stalled():
     check_occupancy(result)
 
 
-def test_two_reserved_bands():
-    _, result = run("8k_two_reserved_bands")
-    assert min(result["rates"]) >= REQUIRED_RATE
-    check_occupancy(result, reserved_bands=2)
+def test_two_ctus():
+    for name in ("two_ctus", "two_ctus_tall"):
+        _, result = run(name)
+        assert min(result["rates"]) >= REQUIRED_RATE, name
+        check_occupancy(result)
 
 
 def test_short_ring_deadlocks():
     scenario = Scenario("short_ring", pictures=1, capacities={"luma_ring": 33, "chroma_ring": 33})
+    with pytest.raises(Deadlock):
+        Model(scenario).run()
+
+
+def test_short_halo_rings_deadlock():
+    # rings of 31 and 32 bands are one band short at two CTUs a stripe
+    scenario = Scenario("short_halo", ctus_per_stripe=2, height=1080, pictures=1,
+                        capacities={"halo_west": 31, "halo_east": 32})
     with pytest.raises(Deadlock):
         Model(scenario).run()
 
