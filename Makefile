@@ -88,7 +88,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) constraints/$(LEVEL).sdc \
-		flow/cts_detach.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl,"$(LAYOUT_FLOW_ARGS)")
+		flow/cts_detach.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl flow/memory_hold_margin.tcl,"$(LAYOUT_FLOW_ARGS)")
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-4_1_cts do-4_cts
@@ -108,7 +108,8 @@ report-cts: $(STAMPS)/cts.done
 # shows no overflow and timing close to met
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
-	$(call inputs,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) flow/global_route_layers.tcl)
+	$(call inputs,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) flow/pre_global_route.tcl \
+		flow/post_global_route.tcl flow/memory_hold_margin.tcl)
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-5_1_grt

@@ -93,10 +93,6 @@ set aim [expr {$register_arrival - $lead}]
 utl::info FLW 911 "cts: registers at [format %.1f $register_arrival] ps, memory clock pins aimed at [format %.1f $aim] ps"
 set taps [tree_taps $tree]
 
-# the branch wires run up to 90 um to pins at the far end of the pair
-# channels; three times the width cuts their resistance and the pin slew
-create_ndr -name macro_clock -width {M2:M6 *3} -spacing {M2:M6 *2}
-
 # a branch is a feeder at its tap, which keeps the long wire off the tree
 # net, and an end buffer at the row nearest the pin
 proc hang_branch {name tap index x y} {
@@ -107,13 +103,11 @@ proc hang_branch {name tap index x y} {
     -location [list [expr {$x / $::macro_unit}] [expr {$y / $::macro_unit}]] \
     -buffer_name macro_clock_end_$index -net_name macro_clock_end_$index
   set end [[[$term getNet] getFirstOutput] getInst]
-  assign_ndr -ndr macro_clock -net [[$term getNet] getName]
   set end_input [$end findITerm A]
   insert_buffer -buffer_cell $::macro_feeder_master -load_pins [list [$end getName]/A] \
     -location [list [expr {[lindex $tap 2] / $::macro_unit}] [expr {[lindex $tap 3] / $::macro_unit}]] \
     -buffer_name macro_clock_feed_$index -net_name macro_clock_feed_$index
   set feeder [[[$end_input getNet] getFirstOutput] getInst]
-  assign_ndr -ndr macro_clock -net [[$end_input getNet] getName]
   if {[[$end getMaster] getName] ne $::macro_end_master || [[$feeder getMaster] getName] ne $::macro_feeder_master} {
     error "cts: the branch of $name lacks its buffers"
   }

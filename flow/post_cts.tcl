@@ -33,7 +33,10 @@ read_sdc $::env(STRIPE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] memory_hold_margin.tcl]
+memory_hold_margin 1
 repair_timing_helper
+memory_hold_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -36,14 +36,37 @@ load_ff = 4
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+
+# inputs that the partition never reads (interface, sections Input stream and
+# Partition ports)
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses the top's reset synchronizers; the partition has none, and its clock gates take scan_en"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_data[40]", "pix_data[41]", "pix_data[42]", "pix_data[43]", "pix_data[44]", "pix_data[45]", "pix_data[46]", "pix_data[47]"]
+reason = "the beat type, chroma flag and reserved field of a sample beat; the partition reads the samples in [39:0] and tells luma from chroma by the beat's place in the stream"
+
+[[allow]]
+what = "unread_input"
+names = ["halo_w_data[40]", "halo_w_data[41]", "halo_w_data[42]", "halo_w_data[43]", "halo_w_data[45]", "halo_w_data[46]", "halo_w_data[47]", "halo_e_data[40]", "halo_e_data[41]", "halo_e_data[42]", "halo_e_data[43]", "halo_e_data[45]", "halo_e_data[46]", "halo_e_data[47]"]
+reason = "the beat type, chroma flag and reserved field of a halo beat; halo beats are placed by their order on the link"
 
 # scan flops, chains and the scan_en tree come with the layout
 [[inserted]]

@@ -6,3 +6,6 @@ set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.15
+
+source [file join [file dirname [info script]] memory_hold_margin.tcl]
+memory_hold_margin 1
