@@ -202,6 +202,7 @@ $(HANDOFF)/$(LEVEL)_%.lib: $(STAMPS)/views.done
 SCAN_MODELS := $(foreach memory,$(MEMORIES),tb/models/$(memory).sv)
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 check-scan: $(STAMPS)/final.done
 	rm -rf $(BUILD)/scan && mkdir -p $(BUILD)/scan
@@ -227,7 +228,7 @@ check-figures:
 signoff: handoff
 	mkdir -p $(BUILD)/reports
 	status=0; \
-	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(BUILD)/reports/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/reports/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(BUILD)/reports/signoff.log || status=1; \
 	for check in check-scan check-slvt check-layout check-figures; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
