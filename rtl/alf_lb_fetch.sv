@@ -26,7 +26,7 @@ module alf_lb_fetch (
   input  logic [7:0] written_band,
   input  logic [5:0] written_luma,
   input  logic [4:0] written_chroma,
-  input  logic [7:0] halo_written [2],
+  input  logic [1:0][7:0] halo_written,
 
   // macro reads: 0-5 CTU luma, 6-8 CTU chroma, 9-11 line luma, 12-13 line chroma, 14 left columns and
   // west halo, 15 east halo

@@ -9,7 +9,7 @@ module alf_lb_halo_write (
   output logic [1:0] link_ready,
 
   // bands of each ring read for the last time, counted from reset
-  input  logic [7:0] released [2],
+  input  logic [1:0][7:0] released,
 
   // west ring in the left-column memory, a luma and a chroma word a band
   output logic west_write_valid,
@@ -24,7 +24,7 @@ module alf_lb_halo_write (
   input  logic east_write_grant,
 
   // bands of each ring complete in memory, counted from reset
-  output logic [7:0] written [2]
+  output logic [1:0][7:0] written
 );
 
   localparam int WEST_BANDS = 32;

@@ -49,7 +49,7 @@ module alf_lb_sequencer (
   output logic [4:0] line_tail,
 
   // halo bands read for the last time, counted per ring (0 west, 1 east)
-  output logic [7:0] halo_released [2]
+  output logic [1:0][7:0] halo_released
 );
 
   localparam logic [2:0] SRC_REP = 3'd0;

@@ -94,8 +94,8 @@ module alf_line_buffer (
   assign line_used = (line_head >= line_tail) ? line_head - line_tail : line_head + 5'd17 - line_tail;
 
   // halo rings: the west one in the left-column memory, the east one in the halo memory
-  logic [7:0] halo_released [2];
-  logic [7:0] halo_written [2];
+  logic [1:0][7:0] halo_released;
+  logic [1:0][7:0] halo_written;
   logic west_write_valid;
   logic [7:0] west_write_address;
   logic [119:0] west_write_data;
@@ -477,6 +477,63 @@ module alf_line_buffer (
     .write_data(write_data_q),
     .read_data(read_data[14])
   );
+`ifndef SYNTHESIS
+  // every read of a halo ring must hit a band that is complete and not yet released;
+  // checks start once rst_n has been low at an edge and then high again
+  bit reset_seen = 1'b0;
+  logic checking;
+  logic [7:0] east_released_last;
+  logic [5:0] east_released_slot;
+  logic [5:0] east_oldest;
+  logic [7:0] west_live;
+  logic [7:0] east_live;
+  logic [4:0] west_offset;
+  logic [5:0] east_read_slot;
+  logic [5:0] east_offset;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && rst_n === 1'b1;
+  assign west_live = halo_written[0] - halo_released[0];
+  assign east_live = halo_written[1] - halo_released[1];
+  assign west_offset = read_address[14][5:1] - halo_released[0][4:0];
+  assign east_read_slot = 6'(read_address[15] / 8'd7);
+  assign east_offset = (east_read_slot >= east_oldest) ? east_read_slot - east_oldest
+                                                       : east_read_slot + 6'd36 - east_oldest;
+
+  // slot of the oldest east band in the ring, which the design itself does not need
+  assign east_oldest = 6'((32'(east_released_slot) + 32'(8'(halo_released[1] - east_released_last))) % 36);
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      east_released_last <= '0;
+      east_released_slot <= '0;
+    end else begin
+      east_released_last <= halo_released[1];
+      east_released_slot <= east_oldest;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking) begin
+      assert (west_live <= 8'd32 && east_live <= 8'd36)
+        else $error("halo rings hold %0d west and %0d east bands", west_live, east_live);
+      if (read_enable[14] && read_address[14][7:6] == 2'b11) begin
+        assert ({3'd0, west_offset} < west_live)
+          else $error("west halo ring read at slot %0d outside its %0d live bands", read_address[14][5:1], west_live);
+      end
+      if (read_enable[15]) begin
+        assert ({2'd0, east_offset} < east_live)
+          else $error("east halo ring read at slot %0d outside its %0d live bands", east_read_slot, east_live);
+      end
+    end
+  end
+`endif
+
   alf_sram_256x32 u_halo (
     .clk(clk),
     .enable(enable[15]),

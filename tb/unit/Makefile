@@ -65,15 +65,20 @@ $(BUILD)/lanes_%.done: $(BUILD)/lanes_%/sim $(BUILD)/cases.done
 	! grep -v ' PASS $$' $(BUILD)/lanes_$*/summary.txt
 	touch $@
 
-# each fault must stop the run with the partition's assertion
+# each fault must stop the run with its own assertion, from a clean and from a late reset
+FAULTS := occupancy:s1_h136:CTU~buffers~hold hold:s1_h136:samples~left~after~out_hold \
+          halo:s1_h136:east~halo~ring~read halo:s5_h136:west~halo~ring~read overrun:s1_h136:halo~rings~hold
+
 faults: $(BUILD)/lanes_1/sim $(BUILD)/cases.done
-	for fault in occupancy hold; do \
-	  count=$$(wc -l < $(BUILD)/cases/s1_h136/columns.hex); \
+	for entry in $(FAULTS); do \
+	  IFS=: read fault name message <<< "$$entry"; \
+	  count=$$(wc -l < $(BUILD)/cases/$$name/columns.hex); \
 	  for start in plain late; do \
 	    extra=; if [ $$start = late ]; then extra="$(LATE)"; fi; \
-	    $(BUILD)/lanes_1/sim +case=$(BUILD)/cases/s1_h136 +expected=$(BUILD)/cases/s1_h136/columns.hex \
-	      +columns=$$count +fault=$$fault $$extra > $(BUILD)/fault_$${fault}_$$start.log 2>&1 || true; \
-	    grep 'Assertion failed' $(BUILD)/fault_$${fault}_$$start.log; \
+	    log=$(BUILD)/fault_$${fault}_$${name}_$$start.log; \
+	    $(BUILD)/lanes_1/sim +case=$(BUILD)/cases/$$name +expected=$(BUILD)/cases/$$name/columns.hex \
+	      +columns=$$count +fault=$$fault $$extra > $$log 2>&1 || true; \
+	    grep "Assertion failed.*$${message//\~/ }" $$log; \
 	  done; \
 	done
 	count=$$(wc -l < $(BUILD)/cases/s1_h136/columns.hex); \

@@ -269,8 +269,28 @@ module alf_lb_column_tb;
   end
 
   // faults that the partition's own assertions must catch
+  logic [1:0][7:0] halo_all_released;
+
+  // from the start, while the halo links still run ahead of the reads
+  initial begin
+    wait (armed && rst_n);
+    if (fault == "overrun") begin
+      $display("fault: the halo rings admit bands without room");
+      force dut.u_line_buffer.u_halo_write.room = 2'b11;
+      repeat (3000) @(posedge clk);
+      release dut.u_line_buffer.u_halo_write.room;
+    end
+  end
+
   initial begin
     wait (armed && rst_n && seen == column_count / 2);
+    if (fault == "halo") begin
+      $display("fault: every halo band written so far counted as released");
+      halo_all_released = dut.u_line_buffer.halo_written;
+      force dut.u_line_buffer.halo_released = halo_all_released;
+      repeat (3000) @(posedge clk);
+      release dut.u_line_buffer.halo_released;
+    end
     if (fault == "occupancy") begin
       $display("fault: 35 CTU buffer band slots in use");
       force dut.u_line_buffer.ring_used = 8'd35;
