@@ -63,7 +63,7 @@ First review
    * - R10
      - Both neighbours' edge columns for a CTU row are 12,800 bits against 8,192 in the halo memory.
      - medium
-     - The halo memory holds one neighbour's set at a time, admitted strictly in the order of use (see S1).
+     - Each halo link has a ring of bands of its own: the west ring of 32 bands in the free quarter of the left-column memory, the east ring of 36 bands in the halo memory (see S1 and D9).
      - the stripe progress model; partition bench run ``halo_wait``; top bench run ``stream_stall``
    * - R11
      - The lane count changed the ``out_`` width while the plan said it changed no interface.
@@ -116,7 +116,7 @@ Second review
    * - S1
      - At 8K start-up with stream 2 twenty CTU times late, stripe 1's halo memory took stripe 0's columns of the next row while it still waited for stripe 2's, and no set could be released. West rows 124 to 127 kept for the deferred band blocked the east link again.
      - high
-     - Sets are admitted strictly in the order of use (west row r, east row r, west row r+1), each after the previous one is released. The rows kept for the deferred band go to a reserved band of their own link and are not part of the test.
+     - Each link fills a ring of its own in stream order, so no set waits for the other link's, and band 31 of a row is stored like any other band. A band waits only for the band one ring length older on the same link to be read. The ring lengths follow from the cycle of waits at two CTUs a stripe: one ring must hold a whole CTU row and band 31 of the row above (the model deadlocks one band shorter).
      - the stripe progress model's late-start scenario; partition bench run ``halo_wait``; top bench run ``stream_stall``
    * - S2
      - With the window defined as the union of the classification region and the diamond, all 16 samples of a block complete in one cycle and one lane needs 16 cycles to send them: the last left 22 cycles after.
@@ -187,7 +187,7 @@ Found while specifying
      - The partition outline grows at RTL freeze to keep 54% utilization, and the die follows. The buffers are sized by the hold path (R per stripe), not reduced.
      - the synthesis and placement records in runs/
    * - D9
-     - With one reserved halo band per link each stripe waits about one CTU time per processing row; at two CTUs a stripe the top's sustained rate fell to 550 luma samples per 1,000 cycles.
+     - With the sets of both links admitted in turn through one store, each stripe waited about one CTU time per processing row; at two CTUs a stripe the top's sustained rate fell to 550 luma samples per 1,000 cycles.
      - medium
-     - Two reserved bands per link, which the halo memory holds (245 of 256 words).
+     - A ring for each link (see S1), which the left-column and halo memories hold; the top's workload rate rose to 856.
      - top bench run ``workload``; the stripe progress model

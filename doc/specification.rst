@@ -21,7 +21,7 @@ processing row     luma rows
 
 The first four rows of processing row ``r >= 1`` are the deferred rows of CTU row ``r-1``. They are filtered with the filter set of the CTB that holds them, which the configuration of CTU ``(r, c)`` carries as its set above.
 
-Where the last CTU row is 128 rows high (``hL = 128``), its rows 124 to 127 lie below a virtual boundary with no CTU row after them. They are filtered as a 33rd band of each CTU of the last processing row, right after its band 31, with the CTU's own set, the virtual boundary above and the picture edge below. Its columns come from the line buffer and, at the stripe edges, from the reserved halo bands.
+Where the last CTU row is 128 rows high (``hL = 128``), its rows 124 to 127 lie below a virtual boundary with no CTU row after them. They are filtered as a 33rd band of each CTU of the last processing row, right after its band 31, with the CTU's own set, the virtual boundary above and the picture edge below. Its columns come from the line buffer and, at the stripe edges, from the halo rings.
 
 Each processing row is filtered CTU by CTU from the west, and each CTU in bands of four luma rows (two chroma rows) from the top. Band 0 of processing row ``r >= 1`` is the deferred band. The partition reads one column of a band at a time, 10 luma rows high (band rows -3 to +6) and 6 chroma rows high (band rows -2 to +3), from the CTU buffer, the line buffer, the left-column memory and the halo memory. The columns of a band run from ``-3`` to ``135`` relative to the CTU's first column, 139 columns for 128 that are filtered, so that the classification and the delayed filter window both see every column they need. Columns that no filter reads carry the nearest valid sample.
 
