@@ -71,6 +71,12 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 set controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 0 $controls
 set_input_delay {*}$core_outside -min 0 $controls
+if {$alf_mode eq "flow"} {
+  # the flow leaves scan_en free so that shift paths get hold repair; it is
+  # timed from core_clk, and its paths into the fab_clk flops are asynchronous
+  # and settle before a shift at 10 ns, which sign-off's modes hold by case analysis
+  set_false_path -from [get_ports scan_en] -to [get_clocks fab_clk]
+}
 
 # resets: core_rst_n and fab_rst_n are asynchronous inputs; each must reach its
 # synchronizer (and, in test mode, the logic behind it) within one core_clk

@@ -41,7 +41,8 @@ export CORE_AREA = 0 0 $(TOP_DIE_SIZE)
 export TOP_PLAN = $(TOP_BUILD)/floorplan/plan.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 export MAKE_TRACKS = $(TOP_BUILD)/floorplan/tracks.tcl
-export POST_FLOORPLAN_TCL = $(TOP_BUILD)/floorplan/spine.tcl
+export TOP_SPINE_TCL = $(TOP_BUILD)/floorplan/spine.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
 export MACRO_ROWS_HALO_X = 3.0
@@ -60,7 +61,24 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
+
+# clock trees from the clock pins, then the port budgets against the built
+# trees and setup and hold repaired with propagated clocks
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC ?= $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing, with antenna repair after global and detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# the GDS takes the partition's own layout
+export TOP_STRIPE_GDS ?= $(TOP_BUILD)/stripe/alf_stripe.gds
+export ADDITIONAL_GDS = $(TOP_STRIPE_GDS)
 
 # run
 export NUM_CORES = 4

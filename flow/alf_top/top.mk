@@ -4,6 +4,7 @@
 ifndef LAYOUT_EXE
 include tools/tools.mk
 endif
+include tools/top_layout.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_DIR := flow/alf_top
@@ -14,19 +15,23 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/alf_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_IMAGE := doc/images/alf_top_placed.png
 
-# constraints, and the partition's views: the stand-in ones from its ports and
-# budget (TOP_VIEWS_FROM = stand-in), ones written from its placed database
-# (placed), or any others given by name
+# constraints, and the partition's views: the routed partition's own views
+# from its hand-off (TOP_VIEWS_FROM = routed), stand-in ones from its ports and
+# budget (stand-in), ones written from its placed database (placed), or any
+# others given by name
 TOP_SDC ?= constraints/alf_top.sdc
-TOP_VIEWS_FROM ?= stand-in
+TOP_VIEWS_FROM ?= routed
+TOP_STRIPE_HANDOFF ?= build/handoff/alf_stripe
 TOP_STRIPE_DB ?= build/flow/alf_stripe/orfs/results/asap7/alf_stripe/base/3_place.odb
-TOP_VIEW_DIR := $(TOP_BUILD)/$(if $(filter placed,$(TOP_VIEWS_FROM)),views_placed,views)
+TOP_VIEW_DIR := $(TOP_BUILD)/$(if $(filter placed,$(TOP_VIEWS_FROM)),views_placed,$(if $(filter routed,$(TOP_VIEWS_FROM)),stripe,views))
 TOP_STRIPE_LEF ?= $(TOP_VIEW_DIR)/alf_stripe.lef
 TOP_STRIPE_SLOW_LIB ?= $(TOP_VIEW_DIR)/alf_stripe_slow.lib
 TOP_STRIPE_FAST_LIB ?= $(TOP_VIEW_DIR)/alf_stripe_fast.lib
+TOP_STRIPE_GDS ?= $(TOP_BUILD)/stripe/alf_stripe.gds
 TOP_VIEWS := $(TOP_STRIPE_LEF) $(TOP_STRIPE_SLOW_LIB) $(TOP_STRIPE_FAST_LIB)
 TOP_VIEW_STAMP := $(if $(filter $(TOP_BUILD)/views/%,$(TOP_VIEWS)),$(TOP_STAMPS)/views.done) \
-	$(if $(filter $(TOP_BUILD)/views_placed/%,$(TOP_VIEWS)),$(TOP_STAMPS)/placed_views.done)
+	$(if $(filter $(TOP_BUILD)/views_placed/%,$(TOP_VIEWS)),$(TOP_STAMPS)/placed_views.done) \
+	$(if $(filter $(TOP_BUILD)/stripe/%,$(TOP_VIEWS)),$(TOP_STAMPS)/routed_views.done)
 
 TOP_THREADS := 4
 TOP_STRIPE_MEMORIES := fakeram_256x128 fakeram7_128x64 fakeram7_256x32
@@ -40,9 +45,11 @@ TOP_RTL = $(shell python3 $(TOP_DIR)/rtl_files.py $(TOP_RTL_DIR))
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_DIR)/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SDC_FILE=$(CURDIR)/$(TOP_SDC) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) TOP_STRIPE_LEF=$(abspath $(TOP_STRIPE_LEF)) \
-	TOP_STRIPE_SLOW_LIB=$(abspath $(TOP_STRIPE_SLOW_LIB)) TOP_STRIPE_FAST_LIB=$(abspath $(TOP_STRIPE_FAST_LIB))
+	TOP_STRIPE_SLOW_LIB=$(abspath $(TOP_STRIPE_SLOW_LIB)) TOP_STRIPE_FAST_LIB=$(abspath $(TOP_STRIPE_FAST_LIB)) \
+	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
 
-.PHONY: top-views top-placed-views top-synth top-floorplan top-place top-report top-image top-check top-clean TOP_FORCE
+.PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+	top-check-slvt top-check-routed top-scan top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
@@ -60,6 +67,18 @@ define top_defs
 			$(call layout_script,$(TOP_DIR)/write_def.tcl) > $(TOP_BUILD)/logs/def_$$stage.log 2>&1 || exit 1; \
 	done
 endef
+
+# the routed partition's views, netlist, parasitics and GDS, copied from its
+# hand-off so that a new hand-off during a run changes nothing under it
+TOP_STRIPE_FILES := alf_stripe.lef alf_stripe_slow.lib alf_stripe_fast.lib alf_stripe_typical.lib alf_stripe.gds \
+	alf_stripe.v alf_stripe.spef
+top-routed-views: $(TOP_STAMPS)/routed_views.done
+$(TOP_STAMPS)/routed_views.inputs: TOP_FORCE
+	$(call top_inputs,$(addprefix $(TOP_STRIPE_HANDOFF)/,$(TOP_STRIPE_FILES)))
+$(TOP_STAMPS)/routed_views.done: $(TOP_STAMPS)/routed_views.inputs
+	rm -rf $(TOP_BUILD)/stripe && mkdir -p $(TOP_BUILD)/stripe
+	cp $(addprefix $(TOP_STRIPE_HANDOFF)/,$(TOP_STRIPE_FILES)) $(TOP_BUILD)/stripe/
+	touch $@
 
 # stand-in partition views from the partition's ports and budget
 top-views: $(TOP_STAMPS)/views.done
@@ -111,7 +130,8 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done TOP_FORCE
 	$(call top_inputs,$(TOP_BUILD)/synth/netlist.v $(TOP_SDC) $(TOP_VIEWS) $(TOP_PLATFORM)/config.mk \
-		$(addprefix $(TOP_DIR)/,config.mk floorplan.py pdn.tcl reserve.tcl reserved_check.tcl layer_rc.tcl dont_use.tcl write_def.tcl))
+		$(addprefix $(TOP_DIR)/,config.mk floorplan.py pdn.tcl reserve.tcl reserved_check.tcl layer_rc.tcl dont_use.tcl \
+		write_def.tcl post_floorplan.tcl scan_swap.tcl))
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan && mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/logs
 	python3 $(TOP_DIR)/floorplan.py $(TOP_DIR)/config.mk $(TOP_PLATFORM) $(TOP_STRIPE_LEF) $(TOP_BUILD)/floorplan
@@ -125,13 +145,149 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
 # placement: global placement, repair of slews and loads, legalization, then setup repair
 top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done TOP_FORCE
-	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk)
+	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/scan_stitch.tcl)
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(call top_defs,3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing)
 	touch $@
+
+# clock trees from the two clock pins, then the port budgets against the trees
+# and setup and hold repair with propagated clocks
+top-cts: $(TOP_STAMPS)/cts.done
+$(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done TOP_FORCE
+	$(call top_inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk \
+		$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl clock_balance.tcl) tools/top_layout.mk)
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(call top_defs,4_cts)
+	grep -h 'FLW-093[01]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
+	touch $@
+
+# global routing with its repairs and antenna repair
+top-grt: $(TOP_STAMPS)/grt.done
+$(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done TOP_FORCE
+	$(call top_inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/config.mk)
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.inputs
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_1_grt
+	grep -h 'GRT-0096\|GRT-0012\|overflow' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/5_1_grt.log | tail -3
+	touch $@
+
+# detailed routing with antenna repair, filler cells, then the reserved M7
+# tracks checked on the routed wires
+top-route: $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/route.inputs: $(TOP_STAMPS)/grt.done TOP_FORCE
+	$(call top_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/config.mk)
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_defs,5_route)
+	touch $@
+
+# final database, netlist, extraction and the GDS merged with the partition's
+top-final: $(TOP_STAMPS)/final.done
+$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/route.done TOP_FORCE
+	$(call top_inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_STRIPE_GDS) $(TOP_DIR)/config.mk)
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) do-gds
+	test -s $(TOP_RESULTS)/6_final.gds
+	touch $@
+
+# the routed top's own checks, each of which fails when it can't run
+TOP_FINAL := $(TOP_RESULTS)/6_final
+TOP_SCAN_DIR := $(TOP_BUILD)/scan
+
+top-check-slvt: $(TOP_STAMPS)/final.done
+	python3 scripts/count_slvt.py $(TOP_FINAL).v $(TOP_FINAL).def
+
+top-check-routed: $(TOP_STAMPS)/final.done
+	mkdir -p $(TOP_REPORTS)
+	TOP_PLAN=$(TOP_BUILD)/floorplan/plan.tcl TOP_DB=$(TOP_FINAL).odb \
+		$(call layout_script,$(TOP_DIR)/routed_check.tcl) > $(TOP_REPORTS)/routed_check.log 2>&1 \
+		|| { grep -h 'FLW-09[25]\|ERROR' $(TOP_REPORTS)/routed_check.log | head -30; exit 1; }
+	grep -h 'FLW-092[01]\|FLW-095[12]' $(TOP_REPORTS)/routed_check.log
+
+# scan shift through chains 24 and 25 of the final netlist, with the
+# partitions as stubs whose outputs are low
+top-scan: SYNTH_THREADS = $(TOP_THREADS)
+top-scan: $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_SCAN_DIR) && mkdir -p $(TOP_SCAN_DIR)
+	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SCAN_DIR)/cells.v
+	python3 $(TOP_DIR)/stripe_stub.py $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SCAN_DIR)/stripe_stub.v
+	core=$$(sed -n 's/.*FLW-0902\] scan: chain 24 (core_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	fab=$$(sed -n 's/.*FLW-0902\] scan: chain 25 (fab_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	test -n "$$core" -a -n "$$fab" && \
+	$(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_SCAN_DIR)/stripe_stub.v $(TOP_SCAN_DIR)/cells.v,CORE_FLOPS=$$core FAB_FLOPS=$$fab,$(TOP_SCAN_DIR)/scan.log)
+	grep '^scan:' $(TOP_SCAN_DIR)/scan.log
+	grep -q '^SCAN PASS' $(TOP_SCAN_DIR)/scan.log
+
+# flat timing: the top's routed netlist and parasitics with the partition's
+# own, read once for each copy, setup and hold in func and shift at SS and FF
+top-flat: $(TOP_STAMPS)/final.done
+	mkdir -p $(TOP_REPORTS)
+	for corner in slow fast; do \
+		libs='$(call TOP_CORNER_LIBS,SS)'; if [ $$corner = fast ]; then libs='$(call TOP_CORNER_LIBS,FF)'; fi; \
+		for mode in func shift; do \
+			env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC) \
+				FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+				FLAT_STRIPE_NETLIST=$(TOP_BUILD)/stripe/alf_stripe.v FLAT_STRIPE_SPEF=$(TOP_BUILD)/stripe/alf_stripe.spef \
+				$(call layout_script,$(TOP_DIR)/flat_timing.tcl) > $(TOP_REPORTS)/flat_$${mode}_$$corner.log 2>&1 \
+				|| { tail -5 $(TOP_REPORTS)/flat_$${mode}_$$corner.log; exit 1; }; \
+			grep -h 'FLW-0940' $(TOP_REPORTS)/flat_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+
+# each own check fails on a bad input: an SLVT cell, a wire on a reserved
+# track and one on M8, and a misordered chain
+TOP_SELFTEST := $(TOP_BUILD)/selftest_final
+top-check-selftest: SYNTH_THREADS = $(TOP_THREADS)
+top-check-selftest: $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_SELFTEST) && mkdir -p $(TOP_SELFTEST)
+	sed -e '0,/INVx[0-9]*_ASAP7_75t_R /s//INVx2_ASAP7_75t_SL /' $(TOP_FINAL).v > $(TOP_SELFTEST)/slvt.v
+	! python3 scripts/count_slvt.py $(TOP_SELFTEST)/slvt.v > $(TOP_SELFTEST)/slvt.log
+	grep -q ', 1 SLVT' $(TOP_SELFTEST)/slvt.log
+	TOP_PLAN=$(TOP_BUILD)/floorplan/plan.tcl TOP_DB=$(TOP_FINAL).odb \
+		$(call layout_script,$(TOP_DIR)/routed_selftest.tcl) > $(TOP_SELFTEST)/routed.log 2>&1
+	grep -h 'FLW-0953' $(TOP_SELFTEST)/routed.log
+	python3 scripts/scan_fault.py $(TOP_FINAL).v $(TOP_SELFTEST)/misordered.v
+	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SELFTEST)/cells.v
+	python3 $(TOP_DIR)/stripe_stub.py $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SELFTEST)/stripe_stub.v
+	core=$$(sed -n 's/.*FLW-0902\] scan: chain 24 (core_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	fab=$$(sed -n 's/.*FLW-0902\] scan: chain 25 (fab_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	test -n "$$core" -a -n "$$fab" && \
+	! $(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_SELFTEST)/misordered.v $(TOP_SELFTEST)/stripe_stub.v $(TOP_SELFTEST)/cells.v,CORE_FLOPS=$$core FAB_FLOPS=$$fab,$(TOP_SELFTEST)/scan.log)
+	grep -q '^SCAN FAIL' $(TOP_SELFTEST)/scan.log
+	@echo "top-check-selftest: the SLVT, routed-layer and scan checks fail on their bad inputs"
+
+# picture of the routed top
+TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
+top-picture-routed: $(TOP_STAMPS)/final.done $(TOP_DIR)/image.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TOP_PLATFORM) STAGE_DEF=$(TOP_FINAL).def \
+		STRIPE_LEF=$(TOP_STRIPE_LEF) IMAGE=$(TOP_BUILD)/routed_full.png \
+		openroad -no_splash -exit $(TOP_DIR)/image.tcl > $(TOP_BUILD)/logs/routed_image.log 2>&1
+	convert $(TOP_BUILD)/routed_full.png -resize 50% -colors 32 $(TOP_BUILD)/routed.png
+	python3 -c 'import os, sys; size = os.path.getsize(sys.argv[1]); print(f"{sys.argv[1]}: {size} bytes"); sys.exit(size > 300000)' $(TOP_BUILD)/routed.png
+	cp $(TOP_BUILD)/routed.png $(TOP_ROUTED_IMAGE)
+
+# the whole sign-off run of the top, then its own checks; the target fails if any does
+TOP_SIGNOFF_OUT ?= $(TOP_BUILD)/signoff
+TOP_SIGNOFF_ARGS ?=
+top-signoff: $(TOP_STAMPS)/final.done
+	mkdir -p $(TOP_REPORTS)
+	status=0; \
+	signoff run signoff/alf_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS) > $(TOP_REPORTS)/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(TOP_REPORTS)/signoff.log || status=1; \
+	for check in top-check-slvt top-check-routed top-scan top-flat; do \
+		$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk $$check || status=1; \
+	done; \
+	exit $$status
 
 # cells, spine utilization, slow-corner timing of the top's paths and the spine's congestion
 top-report: $(TOP_STAMPS)/report.done

@@ -1,0 +1,15 @@
+# port budgets against the built trees, then setup and hold repair
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+report_partition_balance
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_partition_balance
+report_worst_slack -max
+report_worst_slack -min
