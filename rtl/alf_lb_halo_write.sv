@@ -30,8 +30,8 @@ module alf_lb_halo_write (
   localparam int WEST_BANDS = 32;
   localparam int EAST_BANDS = 36;
 
-  // the first three beats of a band are staged; the fourth and fifth are written from the
-  // link and taken with their last word, which saves staging two of the five beats
+  // only the first three beats of a band are staged. The fourth and fifth are written
+  // straight from the link and taken with their last word.
   logic [39:0] beat [2][3];
   logic [2:0] count [2];
   logic [7:0] admitted [2];
