@@ -165,6 +165,55 @@ def plan_partitions(config):
     return placed
 
 
+def pin_centres(place, size, pins, layers):
+    """Each signal pin's centre across its layer's direction, in die coordinates."""
+    width, height = size
+    centres = []
+    for name, shapes in pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        for layer, (x0, y0, x1, y1) in shapes:
+            if layer not in layers:
+                continue
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if place["orientation"] in ("R180", "MY"):
+                x = width - x
+            if place["orientation"] in ("R180", "MX"):
+                y = height - y
+            vertical = layers[layer]["direction"] == "VERTICAL"
+            centres.append((name, layer, "x" if vertical else "y", place["x"] + x if vertical else place["y"] + y))
+    return centres
+
+
+def snap_to_tracks(partitions, size, pins, layers, tracks, die):
+    """Moves each partition by less than a track pitch so that its pins lie on the top's tracks.
+
+    A partition's pins lie on its own tracks, and a turned or shifted partition
+    keeps them on the top's only if its place matches the track grid. The shift
+    is the smaller of the two that keep the partition inside the die."""
+    for index, place in partitions.items():
+        centres = pin_centres(place, size, pins, layers)
+        if not centres:
+            sys.exit("floorplan: the partition has no signal pins")
+        _, layer, axis, value = centres[0]
+        offset, pitch = tracks[layer][axis]
+        residue = round((value - offset) % pitch, 4) % pitch
+        low, high = (die[0], die[2]) if axis == "x" else (die[1], die[3])
+        extent = size[0] if axis == "x" else size[1]
+        shifts = sorted({round(-residue, 4), round(pitch - residue, 4)}, key=abs)
+        shifts = [shift for shift in shifts if low - 1e-9 <= place[axis] + shift and place[axis] + shift + extent <= high + 1e-9]
+        if residue > 1e-6 and residue < pitch - 1e-6:
+            if not shifts:
+                sys.exit(f"floorplan: u_stripe_{index} can't reach the {layer} tracks inside the die")
+            place[axis] = round(place[axis] + shifts[0], 4)
+        for name, pin_layer, pin_axis, centre in pin_centres(place, size, pins, layers):
+            offset, pitch = tracks[pin_layer][pin_axis]
+            steps = (centre - offset) / pitch
+            if abs(steps - round(steps)) > 1e-3:
+                sys.exit(f"floorplan: pin {name} of u_stripe_{index} lies off the {pin_layer} tracks at {centre:.4f}")
+    return partitions
+
+
 def plan_rows(stripe_height, spine_height, row_height):
     bottom = snap_up(stripe_height, 0.0, row_height)
     top = round(math.floor(round((stripe_height + spine_height) / row_height, 6)) * row_height, 4)
@@ -467,7 +516,7 @@ def main():
                  f"{config['outline'][0]} x {config['outline'][1]}")
     stripe_size = config["outline"]
 
-    partitions = plan_partitions(config)
+    partitions = snap_to_tracks(plan_partitions(config), stripe_size, stripe[3], layers, tracks, die)
     rows = plan_rows(stripe_size[1], config["spine_height"], row_height)
     spine = (stripe_size[1], stripe_size[1] + config["spine_height"])
     m6_straps = strap_ranges(rows[0], rows[0], rows[1], SPINE_M6)
