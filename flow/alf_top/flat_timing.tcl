@@ -1,0 +1,49 @@
+# flat timing of the routed top with every partition as its own routed
+# netlist and parasitics, one corner and one mode a session
+set_thread_count 4
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set stripes {u_stripe_0 u_stripe_1 u_stripe_2 u_stripe_3 u_stripe_4 u_stripe_5}
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_STRIPE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design alf_top
+
+# each copy of the partition takes its own parasitics under its instance name
+read_spef $::env(FLAT_TOP_SPEF)
+foreach stripe $stripes {
+  if {[get_cells -quiet $stripe] eq ""} {
+    error "flat: no instance $stripe"
+  }
+  read_spef -path $stripe $::env(FLAT_STRIPE_SPEF)
+}
+
+set ::clock_tree_built 1
+set alf_mode $mode
+source $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# the partition's memories have a typical view only and take twice the derate,
+# as in the partition's own constraints
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $memories] != 108} {
+  error "flat: [llength $memories] memories found, not 108"
+}
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+report_parasitic_annotation
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+utl::info FLW 940 [format "flat: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $mode $corner $setup $setup_tns $hold $hold_tns]
