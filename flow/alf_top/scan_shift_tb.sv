@@ -1,16 +1,25 @@
-// scan shift through the top's own chains of the final netlist: chain 24 on
-// core_clk and chain 25 on fab_clk, lengths from the stitch. Every scan flop
-// stores the complement of SI, so a bit leaves a chain of n flops n cycles
-// after it entered, inverted when n is odd. Each chain shifts its own
-// pseudo-random stream, so a broken, short, long or crossed chain fails.
+// scan shift through the chains of the final netlist. Chain 24 holds the top's
+// core_clk flops and chain 25 its fab_clk flops, with lengths from the stitch.
+// With PARTITIONS the partitions' routed netlists stand in the design, and
+// chain k < 24 is chain k % 4 of partition k / 4, which holds the flops
+// [c*N/4, (c+1)*N/4) of its N, behind the top's scan_in_q and ahead of its
+// scan_out_q. Every scan flop stores the complement of SI and the port
+// registers keep their value, so a bit leaves a chain of n scan flops n + 2
+// cycles after it entered (n for the top's own), inverted when n is odd.
+// Each chain shifts its own pseudo-random stream, so a broken, short, long or
+// crossed chain fails.
 `timescale 1ns/1ps
 
 module top_scan_shift_tb;
 
-  localparam int CHAINS = 2;
   localparam int EXTRA = 256;
-  localparam int CHAIN_INDEX [CHAINS] = '{24, 25};
-  localparam int CHAIN_LENGTH [CHAINS] = '{`CORE_FLOPS, `FAB_FLOPS};
+`ifdef PARTITIONS
+  localparam int FIRST = 0;
+  localparam int STRIPE_FLOPS = `STRIPE_FLOPS;
+`else
+  localparam int FIRST = 24;
+  localparam int STRIPE_FLOPS = 0;
+`endif
 
   logic clk = 1'b0;
   logic [25:0] scan_in = '0;
@@ -27,11 +36,13 @@ module top_scan_shift_tb;
     .scan_out(scan_out)
   );
 
+  int flops [26];
+  int delay [26];
   int cycles;
-  bit sent [CHAINS][$];
-  logic [31:0] state [CHAINS];
+  bit sent [26][$];
+  logic [31:0] state [26];
   int errors;
-  int checked [CHAINS];
+  int checked [26];
 
   always #2.5 clk = ~clk;
 
@@ -41,44 +52,55 @@ module top_scan_shift_tb;
 
   initial begin
     cycles = 0;
-    for (int c = 0; c < CHAINS; c++) begin
-      cycles = CHAIN_LENGTH[c] > cycles ? CHAIN_LENGTH[c] : cycles;
-      state[c] = 32'h2468_ace1 + 32'h0303_0303 * c;
-      checked[c] = 0;
+    for (int k = FIRST; k < 26; k++) begin
+      if (k == 24) begin
+        flops[k] = `CORE_FLOPS;
+        delay[k] = flops[k];
+      end else if (k == 25) begin
+        flops[k] = `FAB_FLOPS;
+        delay[k] = flops[k];
+      end else begin
+        flops[k] = ((k % 4) + 1) * STRIPE_FLOPS / 4 - (k % 4) * STRIPE_FLOPS / 4;
+        delay[k] = flops[k] + 2;
+      end
+      cycles = delay[k] > cycles ? delay[k] : cycles;
+      state[k] = 32'h2468_ace1 + 32'h0303_0303 * k;
+      checked[k] = 0;
     end
     cycles += EXTRA;
     errors = 0;
-    $display("scan: chains 24 and 25 of %0d and %0d flops, %0d shift cycles",
-             CHAIN_LENGTH[0], CHAIN_LENGTH[1], cycles);
+    $display("scan: chains %0d to 25, %0d shift cycles", FIRST, cycles);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      for (int c = 0; c < CHAINS; c++) begin
-        state[c] = lfsr_next(state[c]);
-        scan_in[CHAIN_INDEX[c]] = state[c][0];
-        sent[c].push_back(state[c][0]);
+      for (int k = FIRST; k < 26; k++) begin
+        state[k] = lfsr_next(state[k]);
+        scan_in[k] = state[k][0];
+        sent[k].push_back(state[k][0]);
       end
       @(posedge clk);
       #1;
-      for (int c = 0; c < CHAINS; c++) begin
+      for (int k = FIRST; k < 26; k++) begin
         int entered;
         logic expected;
-        entered = cycle - CHAIN_LENGTH[c] + 1;
+        entered = cycle - delay[k] + 1;
         if (entered < 0) continue;
-        expected = sent[c][entered] ^ CHAIN_LENGTH[c][0];
-        checked[c]++;
-        if (scan_out[CHAIN_INDEX[c]] !== expected) begin
+        expected = sent[k][entered] ^ flops[k][0];
+        checked[k]++;
+        if (scan_out[k] !== expected) begin
           errors++;
           if (errors <= 20)
             $display("scan: chain %0d, cycle %0d: scan_out %b, expected %b (bit %0d)",
-                     CHAIN_INDEX[c], cycle, scan_out[CHAIN_INDEX[c]], expected, entered);
+                     k, cycle, scan_out[k], expected, entered);
         end
       end
     end
 
-    for (int c = 0; c < CHAINS; c++)
-      $display("scan: chain %0d, %0d flops, %0d bits compared", CHAIN_INDEX[c], CHAIN_LENGTH[c], checked[c]);
-    if (errors != 0 || checked[0] == 0 || checked[1] == 0) begin
+    for (int k = FIRST; k < 26; k++) begin
+      $display("scan: chain %0d, %0d flops, %0d bits compared", k, flops[k], checked[k]);
+      if (checked[k] == 0) errors++;
+    end
+    if (errors != 0) begin
       $error("scan: %0d bits out of order or unknown", errors);
       $display("SCAN FAIL");
       $finish;

@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
 
 .PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-	top-check-slvt top-check-routed top-scan top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
+	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
@@ -226,6 +226,21 @@ top-scan: $(TOP_STAMPS)/final.done
 	$(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_SCAN_DIR)/stripe_stub.v $(TOP_SCAN_DIR)/cells.v,CORE_FLOPS=$$core FAB_FLOPS=$$fab,$(TOP_SCAN_DIR)/scan.log)
 	grep '^scan:' $(TOP_SCAN_DIR)/scan.log
 	grep -q '^SCAN PASS' $(TOP_SCAN_DIR)/scan.log
+
+# the same bench through all 26 chains, with the partitions' routed netlists
+# and the memories' models
+TOP_SCAN_MODELS := $(foreach memory,$(TOP_STRIPE_MEMORIES),tb/models/$(memory).sv)
+top-scan-partitions: SYNTH_THREADS = $(TOP_THREADS)
+top-scan-partitions: $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_SCAN_DIR)_all && mkdir -p $(TOP_SCAN_DIR)_all
+	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SCAN_DIR)_all/cells.v
+	core=$$(sed -n 's/.*FLW-0902\] scan: chain 24 (core_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	fab=$$(sed -n 's/.*FLW-0902\] scan: chain 25 (fab_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	stripe=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[RL] ' $(TOP_BUILD)/stripe/alf_stripe.v) && \
+	test -n "$$core" -a -n "$$fab" && \
+	$(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SCAN_DIR)_all/cells.v $(TOP_SCAN_MODELS),PARTITIONS CORE_FLOPS=$$core FAB_FLOPS=$$fab STRIPE_FLOPS=$$stripe,$(TOP_SCAN_DIR)_all/scan.log)
+	grep '^scan:' $(TOP_SCAN_DIR)_all/scan.log
+	grep -q '^SCAN PASS' $(TOP_SCAN_DIR)_all/scan.log
 
 # flat timing: the top's routed netlist and parasitics with the partition's
 # own, read once for each copy, setup and hold in func and shift at SS and FF
