@@ -294,9 +294,10 @@ module alf_lb_sequencer (
       line_source(line_add(line_base, {1'b0, col}), next_luma_base[0], next_chroma_base[0]);
     end
 
-    // left; the west ring is a fourth region of the left-column memory
+    // left
     if (prep_kind != PART_REP && !(first_ctu && stripe_id == 3'd0)) begin
       if (first_ctu) begin
+        // the west ring is the fourth region of the left-column memory
         next_type[1] = SRC_LEFT;
         next_luma_base[1] = {WEST_REGION, west_seq[4:0], 1'b0};
         next_chroma_base[1] = {WEST_REGION, west_seq[4:0], 1'b1};
@@ -356,7 +357,7 @@ module alf_lb_sequencer (
         src_chroma_base[3 * entry + int'(prep)] <= next_chroma_base[entry];
         src_chroma_mod[3 * entry + int'(prep)] <= next_chroma_mod[entry];
       end
-      // the newest halo band that the band reads; parts come in ring order
+      // newest halo band of the band, the last part to need one
       if (prep_kind != PART_REP) begin
         left_halo_seq <= west_seq;
         right_halo_seq <= east_seq;
