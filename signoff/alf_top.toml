@@ -50,24 +50,68 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# the hardened partition, timed by its own views once they are written
+# the routed partition as the top's layout took it from the partition's
+# hand-off; its RTL stays in the design and is simulated as such
 [[macro]]
 name = "alf_stripe"
+lef = "build/flow/alf_top/stripe/alf_stripe.lef"
+gds = "build/flow/alf_top/stripe/alf_stripe.gds"
+lib = { slow = "build/flow/alf_top/stripe/alf_stripe_slow.lib", typical = "build/flow/alf_top/stripe/alf_stripe_typical.lib", fast = "build/flow/alf_top/stripe/alf_stripe_fast.lib" }
 
+# the partition's memories
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 
+# chains 0 to 23 are the partitions' own, carried through the RTL's port
+# registers; the top's chains 24 and 25 and the scan flops of its own
+# registers come with the layout, where scan_out[25:24] are rewired
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[24]", "scan_in[25]", "scan_out[24]", "scan_out[25]"]
 stage = "layout"
-reason = "full scan is stitched in the layout; the RTL ties scan_out low"
+reason = "the top's own flops are swapped and stitched into chains 24 (core_clk) and 25 (fab_clk) in the layout; the RTL ties scan_out[25:24] low and leaves scan_in[25:24] unread"
+
+# output FIFO from core_clk to fab_clk (Handbell-ALF top, section Output FIFO)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_merge.u_fifo.write_gray_q", "u_merge.u_fifo.read_gray_q", "u_merge.u_fifo.read_live_q"]
+reason = "the FIFO's Gray pointers and the read half's live flag, each through a two-flop synchronizer without reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_merge.u_fifo.g_entry*"]
+reason = "FIFO words are read only once the write pointer that covers them has crossed, two fab_clk edges after the write"
+
+# resets (Handbell-ALF top, section Resets)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.chain", "u_reset_east.*", "u_fab_reset_sync.chain", "u_merge.u_fifo.write_live_q"]
+modes = ["func"]
+reason = "each FIFO half is also reset by the other domain's reset, and the read half waits for the write half's live flag, each through a reset synchronizer of the other clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n", "u_core_reset_sync.chain", "u_reset_east.*", "u_fab_reset_sync.chain", "u_merge.u_fifo.write_live_q"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, where the resets are held inactive and only the scan chains move"

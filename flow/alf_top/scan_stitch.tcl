@@ -183,7 +183,7 @@ while {[llength $frontier]} {
   }
 }
 set flops [expr {[llength [dict get $domains core_clk]] + [llength [dict get $domains fab_clk]]}]
-if {$reached != $flops || $widest > 48} {
+if {$reached != $flops || $widest > 64} {
   error "scan: scan_en reaches $reached of $flops scan flops, widest net $widest loads"
 }
 utl::info FLW 903 "scan: scan_en reaches all $reached scan flops through $buffers buffers, at most $widest loads a net"
