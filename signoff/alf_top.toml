@@ -57,6 +57,7 @@ name = "alf_stripe"
 lef = "build/flow/alf_top/stripe/alf_stripe.lef"
 gds = "build/flow/alf_top/stripe/alf_stripe.gds"
 lib = { slow = "build/flow/alf_top/stripe/alf_stripe_slow.lib", typical = "build/flow/alf_top/stripe/alf_stripe_typical.lib", fast = "build/flow/alf_top/stripe/alf_stripe_fast.lib" }
+report = "build/flow/alf_stripe/signoff/report.json"
 
 # the partition's memories
 [[macro]]
