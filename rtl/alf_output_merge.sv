@@ -43,18 +43,6 @@ module alf_output_merge
   logic                              fifo_full;
   logic                              fifo_almost_full;
 
-`ifndef SYNTHESIS
-  // checks start once rst_n has been low at four edges in a row and then released; a
-  // reset pipeline holds at most three power-up values, which must not count as a reset
-  bit reset_seen = 1'b0;
-  bit [1:0] reset_low = 2'd0;
-
-  always @(posedge core_clk) begin
-    reset_low <= core_rst_n === 1'b0 ? reset_low + 2'd1 : 2'd0;
-    if (core_rst_n === 1'b0 && reset_low == 2'd3) reset_seen <= 1'b1;
-  end
-`endif
-
   for (genvar stripe = 0; stripe < 6; stripe++) begin : g_stripe
     // reserve: samples sent in the out_hold round trip plus those the partition still sends
     // once it sees out_hold; Cb and Cr alternate, so each gets half of the chroma ones
@@ -195,6 +183,16 @@ module alf_output_merge
     assign hold[stripe] = hold_q;
 
 `ifndef SYNTHESIS
+    // checks start once rst_n has been low at four edges in a row and then released; a
+    // reset pipeline holds at most three power-up values, which must not count as a reset
+    bit reset_seen = 1'b0;
+    bit [1:0] reset_low = 2'd0;
+
+    always @(posedge core_clk) begin
+      reset_low <= core_rst_n === 1'b0 ? reset_low + 2'd1 : 2'd0;
+      if (core_rst_n === 1'b0 && reset_low == 2'd3) reset_seen <= 1'b1;
+    end
+
     a_lanes_together : assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
       luma_valid_in == '0 || luma_valid_in == '1);
 `endif
