@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set counts [dict create hold 0 macro_clock 0 clock 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match hold* $name]} {
+  if {[regexp {^hold[0-9]+$} $name]} {
     dict incr counts hold
   } elseif {[string match macro_clock_* $name]} {
     dict incr counts macro_clock

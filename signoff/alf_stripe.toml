@@ -65,8 +65,8 @@ reason = "the beat type, chroma flag and reserved field of a sample beat; the pa
 
 [[allow]]
 what = "unread_input"
-names = ["halo_w_data[40]", "halo_w_data[41]", "halo_w_data[42]", "halo_w_data[43]", "halo_w_data[45]", "halo_w_data[46]", "halo_w_data[47]", "halo_e_data[40]", "halo_e_data[41]", "halo_e_data[42]", "halo_e_data[43]", "halo_e_data[45]", "halo_e_data[46]", "halo_e_data[47]"]
-reason = "the beat type, chroma flag and reserved field of a halo beat; halo beats are placed by their order on the link"
+names = ["halo_w_data[40]", "halo_w_data[41]", "halo_w_data[42]", "halo_w_data[43]", "halo_w_data[44]", "halo_w_data[45]", "halo_w_data[46]", "halo_w_data[47]", "halo_e_data[40]", "halo_e_data[41]", "halo_e_data[42]", "halo_e_data[43]", "halo_e_data[44]", "halo_e_data[45]", "halo_e_data[46]", "halo_e_data[47]"]
+reason = "the beat type, chroma flag, last-band flag and reserved field of a halo beat; a partition places halo beats by their order on the link and does not read bit 44"
 
 # scan flops, chains and the scan_en tree come with the layout
 [[inserted]]
