@@ -120,7 +120,7 @@ The filter-set memories have one read port for the window and filters (``set_rd_
 Throughput
 ----------
 
-8K at 120 frames/s is 7,680 x 4,320 x 120 luma samples a second, 0.7373 luma samples per ``core_clk`` cycle for each of the six stripes at 900 MHz. With one lane a band of 512 luma samples takes 139 column beats of four cycles, 556 cycles, so a stripe filters at most 921 luma samples per 1,000 cycles. The margin of 25% covers the waits for configuration slots, halo sets and output holds. With two lanes the peak is twice that. The top bench's sustained workload prints the lowest steady-state rate of the six stripes as ``FIGURE luma_per_kcycle``.
+8K at 120 frames/s is 7,680 x 4,320 x 120 luma samples a second, 0.7373 luma samples per ``core_clk`` cycle for each of the six stripes at 900 MHz. With one lane a band of 512 luma samples takes 139 column beats of four cycles, 556 cycles, so a stripe filters at most 921 luma samples per 1,000 cycles. The margin of 25% covers the waits for configuration slots, halo bands and output holds. With two lanes the peak is twice that. The top bench's sustained workload prints the lowest steady-state rate of the six stripes as ``FIGURE luma_per_kcycle``.
 
 Stripe drift
 ------------
