@@ -33,12 +33,12 @@ instance         lower-left corner (um)  orientation
 ``u_stripe_0``   0, 0                    R0
 ``u_stripe_1``   258, 0                  R0
 ``u_stripe_2``   516, 0                  R0
-``u_stripe_5``   0, 247                  R180
-``u_stripe_4``   258, 247                R180
-``u_stripe_3``   516, 247                R180
+``u_stripe_5``   0.040, 247              R180
+``u_stripe_4``   257.992, 247            R180
+``u_stripe_3``   515.992, 247            R180
 ================ ======================= =============
 
-The partitions are placed by instance and are locked. A block that is not a partition stops the floorplan. A partition is drawn with its pins on its north edge, grouped from west to east as ``halo_w_``, ``pix_``, ``cfg_``, clock and reset, ``out_`` and ``out_hold``, ``halo_e_``. The lower row keeps that drawing. The upper row has its pins on the spine too, and the stripes in it run from east to west, so its west neighbour (stripe ``k-1``) lies to its east.
+The partitions are placed by instance and are locked. The upper row sits 8 nm west of the plain grid of partitions and channels, and stripe 5, which can't leave the die, 40 nm east of it. A partition's M5 pins lie on its own M5 tracks (0.012 + 0.048 k um from its west edge). Turned by 180 degrees, a pin at x from the west edge lands at x0 + 248 - x, which is on the top's M5 tracks only when x0 is 0.040 um modulo 0.048 um. The floorplan generator finds that shift from the partition's LEF and stops if any signal pin stays off its tracks. Without it the router found no access point for the 944 pins of the upper row. A block that is not a partition stops the floorplan. A partition is drawn with its pins on its north edge, grouped from west to east as ``halo_w_``, ``pix_``, ``cfg_``, clock and reset, ``out_`` and ``out_hold``, ``halo_e_``. The lower row keeps that drawing. The upper row has its pins on the spine too, and the stripes in it run from east to west, so its west neighbour (stripe ``k-1``) lies to its east.
 
 The upper row is turned by 180 degrees (R180) and is not mirrored about the spine (MX), which the specification names. Both orientations put the pins on the spine edge. Under MX the upper row keeps ``halo_w_`` at its west end, away from the neighbour that feeds it, and four halo links of the upper row then cross a whole partition. Under R180 each halo group faces its neighbour, as in the lower row. The table gives the distance in x from the stream decoder of a stripe, which sits at its own ``cfg_`` pins, to the halo pins that it drives.
 
@@ -148,12 +148,74 @@ The busiest cross-section of the spine lies at the east edge of the west region 
 
 The picture shows the placed die with the supply nets hidden, from views of the placed partition, whose layers are blocked whole. The densest part is the output merge, which the placer puts between x = 305 and 570 um, among the partitions' output pins, rather than at the east end that the slice counts of the top's spine links assume. Its ``fs_`` port registers reach the pins at the east end with 173 ps of slack. The west region shows at the left end.
 
+Scan
+----
+
+The top's own flops are swapped for the kit's scan flop after the floorplan, each for the SDFH of the same drive and flavour, with D, CLK and QN kept. Two groups stay as they are. The 48 registers ``scan_in_q`` and ``scan_out_q`` are stages of the partitions' chains 0 to 23, which the RTL carries from the ports to the partitions and back. The 12 flops of the reset synchronizers clear asynchronously, which no scan flop of the kit can. The swap stops on any other flop without a scan twin.
+
+The timer drops every exception that names a replaced instance, which removed the FIFO's crossing bounds in the first trial (a false -612 ps at the ``fs_`` registers). The flow therefore reads the constraints again right after the swap.
+
+After global placement the scan flops are split by the clock port behind their clock pin and stitched by location into two chains, each from ``scan_in[k]`` at the west end to a buffer at ``scan_out[k]`` at the east end. The chain runs through columns of 6 um from west to east, upwards in one column and downwards in the next. A chain never ends on a synchronizer's first stage.
+
+===== ========== ====== ====================================
+chain clock      flops  contents
+===== ========== ====== ====================================
+24    core_clk   10,620 every other register of the top
+25    fab_clk    206    the FIFO's read half and ``fs_`` port registers
+===== ========== ====== ====================================
+
+``scan_en`` reaches the 10,826 SE pins and the clock gates' test enables through a buffer tree of 436 buffers with at most 49 loads a net, built by the repair of the port's fanout. The stitch walks the tree and stops if a scan flop is not on it or a net of it has over 64 loads. The flow's constraints leave ``scan_en`` free, so that the shift paths get their hold repair, and time it from ``core_clk``. Its paths into the ``fab_clk`` flops are asynchronous, so they are a false path in the flow alone. The sign-off modes hold ``scan_en`` by case analysis.
+
+Clock trees
+-----------
+
+``core_clk`` enters near the middle of the west end and ``fab_clk`` at the east end, and each tree is built from its pin. The tree builder takes each partition's clock pin as a sink whose registers lie behind the insertion delay of the partition's view (its ``max_clock_tree_path``, 303 ps at the slow corner for a 20 ps slew). It balances that against the top's own registers, so the trunk along the spine reaches the partitions' pins about 300 ps before the top's registers. Skew is bounded to 30 ps, as for the partition, because sign-off holds the registers on port paths within 5% of the period of the mean.
+
+After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree, and setup and hold are repaired with propagated clocks at both corners, keeping 10 ps of hold in hand. The flow reports each partition's registers, as its pin's arrival plus the view's insertion delay, against the mean of the top's ``core_clk`` registers.
+
+================================= =================================
+item                              slow corner, after the tree
+================================= =================================
+top's ``core_clk`` registers      866.8 to 891.4 ps, mean 881.6 ps
+partitions' clock pins            543.9 to 562.1 ps
+partitions' registers             16.3 to 34.6 ps before the mean
+``fab_clk`` registers             339.9 to 341.5 ps
+================================= =================================
+
+Routing
+-------
+
+Signals are routed on M2 to M7 to the cells' M1 pins, and M8 and M9 carry the grid alone. The reserved M7 tracks have no track in the router's grid and a blockage each, so no wire can use one. Antenna repair runs after global and detailed routing, though the kit's technology LEF gives no antenna rules. The final GDS is the top's layout merged with the partition's own GDS from its hand-off.
+
+Global routing leaves edges over the adjusted capacity at the west region's edge, all with free tracks, and detailed routing ends with no violation of its own count. The router leaves out of that count 6,200 markers among cells, supplies and blockages, the first a short on M7, which sign-off's routing check judges afresh.
+
+Checks of the routed top
+------------------------
+
+=========================== ========================================================================= =============================================
+target                      check                                                                     fault run (``top-check-selftest``)
+=========================== ========================================================================= =============================================
+``top-check-slvt``          no SLVT cell in the final netlist and DEF                                 one inverter turned into its SLVT twin
+``top-check-routed``        no top shape on or beside a reserved M7 track, no signal shape above M7   a signal wire on a reserved track, one on M8
+``top-scan``                chains 24 and 25 shift a pseudo-random stream in the simulator            the SI nets of two scan flops swapped
+``top-scan-partitions``     all 26 chains shift, with the partitions' routed netlists                 the same bench as ``top-scan``
+``top-flat``                setup and hold across the hierarchy in func and shift at SS and FF        none; it fails when a file can't be read
+=========================== ========================================================================= =============================================
+
+The scan bench drives both clocks from one source, with ``scan_en`` and ``test_mode`` high. In ``top-scan`` the partitions are stubs whose outputs are low. In ``top-scan-partitions`` they are their routed netlists with the memories' models, and a partition chain of n scan flops is n + 2 stages long between the top's ports, counting ``scan_in_q`` and ``scan_out_q``. Each check fails when its tool, a file or its own result line is missing.
+
+Flat timing
+~~~~~~~~~~~
+
+``top-flat`` reads the top's final netlist and extraction with the partition's routed netlist, linked under each of the six instances, and the partition's extraction read once for each instance under its own path. It applies the top's constraints of the mode, the 10% derate of the partition's memories, which have a typical view only, and propagated clocks, one corner and one mode a session. This times the partitions' inner paths and the paths between them and the top against the real trees, which the views give only as tables.
+
 Flow
 ----
 
 ========================= =============================================================================================
 target                    result
 ========================= =============================================================================================
+``top-routed-views``      the routed partition's views, netlist, extraction and GDS (``build/flow/alf_top/stripe``)
 ``top-views``             stand-in partition views (``build/flow/alf_top/views``)
 ``top-placed-views``      views of the placed partition (``build/flow/alf_top/views_placed``)
 ``top-synth``             the top's netlist, with the partitions as black boxes
@@ -162,6 +224,18 @@ target                    result
 ``top-report``            cells, spine utilization, slow-corner setup by path group, spine cross-section, global route
 ``top-image``             ``doc/images/alf_top_placed.png``
 ``top-check``             the self-test of the reserved-track check
+``top-cts``               clock trees and the repairs against them
+``top-grt``               global routing with its repairs and antenna repair
+``top-route``             detailed routing, antenna repair and filler cells
+``top-final``             final database, netlist, extraction and the merged GDS
+``top-check-slvt``,       the routed top's own checks (section Checks of the routed top)
+``top-check-routed``,
+``top-scan``,
+``top-scan-partitions``,
+``top-flat``
+``top-check-selftest``    the fault run of each own check
+``top-picture-routed``    ``doc/images/alf_top_routed.png``
+``top-signoff``           the whole sign-off run of ``signoff/alf_top.toml``, then the own checks
 ========================= =============================================================================================
 
 Each stage reruns when the content of one of its inputs changes. The inputs are the constraints ``TOP_SDC`` (default ``constraints/alf_top.sdc``) and the partition views ``TOP_STRIPE_LEF``, ``TOP_STRIPE_SLOW_LIB`` and ``TOP_STRIPE_FAST_LIB``. Synthesis and every layout step run on 4 threads.
@@ -169,7 +243,7 @@ Each stage reruns when the content of one of its inputs changes. The inputs are 
 Partition views
 ~~~~~~~~~~~~~~~
 
-``TOP_VIEWS_FROM`` chooses the partition's views. With ``stand-in``, the default, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
+``TOP_VIEWS_FROM`` chooses the partition's views. With ``routed``, the default, they are copied with the partition's netlist, extraction and GDS from its hand-off (``TOP_STRIPE_HANDOFF``, default ``build/handoff/alf_stripe``), so that a new hand-off during a run changes nothing under it, and a changed hand-off reruns the top from synthesis. With ``stand-in``, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
 
 ========================================= ============================== ==================
 pins                                      arc                            value
