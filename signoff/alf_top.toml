@@ -100,6 +100,13 @@ reason = "FIFO words are read only once the write pointer that covers them has c
 
 # resets (Handbell-ALF top, section Resets)
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_spine*.u_sao_port.*"]
+modes = ["func"]
+reason = "the early reset clears the sao port slices at the first or second edge of a core reset, so that sao ready falls in time; a slice register that catches the asynchronous fall late settles at the next edge, since the reset stays low for four edges, and the release reaches the slices only through the four-stage synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
