@@ -16,7 +16,8 @@ UTILIZATION_TOLERANCE = 6.0
 DEF_ORIENTATION = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_[RL]$")
 OTHER_FLOP = re.compile(r"^(DFF|ASYNC_DFF|SDF|DHL|DLL)")
-BUFFER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_[RL]$")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_[RL]$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[RL]$")
 
 
 class Design:
@@ -343,17 +344,20 @@ def check_chains(checker, design):
         f"lengths {lengths}, {missing} flops outside the chains" + (f"; {broken}" if broken else ""),
     )
 
-    # scan_en reaches every SE pin through buffers alone
+    # scan_en reaches every SE pin through buffers and an even number of inverters alone
     reached = set()
-    frontier = [design.pins.get("scan_en", {}).get("net")]
+    inverted = set()
+    frontier = [(design.pins.get("scan_en", {}).get("net"), False)]
     while frontier:
-        net = frontier.pop()
+        net, odd = frontier.pop()
         for instance, pin in loads.get(net, []):
-            if pin == "SE" and SCAN_FLOP.match(masters.get(instance, "")):
-                reached.add(instance)
-            elif BUFFER.match(masters.get(instance, "")) and pin == "A":
-                frontier.append(pins_of[instance].get("Y"))
-    checker.report("scan enable tree", reached == set(flops), f"{len(reached)} of {len(flops)} SE pins from scan_en through buffers")
+            master = masters.get(instance, "")
+            if pin == "SE" and SCAN_FLOP.match(master):
+                (inverted if odd else reached).add(instance)
+            elif BUFFER.match(master) and pin == "A":
+                frontier.append((pins_of[instance].get("Y"), odd != bool(INVERTER.match(master))))
+    checker.report("scan enable tree", reached == set(flops) and not inverted,
+                   f"{len(reached)} of {len(flops)} SE pins from scan_en through buffers, {len(inverted)} inverted")
 
 
 def check_layers(checker, design, config):
