@@ -11,3 +11,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 10_synth_lanes1,2026-12-20,410e8a0,alf_stripe,synthesis,5,,,,,5478,41784
 11_synth_lanes2,2026-12-20,410e8a0,alf_stripe,synthesis,1,,,,,6580,49032
 12_place,2026-12-20,410e8a0,alf_stripe,placement,51.6,0.0,2.1,0.0996,,6888,45661
+13_cts_taps_any,2026-12-20,410e8a0,alf_stripe,cts,22.1,0.0,-4.2,,,,49721
+14_cts_taps_below,2026-12-20,410e8a0,alf_stripe,cts,25.3,0.0,-15.8,,,,49677
+15_route,2026-12-20,410e8a0,alf_stripe,route,34.7,0.0,0.1,1,0,,48268
+16_signoff,2026-12-20,410e8a0,alf_stripe,signoff,40.7,,-7.2,,0,7173,48250
+17_route_hold_margin,2026-12-20,410e8a0,alf_stripe,route,31.9,0.0,5.7,2,0,,
+18_signoff_clean,2026-12-20,18055fd,alf_stripe,signoff,44.2,,7.3,6,0,7363,50298
+19_signoff_clean,2026-12-20,f8eee8f,alf_stripe,signoff,32.1,,12.2,4,0,7195,49049
