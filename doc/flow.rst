@@ -1,7 +1,7 @@
 Partition implementation
 ========================
 
-``alf_stripe`` is laid out in an outline of 248 x 207 um, drawn for the lower row of the die with the spine to the north. The flow takes the partition from the RTL through synthesis, floorplan, scan insertion, power grid and placement. ``make`` runs it from the project's root, and the tools behind each step are given in ``tools/README.rst``.
+``alf_stripe`` is laid out in an outline of 248 x 221.4 um, drawn for the lower row of the die with the spine to the north. The first full pass to GDS and sign-off was made in the earlier outline of 248 x 207 um, and its figures below are from that outline. The flow takes the partition from the RTL through synthesis, floorplan, scan insertion, power grid, placement, clock tree and routing to GDS, and writes the views that the top reads. ``make`` runs it through placement from the project's root, ``make signoff`` all the way, and the tools behind each step are given in ``tools/README.rst``.
 
 Flow
 ----
@@ -16,16 +16,40 @@ synth       synthesis at SS 0.63 V 100 C, RVT and LVT        ``synth/netlist.v``
 floorplan   outline, macros, pins, scan swap, taps, grid     ``2_floorplan.odb``, ``.def``
 place       global placement, scan chains, repair            ``3_place.odb``, ``.def``
 report      slow-corner timing, areas, SLVT count            ``reports/place_summary.txt``
+cts         register tree, memory branch, setup and hold     ``4_cts.odb``, ``.def``
+grt         global routing with its repairs                  ``5_1_grt.odb``, ``.def``, ``route.guide``
+route       detailed routing, antenna repair, filler cells   ``5_route.odb``, ``.def``
+final       final database, netlist, extraction, GDS         ``6_final.odb``, ``.def``, ``.v``, ``.spef``,
+                                                             ``.gds``
+views       Liberty at three corners, abstract               ``views/``
+handoff     the views and the layout at fixed paths          ``build/handoff/alf_stripe``
+signoff     the above, the sign-off run and the own checks   ``signoff/report.json``
 =========== ================================================ ============================================
 
-``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that both the floorplan check and the SLVT count fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` draws the placed partition.
+``make report-cts``, ``report-grt`` and ``report-final`` time a stage with propagated clocks (parasitics from the placement, the global routes and the flow's own extraction) and report the clock arrival at every register and memory pin. ``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that both the floorplan check and the SLVT count fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` and ``make picture-routed`` draw the placed and the routed partition.
 
-The RTL files are those that ``designs/alf_stripe.json`` lists. ``3_place`` is the database after the timing repair that follows legalisation, and ``3_5_place_dp`` the one before it.
+The RTL files are those that ``designs/alf_stripe.json`` lists. ``STRIPE_RTL`` takes them from another folder instead, such as an export of one commit, so that a run stays on committed RTL while the working tree changes. ``3_place`` is the database after the timing repair that follows legalisation, and ``3_5_place_dp`` the one before it.
 
 Outline and core
 ----------------
 
-The core is inset 1.08 um from the outline on every side, which gives 4,552 sites by 758 rows of 0.27 um (245.808 x 204.66 um, 50,307 um2). The inset puts the lowest row of a flipped macro's pins on an M4 track. The memories have all their pins on the left edge on M4, 0.288 um apart, and M4 tracks lie at 0.012 + 0.048 n um. A macro turned R180 or MX then needs its origin at 1.08 + 2.16 n um, and one left at R0 at 2.16 n um. In x, the pin edge of every macro sits on an M5 track, so that vias from M5 land on its pins.
+The core is inset 1.08 um from the outline on every side, which gives 4,552 sites by 812 rows of 0.27 um (245.808 x 219.24 um, 53,891 um2). The inset puts the lowest row of a flipped macro's pins on an M4 track. The memories have all their pins on the left edge on M4, 0.288 um apart, and M4 tracks lie at 0.012 + 0.048 n um. A macro turned R180 or MX then needs its origin at 1.08 + 2.16 n um, and one left at R0 at 2.16 n um. In x, the pin edge of every macro sits on an M5 track, so that vias from M5 land on its pins.
+
+The width is set by the band of memory pairs, and the height by the planned utilization of 54% at placement. At 248 x 207 um the placed partition of f8eee8f filled 57.8% of its core (245.808 x 204.66 um), so the logic region grows in height with the band and the U shape kept:
+
+=========================================== ===================================================
+item                                        value
+=========================================== ===================================================
+memories                                    22,140.6 um2
+cells at placement, f8eee8f, 248 x 207 um   6,852.5 um2
+taps                                        76 um2
+core area for 54%                           29,069.1 / 0.54 = 53,831.7 um2
+core height at 245.808 um                   219.00 um, 812 rows = 219.24 um
+outline                                     248 x (219.24 + 2 x 1.08) = 248 x 221.4 um
+die                                         3 x 248 + 2 x 10 = 764 um wide, 2 x 221.4 + 40 = 482.8 um high
+=========================================== ===================================================
+
+Placed in the new outline (run 20), the same RTL fills 54.0% of the core (6,867.5 um2 of cells and 89 um2 of taps), with a placed WNS of +51.0 ps against +63.9 ps at 248 x 207 um. The outline grows again if the RTL does: every 1,000 um2 of cells takes 7.5 um of height at 54%.
 
 Memories
 --------
@@ -51,10 +75,10 @@ u_line_luma_1    fakeram_256x128   R180  207.416, 1.08  224.136, 85.08
 u_line_luma_2    fakeram_256x128   MX    230.16, 1.08   246.88, 85.08
 u_line_chroma_0  fakeram_256x128   R180  1.112, 87.48   17.832, 171.48
 u_line_chroma_1  fakeram_256x128   MX    23.856, 87.48  40.576, 171.48
-u_set_0          fakeram7_128x64   R180  1.112, 182.52  17.832, 204.12
-u_set_1          fakeram7_128x64   MX    23.856, 182.52 40.576, 204.12
+u_set_0          fakeram7_128x64   R180  1.112, 197.64  17.832, 219.24
+u_set_1          fakeram7_128x64   MX    23.856, 197.64 40.576, 219.24
 u_left_columns   fakeram_256x128   R0    230.16, 88.56  246.88, 172.56
-u_halo           fakeram7_256x32   R0    215.76, 162.0  224.12, 204.0
+u_halo           fakeram7_256x32   R0    215.76, 177.12 224.12, 219.12
 ================ ================= ===== ============== ==================
 
 ``flow/floorplan.py`` derives these places from the core and the memories' LEF, and writes them as Tcl that finds each memory by its instance name. The macros are locked, so no later step moves them.
@@ -64,9 +88,9 @@ Keep-outs and the logic region
 
 Rows are cut 3.0 um to either side of a memory and 2.16 um above and below it. No row is left in a pin channel or in the gaps between pairs, and none between the band and the memories above it, so the channels carry only wires. Routing crosses the memories on M5 and M6, since they block M1 to M4.
 
-The logic region runs from 43.6 um to 212.8 um in x and from 87.2 um to the top of the core in y, about 169 x 118.5 um, and reaches east to 227.2 um below the halo memory. The partition routes on M2 to M6, with M1 left to the cells' pins and rails.
+The logic region runs from 43.6 um to 212.8 um in x and from 87.2 um to the top of the core in y, about 169 x 133.1 um (118.5 um high in the outline of the first pass), and reaches east to 227.2 um below the halo memory. The partition routes on M2 to M6, with M1 left to the cells' pins and rails.
 
-Utilization is counted as sign-off counts it: cells, taps and memories over the core. The target is 54%, and ``check-floorplan`` accepts 48 to 60%. The memories alone take 22,141 um2, or 44.0% of the core.
+Utilization is the area of the cells, taps and memories over the core, filler and decap cells left out. The target is 54%, and ``check-floorplan`` accepts 48 to 60%. The memories alone take 22,141 um2, or 41.1% of the core. Sign-off's ``utilisation_pct`` counts the same areas over the extent of the rows (29,069 um2 at 248 x 207 um, which leaves out the band), so it read about 101% there and is not this figure.
 
 Pins
 ----
@@ -102,3 +126,99 @@ Constraints
 -----------
 
 ``constraints/alf_stripe.sdc`` is the flow's, with ``scan_en`` and ``test_mode`` free, so that the shift paths are timed and repaired at the functional period. ``alf_stripe_func.sdc`` and ``alf_stripe_shift.sdc`` add the modes' case analysis, and the shift mode runs ``core_clk`` at 10 ns. The port budgets are 500 ps each way against the mean clock arrival at the registers. The scan controls count from the clock edge with no budget, since they settle over several slow cycles before a capture.
+
+Clock tree
+----------
+
+The tree builder takes the registers (8,178 at f8eee8f) and the eight clock gates alone. The memories' clock pins are taken off ``core_clk`` before the tree is built (``flow/cts_detach.tcl``), since the builder would otherwise balance them with the registers, and clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um. The builder's skew is bounded at 30 ps, which leaves room under sign-off's bar of 5% of the period (55.5 ps) on the registers at the ports.
+
+Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``), aimed ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS, as the specification asks, so that the memories' 50 ps input hold needs few buffers. A branch is an end buffer at the row nearest the memory's clock pin and a feeder at a tap of the register tree. The feeder keeps the long wire to the end buffer off the tree net. Taps are the input pins of the tree's buffers below the root, so no branch loads the port net. The tap is picked for the arrival it gives with the measured delay of the branch, and the end buffer's size then takes up what the taps leave, a size step at a time. The memories of the band have their clock pins at the far, south end of their pin channels, up to 85 um from the nearest row, so the end stage alone takes about 60 ps at SS. A wide-wire rule for these wires was tried and dropped, since the router cannot build wires wider than the minimum on these layers and writes them as taper.
+
+The tree's buffers, gates and nets are then kept as built, so that the repairs cannot move the registers' insertion delay against the branches. The constraints are read again with the tree built, which puts the port budgets against the mean register arrival, and setup and hold are repaired with propagated clocks at SS and FF. The repairs keep ``HOLD_SLACK_MARGIN`` = 10 ps of hold in hand, since hold inside the partition reads a few ps worse in the top's flat timing, and ``MEMORY_HOLD_MARGIN`` = 20 ps more at the memories' inputs (``flow/memory_hold_margin.tcl``). Without it, the worst hold at FF went from +11.7 ps at global routing to -7.2 ps in sign-off, on the enable of ``u_ctu_chroma_0``, the memory farthest west, once the wires were extracted. The margin is taken off before each stage writes its constraints.
+
+Clock figures of the signed-off partition (RTL of f8eee8f, outline 248 x 207 um), from the flow's own extraction:
+
+=================================== ============== ==============
+figure                              SS             FF
+=================================== ============== ==============
+register insertion delay, mean      325.0 ps       176.7 ps
+register skew                       15.9 ps        18.6 ps
+memory lead on the register mean    59.0 to 105.3  11.7 to 38.9
+=================================== ============== ==============
+
+The lead is wider than aimed at SS because the branch is aimed with placement estimates, and narrower at FF because the branch wires do not speed up with the cells. The largest slew at a memory clock pin is 182 ps, within the memories' 227 ps limit, and the registers' clock pins stay under 40 ps. The tree has 433 buffers and the branches 36. The repairs leave 3,341 hold buffers, half of them between neighbours in the scan chains.
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M6, with M1 left to the cells' pins and rails. Global routing keeps less capacity in reserve than the platform's 25% on the layers that carry the memories' wires (``flow/pre_global_route.tcl``): 20% on M2, 10% on M3 and M5, 15% on M6. Each pin channel carries the wires of over 500 pins out at its north end, on M3 and M5, and the wires to the west and east memories cross other memories on M5 and M6, where no cell pins need room. With the platform's reserve, 39 gcell edges exceeded their adjusted capacity at the mouths of the luma pin channels and over the west memory pair. With the reserve above, one to six edges at the mouths of the luma channels exceed it by a track each, all of them with free tracks, so detailed routing was started. The router left no violation. Antenna repair runs after global and after detailed routing; the kit has no antenna rules, so it finds nothing.
+
+GDS and views
+-------------
+
+.. image:: images/alf_stripe_routed.png
+   :width: 100%
+
+The GDS is the flow's merge of the routed DEF with the cells' layouts. The kit ships the memories as abstracts only, so they are empty cells in the GDS, taken by their LEF pins in sign-off.
+
+The views for the top are written from the final database and its extraction, each corner's Liberty in a session of its own, since with several corners loaded every view gets the slow corner's clock-to-output. They come from the func-mode constraints without the ``set_driving_cell`` lines, because a timing model counts the clock port's driving cell into every arc. The views keep the partition's derates and uncertainty. The abstract blocks every layer in use over the whole outline, and every M6 strap of the grid is a supply pin.
+
+========================================================== ==========================================
+file in ``build/handoff/alf_stripe``                       content
+========================================================== ==========================================
+``alf_stripe.gds``                                         the routed partition
+``alf_stripe.lef``                                         abstract, 38 M6 straps each of VDD and VSS
+``alf_stripe_slow.lib``, ``_typical.lib``, ``_fast.lib``   timing views at SS, TT and FF
+``alf_stripe.v``                                           final netlist, scan stitched
+``alf_stripe.spef``                                        the flow's extraction
+``alf_stripe.sdc``                                         constraints of the final database
+========================================================== ==========================================
+
+Checks of the routed partition
+------------------------------
+
+``make signoff`` runs these after the sign-off run, every one of them even when another fails. ``make check-selftest-final`` shows that the scan, layout and figure checks fail on a bad input.
+
+================ ========================================================= =====================================
+target           holds                                                     bad input that it fails on
+================ ========================================================= =====================================
+check-scan       a scan shift through the four chains of the final         the netlist with the SI nets of two
+                 netlist in the simulator, with the kit's cell models:     flops swapped
+                 each chain carries a stream of its own and must return
+                 it after exactly its length, inverted where the length
+                 is odd
+check-slvt       no SLVT cell in the final netlist and DEF                 a netlist with one SLVT inverter
+check-layout     utilization, macro places and turns, pin side and         the DEF with one wire moved to M7
+                 layers, full scan, and no signal above M6, on the
+                 routed DEF
+check-figures    register skew at most 55.5 ps, register insertion at      a report with 1.4% of drop, and one
+                 most 400 ps, static IR drop at most 1.0% of the supply,   without the insertion delay
+                 from the sign-off report
+================ ========================================================= =====================================
+
+The kit ships cell models for RVT only, so ``scripts/cell_models.py`` writes an LVT copy of each beside it, with the primitives that every file of the kit repeats taken once. The chain lengths follow from the count of scan flops alone, since the stitching gives chain ``c`` the flops ``c N/4`` to ``(c+1) N/4 - 1``.
+
+The skew bound is sign-off's bar on the registers at the ports, applied to all registers. The insertion bound keeps the top's port paths clear: the 5% derates turn a partition's insertion delay into an early and late spread of a tenth of it, and 400 ps gives 40 ps, within the 111 ps that the two 500 ps port budgets leave of the period. The IR bound is the partition's share of the 3% limit (specification, section Power).
+
+Sign-off configuration
+----------------------
+
+``signoff/alf_stripe.toml`` gives sign-off the synthesized netlist (``files.synth``), the final DEF and the merged GDS, the two modes with their constraints, and the three memories with the testbench's models and the kit's LEF and typical Liberty. Full scan is listed under ``[[inserted]]``: it comes with the layout and holds ``scan_en`` low for the comparisons with the RTL. Power is judged on the testbench run ``+test=max_rate +case=workload``, with the memories' power per instance from the specification. No ``[[crossing]]`` is listed, since every input of the partition is timed against ``core_clk`` and ``rst_n`` is synchronous.
+
+The inputs that the partition never reads are listed under ``[[allow]]``: ``test_mode``, bits 47 to 40 of ``pix_data`` and of both ``halo_`` links. What sign-off still finds is listed in ``signoff/pending``, one row per failing item with its figure.
+
+The partition at f8eee8f, in the outline of 248 x 207 um, passed a whole sign-off run from a fresh checkout (``make signoff``). Its main figures:
+
+=================================== ==============================
+figure                              value
+=================================== ==============================
+setup slack, func at SS             32.1 ps
+hold slack, func at FF              12.2 ps
+register skew, insertion delay      19.5 ps, 322 ps at SS
+static IR drop                      0.64% (4.5 mV)
+power on the workload               94.3 mW, 77.9 mW of it in the memories
+router violations, DRC markers      0, 0 (38,410 in rules that stock blocks break)
+placed cells, cell area             49,049, 7,195 um2
+=================================== ==============================
+
+The run's figures are recorded in ``runs/signoff.csv``, against which sign-off's record check holds later runs.

@@ -25,10 +25,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # so the repairs after the clock tree keep 10 ps (library units) in hand
 export HOLD_SLACK_MARGIN = 10
 
-# floorplan: the outline is fixed, and the core keeps a 1.08 um margin so that
-# flipped macros flush with it land their pins on M4 tracks
-export DIE_AREA = 0 0 248 207
-export CORE_AREA = 1.08 1.08 246.888 205.74
+# floorplan: the outline gives 54% utilization at placement (Partition
+# implementation, section Outline and core), and the core keeps a 1.08 um
+# margin so that flipped macros flush with it land their pins on M4 tracks
+export DIE_AREA = 0 0 248 221.4
+export CORE_AREA = 1.08 1.08 246.888 220.32
 export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(BUILD_DIR)/floorplan/pins.tcl
 export MACRO_ROWS_HALO_X = 3.0
