@@ -107,6 +107,13 @@ modes = ["func"]
 reason = "the early reset clears the sao port slices at the first or second edge of a core reset, so that sao ready falls in time; a slice register that catches the asynchronous fall late settles at the next edge, since the reset stays low for four edges, and the release reaches the slices only through the four-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_merge.u_fifo.rd_valid", "u_merge.u_fifo.read_count_q", "u_merge.u_fifo.read_gray_q", "u_merge.u_fifo.read_live_q"]
+modes = ["func"]
+reason = "the FIFO's read half takes the synchronized fabric reset, which asserts at once, as a synchronous reset; a register that catches the fall late settles at the next edge, since the synchronizer holds its output low for two fab_clk edges after any release, and the release comes only through the synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
