@@ -1,6 +1,7 @@
-# each memory clock pin gets a buffer of its own at the row nearest the pin,
-# fed from a point of the register tree whose arrival puts the pin about
-# MACRO_CLOCK_LEAD ps ahead of the mean register arrival at the slow corner
+# each memory clock pin gets a branch of its own: an end buffer at the row
+# nearest the pin, fed from a point of the register tree whose arrival puts
+# the pin about MACRO_CLOCK_LEAD ps ahead of the mean register arrival at the
+# slow corner
 set block [ord::get_db_block]
 set ::macro_unit [expr {double([$block getDbUnitsPerMicron])}]
 set lead $::env(MACRO_CLOCK_LEAD)

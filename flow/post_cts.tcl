@@ -2,9 +2,9 @@
 # built tree, and setup and hold repair with propagated clocks
 source [file join [file dirname [info script]] cts_macro_branch.tcl]
 
-# the repairs may resize, swap and move the tree's cells, which shifted the
-# registers' insertion delay by 26 ps against the memories' branch; the
-# tree's buffers, gates and nets are kept as built
+# the repairs may change the tree where a path misses by a little, which
+# would move the registers' insertion delay against the memories' branches;
+# the tree's buffers, gates and nets are kept as built
 set clock_cells {}
 set clock_nets 0
 set frontier [list [[[ord::get_db_block] findBTerm core_clk] getNet]]

@@ -1,8 +1,6 @@
-// scan shift through the four chains of the final netlist. Chain c holds the
-// flops [c*FLOPS/4, (c+1)*FLOPS/4) of the stitching, and every scan flop
-// stores the complement of SI, so a bit leaves a chain of n flops n cycles
-// after it entered, inverted when n is odd. Each chain shifts its own
-// pseudo-random stream, so a broken, short, long or crossed chain fails.
+// chain c holds the flops c*FLOPS/4 to (c+1)*FLOPS/4 - 1 of the stitching,
+// and a scan flop stores the complement of SI, so a bit leaves a chain of n
+// flops n cycles after it entered, inverted when n is odd
 `timescale 1ns/1ps
 
 module scan_shift_tb;
