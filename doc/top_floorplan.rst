@@ -187,7 +187,7 @@ Routing
 
 Signals are routed on M2 to M7 to the cells' M1 pins, and M8 and M9 carry the grid alone. The reserved M7 tracks have no track in the router's grid and a blockage each, so no wire can use one. Antenna repair runs after global and detailed routing, though the kit's technology LEF gives no antenna rules. The final GDS is the top's layout merged with the partition's own GDS from its hand-off.
 
-Global routing leaves edges over the adjusted capacity at the west region's edge, all with free tracks, and detailed routing ends with no violation of its own count. The router leaves out of that count 6,200 markers among cells, supplies and blockages, the first a short on M7, which sign-off's routing check judges afresh.
+Global routing leaves edges over the adjusted capacity at the west region's edge, all with free tracks, and detailed routing ends with no violation of its own count. The router leaves out of that count 6,200 markers among cells, supplies and blockages, the first a short on M7. Sign-off's routing check, which runs the router's checker afresh and traces every wire, passed on the same layout.
 
 Checks of the routed top
 ------------------------
