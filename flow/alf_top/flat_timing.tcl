@@ -1,5 +1,3 @@
-# flat timing of the routed top with every partition as its own routed
-# netlist and parasitics, one corner and one mode a session
 set_thread_count 4
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)

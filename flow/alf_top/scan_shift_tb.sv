@@ -1,13 +1,8 @@
-// scan shift through the chains of the final netlist. Chain 24 holds the top's
-// core_clk flops and chain 25 its fab_clk flops, with lengths from the stitch.
-// With PARTITIONS the partitions' routed netlists stand in the design, and
 // chain k < 24 is chain k % 4 of partition k / 4, which holds the flops
-// [c*N/4, (c+1)*N/4) of its N, behind the top's scan_in_q and ahead of its
-// scan_out_q. Every scan flop stores the complement of SI and the port
-// registers keep their value, so a bit leaves a chain of n scan flops n + 2
-// cycles after it entered (n for the top's own), inverted when n is odd.
-// Each chain shifts its own pseudo-random stream, so a broken, short, long or
-// crossed chain fails.
+// c*N/4 to (c+1)*N/4 - 1 of its N and lies between the top's scan_in_q and
+// scan_out_q; a scan flop stores the complement of SI and the port registers
+// keep their value, so a bit leaves a chain of n scan flops n + 2 cycles after
+// it entered (n for chains 24 and 25), inverted when n is odd
 `timescale 1ns/1ps
 
 module top_scan_shift_tb;
