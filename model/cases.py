@@ -124,6 +124,21 @@ def case_three(generator):
     return 3, 5, [picture]
 
 
+def case_tall(generator):
+    # four full CTU rows between two short pictures: the last row's deferred rows close each of its CTUs,
+    # and one filter is off or one edge padded in a few CTBs of the tall picture
+    pictures = [make_picture(generator, 2, height, number) for height, number in ((24, 6), (512, 7), (8, 0))]
+    sets = pictures[1].sets
+    sets[1][2].luma_on = False
+    sets[2][3].cb_on = False
+    sets[1][4].cc_cb_on = False
+    sets[3][7].cc_cr_on = False
+    sets[2][10].cr_on = False
+    set_pad(pictures[1], 2, 5, "right")
+    set_pad(pictures[1], 1, 8, "bottom")
+    return 2, 1, pictures
+
+
 def case_heights(generator):
     return 2, 5, [make_picture(generator, 2, height, number)
                   for height, number in ((16, 5), (136, 6), (24, 7))]
@@ -171,6 +186,7 @@ CASES = {
     "h256": case_h256,
     "wide": case_wide,
     "three": case_three,
+    "tall": case_tall,
 }
 
 
