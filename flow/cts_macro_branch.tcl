@@ -38,32 +38,39 @@ proc register_mean {} {
   expr {$sum / $count}
 }
 
-# the register tree: every buffer reached from the clock port through buffers
+# the register tree: every buffer and inverter reached from the clock port,
+# each with whether the clock at its input is inverted
 set tree {}
-set frontier [list [[$block findBTerm core_clk] getNet]]
+set frontier [list [list [[$block findBTerm core_clk] getNet] 0]]
 while {[llength $frontier]} {
-  set net [lindex $frontier 0]
+  lassign [lindex $frontier 0] net inverted
   set frontier [lrange $frontier 1 end]
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend tree $inst
-        lappend frontier $output
+        lappend tree [list $inst $inverted]
+        lappend frontier [list $output [expr {$inverted != [regexp {^(INV|CKINV)} $master]}]]
       }
     }
   }
 }
 if {[llength $tree] < 2} {
-  error "cts: the register tree has [llength $tree] buffers"
+  error "cts: the register tree has [llength $tree] cells"
 }
 
-# taps are the input pins of the tree's buffers, each a point on the net above;
-# the port net is left alone, since its load moves every register
+# taps are the input pins of the tree's cells where the clock is not
+# inverted, each a point on the net above; the port net is left alone, since
+# its load moves every register
 proc tree_taps {tree} {
   set taps {}
-  foreach inst [lrange $tree 1 end] {
+  foreach item [lrange $tree 1 end] {
+    lassign $item inst inverted
+    if {$inverted} {
+      continue
+    }
     set input [$inst findITerm A]
     lassign [centre_of [$input getBBox]] x y
     lappend taps [list [$input getNet] [rise_arrival [$inst getName]/A] $x $y]

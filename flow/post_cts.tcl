@@ -16,7 +16,7 @@ while {[llength $frontier]} {
   foreach term [$net getITerms] {
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[$term isInputSignal] && [regexp {^(BUF|INV|ICG)} $master]} {
+    if {[$term isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG)} $master]} {
       set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
       if {[$output getNet] ne "NULL" && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
