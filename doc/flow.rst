@@ -132,7 +132,7 @@ Clock tree
 
 The tree builder takes the registers (8,178 at f8eee8f) and the eight clock gates alone. The memories' clock pins are taken off ``core_clk`` before the tree is built (``flow/cts_detach.tcl``), since the builder would otherwise balance them with the registers, and clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um. The builder's skew is bounded at 30 ps, which leaves room under sign-off's bar of 5% of the period (55.5 ps) on the registers at the ports.
 
-Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``), aimed ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS, as the specification asks, so that the memories' 50 ps input hold needs few buffers. A branch is an end buffer at the row nearest the memory's clock pin and a feeder at a tap of the register tree. The feeder keeps the long wire to the end buffer off the tree net. Taps are the input pins of the tree's buffers below the root, so no branch loads the port net. The tap is picked for the arrival it gives with the measured delay of the branch, and the end buffer's size then takes up what the taps leave, a size step at a time. The memories of the band have their clock pins at the far, south end of their pin channels, up to 85 um from the nearest row, so the end stage alone takes about 60 ps at SS. A wide-wire rule for these wires was tried and dropped, since the router cannot build wires wider than the minimum on these layers and writes them as taper.
+Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``), aimed ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS, as the specification asks, so that the memories' 50 ps input hold needs few buffers. A branch is an end buffer at the row nearest the memory's clock pin and a feeder at a tap of the register tree. The feeder keeps the long wire to the end buffer off the tree net. Taps are the input pins of the tree's buffers and inverters below the root where the clock is upright, so no branch loads the port net. The tap is picked for the arrival it gives with the measured delay of the branch, and the end buffer's size then takes up what the taps leave, a size step at a time. The memories of the band have their clock pins at the far, south end of their pin channels, up to 85 um from the nearest row, so the end stage alone takes about 60 ps at SS. A wide-wire rule for these wires was tried and dropped, since the router cannot build wires wider than the minimum on these layers and writes them as taper.
 
 The tree's buffers, gates and nets are then kept as built, so that the repairs cannot move the registers' insertion delay against the branches. The constraints are read again with the tree built, which puts the port budgets against the mean register arrival, and setup and hold are repaired with propagated clocks at SS and FF. The repairs keep ``HOLD_SLACK_MARGIN`` = 10 ps of hold in hand, since hold inside the partition reads a few ps worse in the top's flat timing, and ``MEMORY_HOLD_MARGIN`` = 20 ps more at the memories' inputs (``flow/memory_hold_margin.tcl``). Without it, the worst hold at FF went from +11.7 ps at global routing to -7.2 ps in sign-off, on the enable of ``u_ctu_chroma_0``, the memory farthest west, once the wires were extracted. The margin is taken off before each stage writes its constraints.
 
