@@ -54,20 +54,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 7,
     "plusargs": [
       "+test=basic +case=basic",
-      "+test=vb_sets +case=vb_sets",
       "+test=h224 +case=h224",
       "+test=heights +case=heights",
-      "+test=pads +case=pads",
       "+test=flat +case=flat",
       "+test=many_pictures +case=many_pictures",
       "+test=stalls +case=pads +seed=1",
       "+test=hold_long +case=h256 +seed=2",
       "+test=halo_wait +case=vb_sets",
       "+test=max_rate +case=workload",
-      "+test=reset +case=vb_sets +seed=3"
+      "+test=reset +case=vb_sets +seed=3",
+      "+test=wide +case=wide",
+      "+test=three +case=three"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,22 +80,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 34,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=fs_random +case=flat +seed=1",
+      "+test=stream_stall +case=tall",
+      "+test=fs_random +case=many_pictures +seed=1",
       "+test=fs_long +case=flat +seed=2",
-      "+test=core_reset +case=flat +seed=3",
-      "+test=fab_reset +case=flat +seed=4",
-      "+test=stream_stall +case=flat",
-      "+test=many_pictures +case=many_pictures",
-      "+test=heights +case=heights",
-      "+test=basic +case=basic"
+      "+test=resets +case=flat +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/alf.py",
   "macros": [
+    "alf_stripe",
     "fakeram_256x128",
     "fakeram7_128x64",
     "fakeram7_256x32"

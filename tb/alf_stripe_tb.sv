@@ -79,9 +79,13 @@ module alf_stripe_tb;
   // run settings
   string test;
   int gap_percent = 0;
+  int pix_gap_percent = 0;
   int halo_delay = 0;
   int halo_pause_every = 0;
   int halo_pause_cycles = 0;
+  int cfg_pause_every = 0;
+  int cfg_pause_cycles = 0;
+  int passes = 1;
   int none = 0;
   int never = -1;
   bit reset_in_traffic = 1'b0;
@@ -101,14 +105,16 @@ module alf_stripe_tb;
 
   alf_tb_source #(.FILE("pix"), .WIDTH(48), .DIGITS(12), .SALT(11)) u_pix (
     .clk(core_clk), .rst_n(rst_n), .restart(restart),
-    .gap_percent(gap_percent), .start_delay(none), .pause_every(none), .pause_at(never), .pause_cycles(none),
+    .gap_percent(gap_percent + pix_gap_percent), .start_delay(none), .pause_every(none), .pause_at(never),
+    .pause_cycles(none), .passes(passes),
     .valid(pix_valid), .data(pix_data), .ready(pix_ready),
     .count(pix_count), .sent(pix_sent), .loaded(pix_loaded), .broken(pix_broken)
   );
 
   alf_tb_source #(.FILE("cfg"), .WIDTH(72), .DIGITS(18), .SALT(12)) u_cfg (
     .clk(core_clk), .rst_n(rst_n), .restart(restart),
-    .gap_percent(gap_percent), .start_delay(none), .pause_every(none), .pause_at(never), .pause_cycles(none),
+    .gap_percent(gap_percent), .start_delay(none), .pause_every(cfg_pause_every), .pause_at(never),
+    .pause_cycles(cfg_pause_cycles), .passes(passes),
     .valid(cfg_valid), .data(cfg_beat), .ready(cfg_ready),
     .count(cfg_count), .sent(cfg_sent), .loaded(cfg_loaded), .broken(cfg_broken)
   );
@@ -116,7 +122,7 @@ module alf_stripe_tb;
   alf_tb_source #(.FILE("halo_w"), .WIDTH(48), .DIGITS(12), .SALT(13)) u_halo_w (
     .clk(core_clk), .rst_n(rst_n), .restart(restart),
     .gap_percent(gap_percent), .start_delay(halo_delay), .pause_every(halo_pause_every), .pause_at(never),
-    .pause_cycles(halo_pause_cycles),
+    .pause_cycles(halo_pause_cycles), .passes(passes),
     .valid(halo_w_valid), .data(halo_w_data), .ready(halo_w_ready),
     .count(halo_w_count), .sent(halo_w_sent), .loaded(halo_w_loaded), .broken(halo_w_broken)
   );
@@ -124,7 +130,7 @@ module alf_stripe_tb;
   alf_tb_source #(.FILE("halo_e"), .WIDTH(48), .DIGITS(12), .SALT(14)) u_halo_e (
     .clk(core_clk), .rst_n(rst_n), .restart(restart),
     .gap_percent(gap_percent), .start_delay(2 * halo_delay), .pause_every(halo_pause_every), .pause_at(never),
-    .pause_cycles(halo_pause_cycles),
+    .pause_cycles(halo_pause_cycles), .passes(passes),
     .valid(halo_e_valid), .data(halo_e_data), .ready(halo_e_ready),
     .count(halo_e_count), .sent(halo_e_sent), .loaded(halo_e_loaded), .broken(halo_e_broken)
   );
@@ -207,6 +213,8 @@ module alf_stripe_tb;
   int high_edges = 0;
   bit hold_seen = 1'b0;
   int luma_after_hold = 0;
+  int most_luma_after_hold = 0;
+  int most_chroma_after_hold = 0;
   int chroma_after_hold = 0;
   bit hold_reported = 1'b0;
   longint rate_start = -1;
@@ -219,12 +227,12 @@ module alf_stripe_tb;
     logic [9:0] expected;
 
     y = out_luma_y + 13'(lane);
-    if (luma_index >= luma_expected.size()) begin
+    if (luma_index >= passes * luma_expected.size()) begin
       error($sformatf("luma sample beyond the %0d expected: pic %0d y %0d x %0d value %0d",
-                      luma_expected.size(), out_luma_pic, y, out_luma_x, value));
+                      passes * luma_expected.size(), out_luma_pic, y, out_luma_x, value));
       return;
     end
-    {pic, y, x, expected} = luma_expected[luma_index][36:0];
+    {pic, y, x, expected} = luma_expected[luma_index % luma_expected.size()][36:0];
     if (out_luma_pic !== pic || out_luma_y + 13'(lane) !== y || out_luma_x !== x || value !== expected) begin
       luma_mismatches++;
       error($sformatf("luma sample %0d (lane %0d): got pic %0d y %0d x %0d value %0d, expected pic %0d y %0d x %0d value %0d",
@@ -242,13 +250,13 @@ module alf_stripe_tb;
     logic [9:0] x;
     logic [9:0] expected;
 
-    if (chroma_index >= chroma_expected.size()) begin
+    if (chroma_index >= passes * chroma_expected.size()) begin
       error($sformatf("chroma sample beyond the %0d expected: pic %0d cr %0d yc %0d xc %0d value %0d",
-                      chroma_expected.size(), out_chroma_pic, out_chroma_cr, out_chroma_y, out_chroma_x,
+                      passes * chroma_expected.size(), out_chroma_pic, out_chroma_cr, out_chroma_y, out_chroma_x,
                       out_chroma_data));
       return;
     end
-    {pic, cr, y, x, expected} = chroma_expected[chroma_index][35:0];
+    {pic, cr, y, x, expected} = chroma_expected[chroma_index % chroma_expected.size()][35:0];
     if (out_chroma_pic !== pic || out_chroma_cr !== cr || out_chroma_y !== y || out_chroma_x !== x
         || out_chroma_data !== expected) begin
       chroma_mismatches++;
@@ -309,6 +317,8 @@ module alf_stripe_tb;
       if (out_hold === 1'b1 && hold_seen) begin
         luma_after_hold += luma_now;
         chroma_after_hold += out_chroma_valid === 1'b1;
+        if (luma_after_hold > most_luma_after_hold) most_luma_after_hold = luma_after_hold;
+        if (chroma_after_hold > most_chroma_after_hold) most_chroma_after_hold = chroma_after_hold;
         if (!hold_reported && (luma_after_hold > 16 * LANES || chroma_after_hold > 8 * LANES)) begin
           error($sformatf("%0d luma and %0d chroma samples after out_hold was seen high (limits %0d and %0d)",
                           luma_after_hold, chroma_after_hold, 16 * LANES, 8 * LANES));
@@ -389,6 +399,14 @@ module alf_stripe_tb;
     void'($value$plusargs("report=%d", reported_errors));
     case (test)
       "basic", "vb_sets", "h224", "heights", "pads", "flat", "many_pictures": ;
+      "wide": begin
+        pix_gap_percent = 75;
+        passes = 2;
+      end
+      "three": begin
+        cfg_pause_every = 40;
+        cfg_pause_cycles = 2500;
+      end
       "stalls": begin
         gap_percent = 30;
         random_hold = 1'b1;
@@ -411,9 +429,10 @@ module alf_stripe_tb;
     endcase
 
     load_case();
-    cycle_limit = 200000 + 40 * longint'(luma_expected.size() + chroma_expected.size())
+    cycle_limit = 200000 + 40 * longint'(passes) * (luma_expected.size() + chroma_expected.size())
                 + 4 * longint'(halo_delay) + longint'(halo_pause_cycles) * (halo_w_count + halo_e_count)
-                  / (halo_pause_every > 0 ? halo_pause_every : 1);
+                  / (halo_pause_every > 0 ? halo_pause_every : 1)
+                + longint'(cfg_pause_cycles) * cfg_count / (cfg_pause_every > 0 ? cfg_pause_every : 1);
 
     // rst_n moves on the falling edge, away from the edge at which the partition samples it
     repeat (RESET_CYCLES) @(negedge core_clk);
@@ -431,7 +450,8 @@ module alf_stripe_tb;
       last_progress = cycle;
     end
 
-    while (luma_index != luma_expected.size() || chroma_index != chroma_expected.size()) @(posedge core_clk);
+    while (luma_index != passes * luma_expected.size() || chroma_index != passes * chroma_expected.size())
+      @(posedge core_clk);
     $display("all %0d luma and %0d chroma samples out at cycle %0d", luma_index, chroma_index, cycle);
     if (measure_rate) begin
       if (rate_end > rate_start && rate_start >= 0)
@@ -440,6 +460,10 @@ module alf_stripe_tb;
       else
         error("the luma rate could not be measured");
     end
+
+    if (random_hold || long_hold)
+      $display("at most %0d luma and %0d chroma samples came out after out_hold was seen high", most_luma_after_hold,
+               most_chroma_after_hold);
 
     repeat (DRAIN_CYCLES) @(posedge core_clk);
     if (pix_sent != pix_count || cfg_sent != cfg_count || halo_w_sent != halo_w_count || halo_e_sent != halo_e_count)

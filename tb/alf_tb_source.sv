@@ -15,6 +15,7 @@ module alf_tb_source #(
   input  int pause_every,
   input  int pause_at,
   input  int pause_cycles,
+  input  int passes,
   output logic valid,
   output logic [WIDTH-1:0] data,
   input  logic ready,
@@ -30,6 +31,7 @@ module alf_tb_source #(
   int unsigned state;
   int since_release;
   int pause_left;
+  int pass;
   bit was_waiting;
   logic [WIDTH-1:0] waiting_data;
 
@@ -45,6 +47,7 @@ module alf_tb_source #(
     broken = 1'b0;
     since_release = 0;
     pause_left = 0;
+    pass = 0;
     was_waiting = 1'b0;
     waiting_data = '0;
     state = seed_of(SALT);
@@ -82,9 +85,16 @@ module alf_tb_source #(
       pause_left = pause_left - 1;
     end
 
+    // the next pass of the case follows the last beat on the same link, without a reset
+    if (sent == count && count > 0 && pass + 1 < passes) begin
+      sent = 0;
+      pass = pass + 1;
+    end
+
     if (restart) begin
       sent = 0;
       pause_left = 0;
+      pass = 0;
     end
     since_release = rst_n ? since_release + 1 : 0;
 

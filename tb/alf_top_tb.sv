@@ -15,9 +15,11 @@ module alf_top_tb;
 
   // interface figures that the bench relies on
   localparam int FIFO_DEPTH = 8;
-  localparam int CORE_RELEASE_LIMIT = 16;
+  localparam int CORE_RELEASE_EDGES = 8;
   localparam int FAB_RELEASE_LIMIT = 16;
-  localparam int CORE_RESET_FAB_EDGES = 3;
+  localparam int CORE_RESET_FAB_EDGES = 1;
+  localparam int SAO_BURST = 16;
+  localparam int IDLE_FAB_PULSES = 16;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -82,6 +84,7 @@ module alf_top_tb;
   bit core_reset_in_traffic = 1'b0;
   bit check_first_cycle = 1'b0;
   bit fab_reset_in_traffic = 1'b0;
+  bit short_resets = 1'b0;
   bit measure_rate = 1'b0;
 
   longint core_cycle = 0;
@@ -147,8 +150,9 @@ module alf_top_tb;
   bit [STREAMS-1:0] sao_loaded;
   bit [STREAMS-1:0] sao_broken;
   logic restart;
+  bit restart_streams = 1'b0;
 
-  assign restart = !core_rst_n;
+  assign restart = !core_rst_n || restart_streams;
 
   for (genvar k = 0; k < STREAMS; k++) begin : g_stream
     int pause_at;
@@ -160,7 +164,7 @@ module alf_top_tb;
     alf_tb_source #(.FILE("sao"), .INDEX(k), .WIDTH(48), .DIGITS(12), .SALT(30 + k)) u_source (
       .clk(core_clk), .rst_n(core_rst_n), .restart(restart),
       .gap_percent(gap_percent), .start_delay(none), .pause_every(none), .pause_at(pause_at),
-      .pause_cycles(pause_cycles),
+      .pause_cycles(pause_cycles), .passes(1),
       .valid(sao_valid[k]), .data(sao_data[k]), .ready(sao_ready[k]),
       .count(sao_count[k]), .sent(sao_sent[k]), .loaded(sao_loaded[k]), .broken(sao_broken[k])
     );
@@ -174,6 +178,9 @@ module alf_top_tb;
 
   // core side checks
   int core_low_edges = 0;
+  bit core_pulsed = 1'b0;
+  int sao_burst[STREAMS];
+  int sao_longest_burst[STREAMS];
   longint core_released_at = -1;
 
   always @(posedge core_clk) begin
@@ -183,29 +190,57 @@ module alf_top_tb;
       if (core_low_edges >= 2 && sao_ready !== '0) error($sformatf("sao ready %b in core reset", sao_ready));
       core_released_at = -1;
     end else begin
-      if (core_low_edges > 0) core_released_at = core_cycle;
+      if (core_low_edges > 0 || core_pulsed) core_released_at = core_cycle;
       core_low_edges = 0;
+      core_pulsed = 1'b0;
       if ($isunknown(sao_ready)) error($sformatf("sao ready unknown: %b", sao_ready));
 
-      // the first cycle with any ready after a release ends the synchronized reset
+      // ready rises at the eighth edge after the release, so it is first seen at the ninth, and every stream
+      // transfers then; the first edge may still show the ready of a pulse's cycle before
       if (core_released_at >= 0 && check_first_cycle) begin
-        if (sao_ready != '0) begin
-          if ((sao_ready & sao_valid) != {STREAMS{1'b1}})
-            error($sformatf("after core reset, sao ready %b and valid %b in the first cycle with a ready",
-                            sao_ready, sao_valid));
-          else
-            $display("sao transfers on all streams %0d core_clk cycles after the core reset release",
-                     core_cycle - core_released_at);
+        longint edge_count;
+        edge_count = core_cycle - core_released_at + 1;
+        if (edge_count >= 2 && edge_count <= CORE_RELEASE_EDGES && sao_ready != '0) begin
+          error($sformatf("sao ready %b at edge %0d after the core reset release, before the ready edge %0d",
+                          sao_ready, edge_count, CORE_RELEASE_EDGES));
           core_released_at = -1;
-        end else if (core_cycle - core_released_at >= CORE_RELEASE_LIMIT) begin
-          error($sformatf("no sao ready within %0d cycles of the core reset release", CORE_RELEASE_LIMIT));
+        end else if (edge_count == CORE_RELEASE_EDGES + 1) begin
+          if ((sao_ready & sao_valid) != {STREAMS{1'b1}})
+            error($sformatf("sao ready %b and valid %b at edge %0d after the core reset release, not all transferring",
+                            sao_ready, sao_valid, edge_count));
+          else
+            $display("sao transfers on all streams at edge %0d after the core reset release", edge_count);
           core_released_at = -1;
         end
       end
 
       if ((sao_valid & sao_ready) != '0) last_progress = core_cycle;
     end
+
+    for (int k = 0; k < STREAMS; k++) begin
+      sao_burst[k] = core_rst_n && sao_valid[k] && sao_ready[k] === 1'b1 ? sao_burst[k] + 1 : 0;
+      if (sao_burst[k] > sao_longest_burst[k]) sao_longest_burst[k] = sao_burst[k];
+    end
     if (errors >= STOP_ERRORS) finish_run();
+  end
+
+  // what the other streams do while one stream stands still
+  longint stall_from = -1;
+  int stall_sent[STREAMS];
+  int stall_held[STREAMS];
+
+  always @(posedge core_clk) begin
+    if (stalled_stream >= 0 && stall_from < 0 && sao_sent[stalled_stream] == stall_at) begin
+      stall_from = core_cycle;
+      stall_sent = sao_sent;
+    end
+    if (stall_from >= 0 && core_cycle - stall_from < stall_cycles)
+      for (int k = 0; k < STREAMS; k++)
+        if (sao_valid[k] && !sao_ready[k]) stall_held[k]++;
+    if (stall_from >= 0 && core_cycle - stall_from == stall_cycles)
+      for (int k = 0; k < STREAMS; k++)
+        $display("stall of stream %0d: stream %0d sent %0d beats and was held for %0d cycles", stalled_stream, k,
+                 sao_sent[k] - stall_sent[k], stall_held[k]);
   end
 
   // fabric output
@@ -312,6 +347,8 @@ module alf_top_tb;
   bit waiting_beat = 1'b0;
   logic [187:0] waiting_value;
   int fab_resets = 0;
+  int fs_burst = 0;
+  int fs_longest_burst = 0;
 
   always @(posedge fab_clk) begin
     bit transfer;
@@ -353,6 +390,8 @@ module alf_top_tb;
       waiting_beat = fs_valid === 1'b1 && !fs_ready;
       waiting_value = {fs_tag, fs_data};
     end
+    fs_burst = transfer ? fs_burst + 1 : 0;
+    if (fs_burst > fs_longest_burst) fs_longest_burst = fs_burst;
   end
 
   // watchdog
@@ -461,7 +500,45 @@ module alf_top_tb;
     fab_resets++;
     repeat (FAB_RELEASE_LIMIT + 2) @(negedge fab_clk);
     force_ready = 1'b0;
+    fab_release_check = 1'b0;
     last_progress = core_cycle;
+  endtask
+
+  // a core_rst_n pulse between two core_clk edges: no edge samples it, the streams restart at
+  // the next edge, and a beat at the first fab_clk edge after it still belongs to the old store
+  task automatic apply_short_core_reset();
+    @(negedge core_clk);
+    #0.2 core_rst_n = 1'b0;
+    #0.2 core_rst_n = 1'b1;
+    core_pulsed = 1'b1;
+    $display("core_rst_n pulsed at core cycle %0d, %0d of %0d fs_ beats in", core_cycle, received_count,
+             fs_expected.size());
+    restart_streams = 1'b1;
+    @(posedge core_clk);
+    #0.01 restart_streams = 1'b0;
+    @(posedge fab_clk);
+    #0.01 clear_store();
+    last_progress = core_cycle;
+  endtask
+
+  // fab_rst_n pulses shorter than a fab_clk cycle once the traffic is over: the FIFO is empty, so no beat may
+  // follow, though the read half's copy of the write pointer may be stale when it leaves reset
+  task automatic apply_idle_fab_pulses(int count);
+    int unsigned pulse_state;
+    int received_before;
+
+    pulse_state = seed_of(61);
+    received_before = received_count;
+    for (int pulse = 0; pulse < count; pulse++) begin
+      @(posedge core_clk);
+      #(0.02 + real'(next_random(pulse_state) % 1000) / 1000.0);
+      fab_rst_n = 1'b0;
+      #(0.05 + real'(next_random(pulse_state) % 500) / 1000.0);
+      fab_rst_n = 1'b1;
+      repeat (40) @(posedge fab_clk);
+    end
+    $display("%0d fab_rst_n pulses shorter than a cycle after the traffic, %0d fs_ beats after them", count,
+             received_count - received_before);
   endtask
 
   // run
@@ -484,6 +561,12 @@ module alf_top_tb;
         check_first_cycle = 1'b1;
       end
       "fab_reset": fab_reset_in_traffic = 1'b1;
+      "resets": begin
+        core_reset_in_traffic = 1'b1;
+        check_first_cycle = 1'b1;
+        fab_reset_in_traffic = 1'b1;
+        short_resets = 1'b1;
+      end
       "stream_stall": stalled_stream = 2;
       default: begin
         error($sformatf("unknown test %s", test));
@@ -513,6 +596,10 @@ module alf_top_tb;
       while (received_count < fs_expected.size() / 3) @(posedge core_clk);
       apply_core_reset();
     end
+    if (short_resets) begin
+      while (received_count < fs_expected.size() / 3) @(posedge core_clk);
+      apply_short_core_reset();
+    end
     if (fab_reset_in_traffic) begin
       while (received_count < fs_expected.size() / 3) @(posedge core_clk);
       apply_fab_reset();
@@ -532,6 +619,7 @@ module alf_top_tb;
       end
     end
     $display("%0d of %0d fs_ beats in at core cycle %0d", received_count, fs_expected.size(), core_cycle);
+    if (short_resets) apply_idle_fab_pulses(IDLE_FAB_PULSES);
 
     if (measure_rate) begin
       lowest = -1;
@@ -547,6 +635,17 @@ module alf_top_tb;
       end
       if (lowest >= 0) $display("FIGURE luma_per_kcycle %.1f", lowest);
     end
+
+    $display("longest bursts: fs_ %0d beats, sao %0d %0d %0d %0d %0d %0d beats", fs_longest_burst, sao_longest_burst[0],
+             sao_longest_burst[1], sao_longest_burst[2], sao_longest_burst[3], sao_longest_burst[4],
+             sao_longest_burst[5]);
+    // the spine slices pass a beat every cycle, so a stream without gaps must show a burst
+    for (int k = 0; k < STREAMS; k++)
+      if (gap_percent == 0 && sao_longest_burst[k] < SAO_BURST)
+        error($sformatf("stream %0d never transferred %0d beats in as many cycles", k, SAO_BURST));
+    if (long_ready_stalls && fs_longest_burst < FIFO_DEPTH)
+      error($sformatf("fs_ never carried %0d beats in as many fab_clk cycles, so the FIFO does not drain at full rate",
+                      FIFO_DEPTH));
 
     repeat (DRAIN_CYCLES) @(posedge core_clk);
     missing = missing_beats();
