@@ -74,3 +74,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "full scan is stitched in the layout; the RTL ties scan_out low"
+
+# coverage points that no input of the interface reaches
+[[coverage.exclude]]
+module = "alf_cfg_decode"
+text = ["end else if (is_word) begin"]
+reason = "cfg_ carries only the CTU head at 0x80 and set words at 0x00 to 0x7f (interface, section Configuration writes); this arm drops any other address, which no top writes"
+
+[[coverage.exclude]]
+module = "alf_window"
+text = ["end else if (flags_new) begin"]
+reason = "a band's flags arrive three cycles after its first column and, at one lane, the next column comes at least four cycles after the first, so no column meets the flags; the arm is reached only at two lanes"
+
+[[coverage.exclude]]
+module = "alf_lb_sequencer"
+text = ["if (band_take) begin"]
+reason = "the fetch finishes a band only after the column stream has emitted most of it, by when the band before has left the column queue, so a band offered next always finds room and is taken at once"

@@ -130,3 +130,39 @@ scheme = "other"
 from = ["core_rst_n", "fab_rst_n", "u_core_reset_sync.chain", "u_reset_east.*", "u_fab_reset_sync.chain", "u_merge.u_fifo.write_live_q"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift mode, where the resets are held inactive and only the scan chains move"
+
+# coverage points that no input of the interface reaches, or that only a far longer run reaches
+[[coverage.exclude]]
+module = "alf_cfg_decode"
+text = ["end else if (is_word) begin"]
+reason = "cfg_ carries only the CTU head at 0x80 and set words at 0x00 to 0x7f (interface, section Configuration writes); this arm drops any other address, which the stream decoders never write"
+
+[[coverage.exclude]]
+module = "alf_window"
+text = ["end else if (flags_new) begin"]
+reason = "a band's flags arrive three cycles after its first column and, at one lane, the next column comes at least four cycles after the first, so no column meets the flags; the arm is reached only at two lanes"
+
+[[coverage.exclude]]
+module = "alf_lb_sequencer"
+text = ["if (band_take) begin"]
+reason = "the fetch finishes a band only after the column stream has emitted most of it, by when the band before has left the column queue, so a band offered next always finds room and is taken at once"
+
+[[coverage.exclude]]
+module = "alf_lb_sequencer"
+text = ["if (sum >= 6'd17) begin"]
+reason = "the line ring of 17 slots wraps after 17 CTUs with a deferred band, nine CTU rows at two CTUs a stripe, which would take longer than all top runs together; the partition bench's run wide wraps it"
+
+[[coverage.exclude]]
+module = "alf_lb_write"
+text = ["line_head + 5'd17 - line_tail", "(line_head == 5'd16) ? 5'd0"]
+reason = "the line ring of 17 slots wraps after 17 CTUs with a deferred band, nine CTU rows at two CTUs a stripe, which would take longer than all top runs together; the partition bench's run wide wraps it"
+
+[[coverage.exclude]]
+module = "alf_line_buffer"
+text = ["line_head + 5'd17 - line_tail"]
+reason = "the line ring of 17 slots wraps after 17 CTUs with a deferred band, nine CTU rows at two CTUs a stripe, which would take longer than all top runs together; the partition bench's run wide wraps it"
+
+[[coverage.exclude]]
+module = "alf_reset_sync"
+text = ["test_mode ? rst_in_n"]
+reason = "test_mode is low in every functional run; it hands the reset pins to the logic only for scan"
