@@ -141,7 +141,7 @@ The cases do not cover a last CTU row of 128 rows (processing row ``R``), raster
 Testbenches
 -----------
 
-``tb/alf_stripe_tb.sv`` drives one ``alf_stripe`` and ``tb/alf_top_tb.sv`` the whole ``alf_top``, each from one case folder of ``tests/cases``. Both are self-checking. A run prints ``BENCH PASS`` as its last line, or its first ``ERROR`` lines (ten by default) followed by ``BENCH FAIL`` with the first error. The benches use no DPI, write no file and reach nothing inside the design. They build in Verilator (``--binary --timing``) and in the simulator that ``tools/`` names. Their runs are listed in ``designs/alf_stripe.json`` and ``designs/alf_top.json``, whose bench file lists also hold the models of the kit's macros and clock gate in ``tb/models``, so that a bench builds without a sign-off configuration.
+``tb/alf_stripe_tb.sv`` drives one ``alf_stripe`` and ``tb/alf_top_tb.sv`` the whole ``alf_top``, each from one case folder of ``tests/cases``. Both are self-checking. A run prints ``BENCH PASS`` as its last line, or its first ``ERROR`` lines (ten by default) followed by ``BENCH FAIL`` with the first error. The benches use no DPI, write no file and reach nothing inside the design. They build in Verilator (``--binary --timing``) and in the simulator that ``tools/`` names. Their runs are listed in ``designs/alf_stripe.json`` and ``designs/alf_top.json``, whose bench file lists also hold the models of the kit's macros and clock gate in ``tb/models``, so that a bench builds without a sign-off configuration. The sign-off command allows twelve runs a bench and 40 seconds for all runs of a bench together, because gate-level runs and mutants repeat them many times.
 
 ================ =====================================================================================
 plusarg          meaning
@@ -160,24 +160,26 @@ The links are driven by ``tb/alf_tb_source.sv``, one instance a link. It holds `
 Partition bench
 ~~~~~~~~~~~~~~~
 
-The bench drives ``pix_``, ``cfg_``, ``halo_w_`` and ``halo_e_`` from ``pix.hex``, ``cfg.hex``, ``halo_w.hex`` and ``halo_e.hex``, and ``stripe_id`` from ``meta.hex``. ``L`` is the width of ``out_luma_valid``. The review column of the run tables names the row of the design review that a run covers.
+The bench drives ``pix_``, ``cfg_``, ``halo_w_`` and ``halo_e_`` from ``pix.hex``, ``cfg.hex``, ``halo_w.hex`` and ``halo_e.hex``, and ``stripe_id`` from ``meta.hex``. ``L`` is the width of ``out_luma_valid``. The review column of the run tables names the row of the design review that a run covers. Every run compares every sample of its case, so a run covers what its case holds (section Test cases) under the stimulus given here.
 
 ================= ================= ======= ================================================================================
 run               case              review  stimulus
 ================= ================= ======= ================================================================================
 ``basic``         ``basic``                 every link without gaps, ``out_hold`` low
-``vb_sets``       ``vb_sets``       R3      as ``basic``
 ``h224``          ``h224``          R7      as ``basic``
 ``heights``       ``heights``       R14     as ``basic``
-``pads``          ``pads``          S3      as ``basic``
 ``flat``          ``flat``                  as ``basic``
 ``many_pictures`` ``many_pictures`` S4      as ``basic``
-``stalls``        ``pads``                  30% random gaps on every link, ``out_hold`` in random runs of 1 to 60 cycles
+``stalls``        ``pads``          S3      30% random gaps on every link, ``out_hold`` in random runs of 1 to 60 cycles
 ``hold_long``     ``h256``          R4      ``out_hold`` high for 2,000 to 3,000 cycles and low for 1,500 to 2,500
 ``halo_wait``     ``vb_sets``       R10, S1 ``halo_w_`` starts 6,000 cycles late, ``halo_e_`` 12,000, both pause 2,500 cycles every 40 beats
 ``max_rate``      ``workload``      R12     as ``basic``, prints ``FIGURE luma_per_kcycle``
-``reset``         ``vb_sets``               ``rst_n`` asserted for 16 cycles once a third of the luma samples are out, while the input still flows, then the case replayed from the start
+``reset``         ``vb_sets``       R3      ``rst_n`` asserted for 16 cycles once a third of the luma samples are out, while the input still flows, then the case replayed in full from the start
+``wide``          ``wide``                  the case played twice without a reset between, ``pix_`` with 75% random gaps, so that the window reads bands while they are still written and the line ring of 17 slots wraps
+``three``         ``three``                 ``cfg_`` pauses for 2,500 cycles after every 40 beats, so that CTUs wait for their configuration
 ================= ================= ======= ================================================================================
+
+The cases ``vb_sets`` and ``pads`` have no run of their own without stimulus. ``reset`` replays ``vb_sets`` in full after its reset, and ``stalls`` runs ``pads`` in full, each with every check of the plain run. ``wide`` and ``three`` are the only cases with other stripe widths than two (``S`` = 10 and 3), ``wide`` is the only one in which the line-buffer ring wraps, and ``three`` the only one in which the partition waits for ``cfg_``.
 
 ============================= ======================================================================================================
 check                         rule
@@ -190,7 +192,7 @@ reset                         at every rising edge that samples ``rst_n`` low, e
 first cycle (``reset`` run)   ``pix_`` and ``cfg_`` transfer at the second rising edge that samples ``rst_n`` high, after both held ``valid`` through the reset
 ``out_hold``                  at the edges after the first one that samples ``out_hold`` high, and while it stays high, at most ``16L`` luma and ``8L`` chroma samples come out
 unknown values                no ``valid`` or ``ready`` is unknown once the reset has acted
-watchdog                      40,000 cycles without a transfer or an output, or more than 200,000 cycles plus 40 a sample, fail the run
+watchdog                      40,000 cycles without a transfer or an output, or more than 200,000 cycles plus 40 a sample and the planned pauses, fail the run
 ============================= ======================================================================================================
 
 Top bench
@@ -198,19 +200,22 @@ Top bench
 
 The bench drives ``sao0_`` to ``sao5_`` from ``sao0.hex`` to ``sao5.hex`` and takes ``fs_`` beats into a frame store. ``core_clk`` runs at ``+period_ns``. ``fab_clk`` runs at 1.25 ns from 0.377 ns on, with a random jitter of up to 3 ps on every half period, so the phase between the clocks never repeats. ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
 
-================= ================= ======= ================================================================================
-run               case              review  stimulus
-================= ================= ======= ================================================================================
-``workload``      ``workload``      R13     ``fs_ready`` high, prints ``FIGURE luma_per_kcycle``
-``fs_random``     ``flat``          R4      ``fs_ready`` in random runs of 1 to 10 ``fab_clk`` cycles, 20% random gaps on the streams
-``fs_long``       ``flat``          R4      ``fs_ready`` low for 1,500 to 2,500 ``fab_clk`` cycles and high for 800 to 1,200
-``core_reset``    ``flat``          R5      ``core_rst_n`` asserted for 16 cycles once a third of the beats are in, then every stream restarts from the start of the case
-``fab_reset``     ``flat``          R5      ``fs_ready`` held low for 200 ``fab_clk`` cycles to fill the FIFO, then ``fab_rst_n`` asserted for 16
-``stream_stall``  ``flat``          R10, S1 stream 2 stops for 10,000 cycles after a third of its beats
-``many_pictures`` ``many_pictures`` S4      ``fs_ready`` high
-``heights``       ``heights``       R14     ``fs_ready`` high
-``basic``         ``basic``                 ``fs_ready`` high
-================= ================= ======= ================================================================================
+================= ================= =========== ============================================================================
+run               case              review      stimulus
+================= ================= =========== ============================================================================
+``workload``      ``workload``      R13         ``fs_ready`` high, prints ``FIGURE luma_per_kcycle``
+``stream_stall``  ``tall``          R14, R10,   stream 2 stops for 10,000 cycles after a third of its beats, ``fs_ready`` high
+                                    S1
+``fs_random``     ``many_pictures`` S4, R4      ``fs_ready`` in random runs of 1 to 10 ``fab_clk`` cycles, 20% random gaps on the streams
+``fs_long``       ``flat``          R4          ``fs_ready`` low for 1,500 to 2,500 ``fab_clk`` cycles and high for 800 to 1,200
+``resets``        ``flat``          R5, R6      three resets, each once a third of the beats since the last one are in: ``core_rst_n`` low for 16 cycles, then a ``core_rst_n`` pulse of 0.2 ns between two ``core_clk`` edges, after each of which every stream restarts from the start of the case, then ``fs_ready`` held low for 200 ``fab_clk`` cycles to fill the FIFO and ``fab_rst_n`` low for 16
+================= ================= =========== ============================================================================
+
+The sign-off list holds five runs, which carry every check of the nine runs that the top bench had before: the stall moved to a case of changing heights, the random ``fs_ready`` to ``many_pictures``, and the core and fabric resets share one run. ``basic`` is not run at the top, since its random filters with every enable on are also in ``tall``, ``many_pictures`` and ``workload``. The tests ``basic``, ``heights``, ``many_pictures``, ``core_reset`` and ``fab_reset`` remain in the bench for runs by hand. The whole top simulates at 7,500 to 13,000 ``core_clk`` cycles a second in Verilator, so each run has to earn its place.
+
+``tall`` (pictures of 24, 512 and 8 rows, numbered 6, 7 and 0, stripe 1 for the partition's files) replaces ``heights`` in ``stream_stall``. It keeps the changes of height between pictures that design review R14 asks for, and it is the top's only picture with a last CTU row of 128 rows, so that the last row's deferred rows close each of its CTUs, and the only one higher than 256 rows. A few of its CTBs have one filter off or an edge padded, which no other top run has. It costs 21 of the top's 33.6 seconds. In ``stream_stall`` the other streams send 3,200 to 3,900 beats during the stall and are then held for the rest of it, so every stripe waits on stripe 2 through the halo links before the stall ends.
+
+The pulse of the ``resets`` run is shorter than a cycle, so the partitions see only the few cycles of reset that the synchronizer and the reset pipeline give them. A pipeline that relies on being flushed during a long reset, rather than on a reset of its own valid flags, leaves stale samples behind it (design review R6). Once every beat of the ``resets`` run is in, the bench also pulses ``fab_rst_n`` 16 times for 0.05 to 0.55 ns at random phases, 40 ``fab_clk`` cycles apart. The FIFO is empty then, so any beat that follows fails as a repeated tag.
 
 ============================= ======================================================================================================
 check                         rule
@@ -218,9 +223,11 @@ check                         rule
 frame store                   a beat is placed by its tag alone. A tag that ``fs.hex`` does not hold for the open picture with that number, or one already placed, fails. A beat whose data differs fails with its first differing sample. A picture's buffer is released once all its beats are in, and the next picture with its number opens then.
 end of run                    every expected beat is in, after the streams have ended and ``fs_`` has been quiet for 4,000 ``core_clk`` cycles at most
 ``fs_`` link                  a beat that waits for ``fs_ready`` stays valid with the same tag and data
-core reset                    ``sao`` ready is low from the second ``core_clk`` edge of the reset on. ``fs_valid`` is low from the fourth ``fab_clk`` edge of the reset until its release. Beats seen at the first three edges are placed in the store as it was, and the store is emptied at the release.
-core release (``core_reset``) in the first cycle in which any ``sao`` ready is high every stream transfers, and that cycle comes within 16 ``core_clk`` cycles of the release
-fabric reset                  ``fs_valid`` is low from the second ``fab_clk`` edge of the reset on. At most 8 beats, the FIFO with its port register (Top, section Output FIFO), may be missing at the end of the run, and every beat received must be right and unique. With ``fs_ready`` held high, the first beat after the release comes within 16 ``fab_clk`` cycles.
+core reset                    ``sao`` ready is low from the second ``core_clk`` edge of the reset on. ``fs_valid`` is low from the second ``fab_clk`` edge of the reset until its release, since the first edge after the assertion resets the FIFO's read half. A beat seen at the first edge is placed in the store as it was, and the store is emptied at the release.
+core release                  ``sao`` ready is low at the second to the eighth edge that samples ``core_rst_n`` high, and at the ninth every stream transfers, since ready rises at the eighth edge after the release. After the pulse of ``resets`` the first edge may still show the ready of the cycle before.
+``sao`` rate                  in a run without gaps on the streams, every stream transfers 16 beats in 16 consecutive cycles at least once, since the spine's slices pass a beat every cycle (Top, section Spine links)
+``fs_`` rate (``fs_long``)    ``fs_`` carries 8 beats in 8 consecutive ``fab_clk`` cycles at least once, since the FIFO must keep the port busy in every cycle (Top, section Output FIFO)
+fabric reset                  ``fs_valid`` is low from the second ``fab_clk`` edge of the reset on. At most 8 beats, the FIFO's 8 entries of which the ``fs_`` port register is the head (Top, section Output FIFO), may be missing at the end of the run, and every beat received must be right and unique. With ``fs_ready`` held high, the first beat after the release comes within 16 ``fab_clk`` cycles.
 watchdog                      60,000 ``core_clk`` cycles without a transfer, or more than 300,000 cycles plus the expected work, fail the run
 ============================= ======================================================================================================
 
@@ -236,37 +243,106 @@ These checks rest on readings where the interface document leaves a choice open.
 
 * Every partition port is a register, so the edge at which a synchronous reset acts can still show the outputs of the cycle before. The reset checks start at the second edge that samples ``rst_n`` low. The reset ends at the first edge that samples ``rst_n`` high, and the first cycle after it ends at the next edge, where the transfer is required. A transfer at the first edge that samples ``rst_n`` high would need readies gated by ``rst_n``, which registered ports do not allow.
 * Only ``pix_`` and ``cfg_`` must transfer in the first cycle after the reset. The halo links may hold a set back by the set order.
-* The depth of the reset synchronizers is not stated. The first cycle in which any ``sao`` ready is high is taken as the end of the synchronized core reset, and ``fs_`` must deliver within 16 ``fab_clk`` cycles of the end of a fabric reset, which covers two synchronizers and the pointer crossing of the FIFO.
+* ``sao`` ready rises at the eighth ``core_clk`` edge after ``core_rst_n`` rises. The bench moves ``core_rst_n`` on falling edges, so the release never meets an edge, and the first edge after the release is the first of the eight. A ready that rises there is seen at the ninth edge.
+* The interface gives no shortest reset. The ``resets`` run takes a ``core_rst_n`` pulse between two edges as a core reset, with every stream restarting at the next edge and a beat at the first ``fab_clk`` edge after the pulse counted to the old store.
 * Where pictures reuse a number, ``fs.hex`` lists them in stream order (section Test cases), so the n-th beat of a tag belongs to the n-th picture with that number.
+* The partition bench's ``wide`` run sends the case twice on every link. Both pictures carry number 2, which the partition passes through, since only the top's frame store needs numbers in sequence.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_x_check.sh`` runs ``tb/alf_reset_x_tb.sv`` in the simulator that ``tools/`` names, in four states, for both levels (design review R6). Every register and memory starts unknown, the resets are unknown until 0.05 ns and then low for 16 ``core_clk`` cycles, and the case ``flat`` then flows for 5,000 ``core_clk`` cycles at the partition and 6,000 at the top, with every link without gaps and ``fs_ready`` high. It is not one of the sign-off runs, which Verilator runs in two states.
+
+========================= =================================================================== ==============================================================
+bench                     no unknown value on                                                 from
+========================= =================================================================== ==============================================================
+``alf_stripe_reset_x_tb`` every ready and ``out_`` valid, the data of a valid sample          the second edge that samples ``rst_n`` low
+``alf_top_reset_x_tb``    ``sao<k>_ready``                                                    the second ``core_clk`` edge that samples ``core_rst_n`` low
+``alf_top_reset_x_tb``    ``fs_valid``, the tag and data of a transfer                        the second ``fab_clk`` edge that samples ``fab_rst_n`` low
+``alf_top_reset_x_tb``    the readies and ``out_`` valids of ``u_stripe_0`` to ``u_stripe_5`` the second edge that samples the partition's own ``rst_n`` low
+``alf_top_reset_x_tb``    every valid and ``out_hold`` into each partition                    the first edge that samples the partition's ``rst_n`` high
+========================= =================================================================== ==============================================================
+
+A run also fails when no sample or beat came out, since the check then saw no pipeline busy. Unlike the sign-off benches, the top's reset bench reaches into the design for the partitions' ports.
+
+The script takes its file list from the level's design description, with ``tb/alf_reset_x_tb.sv`` in place of the sign-off bench, and runs it through the make function ``simulate`` of ``tools/tools.mk`` on three threads, with the bench's plusargs after the files. A level passes when the simulator exits with 0 and the bench's last verdict is ``BENCH PASS``. Without that function the script fails at once. ``TOOLS_MK`` names another make include to take it from, ``--rtl DIR`` takes every file of ``DIR`` in place of the RTL file of the same name, ``--out`` gives the work folder (``build/reset_x`` by default) and ``--case`` the case.
+
+On the RTL of commit ccc52a5 both levels pass. The partition bench saw 4,096 luma and 2,048 chroma samples, the whole of ``flat``, and the top bench 2,216 of its 2,304 beats. The check was seen to fail on two damaged copies under ``build/``. A window without the reset of ``out_chroma_valid`` failed the partition with 16 errors (the valid unknown at every edge of the reset after the first), and the top with 36,055, since every partition's unknown valid also spreads into the merge. A FIFO without the reset of its read valid failed the top with 22 errors (``fs_valid`` unknown in the fabric reset). With a make include that lacks ``simulate`` the script fails and says so.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/<level>.toml --only design,bench,coverage,mutants`` on the RTL of commit ccc52a5 with the benches and coverage exclusions as committed with this section, at the default draw of mutants. Coverage counts every run of the level's own bench. Seconds are the sum of Verilator's CPU times over the runs, measured while the machine was busy with other work.
+
+============== ============== ========== ======== =============== =======
+level          lines          branches   mutants  control mutants seconds
+============== ============== ========== ======== =============== =======
+``alf_stripe`` 1,518 of 1,518 621 of 621 29 of 30 18 of 20        6.1
+``alf_top``    1,731 of 1,731 712 of 712 26 of 30 17 of 20        33.6
+============== ============== ========== ======== =============== =======
+
+Without the exclusions the partition reached 99.9% of its lines and 99.5% of its branches, and the top 99.8% and 98.9%. The exclusions in the two sign-off configurations each give their reason. Three hold at both levels: ``cfg_`` addresses above ``0x80`` that no top writes, the window's arm for flags that meet a column, which needs two lanes, and a band offered while the column queue is full, which the fetch never allows. At the top the line ring's wrap, which the partition's ``wide`` run reaches and a top run would need nine CTU rows for, and the reset synchronizers' ``test_mode`` bypass are left out as well. The top's mutants drawn in the partition are judged by the top's runs only, so the top needs runs that the partition bench would otherwise cover alone.
+
+The survivors of earlier draws that a test could reach were answered with one. ``three``, with late configuration, catches a configuration decoder that writes the last word again while ``cfg_`` is idle or keeps a write pending, since both count a slot's 110 words too early. ``wide`` catches a fetch that checks the band under way against the other channel's write position, and the stripe widths of 3 and 10 catch a stuck bit of ``band_s``. At the top, the ``sao`` burst catches a port slice that passes a beat only every other cycle, the ``fs_`` burst a FIFO that does the same, the pulse of ``resets`` a window pipeline without the reset of its valid flags, the exact ready edge port slices released with the early reset, and ``tall`` a sequencer that drops the last CTU row's deferred rows in a picture of 512 rows. The survivors of the last draw follow. None was seen to change an output in any run, and for all but one a reason is given why none can within the interface. The top reaches its bar of 26 only with ``tall``, the run that costs most.
+
+Partition:
+
+====== ======= ======================== ==================================================================================================================================================================================================================================================================================================
+mutant draw    place                    what it changes, and why no run fails
+====== ======= ======================== ==================================================================================================================================================================================================================================================================================================
+3      all     ``alf_window.sv``:57     the clamp of rows 7 to 9 of the older head register when a band's flags arrive. That happens three cycles after the band's first column, when the register still holds the column before the band, which no filter reads.
+90     control ``alf_window.sv``:417    the luma band fields are also loaded in cycles without a ready column. They change only with a band's first column, and the lanes of the band before are all issued before that column can come, four cycles at one lane, so every issue sees the same fields.
+93     control ``alf_lb_column.sv``:184 ``band_s`` of the column stream is never loaded. It feeds only the window's clamp at the east picture edge of stripe 5, where the line buffer already repeats column 127 into the columns beyond. A copy of the window without that clamp passed ``three`` and ``heights``, the two stripe-5 runs.
+====== ======= ======================== ==================================================================================================================================================================================================================================================================================================
+
+Top:
+
+====== ======= ============================================================ ===========================================================================================================================================================================================================================================================================================================================
+mutant draw    place                                                        what it changes, and why no run fails
+====== ======= ============================================================ ===========================================================================================================================================================================================================================================================================================================================
+7      all     ``alf_lb_fetch.sv``:394 (stripe 4)                           one sample of the east halo's chroma words is never loaded from the halo memory. No difference was seen in the five runs, nor in plain top runs of ``basic``, ``pads``, ``vb_sets``, ``h224``, ``h256`` and ``wide``. Which row and component the sample holds, and whether a filter reads it, was not worked out.
+13     all     ``alf_rr_arbiter.sv``:24                                     requester 1 is served first whenever it asks. This changes only the order of beats of different stripes or components on ``fs_``, which the interface leaves open (section Fabric output).
+24     all     ``alf_clock_gate.sv``:8 (entry 32 of stripe 2's luma buffer) the entry never loads. The partition sends at most 11 luma and 7 chroma samples after it sees ``out_hold`` (partition runs ``stalls`` and ``hold_long``), against the 16 and 8 that the interface allows and that the merge's reserve is sized for, so the last entries of a buffer stay empty.
+26     all     ``alf_sync.sv``:13 (``u_read_live``)                         the write half takes the read half as live while it is in reset. After a fabric reset the read half leaves reset first, and after a core reset both halves start from an empty FIFO with their pointers at zero, so early writes are still read in order. No run differed, the 16 fabric pulses after the traffic included.
+95     control ``alf_window.sv``:362 (stripe 0)                             the classifier also takes centre column -3 at the second column of a band (the first has no flags yet). As the RTL reads, that column lies outside every block's gradient window, so no class changes.
+109    control ``alf_lb_sequencer.sv``:432 (stripe 5)                       ``width`` is not reset. It is loaded from the CTU head before any band uses it.
+110    control ``alf_window.sv``:70 (stripe 5)                              the clamp of chroma rows 4 and 5 of the head registers is inverted when a band's flags arrive. The registers then hold chroma column -2 and the column before the band, and the chroma filter reads column -2 only in rows 2 and 3.
+====== ======= ============================================================ ===========================================================================================================================================================================================================================================================================================================================
 
 Results
 ~~~~~~~
 
-Both benches were run with the sign-off command (``--only design,bench``, Verilator) on the RTL of commit 5239f05, and every run once more in the team's simulator. CPU seconds are Verilator's.
+Both benches pass every run with the sign-off command on the RTL of commit ccc52a5, in the runs that gave the coverage and mutant figures above. Every run also passes in the team's simulator from an unknown start, with the same figures. Cycles are those of ``core_clk`` until the last sample or beat, CPU seconds Verilator's.
 
-========== ==== ====== =========== ==========================================
-bench      runs passed CPU seconds ``luma_per_kcycle``
-========== ==== ====== =========== ==========================================
-alf_stripe 12   12     4.4         913.4 (``max_rate``)
-alf_top    9    9      35.7        550.5 (``workload``), against a goal of 737.3
-========== ==== ====== =========== ==========================================
+================= ======= =========== =======================================================
+partition run     cycles  CPU seconds note
+================= ======= =========== =======================================================
+``basic``         10,199  0.07
+``h224``          68,602  0.40
+``heights``       53,031  0.32
+``flat``          4,947   0.03
+``many_pictures`` 26,956  0.16
+``stalls``        68,074  0.33        at most 11 luma and 7 chroma samples after ``out_hold``
+``hold_long``     166,782 0.87        the same
+``halo_wait``     44,131  0.25
+``max_rate``      38,625  0.23        ``FIGURE luma_per_kcycle 914.2``
+``reset``         62,410  0.32
+``wide``          556,926 2.59        both passes
+``three``         71,979  0.51
+================= ======= =========== =======================================================
 
-================= ================ =========== ============================================================
-top run           core_clk cycles  CPU seconds note
-================= ================ =========== ============================================================
-``workload``      100,625          8.0
-``fs_random``     20,259           1.8
-``fs_long``       22,850           2.1
-``core_reset``    25,107           2.4         ``sao`` transfers 7 cycles after the release
-``fab_reset``     23,229           2.1         8 beats lost, first beat 9 ``fab_clk`` cycles after the release
-``stream_stall``  29,034           2.0
-``many_pictures`` 46,854           3.7
-``heights``       155,221          11.1
-``basic``         36,290           2.6
-================= ================ =========== ============================================================
+================ ======= =========== ==========================================================================================================================================================
+top run          cycles  CPU seconds note
+================ ======= =========== ==========================================================================================================================================================
+``workload``     41,100  5.3         ``FIGURE luma_per_kcycle 858.3``
+``stream_stall`` 165,831 21.0        other streams send 3,200 to 3,900 beats during the stall, then are held
+``fs_random``    33,090  4.4
+``fs_long``      8,402   1.1         longest ``fs_`` burst 21 beats
+``resets``       16,625  1.8         ready seen at edge 9 after each of the three releases, 8 beats lost, first beat 8 ``fab_clk`` cycles after the fabric release, no beat after the 16 pulses
+================ ======= =========== ==========================================================================================================================================================
 
-The top's rate is below the goal. Within each picture every stripe filters at 886 to 920 luma samples per 1,000 cycles, but stripes 1 to 5 stand still for 8,500 to 11,300 cycles between the two pictures of ``workload``, while their streams are held. This is the wait of about one CTU time in every processing row that the progress model explains (section Stripe progress model). With ``S`` = 2 a CTU time is half a processing row, so the wait weighs far more here than at ``S`` = 10.
+The top's nine runs of the first bench took 42 to 53 seconds, and five carry their checks now. With ``heights`` in the stall run in place of ``tall`` the five took 19.4 seconds, but the top's mutants missed their bar by two. The exact ready edge answers one, and ``tall``, whose 512-row picture alone reaches the other, brings the sum to 33.6 seconds, above the 30 aimed at and below the 40 allowed. The partition's runs take 6.1 seconds.
 
-In the team's simulator every run passes by its own verdict, but each top run also reports 36 failures of the latency assertion of ``alf_window``, six partitions at each of the first three ``core_clk`` edges, while the partitions' ``rst_n`` is still unknown behind the reset pipeline. The simulator then exits with 1. Verilator starts from zero and does not show them.
+The top's ``workload`` gives 858.3 luma samples per 1,000 cycles, above the goal of 737.3.
 
-Every check of both benches was seen to fail once: on stand-ins of the two designs, which were not kept, with a planted fault each (a dropped or an extra sample, a ready high in reset or one cycle late after it, ``out_hold`` ignored, an output that stops, a wrong tag, a flipped sample, a repeated or withdrawn ``fs_`` beat, ``sao`` ready in reset, 40 beats lost in a fabric reset), and on the RTL with one sample altered in a copy of ``luma.hex`` and of ``fs.hex``, where both benches failed at that sample. Gate-level runs, coverage and mutants were not run with these benches, nor the top at two lanes.
+Every check of the first bench was seen to fail once when it was written, on stand-ins of the two designs with a planted fault each, and on the RTL with one sample altered in a copy of ``luma.hex`` and of ``fs.hex``. Each check added here was seen to fail on a mutant or a damaged copy of the RTL. The exact ready edge failed on a top with one more reset pipeline stage (no ready at edge 9) and on the mutant that releases the port slices with the early reset (edge 6). ``fs_valid`` in a core reset failed on a FIFO whose read half enters reset one ``fab_clk`` edge late. The bursts and the short pulse failed on the mutants named above. Gate-level runs and the top at two lanes were not run with these benches.
