@@ -130,13 +130,14 @@ case              stripe pictures  ``H``             content
 ``workload``      4      2         64                uniform random samples
 ``flat``          1      1         16                only CC-ALF enabled
 ``h256``          4      1         256               two full CTU rows, so the last row's deferred rows close each CTU of the last processing row; luma off in one CTB and Cb in another
-``wide``          2      1         136               ten CTUs a stripe (``S`` = 10, 7,680 columns), so the line-buffer ring wraps
+``wide``          2      1         136               ten CTUs a stripe (``S`` = 10, 7,680 columns); one pass fills 10 of the line buffer's 17 slots, so the bench plays it twice to wrap the ring
 ``three``         5      1         136               three CTUs a stripe, east picture edge
+``tall``          1      3         24, 512, 8        heights change between pictures, the middle one with a last CTU row of 128 rows and four CTU rows; a few CTBs with a filter off or a padded edge
 ================= ====== ========= ================= ===========================================================================
 
 ``python3 -m pytest model/test_cases.py`` (about 15 seconds) decodes the six streams of every case as the interface defines the packets, without the generator's code, and checks the counts in ``meta.hex``, the ``pix``, ``cfg`` and halo files against the decoded streams, the output order against a sort key of processing row, CTU, band, column and row, and every ``luma.hex`` and ``chroma.hex`` value against ``fs.hex``. For ``basic``, ``flat`` and ``many_pictures`` it filters the decoded pictures again and compares every ``fs.hex`` beat. The larger cases are not filtered again there. Each check was seen to fail once on a deliberately damaged case file.
 
-The cases do not cover a last CTU row of 128 rows (processing row ``R``), raster-scan slice corners, or ``S`` above 2. ``h224`` (4.4 MB) and ``heights`` (3.5 MB) are larger than the 3 MB aimed at, because the fabric beats of all six stripes and the six streams of a 224-row picture are fixed by the file formats.
+The cases do not cover raster-scan slice corners or a change of ``S`` between pictures. ``h224`` (4.4 MB) and ``heights`` (3.5 MB) are larger than the 3 MB aimed at, because the fabric beats of all six stripes and the six streams of a 224-row picture are fixed by the file formats.
 
 Testbenches
 -----------
