@@ -187,7 +187,7 @@ Resets
 ========================= ======================================================================================================
 event                     outcome
 ========================= ======================================================================================================
-``core_rst_n`` low        every ``core_clk`` register is reset, and all samples and configuration inside the core domain are lost. ``sao<k>_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls on, and from the first where the fall comes at least one ``core_clk`` period before that edge. Beats transferred before then are lost. The output FIFO is emptied: beats already in it are lost, and ``fs_valid`` is low from the first ``fab_clk`` edge after the reset is asserted until a new beat has been filtered.
+``core_rst_n`` low        every ``core_clk`` register is reset, and all samples and configuration inside the core domain are lost. ``sao<k>_ready`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls (from the first edge, if the fall leads it by a full ``core_clk`` period). Beats transferred before then are lost. The output FIFO is emptied: beats already in it are lost, and ``fs_valid`` is low from the first ``fab_clk`` edge after the reset is asserted until a new beat has been filtered.
 ``fab_rst_n`` low         every ``fab_clk`` register is reset and the output FIFO is emptied: beats in it are lost. ``fs_valid`` is low. The core side sees the FIFO full, so the merge holds the partitions, and samples already in the merge buffers and partitions are kept and sent once the reset ends.
 both                      as a core reset.
 after a core reset        every stream restarts with a picture head. ``sao<k>_ready`` rises at the eighth ``core_clk`` edge after ``core_rst_n`` rises, or at the ninth where the release meets an edge, and a transfer in that first cycle is accepted.
