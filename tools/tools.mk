@@ -45,3 +45,6 @@ prove_equal = work=$$(realpath -m $(6)) && rm -rf $$work && mkdir -p $$work/in \
 		-o $$work/in/ref.v --findings $$work/in/findings.txt --remove-port scan_out $(3) > $$work/ref.log 2>&1 \
 	&& python3 tools/equiv.py $$work $(1) $(2) $(4) $(5) scan_out $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
 	&& cd $$work && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $$work/run.log; exit $$status
+
+# $(call synth_summary,out dir) prints synthesis's closing line on cells and timing
+synth_summary = grep -h 'FLOW-040' $(1)/synth.log
