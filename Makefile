@@ -52,7 +52,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	$(call synthesize,$(LEVEL),$(STRIPE_RTL),constraints/$(LEVEL).sdc,$(BUILD)/synth)
 	python3 scripts/count_slvt.py $(BUILD)/synth/netlist.v
-	grep -h 'FLOW-040' $(BUILD)/synth/synth.log
+	$(call synth_summary,$(BUILD)/synth)
 	touch $@
 
 # floorplan: outline, macros, pins, scan flops, taps and power grid

@@ -123,7 +123,7 @@ $(TOP_STAMPS)/synth.inputs: $(TOP_VIEW_STAMP) TOP_FORCE
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,alf_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth)
-	grep -h 'FLOW-040' $(TOP_BUILD)/synth/synth.log
+	$(call synth_summary,$(TOP_BUILD)/synth)
 	touch $@
 
 # floorplan: partitions, spine rows, pins, taps, power grid and the reserved tracks
