@@ -10,6 +10,8 @@ Sizes
 
 The sizes follow from the partition outline, the 10 um channel between partitions and the 40 um spine of the specification (section Floorplan). The outline is the one setting ``TOP_STRIPE_OUTLINE`` in ``flow/alf_top/config.mk``, from which the flow derives the die, the rows and the partitions' places, and the stand-in views their size. The floorplan stops when the partition's LEF has another size, so a new outline is one change of that setting.
 
+The table below and the runs in ``runs/`` are of the first outline, 248 x 207 um. At the RTL freeze the setting took the frozen outline of 248 x 221.4 um, for a die of 764 x 482.8 um; the top has not been laid out in it yet.
+
 =================== ======================================= =================================================
 item                size                                    derivation
 =================== ======================================= =================================================

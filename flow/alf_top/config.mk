@@ -27,7 +27,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # floorplan: the die is three partitions and two channels wide, two partitions
 # and the spine high, so a new partition outline is this one setting
-export TOP_STRIPE_OUTLINE = 248 207
+export TOP_STRIPE_OUTLINE = 248 221.4
 export TOP_CHANNEL = 10
 export TOP_SPINE_HEIGHT = 40
 export TOP_UPPER_ORIENTATION ?= R180
