@@ -323,3 +323,9 @@ clean-flow:
 
 # the top level through placement
 include flow/alf_top/top.mk
+
+# every level: the partition first, since the top reads its hand-off and its
+# sign-off report
+.PHONY: signoff-all
+signoff-all: signoff
+	$(MAKE) top-signoff
