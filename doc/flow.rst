@@ -49,7 +49,7 @@ outline                                     248 x (219.24 + 2 x 1.08) = 248 x 22
 die                                         3 x 248 + 2 x 10 = 764 um wide, 2 x 221.4 + 40 = 482.8 um high
 =========================================== ===================================================
 
-Placed in the new outline (run 20), the same RTL fills 54.0% of the core (6,867.5 um2 of cells and 89 um2 of taps), with a placed WNS of +51.0 ps against +63.9 ps at 248 x 207 um. The outline grows again if the RTL does: every 1,000 um2 of cells takes 7.5 um of height at 54%.
+Placed in the new outline (run 20), the same RTL fills 54.0% of the core (6,867.5 um2 of cells and 89 um2 of taps), with a placed WNS of +51.0 ps against +63.9 ps at 248 x 207 um. The outline grows again if the RTL does: every 1,000 um2 of cells takes 7.5 um of height at 54%. Routed and signed off (run 21), the new outline meets timing, but its VSS drop reaches 1.35% at the end buffer of one memory's clock branch, over the partition's share of 1.0%, so the hand-off still carries the signed-off layout at 248 x 207 um.
 
 Memories
 --------

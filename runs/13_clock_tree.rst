@@ -67,4 +67,4 @@ worst hold at FF (ps)                0.1            5.7            7.4          
 worst setup at SS (ps)               34.7           31.9           39.5           25.2
 ==================================== ============== ============== ============== ==============
 
-Not covered: the leads are aimed with placement estimates, which do not follow the extracted wires closely, so they spread over 30 to 45 ps at SS, wider than the aim of 60 ps would want. At FF the lead shrinks to about 10 ps on the farthest memories, since the long branch wires do not speed up with the cells; hold there rests on the repairs' extra margin, which cost about 600 buffers at the memory inputs.
+Not covered: the leads are aimed with placement estimates, which do not follow the extracted wires closely, so they spread over 30 to 45 ps at SS, wider than the aim of 60 ps would want. At FF the lead shrinks to about 10 ps on the farthest memories, since the long branch wires do not speed up with the cells; hold there rests on the repairs' extra margin, which cost about 600 buffers at the memory inputs. The feeders also load the upper nets of the tree, several to a net: in run 19 the registers' estimated insertion delay rose from 309.9 to 344.3 ps when the branches were hung. A smaller feeder, or one feeder for each pair of memories, would cut that load.

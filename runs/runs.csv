@@ -19,3 +19,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 18_signoff_clean,2026-12-20,18055fd,alf_stripe,signoff,44.2,,7.3,6,0,7363,50298
 19_signoff_clean,2026-12-20,f8eee8f,alf_stripe,signoff,32.1,,12.2,4,0,7195,49049
 20_place_outline54,2026-12-20,f8eee8f,alf_stripe,placement,51.0,0.0,2.7,0.0992,,6868,45724
+21_signoff_outline54,2026-12-20,f8eee8f,alf_stripe,signoff,46.5,,10.1,6,0,7249,49457
