@@ -48,3 +48,6 @@ prove_equal = work=$$(realpath -m $(6)) && rm -rf $$work && mkdir -p $$work/in \
 
 # $(call synth_summary,out dir) prints synthesis's closing line on cells and timing
 synth_summary = grep -h 'FLOW-040' $(1)/synth.log
+
+# $(call route_summary,log) prints global routing's last word on overflow
+route_summary = grep -h 'GRT-9010\|GRT-9011' $(1) | tail -2
