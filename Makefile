@@ -123,7 +123,7 @@ report-grt: $(STAMPS)/grt.done
 			REPORTS=$(BUILD)/reports STAGE=grt PARASITICS=global_routing \
 			$(call layout_script,flow/$$script.tcl) > $(BUILD)/reports/grt_$$script.log || exit 1; \
 	done
-	grep -h 'GRT-9010\|GRT-9011' $(BUILD)/orfs/logs/asap7/$(LEVEL)/base/5_1_grt.log | tail -2
+	$(call route_summary,$(BUILD)/orfs/logs/asap7/$(LEVEL)/base/5_1_grt.log)
 	cat $(BUILD)/reports/grt_clock_summary.txt $(BUILD)/reports/grt_summary.txt
 
 # detailed routing with antenna repair, then filler cells

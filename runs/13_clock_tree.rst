@@ -10,13 +10,7 @@ Left to itself, the builder clocked the memories level with the registers, with 
 
 The first branches (run 13) took their taps from any level and loaded the port net and the root's net with their feeders. The registers' insertion delay moved from 319.6 to 345.0 ps, and the leads then spread from 24 to 80 ps at SS. With the port net left out and the upper levels barred, the feeders' wires to the band grew to 100 ps and more, and no tap was early enough (run 14, leads of -54 to 39 ps). Run 15 allows every level below the root and sizes each end buffer after the taps are chosen. Its leads were 38 to 63 ps at SS on the global routes.
 
-A wide-wire rule on the branch nets was meant to cut their resistance. The router could not build it on these layers:
-
-::
-
-   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 keep the least width and are written as taper, without the rule's spacing, since the cuts under them have to be as wide as the metal, or the layer's table of widths lacks theirs.
-
-The estimates in the session that builds the branches still counted the wide wires, so the branches came out later than aimed once extracted. Sign-off's first run (run 16) then found the memories' 50 ps hold missed at FF:
+A wide-wire rule on the branch nets was meant to cut their resistance. The router could not build it on these layers and wrote the wires at the least width, as taper; its warning is among the log excerpts of the tool binding. The estimates in the session that builds the branches still counted the wide wires, so the branches came out later than aimed once extracted. Sign-off's first run (run 16) then found the memories' 50 ps hold missed at FF:
 
 ::
 

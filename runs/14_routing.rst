@@ -27,14 +27,7 @@ gcell edges over, after repairs   39           20             1 to 3
 of which with no free track       0            0              0
 ================================= ============ ============== =============
 
-The few edges left over lie at the mouth of one luma channel and each has free tracks, so detailed routing went ahead. It left no violation in each run, in under 20 seconds on 8 threads, and sign-off's router check found none either:
-
-::
-
-   [INFO DRT-0199]   Number of violations = 0.
-   Total wire length = 523597 um.
-
-Antenna repair runs after global and after detailed routing and reports ``Found 0 antenna violations``: the kit has no antenna rules, so neither it nor sign-off judges antennas.
+The few edges left over lie at the mouth of one luma channel and each has free tracks, so detailed routing went ahead. It left no violation in each run, in under 20 seconds on 8 threads, with 524 mm of signal wire in run 15, and sign-off's router check found none either. Antenna repair runs after global and after detailed routing and finds nothing to repair: the kit has no antenna rules, so neither it nor sign-off judges antennas.
 
 At 18055fd (run 18) global routing ended with 6 edges over, all with free tracks, and timing on the global routes was met with 23.9 ps of setup slack at SS and 10.4 ps of hold slack at FF.
 
