@@ -132,20 +132,20 @@ Each halo link has a ring of its own (section Memories), so the two links never 
 Floorplan
 ---------
 
-The die is a landscape rectangle of 764 x 454 um. The partitions sit in two rows of three: the lower row holds stripes 0, 1 and 2 from west to east, and the upper row stripes 3, 4 and 5 from east to west, so that every stripe sits next to both of its neighbours and stripes 2 and 3 face each other across the spine. The upper row is mirrored about the spine, so every partition has its pins on the edge that faces the spine. The spine, 40 um high between the rows, holds all of the top's cells.
+The die is a landscape rectangle of 764 x 482.8 um, fixed at the RTL freeze. The partitions sit in two rows of three: the lower row holds stripes 0, 1 and 2 from west to east, and the upper row stripes 3, 4 and 5 from east to west, so that every stripe sits next to both of its neighbours and stripes 2 and 3 face each other across the spine. The upper row is turned by 180 degrees, so every partition has its pins on the edge that faces the spine and its west-neighbour pins next to that neighbour (design review, D5). The spine, 40 um high between the rows, holds all of the top's cells.
 
 ============================= ================================================================
 item                          size
 ============================= ================================================================
-partition outline             248 x 207 um (51,336 um\ :sup:`2`)
+partition outline             248 x 221.4 um (54,907 um\ :sup:`2`)
 macro band                    six facing pairs of 16.72 + 6 + 16.72 um, 236.6 um wide, 84 um high
 logic region                  about 172 x 119 um above the band, between the side macros
 channel between partitions    10 um
 spine                         764 x 40 um
-die                           3 x 248 + 2 x 10 = 764 um wide, 2 x 207 + 40 = 454 um high
+die                           3 x 248 + 2 x 10 = 764 um wide, 2 x 221.4 + 40 = 482.8 um high
 ============================= ================================================================
 
-The partition outline follows from its macros and the planned logic. Macros take 22,141 um\ :sup:`2` and the planned 28,000 cells about 5,200 um\ :sup:`2`, so 51,336 um\ :sup:`2` gives the planned utilization of 54%. The band's width sets the outline's width. Its height is the band, 84 um, plus the logic region and the side macros above it.
+The partition outline follows from its macros and the measured logic. The band of six macro pairs sets the outline's width of 248 um. The plan's 28,000 cells (about 5,200 um\ :sup:`2`) gave 248 x 207 um at 54%. The frozen RTL places 6,868 um\ :sup:`2` of cells and 89 um\ :sup:`2` of taps beside 22,141 um\ :sup:`2` of macros, which fill 57.8% of that core, so the outline grows in height to 248 x 221.4 um, where they fill 54.0% (the flow document gives the derivation). Its height is the band, 84 um, plus the logic region and the side macros above it.
 
 Inside a partition, drawn for the lower row with the spine to the north, twelve 256x128 macros form a band along the south edge. Each pair is placed R180 and MX, so that both macros' pins face the shared 6 um channel and their read data pins lie at the north end, next to the logic. The CTU luma buffer takes the three central pairs, nearest the window registers, and the CTU chroma buffer and luma line buffer the outer pairs. Above the band, the two chroma line buffers stand as a facing pair at the west edge, and the left-column memory as a single macro at the east edge, pins toward the logic. The two filter-set memories sit in the north-west corner above the west pair, next to the configuration pins, and the halo memory beside the east single. The window registers sit at the south centre of the logic region, and the output registers at its north edge. No read data pin lies more than about 150 um from the window registers. Macros block M1 to M4, so wires over them use M5 and M6.
 

@@ -20,3 +20,15 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 19_signoff_clean,2026-12-20,f8eee8f,alf_stripe,signoff,32.1,,12.2,4,0,7195,49049
 20_place_outline54,2026-12-20,f8eee8f,alf_stripe,placement,51.0,0.0,2.7,0.0992,,6868,45724
 21_signoff_outline54,2026-12-20,f8eee8f,alf_stripe,signoff,46.5,,10.1,6,0,7249,49457
+top_01_gp,2026-12-20,6130378,alf_top,global placement,-73.0,-3219.7,8.3,0.0994,,5446,33790
+top_01_place,2026-12-20,6130378,alf_top,placement,72.3,0.0,8.3,0.0994,,5513,34325
+top_02_place_views,2026-12-20,7c038ae,alf_top,placement,-259.6,-1855.0,2.4,0.0998,,5480,34420
+top_03_place,2026-12-20,53342bb,alf_top,placement,127.8,0.0,9.4,0.0999,,5399,33571
+top_04_place,2026-12-20,ea3ab6c,alf_top,placement,125.0,0.0,0.4,0.0930,,5388,33614
+top_05_place_standin,2026-12-20,ea3ab6c,alf_top,placement,87.9,0.0,3.2,0.0961,,5415,33380
+top_06_scan_trial,2026-12-20,8f736fd,alf_top,placement,-587.5,-180704.3,,,,,
+top_07_route_trial,2026-12-20,8eaf054,alf_top,global_route,52.5,0.0,10.5,,,,
+top_08_final,2026-12-20,9ccbe2d,alf_top,final,125.9,0.0,5.1,,0,7376,47622
+top_09_final,2026-12-20,2e555b0,alf_top,final,63.7,0.0,6.7,0.0963,0,7293,47327
+top_09_flat,2026-12-20,2e555b0,alf_top,flat,40.1,0.0,1.1,,,,
+top_09_signoff,2026-12-20,2e555b0,alf_top,signoff,77.8,,5.8,,,,
