@@ -27,3 +27,7 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram7_128x64 = 0.7, fakeram7_256x32 = 0.5
 [[goal]]
 figure = "bench_luma_per_kcycle"
 min = 737.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 54907.2

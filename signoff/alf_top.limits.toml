@@ -49,3 +49,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_luma_per_kcycle"
 min = 737.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 368859.2
