@@ -58,7 +58,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
-	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/rail_vias.tcl flow/scan_swap.tcl flow/dont_use.tcl flow/write_def.tcl)
+	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/rail_vias.tcl flow/memory_vias.tcl flow/scan_swap.tcl flow/dont_use.tcl flow/write_def.tcl)
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	rm -rf $(BUILD)/orfs $(BUILD)/floorplan
 	python3 flow/floorplan.py $(CONFIG) $(PLATFORM_DIR) $(BUILD)/floorplan
@@ -312,7 +312,9 @@ check-selftest: $(STAMPS)/place.done
 	grep -q '^FAIL macro u_ctu_luma_2 pin edge' $(BUILD)/selftest/flipped.log
 	DB=$(RESULTS)/2_floorplan.odb $(call layout_script,flow/rail_vias_selftest.tcl) > $(BUILD)/selftest/rails.log 2>&1
 	grep -q '^rails selftest: the check failed as it should' $(BUILD)/selftest/rails.log
-	@echo "check-selftest: the SLVT, floorplan and rail via checks fail on their bad inputs"
+	DB=$(RESULTS)/2_floorplan.odb $(call layout_script,flow/memory_vias_selftest.tcl) > $(BUILD)/selftest/memory_vias.log 2>&1
+	grep -q '^memory vias selftest: the check failed as it should' $(BUILD)/selftest/memory_vias.log
+	@echo "check-selftest: the SLVT, floorplan, rail via and memory via checks fail on their bad inputs"
 
 # every database the flow saves is also written as DEF, and counted for SLVT
 define save_def
