@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(LAYOUT_FLOW_ARGS)
 
-.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views handoff check-scan check-slvt check-layout check-figures signoff check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
+.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x stripe-signoff signoff check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
 # a stage reruns when the content of its inputs changes: each stage's .inputs
@@ -179,10 +179,10 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	grep -h 'FLW-0930' $(VIEWS)/slow.log
 	touch $@
 
-# hand-off to the top, at fixed paths
-HANDOFF := build/handoff/$(LEVEL)
+# the partition's views for the top's layout, at fixed paths
+HANDOFF := build/stripe_handoff
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef _slow.lib _typical.lib _fast.lib .v .spef .sdc)
-handoff: $(HANDOFF_FILES)
+stripe-handoff: $(HANDOFF_FILES)
 $(HANDOFF)/$(LEVEL).gds: $(STAMPS)/final.done
 	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.gds $@
 $(HANDOFF)/$(LEVEL).v: $(STAMPS)/final.done
@@ -201,7 +201,7 @@ $(HANDOFF)/$(LEVEL)_%.lib: $(STAMPS)/views.done
 # layers, and the clock and IR figures of the whole sign-off run
 SCAN_MODELS := $(foreach memory,$(MEMORIES),tb/models/$(memory).sv)
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
 check-scan: $(STAMPS)/final.done
@@ -225,7 +225,7 @@ check-figures:
 
 # the partition from the RTL to GDS and its views, the whole sign-off run, and
 # the own checks; each of them runs, and the target fails if any does
-signoff: handoff
+stripe-signoff: stripe-handoff
 	mkdir -p $(BUILD)/reports
 	status=0; \
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/reports/signoff.log 2>&1 || status=1; \
@@ -233,6 +233,21 @@ signoff: handoff
 	for check in check-scan check-slvt check-layout check-figures; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+# four-state simulation of both levels from reset: no control output unknown
+check-reset-x:
+	scripts/reset_x_check.sh --out build/reset_x alf_stripe alf_top
+
+# every level from a clean checkout: the partition, then the top on the
+# partition's views, each with a whole sign-off run that writes its figures to
+# runs/signoff.csv, and every own check; the target fails if any of them does
+SIGNOFF_RECORD ?= --record
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory stripe-signoff SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory check-reset-x || status=1; \
+	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(TOP_SIGNOFF_ARGS)' || status=1; \
 	exit $$status
 
 # the own checks of the routed partition each fail on a bad input, and for
@@ -328,8 +343,5 @@ clean-flow:
 # the top level through placement
 include flow/alf_top/top.mk
 
-# every level: the partition first, since the top reads its hand-off and its
-# sign-off report
-.PHONY: signoff-all
-signoff-all: signoff
-	$(MAKE) top-signoff
+# the hand-off views of both levels
+-include flow/handoff.mk

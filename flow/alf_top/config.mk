@@ -74,7 +74,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC ?= $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# the flow's extraction of the routed top reads hold about 7 ps worse than
+# sign-off's on the shortest scan paths (top_15: -4.6 against +2.3 ps), and
+# the repair at the tree and at global routing sees less still, so it keeps
+# 20 ps in hand
+export HOLD_SLACK_MARGIN = 20
 
 # routing, with antenna repair after global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl

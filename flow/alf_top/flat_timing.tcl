@@ -45,3 +45,8 @@ set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 utl::info FLW 940 [format "flat: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
   $mode $corner $setup $setup_tns $hold $hold_tns]
+if {$setup < 0 || $hold < 0} {
+  utl::warn FLW 942 "flat: slack missed in $mode at $corner"
+} else {
+  utl::info FLW 941 "flat: slack met in $mode at $corner"
+}

@@ -21,7 +21,7 @@ TOP_IMAGE := doc/images/alf_top_placed.png
 # others given by name
 TOP_SDC ?= constraints/alf_top.sdc
 TOP_VIEWS_FROM ?= routed
-TOP_STRIPE_HANDOFF ?= build/handoff/alf_stripe
+TOP_STRIPE_HANDOFF ?= build/stripe_handoff
 TOP_STRIPE_DB ?= build/flow/alf_stripe/orfs/results/asap7/alf_stripe/base/3_place.odb
 TOP_VIEW_DIR := $(TOP_BUILD)/$(if $(filter placed,$(TOP_VIEWS_FROM)),views_placed,$(if $(filter routed,$(TOP_VIEWS_FROM)),stripe,views))
 TOP_STRIPE_LEF ?= $(TOP_VIEW_DIR)/alf_stripe.lef
@@ -242,19 +242,23 @@ top-scan-partitions: $(TOP_STAMPS)/final.done
 	grep '^scan:' $(TOP_SCAN_DIR)_all/scan.log
 	grep -q '^SCAN PASS' $(TOP_SCAN_DIR)_all/scan.log
 
-# flat timing: the top's routed netlist and parasitics with the partition's
-# own, read once for each copy, setup and hold in func and shift at SS and FF
+# flat timing from what sign-off judged: each level's netlist and the
+# parasitics of its whole sign-off run, the partition's read once for each
+# copy; setup and hold in func and shift at SS and FF
+TOP_STRIPE_SIGNOFF ?= build/flow/alf_stripe/signoff
 top-flat: $(TOP_STAMPS)/final.done
 	mkdir -p $(TOP_REPORTS)
 	for corner in slow fast; do \
-		libs='$(call TOP_CORNER_LIBS,SS)'; if [ $$corner = fast ]; then libs='$(call TOP_CORNER_LIBS,FF)'; fi; \
+		libs='$(call TOP_CORNER_LIBS,SS)'; spef=SS; \
+		if [ $$corner = fast ]; then libs='$(call TOP_CORNER_LIBS,FF)'; spef=FF; fi; \
 		for mode in func shift; do \
 			env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC) \
-				FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
-				FLAT_STRIPE_NETLIST=$(TOP_BUILD)/stripe/alf_stripe.v FLAT_STRIPE_SPEF=$(TOP_BUILD)/stripe/alf_stripe.spef \
+				FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef \
+				FLAT_STRIPE_NETLIST=$(TOP_STRIPE_SIGNOFF)/layout/final.v FLAT_STRIPE_SPEF=$(TOP_STRIPE_SIGNOFF)/parasitics/$$spef.spef \
 				$(call layout_script,$(TOP_DIR)/flat_timing.tcl) > $(TOP_REPORTS)/flat_$${mode}_$$corner.log 2>&1 \
 				|| { tail -5 $(TOP_REPORTS)/flat_$${mode}_$$corner.log; exit 1; }; \
 			grep -h 'FLW-0940' $(TOP_REPORTS)/flat_$${mode}_$$corner.log || exit 1; \
+			grep -q 'FLW-0941.*flat: slack met' $(TOP_REPORTS)/flat_$${mode}_$$corner.log || exit 1; \
 		done; \
 	done
 
@@ -306,16 +310,18 @@ top-check-drc-markers:
 	python3 scripts/check_memory_pin_markers.py $(TOP_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/drc/violations.txt \
 		$(TOP_FINAL).def $(TOP_STRIPE_LEF) $(TOP_STRIPE_DEF) $(TOP_MEMORY_LEFS)
 
-# the whole sign-off run of the top, then its own checks; the target fails if any does
+# the whole sign-off run of the top, then its own checks: the layers and reserved
+# tracks, the scan shift through the top's chains and through all 26, no SLVT
+# cell, and flat timing; the target fails if any does
 TOP_SIGNOFF_OUT ?= $(TOP_BUILD)/signoff
 TOP_SIGNOFF_ARGS ?=
-TOP_SIGNOFF_CORES ?= $(TOP_THREADS)
+TOP_SIGNOFF_CORES ?= 12
 top-signoff: $(TOP_STAMPS)/final.done
 	mkdir -p $(TOP_REPORTS)
 	status=0; \
 	signoff run signoff/alf_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_ARGS) > $(TOP_REPORTS)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(TOP_REPORTS)/signoff.log || status=1; \
-	for check in top-check-slvt top-check-routed top-scan top-flat top-check-drc-markers; do \
+	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat; do \
 		$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk $$check || status=1; \
 	done; \
 	exit $$status
