@@ -60,7 +60,7 @@ floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/rail_vias.tcl flow/memory_vias.tcl flow/scan_swap.tcl flow/dont_use.tcl flow/write_def.tcl)
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
-	rm -rf $(BUILD)/orfs $(BUILD)/floorplan
+	rm -rf $(BUILD)/orfs $(BUILD)/floorplan $(addprefix $(STAMPS)/,$(addsuffix .*,place cts grt route final views report))
 	python3 flow/floorplan.py $(CONFIG) $(PLATFORM_DIR) $(BUILD)/floorplan
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/netlist.v $(RESULTS)/1_2_yosys.v

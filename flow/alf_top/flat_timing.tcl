@@ -22,6 +22,9 @@ foreach stripe $stripes {
 set ::clock_tree_built 1
 set alf_mode $mode
 source $::env(FLAT_SDC)
+if {$::env(FLAT_EXTRA_SDC) ne ""} {
+  source $::env(FLAT_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # the partition's memories have a typical view only and take twice the derate,

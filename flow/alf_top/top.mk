@@ -133,7 +133,8 @@ $(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done TOP_FORCE
 		$(addprefix $(TOP_DIR)/,config.mk floorplan.py pdn.tcl reserve.tcl reserved_check.tcl strap_ends.tcl layer_rc.tcl dont_use.tcl \
 		write_def.tcl post_floorplan.tcl scan_swap.tcl) flow/rail_vias.tcl)
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
-	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan && mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/logs
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,place cts grt route final report)) \
+		&& mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/logs
 	python3 $(TOP_DIR)/floorplan.py $(TOP_DIR)/config.mk $(TOP_PLATFORM) $(TOP_STRIPE_LEF) $(TOP_BUILD)/floorplan
 	cp $(TOP_BUILD)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -246,21 +247,28 @@ top-scan-partitions: $(TOP_STAMPS)/final.done
 # parasitics of its whole sign-off run, the partition's read once for each
 # copy; setup and hold in func and shift at SS and FF
 TOP_STRIPE_SIGNOFF ?= build/flow/alf_stripe/signoff
+
+# $(call top_flat_run,corner,SS or FF,mode,log,extra constraints)
+define top_flat_run
+	env FLAT_CORNER=$(1) FLAT_MODE=$(3) FLAT_LIBS='$(call TOP_CORNER_LIBS,$(2))' FLAT_SDC=$(TOP_SDC) FLAT_EXTRA_SDC=$(5) \
+		FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(2).spef \
+		FLAT_STRIPE_NETLIST=$(TOP_STRIPE_SIGNOFF)/layout/final.v FLAT_STRIPE_SPEF=$(TOP_STRIPE_SIGNOFF)/parasitics/$(2).spef \
+		$(call layout_script,$(TOP_DIR)/flat_timing.tcl) > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+endef
+
 top-flat: $(TOP_STAMPS)/final.done
 	mkdir -p $(TOP_REPORTS)
-	for corner in slow fast; do \
-		libs='$(call TOP_CORNER_LIBS,SS)'; spef=SS; \
-		if [ $$corner = fast ]; then libs='$(call TOP_CORNER_LIBS,FF)'; spef=FF; fi; \
+	status=0; \
+	for run in slow:SS fast:FF; do \
+		corner=$${run%:*}; lib=$${run#*:}; \
 		for mode in func shift; do \
-			env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC) \
-				FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef \
-				FLAT_STRIPE_NETLIST=$(TOP_STRIPE_SIGNOFF)/layout/final.v FLAT_STRIPE_SPEF=$(TOP_STRIPE_SIGNOFF)/parasitics/$$spef.spef \
-				$(call layout_script,$(TOP_DIR)/flat_timing.tcl) > $(TOP_REPORTS)/flat_$${mode}_$$corner.log 2>&1 \
-				|| { tail -5 $(TOP_REPORTS)/flat_$${mode}_$$corner.log; exit 1; }; \
-			grep -h 'FLW-0940' $(TOP_REPORTS)/flat_$${mode}_$$corner.log || exit 1; \
-			grep -q 'FLW-0941.*flat: slack met' $(TOP_REPORTS)/flat_$${mode}_$$corner.log || exit 1; \
+			log=$(TOP_REPORTS)/flat_$${mode}_$$corner.log; \
+			$(call top_flat_run,$$corner,$$lib,$$mode,$$log,); \
+			grep -h 'FLW-0940' $$log || exit 1; \
+			grep -q 'FLW-0941.*flat: slack met' $$log || status=1; \
 		done; \
-	done
+	done; \
+	exit $$status
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
 # track and one on M8, and a misordered chain
@@ -287,7 +295,10 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	! python3 scripts/check_memory_pin_markers.py $(TOP_SIGNOFF_OUT)/report.json $(TOP_SELFTEST)/violations.txt \
 		$(TOP_FINAL).def $(TOP_STRIPE_LEF) $(TOP_STRIPE_DEF) $(TOP_MEMORY_LEFS) > $(TOP_SELFTEST)/markers.log
 	grep -q '^FAIL M4\.S\.2 at (380.000, 240.000) lies on no memory' $(TOP_SELFTEST)/markers.log
-	@echo "top-check-selftest: the SLVT, routed-layer, scan and marker checks fail on their bad inputs"
+	printf 'set_clock_uncertainty -hold 200 [all_clocks]\n' > $(TOP_SELFTEST)/hold.sdc
+	$(call top_flat_run,fast,FF,func,$(TOP_SELFTEST)/flat.log,$(TOP_SELFTEST)/hold.sdc)
+	grep -q 'FLW-0942.*flat: slack missed in func at fast' $(TOP_SELFTEST)/flat.log
+	@echo "top-check-selftest: the SLVT, routed-layer, scan, marker and flat timing checks fail on their bad inputs"
 
 # picture of the routed top
 TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
