@@ -345,3 +345,6 @@ include flow/alf_top/top.mk
 
 # the hand-off views of both levels
 -include flow/handoff.mk
+
+# cell counts by unit and the memories' clock lead
+include flow/cells.mk

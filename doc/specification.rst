@@ -76,17 +76,17 @@ halo             252            256          98%
 Partition structure
 -------------------
 
-=================== ================================================================================================
-module              function
-=================== ================================================================================================
-``alf_stripe``      port registers, configuration decode, clock gates, the latency and occupancy assertions
-``alf_line_buffer`` writes the CTU buffers, line buffers, left-column and halo memories; reads them into the column stream; frees slots on a fixed count
-``alf_window``      class window and the delayed filter window; sample select and padding at virtual, picture and CTB boundaries
-``alf_classifier``  Laplacian gradients and activity of each 4 x 4 luma block, direction, class and transpose index
-``alf_luma_filter`` 7 x 7 diamond, 12 coefficients with clipping, rounding, the larger shift next to the virtual boundary (one instance per lane)
+===================== ====================================================================================================================================
+module                function
+===================== ====================================================================================================================================
+``alf_stripe``        port registers, configuration decode, clock gates, the latency and occupancy assertions
+``alf_line_buffer``   writes the CTU buffers, line buffers, left-column and halo memories; reads them into the column stream; frees slots on a fixed count
+``alf_window``        class window and the delayed filter window; sample select and padding at virtual, picture and CTB boundaries
+``alf_classifier``    Laplacian gradients and activity of each 4 x 4 luma block, direction, class and transpose index
+``alf_luma_filter``   7 x 7 diamond, 12 coefficients with clipping, rounding, the larger shift next to the virtual boundary (one instance per lane)
 ``alf_chroma_filter`` 5 x 5 diamond, 6 coefficients with clipping, shared between Cb and Cr
-``alf_ccalf_filter`` 3 x 4 diamond on pre-ALF luma, added to the ALF chroma result
-=================== ================================================================================================
+``alf_ccalf_filter``  3 x 4 diamond on pre-ALF luma, added to the ALF chroma result
+===================== ====================================================================================================================================
 
 Column stream
 ~~~~~~~~~~~~~
@@ -166,7 +166,26 @@ both         10 ns       scan shift
 
 The two functional clocks are asynchronous. Two modes are timed: ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). Capture runs at the functional clocks and is covered by ``func``. Every mode is timed at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV on cells and nets, 10% on the macros (which have a typical view only), 35 ps setup and 8 ps hold uncertainty.
 
-``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. Inside a partition the macro clock pins are on a branch of their own, about 60 ps ahead of the flops. This meets the macros' 50 ps input hold without a buffer on each of their 2,258 inputs and adds the same time to the read path. ``fab_clk`` enters at the east end and serves only the output merge.
+``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. ``fab_clk`` enters at the east end and serves only the output merge.
+
+Inside a partition each memory's clock pin is on a branch of its own, hung on the register tree and aimed 60 ps ahead of the mean register arrival at SS. The lead adds to the time of the read path and takes from the memories' 50 ps input hold. As built, the lead is uneven across the memories, and it shrinks at FF, where the cells speed up and the branches' long wires do not. The figures below are of run 22, timed on the sign-off run's routed netlist and extraction in one session per corner (``make report-memory-clock``), in ``func`` mode, midway between early and late arrival. Sign-off extracts the wires once, so both corners read the same parasitics. The registers' mean arrival is 338.0 ps at SS (325.8 to 363.6 ps) and 203.2 ps at FF (194.3 to 219.3 ps). The memories lead it by:
+
+================ ====== ================ ================ =====================
+memory           macros lead at SS (ps)  lead at FF (ps)  clock slew at SS (ps)
+================ ====== ================ ================ =====================
+CTU luma buffer  6      69.6 to 83.5     19.5 to 30.4     147.5 to 196.0
+CTU chroma       3      76.2 to 80.2     9.8 to 20.5      126.6 to 153.4
+luma line buffer 3      80.5 to 94.7     12.7 to 24.2     116.3 to 151.7
+chroma line      2      29.9 to 31.7     11.8 to 13.1     37.3 to 37.8
+left columns     1      23.3             11.8             25.7
+filter sets      2      35.8 to 40.6     12.8 to 16.9     25.6 to 25.7
+halo             1      19.3             8.5              24.6
+all              18     19.3 to 94.7     8.5 to 30.4      24.6 to 196.0
+================ ====== ================ ================ =====================
+
+The mean lead is 63.1 ps at SS and 18.3 ps at FF. The least leads are those of the halo memory, the left-column memory and the chroma line buffers at SS, and of the halo memory and the band's two westernmost macros (CTU chroma 0 and 1) at FF. The band's clock pins, at the far end of their pin channels, see up to 196.0 ps of slew at SS and 136.6 ps at FF, and those of the memories above the band 24.6 to 37.8 ps at SS.
+
+At FF the lead covers at most 30 ps of the memories' input hold, so the rest comes from the data paths and from hold buffers. In run 22, 736 of the 2,258 memory inputs have a hold buffer in front of them. Of the partition's hold buffers, 913 in 390 chains end on memory inputs alone, and 159 in 67 chains end on memory inputs and flops together (section Size).
 
 Clock gates (``alf_clock_gate`` around the kit's integrated clock gate) stop each filter unit when its filter is off for the band and when the pipeline is idle. Every gate is enabled while its reset is asserted, and takes ``scan_en`` on its test enable.
 
@@ -194,9 +213,102 @@ Budgets
 item               budget
 ================== =================================================================================================
 luma path          sample select, clip and pair sum, product, two adder-tree stages, round and clip, output register: at most ten cycles from window complete
-line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the 60 ps clock lead
+line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the memory's clock lead (19.3 to 94.7 ps at SS as built, section Clocks)
 partition ports    0.50 ns input and output delay against the mean clock arrival, minimum 0
 top ports          ``sao``: 445 ps input delay and 445 ps output delay on ready; ``fs_``: 625 ps both ways
 top links          one register slice every 270 um or less
-cells              partition 28,000, top 16,000, 184,000 in all, with about 15% growth after synthesis for hold and repair
+cells              partition 41,710 and top 28,658 after synthesis, 278,918 in all; 49,457 and 44,435 routed, 341,177 in all (section Size)
 ================== =================================================================================================
+
+The cell counts are those of run 22 and top_15 at one luma lane. The first estimate was 28,000 cells for the partition and 16,000 for the top, 184,000 in all, with about 15% growth after synthesis for hold and repair. Synthesis gave 49% more than that in the partition and 79% more in the top, and the layout added 19% and 55%.
+
+The sign-off limits hold a ``cells`` figure of 56,000 for the partition and 32,000 for the top. It is a ceiling for the size check, set at twice the first estimate because synthesis settings alone move a count by half, and not a planned size.
+
+Size
+----
+
+The counts below are of run 22 (partition) and top_15 (top), at one luma lane, taken from each level's synthesized and routed netlists by ``make report-cells`` (``scripts/cell_breakdown.py``). They count standard cells. Memories and partitions are macros and are counted apart. Taps and end caps are not in the netlist and are taken from the routed layout, and fill and decap cells are not counted.
+
+A register belongs to the unit that its instance path names. Synthesis flattens the logic and numbers its gates, so a gate belongs to the unit of the nearest registers that it feeds, through logic and buffers, or, where it feeds none, to that of the nearest registers that feed it. A module without registers of its own, such as the window's sample selects, therefore counts with the filter that it feeds. The routed count of a unit includes the logic that timing repair rebuilt in it, 1,532 cells in the partition and 211 in the top.
+
+====================== ================================================ ========= =========== ======
+partition unit         modules                                          registers synthesized routed
+====================== ================================================ ========= =========== ======
+top-level registers    ``alf_stripe``                                   5         10          6
+input skid buffers     ``alf_skid_buffer``                              404       1,252       1,184
+configuration decode   ``alf_cfg_decode``                               151       588         591
+line buffer control    ``alf_line_buffer``                              320       1,718       1,680
+line buffer write      ``alf_lb_write``                                 402       1,885       1,874
+halo write             ``alf_lb_halo_write``                            287       1,033       1,057
+sequencer              ``alf_lb_sequencer``                             449       2,404       2,402
+line buffer fetch      ``alf_lb_fetch``                                 1,422     5,442       5,432
+column stream          ``alf_lb_column``                                393       1,642       1,641
+window                 ``alf_window``, ``alf_clock_gate``               1,961     5,579       5,575
+window fetch           ``alf_win_fetch``                                578       2,178       2,191
+classifier             ``alf_classifier``                               434       5,311       5,506
+luma filter            ``alf_luma_filter``, ``alf_win_luma_select``     717       7,004       6,980
+chroma filter          ``alf_chroma_filter``, ``alf_win_chroma_select`` 348       3,481       3,453
+cross-component filter ``alf_ccalf_filter``, ``alf_win_cc_select``      307       2,182       2,180
+all units                                                               8,178     41,709      41,752
+====================== ================================================ ========= =========== ======
+
+The partition's 18 memories are macros behind the ``alf_sram_*`` wrappers, which hold no other cells.
+
+======================================= ========================================================= ========= =========== ======
+top unit                                modules                                                   registers synthesized routed
+======================================= ========================================================= ========= =========== ======
+stream receive and configuration decode ``alf_stream_rx``, ``alf_spine_slice``                    1,480     5,495       5,518
+input port slices                       ``alf_spine_slice``                                       606       1,863       1,864
+input links                             ``alf_top_slice_chain``                                   606       2,161       2,163
+pixel, configuration and halo links     ``alf_top_slice_chain``                                   0         0           0
+output links                            ``alf_top_pipe_chain``                                    450       608         608
+``out_hold`` links                      ``alf_top_pipe_chain``                                    6         16          17
+merge control and arbiter               ``alf_output_merge``, ``alf_rr_arbiter``                  42        284         258
+sample buffers                          ``alf_sample_buffer``, ``alf_packer``, ``alf_clock_gate`` 5,862     13,367      13,387
+output FIFO                             ``alf_async_fifo``                                        1,735     4,670       4,694
+resets                                  ``alf_reset_sync``, ``alf_reset_pipe``                    51        94          92
+top-level registers                     ``alf_top``                                               48        98          96
+all units                                                                                         10,886    28,656      28,697
+======================================= ========================================================= ========= =========== ======
+
+The pixel, configuration and halo links have no register slices, so they are wires alone. The top-level registers are the 48 scan port registers.
+
+What the layout adds is told by the names that the flow gives its cells, and tie cells by their library cell:
+
+======================================= =========== ========= =========== =======
+cells                                   partition   partition top         top
+                                        synthesized routed    synthesized routed
+======================================= =========== ========= =========== =======
+logic and registers of the units        41,709      41,752    28,656      28,697
+tie cells                               1           0         2           124
+hold buffers (``hold*``)                            3,486                 9,409
+clock tree (``clkbuf_*``)                           367                   1,185
+memory clock branches                               36
+timing repair buffers (``rebuffer*``)               3,496                 4,149
+slew, load and wire repair                          20                    359
+port buffers (``input*``, ``output*``)              281                   510
+scan enable tree and scan out buffers               19                    2
+standard cells                          41,710      49,457    28,658      44,435
+taps and end caps                                   3,057                 2,338
+macros                                  18          18        6           6
+======================================= =========== ========= =========== =======
+
+Six partitions and the top come to 278,918 cells after synthesis and 341,177 routed. The layout adds 7,747 cells to the partition (18.6%), hold buffers and timing repair buffers in about equal parts, and 15,777 to the top (55.1%), 60% of them hold buffers.
+
+A chain of hold buffers is a run of them with only buffers between, and it is counted by the pins where its signal ends, through buffers and logic: the registers' pins, the inputs of the memories and partitions, and the output ports.
+
+======================================= ========= ========= ========= =========
+hold buffers ending on                  partition partition top       top
+                                        chains    buffers   chains    buffers
+======================================= ========= ========= ========= =========
+scan inputs (SI)                        1,073     1,423     2,576     5,701
+data inputs (D)                         346       956       694       3,462
+memory inputs                           390       913
+memory inputs and flops                 67        159
+data and scan inputs                    11        28        29        104
+output ports                                                34        137
+clock gate or scan enables              2         7         2         5
+all                                     1,889     3,486     3,335     9,409
+======================================= ========= ========= ========= =========
+
+In the partition 333 chains reach their pins through logic and the rest directly. Of the chains on data inputs, 196 in the partition and 318 in the top start at an input port, whose minimum input delay is 0. No hold buffer stands in front of a partition's inputs at the top.
