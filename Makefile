@@ -344,7 +344,7 @@ clean-flow:
 include flow/alf_top/top.mk
 
 # the hand-off views of both levels
--include flow/handoff.mk
+include flow/handoff.mk
 
 # cell counts by unit and the memories' clock lead
 include flow/cells.mk
