@@ -259,15 +259,11 @@ endef
 top-flat: $(TOP_STAMPS)/final.done
 	mkdir -p $(TOP_REPORTS)
 	status=0; \
-	for run in slow:SS fast:FF; do \
-		corner=$${run%:*}; lib=$${run#*:}; \
-		for mode in func shift; do \
-			log=$(TOP_REPORTS)/flat_$${mode}_$$corner.log; \
-			$(call top_flat_run,$$corner,$$lib,$$mode,$$log,); \
-			grep -h 'FLW-0940' $$log || exit 1; \
-			grep -q 'FLW-0941.*flat: slack met' $$log || status=1; \
-		done; \
-	done; \
+	$(foreach run,slow:SS fast:FF,$(foreach mode,func shift,\
+		$(call top_flat_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(mode),$(TOP_REPORTS)/flat_$(mode)_$(word 1,$(subst :, ,$(run))).log,); \
+		grep -h 'FLW-0940' $(TOP_REPORTS)/flat_$(mode)_$(word 1,$(subst :, ,$(run))).log || exit 1; \
+		grep -q 'FLW-0941.*flat: slack met' $(TOP_REPORTS)/flat_$(mode)_$(word 1,$(subst :, ,$(run))).log || status=1; \
+	)) \
 	exit $$status
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
