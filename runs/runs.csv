@@ -41,3 +41,6 @@ top_14_final,2026-12-21,2e0dbfe,alf_top,final,82.2,0.0,,,0,,
 top_15_final,2026-12-21,faa1d87,alf_top,final,82.2,0.0,,,0,7227,44435
 top_15_flat,2026-12-21,faa1d87,alf_top,flat,34.7,0.0,-4.6,,,,
 top_15_signoff,2026-12-21,faa1d87,alf_top,signoff,86.5,,2.3,,178,7227,44435
+23_memory_vias,2026-12-21,474e23a,alf_stripe,final,34.7,0.0,,0,0,,49457
+top_16_final,2026-12-21,474e23a,alf_top,final,81.1,0.0,,0,0,,47757
+top_16_flat,2026-12-21,bde822a,alf_top,flat,45.8,0.0,1.1,,,,
