@@ -8,25 +8,24 @@ Flow
 
 Each stage runs again only when the content of one of its inputs changes, and saves its database together with a DEF of it.
 
-=========== ================================================ ============================================
-target      work                                             result in ``build/flow/alf_stripe``
-=========== ================================================ ============================================
-setup       platform copy without SLVT                       ``build/platform/asap7``
-synth       synthesis at SS 0.63 V 100 C, RVT and LVT        ``synth/netlist.v``
-floorplan   outline, macros, pins, scan swap, taps, grid     ``2_floorplan.odb``, ``.def``
-place       global placement, scan chains, repair            ``3_place.odb``, ``.def``
-report      slow-corner timing, areas, SLVT count            ``reports/place_summary.txt``
-cts         register tree, memory branch, setup and hold     ``4_cts.odb``, ``.def``
-grt         global routing with its repairs                  ``5_1_grt.odb``, ``.def``, ``route.guide``
-route       detailed routing, antenna repair, filler cells   ``5_route.odb``, ``.def``
-final       final database, netlist, extraction, GDS         ``6_final.odb``, ``.def``, ``.v``, ``.spef``,
-                                                             ``.gds``
-views       Liberty at three corners, abstract               ``views/``
-handoff     the views and the layout at fixed paths          ``build/handoff/alf_stripe``
-signoff     the above, the sign-off run and the own checks   ``signoff/report.json``
-=========== ================================================ ============================================
+============== ============================================== ======================================================
+target         work                                           result in ``build/flow/alf_stripe``
+============== ============================================== ======================================================
+setup          platform copy without SLVT                     ``build/platform/asap7``
+synth          synthesis at SS 0.63 V 100 C, RVT and LVT      ``synth/netlist.v``
+floorplan      outline, macros, pins, scan swap, taps, grid   ``2_floorplan.odb``, ``.def``
+place          global placement, scan chains, repair          ``3_place.odb``, ``.def``
+report         slow-corner timing, areas, SLVT count          ``reports/place_summary.txt``
+cts            register tree, memory branch, setup and hold   ``4_cts.odb``, ``.def``
+grt            global routing with its repairs                ``5_1_grt.odb``, ``.def``, ``route.guide``
+route          detailed routing, antenna repair, filler cells ``5_route.odb``, ``.def``
+final          final database, netlist, extraction, GDS       ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+views          Liberty at three corners, abstract             ``views/``
+stripe-handoff the views and the layout at fixed paths        ``build/stripe_handoff``
+stripe-signoff the above, the sign-off run and the own checks ``signoff/report.json``
+============== ============================================== ======================================================
 
-``make report-cts``, ``report-grt`` and ``report-final`` time a stage with propagated clocks (parasitics from the placement, the global routes and the flow's own extraction) and report the clock arrival at every register and memory pin. ``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that both the floorplan check and the SLVT count fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` and ``make picture-routed`` draw the placed and the routed partition.
+``make report-cts``, ``report-grt`` and ``report-final`` time a stage with propagated clocks (parasitics from the placement, the global routes and the flow's own extraction) and report the clock arrival at every register and memory pin. ``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that the floorplan check, the SLVT count and the rail and memory via checks fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` and ``make picture-routed`` draw the placed and the routed partition.
 
 The RTL files are those that ``designs/alf_stripe.json`` lists. ``STRIPE_RTL`` takes them from another folder instead, such as an export of one commit, so that a run stays on committed RTL while the working tree changes. ``3_place`` is the database after the timing repair that follows legalisation, and ``3_5_place_dp`` the one before it.
 
@@ -115,6 +114,8 @@ Power grid
 
 The cells' rails are M1 and M2 (0.018 um, every 0.54 um). Straps run north and south on M5 (0.12 um wide, pairs every 5.4 um) and east and west on M6 (0.288 um wide, pairs every 5.4 um). The M6 straps run out to the east and west edges and are the partition's supply pins, which the top joins from M7. The memories' supply pins are strips on M4 across their width, and the M5 straps that cross a memory drop vias onto them.
 
+A memory's supply pins end 48 nm short of its pin edge, and every fourth signal pin sits on the same track in that gap. Where an M5 strap crosses the pin edge, as over the three west memories, the grid centres its via in the strap's overlap with the supply pin, 37 nm from the wire that leaves the signal pin. The deck wants 40 nm (M4.S.2 on a track, M4.S.3 between neighbouring tracks), and at the top, where the memories are empty cells, those markers count (top_15). ``flow/memory_vias.tcl`` therefore moves every such via along its strap until it keeps 48 nm from the memory's signal pins, or takes it out where there is no room, and the floorplan stage fails if one is left closer. In run 23 it moved 227 vias and took none out.
+
 Where two rows of different extent share a rail and meet end to end, as the row over one macro's halo and the row under another's do, the grid draws that rail in two segments and gives the second no M1-M2 vias. The cells on it are then fed along the M1 rail alone. In the 248 x 221.4 um outline one VSS segment of 19.8 um at y = 174.96 um, between the left-column and halo memories, was left so, and the clock branch end buffer on it dropped 1.35% (run 21). ``flow/post_pdn.tcl`` therefore copies onto each bare segment the via array of a segment of the same net and extent, and the floorplan stage fails if any segment is still without vias. The top's spine gets the same repair and check.
 
 Scan
@@ -166,7 +167,7 @@ The GDS is the flow's merge of the routed DEF with the cells' layouts. The kit s
 The views for the top are written from the final database and its extraction, each corner's Liberty in a session of its own, since with several corners loaded every view gets the slow corner's clock-to-output. They come from the func-mode constraints without the ``set_driving_cell`` lines, because a timing model counts the clock port's driving cell into every arc. The views keep the partition's derates and uncertainty. The abstract blocks every layer in use over the whole outline, and every M6 strap of the grid is a supply pin.
 
 ========================================================== ==========================================
-file in ``build/handoff/alf_stripe``                       content
+file in ``build/stripe_handoff``                           content
 ========================================================== ==========================================
 ``alf_stripe.gds``                                         the routed partition
 ``alf_stripe.lef``                                         abstract, 38 M6 straps each of VDD and VSS
@@ -179,7 +180,7 @@ file in ``build/handoff/alf_stripe``                       content
 Checks of the routed partition
 ------------------------------
 
-``make signoff`` runs these after the sign-off run, every one of them even when another fails. ``make check-selftest-final`` shows that the scan, layout and figure checks fail on a bad input.
+``make stripe-signoff`` runs these after the sign-off run, every one of them even when another fails, and ``make signoff`` runs them with the top's. ``make check-selftest-final`` shows that the scan, layout and figure checks fail on a bad input.
 
 ================ ========================================================= =====================================
 target           holds                                                     bad input that it fails on

@@ -198,30 +198,30 @@ Global routing leaves edges over the adjusted capacity at the west region's edge
 Checks of the routed top
 ------------------------
 
-=========================== ========================================================================= =============================================
-target                      check                                                                     fault run (``top-check-selftest``)
-=========================== ========================================================================= =============================================
-``top-check-slvt``          no SLVT cell in the final netlist and DEF                                 one inverter turned into its SLVT twin
-``top-check-routed``        no top shape on or beside a reserved M7 track, no signal shape above M7   a signal wire on a reserved track, one on M8
-``top-scan``                chains 24 and 25 shift a pseudo-random stream in the simulator            the SI nets of two scan flops swapped
-``top-scan-partitions``     all 26 chains shift, with the partitions' routed netlists                 the same bench as ``top-scan``
-``top-flat``                setup and hold across the hierarchy in func and shift at SS and FF        none; it fails when a file can't be read
-``top-check-drc-markers``   every marker of a failed design rule lies on a memory's pins in a partition one marker moved into the spine
-=========================== ========================================================================= =============================================
+========================= =========================================================================== ============================================
+target                    check                                                                       fault run (``top-check-selftest``)
+========================= =========================================================================== ============================================
+``top-check-slvt``        no SLVT cell in the final netlist and DEF                                   one inverter turned into its SLVT twin
+``top-check-routed``      no top shape on or beside a reserved M7 track, no signal shape above M7     a signal wire on a reserved track, one on M8
+``top-scan``              chains 24 and 25 shift a pseudo-random stream in the simulator              the SI nets of two scan flops swapped
+``top-scan-partitions``   all 26 chains shift, with the partitions' routed netlists                   the same bench as ``top-scan``
+``top-flat``              setup and hold at least 0 across the hierarchy, func and shift, SS and FF   200 ps of hold uncertainty, func at FF
+``top-check-drc-markers`` every marker of a failed design rule lies on a memory's pins in a partition one marker moved into the spine
+========================= =========================================================================== ============================================
 
 The scan bench drives both clocks from one source, with ``scan_en`` and ``test_mode`` high. In ``top-scan`` the partitions are stubs whose outputs are low. In ``top-scan-partitions`` they are their routed netlists with the memories' models, and a partition chain of n scan flops is n + 2 stages long between the top's ports, counting ``scan_in_q`` and ``scan_out_q``. Each check fails when its tool, a file or its own result line is missing.
 
 Flat timing
 ~~~~~~~~~~~
 
-``top-flat`` reads the top's final netlist and extraction with the partition's routed netlist, linked under each of the six instances, and the partition's extraction read once for each instance under its own path. It applies the top's constraints of the mode, the 10% derate of the partition's memories, which have a typical view only, and propagated clocks, one corner and one mode a session. This times the partitions' inner paths and the paths between them and the top against the real trees, which the views give only as tables.
+``top-flat`` reads what sign-off judged: each level's netlist and the extraction of its whole sign-off run (``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` in each level's sign-off folder), with the partition's netlist linked under each of the six instances and its extraction read once for each instance under its own path. It applies the top's constraints of the mode, the 10% derate of the partition's memories, which have a typical view only, and propagated clocks, one corner and one mode a session, and fails on a negative slack. This times the partitions' inner paths and the paths between them and the top against the real trees, which the views give only as tables. ``make -f flow/alf_top/top.mk top-signoff`` runs it after the top's sign-off run.
 
-In top_15 flat timing met setup in both modes at both corners (+34.7 ps func at SS) and hold at SS, and missed hold at FF by 4.6 ps (TNS -25.5 ps) at the scan inputs of ten merge-buffer registers, a path that only scan shift uses. Sign-off's run, with its own extraction and the partition's views, put the same kind of path at +2.3 ps.
+In top_15 flat timing read the flow's own extraction of the top and missed hold at FF by 4.6 ps at the scan inputs of ten merge-buffer registers, where sign-off's extraction gave +2.3 ps. On sign-off's extraction the same layout met hold with +2.4 ps. The top's hold repair now keeps 20 ps in hand, and top_16 met flat hold with +1.1 ps at SS and +9.3 ps at FF (runs 23 and top_16 in the run records).
 
 Memories inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's memories are empty cells in the partition's GDS. The partition's own sign-off run draws their pins and discounts design rule markers on them. The top's run draws pins only for black boxes in the top's own DEF, so markers on the memories inside the partitions count there: in top_15, 178 markers of M4.S.2 at the pin edge of the partitions' three west memories, each the 37 nm between the grid's via on a supply pin and the wire that leaves a signal pin. ``top-check-drc-markers`` places every marker of a failed rule into its partition and memory, and passes only if all lie on a memory's pins. It stands in for that item, which ``signoff/pending`` lists as the tool's.
+The kit's memories are empty cells in the partition's GDS. The partition's own sign-off run draws their pins and discounts design rule markers on them, while the top's run draws pins only for black boxes in the top's own DEF. In top_15 that showed 178 markers of M4.S.2 at the pin edge of the partitions' three west memories: the grid had put an M4-M5 via at the end of a supply pin, 37 nm from the wire that leaves the signal pin beside it. The partition's grid now keeps those vias 48 nm from every signal pin of a memory (``flow/memory_vias.tcl``), and the platform's deck finds no M4.S.2 on the partition's GDS alone. ``top-check-drc-markers`` places every marker of a failed rule into its partition and memory, for diagnosis.
 
 Flow
 ----
@@ -252,12 +252,12 @@ target                    result
 ``top-signoff``           the whole sign-off run of ``signoff/alf_top.toml``, then the own checks
 ========================= =============================================================================================
 
-Each stage reruns when the content of one of its inputs changes. The inputs are the constraints ``TOP_SDC`` (default ``constraints/alf_top.sdc``) and the partition views ``TOP_STRIPE_LEF``, ``TOP_STRIPE_SLOW_LIB`` and ``TOP_STRIPE_FAST_LIB``. Synthesis and every layout step run on 4 threads, and the sign-off run on ``TOP_SIGNOFF_CORES`` (4 unless given), since most of its time goes to the design rule windows, which run side by side.
+Each stage reruns when the content of one of its inputs changes. The inputs are the constraints ``TOP_SDC`` (default ``constraints/alf_top.sdc``) and the partition views ``TOP_STRIPE_LEF``, ``TOP_STRIPE_SLOW_LIB`` and ``TOP_STRIPE_FAST_LIB``. Synthesis and every layout step run on 4 threads, and the sign-off run on ``TOP_SIGNOFF_CORES`` (12 unless given), since most of its time goes to the design rule windows, which run side by side.
 
 Partition views
 ~~~~~~~~~~~~~~~
 
-``TOP_VIEWS_FROM`` chooses the partition's views. With ``routed``, the default, they are copied with the partition's netlist, extraction and GDS from its hand-off (``TOP_STRIPE_HANDOFF``, default ``build/handoff/alf_stripe``), so that a new hand-off during a run changes nothing under it, and a changed hand-off reruns the top from synthesis. With ``stand-in``, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
+``TOP_VIEWS_FROM`` chooses the partition's views. With ``routed``, the default, they are copied with the partition's netlist, extraction and GDS from its hand-off (``TOP_STRIPE_HANDOFF``, default ``build/stripe_handoff``), so that a new hand-off during a run changes nothing under it, and a changed hand-off reruns the top from synthesis. With ``stand-in``, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
 
 ========================================= ============================== ==================
 pins                                      arc                            value
