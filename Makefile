@@ -340,8 +340,9 @@ endef
 clean-flow:
 	rm -rf $(BUILD)
 
-# the top level through placement
+# the top level, and its drop at a bump pattern
 include flow/alf_top/top.mk
+include flow/alf_top/bumps.mk
 
 # the hand-off views of both levels
 include flow/handoff.mk

@@ -85,7 +85,7 @@ west   330   ``sao0_``, ``sao1_``, ``sao2_``, then ``core_clk``, ``core_rst_n``,
 east   218   ``scan_out[11:0]``, ``fs_data``, then ``fs_valid``, ``fs_ready``, ``fab_clk``, ``fab_rst_n``, ``fs_tag``, then ``scan_out[25:12]``
 ====== ===== =====================================================================================
 
-The streams of the lower row come in at the south half of the west end and those of the upper row at the north half, next to the partitions that they feed. ``core_clk`` lands near the middle of the west end (y = 225.4 um).
+The streams of the lower row come in at the south half of the west end and those of the upper row at the north half, next to the partitions that they feed. ``core_clk`` lands near the middle of the west end (y = 239.824 um in top_15).
 
 Reserved M7 tracks
 ------------------
@@ -170,7 +170,7 @@ chain clock      flops  contents
 25    fab_clk    206    the FIFO's read half and ``fs_`` port registers
 ===== ========== ====== ====================================
 
-``scan_en`` reaches the 10,826 SE pins and the clock gates' test enables through a buffer tree of 436 buffers with at most 49 loads a net, built by the repair of the port's fanout. The stitch walks the tree and stops if a scan flop is not on it or a net of it has over 64 loads. The flow's constraints leave ``scan_en`` free, so that the shift paths get their hold repair, and time it from ``core_clk``. Its paths into the ``fab_clk`` flops are asynchronous, so they are a false path in the flow alone. The sign-off modes hold ``scan_en`` by case analysis.
+``scan_en`` reaches the 10,826 SE pins and the clock gates' test enables through a buffer tree of 448 buffers with at most 48 loads a net (top_15), built by the repair of the port's fanout. The stitch walks the tree and stops if a scan flop is not on it or a net of it has over 64 loads. The flow's constraints leave ``scan_en`` free, so that the shift paths get their hold repair, and time it from ``core_clk``. Its paths into the ``fab_clk`` flops are asynchronous, so they are a false path in the flow alone. The sign-off modes hold ``scan_en`` by case analysis.
 
 Clock trees
 -----------

@@ -1,0 +1,347 @@
+Handbell-ALF integration
+========================
+
+``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
+
+The figures come from two runs unless a table names another. The partition's are from run 22 (RTL of f8eee8f, signed off with ``SIGNOFF PASS``), and the top's from top_15 (commit faa1d87, built on run 22's hand-off, not signed off). Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns.
+
+Outline and partitions
+----------------------
+
+================================ ============================================================
+item                             size
+================================ ============================================================
+die of ``alf_top``               764 x 482.8 um (368,859 um\ :sup:`2`)
+partition ``alf_stripe``         248 x 221.4 um (54,907 um\ :sup:`2`)
+spine                            764 x 40 um, y = 221.4 to 261.4 um
+channel between partitions       10 um (9.952 um between stripes 5 and 4)
+die width                        3 x 248 + 2 x 10 = 764 um
+die height                       2 x 221.4 + 40 = 482.8 um
+================================ ============================================================
+
+Both outlines were fixed at the RTL freeze. The partitions are locked in the top's layout at these places, as the routed DEF of top_15 gives them. The lower-left corner is that of the placed outline.
+
+================ ======================== ============= ==================== ========
+instance         lower-left corner (um)   orientation   pins face            stripe
+================ ======================== ============= ==================== ========
+``u_stripe_0``   0, 0                     R0            north, the spine     0
+``u_stripe_1``   258, 0                   R0            north, the spine     1
+``u_stripe_2``   516, 0                   R0            north, the spine     2
+``u_stripe_5``   0.040, 261.4             R180          south, the spine     5
+``u_stripe_4``   257.992, 261.4           R180          south, the spine     4
+``u_stripe_3``   515.992, 261.4           R180          south, the spine     3
+================ ======================== ============= ==================== ========
+
+The lower row holds stripes 0 to 2 from west to east and the upper row stripes 3 to 5 from east to west, so each stripe sits next to both of its neighbours. The upper row sits 8 nm west of the plain grid, and stripe 5 40 nm east of it, so that the turned partitions' M5 pins land on the top's M5 tracks (Handbell-ALF top floorplan, section Partitions).
+
+The requirements ask for the upper row mirrored about the spine. It is turned by 180 degrees instead. Both orientations put the pins on the spine edge, but the stripes of the upper row run from east to west, so a mirrored partition would keep its west-neighbour halo pins at the end away from that neighbour. Four halo links would then be 331 to 362 um long, over the 270 um allowed between register slices, while under R180 every halo link is 185 um or shorter (design review, D5). The choice is one setting of the top's flow (``TOP_UPPER_ORIENTATION``) and changes nothing else in the floorplan, the grid or the reserved tracks.
+
+The partitions use M1 to M6. The top routes signals on M2 to M7 in the spine alone and never over a partition. M8 and M9 carry the power grid only.
+
+Pins
+----
+
+All 548 signal pins lie on the spine's two ends, 330 on the west edge (x = 0) and 218 on the east edge (x = 764 um). Pin places are every second track of M4 (0.192 um apart) and of M6 (0.256 um apart, kept 0.1 um clear of the spine's M6 straps), from 0.6 um inside the spine's edges, which gives 655 places at each end. The pins of an end are spread evenly over those places in the order of the table below, from south to north, each group's ports in dictionary order (``sao0_data[0]`` to ``sao0_data[47]``, then ``sao0_ready`` and ``sao0_valid``). The pins of a group therefore lie on both layers, at a mean pitch of 0.118 um at the west end and 0.179 um at the east end. An M4 pin is 84 x 24 nm and an M6 pin 70 x 32 nm. The places come from ``flow/alf_top/floorplan.py``, and the figures from the routed DEF of top_15.
+
+========== ======================================= ===== ============ ======= =======
+end        group, south to north                   pins  y (um)       on M4   on M6
+========== ======================================= ===== ============ ======= =======
+west       ``sao0_``                               50    222.012 to   32      18
+                                                         227.964
+west       ``sao1_``                               50    228.156 to   30      20
+                                                         233.820
+west       ``sao2_``                               50    233.936 to   29      21
+                                                         239.696
+west       ``core_clk``                            1     239.824              1
+west       ``core_rst_n``                          1     239.952              1
+west       ``scan_en``                             1     240.060      1
+west       ``test_mode``                           1     240.156      1
+west       ``scan_in[0]`` to ``scan_in[25]``       26    240.252 to   15      11
+                                                         242.940
+west       ``sao3_``                               50    243.036 to   29      21
+                                                         248.784
+west       ``sao4_``                               50    248.892 to   32      18
+                                                         254.844
+west       ``sao5_``                               50    255.036 to   28      22
+                                                         260.796
+east       ``scan_out[0]`` to ``scan_out[11]``     12    222.012 to   8       4
+                                                         224.124
+east       ``fs_data[0]`` to ``fs_data[159]``      160   224.316 to   101     59
+                                                         252.444
+east       ``fs_valid``                            1     252.624              1
+east       ``fs_ready``                            1     252.752              1
+east       ``fab_clk``                             1     252.924      1
+east       ``fab_rst_n``                           1     253.116      1
+east       ``fs_tag[0]`` to ``fs_tag[27]``         28    253.264 to   17      11
+                                                         258.108
+east       ``scan_out[12]`` to ``scan_out[25]``    14    258.256 to   10      4
+                                                         260.796
+========== ======================================= ===== ============ ======= =======
+
+The streams of the lower row enter at the south half of the west end and those of the upper row at the north half, next to the partitions that they feed. The supply pins are described in section Power.
+
+Reserved M7 tracks
+------------------
+
+M7 is vertical with a pitch of 0.064 um, and its tracks start at x = 0.016 um. Every third track, counted from the die's west edge, is reserved for the chip's motion-compensation reference bus. These are the tracks at x = 0.144 + 0.192 k um, 3,979 of them, each over the whole die height, over the partitions and the spine alike. No shape of ``alf_top`` lies on a reserved track or closer to one than the M7 spacing of 0.032 um, so the chip can route a minimum-width M7 wire (0.032 um) on every one of them. The partitions have no shape on M7. The top's M7 power straps lie on kept tracks, 0.064 um from the nearest reserved track, and the router's M7 grid holds the kept tracks alone.
+
+``make -f flow/alf_top/top.mk top-check-routed`` counts every M7 shape of the routed top (supply wires and their vias, pins and signal wires) on or beside a reserved track, and every signal shape above M7. On top_15 it gave:
+
+::
+
+   [INFO FLW-0921] reserved M7 tracks: 117369 shapes of the top checked, 0 on or beside a reserved track
+   [INFO FLW-0951] signal layers: 45260 routed signal nets checked, 0 shapes above M7
+   [INFO FLW-0952] routed check: clean
+
+Its fault run (``top-check-selftest``) puts a signal wire on a reserved track and one on M8, and sees the check fail on both.
+
+Clocks
+------
+
+============ ======== =================== ======================================== =========================================
+clock        period   pin                 tree                                     registers
+============ ======== =================== ======================================== =========================================
+``core_clk`` 1.111 ns west, M6, y=239.824 trunk along the spine to each            partitions and the top, except those below
+                                          partition's clock pin and the top's
+                                          registers
+``fab_clk``  1.250 ns east, M4, y=252.924 the output merge only                    the FIFO's read half and the ``fs_`` port
+                                                                                   registers
+============ ======== =================== ======================================== =========================================
+
+The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge, and the top's tree balances the partitions' registers, behind the insertion delay of their timing views, against its own.
+
+Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_15 in func mode, and shift mode gives the same.
+
+======================================================== ========== ========== ==========
+figure (top_15, sign-off)                                SS         TT         FF
+======================================================== ========== ========== ==========
+``core_clk`` pin to the mean register arrival            766.3 ps   560.2 ps   439.8 ps
+``fab_clk`` pin to the mean register arrival             333.3 ps   256.6 ps   209.4 ps
+``core_clk`` port registers, farthest from the mean      17.2 ps    16.1 ps    14.9 ps
+``fab_clk`` port registers, farthest from the mean       2.3 ps     3.5 ps     3.8 ps
+======================================================== ========== ========== ==========
+
+The first two rows are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``, and the worst of the other two is its ``port_skew_ns`` (17.2 ps). Sign-off's bar on the port registers is 5% of the period (55.5 ps for ``core_clk`` over 649 port registers, 62.5 ps for ``fab_clk`` over 198), and none is over. Its tree skew figure (``clock_skew_ns``) is 45.2 ps and the worst clock pin slew 27.2 ps at TT, against 60 ps. Inside a partition the register insertion delay is 338.0 ps at SS and 203.2 ps at FF from the partition's own clock pin (run 22, sign-off).
+
+The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 766.3 ps at SS and 439.8 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 333.3 ps at SS and 209.4 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
+
+In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
+
+Resets
+------
+
+Each domain has an asynchronous, low-active reset input that the top synchronizes: asserted at once, released on the clock. The 12 synchronizer flops are the only ones with an asynchronous reset, and every other register is reset synchronously or not at all, so each clock must run while its reset is low. The release may come at any time against the clocks. Inside the top, the path from each reset pin to its synchronizer is bounded to one ``core_clk`` period.
+
+=============== ============= ========================== ===============================================================================================
+input           clock         synchronizer               sequence
+=============== ============= ========================== ===============================================================================================
+``core_rst_n``  ``core_clk``  four stages, west end,     ``sao<k>_ready`` is low from the second ``core_clk`` edge after the fall (the first, if the fall
+                              then a three-stage         leads it by a full period). From the fourth edge every ``core_clk`` register of the top and the
+                              pipeline to every unit     partitions is reset, and ``fs_valid`` is low from the first ``fab_clk`` edge. After the rise the
+                                                         pipelined reset ends at the seventh edge and ``sao<k>_ready`` rises at the eighth (the ninth where
+                                                         the release meets an edge). A transfer in that first cycle is accepted, and every stream must start
+                                                         again with a picture head.
+``fab_rst_n``   ``fab_clk``   two stages, east end       ``fs_valid`` is low from the first ``fab_clk`` edge. After the rise the read side honours
+                                                         ``fs_ready`` from its first cycle out of reset, and the first beat is on ``fs_`` within 16
+                                                         ``fab_clk`` cycles.
+=============== ============= ========================== ===============================================================================================
+
+A reset of either domain alone empties the output FIFO. A core reset alone loses every sample and configuration inside the core domain, so the pictures that were open on ``fs_`` stay incomplete. A fabric reset alone loses at most 8 beats (those in the FIFO and the port register), while the merge holds the partitions and every sample behind it is kept and sent once the reset ends. Both together act as a core reset. The outcome at every port is stated in the Handbell-ALF interface document, section Resets, and the reset logic in the Top document, section Resets.
+
+In test mode the synchronizers are bypassed, so both reset inputs reach the logic directly. They must be held high during scan shift.
+
+Scan
+----
+
+The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 are the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), stitched by location, and each is carried from its port through a register at the west end (``scan_in_q``) and one at the east end (``scan_out_q``), so it is two stages longer between the top's ports than in the partition. Chains 24 and 25 hold the top's own flops. The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 22 and top_15).
+
+================================== ======================================= ============ ========== =============================
+chains                             ports                                   clock        scan flops stages between the ports
+================================== ======================================= ============ ========== =============================
+0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,044      2,046
+1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,045      2,047
+24                                 ``scan_in[24]``, ``scan_out[24]``       ``core_clk`` 10,620     10,620
+25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  206        206
+================================== ======================================= ============ ========== =============================
+
+Chain 24 is the longest and sets the load length, 10,620 shift cycles or 106.2 us at 100 MHz. In top_15 the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 330.5 ps at SS and hold by 2.3 ps at FF (top_15).
+
+``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The top's flow times ``scan_en`` from the ``core_clk`` edge (0 ps input delay against the mean arrival) into every ``core_clk`` flop at the functional period, and its paths into the ``fab_clk`` flops are left untimed as asynchronous. Sign-off holds both signals constant by case analysis in each mode, so their own paths are not signed off. The chip's test controller must therefore hold ``test_mode`` steady through a test session, and change ``scan_en`` with the clocks stopped or at least one 10 ns cycle ahead of the next edge, which the flow's timing covers for the ``core_clk`` flops but not for the 206 ``fab_clk`` flops.
+
+Power
+-----
+
+The top's grid joins the partitions' M6 supply pins through single-track M7 straps to M8 and M9 straps over the whole die. The M9 straps of VDD and VSS are the top's supply pins, and sign-off feeds each net over them.
+
+===== ============ ========================================================== ==================================
+layer width (um)   places (um)                                                drawn
+===== ============ ========================================================== ==================================
+M7    0.032        VSS at x = 0.592 + 1.92 k, VDD at x = 1.552 + 1.92 k       spine and partitions
+M8    1.6          VSS at y = 3.8 + 10.8 k, VDD at y = 9.2 + 10.8 k           spine and partitions, not channels
+M9    1.6          VSS at x = 2.0 + 10.8 k, VDD at x = 7.4 + 10.8 k           whole die height, the supply pins
+===== ============ ========================================================== ==================================
+
+The M9 straps run the full height of the die, 71 of VSS and 70 of VDD (top_15's DEF). The places are the straps' centres. The M7 straps join the partitions' M6 pins and the M8 straps through single columns of cuts, so that no via is wider than one M7 track (Handbell-ALF top floorplan, section Power grid).
+
+The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the levels, since their drops add. A partition has 1.0% (7 mV), measured from its M6 pins, and the top 2.0% (14 mV), measured from the M9 straps to the partitions' pins and the top's own cells. Sign-off judges each share at the power of a simulated workload on the final netlist at the signed-off periods, at the typical corner.
+
+================================================ =========== ================== ================== =========
+drop (sign-off)                                  run         VDD                VSS                limit
+================================================ =========== ================== ================== =========
+partition, from its M6 pins                      22          0.54% (3.78 mV)    0.58% (4.07 mV)    1.0%
+top, fed at every M9 pin                         top_15      1.04% (7.28 mV)    1.05% (7.38 mV)    2.0%
+sum of the two levels                            22, top_15  1.58%              1.63%              3%
+================================================ =========== ================== ================== =========
+
+============================================ =========== =================================================
+power on the workload (sign-off, TT)         run         value
+============================================ =========== =================================================
+``alf_top`` in all                           top_15      580.9 mW (``test=workload``, 46.8 us simulated)
+six partitions                               top_15      566.5 mW, each at its own run's 94.41 mW
+top's own cells                              top_15      14.4 mW (4.4 mW of it in the clock trees)
+one partition                                22          94.4 mW (``test=max_rate``, 44.0 us simulated)
+memories of one partition                    22          77.9 mW, from their Liberty and the specification's per-instance figures
+============================================ =========== =================================================
+
+The whole block draws about 830 mA on each rail at 0.7 V, 1.57 W/mm\ :sup:`2` over the die.
+
+Drop at a bump pattern
+~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off drop of the top is fed at every M9 pin, that is, along the whole length of all 141 M9 straps, so it leaves out the drop along M9 to the chip's bumps. M9 is thin (sign-off takes 0.4 ohm a square), and at this power density the bump pattern decides much of the top's share. The chip's bump plan is not known, so the top's drop was also found with the feed of one plausible pattern, of the same pattern moved, and of a sparser one. The bumps lie on a square grid, VDD and VSS alternating in a checkerboard. Each bump is a 25 um square pad on M9 that joins every M9 strap of its net lying wholly under it (two or three) and is fed at points 2 um apart along those straps over the pad's height.
+
+A 50 um grid is within the reach of fine-pitch copper pillar bumps over a core, and leaves no point inside the array more than 50 um from a bump of each rail. How the chip's grid falls on the die is not known either, so the 50 um grid was run centred on the die (outer bumps 32 um from the west and east edges and 41.4 um from the north and south edges) and moved by half a pitch in both directions (7 um and 16.4 um from the edges). The 100 um grid, centred, is the sparser case.
+
+================================= ======================== ================ ================ =========
+drop of the top (580.9 mW, TT)    run                      VDD              VSS              bumps
+================================= ======================== ================ ================ =========
+every M9 pin fed                  top_15                   1.04% (7.28 mV)  1.05% (7.38 mV)
+50 um grid, centred on the die    top_15_bumps_50          1.87% (13.1 mV)  1.81% (12.7 mV)  67, 68
+50 um grid, moved by (25, 25) um  top_15_bumps_50_shifted  1.94% (13.5 mV)  1.79% (12.6 mV)  80, 80
+100 um grid, centred on the die   top_15_bumps_100         5.97% (41.8 mV)  5.87% (41.1 mV)  17, 18
+================================= ======================== ================ ================ =========
+
+The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
+
+``scripts/bump_sources.py`` writes a copy of the top's sign-off configuration with the pattern as its feed (``power.sources``), and ``make top-ir-bumps`` (``flow/alf_top/bumps.mk``) writes it and runs sign-off's drop check on the routed top into ``build/flow/alf_top/signoff_bumps``. ``TOP_BUMP_PITCH``, ``TOP_BUMP_PAD`` and ``TOP_BUMP_SHIFT`` give another grid, pad and alignment, with ``TOP_BUMPS_OUT`` as its own output folder, since a run empties its folder. The check needs what the whole run needs for power, that is the top's routed layout and synthesized netlist and the partition's views, GDS and sign-off report, and took about 18 minutes a pattern on 2 cores.
+
+Port budgets
+------------
+
+The top was closed against these budgets, given as delay outside the top and counted from the mean clock arrival at the top's registers of the port's clock. They stand in ``constraints/alf_top.sdc`` and hold in both modes, in shift mode against the 10 ns period.
+
+=========================================== ========= ============ ============ ==================
+ports                                       direction clock        outside, max outside, min
+=========================================== ========= ============ ============ ==================
+``sao<k>_data``, ``sao<k>_valid``           in        ``core_clk`` 445 ps       0 ps
+``sao<k>_ready``                            out       ``core_clk`` 445 ps       0 ps
+``fs_data``, ``fs_tag``, ``fs_valid``       out       ``fab_clk``  625 ps       0 ps
+``fs_ready``                                in        ``fab_clk``  625 ps       0 ps
+``scan_in[24:0]``, ``scan_out[24:0]``       in, out   ``core_clk`` 500 ps       0 ps
+``scan_in[25]``, ``scan_out[25]``           in, out   ``fab_clk``  500 ps       0 ps
+``scan_en``, ``test_mode``                  in        ``core_clk`` 0 ps         0 ps
+=========================================== ========= ============ ============ ==================
+
+The reset inputs are asynchronous and have no budget against either clock. The top bounds its own path from each of them to its synchronizer to 1,111 ps. Inside the top the remainder of each period carries the top's own path with 35 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the top's timing, and the outputs carry 4 fF (``sao<k>_ready``, ``scan_out``) and 10 fF (``fs_``).
+
+Outside these budgets the chip's timing must assume the following.
+
+* An input's maximum covers the chip's launching register, its wire to the pin and the difference between its clock and the top's mean arrival, at SS with the chip's own derates. An output's maximum covers the wire from the pin, the capturing register's setup and the same clock difference. The top's uncertainty is spent inside.
+* The minimum of 0 ps means that an input may change no earlier than the top's mean register arrival, and that an output may change from that arrival on. The chip's hold at the ports is its own to meet, at FF.
+* A driver weaker than ``BUFx4_ASAP7_75t_R`` or a load above the figures above changes the top's port paths. The chip must time them with the top's hand-off Liberty and its own drivers and loads.
+* ``sao_`` and ``fs_`` are valid/ready links, and the top has no logic between a port register and a pin except ``fs_ready``, which drives the load select of the ``fs_`` port register and the FIFO's read pointer (Top, section Resets).
+* ``core_clk`` and ``fab_clk`` are asynchronous at this block. The top bounds its own crossings, and the chip's timing must not relate the two clocks through it.
+
+Memories
+--------
+
+Each partition holds 18 of the kit's memories: fifteen ``fakeram_256x128``, two ``fakeram7_128x64`` and one ``fakeram7_256x32``, 108 in the die. The kit gives them as abstracts (a LEF with pins and obstructions, an empty cell in the GDS) and a Liberty view at the typical corner only, and the project's own models (``tb/models``) stand in for their function. The following figures rest on those views and are estimates.
+
+=================================================== ============== ===============================================================================
+figure                                              run            why it is an estimate
+=================================================== ============== ===============================================================================
+partition setup +46.5 ps at SS, hold +10.1 ps at FF 22             the memories' arcs are the typical view's with a 10% derate at both corners
+memory clock lead, 19.3 to 94.7 ps at SS            22             aimed at the typical view's 50 ps input hold
+flat timing of the top, +34.7 ps setup, -4.6 ps     top_15         the partitions' inner paths with the same derated memories
+hold
+partition power 94.4 mW, top 580.9 mW               22, top_15     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
+every drop figure in section Power                  all            the drop follows that power
+partition outline and die size                      20             the memories' sizes are the abstracts' (the requirements give them as estimates in area)
+partition and top DRC and LVS                       22, top_15     the memories are empty cells, and sign-off takes their pins from the LEF
+=================================================== ============== ===============================================================================
+
+With the real memories the following must be checked again:
+
+* their size and pin places against the partition's floorplan, whose pin channels and outline follow from the abstracts
+* timing at SS and FF with their own Liberty views, in particular the read path from a memory's clock to the window registers, the 50 ps input hold, the clock pins' slew limit of 227 ps and the clock lead of each memory's branch
+* their power on the workload, and then the drop in the partition and at the top
+* DRC of the merged GDS with their layouts, including the M4 spacing at their pin edge, and LVS with their netlists
+* their function against the models, which the benches, the scan simulation and the power's activity used
+
+Departures from the requirements
+--------------------------------
+
+================================================== =========================================== ============================================================
+requirements                                       design                                      reason
+================================================== =========================================== ============================================================
+the upper row mirrored about the spine             turned by 180 degrees                       under mirroring four halo links would run 331 to 362 um,
+                                                                                               over the 270 um slice spacing (design review, D5)
+a partition of about 28,000 cells                  41,710 synthesized, 49,457 routed (run 22)  the window and filters are larger than planned (design review,
+                                                                                               D8), so the outline grew at the RTL freeze to keep 54%
+the top of about 16,000 cells                      28,658 synthesized, 44,435 routed (top_15)  the merge's sample buffers (about 5,800 flops), the FIFO and
+                                                                                               the two-entry slices, sized by the hold path (D8)
+about 184,000 cells as placed                      341,177 routed (6 x 49,457 + 44,435)        the two rows above
+================================================== =========================================== ============================================================
+
+The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
+
+No item of ``signoff/pending`` is left. At top_15 it held one ``tool:`` row, for the top's design rule item ``alf_top:drc:rule/M4.S.2``. That run found 178 markers of M4.S.2, every one on the pins of the three west memories inside the partitions, where a grid via on a memory's supply pin came 37 nm from the wire that leaves a signal pin. Sign-off draws the pins of a black-box memory only for instances in the top's own DEF, so these markers counted at the top while the partition's own run discounted them and passed, and ``make -f flow/alf_top/top.mk top-check-drc-markers`` stood in for the item. The partition's grid now keeps those vias 48 nm from the memories' signal pins, which cleared the markers on the platform's deck in run 23, and the row was removed.
+
+Open items
+----------
+
+================================================ ========== =====================================================================
+item                                             run        state
+================================================ ========== =====================================================================
+the top is not signed off                        top_15     the whole run failed the design rule, levels and record checks. The
+                                                            levels failure was a void pending row, and the record check needs a
+                                                            run with ``--record``
+M4.S.2 markers at the west memories' pins        23         the grid's vias keep 48 nm from the memories' signal pins, and the
+                                                            platform's deck found no M4.S.2 on the partition's west strip. No
+                                                            whole sign-off run has shown it yet
+flat hold at FF on ten scan inputs of the        top_15,    -4.6 ps with the flow's extraction in top_15 and +2.4 ps with
+merge buffers                                    top_16     sign-off's. Top_16, with 20 ps of hold kept in the top's repair,
+                                                            gave +9.3 ps, from a trial build without a whole sign-off run
+drop at the chip's bumps                         top_15     known for the three patterns above only (runs top_15_bumps_50,
+                                                            top_15_bumps_50_shifted and top_15_bumps_100)
+the real memories                                none       every figure in section Memories
+================================================ ========== =====================================================================
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off of each level into ``build/handoff/alf_stripe`` and ``build/handoff/alf_top``, each file named after its level, and the manifest into ``build/handoff``.
+
+============================================ ====================================================================================
+file (for ``alf_top``)                       content
+============================================ ====================================================================================
+``alf_top.gds``                              the routed layout, merged with the partitions' own
+``alf_top.lef``                              the abstract, with the M9 straps as supply pins (the partition's has its M6 straps)
+``alf_top_SS.lib``, ``alf_top_FF.lib``       timing views at the slow and the fast corner
+``alf_top.v``                                the final netlist, scan stitched
+``alf_top_SS.spef``, ``alf_top_FF.spef``     the extraction of the sign-off run at the slow and the fast corner
+``alf_top_func.sdc``, ``alf_top_shift.sdc``  the constraints of the two modes as plain SDC
+``alf_top_slvt.txt``                         the count of SLVT cells in the final netlist and DEF, which must be zero
+``MANIFEST.json``                            the list of the hand-off's files, for both levels
+============================================ ====================================================================================
+
+The top timed from its hand-off files is compared here with sign-off's figures.
+
+=================================== ================ ================ ================
+figure                              sign-off         hand-off files   difference
+=================================== ================ ================ ================
+setup slack, func at SS
+hold slack, func at FF
+setup slack, shift at SS
+hold slack, shift at FF
+=================================== ================ ================ ================
