@@ -349,3 +349,6 @@ include flow/handoff.mk
 
 # cell counts by unit and the memories' clock lead
 include flow/cells.mk
+
+# worst paths of the luma filter, the memory read and the top's links, and the spine's cross-section
+include flow/hard_places.mk
