@@ -94,7 +94,7 @@ M7 is vertical with a pitch of 0.064 um in the technology LEF, and the platform'
 
 The flow keeps them free in three ways.
 
-* The M7 track grid is made of the two kept phases only, at x = 0.016 + 0.192 k and 0.080 + 0.192 k, so the router has no track on a reserved position.
+* The floorplan script asks for an M7 track grid of the two kept phases only, at x = 0.016 + 0.192 k and 0.080 + 0.192 k. The routed DEF of top_16 still holds the full grid of 0.064 um on M7, so it is the blockages that keep wires off the reserved tracks, and the routed check that shows none there.
 * Each reserved track gets a routing blockage as wide as an M7 wire (0.032 um) over the die's height. A shape next to it then keeps the layer's spacing (0.032 um) to the bus wire that will run there.
 * A check counts every M7 shape of the top, supply wires and their vias, pins and signal wires, that lies on a reserved track or closer to one than that spacing. It runs after the power grid and stops the flow on any such shape. Its self-test puts a supply strap and a signal wire on reserved tracks of a clean grid and must find both.
 
@@ -191,7 +191,7 @@ partitions' registers             17.4 to 27.5 ps before the mean   16.3 to 34.6
 Routing
 -------
 
-Signals are routed on M2 to M7 to the cells' M1 pins, and M8 and M9 carry the grid alone. The reserved M7 tracks have no track in the router's grid and a blockage each, so no wire can use one. Antenna repair runs after global and detailed routing, though the kit's technology LEF gives no antenna rules. Slew is repaired with 20% in hand (``SLEW_MARGIN``). The flow holds ``test_mode`` at 0, so its nets have no slew in the flow's timing and are never repaired, while sign-off reads their slew all the same. After global routing the case on ``test_mode`` is therefore lifted for a second slew repair (``flow/alf_top/post_global_route.tcl``) and then set again. In the first run in the frozen die, six pins of the ``test_mode`` tree were at up to 0.344 ns against the limit of 0.32 ns, behind an INVx1 that drove 120 um of wire. The final GDS is the top's layout merged with the partition's own GDS from its hand-off.
+Signals are routed on M2 to M7 to the cells' M1 pins, and M8 and M9 carry the grid alone. Each reserved M7 track has a blockage, so no wire can use one. Antenna repair runs after global and detailed routing, though the kit's technology LEF gives no antenna rules. Slew is repaired with 20% in hand (``SLEW_MARGIN``). The flow holds ``test_mode`` at 0, so its nets have no slew in the flow's timing and are never repaired, while sign-off reads their slew all the same. After global routing the case on ``test_mode`` is therefore lifted for a second slew repair (``flow/alf_top/post_global_route.tcl``) and then set again. In the first run in the frozen die, six pins of the ``test_mode`` tree were at up to 0.344 ns against the limit of 0.32 ns, behind an INVx1 that drove 120 um of wire. The final GDS is the top's layout merged with the partition's own GDS from its hand-off.
 
 Global routing leaves edges over the adjusted capacity at the west region's edge, all with free tracks, and detailed routing ends with no violation of its own count. The router leaves out of that count 6,200 markers among cells, supplies and blockages, the first a short on M7. Sign-off's routing check, which runs the router's checker afresh and traces every wire, passed on the same layout.
 
