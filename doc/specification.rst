@@ -217,17 +217,17 @@ line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for 
 partition ports    0.50 ns input and output delay against the mean clock arrival, minimum 0
 top ports          ``sao``: 445 ps input delay and 445 ps output delay on ready; ``fs_``: 625 ps both ways
 top links          one register slice every 270 um or less
-cells              partition 41,710 and top 28,658 after synthesis, 278,918 in all; 49,457 and 44,435 routed, 341,177 in all (section Size)
+cells              partition 41,710 and top 28,658 after synthesis, 278,918 in all; 49,457 and 47,757 routed, 344,499 in all (section Size)
 ================== =================================================================================================
 
-The cell counts are those of run 22 and top_15 at one luma lane. The first estimate was 28,000 cells for the partition and 16,000 for the top, 184,000 in all, with about 15% growth after synthesis for hold and repair. Synthesis gave 49% more than that in the partition and 79% more in the top, and the layout added 19% and 55%.
+The cell counts are those of the release run (run 24 and top_17) at one luma lane. The first estimate was 28,000 cells for the partition and 16,000 for the top, 184,000 in all, with about 15% growth after synthesis for hold and repair. Synthesis gave 49% more than that in the partition and 79% more in the top, and the layout added 19% and 55%.
 
 The sign-off limits hold a ``cells`` figure of 56,000 for the partition and 32,000 for the top. It is a ceiling for the size check, set at twice the first estimate because synthesis settings alone move a count by half, and not a planned size.
 
 Size
 ----
 
-The counts below are of run 22 (partition) and top_15 (top), at one luma lane, taken from each level's synthesized and routed netlists by ``make report-cells`` (``scripts/cell_breakdown.py``). They count standard cells. Memories and partitions are macros and are counted apart. Taps and end caps are not in the netlist and are taken from the routed layout, and fill and decap cells are not counted.
+The counts below are of the release run, run 24 (partition, the same layout as run 22) and top_17 (top), at one luma lane, taken from each level's synthesized and routed netlists by ``make report-cells`` (``scripts/cell_breakdown.py``). They count standard cells. Memories and partitions are macros and are counted apart. Taps and end caps are not in the netlist and are taken from the routed layout, and fill and decap cells are not counted.
 
 A register belongs to the unit that its instance path names. Synthesis flattens the logic and numbers its gates, so a gate belongs to the unit of the nearest registers that it feeds, through logic and buffers, or, where it feeds none, to that of the nearest registers that feed it. A module without registers of its own, such as the window's sample selects, therefore counts with the filter that it feeds. The routed count of a unit includes the logic that timing repair rebuilt in it, 1,532 cells in the partition and 211 in the top.
 
@@ -257,18 +257,18 @@ The partition's 18 memories are macros behind the ``alf_sram_*`` wrappers, which
 ======================================= ========================================================= ========= =========== ======
 top unit                                modules                                                   registers synthesized routed
 ======================================= ========================================================= ========= =========== ======
-stream receive and configuration decode ``alf_stream_rx``, ``alf_spine_slice``                    1,480     5,495       5,518
-input port slices                       ``alf_spine_slice``                                       606       1,863       1,864
-input links                             ``alf_top_slice_chain``                                   606       2,161       2,163
+stream receive and configuration decode ``alf_stream_rx``, ``alf_spine_slice``                    1,480     5,495       5,524
+input port slices                       ``alf_spine_slice``                                       606       1,863       1,829
+input links                             ``alf_top_slice_chain``                                   606       2,161       2,187
 pixel, configuration and halo links     ``alf_top_slice_chain``                                   0         0           0
 output links                            ``alf_top_pipe_chain``                                    450       608         608
 ``out_hold`` links                      ``alf_top_pipe_chain``                                    6         16          17
 merge control and arbiter               ``alf_output_merge``, ``alf_rr_arbiter``                  42        284         258
-sample buffers                          ``alf_sample_buffer``, ``alf_packer``, ``alf_clock_gate`` 5,862     13,367      13,387
-output FIFO                             ``alf_async_fifo``                                        1,735     4,670       4,694
-resets                                  ``alf_reset_sync``, ``alf_reset_pipe``                    51        94          92
+sample buffers                          ``alf_sample_buffer``, ``alf_packer``, ``alf_clock_gate`` 5,862     13,367      13,386
+output FIFO                             ``alf_async_fifo``                                        1,735     4,670       4,695
+resets                                  ``alf_reset_sync``, ``alf_reset_pipe``                    51        94          94
 top-level registers                     ``alf_top``                                               48        98          96
-all units                                                                                         10,886    28,656      28,697
+all units                                                                                         10,886    28,656      28,694
 ======================================= ========================================================= ========= =========== ======
 
 The pixel, configuration and halo links have no register slices, so they are wires alone. The top-level registers are the 48 scan port registers.
@@ -279,21 +279,22 @@ What the layout adds is told by the names that the flow gives its cells, and tie
 cells                                   partition   partition top         top
                                         synthesized routed    synthesized routed
 ======================================= =========== ========= =========== =======
-logic and registers of the units        41,709      41,752    28,656      28,697
+logic and registers of the units        41,709      41,752    28,656      28,694
 tie cells                               1           0         2           124
-hold buffers (``hold*``)                            3,486                 9,409
+hold buffers (``hold*``)                            3,486                 12,595
 clock tree (``clkbuf_*``)                           367                   1,185
 memory clock branches                               36
-timing repair buffers (``rebuffer*``)               3,496                 4,149
-slew, load and wire repair                          20                    359
+timing repair buffers (``rebuffer*``)               3,496                 4,193
+slew, load and wire repair                          20                    453
 port buffers (``input*``, ``output*``)              281                   510
 scan enable tree and scan out buffers               19                    2
-standard cells                          41,710      49,457    28,658      44,435
+other (``max_cap*``)                                                      1
+standard cells                          41,710      49,457    28,658      47,757
 taps and end caps                                   3,057                 2,338
 macros                                  18          18        6           6
 ======================================= =========== ========= =========== =======
 
-Six partitions and the top come to 278,918 cells after synthesis and 341,177 routed. The layout adds 7,747 cells to the partition (18.6%), hold buffers and timing repair buffers in about equal parts, and 15,777 to the top (55.1%), 60% of them hold buffers.
+Six partitions and the top come to 278,918 cells after synthesis and 344,499 routed. The layout adds 7,747 cells to the partition (18.6%), hold buffers and timing repair buffers in about equal parts, and 19,099 to the top (66.6%), two thirds of them hold buffers. Most of the top's hold buffers stand on scan inputs, where neighbours in a chain sit on different leaves of the tree, and its repair keeps 20 ps of hold in hand (runs 23 and top_16).
 
 A chain of hold buffers is a run of them with only buffers between, and it is counted by the pins where its signal ends, through buffers and logic: the registers' pins, the inputs of the memories and partitions, and the output ports.
 
@@ -301,14 +302,14 @@ A chain of hold buffers is a run of them with only buffers between, and it is co
 hold buffers ending on                  partition partition top       top
                                         chains    buffers   chains    buffers
 ======================================= ========= ========= ========= =========
-scan inputs (SI)                        1,073     1,423     2,576     5,701
-data inputs (D)                         346       956       694       3,462
+scan inputs (SI)                        1,073     1,423     5,084     8,404
+data inputs (D)                         346       956       783       3,815
 memory inputs                           390       913
 memory inputs and flops                 67        159
-data and scan inputs                    11        28        29        104
-output ports                                                34        137
-clock gate or scan enables              2         7         2         5
-all                                     1,889     3,486     3,335     9,409
+data and scan inputs                    11        28        58        227
+output ports                                                32        140
+clock gate or scan enables              2         7         2         9
+all                                     1,889     3,486     5,959     12,595
 ======================================= ========= ========= ========= =========
 
-In the partition 333 chains reach their pins through logic and the rest directly. Of the chains on data inputs, 196 in the partition and 318 in the top start at an input port, whose minimum input delay is 0. No hold buffer stands in front of a partition's inputs at the top.
+In the partition 333 chains reach their pins through logic and the rest directly. Of the chains on data inputs, 196 in the partition and 313 in the top start at an input port, whose minimum input delay is 0. At the top, 6 of the partitions' 1,386 inputs have a hold buffer in front of them.
