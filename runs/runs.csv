@@ -44,3 +44,6 @@ top_15_signoff,2026-12-21,faa1d87,alf_top,signoff,86.5,,2.3,,178,7227,44435
 23_memory_vias,2026-12-21,474e23a,alf_stripe,final,34.7,0.0,,0,0,,49457
 top_16_final,2026-12-21,474e23a,alf_top,final,81.1,0.0,,0,0,,47757
 top_16_flat,2026-12-21,bde822a,alf_top,flat,45.8,0.0,1.1,,,,
+24_release,2026-12-21,a0e536a,alf_stripe,signoff,46.5,0.0,10.1,0,0,7249,49457
+top_17_release,2026-12-21,a0e536a,alf_top,signoff,81.1,0.0,9.7,0,0,7506,47757
+top_17_flat,2026-12-21,a0e536a,alf_top,flat,45.8,0.0,1.1,,,,

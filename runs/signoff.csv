@@ -12,3 +12,17 @@ alf_stripe,setup_slack_ns,0.046539
 alf_stripe,synth_cells,41710
 alf_stripe,timed_endpoints,37410
 alf_stripe,wire_length_um,531357
+alf_top,bench_luma_per_kcycle,858.3
+alf_top,cell_area_um2,7506.48
+alf_top,core_area_um2,30529.1
+alf_top,die_area_um2,368859
+alf_top,excepted_endpoints,1098
+alf_top,exceptions,14
+alf_top,hold_slack_ns,0.009653
+alf_top,max_delays_ns,1.111
+alf_top,period_ns,1.111
+alf_top,power_mw,581.021
+alf_top,setup_slack_ns,0.081094
+alf_top,synth_cells,28658
+alf_top,timed_endpoints,47156
+alf_top,wire_length_um,569503
