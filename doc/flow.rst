@@ -208,9 +208,9 @@ Sign-off configuration
 
 ``signoff/alf_stripe.toml`` gives sign-off the synthesized netlist (``files.synth``), the final DEF and the merged GDS, the two modes with their constraints, and the three memories with the testbench's models and the kit's LEF and typical Liberty. Full scan is listed under ``[[inserted]]``: it comes with the layout and holds ``scan_en`` low for the comparisons with the RTL. Power is judged on the testbench run ``+test=max_rate +case=workload``, with the memories' power per instance from the specification. No ``[[crossing]]`` is listed, since every input of the partition is timed against ``core_clk`` and ``rst_n`` is synchronous.
 
-The inputs that the partition never reads are listed under ``[[allow]]``: ``test_mode``, bits 47 to 40 of ``pix_data`` and of both ``halo_`` links. What sign-off still finds is listed in ``signoff/pending``, one row per failing item with its figure.
+The inputs that the partition never reads are listed under ``[[allow]]``: ``test_mode``, bits 47 to 40 of ``pix_data`` and of both ``halo_`` links. What sign-off still finds would be listed in ``signoff/pending``, one row per failing item with its figure, and no row is open.
 
-The partition at f8eee8f, in the frozen outline of 248 x 221.4 um, passed a whole sign-off run from a fresh checkout (``make signoff``, run 22). Its main figures:
+The partition at f8eee8f, in the frozen outline of 248 x 221.4 um, passed a whole sign-off run from a fresh checkout (run 22), and again in the release run (run 24, ``make signoff`` from a clean clone of a0e536a), whose routing is run 22's. Their main figures, equal in both:
 
 =================================== ==============================
 figure                              value

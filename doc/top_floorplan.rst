@@ -216,7 +216,7 @@ Flat timing
 
 ``top-flat`` reads what sign-off judged: each level's netlist and the extraction of its whole sign-off run (``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` in each level's sign-off folder), with the partition's netlist linked under each of the six instances and its extraction read once for each instance under its own path. It applies the top's constraints of the mode, the 10% derate of the partition's memories, which have a typical view only, and propagated clocks, one corner and one mode a session, and fails on a negative slack. This times the partitions' inner paths and the paths between them and the top against the real trees, which the views give only as tables. ``make -f flow/alf_top/top.mk top-signoff`` runs it after the top's sign-off run.
 
-In top_15 flat timing read the flow's own extraction of the top and missed hold at FF by 4.6 ps at the scan inputs of ten merge-buffer registers, where sign-off's extraction gave +2.3 ps. On sign-off's extraction the same layout met hold with +2.4 ps. The top's hold repair now keeps 20 ps in hand, and top_16 met flat hold with +1.1 ps at SS and +9.3 ps at FF (runs 23 and top_16 in the run records).
+In top_15 flat timing read the flow's own extraction of the top and missed hold at FF by 4.6 ps at the scan inputs of ten merge-buffer registers, where sign-off's extraction gave +2.3 ps. On sign-off's extraction the same layout met hold with +2.4 ps. The top's hold repair now keeps 20 ps in hand. In the release run (top_17, the same layout as the trial top_16) flat timing met setup and hold in both modes at both corners, with +45.8 ps of setup in func at SS and +1.1 ps of hold at SS and +9.3 ps at FF, and the top's own sign-off run gave ``SIGNOFF PASS`` with setup +81.1 ps and hold +9.7 ps (release record).
 
 Memories inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
