@@ -3,7 +3,7 @@ Handbell-ALF integration
 
 ``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
 
-The figures come from two runs unless a table names another. The partition's are from run 22 (RTL of f8eee8f, signed off with ``SIGNOFF PASS``), and the top's from top_15 (commit faa1d87, built on run 22's hand-off, not signed off). Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns.
+The figures come from the release run unless a table names another: ``make signoff`` from a clean clone of a0e536a, which built and signed off the partition as run 24 (RTL of f8eee8f) and the top as top_17 (RTL of 4f935d0), both with ``SIGNOFF PASS``. Run 24's routing is that of run 22, and the top's floorplan, pins and grid are those of top_15, so figures of those runs that the release did not change are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns.
 
 Outline and partitions
 ----------------------
@@ -110,20 +110,20 @@ clock        period   pin                 tree                                  
 
 The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge, and the top's tree balances the partitions' registers, behind the insertion delay of their timing views, against its own.
 
-Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_15 in func mode, and shift mode gives the same.
+Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_17 in func mode, and shift mode gives the same.
 
 ======================================================== ========== ========== ==========
-figure (top_15, sign-off)                                SS         TT         FF
+figure (top_17, sign-off)                                SS         TT         FF
 ======================================================== ========== ========== ==========
-``core_clk`` pin to the mean register arrival            766.3 ps   560.2 ps   439.8 ps
-``fab_clk`` pin to the mean register arrival             333.3 ps   256.6 ps   209.4 ps
-``core_clk`` port registers, farthest from the mean      17.2 ps    16.1 ps    14.9 ps
-``fab_clk`` port registers, farthest from the mean       2.3 ps     3.5 ps     3.8 ps
+``core_clk`` pin to the mean register arrival            765.9 ps   559.9 ps   439.6 ps
+``fab_clk`` pin to the mean register arrival             337.8 ps   260.6 ps   212.9 ps
+``core_clk`` port registers, farthest from the mean      17.4 ps    15.5 ps    14.0 ps
+``fab_clk`` port registers, farthest from the mean       3.8 ps     4.4 ps     4.5 ps
 ======================================================== ========== ========== ==========
 
-The first two rows are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``, and the worst of the other two is its ``port_skew_ns`` (17.2 ps). Sign-off's bar on the port registers is 5% of the period (55.5 ps for ``core_clk`` over 649 port registers, 62.5 ps for ``fab_clk`` over 198), and none is over. Its tree skew figure (``clock_skew_ns``) is 45.2 ps and the worst clock pin slew 27.2 ps at TT, against 60 ps. Inside a partition the register insertion delay is 338.0 ps at SS and 203.2 ps at FF from the partition's own clock pin (run 22, sign-off).
+The first two rows are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``, and the worst of the other two is its ``port_skew_ns`` (17.4 ps). Sign-off's bar on the port registers is 5% of the period (55.5 ps for ``core_clk`` over 649 port registers, 62.5 ps for ``fab_clk`` over 198), and none is over. Its tree skew figure (``clock_skew_ns``) is 41.5 ps and the worst clock pin slew 27.8 ps at TT, against 60 ps. Inside a partition the register insertion delay is 338.0 ps at SS and 203.2 ps at FF from the partition's own clock pin (run 24, sign-off).
 
-The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 766.3 ps at SS and 439.8 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 333.3 ps at SS and 209.4 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
+The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 765.9 ps at SS and 439.6 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 337.8 ps at SS and 212.9 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
 
@@ -164,7 +164,7 @@ chains                             ports                                   clock
 25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  206        206
 ================================== ======================================= ============ ========== =============================
 
-Chain 24 is the longest and sets the load length, 10,620 shift cycles or 106.2 us at 100 MHz. In top_15 the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 330.5 ps at SS and hold by 2.3 ps at FF (top_15).
+Chain 24 is the longest and sets the load length, 10,620 shift cycles or 106.2 us at 100 MHz. In the release run (top_17) the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 323.2 ps at SS and hold by 9.7 ps at FF (top_17).
 
 ``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The top's flow times ``scan_en`` from the ``core_clk`` edge (0 ps input delay against the mean arrival) into every ``core_clk`` flop at the functional period, and its paths into the ``fab_clk`` flops are left untimed as asynchronous. Sign-off holds both signals constant by case analysis in each mode, so their own paths are not signed off. The chip's test controller must therefore hold ``test_mode`` steady through a test session, and change ``scan_en`` with the clocks stopped or at least one 10 ns cycle ahead of the next edge, which the flow's timing covers for the ``core_clk`` flops but not for the 206 ``fab_clk`` flops.
 
@@ -188,19 +188,19 @@ The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the level
 ================================================ =========== ================== ================== =========
 drop (sign-off)                                  run         VDD                VSS                limit
 ================================================ =========== ================== ================== =========
-partition, from its M6 pins                      22          0.54% (3.78 mV)    0.58% (4.07 mV)    1.0%
-top, fed at every M9 pin                         top_15      1.04% (7.28 mV)    1.05% (7.38 mV)    2.0%
-sum of the two levels                            22, top_15  1.58%              1.63%              3%
+partition, from its M6 pins                      24          0.54% (3.78 mV)    0.58% (4.07 mV)    1.0%
+top, fed at every M9 pin                         top_17      1.04% (7.28 mV)    1.05% (7.38 mV)    2.0%
+sum of the two levels                            24, top_17  1.58%              1.63%              3%
 ================================================ =========== ================== ================== =========
 
 ============================================ =========== =================================================
 power on the workload (sign-off, TT)         run         value
 ============================================ =========== =================================================
-``alf_top`` in all                           top_15      580.9 mW (``test=workload``, 46.8 us simulated)
-six partitions                               top_15      566.5 mW, each at its own run's 94.41 mW
-top's own cells                              top_15      14.4 mW (4.4 mW of it in the clock trees)
-one partition                                22          94.4 mW (``test=max_rate``, 44.0 us simulated)
-memories of one partition                    22          77.9 mW, from their Liberty and the specification's per-instance figures
+``alf_top`` in all                           top_17      581.0 mW (``test=workload``, 46.8 us simulated)
+six partitions                               top_17      566.5 mW, each at its own run's 94.41 mW
+top's own cells                              top_17      14.6 mW (4.4 mW of it in the clock trees)
+one partition                                24          94.4 mW (``test=max_rate``, 44.0 us simulated)
+memories of one partition                    24          77.9 mW, from their Liberty and the specification's per-instance figures
 ============================================ =========== =================================================
 
 The whole block draws about 830 mA on each rail at 0.7 V, 1.57 W/mm\ :sup:`2` over the die.
@@ -221,7 +221,7 @@ every M9 pin fed                  top_15                   1.04% (7.28 mV)  1.05
 100 um grid, centred on the die   top_15_bumps_100         5.97% (41.8 mV)  5.87% (41.1 mV)  17, 18
 ================================= ======================== ================ ================ =========
 
-The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
+These runs were made on top_15. The release's top (top_17) draws 581.0 mW against 580.9 mW and drops the same 1.04% and 1.05% when fed at every M9 pin, so the pattern figures are taken to hold for it, but they were not run again. The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
 
 ``scripts/bump_sources.py`` writes a copy of the top's sign-off configuration with the pattern as its feed (``power.sources``), and ``make top-ir-bumps`` (``flow/alf_top/bumps.mk``) writes it and runs sign-off's drop check on the routed top into ``build/flow/alf_top/signoff_bumps``. ``TOP_BUMP_PITCH``, ``TOP_BUMP_PAD`` and ``TOP_BUMP_SHIFT`` give another grid, pad and alignment, with ``TOP_BUMPS_OUT`` as its own output folder, since a run empties its folder. The check needs what the whole run needs for power, that is the top's routed layout and synthesized netlist and the partition's views, GDS and sign-off report, and took about 18 minutes a pattern on 2 cores.
 
@@ -260,14 +260,14 @@ Each partition holds 18 of the kit's memories: fifteen ``fakeram_256x128``, two 
 =================================================== ============== ===============================================================================
 figure                                              run            why it is an estimate
 =================================================== ============== ===============================================================================
-partition setup +46.5 ps at SS, hold +10.1 ps at FF 22             the memories' arcs are the typical view's with a 10% derate at both corners
-memory clock lead, 19.3 to 94.7 ps at SS            22             aimed at the typical view's 50 ps input hold
-flat timing of the top, +34.7 ps setup, -4.6 ps     top_15         the partitions' inner paths with the same derated memories
+partition setup +46.5 ps at SS, hold +10.1 ps at FF 24             the memories' arcs are the typical view's with a 10% derate at both corners
+memory clock lead, 19.3 to 94.7 ps at SS            24             aimed at the typical view's 50 ps input hold
+flat timing of the top, +45.8 ps setup, +1.1 ps     top_17         the partitions' inner paths with the same derated memories
 hold
-partition power 94.4 mW, top 580.9 mW               22, top_15     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
+partition power 94.4 mW, top 581.0 mW               24, top_17     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
 every drop figure in section Power                  all            the drop follows that power
 partition outline and die size                      20             the memories' sizes are the abstracts' (the requirements give them as estimates in area)
-partition and top DRC and LVS                       22, top_15     the memories are empty cells, and sign-off takes their pins from the LEF
+partition and top DRC and LVS                       24, top_17     the memories are empty cells, and sign-off takes their pins from the LEF
 =================================================== ============== ===============================================================================
 
 With the real memories the following must be checked again:
@@ -286,16 +286,16 @@ requirements                                       design                       
 ================================================== =========================================== ============================================================
 the upper row mirrored about the spine             turned by 180 degrees                       under mirroring four halo links would run 331 to 362 um,
                                                                                                over the 270 um slice spacing (design review, D5)
-a partition of about 28,000 cells                  41,710 synthesized, 49,457 routed (run 22)  the window and filters are larger than planned (design review,
+a partition of about 28,000 cells                  41,710 synthesized, 49,457 routed (run 24)  the window and filters are larger than planned (design review,
                                                                                                D8), so the outline grew at the RTL freeze to keep 54%
-the top of about 16,000 cells                      28,658 synthesized, 44,435 routed (top_15)  the merge's sample buffers (about 5,800 flops), the FIFO and
+the top of about 16,000 cells                      28,658 synthesized, 47,757 routed (top_17)  the merge's sample buffers (about 5,800 flops), the FIFO and
                                                                                                the two-entry slices, sized by the hold path (D8)
-about 184,000 cells as placed                      341,177 routed (6 x 49,457 + 44,435)        the two rows above
+about 184,000 cells as placed                      344,499 routed (6 x 49,457 + 47,757)        the two rows above
 ================================================== =========================================== ============================================================
 
 The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
 
-No item of ``signoff/pending`` is left. At top_15 it held one ``tool:`` row, for the top's design rule item ``alf_top:drc:rule/M4.S.2``. That run found 178 markers of M4.S.2, every one on the pins of the three west memories inside the partitions, where a grid via on a memory's supply pin came 37 nm from the wire that leaves a signal pin. Sign-off draws the pins of a black-box memory only for instances in the top's own DEF, so these markers counted at the top while the partition's own run discounted them and passed, and ``make -f flow/alf_top/top.mk top-check-drc-markers`` stood in for the item. The partition's grid now keeps those vias 48 nm from the memories' signal pins, which cleared the markers on the platform's deck in run 23, and the row was removed.
+No item of ``signoff/pending`` is left. At top_15 it held one ``tool:`` row, for the top's design rule item ``alf_top:drc:rule/M4.S.2``. That run found 178 markers of M4.S.2, every one on the pins of the three west memories inside the partitions, where a grid via on a memory's supply pin came 37 nm from the wire that leaves a signal pin. The partition's grid now keeps those vias 48 nm from the memories' signal pins, the platform's deck found no M4.S.2 on the partition's west strip (run 23), and the release run's design rule check of the top passed (top_17), so the row was removed.
 
 Open items
 ----------
@@ -303,18 +303,11 @@ Open items
 ================================================ ========== =====================================================================
 item                                             run        state
 ================================================ ========== =====================================================================
-the top is not signed off                        top_15     the whole run failed the design rule, levels and record checks. The
-                                                            levels failure was a void pending row, and the record check needs a
-                                                            run with ``--record``
-M4.S.2 markers at the west memories' pins        23         the grid's vias keep 48 nm from the memories' signal pins, and the
-                                                            platform's deck found no M4.S.2 on the partition's west strip. No
-                                                            whole sign-off run has shown it yet
-flat hold at FF on ten scan inputs of the        top_15,    -4.6 ps with the flow's extraction in top_15 and +2.4 ps with
-merge buffers                                    top_16     sign-off's. Top_16, with 20 ps of hold kept in the top's repair,
-                                                            gave +9.3 ps, from a trial build without a whole sign-off run
 drop at the chip's bumps                         top_15     known for the three patterns above only (runs top_15_bumps_50,
-                                                            top_15_bumps_50_shifted and top_15_bumps_100)
+                                                            top_15_bumps_50_shifted and top_15_bumps_100); the chip's bump plan
+                                                            decides whether the top's 2.0% share holds
 the real memories                                none       every figure in section Memories
+sign-off's release bars                          none       the release run was made without ``--release``
 ================================================ ========== =====================================================================
 
 Hand-off files
@@ -338,10 +331,14 @@ file (for ``alf_top``)                       content
 The top timed from its hand-off files is compared here with sign-off's figures.
 
 =================================== ================ ================ ================
-figure                              sign-off         hand-off files   difference
+figure (top_17)                     sign-off         hand-off files   difference
 =================================== ================ ================ ================
-setup slack, func at SS
-hold slack, func at FF
-setup slack, shift at SS
-hold slack, shift at FF
+setup slack, func at SS             81.1 ps          81.2 ps          +0.1 ps
+hold slack, func at FF              9.7 ps           9.7 ps           +0.1 ps
+setup slack, func at FF             331.6 ps         322.6 ps         -9.0 ps
+setup slack, shift at SS            323.2 ps         319.2 ps         -4.0 ps
+setup slack, shift at FF            676.3 ps         674.3 ps         -2.0 ps
+hold slack, func and shift at SS    39.1 ps          39.0 ps          -0.1 ps
 =================================== ================ ================ ================
+
+``make handoff-timing`` reads only the hand-off files, with the partitions as their Liberty views, and gives the worst setup and hold within 0.1 ps of sign-off's. The larger differences lie on paths with over 300 ps of slack and come from the timer that the target runs, not from the files. At FF in func mode the worst setup path ends at the output ``fs_tag[13]``, whose output delay counts from a reference pin, and that timer takes the pin's clock at its early arrival with the 5% derate where sign-off takes the late one. In shift mode the worst setup path is the ``fab_rst_n`` path through about 25 buffers, whose delays come out about 0.5% longer there. Sign-off's own timer, reading the same kind of hand-off files of top_15, reproduced sign-off's setup figures in both modes.
