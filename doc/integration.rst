@@ -221,7 +221,7 @@ every M9 pin fed                  top_15                   1.04% (7.28 mV)  1.05
 100 um grid, centred on the die   top_15_bumps_100         5.97% (41.8 mV)  5.87% (41.1 mV)  17, 18
 ================================= ======================== ================ ================ =========
 
-These runs were made on top_15. The release's top (top_17) draws 581.0 mW against 580.9 mW and drops the same 1.04% and 1.05% when fed at every M9 pin, so the pattern figures are taken to hold for it, but they were not run again. The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
+These runs were made on top_15. The release's top (top_17) draws 581.0 mW against 580.9 mW and drops the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. The other two patterns were not run again. The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
 
 ``scripts/bump_sources.py`` writes a copy of the top's sign-off configuration with the pattern as its feed (``power.sources``), and ``make top-ir-bumps`` (``flow/alf_top/bumps.mk``) writes it and runs sign-off's drop check on the routed top into ``build/flow/alf_top/signoff_bumps``. ``TOP_BUMP_PITCH``, ``TOP_BUMP_PAD`` and ``TOP_BUMP_SHIFT`` give another grid, pad and alignment, with ``TOP_BUMPS_OUT`` as its own output folder, since a run empties its folder. The check needs what the whole run needs for power, that is the top's routed layout and synthesized netlist and the partition's views, GDS and sign-off report, and took about 18 minutes a pattern on 2 cores.
 
@@ -303,9 +303,9 @@ Open items
 ================================================ ========== =====================================================================
 item                                             run        state
 ================================================ ========== =====================================================================
-drop at the chip's bumps                         top_15     known for the three patterns above only (runs top_15_bumps_50,
-                                                            top_15_bumps_50_shifted and top_15_bumps_100); the chip's bump plan
-                                                            decides whether the top's 2.0% share holds
+drop at the chip's bumps                         top_15,    known for the three patterns above only (runs top_15_bumps_50,
+                                                 top_17     top_15_bumps_50_shifted, top_15_bumps_100 and top_17_bumps_50); the
+                                                            chip's bump plan decides whether the top's 2.0% share holds
 the real memories                                none       every figure in section Memories
 sign-off's release bars                          none       the release run was made without ``--release``
 ================================================ ========== =====================================================================

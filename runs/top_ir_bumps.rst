@@ -57,6 +57,15 @@ top_15_bumps_50_shifted                   1.94% (13.5 mV)  1.79% (12.6 mV)  5.4 
 top_15_bumps_100                          5.97% (41.8 mV)  5.87% (41.1 mV)  37.8 mV     17 min 49 s
 ========================================= ================ ================ =========== ===========
 
+The centred 50 um grid was run again on the release's top, top_17 (581.0 mW), with ``make top-ir-bumps`` from 49604c3 on 8 cores in the release clone, and gave the same drop:
+
+::
+
+   pass drop/VDD: 1.8687 % (at most 2), 13.1 mV at u_stripe_0 (124, 109.977)
+   pass drop/VSS: 1.8106 % (at most 2), 12.7 mV at u_stripe_4 (381.992, 373.207)
+
+It took 15 minutes 13 seconds.
+
 The worst point of every run lies at a partition, where sign-off draws each partition's current. The column "top's cells" is the worst of the top's own cells on either rail, read from the check's voltage files (``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``). The wall time covers the whole make target, most of it the workload simulation and power analysis that the drop check needs.
 
 The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one, and adds 0.7 to 0.9 points of drop along M9 to the signed-off figures. With the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share on both rails, and its middle column of partitions drops about half as much as the outer ones. The top's share therefore needs bumps on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9.
