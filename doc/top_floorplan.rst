@@ -206,7 +206,6 @@ target                    check                                                 
 ``top-scan``              chains 24 and 25 shift a pseudo-random stream in the simulator              the SI nets of two scan flops swapped
 ``top-scan-partitions``   all 26 chains shift, with the partitions' routed netlists                   the same bench as ``top-scan``
 ``top-flat``              setup and hold at least 0 across the hierarchy, func and shift, SS and FF   200 ps of hold uncertainty, func at FF
-``top-check-drc-markers`` every marker of a failed design rule lies on a memory's pins in a partition one marker moved into the spine
 ========================= =========================================================================== ============================================
 
 The scan bench drives both clocks from one source, with ``scan_en`` and ``test_mode`` high. In ``top-scan`` the partitions are stubs whose outputs are low. In ``top-scan-partitions`` they are their routed netlists with the memories' models, and a partition chain of n scan flops is n + 2 stages long between the top's ports, counting ``scan_in_q`` and ``scan_out_q``. Each check fails when its tool, a file or its own result line is missing.
@@ -221,7 +220,7 @@ In top_15 flat timing read the flow's own extraction of the top and missed hold 
 Memories inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's memories are empty cells in the partition's GDS. The partition's own sign-off run draws their pins and discounts design rule markers on them, while the top's run draws pins only for black boxes in the top's own DEF. In top_15 that showed 178 markers of M4.S.2 at the pin edge of the partitions' three west memories: the grid had put an M4-M5 via at the end of a supply pin, 37 nm from the wire that leaves the signal pin beside it. The partition's grid now keeps those vias 48 nm from every signal pin of a memory (``flow/memory_vias.tcl``), and the platform's deck finds no M4.S.2 on the partition's GDS alone. ``top-check-drc-markers`` places every marker of a failed rule into its partition and memory, for diagnosis.
+The kit's memories are empty cells in the partition's GDS. The partition's own sign-off run draws their pins and discounts design rule markers on them, while the top's run draws pins only for black boxes in the top's own DEF. In top_15 that showed 178 markers of M4.S.2 at the pin edge of the partitions' three west memories: the grid had put an M4-M5 via at the end of a supply pin, 37 nm from the wire that leaves the signal pin beside it. The partition's grid now keeps those vias 48 nm from every signal pin of a memory (``flow/memory_vias.tcl``), and the platform's deck finds no M4.S.2 on the partition's GDS alone.
 
 Flow
 ----

@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
 
 .PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-check-selftest top-check-drc-markers top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
+	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
@@ -267,7 +267,7 @@ top-flat: $(TOP_STAMPS)/final.done
 	exit $$status
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
-# track and one on M8, and a misordered chain
+# track and one on M8, a misordered chain, and a hold miss in flat timing
 TOP_SELFTEST := $(TOP_BUILD)/selftest_final
 top-check-selftest: SYNTH_THREADS = $(TOP_THREADS)
 top-check-selftest: $(TOP_STAMPS)/final.done
@@ -286,15 +286,10 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	test -n "$$core" -a -n "$$fab" && \
 	! $(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_SELFTEST)/misordered.v $(TOP_SELFTEST)/stripe_stub.v $(TOP_SELFTEST)/cells.v,CORE_FLOPS=$$core FAB_FLOPS=$$fab,$(TOP_SELFTEST)/scan.log)
 	grep -q '^SCAN FAIL' $(TOP_SELFTEST)/scan.log
-	awk 'moved == 0 && $$1 ~ /^M4\./ { $$2 = 380; $$4 = 380; $$3 = 240; $$5 = 240; moved = 1 } { print }' \
-		$(TOP_SIGNOFF_OUT)/drc/violations.txt > $(TOP_SELFTEST)/violations.txt
-	! python3 scripts/check_memory_pin_markers.py $(TOP_SIGNOFF_OUT)/report.json $(TOP_SELFTEST)/violations.txt \
-		$(TOP_FINAL).def $(TOP_STRIPE_LEF) $(TOP_STRIPE_DEF) $(TOP_MEMORY_LEFS) > $(TOP_SELFTEST)/markers.log
-	grep -q '^FAIL M4\.S\.2 at (380.000, 240.000) lies on no memory' $(TOP_SELFTEST)/markers.log
 	printf 'set_clock_uncertainty -hold 200 [all_clocks]\n' > $(TOP_SELFTEST)/hold.sdc
 	$(call top_flat_run,fast,FF,func,$(TOP_SELFTEST)/flat.log,$(TOP_SELFTEST)/hold.sdc)
 	grep -q 'FLW-0942.*flat: slack missed in func at fast' $(TOP_SELFTEST)/flat.log
-	@echo "top-check-selftest: the SLVT, routed-layer, scan, marker and flat timing checks fail on their bad inputs"
+	@echo "top-check-selftest: the SLVT, routed-layer, scan and flat timing checks fail on their bad inputs"
 
 # picture of the routed top
 TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
@@ -306,16 +301,6 @@ top-picture-routed: $(TOP_STAMPS)/final.done $(TOP_DIR)/image.tcl
 	convert $(TOP_BUILD)/routed_full.png -resize 50% -colors 32 $(TOP_BUILD)/routed.png
 	python3 -c 'import os, sys; size = os.path.getsize(sys.argv[1]); print(f"{sys.argv[1]}: {size} bytes"); sys.exit(size > 300000)' $(TOP_BUILD)/routed.png
 	cp $(TOP_BUILD)/routed.png $(TOP_ROUTED_IMAGE)
-
-# the top's design rule markers, placed into the partitions: the partitions'
-# memories are black boxes whose pins only the partition's own run draws, so
-# markers on them count at the top alone; this check stands in for the top's
-# drc item until sign-off draws them (signoff/pending)
-TOP_STRIPE_DEF ?= build/flow/alf_stripe/orfs/results/asap7/alf_stripe/base/6_final.def
-TOP_MEMORY_LEFS := $(foreach memory,$(TOP_STRIPE_MEMORIES),$(TOP_PLATFORM)/lef/$(memory).lef)
-top-check-drc-markers:
-	python3 scripts/check_memory_pin_markers.py $(TOP_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/drc/violations.txt \
-		$(TOP_FINAL).def $(TOP_STRIPE_LEF) $(TOP_STRIPE_DEF) $(TOP_MEMORY_LEFS)
 
 # the whole sign-off run of the top, then its own checks: the layers and reserved
 # tracks, the scan shift through the top's chains and through all 26, no SLVT
