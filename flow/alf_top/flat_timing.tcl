@@ -42,6 +42,36 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
 
+# hold slack at the partitions' first pins behind their inputs, for the
+# partition's input budgets
+if {[info exists ::env(FLAT_SLACK_PINS)] && $::env(FLAT_SLACK_PINS) ne ""} {
+  set pins_in [open $::env(FLAT_SLACK_PINS)]
+  set out [open $::env(FLAT_SLACK_OUT) w]
+  set count 0
+  foreach line [split [read $pins_in] "\n"] {
+    if {[llength $line] < 2} {
+      continue
+    }
+    lassign $line port pin
+    foreach stripe $stripes {
+      set flat_pin [get_pins -quiet $stripe/$pin]
+      if {$flat_pin eq ""} {
+        error "flat: no pin $stripe/$pin"
+      }
+      puts $out [format "%s %s %s %s" $stripe $port $pin [get_property $flat_pin slack_min]]
+      incr count
+    }
+  }
+  close $pins_in
+  close $out
+  utl::info FLW 971 "flat: hold slack at $count partition pins written"
+}
+
+if {[info exists ::env(FLAT_ENDPOINTS_OUT)] && $::env(FLAT_ENDPOINTS_OUT) ne ""} {
+  source [file join [file dirname [info script]] endpoint_slack.tcl]
+  write_endpoint_slacks $::env(FLAT_ENDPOINTS_OUT) 0
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_tns [total_negative_slack -max]

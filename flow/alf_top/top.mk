@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
 
 .PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
+	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-budgets top-budgets-selftest top-hold-correlation top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
@@ -265,6 +265,90 @@ top-flat: $(TOP_STAMPS)/final.done
 		grep -q 'FLW-0941.*flat: slack met' $(TOP_REPORTS)/flat_$(mode)_$(word 1,$(subst :, ,$(run))).log || status=1; \
 	)) \
 	exit $$status
+
+# the libraries of each corner for the sessions below
+TOP_LIBS_slow = $(call TOP_CORNER_LIBS,SS)
+TOP_LIBS_fast = $(call TOP_CORNER_LIBS,FF)
+TOP_SPEF_slow := SS
+TOP_SPEF_fast := FF
+
+# $(call top_flat_session,log,extra environment): flat timing of $mode at $corner
+top_flat_session = env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SDC) FLAT_EXTRA_SDC= $(2) \
+	FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef \
+	FLAT_STRIPE_NETLIST=$(TOP_STRIPE_SIGNOFF)/layout/final.v FLAT_STRIPE_SPEF=$(TOP_STRIPE_SIGNOFF)/parasitics/$$spef.spef \
+	$(call layout_script,$(TOP_DIR)/flat_timing.tcl) > $(1) 2>&1 || { tail -5 $(1); exit 1; }
+
+# the loop over modes and corners that the sessions below run in
+define top_mode_corner_loop
+for mode in func shift; do for corner in slow fast; do \
+	if [ $$corner = slow ]; then spef=SS; libs='$(TOP_LIBS_slow)'; else spef=FF; libs='$(TOP_LIBS_fast)'; fi; \
+	$(1) \
+done; done
+endef
+
+# the partition's minimum input delays: hold slack behind each partition
+# input, timed alone with a minimum input delay of 0 and flat in the top, in
+# both modes at SS and FF; the committed budgets must stay below the least
+# difference by the guard
+TOP_BUDGETS := $(TOP_BUILD)/budgets
+TOP_BUDGET_GUARD ?= 15
+TOP_BUDGET_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(mode):$(corner):$(TOP_BUDGETS)/alone_$(mode)_$(corner).txt:$(TOP_BUDGETS)/flat_$(mode)_$(corner).txt))
+
+top-budgets: $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_BUDGETS) && mkdir -p $(TOP_BUDGETS)
+	$(call top_mode_corner_loop,\
+		env SLACK_CORNER=$$corner SLACK_MODE=$$mode SLACK_LIBS="$$libs" SLACK_SDC=constraints/alf_stripe.sdc \
+			SLACK_NETLIST=$(TOP_STRIPE_SIGNOFF)/layout/final.v SLACK_SPEF=$(TOP_STRIPE_SIGNOFF)/parasitics/$$spef.spef \
+			SLACK_OUT=$(TOP_BUDGETS)/alone_$${mode}_$$corner.txt \
+			$(call layout_script,flow/partition_slack.tcl) > $(TOP_BUDGETS)/alone_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(TOP_BUDGETS)/alone_$${mode}_$$corner.log; exit 1; }; \
+		grep -h 'FLW-0970' $(TOP_BUDGETS)/alone_$${mode}_$$corner.log || exit 1; \
+		$(call top_flat_session,$(TOP_BUDGETS)/flat_$${mode}_$$corner.log,FLAT_SLACK_PINS=$(TOP_BUDGETS)/alone_$${mode}_$$corner.txt \
+			FLAT_SLACK_OUT=$(TOP_BUDGETS)/flat_$${mode}_$$corner.txt); \
+		grep -h 'FLW-0971' $(TOP_BUDGETS)/flat_$${mode}_$$corner.log || exit 1;)
+	python3 scripts/partition_budgets.py $(addprefix --run ,$(TOP_BUDGET_RUNS)) --guard $(TOP_BUDGET_GUARD) \
+		--sdc constraints/alf_stripe.sdc > $(TOP_BUDGETS)/budgets.txt || { cat $(TOP_BUDGETS)/budgets.txt; exit 1; }
+	cat $(TOP_BUDGETS)/budgets.txt
+
+# the budget check fails on a budget above what the top gives, and on a cut report
+top-budgets-selftest:
+	test -s $(TOP_BUDGETS)/budgets.txt
+	sed -e 's/^set hold_budget {.*}/set hold_budget {pix 900 cfg 0}/' constraints/alf_stripe.sdc > $(TOP_BUDGETS)/inflated.sdc
+	! python3 scripts/partition_budgets.py $(addprefix --run ,$(TOP_BUDGET_RUNS)) --guard $(TOP_BUDGET_GUARD) \
+		--sdc $(TOP_BUDGETS)/inflated.sdc > $(TOP_BUDGETS)/inflated.log
+	grep -q '^FAIL budget pix: 900 ps committed' $(TOP_BUDGETS)/inflated.log
+	grep -q '^PASS budget cfg' $(TOP_BUDGETS)/inflated.log
+	head -c 300 $(TOP_BUDGETS)/flat_func_fast.txt > $(TOP_BUDGETS)/cut_flat.txt && echo 'u_stripe_0 pix_valid' >> $(TOP_BUDGETS)/cut_flat.txt
+	! python3 scripts/partition_budgets.py --run func:fast:$(TOP_BUDGETS)/alone_func_fast.txt:$(TOP_BUDGETS)/cut_flat.txt \
+		> $(TOP_BUDGETS)/cut.log 2>&1
+	grep -q 'unparsed line' $(TOP_BUDGETS)/cut.log
+	@echo "top-budgets-selftest: the budget check fails on an inflated budget and on a cut report"
+
+# hold at the top's endpoints as the repairs before routing see it, against
+# the sign-off run's extraction and flat timing, both modes at SS and FF
+TOP_CORRELATION := $(TOP_BUILD)/hold_correlation
+top-hold-correlation: $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_CORRELATION) && mkdir -p $(TOP_CORRELATION)
+	$(call top_mode_corner_loop,\
+		for source in placement global_routing; do \
+			env STAGE_CORNER=$$corner STAGE_MODE=$$mode STAGE_PARASITICS=$$source STAGE_LIBS="$$libs $(TOP_BUILD)/stripe/alf_stripe_$$corner.lib" \
+				STAGE_DB=$(TOP_RESULTS)/5_1_grt.odb STAGE_GUIDES=$(TOP_RESULTS)/route.guide STAGE_SDC=$(TOP_SDC) PLATFORM_DIR=$(TOP_PLATFORM) \
+				STAGE_OUT=$(TOP_CORRELATION)/$${source}_$${mode}_$$corner.txt \
+				$(call layout_script,$(TOP_DIR)/stage_hold.tcl) > $(TOP_CORRELATION)/$${source}_$${mode}_$$corner.log 2>&1 \
+				|| { tail -5 $(TOP_CORRELATION)/$${source}_$${mode}_$$corner.log; exit 1; }; \
+			grep -h 'FLW-0976' $(TOP_CORRELATION)/$${source}_$${mode}_$$corner.log || exit 1; \
+		done; \
+		env ROUTED_CORNER=$$corner ROUTED_MODE=$$mode ROUTED_LIBS="$$libs $(TOP_BUILD)/stripe/alf_stripe_$$corner.lib" \
+			ROUTED_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v ROUTED_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef ROUTED_SDC=$(TOP_SDC) \
+			ROUTED_OUT=$(TOP_CORRELATION)/routed_$${mode}_$$corner.txt \
+			$(call layout_script,$(TOP_DIR)/routed_hold.tcl) > $(TOP_CORRELATION)/routed_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(TOP_CORRELATION)/routed_$${mode}_$$corner.log; exit 1; }; \
+		grep -h 'FLW-0976' $(TOP_CORRELATION)/routed_$${mode}_$$corner.log || exit 1; \
+		$(call top_flat_session,$(TOP_CORRELATION)/flat_$${mode}_$$corner.log,FLAT_ENDPOINTS_OUT=$(TOP_CORRELATION)/flat_$${mode}_$$corner.txt); \
+		grep -h 'FLW-0940' $(TOP_CORRELATION)/flat_$${mode}_$$corner.log || exit 1;)
+	python3 scripts/hold_correlation.py $(TOP_CORRELATION) > $(TOP_CORRELATION)/correlation.txt
+	cat $(TOP_CORRELATION)/correlation.txt
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
 # track and one on M8, a misordered chain, and a hold miss in flat timing
