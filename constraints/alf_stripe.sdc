@@ -36,6 +36,23 @@ set inputs [get_ports {rst_n stripe_id* pix_data* pix_valid cfg_addr* cfg_data* 
 set outputs [get_ports {pix_ready cfg_ready halo_w_ready halo_e_ready out_luma_* out_chroma_* scan_out*}]
 set_input_delay {*}$outside -max 500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# minimum input delays that the top guarantees, by interface (ps); each is the
+# least flat hold relation at the interface's pins over the six partitions,
+# both modes and both corners, less a guard of 15 ps (make top-budgets checks
+# them against the built top); scan_in and stripe_id keep 0
+set hold_budget {pix 27 cfg 17 halo_w 56 halo_e 48 out_hold 27 rst_n 23}
+set budget_ports {
+  pix {pix_data* pix_valid}
+  cfg {cfg_addr* cfg_data* cfg_valid}
+  halo_w {halo_w_data* halo_w_valid}
+  halo_e {halo_e_data* halo_e_valid}
+  out_hold {out_hold}
+  rst_n {rst_n}
+}
+foreach {interface delay} $hold_budget {
+  set_input_delay {*}$outside -min $delay [get_ports [dict get $budget_ports $interface]]
+}
 set_output_delay {*}$outside -max 500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

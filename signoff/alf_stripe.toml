@@ -26,6 +26,32 @@ name = "test_mode"
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 
+# minimum input delays that the top guarantees (interface, section Partition
+# port budgets); the constraints set each at its bar
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.027, 0.5]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.017, 0.5]
+
+[[timing.port]]
+name = "halo_w_*"
+input_ns = [0.056, 0.5]
+
+[[timing.port]]
+name = "halo_e_*"
+input_ns = [0.048, 0.5]
+
+[[timing.port]]
+name = "out_hold"
+input_ns = [0.027, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.023, 0.5]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.5]
