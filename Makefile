@@ -88,7 +88,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) constraints/$(LEVEL).sdc \
-		flow/cts_detach.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl flow/memory_hold_margin.tcl,"$(LAYOUT_FLOW_ARGS)")
+		flow/cts_detach.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/memory_hold_margin.tcl,"$(LAYOUT_FLOW_ARGS)")
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-4_1_cts do-4_cts
@@ -329,7 +329,9 @@ check-selftest: $(STAMPS)/place.done
 	grep -q '^rails selftest: the check failed as it should' $(BUILD)/selftest/rails.log
 	DB=$(RESULTS)/2_floorplan.odb $(call layout_script,flow/memory_vias_selftest.tcl) > $(BUILD)/selftest/memory_vias.log 2>&1
 	grep -q '^memory vias selftest: the check failed as it should' $(BUILD)/selftest/memory_vias.log
-	@echo "check-selftest: the SLVT, floorplan, rail via and memory via checks fail on their bad inputs"
+	DB=$(RESULTS)/3_place.odb $(call layout_script,flow/scan_restitch_selftest.tcl) > $(BUILD)/selftest/scan_restitch.log 2>&1
+	grep -q '^scan restitch selftest: the check failed as it should' $(BUILD)/selftest/scan_restitch.log
+	@echo "check-selftest: the SLVT, floorplan, rail via, memory via and scan re-stitch checks fail on their bad inputs"
 
 # every database the flow saves is also written as DEF, and counted for SLVT
 define save_def
