@@ -16,7 +16,7 @@ synth          synthesis at SS 0.63 V 100 C, RVT and LVT      ``synth/netlist.v`
 floorplan      outline, macros, pins, scan swap, taps, grid   ``2_floorplan.odb``, ``.def``
 place          global placement, scan chains, repair          ``3_place.odb``, ``.def``
 report         slow-corner timing, areas, SLVT count          ``reports/place_summary.txt``
-cts            register tree, memory branch, setup and hold   ``4_cts.odb``, ``.def``
+cts            tree, memory branch, scan chains, repair       ``4_cts.odb``, ``.def``
 grt            global routing with its repairs                ``5_1_grt.odb``, ``.def``, ``route.guide``
 route          detailed routing, antenna repair, filler cells ``5_route.odb``, ``.def``
 final          final database, netlist, extraction, GDS       ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -25,7 +25,7 @@ stripe-handoff the views and the layout at fixed paths        ``build/stripe_han
 stripe-signoff the above, the sign-off run and the own checks ``signoff/report.json``
 ============== ============================================== ======================================================
 
-``make report-cts``, ``report-grt`` and ``report-final`` time a stage with propagated clocks (parasitics from the placement, the global routes and the flow's own extraction) and report the clock arrival at every register and memory pin. ``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that the floorplan check, the SLVT count and the rail and memory via checks fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` and ``make picture-routed`` draw the placed and the routed partition.
+``make report-cts``, ``report-grt`` and ``report-final`` time a stage with propagated clocks (parasitics from the placement, the global routes and the flow's own extraction) and report the clock arrival at every register and memory pin. ``make check-floorplan`` holds the placed design and the flow's settings to this document, ``make early`` runs sign-off's early checks on the placed DEF, and ``make check-selftest`` shows that the floorplan check, the SLVT count, the rail and memory via checks and the scan re-stitch fail on a bad input. ``make equiv`` proves the placed netlist equal to the RTL with ``scan_en`` held low and the scan outputs left out, and ``make picture`` and ``make picture-routed`` draw the placed and the routed partition.
 
 The RTL files are those that ``designs/alf_stripe.json`` lists. ``STRIPE_RTL`` takes them from another folder instead, such as an export of one commit, so that a run stays on committed RTL while the working tree changes. ``3_place`` is the database after the timing repair that follows legalisation, and ``3_5_place_dp`` the one before it.
 
@@ -124,6 +124,8 @@ Scan
 After the floorplan every DFFHQN flop is replaced by the SDFH of the same drive and threshold voltage. SDFH stores the complement of D as DFFHQN does, so D and QN keep their nets, and the scan path inverts from one flop to the next. Synthesis is barred from DFFHQx4 and the low-edge flops, which have no scan twin. The partition is full scan, and a flop without a scan twin stops the flow.
 
 After global placement the flops are sorted by x into four strips of equal count, one chain each. A chain runs from ``scan_in[c]`` down the west half of its strip and back up the east half, in bands of 8.64 um, and ends in a buffer that drives ``scan_out[c]``. ``scan_en`` reaches the SE pins through a tree of buffers with at most 24 loads each, every buffer placed at the centre of its loads (512, 32 and 2 buffers at f5120be).
+
+Once the clock tree is built, and before its repairs, every chain is stitched again on the tree's leaves (``flow/scan_restitch.tcl``). A leaf is the net at a flop's CLK pin, so the output of a clock gate is a leaf too. A chain keeps its flops and its ends, with ``scan_in[c]`` on the first SI and the last QN on the buffer to ``scan_out[c]``, so the chain lengths do not change. Each leaf stands at the centroid of the chain's flops on it. The leaves are split into two halves of equal flops, and the chain runs out through the half nearer ``scan_in[c]`` and back through the other, in serpentine bands one leaf pitch high. Within a leaf the chain enters at the flop nearest the one before and leaves at the flop nearest the next leaf, on a short path found by nearest neighbour and 2-opt. Buffers and inverters that fed only the old scan inputs are removed. The stage stops if a flop has an open SI or feeds two SI pins, or if a chain as wired differs from its new order. In run 25, 7,810 of the 8,174 neighbour pairs share a leaf (3,975 before), and the repairs put 160 hold buffers on scan inputs (1,423 in run 24).
 
 Constraints
 -----------
