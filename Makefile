@@ -75,7 +75,7 @@ place: $(STAMPS)/place.done
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/dont_use.tcl)
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
-	rm -f $(RESULTS)/3_*
+	rm -f $(RESULTS)/3_* $(addprefix $(STAMPS)/,$(addsuffix .*,cts grt route final views report))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_def,3_5_place_dp)
 	$(ORFS) do-3_6_place_repair_timing
@@ -90,7 +90,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) constraints/$(LEVEL).sdc \
 		flow/cts_detach.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/memory_hold_margin.tcl,"$(LAYOUT_FLOW_ARGS)")
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
-	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(addprefix $(STAMPS)/,$(addsuffix .*,grt route final views))
 	$(ORFS) do-4_1_cts do-4_cts
 	$(call save_def,4_cts)
 	touch $@
@@ -111,7 +111,7 @@ $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
 	$(call inputs,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) flow/pre_global_route.tcl \
 		flow/post_global_route.tcl flow/memory_hold_margin.tcl)
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(addprefix $(STAMPS)/,$(addsuffix .*,route final views))
 	$(ORFS) do-5_1_grt
 	$(call save_def,5_1_grt)
 	touch $@
@@ -131,7 +131,7 @@ route: $(STAMPS)/route.done
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	$(call inputs,$(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide $(CONFIG))
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_* $(addprefix $(STAMPS)/,$(addsuffix .*,final views))
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_def,5_route)
 	touch $@
@@ -143,7 +143,7 @@ final: $(STAMPS)/final.done
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
 	$(call inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG))
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
-	rm -f $(RESULTS)/6_*
+	rm -f $(RESULTS)/6_* $(addprefix $(STAMPS)/,$(addsuffix .*,views))
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	python3 scripts/count_slvt.py $(RESULTS)/6_final.def $(RESULTS)/6_final.v

@@ -148,7 +148,7 @@ top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/scan_stitch.tcl)
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
-	rm -f $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/3_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,cts grt route final report))
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
@@ -162,7 +162,7 @@ $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk \
 		$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl clock_balance.tcl) tools/top_layout.mk)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
-	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,grt route final))
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	$(call top_defs,4_cts)
 	grep -h 'FLW-093[01]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
@@ -173,7 +173,7 @@ top-grt: $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/post_global_route.tcl)
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.inputs
-	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,route final))
 	$(TOP_ORFS) do-5_1_grt
 	grep -h 'GRT-0096\|GRT-0012\|overflow' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/5_1_grt.log | tail -3
 	touch $@
@@ -184,7 +184,7 @@ top-route: $(TOP_STAMPS)/route.done
 $(TOP_STAMPS)/route.inputs: $(TOP_STAMPS)/grt.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/config.mk)
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,final))
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_defs,5_route)
 	touch $@
