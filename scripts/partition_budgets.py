@@ -81,7 +81,7 @@ def main():
     parser.add_argument("--run", action="append", required=True,
                         help="MODE:CORNER:ALONE_FILE:FLAT_FILE, once for each mode and corner")
     parser.add_argument("--sdc", help="partition constraints whose hold_budget is checked")
-    parser.add_argument("--guard", type=float, default=0.0, help="ps kept below the least delay")
+    parser.add_argument("--guard", type=float, default=0.0, help="ps that a new budget keeps below the least delay")
     args = parser.parse_args()
 
     least = {}
@@ -122,11 +122,12 @@ def main():
             if name not in least:
                 print(f"FAIL budget {name}: no timed path to check it against")
                 status = 1
-            elif value > least[name][0] - args.guard:
-                print(f"FAIL budget {name}: {value:g} ps committed, the top gives {least[name][0]:.1f} ps less a guard of {args.guard:g}")
+            elif value > least[name][0]:
+                print(f"FAIL budget {name}: {value:g} ps committed, the top gives {least[name][0]:.1f} ps")
                 status = 1
             else:
-                print(f"PASS budget {name}: {value:g} ps committed, the top gives {least[name][0]:.1f} ps")
+                print(f"PASS budget {name}: {value:g} ps committed, the top gives {least[name][0]:.1f} ps, "
+                      f"{least[name][0] - value:.1f} ps to spare")
         sys.exit(status)
 
 

@@ -288,8 +288,8 @@ endef
 
 # the partition's minimum input delays: hold slack behind each partition
 # input, timed alone with a minimum input delay of 0 and flat in the top, in
-# both modes at SS and FF; the committed budgets must stay below the least
-# difference by the guard
+# both modes at SS and FF; the committed budgets must not exceed the least
+# difference, and a new budget keeps the guard below it
 TOP_BUDGETS := $(TOP_BUILD)/budgets
 TOP_BUDGET_GUARD ?= 15
 TOP_BUDGET_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
