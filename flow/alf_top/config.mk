@@ -17,6 +17,10 @@ export TOP_STRIPE_SLOW_LIB ?= $(TOP_BUILD)/views/alf_stripe_slow.lib
 export TOP_STRIPE_FAST_LIB ?= $(TOP_BUILD)/views/alf_stripe_fast.lib
 export ADDITIONAL_LEFS = $(TOP_STRIPE_LEF)
 
+# the partition's netlist gives the length of its scan chains, which the
+# stitch tops up with the top's own flops
+export TOP_STRIPE_NETLIST ?= $(TOP_BUILD)/stripe/alf_stripe.v
+
 # corners: setup at SS 0.63 V 100 C, hold at SS and FF
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_STRIPE_SLOW_LIB)

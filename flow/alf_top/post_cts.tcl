@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # port budgets against the built trees, then setup and hold repair
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)

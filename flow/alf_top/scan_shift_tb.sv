@@ -1,18 +1,20 @@
-// chain k < 24 is chain k % 4 of partition k / 4, which holds the flops
-// c*N/4 to (c+1)*N/4 - 1 of its N and lies between the top's scan_in_q and
-// scan_out_q; a scan flop stores the complement of SI and the port registers
-// keep their value, so a bit leaves a chain of n scan flops n + 2 cycles after
-// it entered (n for chains 24 and 25), inverted when n is odd
+// chain k < 24 runs from scan_in_q[k] through chain k % 4 of partition
+// k / 4, which holds the flops c*N/4 to (c+1)*N/4 - 1 of its N (none in a
+// stub, whose scan_out follows scan_in), then through scan_out_q[k] and the
+// top's segment; a scan flop stores the complement of SI and the port
+// registers keep their value, so a bit leaves a chain of n scan flops n + 2
+// cycles after it entered (n for chains 24 and 25), inverted when n is odd.
+// TOP_FLOPS, the top's flops in each chain, comes from the stitch's log.
 `timescale 1ns/1ps
 
 module top_scan_shift_tb;
 
+  import top_scan_chains::*;
+
   localparam int EXTRA = 256;
 `ifdef PARTITIONS
-  localparam int FIRST = 0;
   localparam int STRIPE_FLOPS = `STRIPE_FLOPS;
 `else
-  localparam int FIRST = 24;
   localparam int STRIPE_FLOPS = 0;
 `endif
 
@@ -47,15 +49,12 @@ module top_scan_shift_tb;
 
   initial begin
     cycles = 0;
-    for (int k = FIRST; k < 26; k++) begin
-      if (k == 24) begin
-        flops[k] = `CORE_FLOPS;
-        delay[k] = flops[k];
-      end else if (k == 25) begin
-        flops[k] = `FAB_FLOPS;
+    for (int k = 0; k < 26; k++) begin
+      if (k >= 24) begin
+        flops[k] = TOP_FLOPS[k];
         delay[k] = flops[k];
       end else begin
-        flops[k] = ((k % 4) + 1) * STRIPE_FLOPS / 4 - (k % 4) * STRIPE_FLOPS / 4;
+        flops[k] = ((k % 4) + 1) * STRIPE_FLOPS / 4 - (k % 4) * STRIPE_FLOPS / 4 + TOP_FLOPS[k];
         delay[k] = flops[k] + 2;
       end
       cycles = delay[k] > cycles ? delay[k] : cycles;
@@ -64,18 +63,18 @@ module top_scan_shift_tb;
     end
     cycles += EXTRA;
     errors = 0;
-    $display("scan: chains %0d to 25, %0d shift cycles", FIRST, cycles);
+    $display("scan: 26 chains, %0d shift cycles", cycles);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      for (int k = FIRST; k < 26; k++) begin
+      for (int k = 0; k < 26; k++) begin
         state[k] = lfsr_next(state[k]);
         scan_in[k] = state[k][0];
         sent[k].push_back(state[k][0]);
       end
       @(posedge clk);
       #1;
-      for (int k = FIRST; k < 26; k++) begin
+      for (int k = 0; k < 26; k++) begin
         int entered;
         logic expected;
         entered = cycle - delay[k] + 1;
@@ -91,7 +90,7 @@ module top_scan_shift_tb;
       end
     end
 
-    for (int k = FIRST; k < 26; k++) begin
+    for (int k = 0; k < 26; k++) begin
       $display("scan: chain %0d, %0d flops, %0d bits compared", k, flops[k], checked[k]);
       if (checked[k] == 0) errors++;
     end

@@ -2,7 +2,9 @@
 """Usage: stripe_stub.py PARTITION_NETLIST OUT
 
 Writes a module with the partition's ports whose outputs are held low, for
-benches of the top that do not exercise the partition.
+benches of the top that do not exercise the partition. Its scan outputs
+follow its scan inputs, so that a chain of the top runs through the stub
+without the partition's own chain.
 """
 
 import re
@@ -30,13 +32,18 @@ def main():
     lines = [f"module alf_stripe ({', '.join(names)});"]
     for kind, width, name in ports:
         lines.append(f"  {kind} {width + ' ' if width else ''}{name};")
+    inputs = {name for kind, _, name in ports if kind == "input"}
+    if "scan_out" not in {name for kind, _, name in ports if kind == "output"} or "scan_in" not in inputs:
+        sys.exit("stripe_stub: the partition has no scan_in and scan_out")
     for kind, width, name in ports:
         if kind == "output":
-            lines.append(f"  assign {name} = '0;")
+            value = "scan_in" if name == "scan_out" else "'0"
+            lines.append(f"  assign {name} = {value};")
     lines.append("endmodule")
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"stripe_stub: {len(ports)} ports, {sum(kind == 'output' for kind, _, _ in ports)} outputs held low")
+    held = sum(kind == "output" for kind, _, _ in ports) - 1
+    print(f"stripe_stub: {len(ports)} ports, {held} outputs held low, scan_out following scan_in")
 
 
 if __name__ == "__main__":

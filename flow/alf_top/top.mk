@@ -28,6 +28,7 @@ TOP_STRIPE_LEF ?= $(TOP_VIEW_DIR)/alf_stripe.lef
 TOP_STRIPE_SLOW_LIB ?= $(TOP_VIEW_DIR)/alf_stripe_slow.lib
 TOP_STRIPE_FAST_LIB ?= $(TOP_VIEW_DIR)/alf_stripe_fast.lib
 TOP_STRIPE_GDS ?= $(TOP_BUILD)/stripe/alf_stripe.gds
+TOP_STRIPE_NETLIST ?= $(TOP_BUILD)/stripe/alf_stripe.v
 TOP_VIEWS := $(TOP_STRIPE_LEF) $(TOP_STRIPE_SLOW_LIB) $(TOP_STRIPE_FAST_LIB)
 TOP_VIEW_STAMP := $(if $(filter $(TOP_BUILD)/views/%,$(TOP_VIEWS)),$(TOP_STAMPS)/views.done) \
 	$(if $(filter $(TOP_BUILD)/views_placed/%,$(TOP_VIEWS)),$(TOP_STAMPS)/placed_views.done) \
@@ -46,7 +47,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	SDC_FILE=$(CURDIR)/$(TOP_SDC) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) TOP_STRIPE_LEF=$(abspath $(TOP_STRIPE_LEF)) \
 	TOP_STRIPE_SLOW_LIB=$(abspath $(TOP_STRIPE_SLOW_LIB)) TOP_STRIPE_FAST_LIB=$(abspath $(TOP_STRIPE_FAST_LIB)) \
-	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
+	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) TOP_STRIPE_NETLIST=$(abspath $(TOP_STRIPE_NETLIST)) $(TOP_LAYOUT_FLOW_ARGS)
 
 .PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
 	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
@@ -146,7 +147,8 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
 # placement: global placement, repair of slews and loads, legalization, then setup repair
 top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done TOP_FORCE
-	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/scan_stitch.tcl)
+	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/scan_stitch.tcl \
+		$(TOP_STRIPE_NETLIST))
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
@@ -160,7 +162,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 top-cts: $(TOP_STAMPS)/cts.done
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk \
-		$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl clock_balance.tcl) tools/top_layout.mk)
+		$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl scan_restitch.tcl clock_balance.tcl) tools/top_layout.mk)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-4_1_cts do-4_cts
@@ -214,32 +216,37 @@ top-check-routed: $(TOP_STAMPS)/final.done
 		|| { grep -h 'FLW-09[25]\|ERROR' $(TOP_REPORTS)/routed_check.log | head -30; exit 1; }
 	grep -h 'FLW-092[01]\|FLW-095[12]' $(TOP_REPORTS)/routed_check.log
 
-# scan shift through chains 24 and 25 of the final netlist, with the
-# partitions as stubs whose outputs are low
+# the top's flops in each chain as the stitch logged them, as a package for
+# the scan bench; a missing or extra chain fails
+TOP_PLACE_LOG := $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log
+define top_scan_chains
+	sed -n 's/.*FLW-0902\] scan: chain \([0-9]*\) ([a-z_]*) holds \([0-9]*\) top flops.*/\1 \2/p' $(TOP_PLACE_LOG) | sort -n | \
+		awk '$$1 != NR - 1 { bad = 1 } { flops[$$1] = $$2 } \
+		END { if (bad || NR != 26) exit 1; printf "package top_scan_chains;\n  localparam int TOP_FLOPS [26] = \047{"; \
+			for (k = 0; k < 26; k++) printf "%s%d", k ? ", " : "", flops[k]; printf "};\nendpackage\n" }' > $(1)
+endef
+
+# scan shift through all 26 chains of the final netlist, with the partitions
+# as stubs whose scan outputs follow their scan inputs
 top-scan: SYNTH_THREADS = $(TOP_THREADS)
 top-scan: $(TOP_STAMPS)/final.done
 	rm -rf $(TOP_SCAN_DIR) && mkdir -p $(TOP_SCAN_DIR)
 	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SCAN_DIR)/cells.v
 	python3 $(TOP_DIR)/stripe_stub.py $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SCAN_DIR)/stripe_stub.v
-	core=$$(sed -n 's/.*FLW-0902\] scan: chain 24 (core_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
-	fab=$$(sed -n 's/.*FLW-0902\] scan: chain 25 (fab_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
-	test -n "$$core" -a -n "$$fab" && \
-	$(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_SCAN_DIR)/stripe_stub.v $(TOP_SCAN_DIR)/cells.v,CORE_FLOPS=$$core FAB_FLOPS=$$fab,$(TOP_SCAN_DIR)/scan.log)
+	$(call top_scan_chains,$(TOP_SCAN_DIR)/chains.sv)
+	$(call simulate,top_scan_shift_tb,$(TOP_SCAN_DIR)/chains.sv $(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_SCAN_DIR)/stripe_stub.v $(TOP_SCAN_DIR)/cells.v,,$(TOP_SCAN_DIR)/scan.log)
 	grep '^scan:' $(TOP_SCAN_DIR)/scan.log
 	grep -q '^SCAN PASS' $(TOP_SCAN_DIR)/scan.log
 
-# the same bench through all 26 chains, with the partitions' routed netlists
-# and the memories' models
+# the same bench with the partitions' routed netlists and the memories' models
 TOP_SCAN_MODELS := $(foreach memory,$(TOP_STRIPE_MEMORIES),tb/models/$(memory).sv)
 top-scan-partitions: SYNTH_THREADS = $(TOP_THREADS)
 top-scan-partitions: $(TOP_STAMPS)/final.done
 	rm -rf $(TOP_SCAN_DIR)_all && mkdir -p $(TOP_SCAN_DIR)_all
 	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SCAN_DIR)_all/cells.v
-	core=$$(sed -n 's/.*FLW-0902\] scan: chain 24 (core_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
-	fab=$$(sed -n 's/.*FLW-0902\] scan: chain 25 (fab_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
+	$(call top_scan_chains,$(TOP_SCAN_DIR)_all/chains.sv)
 	stripe=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[RL] ' $(TOP_BUILD)/stripe/alf_stripe.v) && \
-	test -n "$$core" -a -n "$$fab" && \
-	$(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SCAN_DIR)_all/cells.v $(TOP_SCAN_MODELS),PARTITIONS CORE_FLOPS=$$core FAB_FLOPS=$$fab STRIPE_FLOPS=$$stripe,$(TOP_SCAN_DIR)_all/scan.log)
+	$(call simulate,top_scan_shift_tb,$(TOP_SCAN_DIR)_all/chains.sv $(TOP_DIR)/scan_shift_tb.sv $(TOP_FINAL).v $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SCAN_DIR)_all/cells.v $(TOP_SCAN_MODELS),PARTITIONS STRIPE_FLOPS=$$stripe,$(TOP_SCAN_DIR)_all/scan.log)
 	grep '^scan:' $(TOP_SCAN_DIR)_all/scan.log
 	grep -q '^SCAN PASS' $(TOP_SCAN_DIR)_all/scan.log
 
@@ -281,10 +288,8 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	python3 scripts/scan_fault.py $(TOP_FINAL).v $(TOP_SELFTEST)/misordered.v
 	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SELFTEST)/cells.v
 	python3 $(TOP_DIR)/stripe_stub.py $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SELFTEST)/stripe_stub.v
-	core=$$(sed -n 's/.*FLW-0902\] scan: chain 24 (core_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
-	fab=$$(sed -n 's/.*FLW-0902\] scan: chain 25 (fab_clk) holds \([0-9]*\) flops/\1/p' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/3_3_place_gp.log) && \
-	test -n "$$core" -a -n "$$fab" && \
-	! $(call simulate,top_scan_shift_tb,$(TOP_DIR)/scan_shift_tb.sv $(TOP_SELFTEST)/misordered.v $(TOP_SELFTEST)/stripe_stub.v $(TOP_SELFTEST)/cells.v,CORE_FLOPS=$$core FAB_FLOPS=$$fab,$(TOP_SELFTEST)/scan.log)
+	$(call top_scan_chains,$(TOP_SELFTEST)/chains.sv)
+	! $(call simulate,top_scan_shift_tb,$(TOP_SELFTEST)/chains.sv $(TOP_DIR)/scan_shift_tb.sv $(TOP_SELFTEST)/misordered.v $(TOP_SELFTEST)/stripe_stub.v $(TOP_SELFTEST)/cells.v,,$(TOP_SELFTEST)/scan.log)
 	grep -q '^SCAN FAIL' $(TOP_SELFTEST)/scan.log
 	printf 'set_clock_uncertainty -hold 200 [all_clocks]\n' > $(TOP_SELFTEST)/hold.sdc
 	$(call top_flat_run,fast,FF,func,$(TOP_SELFTEST)/flat.log,$(TOP_SELFTEST)/hold.sdc)
