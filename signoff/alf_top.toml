@@ -78,14 +78,23 @@ model = ["tb/models/fakeram7_256x32.sv"]
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 
-# chains 0 to 23 are the partitions' own, carried through the RTL's port
-# registers; the top's chains 24 and 25 and the scan flops of its own
-# registers come with the layout, where scan_out[25:24] are rewired
+# the RTL carries chains 0 to 23 through its port registers and the
+# partitions; the scan flops of the top's own registers come with the layout,
+# which stitches them into chains 24 and 25 and into segments at the end of
+# chains 0 to 23, and rewires every scan_out port
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[24]", "scan_in[25]", "scan_out[24]", "scan_out[25]"]
 stage = "layout"
 reason = "the top's own flops are swapped and stitched into chains 24 (core_clk) and 25 (fab_clk) in the layout; the RTL ties scan_out[25:24] low and leaves scan_in[25:24] unread"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]",
+  "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]",
+  "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
+stage = "layout"
+reason = "the layout balances the chains by splicing a segment of the top's own core_clk flops between each scan_out_q register and its scan_out port, so the RTL's scan_out[23:0] = scan_out_q holds only in front of the segment"
 
 # output FIFO from core_clk to fab_clk (Handbell-ALF top, section Output FIFO)
 [[crossing]]
