@@ -274,7 +274,8 @@ top-flat: $(TOP_STAMPS)/final.done
 	exit $$status
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
-# track and one on M8, a misordered chain, and a hold miss in flat timing
+# track and one on M8, a chain cut before the re-stitch, a misordered chain,
+# and a hold miss in flat timing
 TOP_SELFTEST := $(TOP_BUILD)/selftest_final
 top-check-selftest: SYNTH_THREADS = $(TOP_THREADS)
 top-check-selftest: $(TOP_STAMPS)/final.done
@@ -285,6 +286,8 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	TOP_PLAN=$(TOP_BUILD)/floorplan/plan.tcl TOP_DB=$(TOP_FINAL).odb \
 		$(call layout_script,$(TOP_DIR)/routed_selftest.tcl) > $(TOP_SELFTEST)/routed.log 2>&1
 	grep -h 'FLW-0953' $(TOP_SELFTEST)/routed.log
+	TOP_DB=$(TOP_RESULTS)/4_cts.odb $(call layout_script,$(TOP_DIR)/restitch_selftest.tcl) > $(TOP_SELFTEST)/restitch.log 2>&1
+	grep -h 'FLW-0907' $(TOP_SELFTEST)/restitch.log
 	python3 scripts/scan_fault.py $(TOP_FINAL).v $(TOP_SELFTEST)/misordered.v
 	python3 scripts/cell_models.py $(TOP_PLATFORM)/verilog/stdcell $(TOP_SELFTEST)/cells.v
 	python3 $(TOP_DIR)/stripe_stub.py $(TOP_BUILD)/stripe/alf_stripe.v $(TOP_SELFTEST)/stripe_stub.v
@@ -294,7 +297,7 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	printf 'set_clock_uncertainty -hold 200 [all_clocks]\n' > $(TOP_SELFTEST)/hold.sdc
 	$(call top_flat_run,fast,FF,func,$(TOP_SELFTEST)/flat.log,$(TOP_SELFTEST)/hold.sdc)
 	grep -q 'FLW-0942.*flat: slack missed in func at fast' $(TOP_SELFTEST)/flat.log
-	@echo "top-check-selftest: the SLVT, routed-layer, scan and flat timing checks fail on their bad inputs"
+	@echo "top-check-selftest: the SLVT, routed-layer, re-stitch, scan and flat timing checks fail on their bad inputs"
 
 # picture of the routed top
 TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
