@@ -160,9 +160,15 @@ if {$segment_total > [llength $core]} {
 # and scan_out pins are, and chain 24 the flops west of them; the chains on
 # the south half of the east end take the south half of those flops, each a
 # slice further west than the one before
-set by_x [lsort -integer -decreasing -index 1 [lmap flop $core {list $flop [lindex [centre $flop] 0]}]]
-set pool [lmap item [lrange $by_x 0 [expr {$segment_total - 1}]] {lindex $item 0}]
-set chain_flops [dict create 24 [lmap item [lrange $by_x $segment_total end] {lindex $item 0}]]
+set by_x [lmap item [lsort -integer -decreasing -index 1 [lmap flop $core {list $flop [lindex [centre $flop] 0]}]] {lindex $item 0}]
+
+# chain 24 ends on the eight flops nearest the east end, since its last path,
+# to the scan_out pin, has only the port's budget; the way east from its
+# flops at the west end is then a path between two flops
+set tail_size [expr {min(8, [llength $core] - $segment_total)}]
+set east_flops [lrange $by_x 0 [expr {$tail_size - 1}]]
+set pool [lrange $by_x $tail_size [expr {$tail_size + $segment_total - 1}]]
+set chain_flops [dict create 24 [lrange $by_x [expr {$tail_size + $segment_total}] end]]
 
 set by_anchor {}
 for {set chain 0} {$chain < 24} {incr chain} {
@@ -230,8 +236,11 @@ while {[llength $idle]} {
 # chains 24 and 25 run from their scan_in pin at the west end to a new
 # buffer at their scan_out pin
 foreach {chain clock} {24 core_clk 25 fab_clk} {
-  set flops [expr {$chain == 24 ? [dict get $chain_flops 24] : [dict get $domains fab_clk]}]
-  set order [end_clear [column_order $flops]]
+  if {$chain == 24} {
+    set order [end_clear [concat [column_order [dict get $chain_flops 24]] [column_order $east_flops]]]
+  } else {
+    set order [end_clear [column_order [dict get $domains fab_clk]]]
+  }
   if {![llength $order]} {
     error "scan: no scan flop on $clock for chain $chain"
   }
@@ -259,7 +268,7 @@ foreach {chain clock} {24 core_clk 25 fab_clk} {
   utl::info FLW 902 "scan: chain $chain ($clock) holds [llength $order] top flops, [llength $order] stages between the ports"
 }
 
-set longest [llength [dict get $chain_flops 24]]
+set longest [expr {[llength [dict get $chain_flops 24]] + $tail_size}]
 
 # chains 0 to 23: the port buffer's input carries scan_out_q[k] through its
 # output inverter; the segment is spliced in between, so that its first SI
