@@ -153,18 +153,18 @@ In test mode the synchronizers are bypassed, so both reset inputs reach the logi
 Scan
 ----
 
-The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 are the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), stitched by location, and each is carried from its port through a register at the west end (``scan_in_q``) and one at the east end (``scan_out_q``), so it is two stages longer between the top's ports than in the partition. Chains 24 and 25 hold the top's own flops. The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 22 and top_15).
+The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 start with the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), each carried from its port through a register at the west end (``scan_in_q``) into the partition and out through one at the east end (``scan_out_q``). After ``scan_out_q`` each of them holds a segment of the top's own ``core_clk`` flops before its ``scan_out`` port, so that every ``core_clk`` chain is about as long as the mean. Chain 24 holds the rest of the top's ``core_clk`` flops, and chain 25 its ``fab_clk`` flops. The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 22 and top_18_scan_balance).
 
-================================== ======================================= ============ ========== =============================
-chains                             ports                                   clock        scan flops stages between the ports
-================================== ======================================= ============ ========== =============================
-0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,044      2,046
-1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,045      2,047
-24                                 ``scan_in[24]``, ``scan_out[24]``       ``core_clk`` 10,620     10,620
-25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  206        206
-================================== ======================================= ============ ========== =============================
+================================== ======================================= ============ ================ =====================
+chains                             ports                                   clock        scan flops       stages between ports
+================================== ======================================= ============ ================ =====================
+0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,044 + 344      2,390
+1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,045 + 343      2,390
+24                                 ``scan_in[24]``, ``scan_out[24]``       ``core_clk`` 2,376            2,376
+25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  206              206
+================================== ======================================= ============ ================ =====================
 
-Chain 24 is the longest and sets the load length, 10,620 shift cycles or 106.2 us at 100 MHz. In the release run (top_17) the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 323.2 ps at SS and hold by 9.7 ps at FF (top_17).
+The scan flops of chains 0 to 23 are the partition's and the top's. Each of these chains is two stages longer than its flops, for ``scan_in_q`` and ``scan_out_q``. A load takes 2,390 shift cycles, or 23.9 us at 100 MHz. In top_18_scan_balance the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 208.8 ps at SS and hold by 9.6 ps at FF in top_18_scan_balance.
 
 ``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The top's flow times ``scan_en`` from the ``core_clk`` edge (0 ps input delay against the mean arrival) into every ``core_clk`` flop at the functional period, and its paths into the ``fab_clk`` flops are left untimed as asynchronous. Sign-off holds both signals constant by case analysis in each mode, so their own paths are not signed off. The chip's test controller must therefore hold ``test_mode`` steady through a test session, and change ``scan_en`` with the clocks stopped or at least one 10 ns cycle ahead of the next edge, which the flow's timing covers for the ``core_clk`` flops but not for the 206 ``fab_clk`` flops.
 

@@ -161,14 +161,23 @@ The top's own flops are swapped for the kit's scan flop after the floorplan, eac
 
 The timer drops every exception that names a replaced instance, which removed the FIFO's crossing bounds in the first trial (a false -612 ps at the ``fs_`` registers). The flow therefore reads the constraints again right after the swap.
 
-After global placement the scan flops are split by the clock port behind their clock pin and stitched by location into two chains, each from ``scan_in[k]`` at the west end to a buffer at ``scan_out[k]`` at the east end. The chain runs through columns of 6 um from west to east, upwards in one column and downwards in the next. A chain never ends on a synchronizer's first stage.
+After global placement the scan flops are split by the clock port behind their clock pin and stitched by location. The 206 ``fab_clk`` flops form chain 25 alone, since the two clocks may come from two tester sources. The ``core_clk`` flops are shared among the 25 ``core_clk`` chains, so that the load is as short as the chains allow. Each of chains 0 to 23 already holds a partition chain of n flops and the two port registers, n + 2 stages between the top's ports, where chain j of a partition with N scan flops holds N (j + 1) / 4 - N j / 4 of them in integer division. N is counted in the partition's netlist (``TOP_STRIPE_NETLIST``, the hand-off's by default). Each of these chains takes a segment of the top's flops that brings it to the mean length over the 25 chains, rounded up, and chain 24 takes the rest.
 
-===== ========== ====== ====================================
-chain clock      flops  contents
-===== ========== ====== ====================================
-24    core_clk   10,620 every other register of the top
-25    fab_clk    206    the FIFO's read half and ``fs_`` port registers
-===== ========== ====== ====================================
+A segment is spliced in between ``scan_out_q[k]`` and its port. The first flop's SI takes the net that fed the port buffer (``scan_out_q[k]`` through its inverter) and the last flop's QN drives the port buffer. No flop can go in front of a partition's chain, because the RTL joins ``scan_in_q[k]`` straight to the partition and equivalence would then fail. The port registers and the ``scan_out`` pins lie at the east end, so the segments take the flops nearest that end. The twelve chains whose port registers lie lower take the south half of those flops and the others the north half, and each half is cut into slices from east to west in chain order. A segment runs west through the north half of its slice in columns of 6 um and comes back east through the south half. Chains 24 and 25 run from ``scan_in[k]`` at the west end to a new buffer at ``scan_out[k]``, through columns of 6 um from west to east, upwards in one column and downwards in the next. Chain 24 ends on the eight flops nearest the east end, so that its path into the ``scan_out`` pin, which has only the port's budget, stays short, and the way east from its flops at the west end is a path between two flops. In a trial of top_18_scan_balance without them, its last flop stood 470 um from the pin and flat timing met that path by 0.0 ps at SS. A chain never ends on a synchronizer's first stage. The stitch logs every chain as a ``FLW-0902`` line, which the scan benches read.
+
+========== ========== ============ ============== ========== ===========================================
+chain      clock      top's flops  x (um)         stages     contents
+========== ========== ============ ============== ========== ===========================================
+0 to 11    core_clk   343 or 344   294 to 625     2,390      partition chain, then the south slices
+12 to 23   core_clk   343 or 344   294 to 686     2,390      partition chain, then the north slices
+24         core_clk   2,376        0 to 293, 686  2,376      the top's registers west of the segments,
+                                   to 689                    then the eight nearest the east end
+25         fab_clk    206          346 to 573     206        the FIFO's read half and ``fs_`` port registers
+========== ========== ============ ============== ========== ===========================================
+
+The figures are those of top_18_scan_balance, with partitions of 8,178 scan flops: 59,736 ``core_clk`` stages, 2,389.4 a chain. The segments lie where the output merge puts most of the top's flops, about 75 to 470 um west of the port registers, so each adds two long nets to its chain. The last of them runs into the ``scan_out`` pin against the port's budget, and flat timing at SS met it by 3.2 ps at ``scan_out[11]``, whose slice is the farthest west (top_18_scan_balance).
+
+After the clock tree each chain keeps its flops and is stitched again, so that neighbours share a leaf of the tree, which is the net at their clock pins, clock gate outputs included (``flow/alf_top/scan_restitch.tcl``, before the tree's hook reads the constraints again). A shift path between two leaves carries their skew, which the hold repair then pays for in buffers. The re-stitch walks each chain back from its ``scan_out`` pin through buffers, groups its flops by leaf, and orders the leaves' centres as the placement's stitch ordered the flops, out and back for a segment and in columns of 12 um for chains 24 and 25. Inside a leaf the flops run along the line from the leaf before to the leaf after. The new last flop drives the port buffer itself, because a buffer behind it can also drive the old last flop's functional loads. Buffers that carried only the old order are removed. The script stops if a chain does not start at its ``scan_in`` pin or ``scan_out_q`` register, or if the chains do not hold every scan flop. Each chain reaches the most neighbours on one leaf that its leaves allow: in top_18_scan_balance 9,704 of the 10,800 pairs on 1,122 leaves, against 4,470 in the order of the placement. The fault run of ``top-check-selftest`` ties one SI of chain 24 to ``scan_en`` in the tree stage's database, and the re-stitch must stop on it.
 
 ``scan_en`` reaches the 10,826 SE pins and the clock gates' test enables through a buffer tree of 448 buffers with at most 48 loads a net (top_15), built by the repair of the port's fanout. The stitch walks the tree and stops if a scan flop is not on it or a net of it has over 64 loads. The flow's constraints leave ``scan_en`` free, so that the shift paths get their hold repair, and time it from ``core_clk``. Its paths into the ``fab_clk`` flops are asynchronous, so they are a false path in the flow alone. The sign-off modes hold ``scan_en`` by case analysis.
 
@@ -203,12 +212,12 @@ target                    check                                                 
 ========================= =========================================================================== ============================================
 ``top-check-slvt``        no SLVT cell in the final netlist and DEF                                   one inverter turned into its SLVT twin
 ``top-check-routed``      no top shape on or beside a reserved M7 track, no signal shape above M7     a signal wire on a reserved track, one on M8
-``top-scan``              chains 24 and 25 shift a pseudo-random stream in the simulator              the SI nets of two scan flops swapped
+``top-scan``              all 26 chains shift a pseudo-random stream, with stub partitions            the SI nets of two scan flops swapped
 ``top-scan-partitions``   all 26 chains shift, with the partitions' routed netlists                   the same bench as ``top-scan``
 ``top-flat``              setup and hold at least 0 across the hierarchy, func and shift, SS and FF   200 ps of hold uncertainty, func at FF
 ========================= =========================================================================== ============================================
 
-The scan bench drives both clocks from one source, with ``scan_en`` and ``test_mode`` high. In ``top-scan`` the partitions are stubs whose outputs are low. In ``top-scan-partitions`` they are their routed netlists with the memories' models, and a partition chain of n scan flops is n + 2 stages long between the top's ports, counting ``scan_in_q`` and ``scan_out_q``. Each check fails when its tool, a file or its own result line is missing.
+The scan bench drives both clocks from one source, with ``scan_en`` and ``test_mode`` high. A chain below 24 with n flops of the partition and m of the top is n + m + 2 stages long between the top's ports, counting ``scan_in_q`` and ``scan_out_q``, and the bench takes each chain's m from the stitch's ``FLW-0902`` lines. In ``top-scan`` the partitions are stubs whose outputs are low and whose ``scan_out`` follows ``scan_in``, so n is 0. In ``top-scan-partitions`` they are their routed netlists with the memories' models. Each check fails when its tool, a file or its own result line is missing.
 
 Flat timing
 ~~~~~~~~~~~
@@ -251,12 +260,12 @@ target                    result
 ``top-signoff``           the whole sign-off run of ``signoff/alf_top.toml``, then the own checks
 ========================= =============================================================================================
 
-Each stage reruns when the content of one of its inputs changes. The inputs are the constraints ``TOP_SDC`` (default ``constraints/alf_top.sdc``) and the partition views ``TOP_STRIPE_LEF``, ``TOP_STRIPE_SLOW_LIB`` and ``TOP_STRIPE_FAST_LIB``. Synthesis and every layout step run on 4 threads, and the sign-off run on ``TOP_SIGNOFF_CORES`` (12 unless given), since most of its time goes to the design rule windows, which run side by side.
+Each stage reruns when the content of one of its inputs changes. The inputs are the constraints ``TOP_SDC`` (default ``constraints/alf_top.sdc``) the partition views ``TOP_STRIPE_LEF``, ``TOP_STRIPE_SLOW_LIB`` and ``TOP_STRIPE_FAST_LIB``, and for placement the partition's netlist ``TOP_STRIPE_NETLIST``, whose scan flops set the segments' lengths. Synthesis and every layout step run on 4 threads, and the sign-off run on ``TOP_SIGNOFF_CORES`` (12 unless given), since most of its time goes to the design rule windows, which run side by side.
 
 Partition views
 ~~~~~~~~~~~~~~~
 
-``TOP_VIEWS_FROM`` chooses the partition's views. With ``routed``, the default, they are copied with the partition's netlist, extraction and GDS from its hand-off (``TOP_STRIPE_HANDOFF``, default ``build/stripe_handoff``), so that a new hand-off during a run changes nothing under it, and a changed hand-off reruns the top from synthesis. With ``stand-in``, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
+``TOP_VIEWS_FROM`` chooses the partition's views. With ``routed``, the default, they are copied with the partition's netlist, extraction and GDS from its hand-off (``TOP_STRIPE_HANDOFF``, default ``build/stripe_handoff``), so that a new hand-off during a run changes nothing under it, and a changed hand-off reruns the top from synthesis. With ``stand-in``, ``flow/alf_top/stripe_stand_in.py`` writes them from the partition's RTL ports. The stitch then still needs a partition netlist in ``TOP_STRIPE_NETLIST``, and stops without one. The LEF has the outline of ``TOP_STRIPE_OUTLINE``, every port on the north edge on M5 in the partition floorplan's order and pitch (0.576 um, 4.032 um between groups, ``core_clk`` on the track nearest the middle), VDD and VSS as M6 straps of 0.288 um every 5.4 um over the full width, and obstructions on M1 to M6 elsewhere. The Liberty views spend the partition's port budget exactly.
 
 ========================================= ============================== ==================
 pins                                      arc                            value
