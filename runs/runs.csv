@@ -48,3 +48,4 @@ top_16_flat,2026-12-21,bde822a,alf_top,flat,45.8,0.0,1.1,,,,
 top_17_release,2026-12-21,a0e536a,alf_top,signoff,81.1,0.0,9.7,0,0,7506,47757
 top_17_flat,2026-12-21,a0e536a,alf_top,flat,45.8,0.0,1.1,,,,
 25_scan_restitch,2026-12-21,5e93888,alf_stripe,final,39.4,0.0,10.3,0,0,,48234
+top_18_scan_balance,2026-12-21,2de1f1e,alf_top,final,84.8,0.0,11.1,,0,6949,40828
