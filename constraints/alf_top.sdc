@@ -1,13 +1,15 @@
 # the flow reads this file as it stands, with scan_en free;
-# alf_top_func.sdc and alf_top_shift.sdc set alf_mode and source it
+# alf_top_func.sdc, alf_top_shift.sdc and alf_top_scan_change.sdc set
+# alf_mode and source it
 if {![info exists alf_mode]} {
   set alf_mode flow
 }
+set slow_clocks [expr {$alf_mode in {shift scan_change}}]
 
 # core_clk and fab_clk; they are asynchronous, and every path between them is
 # bounded below by a maximum delay on the crossing itself
-set core_period [expr {$alf_mode eq "shift" ? 10000 : 1111}]
-set fab_period [expr {$alf_mode eq "shift" ? 10000 : 1250}]
+set core_period [expr {$slow_clocks ? 10000 : 1111}]
+set fab_period [expr {$slow_clocks ? 10000 : 1250}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk fab_clk}]
@@ -21,8 +23,8 @@ if {$alf_mode eq "func"} {
   # shift: every scan flop takes its scan input and the clock gates are open
   set_case_analysis 1 [get_ports scan_en]
 }
-if {$alf_mode eq "shift"} {
-  # shift: the reset synchronizers are bypassed
+if {$slow_clocks} {
+  # shift and scan_change: the reset synchronizers are bypassed
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # func and the flow: the reset synchronizers are in use; the test-mode
@@ -68,7 +70,20 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 
 # scan_en and test_mode settle over several slow cycles before a capture and
 # have no functional budget; they count from the core_clk edge
-set controls [get_ports {scan_en test_mode}]
+if {$alf_mode eq "scan_change"} {
+  # scan_change: scan_en is free and changes 0.5 to 5 ns after the mean
+  # register arrival of each clock, both at 10 ns; the two clocks are timed
+  # with their edges aligned at the pins, so the 0.5 ns also covers the later
+  # core_clk arrival when the change is counted from fab_clk
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 5000 $scan_enable
+  set_input_delay {*}$core_outside -min 500 $scan_enable
+  set_input_delay {*}$fab_outside -max 5000 -add_delay $scan_enable
+  set_input_delay {*}$fab_outside -min 500 -add_delay $scan_enable
+  set controls [get_ports test_mode]
+} else {
+  set controls [get_ports {scan_en test_mode}]
+}
 set_input_delay {*}$core_outside -max 0 $controls
 set_input_delay {*}$core_outside -min 0 $controls
 if {$alf_mode eq "flow"} {

@@ -14,10 +14,23 @@ sdc = ["constraints/alf_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/alf_top_shift.sdc"]
 
-# the streams keep their functional budgets in shift mode too
+[[mode]]
+name = "scan_change"
+sdc = ["constraints/alf_top_scan_change.sdc"]
+
+# scan_change is the shift mode with scan_en free, so it takes the shift
+# mode's bars; without this entry its clocks would be held to the design's
+# functional targets and it would have no uncertainty bar at all
+[[timing.clock]]
+name = "*"
+modes = ["scan_change"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# the streams keep their functional budgets in both scan modes too
 [[timing.port]]
 name = "sao*"
-modes = ["shift"]
+modes = ["shift", "scan_change"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
@@ -25,14 +38,21 @@ load_ff = 4
 
 [[timing.port]]
 name = "fs_*"
-modes = ["shift"]
+modes = ["shift", "scan_change"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # the scan controls have no functional budget and count from the clock edge;
-# the scan chains, clocks and resets take 0.5 ns each way
+# in scan_change, scan_en changes 0.5 to 5 ns after the edge of either
+# clock; the scan chains, clocks and resets take 0.5 ns each way
+[[timing.port]]
+name = "scan_en"
+modes = ["scan_change"]
+input_ns = [0.5, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.0]
@@ -128,8 +148,8 @@ reason = "each FIFO half is also reset by the other domain's reset, and the read
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fab_rst_n", "u_core_reset_sync.chain", "u_reset_east.*", "u_fab_reset_sync.chain", "u_merge.u_fifo.write_live_q"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift mode, where the resets are held inactive and only the scan chains move"
+modes = ["shift", "scan_change"]
+reason = "test_mode bypasses the reset synchronizers in the scan modes, where the resets are held inactive through shift and capture"
 
 # coverage points that no input of the interface reaches, or that only a far longer run reaches
 [[coverage.exclude]]

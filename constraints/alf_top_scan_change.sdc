@@ -1,0 +1,2 @@
+set alf_mode scan_change
+source constraints/alf_top.sdc
