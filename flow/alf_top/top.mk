@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
 
 .PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
+	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
@@ -266,8 +266,30 @@ top-flat: $(TOP_STAMPS)/final.done
 	)) \
 	exit $$status
 
+# scan_en timed flat in scan_change mode, from the port into the flops of
+# both clocks and through the partitions' scan_en pins, at SS and FF
+# $(call top_scan_enable_run,corner,SS or FF,log,extra constraints)
+define top_scan_enable_run
+	env FLAT_CORNER=$(1) FLAT_LIBS='$(call TOP_CORNER_LIBS,$(2))' FLAT_SDC=$(TOP_SDC) FLAT_EXTRA_SDC=$(4) \
+		FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(2).spef \
+		FLAT_STRIPE_NETLIST=$(TOP_STRIPE_SIGNOFF)/layout/final.v FLAT_STRIPE_SPEF=$(TOP_STRIPE_SIGNOFF)/parasitics/$(2).spef \
+		$(call layout_script,$(TOP_DIR)/scan_enable_timing.tcl) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+endef
+
+top-scan-enable: $(TOP_STAMPS)/final.done
+	mkdir -p $(TOP_REPORTS)
+	status=0; \
+	$(foreach run,slow:SS fast:FF,\
+		$(call top_scan_enable_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(TOP_REPORTS)/scan_enable_$(word 1,$(subst :, ,$(run))).log,); \
+		test $$(grep -c 'FLW-0970' $(TOP_REPORTS)/scan_enable_$(word 1,$(subst :, ,$(run))).log) -eq 6 || exit 1; \
+		grep -h 'FLW-0970' $(TOP_REPORTS)/scan_enable_$(word 1,$(subst :, ,$(run))).log; \
+		grep -q 'FLW-0971.*scan_en: all worst paths met' $(TOP_REPORTS)/scan_enable_$(word 1,$(subst :, ,$(run))).log || status=1; \
+	) \
+	exit $$status
+
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
-# track and one on M8, a misordered chain, and a hold miss in flat timing
+# track and one on M8, a misordered chain, a hold miss in flat timing and a
+# late scan_en
 TOP_SELFTEST := $(TOP_BUILD)/selftest_final
 top-check-selftest: SYNTH_THREADS = $(TOP_THREADS)
 top-check-selftest: $(TOP_STAMPS)/final.done
@@ -289,7 +311,10 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	printf 'set_clock_uncertainty -hold 200 [all_clocks]\n' > $(TOP_SELFTEST)/hold.sdc
 	$(call top_flat_run,fast,FF,func,$(TOP_SELFTEST)/flat.log,$(TOP_SELFTEST)/hold.sdc)
 	grep -q 'FLW-0942.*flat: slack missed in func at fast' $(TOP_SELFTEST)/flat.log
-	@echo "top-check-selftest: the SLVT, routed-layer, scan and flat timing checks fail on their bad inputs"
+	printf 'set_input_delay -clock fab_clk -max 9900 -add_delay [get_ports scan_en]\n' > $(TOP_SELFTEST)/late_scan_enable.sdc
+	$(call top_scan_enable_run,slow,SS,$(TOP_SELFTEST)/scan_enable.log,$(TOP_SELFTEST)/late_scan_enable.sdc)
+	grep -q 'FLW-0972.*scan_en: [1-6] of 6 worst paths missed at slow' $(TOP_SELFTEST)/scan_enable.log
+	@echo "top-check-selftest: the SLVT, routed-layer, scan, flat timing and scan_en checks fail on their bad inputs"
 
 # picture of the routed top
 TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
@@ -304,7 +329,7 @@ top-picture-routed: $(TOP_STAMPS)/final.done $(TOP_DIR)/image.tcl
 
 # the whole sign-off run of the top, then its own checks: the layers and reserved
 # tracks, the scan shift through the top's chains and through all 26, no SLVT
-# cell, and flat timing; the target fails if any does
+# cell, flat timing and scan_en's flat timing; the target fails if any does
 TOP_SIGNOFF_OUT ?= $(TOP_BUILD)/signoff
 TOP_SIGNOFF_ARGS ?=
 TOP_SIGNOFF_CORES ?= 12
@@ -313,7 +338,7 @@ top-signoff: $(TOP_STAMPS)/final.done
 	status=0; \
 	signoff run signoff/alf_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_ARGS) > $(TOP_REPORTS)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(TOP_REPORTS)/signoff.log || status=1; \
-	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat; do \
+	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable; do \
 		$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk $$check || status=1; \
 	done; \
 	exit $$status
