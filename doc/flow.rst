@@ -128,7 +128,7 @@ After global placement the flops are sorted by x into four strips of equal count
 Constraints
 -----------
 
-``constraints/alf_stripe.sdc`` is the flow's, with ``scan_en`` and ``test_mode`` free, so that the shift paths are timed and repaired at the functional period. ``alf_stripe_func.sdc`` and ``alf_stripe_shift.sdc`` add the modes' case analysis, and the shift mode runs ``core_clk`` at 10 ns. The port budgets are 500 ps each way against the mean clock arrival at the registers. The scan controls count from the clock edge with no budget, since they settle over several slow cycles before a capture.
+``constraints/alf_stripe.sdc`` is the flow's, with ``scan_en`` and ``test_mode`` free, so that the shift paths are timed and repaired at the functional period. ``alf_stripe_func.sdc`` and ``alf_stripe_shift.sdc`` add the modes' case analysis, and the shift mode runs ``core_clk`` at 10 ns. The port budgets are 500 ps each way against the mean clock arrival at the registers. The scan controls count from the clock edge with no budget, since they settle over several slow cycles before a capture. Neither sign-off mode times ``scan_en``, which both hold by case analysis, and the timing views carry no check on it. Its paths into the partition's flops are timed at the top, across the hierarchy, against the window that the top gives ``scan_en`` at its own pin (Handbell-ALF top floorplan, section Flat timing).
 
 Clock tree
 ----------

@@ -166,7 +166,17 @@ chains                             ports                                   clock
 
 Chain 24 is the longest and sets the load length, 10,620 shift cycles or 106.2 us at 100 MHz. In the release run (top_17) the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 323.2 ps at SS and hold by 9.7 ps at FF (top_17).
 
-``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The top's flow times ``scan_en`` from the ``core_clk`` edge (0 ps input delay against the mean arrival) into every ``core_clk`` flop at the functional period, and its paths into the ``fab_clk`` flops are left untimed as asynchronous. Sign-off holds both signals constant by case analysis in each mode, so their own paths are not signed off. The chip's test controller must therefore hold ``test_mode`` steady through a test session, and change ``scan_en`` with the clocks stopped or at least one 10 ns cycle ahead of the next edge, which the flow's timing covers for the ``core_clk`` flops but not for the 206 ``fab_clk`` flops.
+``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
+
+=============================================== ================ ================ ================ ================
+worst ``scan_en`` path (top_19)                 setup, SS        setup, FF        hold, SS         hold, FF
+=============================================== ================ ================ ================ ================
+top's ``core_clk`` flops and gates, sign-off    4,144.4 ps       4,484.1 ps       123.6 ps         296.3 ps
+top's ``fab_clk`` flops, sign-off               3,769.9 ps       4,291.3 ps       784.1 ps         652.0 ps
+partitions' flops, flat                         3,412.4 ps       4,107.5 ps       604.8 ps         539.1 ps
+=============================================== ================ ================ ================ ================
+
+The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 765.9 ps at SS and 439.6 ps at FF, and the ``fab_clk`` pin plus 337.8 ps and 212.9 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.27 ns to 5.21 ns after the shared edge at the pins meets both windows at SS, TT and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
 
 Power
 -----
@@ -228,7 +238,7 @@ These runs were made on top_15. The release's top (top_17) draws 581.0 mW agains
 Port budgets
 ------------
 
-The top was closed against these budgets, given as delay outside the top and counted from the mean clock arrival at the top's registers of the port's clock. They stand in ``constraints/alf_top.sdc`` and hold in both modes, in shift mode against the 10 ns period.
+The top was closed against these budgets, given as delay outside the top and counted from the mean clock arrival at the top's registers of the port's clock. They stand in ``constraints/alf_top.sdc`` and hold in every mode, in the shift and scan_change modes against the 10 ns period.
 
 =========================================== ========= ============ ============ ==================
 ports                                       direction clock        outside, max outside, min
@@ -240,6 +250,7 @@ ports                                       direction clock        outside, max 
 ``scan_in[24:0]``, ``scan_out[24:0]``       in, out   ``core_clk`` 500 ps       0 ps
 ``scan_in[25]``, ``scan_out[25]``           in, out   ``fab_clk``  500 ps       0 ps
 ``scan_en``, ``test_mode``                  in        ``core_clk`` 0 ps         0 ps
+``scan_en`` in scan_change                  in        both         5,000 ps     500 ps
 =========================================== ========= ============ ============ ==================
 
 The reset inputs are asynchronous and have no budget against either clock. The top bounds its own path from each of them to its synchronizer to 1,111 ps. Inside the top the remainder of each period carries the top's own path with 35 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the top's timing, and the outputs carry 4 fF (``sao<k>_ready``, ``scan_out``) and 10 fF (``fs_``).
@@ -308,6 +319,7 @@ drop at the chip's bumps                         top_15,    known for the three 
                                                             chip's bump plan decides whether the top's 2.0% share holds
 the real memories                                none       every figure in section Memories
 sign-off's release bars                          none       the release run was made without ``--release``
+the scan_change mode in the hand-off             top_19     the hand-off carries the func and shift constraints only
 ================================================ ========== =====================================================================
 
 Hand-off files

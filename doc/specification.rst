@@ -164,7 +164,7 @@ clock        period      registers
 both         10 ns       scan shift
 ============ =========== ========================================================================
 
-The two functional clocks are asynchronous. Two modes are timed: ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). Capture runs at the functional clocks and is covered by ``func``. Every mode is timed at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV on cells and nets, 10% on the macros (which have a typical view only), 35 ps setup and 8 ps hold uncertainty.
+The two functional clocks are asynchronous. Three modes are timed: ``func`` (``scan_en`` and ``test_mode`` low), ``shift`` (both high, both clocks at 10 ns) and ``scan_change`` (``test_mode`` high, both clocks at 10 ns, and ``scan_en`` free, changing between 0 and 5 ns after the mean register arrival of each clock). Capture runs at the functional clocks and is covered by ``func``. Every mode is timed at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV on cells and nets, 10% on the macros (which have a typical view only), 35 ps setup and 8 ps hold uncertainty.
 
 ``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. ``fab_clk`` enters at the east end and serves only the output merge.
 

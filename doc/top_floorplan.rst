@@ -170,7 +170,7 @@ chain clock      flops  contents
 25    fab_clk    206    the FIFO's read half and ``fs_`` port registers
 ===== ========== ====== ====================================
 
-``scan_en`` reaches the 10,826 SE pins and the clock gates' test enables through a buffer tree of 448 buffers with at most 48 loads a net (top_15), built by the repair of the port's fanout. The stitch walks the tree and stops if a scan flop is not on it or a net of it has over 64 loads. The flow's constraints leave ``scan_en`` free, so that the shift paths get their hold repair, and time it from ``core_clk``. Its paths into the ``fab_clk`` flops are asynchronous, so they are a false path in the flow alone. The sign-off modes hold ``scan_en`` by case analysis.
+``scan_en`` reaches the 10,826 SE pins and the clock gates' test enables through a buffer tree of 448 buffers with at most 48 loads a net (top_15), built by the repair of the port's fanout. The stitch walks the tree and stops if a scan flop is not on it or a net of it has over 64 loads. The flow's constraints leave ``scan_en`` free, so that the shift paths get their hold repair, and time it from ``core_clk``. Its paths into the ``fab_clk`` flops are asynchronous, so they are a false path in the flow alone. Sign-off's func and shift modes hold ``scan_en`` by case analysis, and its scan_change mode times it into the flops of both clocks at 10 ns (integration, section Scan).
 
 Clock trees
 -----------
@@ -206,6 +206,8 @@ target                    check                                                 
 ``top-scan``              chains 24 and 25 shift a pseudo-random stream in the simulator              the SI nets of two scan flops swapped
 ``top-scan-partitions``   all 26 chains shift, with the partitions' routed netlists                   the same bench as ``top-scan``
 ``top-flat``              setup and hold at least 0 across the hierarchy, func and shift, SS and FF   200 ps of hold uncertainty, func at FF
+``top-scan-enable``       setup and hold at least 0 from ``scan_en`` across the hierarchy, in         ``scan_en`` at 9.9 ns after ``fab_clk``, SS
+                          scan_change, SS and FF
 ========================= =========================================================================== ============================================
 
 The scan bench drives both clocks from one source, with ``scan_en`` and ``test_mode`` high. In ``top-scan`` the partitions are stubs whose outputs are low. In ``top-scan-partitions`` they are their routed netlists with the memories' models, and a partition chain of n scan flops is n + 2 stages long between the top's ports, counting ``scan_in_q`` and ``scan_out_q``. Each check fails when its tool, a file or its own result line is missing.
@@ -214,6 +216,8 @@ Flat timing
 ~~~~~~~~~~~
 
 ``top-flat`` reads what sign-off judged: each level's netlist and the extraction of its whole sign-off run (``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` in each level's sign-off folder), with the partition's netlist linked under each of the six instances and its extraction read once for each instance under its own path. It applies the top's constraints of the mode, the 10% derate of the partition's memories, which have a typical view only, and propagated clocks, one corner and one mode a session, and fails on a negative slack. This times the partitions' inner paths and the paths between them and the top against the real trees, which the views give only as tables. ``make -f flow/alf_top/top.mk top-signoff`` runs it after the top's sign-off run.
+
+``top-scan-enable`` reads the same files in the scan_change mode and reports at each corner the worst setup and hold from ``scan_en`` into the ``core_clk`` flops and clock gates, into those behind the partitions' ``scan_en`` pins, and into the ``fab_clk`` flops. It fails on a negative slack and when any of the six paths is missing. The partition's timing views are written in func mode and carry no check on its ``scan_en`` pin, so this run is the only one that times ``scan_en`` into the partitions' flops against the window at the top's pin.
 
 In top_15 flat timing read the flow's own extraction of the top and missed hold at FF by 4.6 ps at the scan inputs of ten merge-buffer registers, where sign-off's extraction gave +2.3 ps. On sign-off's extraction the same layout met hold with +2.4 ps. The top's hold repair now keeps 20 ps in hand. In the release run (top_17, the same layout as the trial top_16) flat timing met setup and hold in both modes at both corners, with +45.8 ps of setup in func at SS and +1.1 ps of hold at SS and +9.3 ps at FF, and the top's own sign-off run gave ``SIGNOFF PASS`` with setup +81.1 ps and hold +9.7 ps (release record).
 
@@ -245,7 +249,8 @@ target                    result
 ``top-check-routed``,
 ``top-scan``,
 ``top-scan-partitions``,
-``top-flat``
+``top-flat``,
+``top-scan-enable``
 ``top-check-selftest``    the fault run of each own check
 ``top-picture-routed``    ``doc/images/alf_top_routed.png``
 ``top-signoff``           the whole sign-off run of ``signoff/alf_top.toml``, then the own checks
