@@ -73,6 +73,11 @@ The flat run agrees with sign-off on the top's hold within 0.1 ps. Its setup int
 
 Every window is met at both corners, and at TT sign-off gives at least 4,100.8 ps of setup and 235.0 ps of hold. The hold into the ``core_clk`` flops binds, at ``g_spine[3].u_sao_port.entry[8]``, on a change counted from ``fab_clk`` (the flat run's path report). Setup has over 3.4 ns in hand, so the latest change could move well past 5 ns. The worst setup into the ``fab_clk`` flops (``u_merge.u_fifo.rd_data[91]``) comes from a change counted from ``core_clk``. The mode adds no worse slack to the design's, whose worst hold stays 9.7 ps (func at FF) and worst setup 81.1 ps. It does add endpoints, since the functional paths are timed at 10 ns with ``scan_en`` free, so the recorded figures move from 47,156 timed and 1,098 excepted endpoints (top_17, ``runs/signoff.csv``) to 82,064 and 1,652. Both lie far outside the record check's 2%, so a whole run with ``--record`` must write them again.
 
+Sign-off's crossings check, run alone afterwards (``--only crossings``, into ``build/flow/alf_top/signoff_crossings``), searched the new mode, in which the reset entry of the scan modes now applies, and passed::
+
+   PASS  crossings    11 of 11 items passed, 110 s
+           note: mode shift only shifts scan chains, and was not searched
+
 The fault run of ``top-scan-enable``, a change up to 9.9 ns after ``fab_clk``, ran alone with the call that ``top-check-selftest`` makes, on the extraction of the first attempt's sign-off run (the same layout), and failed as it should::
 
    [WARNING FLW-0972] scan_en: 3 of 6 worst paths missed at slow
@@ -80,4 +85,4 @@ The fault run of ``top-scan-enable``, a change up to 9.9 ns after ``fab_clk``, r
 Not checked
 -----------
 
-The flat run read the partition's extraction from the flow, not from a sign-off run. Sign-off's logic checks, crossings among them, were not run with the new mode, and the hand-off still carries the func and shift constraints only. The draft's hold figures with the 0 ps window come from the first attempt, whose constraints are not committed. The whole ``top-check-selftest`` and ``top-signoff`` were not run. Since the top's flow reads ``constraints/alf_top.sdc``, its stamps take the new file as a changed input and rerun the top from synthesis, although the flow's own mode is unchanged.
+The flat run read the partition's extraction from the flow, not from a sign-off run. Sign-off's other logic checks and its function, layout and design rule checks were not run with the new mode, and the hand-off still carries the func and shift constraints only. The draft's hold figures with the 0 ps window come from the first attempt, whose constraints are not committed. The whole ``top-check-selftest`` and ``top-signoff`` were not run. Since the top's flow reads ``constraints/alf_top.sdc``, its stamps take the new file as a changed input and rerun the top from synthesis, although the flow's own mode is unchanged.
