@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D9 are faults in the plan that were found while the specification and the first layouts were made.
+The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D9 are faults in the plan that were found while the specification and the first layouts were made. Rows H1 to H5 come from a review of the plan for release 1.1, which takes back hold buffers and scan length with the RTL frozen.
 
 First review
 ------------
@@ -191,3 +191,41 @@ Found while specifying
      - medium
      - A ring for each link (see S1), which the left-column and halo memories hold; the top's workload rate rose to 856.
      - top bench run ``workload``; the stripe progress model
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The top's hold margin covers the repairs after the tree and at global routing, which see hold better than the routed extraction, and the top timed alone reads hold better than flat timing. A margin cut by comparing routed extractions of one netlist alone would break hold.
+     - high
+     - The margin is set from ``make top-hold-correlation``, which times the netlist that goes to routing with the placement and global-route estimates, with sign-off's extraction of the routed top and flat, by endpoint class, mode and corner. A hold repair on the routed extraction follows routing as a stage of its own.
+     - runs/top_20_hold_eco.rst, and flat timing in every sign-off of the top
+   * - H2
+     - A partition input budget taken at FF from undrated clock figures on today's top misses the binding corner (SS flat) and the derate on unshared clock paths, and it moves with the scan order, the chain balance and the top's margin.
+     - high
+     - The budget is the least difference, over the six partitions, both modes and both corners, between the flat hold slack behind each partition input and the same slack timed alone with a minimum input delay of 0, which carries the derates and the common path's credit. It is taken on the rebuilt top, and ``make top-budgets`` checks it against every later top.
+     - runs/23_partition_budgets.rst, ``make top-budgets`` in the top's sign-off
+   * - H3
+     - Top scan flops spliced in front of a partition's ``scan_in`` change connections that the frozen RTL makes (``scan_in_q`` straight to the partition), so equivalence fails. A lockup join of the ``fab_clk`` flops breaks the promise that the tester may drive the two clocks from two sources.
+     - high
+     - Each segment of top flops goes after ``scan_out_q``, between it and the ``scan_out`` port, which sign-off lists as an inserted port. Chain 25 keeps the ``fab_clk`` flops alone.
+     - runs/top_18_scan_balance.rst, sign-off's equivalence check
+   * - H4
+     - Memory input hold is an FF problem, so bars on the memories' clock lead and slew at SS alone leave the hold buffers at the memory inputs in place. The slew of release 1.0 is 196.0 ps, not 182.
+     - medium
+     - The memories' branches are built of buffers so that their lead scales between corners as the register tree does, and each lead is aimed by the memory's input hold at FF within the setup slack at SS.
+     - runs/22_memory_branches.rst
+   * - H5
+     - No mode times ``scan_en`` into the ``fab_clk`` flops at a relation that means anything, and lifting the flow's false path would repair against an arbitrary pair of asynchronous edges.
+     - medium
+     - The flow keeps its false path. Sign-off's mode ``scan_change`` times ``scan_en`` into the flops of both clocks at the shift period with an input delay against each clock, and ``make top-scan-enable`` times it flat into the partitions' flops too.
+     - runs/top_19_scan_enable.rst

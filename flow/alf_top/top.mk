@@ -420,7 +420,8 @@ top-picture-routed: $(TOP_STAMPS)/final.done $(TOP_DIR)/image.tcl
 
 # the whole sign-off run of the top, then its own checks: the layers and reserved
 # tracks, the scan shift through the top's chains and through all 26, no SLVT
-# cell, flat timing and scan_en's flat timing; the target fails if any does
+# cell, flat timing, scan_en's flat timing and the partition's input budgets
+# against the built top; the target fails if any does
 TOP_SIGNOFF_OUT ?= $(TOP_BUILD)/signoff
 TOP_SIGNOFF_ARGS ?=
 TOP_SIGNOFF_CORES ?= 12
@@ -429,7 +430,7 @@ top-signoff: $(TOP_STAMPS)/final.done
 	status=0; \
 	signoff run signoff/alf_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_ARGS) > $(TOP_REPORTS)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(TOP_REPORTS)/signoff.log || status=1; \
-	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable; do \
+	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable top-budgets; do \
 		$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk $$check || status=1; \
 	done; \
 	exit $$status
