@@ -27,7 +27,8 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)'
 # settings of the layout steps that only laypnr takes: the tree builder
 # spends skew on timing up to a tenth of the period unless -max_skew bounds
 # it, and sign-off holds the port registers within 5% of the period of the mean
-LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 30'
+LAYOUT_HOOKS := tools/net_layers.tcl
+LAYOUT_FLOW_ARGS := CTS_ARGS='-max_skew 30' NET_LAYERS_TCL=$(CURDIR)/tools/net_layers.tcl
 
 # $(call layout_script,script) runs one of the flow's own Tcl scripts
 layout_script = $(LAYOUT_EXE) -no_splash -exit $(1)
