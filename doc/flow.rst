@@ -135,9 +135,11 @@ Clock tree
 
 The tree builder takes the registers (8,178 at f8eee8f) and the eight clock gates alone. The memories' clock pins are taken off ``core_clk`` before the tree is built (``flow/cts_detach.tcl``), since the builder would otherwise balance them with the registers, and clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um. The builder's skew is bounded at 30 ps, which leaves room under sign-off's bar of 5% of the period (55.5 ps) on the registers at the ports.
 
-Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``), aimed ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS, as the specification asks, so that the memories' 50 ps input hold needs few buffers. A branch is an end buffer at the row nearest the memory's clock pin and a feeder at a tap of the register tree. The feeder keeps the long wire to the end buffer off the tree net. Taps are the input pins of the tree's buffers and inverters below the root where the clock is upright, so no branch loads the port net. The tap is picked for the arrival it gives with the measured delay of the branch, and the end buffer's size then takes up what the taps leave, a size step at a time. The memories of the band have their clock pins at the far, south end of their pin channels, up to 85 um from the nearest row, so the end stage alone takes about 60 ps at SS. A wide-wire rule for these wires was tried and dropped, since the router cannot build wires wider than the minimum on these layers and writes them as taper.
+Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``): a feeder at a tap of the register tree, repeaters at most ``MEMORY_BRANCH_STEP`` = 55 um apart, and an end buffer at the row nearest the memory's clock pin. The branch is made of cells, so its lead on the registers scales between SS and FF as the tree does. Taps are the input pins of the tree's buffers and inverters below the root where the clock is upright, so no branch loads the port net. The tap and the number of stages are picked for the arrival they give with the measured stage delays, and the repeaters' sizes then take up what is left, a size step at a time.
 
-The tree's buffers, gates and nets are then kept as built, so that the repairs cannot move the registers' insertion delay against the branches. The constraints are read again with the tree built, which puts the port budgets against the mean register arrival, and setup and hold are repaired with propagated clocks at SS and FF. The repairs keep ``HOLD_SLACK_MARGIN`` = 10 ps of hold in hand, since hold inside the partition reads a few ps worse in the top's flat timing, and ``MEMORY_HOLD_MARGIN`` = 20 ps more at the memories' inputs (``flow/memory_hold_margin.tcl``). Without it, the worst hold at FF went from +11.7 ps at global routing to -7.2 ps in sign-off, on the enable of ``u_ctu_chroma_0``, the memory farthest west, once the wires were extracted. The margin is taken off before each stage writes its constraints.
+The branches are built four times. The first build aims every memory ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS. Each later build aims each memory at the lead at FF that leaves ``MEMORY_HOLD_AIM`` = 50 ps of hold on its worst input before repair, converted to SS by the ratio of the registers' mean arrivals at the two corners. That lead is held within ``MEMORY_SETUP_RESERVE`` = 20 ps of the setup slack into the memory and of the slack of the paths out of it, and each build learns the miss of the one before. The memories of the band have their clock pins at the far, south end of their pin channels, 86 to 112 um of wire from the nearest row, so their end stage is mostly wire and does not scale with the cells. Their end nets are held to M5 and M6, since the global router otherwise takes them down M3 and the estimates at global routing then put their clock up to 58 ps later than extraction. A wide-wire rule on these nets (0.12 um on M5, 0.16 um on M6, widths of the layers' width tables, which the router builds) cut the slew at the band's pins to 65 ps in the flow's extraction, but sign-off's extraction prices every wire at the least width, so it was dropped (run 26).
+
+The tree's buffers, gates and nets are then kept as built, so that the repairs cannot move the registers' insertion delay against the branches. The constraints are read again with the tree built, which puts the port budgets against the mean register arrival, and setup and hold are repaired with propagated clocks at SS and FF. The repairs keep ``HOLD_SLACK_MARGIN`` = 10 ps of hold in hand, since hold inside the partition reads a few ps worse in the top's flat timing. ``flow/memory_hold_margin.tcl`` can keep ``MEMORY_HOLD_MARGIN`` ps more at the memories' inputs, and is taken off before each stage writes its constraints. It was 20 ps while the branches were long wires, which global routing priced faster than extraction found them (the worst hold at FF went from +11.7 ps to -7.2 ps on the enable of ``u_ctu_chroma_0``). With buffered branches on M5 and M6 global routing gives every memory's clock arrival at FF within 2.3 ps of extraction, so the margin is 0 (run 26).
 
 Clock figures of the signed-off partition (run 22, RTL of f8eee8f, outline 248 x 221.4 um), from the flow's own extraction (``make report-final``):
 
@@ -150,6 +152,8 @@ memory lead on the register mean    19.3 to 101.1  8.5 to 31.1
 =================================== ============== ==============
 
 In this outline the tree builder put inverter pairs below the root, and the leads spread wider than at 248 x 207 um (59.0 to 105.3 ps at SS in run 19). The lowest lead, 19.3 ps, is a third of the aim, which the branches, aimed with placement estimates, did not correct. Hold is met all the same, with +10.1 ps at FF over the whole partition. The lead is narrower at FF because the branch wires do not speed up with the cells. The largest slew at a memory clock pin is 197 ps, within the memories' 227 ps limit. The tree has 367 buffers and the branches 36, and the repairs leave 3,486 hold buffers.
+
+With the buffered branches of run 26 (same outline and RTL) the registers' mean arrival is 323.3 ps at SS and 191.0 ps at FF, with 22.6 and 16.4 ps of skew. The memories lead by -3.0 to 89.4 ps at SS and 0.3 to 48.6 ps at FF, the largest slew at a memory clock pin is 139.4 ps, and the branches take 71 buffers. The repairs leave 2,716 hold buffers, 487 of them on chains that end on memory inputs (the specification's section Clocks gives the figures by memory).
 
 Routing
 -------

@@ -1,6 +1,6 @@
 # the tree is built for the registers alone: the memories' clock pins come off
-# core_clk here and are hung back on the tree by cts_macro_branch.tcl, about
-# 60 ps ahead of the flops, so that their 50 ps input hold needs no buffers
+# core_clk here and are hung back on the tree by cts_macro_branch.tcl, each
+# on a buffered branch aimed by its 50 ps input hold at FF
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {

@@ -53,14 +53,27 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
-# clock tree: the registers alone, the memories on a branch of their own
-# about 60 ps ahead (design review R9), then ports, setup and hold repaired
-# against the built tree
+# clock tree: the registers alone, the memories on buffered branches of
+# their own (design review R9), then ports, setup and hold repaired against
+# the built tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# memory branches: a first build at MACRO_CLOCK_LEAD, then each memory aimed
+# at MEMORY_HOLD_AIM ps of hold at FF on its worst input, within
+# MEMORY_SETUP_RESERVE ps of setup into and out of it at SS. Repeaters 40 um
+# apart left the far memories 37 to 60 ps short of their aim, so they stand
+# up to 55 um apart.
 export MACRO_CLOCK_LEAD = 60
-export MEMORY_HOLD_MARGIN = 20
+export MEMORY_BRANCH_STEP = 55
+export MEMORY_HOLD_AIM = 50
+export MEMORY_SETUP_RESERVE = 20
+
+# the extra hold margin at the memories' inputs covered branch wires that
+# extracted slower than global routing priced them; global routing now
+# prices every memory's clock at FF within 2.3 ps of extraction (run 26)
+export MEMORY_HOLD_MARGIN = 0
 
 # routing: antenna repair after global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
