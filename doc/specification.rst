@@ -168,24 +168,26 @@ The two functional clocks are asynchronous. Two modes are timed: ``func`` (``sca
 
 ``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. ``fab_clk`` enters at the east end and serves only the output merge.
 
-Inside a partition each memory's clock pin is on a branch of its own, hung on the register tree and aimed 60 ps ahead of the mean register arrival at SS. The lead adds to the time of the read path and takes from the memories' 50 ps input hold. As built, the lead is uneven across the memories, and it shrinks at FF, where the cells speed up and the branches' long wires do not. The figures below are of run 22, timed on the sign-off run's routed netlist and extraction in one session per corner (``make report-memory-clock``), in ``func`` mode, midway between early and late arrival. Sign-off extracts the wires once, so both corners read the same parasitics. The registers' mean arrival is 338.0 ps at SS (325.8 to 363.6 ps) and 203.2 ps at FF (194.3 to 219.3 ps). The memories lead it by:
+Inside a partition each memory's clock pin is on a branch of its own, a chain of buffers hung on the register tree, so that the memory's lead on the mean register arrival scales between SS and FF as the tree does. Each memory is aimed at the lead at FF that covers its 50 ps input hold, less the shortest data path into it, with 50 ps in hand before hold repair. The lead at SS is held within 20 ps of the setup slack into the memory and of the read paths out of it, since a lead takes from the first and adds to the second. The band's clock pins are 86 to 112 um of wire from the nearest row, so their last stage is mostly wire and their lead still shrinks at FF.
+
+The figures below are of run 26, timed on the sign-off run's routed netlist and extraction in one session per corner (``make report-memory-clock``), in ``func`` mode, midway between early and late arrival. Sign-off extracts the wires once, so both corners read the same parasitics. The registers' mean arrival is 319.9 ps at SS (304.3 to 327.4 ps) and 189.7 ps at FF (182.2 to 199.1 ps). The memories lead it by:
 
 ================ ====== ================ ================ =====================
 memory           macros lead at SS (ps)  lead at FF (ps)  clock slew at SS (ps)
 ================ ====== ================ ================ =====================
-CTU luma buffer  6      69.6 to 83.5     19.5 to 30.4     147.5 to 196.0
-CTU chroma       3      76.2 to 80.2     9.8 to 20.5      126.6 to 153.4
-luma line buffer 3      80.5 to 94.7     12.7 to 24.2     116.3 to 151.7
-chroma line      2      29.9 to 31.7     11.8 to 13.1     37.3 to 37.8
-left columns     1      23.3             11.8             25.7
-filter sets      2      35.8 to 40.6     12.8 to 16.9     25.6 to 25.7
-halo             1      19.3             8.5              24.6
-all              18     19.3 to 94.7     8.5 to 30.4      24.6 to 196.0
+CTU luma buffer  6      35.3 to 86.1     3.0 to 28.3      114.9 to 126.5
+CTU chroma       3      37.1 to 51.9     -1.3 to 10.9     118.9 to 139.1
+luma line buffer 3      24.7 to 54.8     -2.7 to 12.4     111.8 to 118.5
+chroma line      2      73.9 to 79.7     37.7 to 41.8     42.8 to 47.0
+left columns     1      -2.9             7.9              32.3
+filter sets      2      84.2 to 85.5     46.1 to 46.7     32.0 to 32.4
+halo             1      82.3             44.3             31.9
+all              18     -2.9 to 86.1     -2.7 to 46.7     31.9 to 139.1
 ================ ====== ================ ================ =====================
 
-The mean lead is 63.1 ps at SS and 18.3 ps at FF. The least leads are those of the halo memory, the left-column memory and the chroma line buffers at SS, and of the halo memory and the band's two westernmost macros (CTU chroma 0 and 1) at FF. The band's clock pins, at the far end of their pin channels, see up to 196.0 ps of slew at SS and 136.6 ps at FF, and those of the memories above the band 24.6 to 37.8 ps at SS.
+The mean lead is 58.7 ps at SS and 20.1 ps at FF. Five of the six memories above the band lead by 1.8 to 2.0 times as much at SS as at FF, against 1.69 for the registers' mean arrival. The least leads at FF are those of the east luma line buffers (``u_line_luma_1`` and ``u_line_luma_2``), whose setup slack holds them back, and of the two westernmost CTU chroma memories, at the end of the longest end wires. The band's clock pins see up to 139.1 ps of slew at SS and 126.8 ps at FF, within the memories' 227 ps limit.
 
-At FF the lead covers at most 30 ps of the memories' input hold, so the rest comes from the data paths and from hold buffers. In run 22, 736 of the 2,258 memory inputs have a hold buffer in front of them. Of the partition's hold buffers, 913 in 390 chains end on memory inputs alone, and 159 in 67 chains end on memory inputs and flops together (section Size).
+In run 26, 271 of the 2,258 memory inputs have a hold buffer in front of them. Of the partition's 2,716 hold buffers, 458 in 218 chains end on memory inputs alone, and 29 in 19 chains end on memory inputs and flops together.
 
 Clock gates (``alf_clock_gate`` around the kit's integrated clock gate) stop each filter unit when its filter is off for the band and when the pipeline is idle. Every gate is enabled while its reset is asserted, and takes ``scan_en`` on its test enable.
 
@@ -213,7 +215,7 @@ Budgets
 item               budget
 ================== =================================================================================================
 luma path          sample select, clip and pair sum, product, two adder-tree stages, round and clip, output register: at most ten cycles from window complete
-line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the memory's clock lead (19.3 to 94.7 ps at SS as built, section Clocks)
+line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the memory's clock lead (-2.9 to 86.1 ps at SS in run 26, section Clocks)
 partition ports    0.50 ns input and output delay against the mean clock arrival, minimum 0
 top ports          ``sao``: 445 ps input delay and 445 ps output delay on ready; ``fs_``: 625 ps both ways
 top links          one register slice every 270 um or less
