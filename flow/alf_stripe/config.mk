@@ -63,7 +63,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # memory branches: a first build at MACRO_CLOCK_LEAD, then each memory aimed
 # at MEMORY_HOLD_AIM ps of hold at FF on its worst input, within
 # MEMORY_SETUP_RESERVE ps of setup into and out of it at SS. Repeaters 40 um
-# apart left the far memories 37 to 60 ps short of their aim, so they stand
+# apart left the far memories 37 to 60 ps behind their aim, so they stand
 # up to 55 um apart.
 export MACRO_CLOCK_LEAD = 60
 export MEMORY_BRANCH_STEP = 55
@@ -72,7 +72,8 @@ export MEMORY_SETUP_RESERVE = 20
 
 # the extra hold margin at the memories' inputs covered branch wires that
 # extracted slower than global routing priced them; global routing now
-# prices every memory's clock at FF within 2.3 ps of extraction (run 26)
+# puts no memory's clock at FF more than 2.3 ps earlier than extraction
+# does (run 26)
 export MEMORY_HOLD_MARGIN = 0
 
 # routing: antenna repair after global and detailed routing
