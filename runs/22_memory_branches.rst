@@ -104,9 +104,18 @@ memory clock branch cells          36        71
 standard cells                     49,457    48,873
 ================================== ========= =========
 
-Sign-off's timing run (parasitics, electrical, slack and corners) passed. Its worst slacks are 31.4 ps of setup at SS (46.5 ps in the release run), 10.2 ps of hold at FF (10.1 ps) and 30.1 ps of hold at SS (31.6 ps), the same in both modes for hold. Hold at FF without the memory margin is thus as in the release.
+Sign-off's timing checks passed (``--only timing``):
 
-Global routing ended with two gcell edges over their adjusted capacity by a track, both with free tracks, and detailed routing with no violation. ``make check-layout`` passed (48 of 48) and ``make check-scan`` shifted all four chains.
+::
+
+   PASS  electrical   13 of 13 items passed, 298 s
+   PASS  slack        36 of 36 items passed, 300 s
+   PASS  corners      11 of 11 items passed, 300 s
+   PASS  sdc          20 of 20 items passed, 869 s
+
+The parasitics, exceptions, constrained and clocks checks passed too. The worst slacks are 31.4 ps of setup at SS (46.5 ps in the release run), 10.2 ps of hold at FF (10.1 ps) and 30.1 ps of hold at SS (31.6 ps), the same in both modes for hold. Hold at FF without the memory margin is thus as in the release.
+
+Global routing ended with two gcell edges over their adjusted capacity by a track, both with free tracks, and detailed routing with no violation. ``make check-layout`` passed (48 of 48) and ``make check-scan`` shifted all four chains. A second build from the clock tree on, with the committed flow, gave the same netlist and DEF, byte for byte.
 
 Misses
 ------
