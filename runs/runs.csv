@@ -50,3 +50,4 @@ top_17_flat,2026-12-21,a0e536a,alf_top,flat,45.8,0.0,1.1,,,,
 25_scan_restitch,2026-12-21,5e93888,alf_stripe,final,39.4,0.0,10.3,0,0,,48234
 top_18_scan_balance,2026-12-21,2de1f1e,alf_top,final,84.8,0.0,11.1,,0,6949,40828
 top_19_scan_enable,2026-12-21,cc25b85,alf_top,scan_change,3412.4,0.0,123.6,,,,
+26_memory_branches,2026-12-21,f6ea5e4,alf_stripe,final,25.3,0.0,8.5,0,0,,48873
