@@ -74,11 +74,16 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC ?= $(SDC_FILE)
-# the flow's extraction of the routed top reads hold about 7 ps worse than
-# sign-off's on the shortest scan paths (top_15: -4.6 against +2.3 ps), and
-# the repair at the tree and at global routing sees less still, so it keeps
-# 20 ps in hand
-export HOLD_SLACK_MARGIN = 20
+# the global-route estimates read hold at most 7.5 ps better than the routed
+# extraction on 95% of the near endpoints; the repairs before routing keep
+# 5 ps above the routed repair's margin and leave the rest to it
+export HOLD_SLACK_MARGIN = 15
+
+# hold repair on the routed wires, with the core_clk inputs timed earlier by
+# the shift of flat timing's mean clock arrival at FF and at SS
+export TOP_ECO_HOLD_MARGIN = 10
+export TOP_ECO_FAST_SHIFT = 8
+export TOP_ECO_SLOW_SHIFT = 41
 
 # routing, with antenna repair after global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl

@@ -5,6 +5,7 @@ ifndef LAYOUT_EXE
 include tools/tools.mk
 endif
 include tools/top_layout.mk
+include tools/top_eco.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_DIR := flow/alf_top
@@ -48,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	TOP_STRIPE_SLOW_LIB=$(abspath $(TOP_STRIPE_SLOW_LIB)) TOP_STRIPE_FAST_LIB=$(abspath $(TOP_STRIPE_FAST_LIB)) \
 	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) $(TOP_LAYOUT_FLOW_ARGS)
 
-.PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final \
 	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-budgets top-budgets-selftest top-hold-correlation top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
@@ -133,7 +134,7 @@ $(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done TOP_FORCE
 		$(addprefix $(TOP_DIR)/,config.mk floorplan.py pdn.tcl reserve.tcl reserved_check.tcl strap_ends.tcl layer_rc.tcl dont_use.tcl \
 		write_def.tcl post_floorplan.tcl scan_swap.tcl) flow/rail_vias.tcl)
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
-	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,place cts grt route final report)) \
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,place cts grt route eco final report)) \
 		&& mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/logs
 	python3 $(TOP_DIR)/floorplan.py $(TOP_DIR)/config.mk $(TOP_PLATFORM) $(TOP_STRIPE_LEF) $(TOP_BUILD)/floorplan
 	cp $(TOP_BUILD)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
@@ -189,9 +190,38 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs
 	$(call top_defs,5_route)
 	touch $@
 
+# $(call top_eco_check,log): a round of the ECO saved its database and left no
+# router violation
+TOP_LOGS := $(TOP_BUILD)/orfs/logs/asap7/alf_top/base
+top_eco_check = grep -h 'FLW-098[0-4]' $(1); grep -q 'FLW-0983' $(1) || { tail -5 $(1); exit 1; }; \
+	violations=$$(grep 'DRT-0199' $(1) | tail -1 | sed 's/.*= *\([0-9]*\)\.$$/\1/'); \
+	echo "eco: $$violations router violations left in $(notdir $(1))"; test "$$violations" = 0
+
+# hold repair on the routed wires: both corners on the flow's own extraction,
+# then the slow corner alone with the core_clk inputs timed as flat timing
+# times them; each round places and routes its change and fills again, and
+# the result replaces 5_route
+top-eco: $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/route.done TOP_FORCE
+	$(call top_inputs,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
+		$(TOP_DIR)/endpoint_slack.tcl tools/top_eco.mk)
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
+	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/6_* $(TOP_STAMPS)/final.*
+	mkdir -p $(TOP_REPORTS)
+	export TOP_ECO_REPAIR_ARGS='$(TOP_ECO_REPAIR_ARGS)'; \
+	ECO_STEP=both ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_both.odb \
+		ECO_ENDPOINTS_OUT=$(CURDIR)/$(TOP_REPORTS)/eco_endpoints_before.txt \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_both > /dev/null; \
+	ECO_STEP=ports ECO_IN=5_4_eco_both.odb ECO_OUT=5_route.odb \
+		$(TOP_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_ports > /dev/null
+	$(call top_eco_check,$(TOP_LOGS)/5_4_eco_both.log)
+	$(call top_eco_check,$(TOP_LOGS)/5_4_eco_ports.log)
+	$(call top_defs,5_route)
+	touch $@
+
 # final database, netlist, extraction and the GDS merged with the partition's
 top-final: $(TOP_STAMPS)/final.done
-$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/route.done TOP_FORCE
+$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/eco.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_STRIPE_GDS) $(TOP_DIR)/config.mk)
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
 	rm -f $(TOP_RESULTS)/6_*
@@ -351,7 +381,8 @@ top-hold-correlation: $(TOP_STAMPS)/final.done
 	cat $(TOP_CORRELATION)/correlation.txt
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
-# track and one on M8, a misordered chain, and a hold miss in flat timing
+# track and one on M8, a misordered chain, a hold miss in flat timing, and a
+# router violation left by the ECO
 TOP_SELFTEST := $(TOP_BUILD)/selftest_final
 top-check-selftest: SYNTH_THREADS = $(TOP_THREADS)
 top-check-selftest: $(TOP_STAMPS)/final.done
@@ -373,7 +404,10 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	printf 'set_clock_uncertainty -hold 200 [all_clocks]\n' > $(TOP_SELFTEST)/hold.sdc
 	$(call top_flat_run,fast,FF,func,$(TOP_SELFTEST)/flat.log,$(TOP_SELFTEST)/hold.sdc)
 	grep -q 'FLW-0942.*flat: slack missed in func at fast' $(TOP_SELFTEST)/flat.log
-	@echo "top-check-selftest: the SLVT, routed-layer, scan and flat timing checks fail on their bad inputs"
+	{ cat $(TOP_LOGS)/5_4_eco_ports.log; echo '[INFO DRT-0199]   Number of violations = 2.'; } > $(TOP_SELFTEST)/eco.log
+	! ( $(call top_eco_check,$(TOP_SELFTEST)/eco.log) ) > $(TOP_SELFTEST)/eco_check.log 2>&1
+	grep -q '^eco: 2 router violations left' $(TOP_SELFTEST)/eco_check.log
+	@echo "top-check-selftest: the SLVT, routed-layer, scan, flat timing and ECO routing checks fail on their bad inputs"
 
 # picture of the routed top
 TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
