@@ -227,3 +227,42 @@ placed cells, cell area             49,457, 7,249 um2
 The first pass to GDS, in the outline of 248 x 207 um, had also passed (run 19: setup +32.1 ps, hold +12.2 ps, drop 0.64%).
 
 The run's figures are recorded in ``runs/signoff.csv``, against which sign-off's record check holds later runs.
+
+Hold repair of the routed top
+-----------------------------
+
+The top's hold is repaired in three places. The repairs after the tree (``flow/alf_top/post_cts.tcl``) and at global routing time the paths with placement and global-route estimates and keep ``HOLD_SLACK_MARGIN`` = 15 ps in hand. After detailed routing, ``make -f flow/alf_top/top.mk top-eco`` repairs hold again on the extraction of the routed wires (``flow/alf_top/eco.tcl``), and its database replaces ``5_route.odb``, from which ``top-final`` starts. The estimates agree with the routed wires on most endpoints, so the repairs before routing still add nearly all of the hold buffers, and the routed repair mends the few endpoints where they were optimistic.
+
+The stage runs two rounds, each in a session of its own:
+
+======= ============= ====================================== ================
+round   corners       core_clk inputs timed earlier by       database written
+======= ============= ====================================== ================
+both    SS and FF     ``TOP_ECO_FAST_SHIFT`` = 8 ps          ``5_4_eco_both.odb``
+ports   SS            ``TOP_ECO_SLOW_SHIFT`` = 41 ps         ``5_route.odb``
+======= ============= ====================================== ================
+
+Each round reads the routed database and the top's constraints with the tree built, extracts the routed wires with the platform's extraction rules and reads the result for each corner. It then removes the filler cells and repairs hold alone to ``TOP_ECO_HOLD_MARGIN`` = 10 ps, padding only the endpoints under the margin and resizing cells only within their footprint. The new and resized cells are legalized with every other cell locked, the nets on them lose their wires, and the incremental global route and the detailed router wire them again. Where the router leaves an open at a crowded pin, the nets on the cells of the reported nets are routed again, up to three times. Antennas are repaired as in the routing stage, and the filler cells are placed again. The round reports the worst setup and hold before and after on its own extraction, and fails if setup falls below zero. The stage fails when a round did not save its database or left a router violation. Its messages are FLW-0980 to FLW-0984.
+
+Margins
+~~~~~~~
+
+The margins come from ``make -f flow/alf_top/top.mk top-hold-correlation`` on the release layout (top_17), which times every endpoint of the top with the repairs' estimates, with sign-off's extraction of the routed top and in flat timing. Near endpoints are those under 40 ps in any of these, and each tail is the side that costs hold.
+
+============================================================= ========== ========== ========== ========
+difference at the near endpoints (ps)                         median     5% tail    1% tail    worst
+============================================================= ========== ========== ========== ========
+global-route estimate less routed, FF (12,391 endpoints)      0.5        7.5        13.6       38.9
+sign-off extraction less the flow's own (8,703 endpoints)     -0.5       -1.5       -2.7       -7.1
+routed less flat, input paths of core_clk, SS                 41.0                             41.0
+routed less flat, input paths of core_clk, FF                 7.3                              7.3
+routed less flat, register-to-register paths                  0.0                              0.0
+============================================================= ========== ========== ========== ========
+
+The flow's extraction reads hold up to 7.1 ps better than sign-off's, and the routed repair's margin of 10 ps covers that with 2.9 ps to spare. Register paths read the same routed and flat, and need nothing more.
+
+Flat timing reads every input path of ``core_clk`` exactly 41.0 ps worse than the routed top alone at SS, and 7.3 ps at FF. The port budgets count from the mean clock arrival at the registers (integration, section Port budgets), and in flat timing that mean takes in the partitions' registers, which the tree clocks 17 to 28 ps before the top's own at SS (top_20, tree stage). The routed repair therefore times the ``sao`` inputs and scan inputs 0 to 24 that much earlier. The round with both corners takes the fast corner's shift, rounded up to 8 ps, which also holds at SS. The slow corner's 41 ps would cost about 500 endpoints a buffer at FF, where flat timing shifts them by 7.3 ps only, so it is applied in a round of its own that loads the slow corner alone. The ``fab_clk`` inputs (``fs_ready``, ``scan_in[25]``) keep their constraints.
+
+The margin before routing is the routed repair's 10 ps plus 5 ps for the estimates' optimism. The global-route estimate reads hold better than the routed extraction by at most 3.3 ps on 90% of the near endpoints and 7.5 ps on 95%, so only the tail of endpoints goes to the routed repair.
+
+In top_20 the top came to 10,242 hold buffers, against 12,595 in the release, of which the routed repair added 28. Sign-off's timing run gave setup +86.6 ps at SS and hold +11.4 ps at FF, and flat timing met hold by 15.0 ps at SS and 10.1 ps at FF in both modes. The shift of flat timing on the input paths was 41.7 ps at SS and 9.2 ps at FF on that build. An input path that the routed repair leaves at 10 ps then keeps at least 2.2 ps and 1.7 ps flat, even where the flow's extraction reads 7.1 ps better than sign-off's.

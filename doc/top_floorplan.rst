@@ -215,7 +215,7 @@ Flat timing
 
 ``top-flat`` reads what sign-off judged: each level's netlist and the extraction of its whole sign-off run (``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` in each level's sign-off folder), with the partition's netlist linked under each of the six instances and its extraction read once for each instance under its own path. It applies the top's constraints of the mode, the 10% derate of the partition's memories, which have a typical view only, and propagated clocks, one corner and one mode a session, and fails on a negative slack. This times the partitions' inner paths and the paths between them and the top against the real trees, which the views give only as tables. ``make -f flow/alf_top/top.mk top-signoff`` runs it after the top's sign-off run.
 
-In top_15 flat timing read the flow's own extraction of the top and missed hold at FF by 4.6 ps at the scan inputs of ten merge-buffer registers, where sign-off's extraction gave +2.3 ps. On sign-off's extraction the same layout met hold with +2.4 ps. The top's hold repair now keeps 20 ps in hand. In the release run (top_17, the same layout as the trial top_16) flat timing met setup and hold in both modes at both corners, with +45.8 ps of setup in func at SS and +1.1 ps of hold at SS and +9.3 ps at FF, and the top's own sign-off run gave ``SIGNOFF PASS`` with setup +81.1 ps and hold +9.7 ps (release record).
+In top_15 flat timing read the flow's own extraction of the top and missed hold at FF by 4.6 ps at the scan inputs of ten merge-buffer registers, where sign-off's extraction gave +2.3 ps. On sign-off's extraction the same layout met hold with +2.4 ps. The top's hold repair then kept 20 ps in hand. In the release run (top_17, the same layout as the trial top_16) flat timing met setup and hold in both modes at both corners, with +45.8 ps of setup in func at SS and +1.1 ps of hold at SS and +9.3 ps at FF, and the top's own sign-off run gave ``SIGNOFF PASS`` with setup +81.1 ps and hold +9.7 ps (release record). Since top_20 the repairs before routing keep 15 ps, and a hold repair on the routed wires times the ``core_clk`` inputs as flat timing does (partition implementation, section Hold repair of the routed top).
 
 Memories inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,6 +240,7 @@ target                    result
 ``top-cts``               clock trees and the repairs against them
 ``top-grt``               global routing with its repairs and antenna repair
 ``top-route``             detailed routing, antenna repair and filler cells
+``top-eco``               hold repair on the routed wires, placed and routed incrementally (``5_route.odb``)
 ``top-final``             final database, netlist, extraction and the merged GDS
 ``top-check-slvt``,       the routed top's own checks (section Checks of the routed top)
 ``top-check-routed``,

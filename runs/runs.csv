@@ -47,3 +47,5 @@ top_16_flat,2026-12-21,bde822a,alf_top,flat,45.8,0.0,1.1,,,,
 24_release,2026-12-21,a0e536a,alf_stripe,signoff,46.5,0.0,10.1,0,0,7249,49457
 top_17_release,2026-12-21,a0e536a,alf_top,signoff,81.1,0.0,9.7,0,0,7506,47757
 top_17_flat,2026-12-21,a0e536a,alf_top,flat,45.8,0.0,1.1,,,,
+top_20_hold_eco,2026-12-21,568db83,alf_top,signoff,86.6,0.0,11.4,,,,45379
+top_20_flat,2026-12-21,568db83,alf_top,flat,45.8,0.0,10.1,,,,
