@@ -107,15 +107,19 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$route_args
 
 # an open at a pin can be left where the change crowds its neighbours: the
-# reported nets and every net on their cells lose their wires and are routed
-# again
-for {set round 0} {$round < 3} {incr round} {
-  set handle [open $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt]
-  set opened [regexp -all -inline {net:(\S+)} [read $handle]]
+# signal nets on the cells of the reported nets lose their wires and are
+# routed again, while a round lowers the count. Port and clock nets keep
+# theirs, since the router could not reach the port pins again once they were
+# taken off at the crowded west end of the spine.
+proc route_report {} {
+  set handle [open $::env(REPORTS_DIR)/5_4_eco_$::step\_drc.rpt]
+  set text [read $handle]
   close $handle
-  if {![llength $opened]} {
-    break
-  }
+  return $text
+}
+set violations [llength [regexp -all -inline {violation type} [route_report]]]
+for {set round 0} {$round < 3 && $violations > 0} {incr round} {
+  set opened [regexp -all -inline {net:(\S+)} [route_report]]
   set ripped [dict create]
   foreach {match name} $opened {
     set net [$block findNet $name]
@@ -125,17 +129,23 @@ for {set round 0} {$round < 3} {incr round} {
     foreach iterm [$net getITerms] {
       foreach other [[$iterm getInst] getITerms] {
         set neighbour [$other getNet]
-        if {$neighbour ne "NULL" && [$neighbour getSigType] eq "SIGNAL" && [$neighbour getWire] ne "NULL"} {
+        if {$neighbour ne "NULL" && [$neighbour getSigType] eq "SIGNAL" && ![llength [$neighbour getBTerms]]
+            && [$neighbour getWire] ne "NULL"} {
           dict set ripped [$neighbour getName] $neighbour
         }
       }
     }
   }
-  utl::info FLW 984 "eco $step: [dict size $ripped] nets around [expr {[llength $opened] / 2}] router violations routed again"
+  utl::info FLW 984 "eco $step: [dict size $ripped] nets around $violations router violations routed again"
   dict for {name net} $ripped {
     odb::dbWire_destroy [$net getWire]
   }
   detailed_route {*}$route_args
+  set left [llength [regexp -all -inline {violation type} [route_report]]]
+  if {$left >= $violations} {
+    break
+  }
+  set violations $left
 }
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
