@@ -242,7 +242,7 @@ both    SS and FF     ``TOP_ECO_FAST_SHIFT`` = 8 ps          ``5_4_eco_both.odb`
 ports   SS            ``TOP_ECO_SLOW_SHIFT`` = 41 ps         ``5_route.odb``
 ======= ============= ====================================== ================
 
-Each round reads the routed database and the top's constraints with the tree built, extracts the routed wires with the platform's extraction rules and reads the result for each corner. It then removes the filler cells and repairs hold alone to ``TOP_ECO_HOLD_MARGIN`` = 10 ps, padding only the endpoints under the margin and resizing cells only within their footprint. The new and resized cells are legalized with every other cell locked, the nets on them lose their wires, and the incremental global route and the detailed router wire them again. Where the router leaves an open at a crowded pin, the nets on the cells of the reported nets are routed again, up to three times. Antennas are repaired as in the routing stage, and the filler cells are placed again. The round reports the worst setup and hold before and after on its own extraction, and fails if setup falls below zero. The stage fails when a round did not save its database or left a router violation. Its messages are FLW-0980 to FLW-0984.
+Each round reads the routed database and the top's constraints with the tree built, extracts the routed wires with the platform's extraction rules and reads the result for each corner. It then removes the filler cells and repairs hold alone to ``TOP_ECO_HOLD_MARGIN`` = 10 ps, padding only the endpoints under the margin and resizing cells only within their footprint. The new and resized cells are legalized with every other cell locked, the nets on them lose their wires, and the incremental global route and the detailed router wire them again. Where the router leaves an open at a crowded pin, the signal nets on the cells of the reported nets are routed again, up to three times and only while the count falls. Port and clock nets keep their wires, since the router did not reach the port pins again once they had been taken off at the spine's west end. Antennas are repaired as in the routing stage, and the filler cells are placed again. The round reports the worst setup and hold before and after on its own extraction, and fails if setup falls below zero. The stage fails when a round did not save its database or left a router violation. Its messages are FLW-0980 to FLW-0984.
 
 Margins
 ~~~~~~~
@@ -265,4 +265,4 @@ Flat timing reads every input path of ``core_clk`` exactly 41.0 ps worse than th
 
 The margin before routing is the routed repair's 10 ps plus 5 ps for the estimates' optimism. The global-route estimate reads hold better than the routed extraction by at most 3.3 ps on 90% of the near endpoints and 7.5 ps on 95%, so only the tail of endpoints goes to the routed repair.
 
-In top_20 the top came to 10,242 hold buffers, against 12,595 in the release, of which the routed repair added 28. Sign-off's timing run gave setup +86.6 ps at SS and hold +11.4 ps at FF, and flat timing met hold by 15.0 ps at SS and 10.1 ps at FF in both modes. The shift of flat timing on the input paths was 41.7 ps at SS and 9.2 ps at FF on that build. An input path that the routed repair leaves at 10 ps then keeps at least 2.2 ps and 1.7 ps flat, even where the flow's extraction reads 7.1 ps better than sign-off's.
+In top_20 the top came to 10,242 hold buffers, against 12,595 in the release, of which the routed repair added 28. Sign-off's timing run gave setup +86.6 ps at SS and hold +11.4 ps at FF, and flat timing met hold by 15.0 ps at SS and 10.1 ps at FF in both modes. The shift of flat timing on the input paths was 41.7 ps at SS and 9.2 ps at FF on that build. An input path that the routed repair leaves at 10 ps then keeps at least 2.2 ps and 1.7 ps flat, even where the flow's extraction reads 7.1 ps better than sign-off's. Shifts of 10 and 42 ps, which would cover that build's own figures, were tried on it and failed, since the router left opens at the pins of the ``sao`` input region near x = 24 um in the second round (Top hold repair on the routed wires, section Fix).

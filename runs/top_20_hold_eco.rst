@@ -38,9 +38,21 @@ The routed repair found 41 endpoints under its margin, at worst -4.2 ps, and add
    [INFO FLW-0982] eco ports: worst setup 81.8 ps before, 81.8 after; worst hold 4.9 ps before, 10.7 after (slow)
    eco: 0 router violations left in 5_4_eco_ports.log
 
-A first trial on the release layout without ``-hold_missed_only`` added 525 buffers where 12 sufficed, since the repair also padded endpoints that already met the margin. In a trial of the second round on that layout, the router left opens at two pins near x = 24 um, where the new cells crowded the sao port's input region. Routing the nets around each reported open again closed it in the third round. This fallback is kept in the stage, and top_20 did not need it.
+A first trial on the release layout without ``-hold_missed_only`` added 525 buffers where 12 sufficed, since the repair also padded endpoints that already met the margin. In a trial of the second round on that layout, the router left opens at two pins near x = 24 um, where the new cells crowded the ``sao`` ports' input region at the spine's west end. Routing the nets on the cells around each reported open again closed it in the third round, and top_20 did not need that step.
 
-The stage and the final stage were run a second time from the committed scripts, and the final DEF and netlist came out equal to the ones that sign-off judged.
+After top_20, the shifts were raised to 10 and 42 ps to cover its own correlation (below) and the stage was run again on the same routed top. It failed. The first round left 72 opens, all at M1 pins in the same region, and rerouting the nets around them cleared them in two passes. The second round resized one cell and left two opens, and the fallback then took off the wires of ``sao0_data`` ports and of ``core_clk``, which ended with 219 opens at the port pins:
+
+::
+
+   [INFO FLW-0984] eco ports: 16 nets around 8 router violations routed again
+   [INFO DRT-0199]   Number of violations = 219.
+   violation type: Open
+        srcs: net:core_clk
+        bbox = ( 28.7650, 239.8950 ) - ( 28.7650, 239.8950 ) on Layer M1
+
+The fallback now leaves port and clock nets alone and stops when a pass does not lower the count. With that, the same trial stopped at two opens and failed as it should. The shifts stay at 8 and 41 ps, and the committed stage reproduces top_20 exactly, since the fallback is not used there.
+
+The stage and the final stage were run again from the committed scripts, from the tree stage on, and the final DEF and netlist came out equal to the ones that sign-off judged.
 
 Results
 -------
@@ -76,9 +88,9 @@ The correlation of top_20:
    func   fast   data        10872  2880      33.2     16.1      9.2      16.5       13.7
    func   fast   scan        10826  9962      20.6     25.1      9.2      11.4       11.4
 
-The shift of flat timing on the input paths moved to 41.7 ps at SS and 9.2 ps at FF with the new tree and repairs, above the 8 ps of the first round. The margins cover it: an input path that the routed repair leaves at 10 ps, on an extraction that reads up to 7.1 ps better than sign-off's, keeps at least 1.7 ps flat at FF and 2.2 ps at SS. The least flat hold at FF on such paths was 13.7 ps.
+The shift of flat timing on the input paths moved to 41.7 ps at SS and 9.2 ps at FF with the new tree and repairs, above the 8 ps of the first round. The margins still cover it: an input path that the routed repair leaves at 10 ps, on an extraction that reads up to 7.1 ps better than sign-off's, keeps at least 1.7 ps flat at FF and 2.2 ps at SS. The least flat hold at FF on such paths was 13.7 ps.
 
 Unchecked
 ---------
 
-The sign-off run was limited to timing, which passed its eight checks. Drc, lvs, routing, antenna, power, IR drop and the other checks of the whole run were not run on top_20, and neither were the scan benches. ``make -f flow/alf_top/top.mk top-check-slvt top-check-routed`` ran on the final database.
+The sign-off run was limited to timing, which passed its eight checks. Drc, lvs, routing, antenna, power, IR drop and the other checks of the whole run were not run on top_20, and neither were the scan benches. ``make -f flow/alf_top/top.mk top-check-slvt top-check-routed`` passed on the final database, and ``top-check-selftest``, which now also feeds the ECO's router check a log with two violations left, passed. The routing of the ``sao`` input region at the spine's west end is the stage's weak point: a routed repair that puts more cells there than top_20's can fail, as the trial with the larger shifts did.
