@@ -52,7 +52,7 @@ After top_20, the shifts were raised to 10 and 42 ps to cover its own correlatio
 
 The fallback now leaves port and clock nets alone and stops when a pass does not lower the count. With that, the same trial stopped at two opens and failed as it should. The shifts stay at 8 and 41 ps, and the committed stage reproduces top_20 exactly, since the fallback is not used there.
 
-The stage and the final stage were run again from the committed scripts, from the tree stage on, and the final DEF and netlist came out equal to the ones that sign-off judged.
+The stage and the final stage were run again from the committed scripts (51e87fe), from the tree stage on, and the final DEF and netlist came out equal to the ones that sign-off judged.
 
 Results
 -------
