@@ -5,6 +5,7 @@ ifndef LAYOUT_EXE
 include tools/tools.mk
 endif
 include tools/top_layout.mk
+include tools/top_eco.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_DIR := flow/alf_top
@@ -49,7 +50,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	TOP_STRIPE_SLOW_LIB=$(abspath $(TOP_STRIPE_SLOW_LIB)) TOP_STRIPE_FAST_LIB=$(abspath $(TOP_STRIPE_FAST_LIB)) \
 	TOP_STRIPE_GDS=$(abspath $(TOP_STRIPE_GDS)) TOP_STRIPE_NETLIST=$(abspath $(TOP_STRIPE_NETLIST)) $(TOP_LAYOUT_FLOW_ARGS)
 
-.PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-routed-views top-views top-placed-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final \
 	top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable top-budgets top-budgets-selftest top-hold-correlation top-check-selftest top-picture-routed top-signoff top-report top-image top-check top-clean TOP_FORCE
 
 # A stage reruns when the content of its inputs changes: its .inputs file
@@ -134,7 +135,7 @@ $(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done TOP_FORCE
 		$(addprefix $(TOP_DIR)/,config.mk floorplan.py pdn.tcl reserve.tcl reserved_check.tcl strap_ends.tcl layer_rc.tcl dont_use.tcl \
 		write_def.tcl post_floorplan.tcl scan_swap.tcl) flow/rail_vias.tcl)
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
-	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,place cts grt route final report)) \
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/floorplan $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,place cts grt route eco final report)) \
 		&& mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/logs
 	python3 $(TOP_DIR)/floorplan.py $(TOP_DIR)/config.mk $(TOP_PLATFORM) $(TOP_STRIPE_LEF) $(TOP_BUILD)/floorplan
 	cp $(TOP_BUILD)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
@@ -150,7 +151,7 @@ $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/scan_stitch.tcl \
 		$(TOP_STRIPE_NETLIST))
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
-	rm -f $(TOP_RESULTS)/3_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,cts grt route final report))
+	rm -f $(TOP_RESULTS)/3_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,cts grt route eco final report))
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
@@ -164,7 +165,7 @@ $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk \
 		$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl scan_restitch.tcl clock_balance.tcl) tools/top_layout.mk)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
-	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,grt route final))
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,grt route eco final))
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	$(call top_defs,4_cts)
 	grep -h 'FLW-093[01]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
@@ -175,7 +176,7 @@ top-grt: $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/post_global_route.tcl)
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.inputs
-	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,route final))
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,route eco final))
 	$(TOP_ORFS) do-5_1_grt
 	grep -h 'GRT-0096\|GRT-0012\|overflow' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/5_1_grt.log | tail -3
 	touch $@
@@ -186,14 +187,43 @@ top-route: $(TOP_STAMPS)/route.done
 $(TOP_STAMPS)/route.inputs: $(TOP_STAMPS)/grt.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/config.mk)
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,final))
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,eco final))
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_defs,5_route)
+	touch $@
+
+# $(call top_eco_check,log): a round of the ECO saved its database and left no
+# router violation
+TOP_LOGS := $(TOP_BUILD)/orfs/logs/asap7/alf_top/base
+top_eco_check = grep -h 'FLW-098[0-4]' $(1); grep -q 'FLW-0983' $(1) || { tail -5 $(1); exit 1; }; \
+	violations=$$(grep 'DRT-0199' $(1) | tail -1 | sed 's/.*= *\([0-9]*\)\.$$/\1/'); \
+	echo "eco: $$violations router violations left in $(notdir $(1))"; test "$$violations" = 0
+
+# hold repair on the routed wires: both corners on the flow's own extraction,
+# then the slow corner alone with the core_clk inputs timed as flat timing
+# times them; each round places and routes its change and fills again, and
+# the result replaces 5_route
+top-eco: $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/route.done TOP_FORCE
+	$(call top_inputs,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
+		$(TOP_DIR)/endpoint_slack.tcl tools/top_eco.mk)
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
+	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/6_* $(TOP_STAMPS)/final.*
+	mkdir -p $(TOP_REPORTS)
+	export TOP_ECO_REPAIR_ARGS='$(TOP_ECO_REPAIR_ARGS)'; \
+	ECO_STEP=both ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_both.odb \
+		ECO_ENDPOINTS_OUT=$(CURDIR)/$(TOP_REPORTS)/eco_endpoints_before.txt \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_both > /dev/null; \
+	ECO_STEP=ports ECO_IN=5_4_eco_both.odb ECO_OUT=5_route.odb \
+		$(TOP_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_ports > /dev/null
+	$(call top_eco_check,$(TOP_LOGS)/5_4_eco_both.log)
+	$(call top_eco_check,$(TOP_LOGS)/5_4_eco_ports.log)
 	$(call top_defs,5_route)
 	touch $@
 
 # final database, netlist, extraction and the GDS merged with the partition's
 top-final: $(TOP_STAMPS)/final.done
-$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/route.done TOP_FORCE
+$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/eco.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_STRIPE_GDS) $(TOP_DIR)/config.mk)
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
 	rm -f $(TOP_RESULTS)/6_*
@@ -380,7 +410,8 @@ top-scan-enable: $(TOP_STAMPS)/final.done
 
 # each own check fails on a bad input: an SLVT cell, a wire on a reserved
 # track and one on M8, a chain cut before the re-stitch, a misordered chain,
-# a hold miss in flat timing and a late scan_en
+# a hold miss in flat timing, a late scan_en and a router violation left by
+# the ECO
 TOP_SELFTEST := $(TOP_BUILD)/selftest_final
 top-check-selftest: SYNTH_THREADS = $(TOP_THREADS)
 top-check-selftest: $(TOP_STAMPS)/final.done
@@ -405,7 +436,10 @@ top-check-selftest: $(TOP_STAMPS)/final.done
 	printf 'set_input_delay -clock fab_clk -max 9900 -add_delay [get_ports scan_en]\n' > $(TOP_SELFTEST)/late_scan_enable.sdc
 	$(call top_scan_enable_run,slow,SS,$(TOP_SELFTEST)/scan_enable.log,$(TOP_SELFTEST)/late_scan_enable.sdc)
 	grep -q 'FLW-0979.*scan_en: [1-6] of 6 worst paths missed at slow' $(TOP_SELFTEST)/scan_enable.log
-	@echo "top-check-selftest: the SLVT, routed-layer, re-stitch, scan, flat timing and scan_en checks fail on their bad inputs"
+	{ cat $(TOP_LOGS)/5_4_eco_ports.log; echo '[INFO DRT-0199]   Number of violations = 2.'; } > $(TOP_SELFTEST)/eco.log
+	! ( $(call top_eco_check,$(TOP_SELFTEST)/eco.log) ) > $(TOP_SELFTEST)/eco_check.log 2>&1
+	grep -q '^eco: 2 router violations left' $(TOP_SELFTEST)/eco_check.log
+	@echo "top-check-selftest: the SLVT, routed-layer, re-stitch, scan, flat timing, scan_en and ECO routing checks fail on their bad inputs"
 
 # picture of the routed top
 TOP_ROUTED_IMAGE := doc/images/alf_top_routed.png
