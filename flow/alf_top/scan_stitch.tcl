@@ -310,12 +310,13 @@ set reached 0
 while {[llength $frontier]} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
-  set widest [expr {max($widest, [llength [$net getITerms]])}]
+  set loads 0
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {![$term isInputSignal]} {
       continue
     }
+    incr loads
     if {[regexp {^BUF} [[$inst getMaster] getName]]} {
       incr buffers
       lappend frontier [[$inst findITerm Y] getNet]
@@ -323,6 +324,7 @@ while {[llength $frontier]} {
       incr reached
     }
   }
+  set widest [expr {max($widest, $loads)}]
 }
 set flops [expr {[llength [dict get $domains core_clk]] + [llength [dict get $domains fab_clk]]}]
 if {$reached != $flops || $widest > 64} {
