@@ -11,7 +11,7 @@ HANDOFF_REMOVED := $(HANDOFF_OUT)/slvt_removed_cells.txt
 
 handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc _slvt.txt)
 HANDOFF_STRIPE := $(call handoff_files,alf_stripe)
-HANDOFF_TOP := $(call handoff_files,alf_top)
+HANDOFF_TOP := $(call handoff_files,alf_top) $(HANDOFF_OUT)/alf_top/alf_top_scan_change.sdc
 
 # $(call handoff_libs,level,corner): cells and memories, and for the top the
 # partition's own Liberty
@@ -63,7 +63,8 @@ handoff_abstract = mkdir -p $(@D) $(HANDOFF_WORK)/$(1) && env DB=$< STRAP_PINS=$
 # plain SDC, the port budgets as reference pins; write_sdc ties the port
 # drivers to the slow library by name, which is dropped so that the file
 # reads at either corner
-HANDOFF_WRITTEN := $(foreach level,alf_stripe alf_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_WRITTEN := $(foreach level,alf_stripe alf_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc)) \
+	$(HANDOFF_WORK)/alf_top/alf_top_scan_change.sdc
 .SECONDARY: $(HANDOFF_WRITTEN)
 $(HANDOFF_WORK)/alf_stripe/alf_stripe_%.sdc: constraints/alf_stripe.sdc constraints/alf_stripe_%.sdc \
 		$(call handoff_timing_inputs,alf_stripe)
