@@ -181,6 +181,24 @@ Partition output
 
 Luma samples leave in the order of the filtering: processing row by processing row, within it CTU by CTU, band by band from the top, and within a band column by column from the west, each column from the top. Where the last CTU row is 128 rows high, its rows 124 to 127 leave as a last band of each CTU of the last processing row (specification, section Processing rows and bands). With two lanes the two lanes carry rows ``2n`` and ``2n+1`` of the band's column. Chroma samples leave in the same band order, each chroma column as Cb top, Cr top, Cb bottom, Cr bottom. A sample leaves at most ten ``core_clk`` cycles after its window is complete (specification, section Latency). ``out_hold`` is registered at the port; the samples of windows already started still leave while it is high.
 
+Partition port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition is closed against port budgets counted from the mean clock arrival at its registers: 500 ps outside at most on every input and output, 0 ps outside at least on the outputs, ``scan_in`` and ``stripe_id``, and the minimum input delays below, which the top guarantees. Each is the least flat hold relation at the interface's pins over the six partitions in both rows, both modes and both corners, with the derates and the common clock path's credit, kept below it by at least 15 ps. ``make -f flow/alf_top/top.mk top-budgets`` measures the relation on a built top and fails where a budget exceeds it.
+
+=================================================== ======================= ================================
+inputs                                              minimum delay outside   least relation on top_21
+=================================================== ======================= ================================
+``pix_data``, ``pix_valid``                         27 ps                   57.3 ps
+``cfg_addr``, ``cfg_data``, ``cfg_valid``           17 ps                   35.2 ps
+``halo_w_data``, ``halo_w_valid``                   56 ps                   91.0 ps
+``halo_e_data``, ``halo_e_valid``                   48 ps                   68.2 ps
+``out_hold``                                        27 ps                   56.0 ps
+``rst_n``                                           23 ps                   51.8 ps
+=================================================== ======================= ================================
+
+The partition repairs no hold at its outputs, since every output is registered at the port, so the outputs keep a minimum of 0 ps.
+
 Resets
 ------
 
