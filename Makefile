@@ -58,7 +58,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 # floorplan: outline, macros, pins, scan flops, taps and power grid
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
-	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/pdn.tcl flow/post_pdn.tcl flow/rail_vias.tcl flow/memory_vias.tcl flow/scan_swap.tcl flow/dont_use.tcl flow/write_def.tcl)
+	$(call inputs,$(BUILD)/synth/netlist.v constraints/$(LEVEL).sdc $(CONFIG) flow/floorplan.py flow/memory_sites.tcl flow/pdn.tcl flow/post_pdn.tcl flow/rail_vias.tcl flow/memory_vias.tcl flow/scan_swap.tcl flow/dont_use.tcl flow/write_def.tcl)
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	rm -rf $(BUILD)/orfs $(BUILD)/floorplan $(addprefix $(STAMPS)/,$(addsuffix .*,place cts grt route final views report))
 	python3 flow/floorplan.py $(CONFIG) $(PLATFORM_DIR) $(BUILD)/floorplan
@@ -325,13 +325,18 @@ check-selftest: $(STAMPS)/place.done
 		--def $(BUILD)/selftest/flipped.def --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/selftest/flipped.log
 	grep -q '^FAIL macro u_ctu_luma_2: orientation R0' $(BUILD)/selftest/flipped.log
 	grep -q '^FAIL macro u_ctu_luma_2 pin edge' $(BUILD)/selftest/flipped.log
+	python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['memory_sites'][0]['box'][2] += 1.0; json.dump(plan, open(sys.argv[2], 'w'))" \
+		$(BUILD)/floorplan/plan.json $(BUILD)/selftest/sites.json
+	! python3 scripts/check_floorplan.py --config $(CONFIG) --plan $(BUILD)/selftest/sites.json \
+		--def $(RESULTS)/3_place.def --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/selftest/sites.log
+	grep -q '^FAIL memory sites at 18.360 1.080: .*within 0.5 um of' $(BUILD)/selftest/sites.log
 	DB=$(RESULTS)/2_floorplan.odb $(call layout_script,flow/rail_vias_selftest.tcl) > $(BUILD)/selftest/rails.log 2>&1
 	grep -q '^rails selftest: the check failed as it should' $(BUILD)/selftest/rails.log
 	DB=$(RESULTS)/2_floorplan.odb $(call layout_script,flow/memory_vias_selftest.tcl) > $(BUILD)/selftest/memory_vias.log 2>&1
 	grep -q '^memory vias selftest: the check failed as it should' $(BUILD)/selftest/memory_vias.log
 	DB=$(RESULTS)/3_place.odb $(call layout_script,flow/scan_restitch_selftest.tcl) > $(BUILD)/selftest/scan_restitch.log 2>&1
 	grep -q '^scan restitch selftest: the check failed as it should' $(BUILD)/selftest/scan_restitch.log
-	@echo "check-selftest: the SLVT, floorplan, rail via, memory via and scan re-stitch checks fail on their bad inputs"
+	@echo "check-selftest: the SLVT, floorplan, memory site, rail via, memory via and scan re-stitch checks fail on their bad inputs"
 
 # every database the flow saves is also written as DEF, and counted for SLVT
 define save_def

@@ -16,5 +16,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 910 "cts: [llength $::macro_clock_pins] memory clock pins taken off the clock net"
 
+# open the buffer sites at the band's clock pins for the branches' end buffers
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # clock wires run on M5 and above; the platform's estimate is for M1-M2 wires
 set_wire_rc -clock -layer M5

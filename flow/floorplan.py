@@ -12,6 +12,11 @@ PIN_LAYER = "M5"
 PIN_PITCH = 0.576
 PIN_GROUP_GAP = 4.032
 
+# buffer sites at the south end of each band channel, where the pairs' clock
+# pins are; the rows keep clear of the memories' rail halo in the power grid
+SITE_ROWS = 6
+SITE_MARGIN = 0.5
+
 # tracks and rows of the platform
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
@@ -190,7 +195,34 @@ def plan(die, core, platform):
     placer.place(HALO_MEMORY, "R0", halo_x, placer.legal_y(HALO_MEMORY, "R0", halo_y))
 
     check_plan(placer.placed, core)
-    return placer.placed
+    return placer.placed, memory_sites(placer.placed, core)
+
+
+def memory_sites(placed, core):
+    sites = []
+    for left, right in BAND_PAIRS:
+        west = placed[left]["x"] + placed[left]["width"] + SITE_MARGIN
+        east = placed[right]["x"] - SITE_MARGIN
+        first = -(-round((west - core[0]) / SITE_WIDTH, 6) // 1)
+        last = round((east - core[0]) / SITE_WIDTH, 6) // 1
+        if last - first < 40:
+            sys.exit(f"floorplan: the channel of {left} and {right} is too narrow for buffer sites")
+        sites.append({
+            "channel": f"{left}-{right}",
+            "x": round(core[0] + first * SITE_WIDTH, 4),
+            "y": core[1],
+            "sites": int(last - first),
+            "rows": SITE_ROWS,
+        })
+    return sites
+
+
+def sites_tcl(sites):
+    lines = ["set memory_sites {"]
+    for site in sites:
+        lines.append(f"  {{{site['channel']} {site['x']:.4f} {site['y']:.4f} {site['sites']} {site['rows']}}}")
+    lines.append("}")
+    return "\n".join(lines) + "\n"
 
 
 def check_plan(placed, core):
@@ -280,12 +312,14 @@ def main():
         sys.exit(__doc__)
     config, platform, out = sys.argv[1:]
     die, core = read_config(config)
-    placed = plan(die, core, platform)
+    placed, sites = plan(die, core, platform)
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "macros.tcl"), "w") as handle:
         handle.write(macro_tcl(placed))
     with open(os.path.join(out, "pins.tcl"), "w") as handle:
         handle.write(pins_tcl(die))
+    with open(os.path.join(out, "sites.tcl"), "w") as handle:
+        handle.write(sites_tcl(sites))
     summary = {
         "die": die,
         "core": core,
@@ -294,6 +328,11 @@ def main():
         "pin_edge": "north",
         "pin_groups": [name for name, _ in PIN_GROUPS],
         "pair_channel": PAIR_CHANNEL,
+        "memory_sites": [
+            {**site, "box": [site["x"], site["y"], round(site["x"] + site["sites"] * SITE_WIDTH, 4),
+                             round(site["y"] + site["rows"] * ROW_HEIGHT, 4)]}
+            for site in sites
+        ],
     }
     with open(os.path.join(out, "plan.json"), "w") as handle:
         json.dump(summary, handle, indent=1)

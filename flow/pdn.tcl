@@ -15,6 +15,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: their M4 supply pins take vias from the M5 straps that cross them
-define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+# memories: their M4 supply pins take vias from the M5 straps that cross them.
+# The halo, which cuts the cell rails, is 0.5 um so that the buffer sites in
+# the band channels reach the M5 straps that run beside the memories.
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid memories -layers {M4 M5}

@@ -13,6 +13,7 @@ TOP_LAYER = "M6"
 CHAIN_COUNT = 4
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 6.0
+SITE_CLEARANCE = 0.5
 DEF_ORIENTATION = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_[RL]$")
 OTHER_FLOP = re.compile(r"^(DFF|ASYNC_DFF|SDF|DHL|DLL)")
@@ -124,6 +125,10 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def inside(a, b):
+    return a[0] >= b[0] - 1e-6 and a[1] >= b[1] - 1e-6 and a[2] <= b[2] + 1e-6 and a[3] <= b[3] + 1e-6
+
+
 class Checker:
     def __init__(self):
         self.results = []
@@ -209,16 +214,29 @@ def check_macros(checker, design, masters, plan):
     return {name: box for name, (box, _) in boxes.items()}
 
 
-def check_keepouts(checker, design, masters, config, macro_boxes):
+def check_keepouts(checker, design, masters, config, macro_boxes, plan):
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(config.get("MACRO_ROWS_HALO_Y", "0"))
     zones = {name: (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for name, b in macro_boxes.items()}
+
+    # the buffer sites at the band's clock pins lie inside the halo on purpose,
+    # but they must keep clear of the memories themselves
+    sites = [tuple(site["box"]) for site in plan.get("memory_sites", [])]
+    for site in sites:
+        near = [name for name, b in macro_boxes.items()
+                if overlaps(site, (b[0] - SITE_CLEARANCE, b[1], b[2] + SITE_CLEARANCE, b[3]))]
+        checker.report(f"memory sites at {site[0]:.3f} {site[1]:.3f}", not near,
+                       f"{site[2] - site[0]:.3f} x {site[3] - site[1]:.3f} um"
+                       + (f", within {SITE_CLEARANCE} um of {near}" if near else ""))
+
     intruders = []
     for instance, component in design.components.items():
         master = masters.get(component["master"])
         if master is None or master["class"].startswith("BLOCK"):
             continue
         box = box_of(component, masters)
+        if any(inside(box, site) for site in sites):
+            continue
         for name, zone in zones.items():
             if overlaps(box, zone):
                 intruders.append(f"{instance} in {name}")
@@ -387,7 +405,7 @@ def main():
         masters = read_lefs(args.lef_dir)
         check_utilization(checker, design, masters, plan)
         macro_boxes = check_macros(checker, design, masters, plan)
-        check_keepouts(checker, design, masters, config, macro_boxes)
+        check_keepouts(checker, design, masters, config, macro_boxes, plan)
         check_pins(checker, design, plan)
         check_chains(checker, design)
         check_layers(checker, design, config)

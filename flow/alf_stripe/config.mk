@@ -34,6 +34,8 @@ export MACRO_PLACEMENT_TCL = $(BUILD_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(BUILD_DIR)/floorplan/pins.tcl
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2.16
+export POST_TAPCELL_TCL = $(FLOW_DIR)/memory_sites.tcl
+export MEMORY_SITES_TCL = $(BUILD_DIR)/floorplan/sites.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
