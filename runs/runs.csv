@@ -53,3 +53,4 @@ top_19_scan_enable,2026-12-21,cc25b85,alf_top,scan_change,3412.4,0.0,123.6,,,,
 26_memory_branches,2026-12-21,f6ea5e4,alf_stripe,final,25.3,0.0,8.5,0,0,,48873
 top_20_hold_eco,2026-12-21,568db83,alf_top,signoff,86.6,0.0,11.4,,,,45379
 top_20_flat,2026-12-21,568db83,alf_top,flat,45.8,0.0,10.1,,,,
+27_memory_sites,2026-12-21,c99c759,alf_stripe,final,25.8,0.0,13.1,0,0,,47477
