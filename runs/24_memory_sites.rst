@@ -81,4 +81,4 @@ Sign-off's layout groups passed on run 27 too (placement 4 of 4, grid 7 of 7, ma
 Unchecked
 ---------
 
-Sign-off's lvs group passed (7 of 7), ``make check-layout`` passed on the routed DEF (54 of 54), ``make check-scan`` shifted all four chains, and ``make check-selftest`` passed with the new site case. Sign-off's drc group had not finished after 20 minutes and was stopped, so the kit's DRC deck was not run on this GDS. The top was not rebuilt on this partition's views, and a second build to show that the run repeats byte for byte was not made.
+Sign-off's lvs group passed (7 of 7), ``make check-layout`` passed on the routed DEF (54 of 54), ``make check-scan`` shifted all four chains, and ``make check-selftest`` passed with the new site case. Sign-off's drc group passed (3 of 3, in 1,415 s), though the deck ran on 115 of the die's 575 windows, drawn at random, so a window with a channel site may not have been among them. The top was not rebuilt on this partition's views, and a second build to show that the run repeats byte for byte was not made.
