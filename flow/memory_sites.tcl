@@ -40,4 +40,4 @@ foreach site $memory_sites {
   odb::dbBlockage_create $block [expr {$x + $tap_width}] $y \
     [expr {$x + $count * $site_width - $tap_width}] [expr {$y + $rows * $row_height}]
 }
-utl::info FLW 930 "floorplan: buffer sites in [llength $memory_sites] memory channels"
+utl::info FLW 909 "floorplan: buffer sites in [llength $memory_sites] memory channels"
