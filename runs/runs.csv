@@ -54,3 +54,6 @@ top_19_scan_enable,2026-12-21,cc25b85,alf_top,scan_change,3412.4,0.0,123.6,,,,
 top_20_hold_eco,2026-12-21,568db83,alf_top,signoff,86.6,0.0,11.4,,,,45379
 top_20_flat,2026-12-21,568db83,alf_top,flat,45.8,0.0,10.1,,,,
 27_memory_sites,2026-12-21,c99c759,alf_stripe,final,25.8,0.0,13.1,0,0,,47477
+28_integrated,2026-12-21,d2ce9f9,alf_stripe,signoff_timing,36.1,0.0,10.4,,,,46445
+top_21_integrated,2026-12-21,557fc4a,alf_top,signoff_timing,99.2,0.0,12.0,,,,39441
+top_21_flat,2026-12-21,557fc4a,alf_top,flat,35.7,0.0,5.6,,,,
