@@ -13,7 +13,7 @@ Method
 
 The difference at a pin is the delay that the top puts in front of it, counted as the partition's constraints count it, with the derates of both and the credit of the common clock path as each session computes it. ``scripts/partition_budgets.py`` takes the least difference over the interface's pins, the six instances (three in each orientation), both modes and both corners. It fails on a missing or cut report, on a pin that the alone run does not know, and on a committed budget above the least difference (``make -f flow/alf_top/top.mk top-budgets-selftest`` shows both). The top's sign-off target runs it on every build.
 
-The guard is 15 ps. It covers the change of the relation between builds of the top, which the runs below show to be about 20 ps when the partition's own tree changes and the top is not rebuilt, and up to 20 ps from one built top to the next (release 1.0 against top_21).
+The guard is 15 ps. It covers the change of the relation between builds of the top, which the runs below show to be about 35 ps when the partition's own tree changes and the top is not rebuilt, and up to 20 ps from one built top to the next (release 1.0 against top_21).
 
 Figures
 -------
@@ -21,7 +21,7 @@ Figures
 Least difference in ps, each at ``func`` FF, where every interface binds:
 
 ================ =============== ================== =================== ===========
-interface        1.0 (24/top_17) 28 on top_17       28 on top_21        committed
+interface        1.0 (24/top_17) trial on top_17    28 on top_21        committed
 ================ =============== ================== =================== ===========
 ``pix``          42.2            77.6               57.3                27
 ``cfg``          32.5            68.5               35.2                17
@@ -38,4 +38,4 @@ With the budgets alone (before the other changes), the partition's hold buffers 
 What moved, and a miss on the way
 ---------------------------------
 
-Run 28's partition tree came out 53 ps shorter than run 24's at TT (270 against 338 ps of insertion), with no change to the tree's settings. Timed flat against the unchanged 1.0 top, the relation at every partition input grew by about 35 ps (column "28 on top_17"), and the top's ``sao`` input paths missed hold by 33.2 ps at SS and 19.7 ps at FF. The input budgets of the top count from the mean clock arrival at all registers, and flat that mean is mostly the partitions' registers, which had moved earlier. The top built on run 28's views (top_21) balances its tree to them again, and flat timing met hold with +24.1 ps at SS and +5.6 ps at FF. The relation at the partition inputs came back to 3 to 20 ps above release 1.0's. A partition change therefore needs the top rebuilt before the budgets are judged, which ``make signoff`` does.
+A trial build of the partition with the scan re-stitch and the budgets (dffa0c9, before the memories' new branches) came out with a tree 53 ps shorter than run 24's at TT (285 against 338 ps of insertion), with no change to the tree's settings. Timed flat against the unchanged 1.0 top, the relation at every partition input grew by about 35 ps (column "trial on top_17"), and the top's ``sao`` input paths missed hold by 33.2 ps at SS and 19.7 ps at FF. The input budgets of the top count from the mean clock arrival at all registers, and flat that mean is mostly the partitions' registers, which had moved earlier. Run 28 (270 ps of insertion) and the top built on its views (top_21) show the top balancing its tree to the partition again: and flat timing met hold with +24.1 ps at SS and +5.6 ps at FF. The relation at the partition inputs came back to 3 to 20 ps above release 1.0's. A partition change therefore needs the top rebuilt before the budgets are judged, which ``make signoff`` does.
