@@ -38,4 +38,4 @@ With the budgets alone (before the other changes), the partition's hold buffers 
 What moved, and a miss on the way
 ---------------------------------
 
-A trial build of the partition with the scan re-stitch and the budgets (dffa0c9, before the memories' new branches) came out with a tree 53 ps shorter than run 24's at TT (285 against 338 ps of insertion), with no change to the tree's settings. Timed flat against the unchanged 1.0 top, the relation at every partition input grew by about 35 ps (column "trial on top_17"), and the top's ``sao`` input paths missed hold by 33.2 ps at SS and 19.7 ps at FF. The input budgets of the top count from the mean clock arrival at all registers, and flat that mean is mostly the partitions' registers, which had moved earlier. Run 28 (270 ps of insertion) and the top built on its views (top_21) show the top balancing its tree to the partition again: and flat timing met hold with +24.1 ps at SS and +5.6 ps at FF. The relation at the partition inputs came back to 3 to 20 ps above release 1.0's. A partition change therefore needs the top rebuilt before the budgets are judged, which ``make signoff`` does.
+A trial build of the partition with the scan re-stitch and the budgets (dffa0c9, before the memories' new branches) came out with a tree 53 ps shorter than run 24's at TT (285 against 338 ps of insertion), with no change to the tree's settings. Timed flat against the unchanged 1.0 top, the relation at every partition input grew by about 35 ps (column "trial on top_17"), and the top's ``sao`` input paths missed hold by 33.2 ps at SS and 19.7 ps at FF. The input budgets of the top count from the mean clock arrival at all registers, and flat that mean is mostly the partitions' registers, which had moved earlier. Run 28 (270 ps of insertion) and the top built on its views (top_21) show the top balancing its tree to the partition again. Flat timing met hold with +24.1 ps at SS and +5.6 ps at FF. The relation at the partition inputs came back to 3 to 20 ps above release 1.0's. A partition change therefore needs the top rebuilt before the budgets are judged, which ``make signoff`` does.
