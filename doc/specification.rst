@@ -168,26 +168,26 @@ The two functional clocks are asynchronous. Three modes are timed: ``func`` (``s
 
 ``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. ``fab_clk`` enters at the east end and serves only the output merge.
 
-Inside a partition each memory's clock pin is on a branch of its own, a chain of buffers hung on the register tree, so that the memory's lead on the mean register arrival scales between SS and FF as the tree does. Each memory is aimed at the lead at FF that covers its 50 ps input hold, less the shortest data path into it, with 50 ps in hand before hold repair. The lead at SS is held within 20 ps of the setup slack into the memory and of the read paths out of it, since a lead takes from the first and adds to the second. The band's clock pins are 86 to 112 um of wire from the nearest row, so their last stage is mostly wire and their lead still shrinks at FF.
+Inside a partition each memory's clock pin is on a branch of its own, a chain of buffers hung on the register tree, so that the memory's lead on the mean register arrival scales between SS and FF as the tree does. Each memory is aimed at the lead at FF that covers its 50 ps input hold, less the shortest data path into it, with 50 ps in hand before hold repair. The lead at SS is held within 20 ps of the setup slack into the memory and of the read paths out of it, since a lead takes from the first and adds to the second. The twelve memories of the band face each other in pairs across 6 um channels with their clock pins at the channels' south end, where six short rows of buffer sites are kept free through placement. Each band memory's end buffer stands there, 0.6 to 2.6 um from its pin.
 
-The figures below are of run 26, timed on the sign-off run's routed netlist and extraction in one session per corner (``make report-memory-clock``), in ``func`` mode, midway between early and late arrival. Sign-off extracts the wires once, so both corners read the same parasitics. The registers' mean arrival is 319.9 ps at SS (304.3 to 327.4 ps) and 189.7 ps at FF (182.2 to 199.1 ps). The memories lead it by:
+The figures below are of run 29, the release 1.1 partition, timed on the sign-off run's routed netlist and extraction in one session per corner (``make report-memory-clock``), in ``func`` mode, midway between early and late arrival. Sign-off extracts the wires once, so both corners read the same parasitics. The registers' mean arrival is 291.1 ps at SS (280.0 to 300.8 ps) and 161.3 ps at FF (152.2 to 173.8 ps). The memories lead it by:
 
 ================ ====== ================ ================ =====================
 memory           macros lead at SS (ps)  lead at FF (ps)  clock slew at SS (ps)
 ================ ====== ================ ================ =====================
-CTU luma buffer  6      35.3 to 86.1     3.0 to 28.3      114.9 to 126.5
-CTU chroma       3      37.1 to 51.9     -1.3 to 10.9     118.9 to 139.1
-luma line buffer 3      24.7 to 54.8     -2.7 to 12.4     111.8 to 118.5
-chroma line      2      73.9 to 79.7     37.7 to 41.8     42.8 to 47.0
-left columns     1      -2.9             7.9              32.3
-filter sets      2      84.2 to 85.5     46.1 to 46.7     32.0 to 32.4
-halo             1      82.3             44.3             31.9
-all              18     -2.9 to 86.1     -2.7 to 46.7     31.9 to 139.1
+CTU luma buffer  6      13.6 to 37.9     7.0 to 18.2      31.1 to 32.1
+CTU chroma       3      0.9 to 33.4      -3.2 to 14.1     31.1 to 31.8
+luma line buffer 3      -15.1 to 36.0    -7.5 to 15.1     31.1 to 31.9
+chroma line      2      75.6 to 77.3     38.4 to 40.1     40.6 to 44.6
+left columns     1      67.8             40.7             32.4
+filter sets      2      63.6 to 65.9     39.3 to 40.2     32.1
+halo             1      67.1             32.2             31.7
+all              18     -15.1 to 77.3    -7.5 to 40.7     31.1 to 44.6
 ================ ====== ================ ================ =====================
 
-The mean lead is 58.7 ps at SS and 20.1 ps at FF. Five of the six memories above the band lead by 1.8 to 2.0 times as much at SS as at FF, against 1.69 for the registers' mean arrival. The least leads at FF are those of the east luma line buffers (``u_line_luma_1`` and ``u_line_luma_2``), whose setup slack holds them back, and of the two westernmost CTU chroma memories, at the end of the longest end wires. The band's clock pins see up to 139.1 ps of slew at SS and 126.8 ps at FF, within the memories' 227 ps limit.
+The mean lead is 35.1 ps at SS and 17.9 ps at FF. The leads above 30 ps at SS are 1.6 to 2.4 times their FF values, against 1.80 for the registers' mean arrival. The east luma line buffers (``u_line_luma_1`` and ``u_line_luma_2``) lag the registers, since the setup slack into them holds them back, and hold is met at them with repair. The memories' clock pins see at most 44.6 ps of slew at SS and 30.2 ps at FF. In release 1.0 (run 24) the leads were 19.3 to 94.7 ps at SS and 8.5 to 30.4 ps at FF, with up to 196.0 ps of slew at SS.
 
-In run 26, 271 of the 2,258 memory inputs have a hold buffer in front of them. Of the partition's 2,716 hold buffers, 458 in 218 chains end on memory inputs alone, and 29 in 19 chains end on memory inputs and flops together.
+In run 29, 43 of the 2,258 memory inputs have a hold buffer in front of them, against 736 in release 1.0. Of the partition's 448 hold buffers, 63 in 63 chains end on memory inputs alone, and 23 in 14 chains end on memory inputs and flops together.
 
 Clock gates (``alf_clock_gate`` around the kit's integrated clock gate) stop each filter unit when its filter is off for the band and when the pipeline is idle. Every gate is enabled while its reset is asserted, and takes ``scan_en`` on its test enable.
 
@@ -215,43 +215,43 @@ Budgets
 item               budget
 ================== =================================================================================================
 luma path          sample select, clip and pair sum, product, two adder-tree stages, round and clip, output register: at most ten cycles from window complete
-line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the memory's clock lead (-2.9 to 86.1 ps at SS in run 26, section Clocks)
+line-buffer read   macro clock to output 240 ps (218 ps with the 10% derate for a typical-only view), about 120 ps of wire over at most 150 um, one select level, 30 ps setup and 35 ps uncertainty, in 1,111 ps plus the memory's clock lead (-15.1 to 77.3 ps at SS in run 29, section Clocks)
 partition ports    0.50 ns input and output delay against the mean clock arrival, minimum 0
 top ports          ``sao``: 445 ps input delay and 445 ps output delay on ready; ``fs_``: 625 ps both ways
 top links          one register slice every 270 um or less
-cells              partition 41,710 and top 28,658 after synthesis, 278,918 in all; 49,457 and 47,757 routed, 344,499 in all (section Size)
+cells              partition 41,710 and top 28,510 after synthesis, 278,770 in all; 47,477 and 39,634 routed, 324,496 in all (section Size)
 ================== =================================================================================================
 
-The cell counts are those of the release run (run 24 and top_17) at one luma lane. The first estimate was 28,000 cells for the partition and 16,000 for the top, 184,000 in all, with about 15% growth after synthesis for hold and repair. Synthesis gave 49% more than that in the partition and 79% more in the top, and the layout added 19% and 55%.
+The cell counts are those of the release 1.1 run (run 29 and top_22) at one luma lane. The first estimate was 28,000 cells for the partition and 16,000 for the top, 184,000 in all, with about 15% growth after synthesis for hold and repair. Synthesis gave 49% more than that in the partition and 78% more in the top, and the layout added 14% and 39%.
 
 The sign-off limits hold a ``cells`` figure of 56,000 for the partition and 32,000 for the top. It is a ceiling for the size check, set at twice the first estimate because synthesis settings alone move a count by half, and not a planned size.
 
 Size
 ----
 
-The counts below are of the release run, run 24 (partition, the same layout as run 22) and top_17 (top), at one luma lane, taken from each level's synthesized and routed netlists by ``make report-cells`` (``scripts/cell_breakdown.py``). They count standard cells. Memories and partitions are macros and are counted apart. Taps and end caps are not in the netlist and are taken from the routed layout, and fill and decap cells are not counted.
+The counts below are of the release 1.1 run, run 29 (partition) and top_22 (top), at one luma lane, taken from each level's synthesized and routed netlists by ``make report-cells`` (``scripts/cell_breakdown.py``). They count standard cells. Memories and partitions are macros and are counted apart. Taps and end caps are not in the netlist and are taken from the routed layout, and fill and decap cells are not counted.
 
-A register belongs to the unit that its instance path names. Synthesis flattens the logic and numbers its gates, so a gate belongs to the unit of the nearest registers that it feeds, through logic and buffers, or, where it feeds none, to that of the nearest registers that feed it. A module without registers of its own, such as the window's sample selects, therefore counts with the filter that it feeds. The routed count of a unit includes the logic that timing repair rebuilt in it, 1,532 cells in the partition and 211 in the top.
+A register belongs to the unit that its instance path names. Synthesis flattens the logic and numbers its gates, so a gate belongs to the unit of the nearest registers that it feeds, through logic and buffers, or, where it feeds none, to that of the nearest registers that feed it. A module without registers of its own, such as the window's sample selects, therefore counts with the filter that it feeds. The routed count of a unit includes the logic that timing repair rebuilt in it, 1,498 cells in the partition and 197 in the top.
 
 ====================== ================================================ ========= =========== ======
 partition unit         modules                                          registers synthesized routed
 ====================== ================================================ ========= =========== ======
 top-level registers    ``alf_stripe``                                   5         10          6
-input skid buffers     ``alf_skid_buffer``                              404       1,252       1,184
-configuration decode   ``alf_cfg_decode``                               151       588         591
-line buffer control    ``alf_line_buffer``                              320       1,718       1,680
-line buffer write      ``alf_lb_write``                                 402       1,885       1,874
-halo write             ``alf_lb_halo_write``                            287       1,033       1,057
-sequencer              ``alf_lb_sequencer``                             449       2,404       2,402
-line buffer fetch      ``alf_lb_fetch``                                 1,422     5,442       5,432
-column stream          ``alf_lb_column``                                393       1,642       1,641
-window                 ``alf_window``, ``alf_clock_gate``               1,961     5,579       5,575
-window fetch           ``alf_win_fetch``                                578       2,178       2,191
-classifier             ``alf_classifier``                               434       5,311       5,506
-luma filter            ``alf_luma_filter``, ``alf_win_luma_select``     717       7,004       6,980
-chroma filter          ``alf_chroma_filter``, ``alf_win_chroma_select`` 348       3,481       3,453
-cross-component filter ``alf_ccalf_filter``, ``alf_win_cc_select``      307       2,182       2,180
-all units                                                               8,178     41,709      41,752
+input skid buffers     ``alf_skid_buffer``                              404       1,252       1,213
+configuration decode   ``alf_cfg_decode``                               151       588         613
+line buffer control    ``alf_line_buffer``                              320       1,718       1,616
+line buffer write      ``alf_lb_write``                                 402       1,885       1,906
+halo write             ``alf_lb_halo_write``                            287       1,033       1,045
+sequencer              ``alf_lb_sequencer``                             449       2,404       2,430
+line buffer fetch      ``alf_lb_fetch``                                 1,422     5,442       5,421
+column stream          ``alf_lb_column``                                393       1,642       1,634
+window                 ``alf_window``, ``alf_clock_gate``               1,961     5,579       5,579
+window fetch           ``alf_win_fetch``                                1,961     5,579       5,579
+classifier             ``alf_classifier``                               434       5,311       5,429
+luma filter            ``alf_luma_filter``, ``alf_win_luma_select``     717       7,004       6,917
+chroma filter          ``alf_chroma_filter``, ``alf_win_chroma_select`` 348       3,481       3,455
+cross-component filter ``alf_ccalf_filter``, ``alf_win_cc_select``      307       2,182       2,182
+all units                                                               8,178     41,709      41,623
 ====================== ================================================ ========= =========== ======
 
 The partition's 18 memories are macros behind the ``alf_sram_*`` wrappers, which hold no other cells.
@@ -259,18 +259,18 @@ The partition's 18 memories are macros behind the ``alf_sram_*`` wrappers, which
 ======================================= ========================================================= ========= =========== ======
 top unit                                modules                                                   registers synthesized routed
 ======================================= ========================================================= ========= =========== ======
-stream receive and configuration decode ``alf_stream_rx``, ``alf_spine_slice``                    1,480     5,495       5,524
-input port slices                       ``alf_spine_slice``                                       606       1,863       1,829
-input links                             ``alf_top_slice_chain``                                   606       2,161       2,187
+stream receive and configuration decode ``alf_stream_rx``, ``alf_spine_slice``                    1,480     5,495       5,515
+input port slices                       ``alf_spine_slice``                                       606       1,861       1,853
+input links                             ``alf_top_slice_chain``                                   606       2,164       2,172
 pixel, configuration and halo links     ``alf_top_slice_chain``                                   0         0           0
 output links                            ``alf_top_pipe_chain``                                    450       608         608
 ``out_hold`` links                      ``alf_top_pipe_chain``                                    6         16          17
-merge control and arbiter               ``alf_output_merge``, ``alf_rr_arbiter``                  42        284         258
-sample buffers                          ``alf_sample_buffer``, ``alf_packer``, ``alf_clock_gate`` 5,862     13,367      13,386
-output FIFO                             ``alf_async_fifo``                                        1,735     4,670       4,695
-resets                                  ``alf_reset_sync``, ``alf_reset_pipe``                    51        94          94
-top-level registers                     ``alf_top``                                               48        98          96
-all units                                                                                         10,886    28,656      28,694
+merge control and arbiter               ``alf_output_merge``, ``alf_rr_arbiter``                  42        270         268
+sample buffers                          ``alf_sample_buffer``, ``alf_packer``, ``alf_clock_gate`` 5,862     13,241      13,255
+output FIFO                             ``alf_async_fifo``                                        1,735     4,661       4,693
+resets                                  ``alf_reset_sync``, ``alf_reset_pipe``                    51        94          92
+top-level registers                     ``alf_top``                                               48        98          72
+all units                                                                                         10,886    28,508      28,545
 ======================================= ========================================================= ========= =========== ======
 
 The pixel, configuration and halo links have no register slices, so they are wires alone. The top-level registers are the 48 scan port registers.
@@ -281,22 +281,21 @@ What the layout adds is told by the names that the flow gives its cells, and tie
 cells                                   partition   partition top         top
                                         synthesized routed    synthesized routed
 ======================================= =========== ========= =========== =======
-logic and registers of the units        41,709      41,752    28,656      28,694
-tie cells                               1           0         2           124
-hold buffers (``hold*``)                            3,486                 12,595
-clock tree (``clkbuf_*``)                           367                   1,185
-memory clock branches                               36
-timing repair buffers (``rebuffer*``)               3,496                 4,193
-slew, load and wire repair                          20                    453
-port buffers (``input*``, ``output*``)              281                   510
-scan enable tree and scan out buffers               19                    2
-other (``max_cap*``)                                                      1
-standard cells                          41,710      49,457    28,658      47,757
-taps and end caps                                   3,057                 2,338
+logic and registers of the units        41,709      41,623    28,508      28,545
+tie cells                               1           0         2           123
+hold buffers (``hold*``)                            448                   4,813
+clock tree (``clkbuf_*``)                           432                   1,160
+memory clock branches                               75
+timing repair buffers (``rebuffer*``)               3,737                 4,254
+slew, load and wire repair                          331                   236
+port buffers (``input*``, ``output*``)              281                   501
+scan enable tree and scan out buffers               550                   2
+standard cells                          41,710      47,477    28,510      39,634
+taps and end caps                                   3,129                 2,338
 macros                                  18          18        6           6
 ======================================= =========== ========= =========== =======
 
-Six partitions and the top come to 278,918 cells after synthesis and 344,499 routed. The layout adds 7,747 cells to the partition (18.6%), hold buffers and timing repair buffers in about equal parts, and 19,099 to the top (66.6%), two thirds of them hold buffers. Most of the top's hold buffers stand on scan inputs, where neighbours in a chain sit on different leaves of the tree, and its repair keeps 20 ps of hold in hand (runs 23 and top_16).
+Six partitions and the top come to 278,770 cells after synthesis and 324,496 routed. The layout adds 5,767 cells to the partition (13.8%), most of them timing repair buffers, and 11,124 to the top (39.0%), of which 4,813 are hold buffers. Release 1.0 (run 24 and top_17) had 3,486 hold buffers in the partition and 12,595 in the top, 49,457 and 47,757 cells routed, and 344,499 in all. The partition's memory clock branches hold 75 cells, its repeaters included, and the scan enable tree 546 buffers.
 
 A chain of hold buffers is a run of them with only buffers between, and it is counted by the pins where its signal ends, through buffers and logic: the registers' pins, the inputs of the memories and partitions, and the output ports.
 
@@ -304,22 +303,23 @@ A chain of hold buffers is a run of them with only buffers between, and it is co
 hold buffers ending on                  partition partition top       top
                                         chains    buffers   chains    buffers
 ======================================= ========= ========= ========= =========
-scan inputs (SI)                        1,073     1,423     5,084     8,404
-data inputs (D)                         346       956       783       3,815
-memory inputs                           390       913
-memory inputs and flops                 67        159
-data and scan inputs                    11        28        58        227
-output ports                                                32        140
-clock gate or scan enables              2         7         2         9
-all                                     1,889     3,486     5,959     12,595
+scan inputs (SI)                        134       181       503       849
+data inputs (D)                         123       133       841       3,905
+memory inputs                           63        63
+memory inputs and flops                 14        23
+data and scan inputs                                        5         20
+output ports                            48        48        6         28
+clock gate or scan enables                                  6         10
+data and output ports                                       1         1
+all                                     382       448       1,362     4,813
 ======================================= ========= ========= ========= =========
 
-In the partition 333 chains reach their pins through logic and the rest directly. Of the chains on data inputs, 196 in the partition and 313 in the top start at an input port, whose minimum input delay is 0. At the top, 6 of the partitions' 1,386 inputs have a hold buffer in front of them.
+In the partition 61 chains reach their pins through logic and the rest directly. Of the chains on data inputs, 27 in the partition and 317 in the top start at an input port. The partition's inputs take the minimum input delays that the top gives (interface, section Partition port timing), and the top's ports keep a minimum of 0. Most of the top's hold buffers on data inputs stand on the paths from its ``sao`` inputs, whose registers are clocked up to about 50 ps after the reference of the port budgets once the derates are applied. The partition repairs hold at 48 of its output ports, with one buffer each, against a minimum output delay of 0.
 
 Hard places as built
 --------------------
 
-The requirements name three places that would be hard to close at 900 MHz without SLVT: the luma filter's products, clipping and adder tree, the read from a line-buffer memory to the window registers, and the top's links between the partitions. The tables give the worst setup path of each place in ``func`` mode at SS, with 5% OCV, the memories' 10% derate and 35 ps of setup uncertainty against the period of 1,111 ps. They come from the release run, run 24 (partition) and top_17 (top). The partition is timed on its sign-off run's netlist and extraction with its own constraints. The top's links are timed flat with the top's constraints, on both levels' sign-off netlists, with the partition's extraction read once for each of the six instances. ``make report-hard-places`` writes the tables, the full paths and the cross-section to ``build/hard_places``.
+The requirements name three places that would be hard to close at 900 MHz without SLVT: the luma filter's products, clipping and adder tree, the read from a line-buffer memory to the window registers, and the top's links between the partitions. The tables give the worst setup path of each place in ``func`` mode at SS, with 5% OCV, the memories' 10% derate and 35 ps of setup uncertainty against the period of 1,111 ps. They come from the release 1.0 run, run 24 (partition) and top_17 (top), and were not made again for release 1.1. The partition is timed on its sign-off run's netlist and extraction with its own constraints. The top's links are timed flat with the top's constraints, on both levels' sign-off netlists, with the partition's extraction read once for each of the six instances. ``make report-hard-places`` writes the tables, the full paths and the cross-section to ``build/hard_places``.
 
 A stage is a cell on the data path between the launching and the capturing register. LVT and hold count the LVT cells and the hold repair's buffers among the stages. Launch is the clock-to-output of the launching register or memory, or a port's input delay with its driving cell. Skew is the capture clock's arrival, with the common path's pessimism given back, less the launch clock's arrival. The slack is the period less the uncertainty, the launch, logic, wire and setup delays, plus the skew. All delays are in ps.
 
