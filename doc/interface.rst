@@ -184,20 +184,20 @@ Luma samples leave in the order of the filtering: processing row by processing r
 Partition port timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition is closed against port budgets counted from the mean clock arrival at its registers: 500 ps outside at most on every input and output, 0 ps outside at least on the outputs, ``scan_in`` and ``stripe_id``, and the minimum input delays below, which the top guarantees. Each is the least flat hold relation at the interface's pins over the six partitions in both rows, both modes and both corners, with the derates and the common clock path's credit, kept below it by at least 15 ps. ``make -f flow/alf_top/top.mk top-budgets`` measures the relation on a built top and fails where a budget exceeds it.
+The partition is closed against port budgets counted from the mean clock arrival at its registers: 500 ps outside at most on every input and output, 0 ps outside at least on the outputs, ``scan_in`` and ``stripe_id``, and the minimum input delays below, which the top guarantees. Each was taken as the least flat hold relation at the interface's pins over the six partitions in both rows, both modes and both corners, with the derates and the common clock path's credit, less a guard of 15 ps, on release 1.0's top. On the release 1.1 top (top_22) each keeps 14.6 to 26.0 ps below the relation. ``make -f flow/alf_top/top.mk top-budgets`` measures the relation on a built top and fails where a budget exceeds it.
 
 =================================================== ======================= ================================
-inputs                                              minimum delay outside   least relation on top_21
+inputs                                              minimum delay outside   least relation on top_22
 =================================================== ======================= ================================
-``pix_data``, ``pix_valid``                         27 ps                   57.3 ps
-``cfg_addr``, ``cfg_data``, ``cfg_valid``           17 ps                   35.2 ps
-``halo_w_data``, ``halo_w_valid``                   56 ps                   91.0 ps
-``halo_e_data``, ``halo_e_valid``                   48 ps                   68.2 ps
-``out_hold``                                        27 ps                   56.0 ps
-``rst_n``                                           23 ps                   51.8 ps
+``pix_data``, ``pix_valid``                         27 ps                   49.7 ps
+``cfg_addr``, ``cfg_data``, ``cfg_valid``           17 ps                   34.3 ps
+``halo_w_data``, ``halo_w_valid``                   56 ps                   70.6 ps
+``halo_e_data``, ``halo_e_valid``                   48 ps                   64.4 ps
+``out_hold``                                        27 ps                   53.0 ps
+``rst_n``                                           23 ps                   40.8 ps
 =================================================== ======================= ================================
 
-The partition repairs no hold at its outputs, since every output is registered at the port, so the outputs keep a minimum of 0 ps.
+The outputs keep a minimum of 0 ps. On top_22 the same relation at the cells that drive the outputs is -18.7 ps for ``out_luma_*`` and ``out_chroma_*`` and -13.5 ps for the ``ready`` outputs, both at SS, so the top needs more hold at its capturing registers than a minimum of 0 gives. The top's own hold repair covers it, once for all six partitions, and flat timing meets hold. A negative output budget would move that repair into every copy of the partition, where 48 output ports already carry one hold buffer each.
 
 Resets
 ------

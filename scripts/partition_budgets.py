@@ -12,13 +12,15 @@ import sys
 from pathlib import Path
 
 INTERFACES = [
-    ("pix", r"pix_"),
-    ("cfg", r"cfg_"),
-    ("halo_w", r"halo_w_"),
-    ("halo_e", r"halo_e_"),
+    ("pix", r"pix_(data|valid)"),
+    ("cfg", r"cfg_(addr|data|valid)"),
+    ("halo_w", r"halo_w_(data|valid)"),
+    ("halo_e", r"halo_e_(data|valid)"),
     ("out_hold", r"out_hold$"),
     ("rst_n", r"rst_n$"),
     ("stripe_id", r"stripe_id"),
+    ("out", r"out_(luma|chroma)_"),
+    ("ready", r"(pix|cfg|halo_w|halo_e)_ready$"),
 ]
 
 
