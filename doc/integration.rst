@@ -110,20 +110,18 @@ clock        period   pin                 tree                                  
 
 The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge, and the top's tree balances the partitions' registers, behind the insertion delay of their timing views, against its own.
 
-Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_17 in func mode, and shift mode gives the same.
+Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_22, the release 1.1 top, in func mode, and the shift and scan_change modes give the same.
 
 ======================================================== ========== ========== ==========
-figure (top_17, sign-off)                                SS         TT         FF
+figure (top_22, sign-off)                                SS         TT         FF
 ======================================================== ========== ========== ==========
-``core_clk`` pin to the mean register arrival            765.9 ps   559.9 ps   439.6 ps
-``fab_clk`` pin to the mean register arrival             337.8 ps   260.6 ps   212.9 ps
-``core_clk`` port registers, farthest from the mean      17.4 ps    15.5 ps    14.0 ps
-``fab_clk`` port registers, farthest from the mean       3.8 ps     4.4 ps     4.5 ps
+``core_clk`` pin to the mean register arrival            707.1 ps   511.5 ps   398.7 ps
+``fab_clk`` pin to the mean register arrival             298.0 ps   223.0 ps   179.2 ps
 ======================================================== ========== ========== ==========
 
-The first two rows are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``, and the worst of the other two is its ``port_skew_ns`` (17.4 ps). Sign-off's bar on the port registers is 5% of the period (55.5 ps for ``core_clk`` over 649 port registers, 62.5 ps for ``fab_clk`` over 198), and none is over. Its tree skew figure (``clock_skew_ns``) is 41.5 ps and the worst clock pin slew 27.8 ps at TT, against 60 ps. Inside a partition the register insertion delay is 338.0 ps at SS and 203.2 ps at FF from the partition's own clock pin (run 24, sign-off).
+These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. The port registers lie at most 39.3 ps from their clock's mean (``port_skew_ns``), against sign-off's bar of 5% of the period (55.5 ps for ``core_clk``, 62.5 ps for ``fab_clk``). Its tree skew figure (``clock_skew_ns``) is 63.6 ps and the worst clock pin slew 33.6 ps at TT, against 60 ps. Inside a partition the register insertion delay is 291.1 ps at SS and 161.3 ps at FF from the partition's own clock pin (run 29, sign-off). Release 1.0 (top_17) had 765.9 ps and 439.6 ps on ``core_clk``, 337.8 ps and 212.9 ps on ``fab_clk``, and 17.4 ps of port skew.
 
-The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 765.9 ps at SS and 439.6 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 337.8 ps at SS and 212.9 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
+The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 707.1 ps at SS and 398.7 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 298.0 ps at SS and 179.2 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
 
@@ -169,14 +167,14 @@ The scan flops of chains 0 to 23 are the partition's and the top's. Each of thes
 ``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
 
 =============================================== ================ ================ ================ ================
-worst ``scan_en`` path (top_19)                 setup, SS        setup, FF        hold, SS         hold, FF
+worst ``scan_en`` path (top_22, flat)           setup, SS        setup, FF        hold, SS         hold, FF
 =============================================== ================ ================ ================ ================
-top's ``core_clk`` flops and gates, sign-off    4,144.4 ps       4,484.1 ps       123.6 ps         296.3 ps
-top's ``fab_clk`` flops, sign-off               3,769.9 ps       4,291.3 ps       784.1 ps         652.0 ps
-partitions' flops, flat                         3,412.4 ps       4,107.5 ps       604.8 ps         539.1 ps
+top's ``core_clk`` flops and gates              3,669.5 ps       4,254.4 ps       184.4 ps         321.4 ps
+top's ``fab_clk`` flops                         3,842.7 ps       4,302.8 ps       754.4 ps         643.9 ps
+partitions' flops                               3,669.5 ps       4,254.4 ps       758.4 ps         657.5 ps
 =============================================== ================ ================ ================ ================
 
-The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 765.9 ps at SS and 439.6 ps at FF, and the ``fab_clk`` pin plus 337.8 ps and 212.9 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.27 ns to 5.21 ns after the shared edge at the pins meets both windows at SS, TT and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
+The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 707.1 ps at SS and 398.7 ps at FF, and the ``fab_clk`` pin plus 298.0 ps and 179.2 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.21 ns to 5.18 ns after the shared edge at the pins meets both windows at SS and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
 
 Power
 -----
@@ -271,9 +269,9 @@ Each partition holds 18 of the kit's memories: fifteen ``fakeram_256x128``, two 
 =================================================== ============== ===============================================================================
 figure                                              run            why it is an estimate
 =================================================== ============== ===============================================================================
-partition setup +46.5 ps at SS, hold +10.1 ps at FF 24             the memories' arcs are the typical view's with a 10% derate at both corners
-memory clock lead, 19.3 to 94.7 ps at SS            24             aimed at the typical view's 50 ps input hold
-flat timing of the top, +45.8 ps setup, +1.1 ps     top_17         the partitions' inner paths with the same derated memories
+partition setup +30.7 ps at SS, hold +12.0 ps at FF 29             the memories' arcs are the typical view's with a 10% derate at both corners
+memory clock lead, -15.1 to 77.3 ps at SS           29             aimed at the typical view's 50 ps input hold
+flat timing of the top, +30.3 ps setup, +11.2 ps    top_22         the partitions' inner paths with the same derated memories
 hold
 partition power 94.4 mW, top 581.0 mW               24, top_17     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
 every drop figure in section Power                  all            the drop follows that power
@@ -297,11 +295,11 @@ requirements                                       design                       
 ================================================== =========================================== ============================================================
 the upper row mirrored about the spine             turned by 180 degrees                       under mirroring four halo links would run 331 to 362 um,
                                                                                                over the 270 um slice spacing (design review, D5)
-a partition of about 28,000 cells                  41,710 synthesized, 49,457 routed (run 24)  the window and filters are larger than planned (design review,
+a partition of about 28,000 cells                  41,710 synthesized, 47,477 routed (run 29)  the window and filters are larger than planned (design review,
                                                                                                D8), so the outline grew at the RTL freeze to keep 54%
-the top of about 16,000 cells                      28,658 synthesized, 47,757 routed (top_17)  the merge's sample buffers (about 5,800 flops), the FIFO and
+the top of about 16,000 cells                      28,510 synthesized, 39,634 routed (top_22)  the merge's sample buffers (about 5,800 flops), the FIFO and
                                                                                                the two-entry slices, sized by the hold path (D8)
-about 184,000 cells as placed                      344,499 routed (6 x 49,457 + 47,757)        the two rows above
+about 184,000 cells as placed                      324,496 routed (6 x 47,477 + 39,634)        the two rows above
 ================================================== =========================================== ============================================================
 
 The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
@@ -318,8 +316,9 @@ drop at the chip's bumps                         top_15,    known for the three 
                                                  top_17     top_15_bumps_50_shifted, top_15_bumps_100 and top_17_bumps_50); the
                                                             chip's bump plan decides whether the top's 2.0% share holds
 the real memories                                none       every figure in section Memories
-sign-off's release bars                          none       the release run was made without ``--release``
-the scan_change mode in the hand-off             top_19     the hand-off carries the func and shift constraints only
+partition output budgets                         top_22     the top gives -18.7 ps at the data outputs and -13.5 ps at the
+                                                            ``ready`` outputs against a minimum output delay of 0; the top's
+                                                            own repair covers it (interface, section Partition port timing)
 ================================================ ========== =====================================================================
 
 Hand-off files
@@ -335,7 +334,8 @@ file (for ``alf_top``)                       content
 ``alf_top_SS.lib``, ``alf_top_FF.lib``       timing views at the slow and the fast corner
 ``alf_top.v``                                the final netlist, scan stitched
 ``alf_top_SS.spef``, ``alf_top_FF.spef``     the extraction of the sign-off run at the slow and the fast corner
-``alf_top_func.sdc``, ``alf_top_shift.sdc``  the constraints of the two modes as plain SDC
+``alf_top_func.sdc``, ``alf_top_shift.sdc``  the constraints of the func and shift modes as plain SDC, and for the top alone
+``alf_top_scan_change.sdc``                   those of the scan_change mode
 ``alf_top_slvt.txt``                         the count of SLVT cells in the final netlist and DEF, which must be zero
 ``MANIFEST.json``                            the list of the hand-off's files, for both levels
 ============================================ ====================================================================================
