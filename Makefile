@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(LAYOUT_FLOW_ARGS)
 
-.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x stripe-signoff signoff check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
+.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x stripe-signoff signoff release check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
 # a stage reruns when the content of its inputs changes: each stage's .inputs
@@ -249,6 +249,12 @@ signoff:
 	$(MAKE) --no-print-directory check-reset-x || status=1; \
 	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(TOP_SIGNOFF_ARGS)' || status=1; \
 	exit $$status
+
+# the same with sign-off's release bars, which compare every figure with
+# runs/signoff.csv and so can't record it: a run of make signoff must have
+# recorded the figures of the same design first
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD= SIGNOFF_ARGS=--release TOP_SIGNOFF_ARGS=--release
 
 # the own checks of the routed partition each fail on a bad input, and for
 # that input's fault
