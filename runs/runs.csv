@@ -57,3 +57,6 @@ top_20_flat,2026-12-21,568db83,alf_top,flat,45.8,0.0,10.1,,,,
 28_integrated,2026-12-21,d2ce9f9,alf_stripe,signoff_timing,36.1,0.0,10.4,,,,46445
 top_21_integrated,2026-12-21,557fc4a,alf_top,signoff_timing,99.2,0.0,12.0,,,,39441
 top_21_flat,2026-12-21,557fc4a,alf_top,flat,35.7,0.0,5.6,,,,
+29_record,2026-12-21,3b136ac,alf_stripe,signoff,30.7,0.0,12.0,0,0,7027,47477
+top_22_record,2026-12-21,3b136ac,alf_top,signoff_figures,106.2,0.0,11.2,,0,6811,39634
+top_22_flat,2026-12-21,3b136ac,alf_top,flat,30.3,0.0,11.2,,,,
