@@ -20,20 +20,22 @@ Figures
 
 Least difference in ps, each at ``func`` FF, where every interface binds:
 
-================ =============== ================== =================== ===========
-interface        1.0 (24/top_17) trial on top_17    28 on top_21        committed
-================ =============== ================== =================== ===========
-``pix``          42.2            77.6               57.3                27
-``cfg``          32.5            68.5               35.2                17
-``halo_w``       71.5            107.7              91.0                56
-``halo_e``       63.5            98.0               68.2                48
-``out_hold``     42.1            78.0               56.0                27
-``rst_n``        38.1            76.8               51.8                23
-================ =============== ================== =================== ===========
+================ =============== ================== =================== =================== ===========
+interface        1.0 (24/top_17) trial on top_17    28 on top_21        29 on top_22        committed
+================ =============== ================== =================== =================== ===========
+``pix``          42.2            77.6               57.3                49.7                27
+``cfg``          32.5            68.5               35.2                34.3                17
+``halo_w``       71.5            107.7              91.0                70.6                56
+``halo_e``       63.5            98.0               68.2                64.4                48
+``out_hold``     42.1            78.0               56.0                53.0                27
+``rst_n``        38.1            76.8               51.8                40.8                23
+================ =============== ================== =================== =================== ===========
 
-The committed budgets are the release 1.0 figures less the guard. On the rebuilt top (run 28 with top_21, which carry the scan re-stitch, the chain balance, the memories' branches of buffers and the top's repair after routing) each interface keeps 18.2 to 35.0 ps above its budget, so the budgets were left as they were. ``stripe_id`` is tied at the top and has no timed path. ``scan_in`` keeps 0.
+The committed budgets are the release 1.0 figures less the guard. On the rebuilt top (run 28 with top_21, which carry the scan re-stitch, the chain balance, the memories' branches of buffers and the top's repair after routing) each interface kept 18.2 to 35.0 ps above its budget, so the budgets were left as they were. On the release 1.1 design (run 29, with the memories' buffer sites, and top_22) the margin is 14.6 to 26.0 ps, the least on ``halo_w``. ``stripe_id`` is tied at the top and has no timed path. ``scan_in`` keeps 0.
 
-With the budgets alone (before the other changes), the partition's hold buffers on data inputs fell from 956 to 207 and all its hold buffers from 3,486 to 2,656. Run 28 has 91 on data inputs and 678 in all.
+With the budgets alone (before the other changes), the partition's hold buffers on data inputs fell from 956 to 207 and all its hold buffers from 3,486 to 2,656. Run 28 has 91 on data inputs and 678 in all, and run 29 has 133 and 448.
+
+The same check at the cells that drive the partition's outputs, against a minimum output delay of 0, gives -18.7 ps on ``out_luma_*`` and ``out_chroma_*`` and -13.5 ps on the ``ready`` outputs, both at SS on top_22: the top needs more hold at its capturing registers than the partition's constraints assume, and its own repair supplies it. Run 29 repairs hold at 48 output ports with one buffer each against the minimum of 0. No output budget was set, since a negative one would move the top's repair into all six copies of the partition.
 
 What moved, and a miss on the way
 ---------------------------------
