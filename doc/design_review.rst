@@ -222,8 +222,8 @@ Release 1.1 review
    * - H4
      - Memory input hold is an FF problem, so bars on the memories' clock lead and slew at SS alone leave the hold buffers at the memory inputs in place. The slew of release 1.0 is 196.0 ps, not 182.
      - medium
-     - The memories' branches are built of buffers so that their lead scales between corners as the register tree does, and each lead is aimed by the memory's input hold at FF within the setup slack at SS.
-     - runs/22_memory_branches.rst
+     - The memories' branches are built of buffers so that their lead scales between corners as the register tree does, and each lead is aimed by the memory's input hold at FF within the setup slack at SS. The band's end buffers stand on buffer sites at the memories' clock pins.
+     - runs/22_memory_branches.rst, runs/24_memory_sites.rst
    * - H5
      - No mode times ``scan_en`` into the ``fab_clk`` flops at a relation that means anything, and lifting the flow's false path would repair against an arbitrary pair of asynchronous edges.
      - medium
