@@ -3,7 +3,7 @@ Handbell-ALF integration
 
 ``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
 
-The figures come from the release run unless a table names another: ``make signoff`` from a clean clone of a0e536a, which built and signed off the partition as run 24 (RTL of f8eee8f) and the top as top_17 (RTL of 4f935d0), both with ``SIGNOFF PASS``. Run 24's routing is that of run 22, and the top's floorplan, pins and grid are those of top_15, so figures of those runs that the release did not change are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns.
+The figures come from the release 1.1 run unless a table names another: ``make release`` from a clean clone of b3a3d92, which built and signed off the partition as run 29 (RTL of f8eee8f) and the top as top_22 (RTL of 4f935d0), both with ``SIGNOFF PASS`` under sign-off's release bars. The top's floorplan, pins and grid are those of top_15, and figures of release 1.0's runs (24, top_17) or earlier ones that release 1.1 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on release 1.0's top.
 
 Outline and partitions
 ----------------------
@@ -196,7 +196,7 @@ The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the level
 ================================================ =========== ================== ================== =========
 drop (sign-off)                                  run         VDD                VSS                limit
 ================================================ =========== ================== ================== =========
-partition, from its M6 pins                      24          0.54% (3.78 mV)    0.58% (4.07 mV)    1.0%
+partition, from its M6 pins                      29          0.62% (4.31 mV)    0.58% (4.05 mV)    1.0%
 top, fed at every M9 pin                         top_17      1.04% (7.28 mV)    1.05% (7.38 mV)    2.0%
 sum of the two levels                            24, top_17  1.58%              1.63%              3%
 ================================================ =========== ================== ================== =========
@@ -204,11 +204,11 @@ sum of the two levels                            24, top_17  1.58%              
 ============================================ =========== =================================================
 power on the workload (sign-off, TT)         run         value
 ============================================ =========== =================================================
-``alf_top`` in all                           top_17      581.0 mW (``test=workload``, 46.8 us simulated)
-six partitions                               top_17      566.5 mW, each at its own run's 94.41 mW
-top's own cells                              top_17      14.6 mW (4.4 mW of it in the clock trees)
-one partition                                24          94.4 mW (``test=max_rate``, 44.0 us simulated)
-memories of one partition                    24          77.9 mW, from their Liberty and the specification's per-instance figures
+``alf_top`` in all                           top_22      578.6 mW (``test=workload``, 46.8 us simulated)
+six partitions                               top_22      564.4 mW, each at its own run's 94.07 mW
+top's own cells                              top_22      14.2 mW (4.2 mW of it in the clock trees)
+one partition                                29          94.1 mW (``test=max_rate``, 44.0 us simulated)
+memories of one partition                    29          77.9 mW, from their Liberty and the specification's per-instance figures
 ============================================ =========== =================================================
 
 The whole block draws about 830 mA on each rail at 0.7 V, 1.57 W/mm\ :sup:`2` over the die.
@@ -273,7 +273,7 @@ partition setup +30.7 ps at SS, hold +12.0 ps at FF 29             the memories'
 memory clock lead, -15.1 to 77.3 ps at SS           29             aimed at the typical view's 50 ps input hold
 flat timing of the top, +30.3 ps setup, +11.2 ps    top_22         the partitions' inner paths with the same derated memories
 hold
-partition power 94.4 mW, top 581.0 mW               24, top_17     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
+partition power 94.1 mW, top 578.6 mW               29, top_22     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
 every drop figure in section Power                  all            the drop follows that power
 partition outline and die size                      20             the memories' sizes are the abstracts' (the requirements give them as estimates in area)
 partition and top DRC and LVS                       24, top_17     the memories are empty cells, and sign-off takes their pins from the LEF
