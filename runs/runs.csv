@@ -60,3 +60,5 @@ top_21_flat,2026-12-21,557fc4a,alf_top,flat,35.7,0.0,5.6,,,,
 29_record,2026-12-21,3b136ac,alf_stripe,signoff,30.7,0.0,12.0,0,0,7027,47477
 top_22_record,2026-12-21,3b136ac,alf_top,signoff_figures,106.2,0.0,11.2,,0,6811,39634
 top_22_flat,2026-12-21,3b136ac,alf_top,flat,30.3,0.0,11.2,,,,
+29_release,2026-12-21,b3a3d92,alf_stripe,signoff_release,30.7,0.0,12.0,0,0,7027,47477
+top_22_release,2026-12-21,b3a3d92,alf_top,signoff_release,106.2,0.0,11.2,,0,6811,39634
