@@ -197,8 +197,8 @@ The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the level
 drop (sign-off)                                  run         VDD                VSS                limit
 ================================================ =========== ================== ================== =========
 partition, from its M6 pins                      29          0.62% (4.31 mV)    0.58% (4.05 mV)    1.0%
-top, fed at every M9 pin                         top_17      1.04% (7.28 mV)    1.05% (7.38 mV)    2.0%
-sum of the two levels                            24, top_17  1.58%              1.63%              3%
+top, fed at every M9 pin                         top_22      1.04% (7.26 mV)    1.05% (7.36 mV)    2.0%
+sum of the two levels                            29, top_22  1.65%              1.63%              3%
 ================================================ =========== ================== ================== =========
 
 ============================================ =========== =================================================
@@ -343,14 +343,14 @@ file (for ``alf_top``)                       content
 The top timed from its hand-off files is compared here with sign-off's figures.
 
 =================================== ================ ================ ================
-figure (top_17)                     sign-off         hand-off files   difference
+figure (top_22)                     sign-off         hand-off files   difference
 =================================== ================ ================ ================
-setup slack, func at SS             81.1 ps          81.2 ps          +0.1 ps
-hold slack, func at FF              9.7 ps           9.7 ps           +0.1 ps
-setup slack, func at FF             331.6 ps         322.6 ps         -9.0 ps
-setup slack, shift at SS            323.2 ps         319.2 ps         -4.0 ps
-setup slack, shift at FF            676.3 ps         674.3 ps         -2.0 ps
-hold slack, func and shift at SS    39.1 ps          39.0 ps          -0.1 ps
+setup slack, func at SS             106.2 ps         106.1 ps         -0.1 ps
+hold slack, func at FF              11.2 ps          11.2 ps          0.0 ps
+setup slack, func at FF             313.6 ps         313.5 ps         -0.1 ps
+setup slack, shift at SS            367.7 ps         363.3 ps         -4.4 ps
+setup slack, shift at FF            694.9 ps         692.6 ps         -2.3 ps
+hold slack, func and shift at SS    36.1 ps          36.1 ps          0.0 ps
 =================================== ================ ================ ================
 
-``make handoff-timing`` reads only the hand-off files, with the partitions as their Liberty views, and gives the worst setup and hold within 0.1 ps of sign-off's. The larger differences lie on paths with over 300 ps of slack and come from the timer that the target runs, not from the files. At FF in func mode the worst setup path ends at the output ``fs_tag[13]``, whose output delay counts from a reference pin, and that timer takes the pin's clock at its early arrival with the 5% derate where sign-off takes the late one. In shift mode the worst setup path is the ``fab_rst_n`` path through about 25 buffers, whose delays come out about 0.5% longer there. Sign-off's own timer, reading the same kind of hand-off files of top_15, reproduced sign-off's setup figures in both modes.
+``make handoff-timing`` reads only the hand-off files, with the partitions as their Liberty views, and gives the worst setup and hold within 0.1 ps of sign-off's. The larger differences lie on paths with over 300 ps of slack and come from the timer that the target runs, not from the files. In shift mode the worst setup path is the ``fab_rst_n`` path through about 25 buffers, whose delays come out about 0.5% longer there. In release 1.0 (top_17) the worst setup path at FF in func mode ended at the output ``fs_tag[13]``, whose output delay counts from a reference pin, and that timer took the pin's clock at its early arrival with the 5% derate where sign-off takes the late one (-9.0 ps). Sign-off's own timer, reading the same kind of hand-off files of top_15, reproduced sign-off's setup figures in both modes.
