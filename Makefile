@@ -73,9 +73,12 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # legalisation; 3_place is the database after the timing repair that follows
 place: $(STAMPS)/place.done
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/dont_use.tcl)
+	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/dont_use.tcl \
+		flow/global_place.tcl flow/spare_cells.tcl scripts/spare_plan.py)
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	rm -f $(RESULTS)/3_* $(addprefix $(STAMPS)/,$(addsuffix .*,cts grt route final views report))
+	python3 scripts/spare_plan.py --level $(LEVEL) --config $(CONFIG) --netlist $(BUILD)/synth/netlist.v \
+		--plan $(BUILD)/floorplan/plan.json --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/floorplan/spares.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_def,3_5_place_dp)
 	$(ORFS) do-3_6_place_repair_timing
@@ -147,6 +150,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	python3 scripts/count_slvt.py $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	mkdir -p $(BUILD)/reports
+	$(call spare_check,6_final) --report $(BUILD)/reports/spares.rpt
 	touch $@
 
 # clock arrivals and timing of the routed partition, from its extraction
@@ -342,13 +347,22 @@ check-selftest: $(STAMPS)/place.done
 	grep -q '^memory vias selftest: the check failed as it should' $(BUILD)/selftest/memory_vias.log
 	DB=$(RESULTS)/3_place.odb $(call layout_script,flow/scan_restitch_selftest.tcl) > $(BUILD)/selftest/scan_restitch.log 2>&1
 	grep -q '^scan restitch selftest: the check failed as it should' $(BUILD)/selftest/scan_restitch.log
-	@echo "check-selftest: the SLVT, floorplan, memory site, rail via, memory via and scan re-stitch checks fail on their bad inputs"
+	sed -e 's/^\( *- spare_0_0 \)[A-Za-z0-9_]*/\1INVx1_ASAP7_75t_R/' $(RESULTS)/3_place.def > $(BUILD)/selftest/spares.def
+	! python3 scripts/spare_check.py --plan $(BUILD)/floorplan/spares.json --def $(BUILD)/selftest/spares.def \
+		--lef-dir $(PLATFORM_DIR)/lef --stage selftest > $(BUILD)/selftest/spares.log
+	grep -q '^FAIL spares alf_stripe selftest: spare_0_0: INVx1_ASAP7_75t_R at .*, inserted as' $(BUILD)/selftest/spares.log
+	@echo "check-selftest: the SLVT, floorplan, memory site, rail via, memory via, scan re-stitch and spare checks fail on their bad inputs"
 
 # every database the flow saves is also written as DEF, and counted for SLVT
 define save_def
 	RESULTS=$(RESULTS) STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/write_def.tcl)
 	python3 scripts/count_slvt.py $(RESULTS)/$(1).def
+	$(if $(filter 2_%,$(1)),,$(call spare_check,$(1)))
 endef
+
+# the spares of a saved stage against the plan: none resized, moved or used
+spare_check = python3 scripts/spare_check.py --plan $(BUILD)/floorplan/spares.json --def $(RESULTS)/$(1).def \
+	--lef-dir $(PLATFORM_DIR)/lef --stage $(1)
 
 clean-flow:
 	rm -rf $(BUILD)

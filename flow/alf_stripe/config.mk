@@ -51,9 +51,24 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+# spare cells (specification, section Spare cells): 1.5% of the synthesized
+# cell area in clusters that leave no point of the logic rows more than 25 um
+# from one, the functions that carry 75% of the combinational area at their
+# most used drive, and 6 flops for each of the four chains
+export SPARE_PLAN = $(BUILD_DIR)/floorplan/spares.tcl
+export SPARE_BUDGET_PCT = 1.5
+export SPARE_REACH = 25
+export SPARE_COVER_PCT = 75
+export SPARE_FLOPS = 24
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_INVERTERS = 2
+export SPARE_BUFFERS = 1
+export SPARE_TIE_LOADS = 16
 
 # clock tree: the registers alone, the memories on buffered branches of
 # their own (design review R9), then ports, setup and hold repaired against

@@ -69,8 +69,24 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../global_place.tcl
+export SCAN_STITCH_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
+
+# spare cells (specification, section Spare cells): 1.5% of the synthesized
+# cell area in clusters along the spine between its port regions, no point
+# of those rows more than 25 um from one, 48 core_clk flops over the 25
+# core_clk chains and 8 fab_clk flops by the output merge for chain 25
+export SPARE_PLAN = $(TOP_BUILD)/floorplan/spares.tcl
+export SPARE_BUDGET_PCT = 1.5
+export SPARE_REACH = 25
+export SPARE_COVER_PCT = 75
+export SPARE_FLOPS = 48
+export SPARE_FAB_FLOPS = 8
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_INVERTERS = 2
+export SPARE_BUFFERS = 1
+export SPARE_TIE_LOADS = 16
 
 # clock trees from the clock pins, then the port budgets against the built
 # trees and setup and hold repaired with propagated clocks

@@ -570,8 +570,10 @@ def main():
     for name, text in outputs.items():
         with open(os.path.join(out, name), "w") as handle:
             handle.write(text)
+    port_regions = {end: [die[0], die[0] + region["width"]] if end == "west" else [die[2] - region["width"], die[2]]
+                    for end, region in PORT_REGIONS.items()}
     summary = dict(values, outline=list(stripe_size), partitions=partitions, pin_slots=len(slots),
-                   stripe_lef=os.path.abspath(stripe_lef))
+                   stripe_lef=os.path.abspath(stripe_lef), port_regions=port_regions)
     with open(os.path.join(out, "plan.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
 

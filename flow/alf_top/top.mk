@@ -67,8 +67,16 @@ define top_defs
 	for stage in $(1); do \
 		STAGE_DB=$(TOP_RESULTS)/$$stage.odb STAGE_DEF=$(TOP_RESULTS)/$$stage.def \
 			$(call layout_script,$(TOP_DIR)/write_def.tcl) > $(TOP_BUILD)/logs/def_$$stage.log 2>&1 || exit 1; \
+		case $$stage in \
+			2_*) ;; \
+			*) $(call top_spare_check,$$stage) || exit 1 ;; \
+		esac; \
 	done
 endef
+
+# the spares of a saved stage against the plan: none resized, moved or used
+top_spare_check = python3 scripts/spare_check.py --plan $(TOP_BUILD)/floorplan/spares.json --def $(TOP_RESULTS)/$(1).def \
+	--lef-dir $(TOP_PLATFORM)/lef --stage $(1)
 
 # the routed partition's views, netlist, parasitics and GDS, copied from its
 # hand-off so that a new hand-off during a run changes nothing under it
@@ -149,9 +157,11 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
 top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/scan_stitch.tcl \
-		$(TOP_STRIPE_NETLIST))
+		$(TOP_STRIPE_NETLIST) flow/global_place.tcl flow/spare_cells.tcl scripts/spare_plan.py)
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 	rm -f $(TOP_RESULTS)/3_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,cts grt route eco final report))
+	python3 scripts/spare_plan.py --level alf_top --config $(TOP_DIR)/config.mk --netlist $(TOP_BUILD)/synth/netlist.v \
+		--plan $(TOP_BUILD)/floorplan/plan.json --lef-dir $(TOP_PLATFORM)/lef --out $(TOP_BUILD)/floorplan/spares.tcl
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
@@ -230,6 +240,8 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS) do-gds
 	test -s $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_REPORTS)
+	$(call top_spare_check,6_final) --report $(TOP_REPORTS)/spares.rpt
 	touch $@
 
 # the routed top's own checks, each of which fails when it can't run
