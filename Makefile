@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(LAYOUT_FLOW_ARGS)
 
-.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x stripe-signoff signoff release check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
+.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x check-reset-x-final stripe-signoff signoff release check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
 # a stage reruns when the content of its inputs changes: each stage's .inputs
@@ -253,6 +253,7 @@ signoff:
 	$(MAKE) --no-print-directory stripe-signoff SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(SIGNOFF_ARGS)' || status=1; \
 	$(MAKE) --no-print-directory check-reset-x || status=1; \
 	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(TOP_SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory check-reset-x-final || status=1; \
 	exit $$status
 
 # the same with sign-off's release bars, which compare every figure with
@@ -370,6 +371,17 @@ clean-flow:
 # the top level, and its drop at a bump pattern
 include flow/alf_top/top.mk
 include flow/alf_top/bumps.mk
+
+# the four-state check on the routed netlists of both levels, with the kit's
+# cell models
+RESET_X_FINAL := build/reset_x_final
+check-reset-x-final: $(STAMPS)/final.done $(TOP_STAMPS)/final.done
+	rm -rf $(RESET_X_FINAL) && mkdir -p $(RESET_X_FINAL)
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(RESET_X_FINAL)/cells.v
+	scripts/reset_x_check.sh --out $(RESET_X_FINAL) --netlist "$(RESULTS)/6_final.v $(RESET_X_FINAL)/cells.v $(SCAN_MODELS)" alf_stripe
+	scripts/reset_x_check.sh --out $(RESET_X_FINAL) \
+		--netlist "$(TOP_FINAL).v $(TOP_BUILD)/stripe/alf_stripe.v $(RESET_X_FINAL)/cells.v $(SCAN_MODELS)" alf_top
+
 
 # the hand-off views of both levels
 include flow/handoff.mk

@@ -1,14 +1,16 @@
 #!/bin/bash
-# usage: scripts/reset_x_check.sh [--rtl DIR] [--out DIR] [--case NAME] [LEVEL ...]
+# usage: scripts/reset_x_check.sh [--rtl DIR | --netlist "FILES"] [--out DIR] [--case NAME] [LEVEL ...]
 set -euo pipefail
 
 rtl_dir=""
+netlist=""
 out=build/reset_x
 case_name=flat
 levels=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_dir=$2; shift 2 ;;
+    --netlist) netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --case) case_name=$2; shift 2 ;;
     -*) echo "reset_x_check: unknown option $1" >&2; exit 2 ;;
@@ -41,13 +43,21 @@ for level in "${levels[@]}"; do
   mkdir -p "$work"
 
   # the design's RTL, with files of --rtl in place of their namesakes, and the models
-  python3 - "designs/$level.json" "$rtl_dir" > "$work/files.txt" <<'EOF'
+  # or, with --netlist, its packages and the given netlists and cell models
+  python3 - "designs/$level.json" "$rtl_dir" "$netlist" > "$work/files.txt" <<'EOF'
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 rtl_dir = sys.argv[2]
+netlist = sys.argv[3].split()
 for path in design["files"]:
+    if netlist and not path.endswith("_pkg.sv"):
+        continue
     copy = os.path.join(rtl_dir, os.path.basename(path)) if rtl_dir else ""
     print(copy if copy and os.path.exists(copy) else path)
+for path in netlist:
+    if not os.path.exists(path):
+        sys.exit(f"reset_x_check: no {path}")
+    print(path)
 for path in design["bench"]["files"]:
     if path != "tb/" + design["bench"]["top"] + ".sv":
         print(path)
