@@ -262,7 +262,7 @@ foreach cluster $clusters {
     $tie setOrient $orient
     $tie setLocation $left $bottom
     $tie setPlacementStatus FIRM
-    set net [odb::dbNet_create $block "spare_${index}_tie_$tie_count"]
+    set net [odb::dbNet_create $block "spare_tie_${index}_$tie_count"]
     [$tie findITerm L] connect $net
     foreach term $group {
       $term connect $net
