@@ -137,6 +137,7 @@ foreach port {core_clk fab_clk} {
 }
 set ::enable_leaves {}
 set fab_places {}
+set core_places {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
@@ -147,8 +148,11 @@ foreach inst [$block getInsts] {
   if {$enable ne "NULL"} {
     lappend ::enable_leaves [list {*}$centre $enable]
   }
-  if {$::spare_fab_flops > 0 && [spare_clock_port [[$inst findITerm CLK] getNet]] eq "fab_clk"} {
+  set clock [spare_clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq "fab_clk"} {
     lappend fab_places $centre
+  } elseif {$clock eq "core_clk"} {
+    lappend core_places $centre
   }
 }
 if {![llength $::enable_leaves]} {
@@ -169,9 +173,43 @@ proc spare_nearest_enable {x y} {
   return $best
 }
 
+# the core_clk spare flops go only to clusters among the level's own flops,
+# one after another, since a spare flop beyond them would lengthen every path
+# of the clock tree
+set clusters {}
+set eligible {}
+foreach cluster $::spare_clusters {
+  lassign $cluster index cx cy
+  set nearest {}
+  foreach place $core_places {
+    lassign $place px py
+    set d [expr {hypot($px / double($dbu) - $cx, $py / double($dbu) - $cy)}]
+    if {$nearest eq "" || $d < $nearest} {
+      set nearest $d
+    }
+  }
+  if {$nearest ne "" && $nearest <= $::spare_flop_reach} {
+    lappend eligible $index
+  }
+}
+if {$::spare_flops > 0 && ![llength $eligible]} {
+  error "spares: no cluster within $::spare_flop_reach um of a core_clk flop"
+}
+set flop_counts [dict create]
+for {set flop 0} {$flop < $::spare_flops} {incr flop} {
+  dict incr flop_counts [lindex $eligible [expr {$flop % [llength $eligible]}]]
+}
+foreach cluster $::spare_clusters {
+  lassign $cluster index cx cy masters
+  if {[dict exists $flop_counts $index]} {
+    lappend masters {*}[lrepeat [dict get $flop_counts $index] $::spare_flop_master]
+  }
+  lappend clusters [list $index $cx $cy $masters]
+}
+utl::info FLW 991 "spares: $::spare_flops core_clk flops over [llength $eligible] of [llength $::spare_clusters] clusters, those within $::spare_flop_reach um of a core_clk flop"
+
 # the fab_clk spare flops form a cluster of their own at the middle of the
 # fab_clk flops, the output merge and FIFO
-set clusters $::spare_clusters
 if {$::spare_fab_flops > 0} {
   if {![llength $fab_places]} {
     error "spares: no fab_clk flop to place the fab_clk spares by"

@@ -119,10 +119,13 @@ def main():
                 tie_nets.add(net)
 
     placed = []
+    flops = 0
     for key, cluster in planned.items():
         names = found.get(key, [])
         want = collections.Counter(cluster["cells"])
         have = collections.Counter(components[name][0] for name in names)
+        if key != "fab":
+            flops += have.pop(plan["flop"], 0)
         if want != have:
             missing = want - have
             extra = have - want
@@ -168,9 +171,12 @@ def main():
         if key not in planned:
             faults.append(f"cluster {key} is not in the plan")
 
+    if flops != plan["flops"]:
+        faults.append(f"{flops} core_clk spare flops, {plan['flops']} planned")
+
     for fault in faults[:40]:
         print(f"FAIL {label}: {fault}")
-    count = sum(len(cluster["cells"]) for cluster in planned.values())
+    count = sum(len(cluster["cells"]) for cluster in planned.values()) + plan["flops"]
     if faults:
         print(f"FAIL {label}: {len(faults)} faults in {count} planned spares")
     else:

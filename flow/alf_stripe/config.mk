@@ -59,12 +59,14 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # spare cells (specification, section Spare cells): 1.5% of the synthesized
 # cell area in clusters that leave no point of the logic rows more than 25 um
 # from one, the functions that carry 75% of the combinational area at their
-# most used drive, and 6 flops for each of the four chains
+# most used drive, and 6 flops for each of the four chains, in the clusters
+# within 10 um of the partition's own flops
 export SPARE_PLAN = $(BUILD_DIR)/floorplan/spares.tcl
 export SPARE_BUDGET_PCT = 1.5
 export SPARE_REACH = 25
 export SPARE_COVER_PCT = 75
 export SPARE_FLOPS = 24
+export SPARE_FLOP_REACH = 10
 export SPARE_FLOP = SDFHx1_ASAP7_75t_R
 export SPARE_INVERTERS = 2
 export SPARE_BUFFERS = 1

@@ -76,7 +76,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 # spare cells (specification, section Spare cells): 1.5% of the synthesized
 # cell area in clusters along the spine between its port regions, no point
 # of those rows more than 25 um from one, 48 core_clk flops over the 25
-# core_clk chains and 8 fab_clk flops by the output merge for chain 25. The
+# core_clk chains, in the clusters within 10 um of the top's own core_clk
+# flops, and 8 fab_clk flops by the output merge for chain 25. The
 # sample path's multiplexers take three quarters of the top's gate area, so
 # the gates come from the functions that carry 90% of it, which brings in
 # the plain AND and OR gates that a change in the decode needs.
@@ -86,6 +87,7 @@ export SPARE_REACH = 25
 export SPARE_COVER_PCT = 90
 export SPARE_FLOPS = 48
 export SPARE_FAB_FLOPS = 8
+export SPARE_FLOP_REACH = 10
 export SPARE_FLOP = SDFHx1_ASAP7_75t_R
 export SPARE_INVERTERS = 2
 export SPARE_BUFFERS = 1
