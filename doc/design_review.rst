@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D9 are faults in the plan that were found while the specification and the first layouts were made. Rows H1 to H5 come from a review of the plan for release 1.1, which takes back hold buffers and scan length with the RTL frozen.
+The plan of Handbell-ALF was reviewed before design work by reviewers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row gives a failing case that the review showed, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Rows R1 to R17 come from the first review and S1 to S4 from the second. Rows D1 to D9 are faults in the plan that were found while the specification and the first layouts were made. Rows H1 to H5 come from a review of the plan for release 1.1, which takes back hold buffers and scan length with the RTL frozen, and the rows of the last section from a review of the plan for release 1.2.
 
 First review
 ------------
@@ -229,3 +229,43 @@ Release 1.1 review
      - medium
      - The flow keeps its false path. Sign-off's mode ``scan_change`` times ``scan_en`` into the flops of both clocks at the shift period with an input delay against each clock, and ``make top-scan-enable`` times it flat into the partitions' flops too.
      - runs/top_19_scan_enable.rst
+
+Release 1.2 review
+------------------
+
+Rows S1 to S5 of this section come from a review of the plan for release 1.2, which adds spare cells to both levels and a metal-only ECO stage that uses them, with the RTL frozen. They are not the rows S1 to S4 of the second review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spares inserted after the global placement hook come after the scan stitch, so spare flops keep their scan input tied, and both re-stitch scripts stop because the chains no longer hold every scan flop. A dont_touch spare flop also stops the tree builder.
+     - high
+     - The spares are inserted in the global placement hook ahead of the stitch, which puts the spare flops into the chains and onto the ``scan_en`` tree. Only the gates and their ties are dont_touch. The spare flops' clock pins are taken off the clock net while the tree is built and hung on the nearest ungated leaf after it. ``scripts/spare_check.py`` shows after every saved stage that no spare was resized, moved, removed or used.
+     - runs/26_spare_cells.rst, the spare check of every saved stage, the scan shift through all 26 chains
+   * - S2
+     - The ``core_clk`` chains hold 24 x 2,390 + 2,376 = 59,736 stages against 25 x 2,400 = 60,000, and each partition spare flop counts six times. A mix taken from the netlist alone (flops are 42% of the partition's cell area) gives 80 to 160 spare flops a partition and a longest chain of 2,409 to 2,428.
+     - high
+     - At most 6 spare flops a partition chain (24 a partition, 144 stages over the die) and 48 on ``core_clk`` at the top, so that the ``core_clk`` chains hold 59,928 stages and the longest 2,398. The 8 ``fab_clk`` spares go into chain 25.
+     - runs/26_spare_cells.rst, the stitch's chain report and the scan shift
+   * - S3
+     - A reach of 25 um cannot be met for the end buffers in the buffer sites at the memories' clock pins, 84.5 um below the partition's logic rows, nor for cells at the west end of the top's west port region. The reserved M7 tracks, one every 0.192 um, cannot bind where a cell stands.
+     - medium
+     - The reach is measured over the logic rows outside the buffer sites and the port regions, and the cells inside those are reported apart with their distance to the nearest spare. The reserved tracks bind the ECO's routes, which the top's reserved-track check covers.
+     - the spare report of each level (section Spare cells of the specification)
+   * - S4
+     - A run with ``--only`` ends SIGNOFF PARTIAL, which signs nothing off. The top's ``levels`` check needs the partition's whole run on the same GDS and RTL, the trial left out the SLVT count, the scan shift and the reserved-track check, and sign-off reads the released layout from its DEF, not the router's database.
+     - medium
+     - The ECO stage writes whole-run configurations (``files.synth`` the resynthesized netlist, ``[frozen]`` starting at the released DEF) at the changed level and, for a partition change, at the top, and runs the own checks that the change touches. The partition trial is carried through whole runs of both levels.
+     - the ECO trials' run records
+   * - S5
+     - A spare flop on an ungated leaf loads every cycle, while the register that it implements may sit behind a unit's clock gate (four of the partition's units, the top's sample buffers and FIFO), so equivalence fails. A ``fab_clk`` register mapped onto a ``core_clk`` spare puts two clocks into one chain.
+     - medium
+     - A taken flop implements its register's clock gate as a hold path of spare gates (the next state is the old one unless the gate's enable is high). A ``fab_clk`` register takes a ``fab_clk`` spare only. The partition trial's register sits behind a clock gate.
+     - the partition ECO trial's run record and its equivalence

@@ -23,3 +23,6 @@ foreach blockage [$block getBlockages] {
 
 # clock wires run on M5 and above; the platform's estimate is for M1-M2 wires
 set_wire_rc -clock -layer M5
+
+source [file join [file dirname [info script]] spare_clocks.tcl]
+spare_clocks_detach

@@ -1,6 +1,8 @@
-# after the tree: the memories' branch, the scan chains re-stitched by leaf,
-# then the port budgets against the built tree, and setup and hold repair
-# with propagated clocks
+# after the tree: the spare flops on their leaves, the memories' branch, the
+# scan chains re-stitched by leaf, then the port budgets against the built
+# tree, and setup and hold repair with propagated clocks
+source [file join [file dirname [info script]] spare_clocks.tcl]
+spare_clocks_attach
 source [file join [file dirname [info script]] cts_macro_branch.tcl]
 source [file join [file dirname [info script]] scan_restitch.tcl]
 

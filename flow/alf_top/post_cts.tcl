@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. spare_clocks.tcl]
+spare_clocks_attach
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # port budgets against the built trees, then setup and hold repair
