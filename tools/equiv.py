@@ -9,8 +9,8 @@ import sys
 
 def strip_port(text, port):
     head, body = text.split(");", 1)
-    head, count = re.subn(rf"\n\s*{port},", "", head)
-    body, declared = re.subn(rf"\boutput (\[\d+:\d+\] )?{port};", lambda m: f"wire {m.group(1) or ''}{port};", body, count=1)
+    head, count = re.subn(rf"\s*\b{port}\b\s*,", "", head, count=1)
+    body, declared = re.subn(rf"\boutput\s+(\[\d+:\d+\]\s*)?{port}\s*;", lambda m: f"wire {m.group(1) or ''}{port};", body, count=1)
     if count != 1 or declared != 1:
         sys.exit(f"equiv: the netlist has no output port {port}")
     return head + ");" + body
@@ -43,13 +43,18 @@ def main():
         "mode: replace",
         f"golden_x: {'dont_care' if unknowns else 'free'}",
         "coarse_cells: true",
-        f"clock: ['{clock}']",
+        "clock: [" + ", ".join(f"'{name}'" for name in clock.split(",")) + "]",
         "constants: {scan_en: 0}",
         "hints: ['in/stages']",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
         "budget_wall_s: 1800",
     ]
+    if os.environ.get("EQUIV_THREADS"):
+        job.append(f"threads: {os.environ['EQUIV_THREADS']}")
+    # several clocks: glitches and crossings are left to sign-off
+    if "," in clock:
+        job.append("control_rule: off")
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 

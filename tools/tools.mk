@@ -38,11 +38,13 @@ layout_script = $(LAYOUT_EXE) -no_splash -exit $(1)
 SIMULATOR_EXE := /usr/local/bin/poppy
 simulate = $(SIMULATOR_EXE) sim --top $(1) -nospecify --threads $(SYNTH_THREADS) $(foreach define,$(3),-D $(define)) $(2) > $(4) 2>&1
 
-# $(call prove_equal,top,clock,rtl files,netlist,synthesis stages,work dir)
+# $(call prove_equal,top,clocks,rtl files,netlist,synthesis stages,work dir,more ref options)
 # proves the netlist equal to the RTL with scan_en held low and the scan
-# outputs left out; eqcheck runs in the real folder, its inputs one below
+# outputs left out; clocks are separated by commas, and the seventh
+# argument may name black boxes; eqcheck runs in the real folder, its
+# inputs one below
 prove_equal = work=$$(realpath -m $(6)) && rm -rf $$work && mkdir -p $$work/in \
-	&& $(SYNTHESIS_EXE) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+	&& $(SYNTHESIS_EXE) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) $(7) \
 		-o $$work/in/ref.v --findings $$work/in/findings.txt --remove-port scan_out $(3) > $$work/ref.log 2>&1 \
 	&& python3 tools/equiv.py $$work $(1) $(2) $(4) $(5) scan_out $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
 	&& cd $$work && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $$work/run.log; exit $$status
