@@ -365,3 +365,6 @@ include flow/cells.mk
 
 # worst paths of the luma filter, the memory read and the top's links, and the spine's cross-section
 include flow/hard_places.mk
+
+# metal-only ECOs on the released layouts, with make eco ECO=NAME
+include flow/eco/eco.mk
