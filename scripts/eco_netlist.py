@@ -13,6 +13,7 @@ import argparse
 import collections
 import gzip
 import hashlib
+import itertools
 import json
 import math
 import os
@@ -516,6 +517,38 @@ def cones(args):
         gates += 1
         return wire
 
+    # a point whose new function is its released one and one more released
+    # signal through a single gate keeps its released logic in front of that gate
+    def rectify(old_net, wanted, near):
+        old = layout.value(old_net)
+        if entropy(old) < LEAST_ENTROPY:
+            return None
+        best = None
+        for value, nets in by_pattern.items():
+            for old_form, old_text in ((old, "{0}"), (~old & MASK, "~{0}")):
+                for form, text in (("{a} | {b}", value), ("{a} & {b}", value), ("{a} ^ {b}", value),
+                                   ("{a} | ~{b}", ~value & MASK), ("{a} & ~{b}", ~value & MASK)):
+                    if "|" in form:
+                        result = old_form | text
+                    elif "&" in form:
+                        result = old_form & text
+                    else:
+                        result = old_form ^ text
+                    if result != wanted:
+                        continue
+                    net = nearest(nets, near)
+                    place = place_of_net(net)
+                    distance = abs(place[0] - near[0]) + abs(place[1] - near[1]) if place and near else float("inf")
+                    inverters = (old_text + form).count("~")
+                    if best is None or (inverters, distance) < best[:2]:
+                        best = (inverters, distance, net, old_text, form)
+        if best is None:
+            return None
+        _, _, net, old_text, form = best
+        first = old_text.format(boundary(old_net, False, "released", near))
+        second = boundary(net, False, "reused", near)
+        return form.format(a=first, b=second)
+
     outputs = {}
     registers = {}
     for point in points:
@@ -557,7 +590,9 @@ def cones(args):
                         fail(f"the released layout has no register {key}")
                     layout_instance = matches[0]
                 near = inventory.places.get(layout_instance.name)
-                expression = cut(instance.pins["D"][0], near, root=True)
+                expression = rectify(layout_instance.pins["D"][0], new.value(instance.pins["D"][0]), near)
+                if expression is None:
+                    expression = cut(instance.pins["D"][0], near, root=True)
                 target = {"kind": "register", "instance": layout_instance.name, "pin": "D",
                           "net": layout_instance.pins["D"][0], "place": near}
         elif point["kind"] == "output":
@@ -572,15 +607,19 @@ def cones(args):
         outputs[name] = {"point": point["name"], "target": target}
         assigns.append(f"  assign {name} = {expression};")
 
-    # the masters of the free spares within reach of any pin of the change
-    places = [item["place"] for item in inputs.values() if item.get("place")]
-    places += [item["target"]["place"] for item in outputs.values() if item["target"].get("place")]
+    # the masters that free spares offer within reach of every changed
+    # point, so that a gate mapped for one point finds its master there too
+    def masters_near(place):
+        return {spare["master"] for spare in inventory.spares if spare["free"] and not spare["master"].startswith("SDFH")
+                and abs(spare["x"] - place[0]) <= args.reach and abs(spare["y"] - place[1]) <= args.reach}
+
+    places = [item["target"]["place"] for item in outputs.values() if item["target"].get("place")]
+    places += [item["place"] for item in inputs.values() if item.get("place") and item["kind"] == "enable"]
     if not places:
         fail("the change has no pin in the released layout")
-    box = (min(p[0] for p in places) - args.reach, min(p[1] for p in places) - args.reach,
-           max(p[0] for p in places) + args.reach, max(p[1] for p in places) + args.reach)
-    masters = sorted({spare["master"] for spare in inventory.spares if spare["free"] and not spare["master"].startswith("SDFH")
-                      and box[0] <= spare["x"] <= box[2] and box[1] <= spare["y"] <= box[3]})
+    shared = set.intersection(*(masters_near(place) for place in places))
+    anywhere = set.union(*(masters_near(place) for place in places))
+    masters = sorted(shared if len(shared) >= 3 else anywhere)
     if not masters:
         fail(f"no free spare gate lies within {args.reach:g} um of the change")
 
@@ -627,17 +666,65 @@ def trace_clock(logic, cells, net):
 
 
 # stand-ins for a mapped gate where no spare of its own master is left: the
-# same function on another spare master, with its other inputs left on the
-# cluster's tie net (0); each entry maps the gate's pins onto the spare's
-STAND_INS = {
-    "INV": [("INV", {"A": ["A"]}, "Y"), ("OAI22", {"A": ["A1", "B1"]}, "Y"), ("FA", {"A": ["A", "B"]}, "CON")],
-    "NAND2": [("OAI22", {"A": ["A1"], "B": ["B1"]}, "Y"), ("FA", {"A": ["A"], "B": ["B"]}, "CON")],
-    "AND2": [("AND2", {"A": ["A"], "B": ["B"]}, "Y"), ("AO21", {"A": ["A1"], "B": ["A2"]}, "Y"),
-             ("AO221", {"A": ["A1"], "B": ["A2"]}, "Y"), ("AO32", {"A": ["B1"], "B": ["B2"]}, "Y")],
-    "OR2": [("OR2", {"A": ["A"], "B": ["B"]}, "Y"), ("AO21", {"A": ["A1", "A2"], "B": ["B"]}, "Y"),
-            ("AO221", {"A": ["A1", "A2"], "B": ["C"]}, "Y")],
-    "BUF": [("BUF", {"A": ["A"]}, "Y"), ("AND2", {"A": ["A", "B"]}, "Y"), ("OR2", {"A": ["A", "B"]}, "Y")],
-}
+# same function on another spare master, each of its inputs on one of the
+# gate's nets or left on the cluster's tie net (0), found by trying every
+# such assignment; the table of a function has one bit for each pattern
+def truth_table(code, pins, values):
+    scope = {"MASK": MASK}
+    scope.update(zip(pins, values))
+    return eval(code, scope)
+
+
+class StandIns:
+    def __init__(self, cells):
+        self.cells = cells
+        self.cache = {}
+
+    def inputs(self, master):
+        cell = self.cells[master]
+        return [pin for pin, direction in cell.directions.items() if direction == "input"]
+
+    def table(self, master, output, count):
+        patterns = [sum(1 << row for row in range(1 << count) if row >> index & 1) for index in range(count)]
+        cell = self.cells[master]
+        code = compile_function(cell.functions[output], self.inputs(master))
+        return code, patterns
+
+    def find(self, gate_master, spare_master):
+        """Ways to build the gate on the spare: (pin map, output pin), where
+        the map gives for each gate input the spare pins that take it."""
+        key = (gate_master, spare_master)
+        if key in self.cache:
+            return self.cache[key]
+        gate = self.cells[gate_master]
+        spare = self.cells[spare_master]
+        gate_inputs = self.inputs(gate_master)
+        spare_inputs = self.inputs(spare_master)
+        gate_outputs = [pin for pin, direction in gate.directions.items() if direction == "output"]
+        spare_outputs = [pin for pin, direction in spare.directions.items()
+                         if direction == "output" and pin in spare.functions]
+        result = None
+        count = len(gate_inputs)
+        if len(gate_outputs) == 1 and len(spare_inputs) >= count and count <= 4 and len(spare_inputs) <= 8 and (count + 1) ** len(spare_inputs) <= 400000:
+            mask = (1 << (1 << count)) - 1
+            code, patterns = self.table(gate_master, gate_outputs[0], count)
+            wanted = truth_table(code, gate_inputs, patterns) & mask
+            choices = [0] + patterns
+            for output in spare_outputs:
+                spare_code = compile_function(spare.functions[output], spare_inputs)
+                for assignment in itertools.product(range(count + 1), repeat=len(spare_inputs)):
+                    if set(range(1, count + 1)) - set(assignment):
+                        continue
+                    values = [choices[index] for index in assignment]
+                    if truth_table(spare_code, spare_inputs, values) & mask == wanted:
+                        pins = {name: [spare_inputs[position] for position, index in enumerate(assignment) if index == number + 1]
+                                for number, name in enumerate(gate_inputs)}
+                        result = (pins, output)
+                        break
+                if result:
+                    break
+        self.cache[key] = result
+        return result
 
 
 def function_of(master):
@@ -821,6 +908,7 @@ def assign(args):
 
     placed = {}
     choices = []
+    stand_ins = StandIns(cells)
     needs = collections.Counter(function_of(gate.master) for gate in gates)
     for gate in order:
         behind = set()
@@ -847,27 +935,30 @@ def assign(args):
                             near.append(placed[reader.name]["place"])
         near = [place for place in near if place is not None] or [p for p in places if p is not None]
         anchor = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
-        function = function_of(gate.master)
-        options = STAND_INS.get(function, [(function, None, None)])
-        if options[0][0] != function:
-            options = [(function, None, None)] + options
         choice = None
-        for spare_function, pins, output_pin in options:
-            candidates = [spare for spare in free if spare["name"] not in taken and inside(spare, box)
-                          and function_of(spare["master"]) == spare_function
-                          and (pins is not None or spare["master"] == gate.master)]
-            if candidates:
-                spare = min(candidates, key=lambda spare: (manhattan((spare["x"], spare["y"]), anchor), spare["name"]))
-                choice = (spare, pins, output_pin)
-                break
+        exact = [spare for spare in free if spare["name"] not in taken and inside(spare, box) and spare["master"] == gate.master]
+        if exact:
+            spare = min(exact, key=lambda spare: (manhattan((spare["x"], spare["y"]), anchor), spare["name"]))
+            choice = (spare, None, None)
+        else:
+            options = []
+            for spare in free:
+                if spare["name"] in taken or not inside(spare, box) or spare["master"].startswith("SDFH"):
+                    continue
+                way = stand_ins.find(gate.master, spare["master"])
+                if way is not None:
+                    options.append((manhattan((spare["x"], spare["y"]), anchor), spare["name"], spare, way))
+            if options:
+                _, _, spare, way = min(options, key=lambda item: item[:2])
+                choice = (spare, way[0], way[1])
         if choice is None:
             nearby = collections.Counter(function_of(spare["master"]) for spare in free
                                          if spare["name"] not in taken and inside(spare, box))
             points = sorted({cone["outputs"][name]["point"] for name in ahead})
-            stand_ins = ", ".join(option[0] for option in options[1:]) or "none"
-            fail(f"the change needs a {gate.master} (gate {gate.name}, for {', '.join(points)}) within {reach:g} um "
+            shown = ", ".join(points[:3]) + (f" and {len(points) - 3} more" if len(points) > 3 else "")
+            fail(f"the change needs a {gate.master} (gate {gate.name}, for {shown}) within {reach:g} um "
                  f"of its pins ({box[0]:.1f} {box[1]:.1f} to {box[2]:.1f} {box[3]:.1f} um), and the clusters there hold "
-                 f"no free spare of it or of its stand-ins ({stand_ins}); the change maps onto "
+                 f"no free spare of it or of a master that can stand in for it; the change maps onto "
                  f"{', '.join(f'{count} {name}' for name, count in sorted(needs.items()))}, and the free spares there are "
                  f"{', '.join(f'{count} {name}' for name, count in sorted(nearby.items())) or 'none'}")
         spare, pins, output_pin = choice
