@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(LAYOUT_FLOW_ARGS)
 
-.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x stripe-signoff signoff release check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
+.PHONY: all setup synth floorplan place cts report-cts grt report-grt route final report-final views stripe-handoff check-scan check-slvt check-layout check-figures check-reset-x check-reset-x-final stripe-signoff signoff release check-selftest-final picture-routed report equiv picture early check-floorplan check-selftest clean-flow FORCE
 all: report check-floorplan
 
 # a stage reruns when the content of its inputs changes: each stage's .inputs
@@ -73,9 +73,12 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # legalisation; 3_place is the database after the timing repair that follows
 place: $(STAMPS)/place.done
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/dont_use.tcl)
+	$(call inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) flow/scan_stitch.tcl flow/dont_use.tcl \
+		flow/global_place.tcl flow/spare_cells.tcl scripts/spare_plan.py)
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	rm -f $(RESULTS)/3_* $(addprefix $(STAMPS)/,$(addsuffix .*,cts grt route final views report))
+	python3 scripts/spare_plan.py --level $(LEVEL) --config $(CONFIG) --netlist $(BUILD)/synth/netlist.v \
+		--plan $(BUILD)/floorplan/plan.json --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/floorplan/spares.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_def,3_5_place_dp)
 	$(ORFS) do-3_6_place_repair_timing
@@ -147,6 +150,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	python3 scripts/count_slvt.py $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	mkdir -p $(BUILD)/reports
+	$(call spare_check,6_final) --report $(BUILD)/reports/spares.rpt
 	touch $@
 
 # clock arrivals and timing of the routed partition, from its extraction
@@ -248,6 +253,7 @@ signoff:
 	$(MAKE) --no-print-directory stripe-signoff SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(SIGNOFF_ARGS)' || status=1; \
 	$(MAKE) --no-print-directory check-reset-x || status=1; \
 	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS='$(SIGNOFF_RECORD) $(TOP_SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory check-reset-x-final || status=1; \
 	exit $$status
 
 # the same with sign-off's release bars, which compare every figure with
@@ -342,13 +348,22 @@ check-selftest: $(STAMPS)/place.done
 	grep -q '^memory vias selftest: the check failed as it should' $(BUILD)/selftest/memory_vias.log
 	DB=$(RESULTS)/3_place.odb $(call layout_script,flow/scan_restitch_selftest.tcl) > $(BUILD)/selftest/scan_restitch.log 2>&1
 	grep -q '^scan restitch selftest: the check failed as it should' $(BUILD)/selftest/scan_restitch.log
-	@echo "check-selftest: the SLVT, floorplan, memory site, rail via, memory via and scan re-stitch checks fail on their bad inputs"
+	sed -e 's/^\( *- spare_0_0 \)[A-Za-z0-9_]*/\1INVx1_ASAP7_75t_R/' $(RESULTS)/3_place.def > $(BUILD)/selftest/spares.def
+	! python3 scripts/spare_check.py --plan $(BUILD)/floorplan/spares.json --def $(BUILD)/selftest/spares.def \
+		--lef-dir $(PLATFORM_DIR)/lef --stage selftest > $(BUILD)/selftest/spares.log
+	grep -q '^FAIL spares alf_stripe selftest: spare_0_0: INVx1_ASAP7_75t_R at .*, inserted as' $(BUILD)/selftest/spares.log
+	@echo "check-selftest: the SLVT, floorplan, memory site, rail via, memory via, scan re-stitch and spare checks fail on their bad inputs"
 
 # every database the flow saves is also written as DEF, and counted for SLVT
 define save_def
 	RESULTS=$(RESULTS) STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/write_def.tcl)
 	python3 scripts/count_slvt.py $(RESULTS)/$(1).def
+	$(if $(filter 2_%,$(1)),,$(call spare_check,$(1)))
 endef
+
+# the spares of a saved stage against the plan: none resized, moved or used
+spare_check = python3 scripts/spare_check.py --plan $(BUILD)/floorplan/spares.json --def $(RESULTS)/$(1).def \
+	--lef-dir $(PLATFORM_DIR)/lef --stage $(1)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -356,6 +371,17 @@ clean-flow:
 # the top level, and its drop at a bump pattern
 include flow/alf_top/top.mk
 include flow/alf_top/bumps.mk
+
+# the four-state check on the routed netlists of both levels, with the kit's
+# cell models
+RESET_X_FINAL := build/reset_x_final
+check-reset-x-final: $(STAMPS)/final.done $(TOP_STAMPS)/final.done
+	rm -rf $(RESET_X_FINAL) && mkdir -p $(RESET_X_FINAL)
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(RESET_X_FINAL)/cells.v
+	scripts/reset_x_check.sh --out $(RESET_X_FINAL) --netlist "$(RESULTS)/6_final.v $(RESET_X_FINAL)/cells.v $(SCAN_MODELS)" alf_stripe
+	scripts/reset_x_check.sh --out $(RESET_X_FINAL) \
+		--netlist "$(TOP_FINAL).v $(TOP_BUILD)/stripe/alf_stripe.v $(RESET_X_FINAL)/cells.v $(SCAN_MODELS)" alf_top
+
 
 # the hand-off views of both levels
 include flow/handoff.mk
