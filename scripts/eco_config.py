@@ -105,6 +105,7 @@ def main():
     parser.add_argument("--top-views", required=True)
     parser.add_argument("--top-synth", required=True)
     parser.add_argument("--stripe-signoff", required=True)
+    parser.add_argument("--part", choices=("level", "top"), default="level")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -116,6 +117,9 @@ def main():
         with open(own) as handle:
             extra = handle.read()
 
+    if args.part == "top":
+        top_config(args, build)
+        return
     level_design = design(args.level, args.source, args.out)
     body = settings(args.level)
     if args.level == "alf_top":
@@ -133,22 +137,25 @@ def main():
     with open(os.path.join(args.out, f"{args.level}.toml"), "w") as handle:
         handle.write(text)
 
-    if args.level == "alf_stripe":
-        # the top again, on the changed partition: its own layout as released,
-        # merged with the changed partition's GDS
-        top = os.path.join(build, "top")
-        top_results = os.path.join(top, "orfs", "results", "asap7", "alf_top", "base")
-        shutil.copy(args.top_synth, os.path.join(top, "synth.v"))
-        top_design = design("alf_top", args.source, args.out)
-        views = os.path.join(build, "views")
-        report = os.path.join(build, "signoff", "alf_stripe", "report.json")
-        top_body = replace_macro(settings("alf_top"), "alf_stripe", stripe_macro(views, report))
-        text = config("alf_top", args.name, top_design, os.path.join(top, "synth.v"),
-                      os.path.join(top_results, "6_final.def"), os.path.join(top_results, "6_final.gds"),
-                      os.path.join(top_results, "6_final.def"), top_body, "")
-        with open(os.path.join(args.out, "alf_top.toml"), "w") as handle:
-            handle.write(text)
-    print(f"eco config: {' '.join(sorted(item for item in os.listdir(args.out) if item.endswith('.toml')))} in {args.out}")
+    print(f"eco config: {args.level}.toml in {args.out}")
+
+
+def top_config(args, build):
+    """The top again on the changed partition: its own layout as released,
+    merged with the changed partition's GDS."""
+    top = os.path.join(build, "top")
+    top_results = os.path.join(top, "orfs", "results", "asap7", "alf_top", "base")
+    shutil.copy(args.top_synth, os.path.join(top, "synth.v"))
+    top_design = design("alf_top", args.source, args.out)
+    views = os.path.join(build, "views")
+    report = os.path.join(build, "signoff", "alf_stripe", "report.json")
+    top_body = replace_macro(settings("alf_top"), "alf_stripe", stripe_macro(views, report))
+    text = config("alf_top", args.name, top_design, os.path.join(top, "synth.v"),
+                  os.path.join(top_results, "6_final.def"), os.path.join(top_results, "6_final.gds"),
+                  os.path.join(top_results, "6_final.def"), top_body, "")
+    with open(os.path.join(args.out, "alf_top.toml"), "w") as handle:
+        handle.write(text)
+    print(f"eco config: alf_top.toml in {args.out}")
 
 
 def stripe_macro(views, report):

@@ -186,18 +186,23 @@ $(ECO_STAMPS)/top_gds.done: $(ECO_STAMPS)/views.done
 # whole-run sign-off configurations of the changed level, and for a
 # partition change of the top on the changed partition
 ECO_CONFIGS := $(ECO_BUILD)/config
-ECO_CONFIG_DEPS := $(ECO_STAMPS)/layout.done $(if $(filter alf_stripe,$(ECO_LEVEL)),$(ECO_STAMPS)/top_gds.done)
-eco-configs: $(ECO_STAMPS)/configs.done
-$(ECO_STAMPS)/configs.done: $(ECO_CONFIG_DEPS) scripts/eco_config.py
-	rm -rf $(ECO_CONFIGS) && mkdir -p $(ECO_CONFIGS)
-	python3 scripts/eco_config.py --name $(ECO) --level $(ECO_LEVEL) --build $(ECO_BUILD) --source $(ECO_SRC) \
-		--top-released $(ECO_TOP_RELEASED) --top-views $(ECO_TOP_BUILD)/stripe --top-synth $(ECO_TOP_BUILD)/synth/netlist.v \
-		--stripe-signoff $(ECO_STRIPE_SIGNOFF) \
-		--out $(ECO_CONFIGS)
-	for config in $(ECO_CONFIGS)/*.toml; do signoff validate $$config || exit 1; done
+ECO_CONFIG_ARGS = --name $(ECO) --level $(ECO_LEVEL) --build $(ECO_BUILD) --source $(ECO_SRC) \
+	--top-released $(ECO_TOP_RELEASED) --top-views $(ECO_TOP_BUILD)/stripe --top-synth $(ECO_TOP_BUILD)/synth/netlist.v \
+	--stripe-signoff $(ECO_STRIPE_SIGNOFF) --out $(ECO_CONFIGS)
+eco-configs: $(ECO_STAMPS)/configs.done $(if $(filter alf_stripe,$(ECO_LEVEL)),$(ECO_STAMPS)/top_config.done)
+$(ECO_STAMPS)/configs.done: $(ECO_STAMPS)/layout.done $(if $(filter alf_stripe,$(ECO_LEVEL)),$(ECO_STAMPS)/views.done) scripts/eco_config.py
+	mkdir -p $(ECO_CONFIGS)
+	python3 scripts/eco_config.py $(ECO_CONFIG_ARGS)
+	signoff validate $(ECO_CONFIGS)/$(ECO_LEVEL).toml
 	touch $@
 
-eco: $(ECO_STAMPS)/configs.done $(ECO_STAMPS)/timing.done
+$(ECO_STAMPS)/top_config.done: $(ECO_STAMPS)/top_gds.done scripts/eco_config.py
+	mkdir -p $(ECO_CONFIGS)
+	python3 scripts/eco_config.py $(ECO_CONFIG_ARGS) --part top
+	signoff validate $(ECO_CONFIGS)/alf_top.toml
+	touch $@
+
+eco: eco-configs $(ECO_STAMPS)/timing.done
 	python3 scripts/eco_report.py $(ECO_BUILD)
 
 # the own checks that the change touches: no SLVT cell, the scan shift on
@@ -274,13 +279,25 @@ eco-signoff: $(ECO_STAMPS)/configs.done
 	fi; \
 	exit $$status
 
-# the stage stops with its message on a change that asks for more spares
-# than the clusters within reach hold
-eco-selftest:
-	rm -f build/eco/selftest_too_many.log
-	! $(MAKE) --no-print-directory eco-map ECO=too_many ECO_RELEASED_BUILD=$(ECO_RELEASED_BUILD) > build/eco/selftest_too_many.log 2>&1
-	grep -h '^eco: the change needs' build/eco/selftest_too_many.log
-	@echo "eco-selftest: the stage stops on a change that the spares within reach can't take"
+# the stage's own checks each fail on a bad input: the mapping stops on a
+# change that asks for more spares than the clusters within reach hold, the
+# routing check on a round that left a router violation, and the proof of
+# the ECO's netlist on a copy in which one taken spare has another function;
+# the last two need a finished ECO, named by ECO
+ECO_SELFTEST := build/eco/selftest
+eco-selftest: $(ECO_STAMPS)/layout.done
+	rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	! $(MAKE) --no-print-directory eco-map ECO=too_many ECO_RELEASED_BUILD=$(ECO_RELEASED_BUILD) > $(ECO_SELFTEST)/too_many.log 2>&1
+	grep -h '^eco: the change needs' $(ECO_SELFTEST)/too_many.log | cut -c1-160
+	{ grep -v 'FLW-0963' $(ECO_LOGS)/6_0_eco.log; echo '[INFO FLW-0963] eco: saved 6_1_fill.odb with 2 router violations and 0 antenna violations'; } \
+		> $(ECO_SELFTEST)/route.log
+	! grep -q 'FLW-0963.* with 0 router violations' $(ECO_SELFTEST)/route.log
+	spare=$$(python3 -c 'import json, sys; print(next(item["spare"] for item in json.load(open(sys.argv[1]))["spares"] if item["master"].startswith(("AND2", "OR2"))))' \
+		$(ECO_BUILD)/assign/assign.json) && \
+		sed -E "s/^( *)(AND2|OR2)(x[0-9]+_ASAP7_75t_[RL]) $$spare /\1XOR2x2_ASAP7_75t_R $$spare /" $(ECO_FINAL).v > $(ECO_SELFTEST)/wrong.v && \
+		! cmp -s $(ECO_FINAL).v $(ECO_SELFTEST)/wrong.v
+	! $(call eco_equiv,$(ECO_SELFTEST)/equiv,$(ECO_LEVEL),$(ECO_CLOCKS),$(ECO_RESETS),$(ECO_BUILD)/synth/netlist.v,$(ECO_SELFTEST)/wrong.v,$(ECO_LIBS))
+	@echo "eco-selftest: the mapping, routing and proof checks of the stage fail on their bad inputs"
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
