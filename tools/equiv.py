@@ -10,6 +10,8 @@ import sys
 def strip_port(text, port):
     head, body = text.split(");", 1)
     head, count = re.subn(rf"\s*\b{port}\b\s*,", "", head, count=1)
+    if not count:
+        head, count = re.subn(rf",\s*\b{port}\b(?=\s*$)", "", head, count=1)
     body, declared = re.subn(rf"\boutput\s+(\[\d+:\d+\]\s*)?{port}\s*;", lambda m: f"wire {m.group(1) or ''}{port};", body, count=1)
     if count != 1 or declared != 1:
         sys.exit(f"equiv: the netlist has no output port {port}")
