@@ -287,6 +287,75 @@ With the real memories the following must be checked again:
 * DRC of the merged GDS with their layouts, including the M4 spacing at their pin edge, and LVS with their netlists
 * their function against the models, which the benches, the scan simulation and the power's activity used
 
+ECOs
+----
+
+A functional change after tape-out is made in metal alone, on the spare cells that both levels carry from release 1.2 on. The spares are placed in clusters on a regular grid that leaves no point of the logic rows more than 25 um from a cluster. Combinational spares and their tie cells are dont_touch, and a free spare has every input on its cluster's tie net (0) and its output open. Spare flops are scan flops on an ungated leaf of their clock tree, with D on a tie net and SI and QN in a scan chain, so that a change can take one without touching the chains.
+
+====================== ================================================================== ==========================================
+level                  combinational spares                                               spare flops
+====================== ================================================================== ==========================================
+``alf_stripe``         28 clusters, 588 gates: AND2, AO21, AO221, AO32, AO332, FA (LVT),  24 ``SDFHx1``, ``core_clk``
+                       INV, OAI22 and OR2 twice a cluster, BUF, OA332 and XOR2 once
+``alf_top``            25 clusters along the spine, 400 gates: AO32, INV, OA332 and       48 ``SDFHx1`` on ``core_clk``, 8 on
+                       OAI22 twice a cluster, AND2, AO21, BUF (LVT), OA211, OA22,         ``fab_clk`` by the output merge and FIFO
+                       OA222, OA331 and OR2 once
+====================== ================================================================== ==========================================
+
+The mix follows each level's synthesized netlist, so a change made of the functions that the level already uses maps well. Inverters are the scarcest spares, two a cluster. Arithmetic does not fit: the product of a 13-bit and a 4-bit value mapped onto 140 gates, against the 21 of a cluster (trial ``too_many``).
+
+A change changes routing and via layers only: M2 to M6 and V1 to V5 in the partition, M2 to M7 and V1 to V6 at the top. Every cell, filler, tap and tie cell stays where the released layout has it, and no M1 shape changes. A taken spare keeps its name. The top's reserved M7 tracks stay free, since the router keeps the released blockages on them.
+
+Running a change
+^^^^^^^^^^^^^^^^
+
+A change is a folder ``eco/NAME`` with three files: ``change.patch``, a unified patch of ``rtl/`` and, where the change needs it, ``tb/``, whose leading lines describe the change, ``settings.mk``, which names the level (``ECO_LEVEL``), and optionally ``signoff.toml``, settings that the change adds to the level's own, such as a coverage exclusion. The repository's RTL and testbench are never edited. The released databases must be built first.
+
+======================================== ======================================================================================
+target                                   result
+======================================== ======================================================================================
+``make eco ECO=NAME``                    the ECO's layout, netlist, parasitics and GDS, the partition's views, worst slack before
+                                         and after, and the sign-off configurations, all under ``build/eco/NAME``
+``make eco-check ECO=NAME``              no SLVT cell, the scan shift through every chain of the changed netlist, the netlist
+                                         proved equal to the patched RTL, and at the top the reserved tracks and signal layers
+``make eco-signoff ECO=NAME``            whole sign-off runs of the changed level and, for a partition change, of the top on it
+``make eco-selftest ECO=NAME``           the stage's own checks seen to fail on bad inputs, after a finished change NAME
+======================================== ======================================================================================
+
+``ECO_RELEASED_BUILD`` names the folder of the released flow builds (``build/flow`` by default). The stage copies what it reads of them into ``build/eco/NAME/released``.
+
+The stage applies the patch to a copy, synthesizes the copy with the release's settings and compares the new netlist with the released synthesized netlist register by register. Every register, output and memory pin whose function differs, or whose proof is undecided, is a changed point. The rest is then proved equal with the changed points cut off, and the stage stops if that proof fails. A register that only the new netlist holds is a new register.
+
+The logic in front of each changed point is followed back from the new netlist until it meets a signal that the released layout holds: a register output, a port, a memory pin, the enable of a clock gate, or a released net with the same function or its complement on 2,048 random patterns of the register outputs and inputs. Where the new function is the released one combined with one more released signal by a single AND, OR or XOR, the released logic stays in front of that gate. The cut logic is mapped onto the masters of the free spares within reach of every changed point. Each gate then takes the nearest free spare of its own master. Where none is left, it takes another master that gives the same function with its other inputs on the tie net, such as an ``OAI22`` as a two-input NAND or an ``FA`` as an inverter.
+
+A spare is within reach of a gate when its centre lies in the box of the released pins that the gate's logic joins (the signals that it reads back to the cut and the points that it feeds), widened by 25 um on every side. The nearest is measured from the centre of the gate's own pins. A new register takes a free spare flop of its own clock within reach, so a ``fab_clk`` register takes only a ``fab_clk`` spare. If the register is behind a clock gate, the flop holds its value through spare gates (next = enable ? D : Q), with the gate's enable net from the released layout, because a spare flop sits on an ungated leaf. The stage stops with a message that names the gate, the box and the spares there when a gate finds no spare within reach.
+
+The replaced logic is cut off at the changed registers' data pins and left in place with its outputs open. The taken spares are connected, every net whose pins changed loses its wires, and the router routes them again on the released routed database. Where the router leaves a violation, the signal nets on the cells around it are routed again, up to three times. No antenna diode may be added, so antennas are only counted. The final stage of the flow then writes the database, netlist, extraction and the GDS merged with the cells' layouts.
+
+The ECO's sign-off configurations include the level's locked limits and repeat its own settings, with the patched copy as the design, the resynthesized netlist as ``files.synth`` and a ``[frozen]`` table against the released DEF that keeps the base layers, pins and outline. Their own goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. For a partition change the stage also writes the top's configuration, with the released top merged with the changed partition's GDS and the partition's ``[[macro]]`` on its new views and sign-off report, so that the top's level check, the merged DRC and LVS and the flat timing run again.
+
+Trials
+^^^^^^
+
+Three changes test the stage. None is part of the released design.
+
+================================ =========================================== ===================== ================================
+figure                           ``stripe_fault`` (partition)                ``head_marker`` (top) ``too_many`` (partition)
+================================ =========================================== ===================== ================================
+change                           a new register behind ``u_gate_luma``;      bit 30 of a CTU head  a multiplier in ``out_luma_y``
+                                 ``out_luma_pic`` is 7 for stripe 6 or 7     write set, 6 decoders
+changed points                   3 registers and 1 new register              6 registers           13 registers, 2 new registers
+spares taken                     15 gates and 1 flop                         6 ``OR2``             stopped: 140 gates needed
+nets routed again                39                                          24, and 97 around     none
+                                                                             router violations
+farthest pin from its spare      37.8 um                                     37.2 um
+worst setup at SS, before/after  +30.5 / +30.6 ps                            +77.4 / +70.9 ps
+worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
+stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
+================================ =========================================== ===================== ================================
+
+The slack is the stage's own timing on each database's extraction. Sign-off's verdicts and the other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+
 Departures from the requirements
 --------------------------------
 

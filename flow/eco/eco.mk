@@ -173,7 +173,7 @@ ECO_TOP := $(ECO_BUILD)/top
 ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/alf_top/base
 eco-top-gds: $(ECO_STAMPS)/top_gds.done
 $(ECO_STAMPS)/top_gds.done: $(ECO_STAMPS)/views.done
-	rm -rf $(ECO_TOP) && mkdir -p $(ECO_TOP_RESULTS)
+	rm -rf $(ECO_TOP) && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/orfs/logs/asap7/alf_top/base
 	cp $(addprefix $(ECO_TOP_RELEASED)/6_final.,odb def sdc v) $(ECO_TOP_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/alf_top/config.mk \
 		WORK_HOME=$(CURDIR)/$(ECO_TOP)/orfs OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(ECO_THREADS) TOP_BUILD=$(abspath $(ECO_TOP_BUILD)) \
