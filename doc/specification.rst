@@ -208,6 +208,56 @@ Test
 
 Full scan uses the kit's scan flop, with separate chains for each clock domain, so no lockup latch is needed. Each partition has four chains on ``core_clk``, stitched by location, and the top brings them out beside its own ``core_clk`` and ``fab_clk`` chains: 26 chains in all (interface, section Top ports). ``scan_en`` is buffered as a tree.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small logic change after hand-off can be made in the metal layers alone (integration notes, section ECOs). The spares are part of the layout. The flow inserts them in the global placement hook, ahead of the scan stitch, from a plan that ``scripts/spare_plan.py`` derives from the level's synthesized netlist and floorplan with the settings in the level's ``config.mk``.
+
+The mix follows the level's own logic. The combinational functions of the synthesized netlist are ranked by their cell area, and the spares take the functions that carry 75% of it in the partition and 90% at the top, each at its most used drive and threshold voltage, with two inverters and a buffer. The top's logic is mostly the sample path's multiplexers, and the wider share brings in the plain AND and OR gates that a change in its configuration decode needs. While the budget allows, each cluster takes a second cell of the most numerous functions. The spares are RVT and LVT as the design's cells are, and never SLVT.
+
+The budget is 1.5% of the level's synthesized cell area, within the 1% to 2% that the plan allows. Scan flops come within the chain budget: at most 6 for each partition chain (24 a partition, 144 stages over the die) and 48 on ``core_clk`` at the top, so that the 25 ``core_clk`` chains hold 59,928 stages, 2,398 at most each, against 2,400. Eight ``fab_clk`` spare flops stand at the middle of the output merge's and FIFO's ``fab_clk`` flops and join chain 25.
+
+The spares stand in clusters on a regular grid over the logic rows: in the partition the core above its bottom band of memories, whose rows hold only the buffer sites at the memories' clock pins, and at the top the spine's rows between its port regions. The grid has the fewest points that leave no place in those rows more than 25 um, straight-line, from a grid point. A grid point on a memory moves to the nearest free place. Each cluster's cells are placed in short runs on free sites nearest its centre and fixed there. Cells inside the buffer sites and the port regions are reported apart, with their distance to the nearest spare.
+
+Every input of a spare gate is tied low through a tie cell of its cluster (one for every 16 inputs), and its output is open. The gates and ties are dont_touch, so that the flow's repairs neither use nor remove them. The spare flops have D tied low and are in the scan chains with ``scan_en`` on SE, so that a flop that an ECO takes is already clocked and scanned. They go only to the clusters within 10 um of the level's own flops, and their clock pins are taken off the clock net while the tree is built and hung on the nearest ungated leaf of their clock after it. As sinks of the tree builder the top's spare flops deepened its tree and raised its hold buffers from 4,541 to 7,322 (run record Spare cells). A spare flop on an ungated leaf can serve a register behind a clock gate through a hold path of spare gates. After every saved stage ``scripts/spare_check.py`` checks each spare against the plan and the place where it was inserted: none resized, moved, removed or used.
+
+The plan of each level, as run 30 (partition) and top_23 (top) built it. Cells are RVT unless marked.
+
+====================== ================================================= =================================================
+item                   partition                                         top
+====================== ================================================= =================================================
+synthesized cell area  5,890.2 um2                                       4,955.4 um2
+budget and plan        88.4 and 86.3 um2                                 74.3 and 72.2 um2
+functions              75% of the gate area: 76.9% of 3,035.7 um2        90% of the gate area: 90.2% of 1,386.9 um2
+clusters               28 on a 35.12 x 33.27 um grid                     25 on a 29.12 x 39.96 um grid, and one of
+                                                                         ``fab_clk`` flops
+gates in each cluster  2 AO32x1, 2 FAx1 (LVT), 2 AO332x1, 2 AO221x1,     2 AO32x1, 2 OA332x1, 2 OAI22x1, 1 OA222x2,
+                       2 OAI22x1, 1 OA332x1, 2 AO21x1, 1 XOR2x2,         1 OA331x1, 1 OA211x2, 1 OR2x2, 1 AO21x1,
+                       2 AND2x2, 2 OR2x2, 2 INVx1, 1 BUFx2               1 AND2x2, 1 OA22x2, 2 INVx1, 1 BUFx2 (LVT)
+flops (SDFHx1)         24 in 18 clusters                                 48 on ``core_clk`` in 20 clusters, 8 on ``fab_clk``
+tie cells (TIELOx1)    140                                               126
+spare cells            612, 86.31 um2                                    456, 72.21 um2
+====================== ================================================= =================================================
+
+The spares as routed, from ``scripts/spare_check.py --report`` on the final layouts of run 30 and top_23. The reach is the largest straight-line distance from a functional cell's centre in the logic rows to the nearest spare of a kind.
+
+============================================= ======================= =======================
+item                                          partition               top
+============================================= ======================= =======================
+share of the routed standard-cell area        1.22% of 7,101.5 um2    1.02% of 7,062.2 um2
+utilization at placement, with spares         54.2% of the core       20.7% of the spine rows
+utilization at placement, without spares      54.1%                   20.4%
+functional cells in the logic rows            46,358                  37,862
+reach to the nearest spare of any kind        22.3 um                 22.3 um
+reach to the nearest gate of each master      23.2 to 24.3 um         22.9 to 24.4 um
+reach to the nearest spare flop               63.2 um                 101.8 um
+cells outside the logic rows                  375 in the buffer sites 2,568 in the port regions
+their distance to the nearest spare           at most 105.5 um        at most 38.0 um
+spare flops' distance to their leaf's buffer  at most 21.5 um         at most 57.0 um
+============================================= ======================= =======================
+
+The outlines stay as locked. A metal-only change that needs a flop farther away than the reach above can still take a spare flop and route to it, at the cost of a longer wire.
+
 Budgets
 -------
 

@@ -62,3 +62,9 @@ top_22_record,2026-12-21,3b136ac,alf_top,signoff_figures,106.2,0.0,11.2,,0,6811,
 top_22_flat,2026-12-21,3b136ac,alf_top,flat,30.3,0.0,11.2,,,,
 29_release,2026-12-21,b3a3d92,alf_stripe,signoff_release,30.7,0.0,12.0,0,0,7027,47477
 top_22_release,2026-12-21,b3a3d92,alf_top,signoff_release,106.2,0.0,11.2,,0,6811,39634
+top_spares_a,2026-12-21,eb98c19,alf_top,final_flow,95.4,0.0,,,,,42531
+top_spares_b,2026-12-21,5f5088f,alf_top,final_flow,24.1,0.0,,,,,
+top_spares_no_flops,2026-12-21,5f5088f,alf_top,final_flow,60.3,0.0,,,,,40139
+30_record,2026-12-21,c1c96fa,alf_stripe,signoff,41.6,0.0,11.4,0,0,7102,47485
+top_23_record,2026-12-21,c1c96fa,alf_top,signoff_figures,87.2,0.0,11.9,,0,7062,41012
+top_23_flat,2026-12-21,c1c96fa,alf_top,flat,38.9,0.0,11.5,,,,
