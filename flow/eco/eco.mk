@@ -137,7 +137,7 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/map.done flow/eco/apply.tcl
 	touch $@
 
 # worst slack of the released and the changed layout on their own
-# extraction, setup at SS and hold at SS and FF
+# extraction, setup and hold at SS and FF
 eco-timing: $(ECO_STAMPS)/timing.done
 $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/layout.done flow/eco/timing.tcl
 	rm -rf $(ECO_BUILD)/timing && mkdir -p $(ECO_BUILD)/timing
