@@ -61,7 +61,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(ECO_THREADS) $(ECO_LEVEL_ARGS)
 
 .PHONY: eco eco-guard eco-source eco-synth eco-points eco-map eco-layout eco-timing eco-views eco-top-gds eco-configs eco-check \
-	eco-check-slvt eco-check-scan eco-check-equiv eco-check-routed eco-signoff eco-selftest eco-clean
+	eco-check-slvt eco-check-scan eco-check-equiv eco-check-routed eco-check-flat eco-signoff eco-selftest eco-clean
 
 eco-guard:
 	@test -n "$(ECO)" || { echo "eco: name the change, as in make eco ECO=NAME"; exit 1; }
@@ -265,8 +265,24 @@ eco-check:
 	done; \
 	exit $$status
 
+# flat timing across the hierarchy on what the ECO's sign-off runs judged:
+# the top's netlist and extraction of its run with the partition's of its
+# own run, or of the released one for a top change; both modes at SS and FF
+eco-check-flat: TOP_SIGNOFF_OUT = $(ECO_SIGNOFF)/alf_top
+eco-check-flat: TOP_STRIPE_SIGNOFF = $(if $(filter alf_stripe,$(ECO_LEVEL)),$(ECO_SIGNOFF)/alf_stripe,$(ECO_STRIPE_SIGNOFF))
+eco-check-flat:
+	test -s $(TOP_SIGNOFF_OUT)/report.json && test -s $(TOP_STRIPE_SIGNOFF)/report.json
+	mkdir -p $(ECO_BUILD)/flat
+	status=0; \
+	$(foreach run,slow:SS fast:FF,$(foreach mode,func shift,\
+		$(call top_flat_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(mode),$(ECO_BUILD)/flat/$(mode)_$(word 1,$(subst :, ,$(run))).log,); \
+		grep -h 'FLW-0940' $(ECO_BUILD)/flat/$(mode)_$(word 1,$(subst :, ,$(run))).log || exit 1; \
+		grep -q 'FLW-0941.*flat: slack met' $(ECO_BUILD)/flat/$(mode)_$(word 1,$(subst :, ,$(run))).log || status=1; \
+	)) \
+	exit $$status
+
 # whole sign-off runs of the changed level and, for a partition change, of
-# the top on it; the top's run needs the partition's report
+# the top on it, then flat timing; the top's run needs the partition's report
 ECO_SIGNOFF := $(ECO_BUILD)/signoff
 eco-signoff: $(ECO_STAMPS)/configs.done
 	mkdir -p $(ECO_SIGNOFF)
@@ -277,6 +293,7 @@ eco-signoff: $(ECO_STAMPS)/configs.done
 		signoff run $(ECO_CONFIGS)/alf_top.toml --out $(ECO_SIGNOFF)/alf_top -j $(ECO_THREADS) > $(ECO_SIGNOFF)/alf_top.log 2>&1 || status=1; \
 		tail -1 $(ECO_SIGNOFF)/alf_top.log; \
 	fi; \
+	$(MAKE) --no-print-directory eco-check-flat ECO=$(ECO) ECO_RELEASED_BUILD=$(ECO_RELEASED_BUILD) || status=1; \
 	exit $$status
 
 # the stage's own checks each fail on a bad input: the mapping stops on a
