@@ -318,7 +318,8 @@ target                                   result
                                          and after, and the sign-off configurations, all under ``build/eco/NAME``
 ``make eco-check ECO=NAME``              no SLVT cell, the scan shift through every chain of the changed netlist, the netlist
                                          proved equal to the patched RTL, and at the top the reserved tracks and signal layers
-``make eco-signoff ECO=NAME``            whole sign-off runs of the changed level and, for a partition change, of the top on it
+``make eco-signoff ECO=NAME``            whole sign-off runs of the changed level and, for a partition change, of the top on it,
+                                         then flat timing across the hierarchy on what they judged
 ``make eco-selftest ECO=NAME``           the stage's own checks seen to fail on bad inputs, after a finished change NAME
 ======================================== ======================================================================================
 
