@@ -148,13 +148,16 @@ def top_config(args, build):
     top = os.path.join(build, "top")
     top_results = os.path.join(top, "orfs", "results", "asap7", "alf_top", "base")
     shutil.copy(args.top_synth, os.path.join(top, "synth.v"))
+    # sign-off refuses a start that is the final layout's own file
+    start = os.path.join(top, "released.def")
+    shutil.copy(os.path.join(args.top_released, "6_final.def"), start)
     top_design = design("alf_top", args.source, args.out)
     views = os.path.join(build, "views")
     report = os.path.join(build, "signoff", "alf_stripe", "report.json")
     top_body = replace_macro(settings("alf_top"), "alf_stripe", stripe_macro(views, report))
     text = config("alf_top", args.name, top_design, os.path.join(top, "synth.v"),
                   os.path.join(top_results, "6_final.def"), os.path.join(top_results, "6_final.gds"),
-                  os.path.join(top_results, "6_final.def"), top_body, "")
+                  start, top_body, "")
     with open(os.path.join(args.out, "alf_top.toml"), "w") as handle:
         handle.write(text)
     print(f"eco config: alf_top.toml in {args.out}")
