@@ -307,7 +307,7 @@ The mix follows each level's synthesized netlist, so a change made of the functi
 A change changes routing and via layers only: M2 to M6 and V1 to V5 in the partition, M2 to M7 and V1 to V6 at the top. Every cell, filler, tap and tie cell stays where the released layout has it, and no M1 shape changes. A taken spare keeps its name. The top's reserved M7 tracks stay free, since the router keeps the released blockages on them.
 
 Running a change
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 A change is a folder ``eco/NAME`` with three files: ``change.patch``, a unified patch of ``rtl/`` and, where the change needs it, ``tb/``, whose leading lines describe the change, ``settings.mk``, which names the level (``ECO_LEVEL``), and optionally ``signoff.toml``, settings that the change adds to the level's own, such as a coverage exclusion. The repository's RTL and testbench are never edited. The released databases must be built first.
 
@@ -336,7 +336,7 @@ The replaced logic is cut off at the changed registers' data pins and left in pl
 The ECO's sign-off configurations include the level's locked limits and repeat its own settings, with the patched copy as the design, the resynthesized netlist as ``files.synth`` and a ``[frozen]`` table against the released DEF that keeps the base layers, pins and outline. Their own goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. For a partition change the stage also writes the top's configuration, with the released top merged with the changed partition's GDS and the partition's ``[[macro]]`` on its new views and sign-off report, so that the top's level check, the merged DRC and LVS and the flat timing run again.
 
 Trials
-^^^^^^
+~~~~~~
 
 Three changes test the stage. None is part of the released design.
 
@@ -353,9 +353,13 @@ farthest pin from its spare      37.8 um                                     37.
 worst setup at SS, before/after  +30.5 / +30.6 ps                            +77.4 / +70.9 ps
 worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
 stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
+partition sign-off               ``SIGNOFF PASS``, 29 checks, 76 min                                     
+top sign-off                     level check passed; whole run unfinished    25 checks passed;
+                                                                             DRC unfinished
+flat timing, setup SS / hold FF  see the run record                          +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
-The slack is the stage's own timing on each database's extraction. Sign-off's verdicts and the other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+The slack is the stage's own timing on each database's extraction. The whole sign-off runs of the top did not end within the session that started them: the kit's DRC deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
 
 Departures from the requirements
 --------------------------------
