@@ -48,7 +48,7 @@ farthest pin from its spare, mean (um)                         37.8, 26.5
 spare from the centre of its pins, mean (um)                   33.6, 19.0
 =============================================== ============== ==============
 
-The slack is the stage's own timing on each database's extraction (``flow/eco/timing.tcl``, both corners in one session). The stage took 4.3 minutes from the patch to the views on 4 threads, synthesis 75 s of it.
+The slack is the stage's own timing on each database's extraction (``flow/eco/timing.tcl``, both corners in one session). The stage took 4.3 minutes from the patch to the views on 4 threads, synthesis 75 s of it. The trial was run step by step while the stage was written. A second run of ``make eco`` from a clean build, at f215246 under another change name, took 7.3 minutes on the loaded machine to the configurations and gave the same DEF and netlist but for the names of the new nets.
 
 Checks
 ------
