@@ -356,7 +356,7 @@ stage time, patch to views       4.3 min                                     3.7
 partition sign-off               ``SIGNOFF PASS``, 29 checks, 76 min                                     
 top sign-off                     level check passed; whole run unfinished    25 checks passed;
                                                                              DRC unfinished
-flat timing, setup SS / hold FF  see the run record                          +38.9 / +11.5 ps
+flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
 The slack is the stage's own timing on each database's extraction. The whole sign-off runs of the top did not end within the session that started them: the kit's DRC deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.

@@ -87,3 +87,20 @@ IR drop                                         0.73%
 Setup and hold are the release's figures (run 30) to the last digit. The worst setup path runs inside the classifier and the worst hold path from ``out_hold``, both far from the change. The coverage exclusion of ``eco/stripe_fault/signoff.toml`` takes out the arm that sets the mark, which no run reaches. No mutant of the 50 drawn lies in the changed lines, so the mutant bars say nothing about them, and no bench could catch one, since none gives stripe 6 or 7.
 
 A first run of the same configuration under the name ``alf_stripe-stripe_fault`` passed every check but one and failed ``record``, since ``runs/signoff.csv`` has no row of that name, and only a recording run writes one. The configurations now keep the level's name, and the record check holds the ECO's figures to the release's rows. That is also what an ECO should show: its figures within 2% of the release's.
+
+The top on the changed partition
+--------------------------------
+
+The stage merged the released top's layout again with the ECO's partition GDS, and wrote the top's configuration with the partition's ``[[macro]]`` on the ECO's views, GDS and the report of the run above, and with the patched partition RTL in the top's design. A first whole run of it stopped its frozen check at once, because the frozen start was the final DEF's own file (``frozen.start is the final layout itself``). The start is now a copy of the released top DEF, and the run was started again.
+
+Flat timing across the hierarchy, on the top's netlist and extraction of that run and the partition's of the run above, met setup and hold in both modes at both corners, with the release's figures to 0.1 ps (top_23_flat: +38.9 ps and +11.5 ps):
+
+::
+
+   [INFO FLW-0940] flat: func slow setup WNS 39.0 ps TNS 0.0 ps, hold WNS 34.6 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: shift slow setup WNS 360.1 ps TNS 0.0 ps, hold WNS 34.6 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: func fast setup WNS 293.2 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: shift fast setup WNS 716.7 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
+
+The level check alone (``--only levels``) passed on the partition run's report, so the top takes the changed partition as signed off on the same GDS and RTL. The top's whole run did not end within the session that started it, since its DRC runs the kit's deck on 755 windows at about one a minute with four at a time on a loaded machine (run record ECO head_marker). It has to be repeated with more cores before the trial's verdict at the top stands.
+
