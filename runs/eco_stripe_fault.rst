@@ -88,6 +88,11 @@ Setup and hold are the release's figures (run 30) to the last digit. The worst s
 
 A first run of the same configuration under the name ``alf_stripe-stripe_fault`` passed every check but one and failed ``record``, since ``runs/signoff.csv`` has no row of that name, and only a recording run writes one. The configurations now keep the level's name, and the record check holds the ECO's figures to the release's rows. That is also what an ECO should show: its figures within 2% of the release's.
 
+After the trial
+---------------
+
+The netlist reader read the bus ports of both netlists as one name each, so the patterns of bus inputs were 0 in both and no bus output was known as an output. Nothing of this trial rested on them, since its logic ends at registers, and both proofs passed. The reader now takes every bit, and output port nets are no longer taken as released signals, because rerouting one moves its wire at the port. With the corrected scripts the same change takes the same 16 spares and cuts at ``net254`` in place of the port net ``out_luma_pic[1]``. That layout routed without violation, kept the slack of the table above to 0.1 ps and was proved equal to the patched RTL. The mapping of the top trial head_marker did not change.
+
 The top on the changed partition
 --------------------------------
 

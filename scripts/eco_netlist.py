@@ -126,6 +126,7 @@ class Netlist:
         return token
 
     def bits(self, declaration, names):
+        declaration = declaration.strip()
         match = re.match(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*(.*)", declaration, re.S)
         if match:
             high, low, rest = int(match.group(1)), int(match.group(2)), match.group(3)
@@ -415,10 +416,14 @@ def cones(args):
     port_nets = set(layout.netlist.inputs) | set(layout.netlist.outputs)
 
     # released nets by their patterns, from the nets that the layout's own
-    # cells drive; spares, their ties and held nets are left out
+    # cells drive; spares, their ties and held nets are left out, and so are
+    # output port nets, whose wires the router could not reach the pins with
+    # again at the top's crowded port regions
     by_pattern = collections.defaultdict(list)
     for net, driver in layout.driver.items():
         if driver[0] != "assign" and driver[0].name.startswith("spare_"):
+            continue
+        if net in layout.netlist.outputs:
             continue
         value = layout.value(net)
         if entropy(value) >= LEAST_ENTROPY:
