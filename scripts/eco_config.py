@@ -81,19 +81,25 @@ def config(level, name, design_path, synth, layout_def, gds, start, body, extra)
         f'def = "{layout_def}"',
         f'gds = "{gds}"',
         "",
-        "[frozen]",
-        f'start = "{start}"',
-        'keep = ["base_layers", "pins", "outline"]',
-        f'reason = "{FROZEN_REASON}"',
-        "",
-        body.rstrip(),
-        "",
     ]
+    if start:
+        lines += [
+            "[frozen]",
+            f'start = "{start}"',
+            'keep = ["base_layers", "pins", "outline"]',
+            f'reason = "{FROZEN_REASON}"',
+            "",
+        ]
+    else:
+        lines += ["# the top's own layout is the released DEF itself, which sign-off refuses as a",
+                  "# frozen start; only its merged GDS takes the changed partition", ""]
+    lines += [body.rstrip(), ""]
     if extra:
         lines += [extra.rstrip(), ""]
-    lines.append("# the ECO's own targets: no cell added, removed, moved or resized")
-    for figure in GOALS:
-        lines += ["[[goal]]", f'figure = "{figure}"', "max = 0", ""]
+    if start:
+        lines.append("# the ECO's own targets: no cell added, removed, moved or resized")
+        for figure in GOALS:
+            lines += ["[[goal]]", f'figure = "{figure}"', "max = 0", ""]
     return "\n".join(lines)
 
 
@@ -148,16 +154,13 @@ def top_config(args, build):
     top = os.path.join(build, "top")
     top_results = os.path.join(top, "orfs", "results", "asap7", "alf_top", "base")
     shutil.copy(args.top_synth, os.path.join(top, "synth.v"))
-    # sign-off refuses a start that is the final layout's own file
-    start = os.path.join(top, "released.def")
-    shutil.copy(os.path.join(args.top_released, "6_final.def"), start)
     top_design = design("alf_top", args.source, args.out)
     views = os.path.join(build, "views")
     report = os.path.join(build, "signoff", "alf_stripe", "report.json")
     top_body = replace_macro(settings("alf_top"), "alf_stripe", stripe_macro(views, report))
     text = config("alf_top", args.name, top_design, os.path.join(top, "synth.v"),
                   os.path.join(top_results, "6_final.def"), os.path.join(top_results, "6_final.gds"),
-                  start, top_body, "")
+                  None, top_body, "")
     with open(os.path.join(args.out, "alf_top.toml"), "w") as handle:
         handle.write(text)
     print(f"eco config: alf_top.toml in {args.out}")
