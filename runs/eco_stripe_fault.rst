@@ -14,7 +14,7 @@ The change (``eco/stripe_fault``) reads a stripe number of 6 or 7 as a fault of 
 Mapping
 -------
 
-The resynthesized partition has 41,446 cells against the release's 41,728. eqcheck found four points that differ and proved every other point equal with those cut off. The logic in front of them was cut at 13 signals: the outputs of ``luma_valid_pipe[5]``, ``stripe_q[1]`` and ``stripe_q[2]``, the enable of ``u_gate_luma``, the new register's own output, and eight released nets whose function matched, one of them the output port net ``out_luma_pic[1]``. That left five gates of the new netlist, which mapped onto 15 gates of the spare masters near the points:
+The resynthesized partition has 41,446 cells against the release's 41,728. eqcheck found four points that differ and proved every other point equal with those cut off. The logic in front of them was cut at 13 signals: the outputs of ``luma_valid_pipe[5]``, ``stripe_q[1]`` and ``stripe_q[2]``, the enable of ``u_gate_luma``, the new register's own output, and eight released nets whose function matched. That left five gates of the new netlist, which mapped onto 15 gates of the spare masters near the points:
 
 ::
 
@@ -58,7 +58,7 @@ The changed netlist and DEF hold no SLVT cell, and the scan shift passed through
 Sign-off
 --------
 
-The whole sign-off run of the ECO's configuration (``build/eco/stripe_fault/config/alf_stripe.toml``) gave ``SIGNOFF PASS`` with 29 checks passed in 76 minutes on 4 threads, beside other runs on the machine:
+The whole sign-off run of the ECO's configuration (``build/eco/stripe_fault/config/alf_stripe.toml``) on the trial's first layout (section After the trial) gave ``SIGNOFF PASS`` with 29 checks passed in 76 minutes on 4 threads, beside other runs on the machine:
 
 ::
 
@@ -91,7 +91,9 @@ A first run of the same configuration under the name ``alf_stripe-stripe_fault``
 After the trial
 ---------------
 
-The netlist reader read the bus ports of both netlists as one name each, so the patterns of bus inputs were 0 in both and no bus output was known as an output. Nothing of this trial rested on them, since its logic ends at registers, and both proofs passed. The reader now takes every bit, and output port nets are no longer taken as released signals, because rerouting one moves its wire at the port. With the corrected scripts the same change takes the same 16 spares and cuts at ``net254`` in place of the port net ``out_luma_pic[1]``. That layout routed without violation, kept the slack of the table above to 0.1 ps and was proved equal to the patched RTL. The mapping of the top trial head_marker did not change.
+The netlist reader read the bus ports of both netlists as one name each, so the patterns of bus inputs were 0 in both and no bus output was known as an output. Nothing of this trial rested on them, since its logic ends at registers, and both proofs passed. The reader now takes every bit, and output port nets are no longer taken as released signals, because rerouting one moves its wire at the port. The first layout, which the sign-off run above judged, cut at the output port net ``out_luma_pic[1]``. With the corrected scripts the same change takes the same 16 spares and cuts at ``net254``, the net in front of that port's buffer. The mapping of the top trial head_marker did not change.
+
+make rebuilt the trial with the corrected scripts, since the mapping depends on them, so ``build/eco/stripe_fault`` now holds the second layout. It routed without violation, kept every slack of the table above to 0.1 ps (the farthest pin is 37.3 um from its spare, mean 26.3 um), held no SLVT cell, passed the scan shift and was proved equal to the patched RTL in both steps. A second whole sign-off run of the partition on it was started at 00:31 (``build/eco/stripe_fault/signoff/alf_stripe``), and the first run's folder is kept as ``alf_stripe_trial``.
 
 The top on the changed partition
 --------------------------------
