@@ -100,7 +100,7 @@ The top on the changed partition
 
 The stage merged the released top's layout again with the ECO's partition GDS, and wrote the top's configuration with the partition's ``[[macro]]`` on the ECO's views, GDS and the report of the run above, and with the patched partition RTL in the top's design. A first whole run of it stopped its frozen check at once, because the frozen start was the final DEF's own file (``frozen.start is the final layout itself``). The start is now a copy of the released top DEF, and the run was started again.
 
-Flat timing across the hierarchy, on the top's netlist and extraction of that run and the partition's of the run above, met setup and hold in both modes at both corners, with the release's figures to 0.1 ps (top_23_flat: +38.9 ps and +11.5 ps):
+Flat timing across the hierarchy, on the top's netlist and extraction of that run and the partition's of the first layout's run, met setup and hold in both modes at both corners, with the release's figures to 0.1 ps (top_23_flat: +38.9 ps and +11.5 ps):
 
 ::
 
@@ -109,5 +109,5 @@ Flat timing across the hierarchy, on the top's netlist and extraction of that ru
    [INFO FLW-0940] flat: func fast setup WNS 293.2 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
    [INFO FLW-0940] flat: shift fast setup WNS 716.7 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
 
-The level check alone (``--only levels``) passed on the partition run's report, so the top takes the changed partition as signed off on the same GDS and RTL. The top's whole run did not end within the session that started it, since its DRC runs the kit's deck on 755 windows at about one a minute with four at a time on a loaded machine (run record ECO head_marker). It has to be repeated with more cores before the trial's verdict at the top stands.
+The level check alone (``--only levels``) passed on the first layout's report, so the top took the changed partition as signed off on the same GDS and RTL. The top's whole run did not end within the session that started it, since its DRC runs the kit's deck on 755 windows at about one a minute with four at a time on a loaded machine (run record ECO head_marker). It has to be repeated with more cores before the trial's verdict at the top stands.
 
