@@ -333,7 +333,7 @@ A spare is within reach of a gate when its centre lies in the box of the release
 
 The replaced logic is cut off at the changed registers' data pins and left in place with its outputs open. The taken spares are connected, every net whose pins changed loses its wires, and the router routes them again on the released routed database. Where the router leaves a violation, the signal nets on the cells around it are routed again, up to three times. No antenna diode may be added, so antennas are only counted. The final stage of the flow then writes the database, netlist, extraction and the GDS merged with the cells' layouts.
 
-The ECO's sign-off configurations include the level's locked limits and repeat its own settings, with the patched copy as the design, the resynthesized netlist as ``files.synth`` and a ``[frozen]`` table against the released DEF that keeps the base layers, pins and outline. Their own goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. For a partition change the stage also writes the top's configuration, with the released top merged with the changed partition's GDS and the partition's ``[[macro]]`` on its new views and sign-off report, so that the top's level check, the merged DRC and LVS and the flat timing run again.
+The ECO's sign-off configurations include the level's locked limits and repeat its own settings, with the patched copy as the design, the resynthesized netlist as ``files.synth`` and a ``[frozen]`` table against the released DEF that keeps the base layers, pins and outline. They keep the level's name, so that sign-off's record check holds the ECO's figures within 2% of the release's rows in ``runs/signoff.csv``. Their own goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. For a partition change the stage also writes the top's configuration, with the released top merged with the changed partition's GDS and the partition's ``[[macro]]`` on its new views and sign-off report, so that the top's level check, the merged DRC and LVS and the flat timing run again. That configuration has no frozen table, since the top's own layout is the released DEF itself.
 
 Trials
 ~~~~~~
@@ -353,13 +353,13 @@ farthest pin from its spare      37.8 um                                     37.
 worst setup at SS, before/after  +30.5 / +30.6 ps                            +77.4 / +70.9 ps
 worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
 stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
-partition sign-off               ``SIGNOFF PASS``, 29 checks, 76 min                                     
-top sign-off                     level check passed; whole run unfinished    25 checks passed;
-                                                                             DRC unfinished
+partition sign-off               ``SIGNOFF PASS``, 29 checks, 65 min                                     
+top sign-off                     levels, lvs, slack and 10 more passed in    25 checks passed;
+                                 partial runs; whole run unfinished          DRC unfinished
 flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
-The slack is the stage's own timing on each database's extraction. The whole sign-off runs of the top did not end within the session that started them: the kit's DRC deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+The slack is the stage's own timing on each database's extraction. The whole sign-off runs of the top did not end within the session that started them: the kit's DRC deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine. A partition change leaves the top's own layout as released, so the top's configuration then has no frozen table, since sign-off refuses a start that is the final layout. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
 
 Departures from the requirements
 --------------------------------
