@@ -114,7 +114,7 @@ bench, gatesim                  PASS, 9 and 10 items
 macros, routing                 PASS
 sdc, constrained, clocks,       PASS
 exceptions
-power, ir                       POWER_IR
+power, ir                       PASS, 579.5 mW (top_23: 579.5 mW) and 1.05% drop
 =============================== ===================================================================
 
 An earlier run of the first layout's top had also passed size, structure, design, crossings, equiv, rtl, placement, grid and coverage before it was ended. DRC, mutants, coverage, equiv and rtl of the top were not run on the final layout.
