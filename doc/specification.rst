@@ -369,46 +369,50 @@ In the partition 61 chains reach their pins through logic and the rest directly.
 Hard places as built
 --------------------
 
-The requirements name three places that would be hard to close at 900 MHz without SLVT: the luma filter's products, clipping and adder tree, the read from a line-buffer memory to the window registers, and the top's links between the partitions. The tables give the worst setup path of each place in ``func`` mode at SS, with 5% OCV, the memories' 10% derate and 35 ps of setup uncertainty against the period of 1,111 ps. They come from the release 1.0 run, run 24 (partition) and top_17 (top), and were not made again for release 1.1. The partition is timed on its sign-off run's netlist and extraction with its own constraints. The top's links are timed flat with the top's constraints, on both levels' sign-off netlists, with the partition's extraction read once for each of the six instances. ``make report-hard-places`` writes the tables, the full paths and the cross-section to ``build/hard_places``.
+The requirements name three places that would be hard to close at 900 MHz without SLVT: the luma filter's products, clipping and adder tree, the read from a line-buffer memory to the window registers, and the top's links between the partitions. The tables give the worst setup path of each place in ``func`` mode at SS, with 5% OCV, the memories' 10% derate and 35 ps of setup uncertainty against the period of 1,111 ps. They come from run 30 (partition) and top_23 (top), the release 1.2 runs. The partition is timed on its sign-off run's netlist and extraction with its own constraints. The top's links are timed flat with the top's constraints, on both levels' sign-off netlists, with the partition's extraction read once for each of the six instances. ``make report-hard-places`` writes the tables, the full paths and the cross-section to ``build/hard_places``.
 
 A stage is a cell on the data path between the launching and the capturing register. LVT and hold count the LVT cells and the hold repair's buffers among the stages. Launch is the clock-to-output of the launching register or memory, or a port's input delay with its driving cell. Skew is the capture clock's arrival, with the common path's pessimism given back, less the launch clock's arrival. The slack is the period less the uncertainty, the launch, logic, wire and setup delays, plus the skew. All delays are in ps.
 
 Luma filter
 ~~~~~~~~~~~
 
-Paths into the registers of ``u_window.g_lane[0].u_luma_filter``, by pipeline stage, and out of its last one:
+No path in the partition's two tables has a hold buffer. Paths into the registers of ``u_window.g_lane[0].u_luma_filter``, by pipeline stage, and out of its last one:
 
 =================== =================================== ====== === ===== ====== ===== ==== ===== =====
 stage               path                                stages LVT slack launch logic wire setup skew
 =================== =================================== ====== === ===== ====== ===== ==== ===== =====
-sample select       ``luma_phase`` to ``second_stage``  11     1   203.7 161.6  639.6 13.5 22.8  -34.9
-clip and pair sum   ``first_stage`` to ``pair_q``       27     22  45.8  108.2  870.1 2.7  33.0  -16.2
-products            ``luma_bank_pipe`` to ``product_q`` 24     19  61.3  81.3   878.9 8.0  20.4  -26.1
-adder tree          ``product_q`` to ``partial_q``      26     22  63.8  103.0  861.4 2.1  39.8  -5.8
-total and shift     ``partial_q`` to ``shifted_q``      21     13  75.4  126.7  835.3 4.3  21.9  -12.6
-centre add and clip ``shifted_q`` to ``out_luma_data``  15     13  284.5 104.6  626.9 1.7  21.6  -36.7
+sample select       ``luma_phase`` to ``first_stage``   12     0   141.0 84.6   749.6 20.6 36.2  -44.0
+clip and pair sum   ``centre_stage`` to ``pair_q``      29     29  64.0  66.8   894.3 6.3  29.6  -15.1
+products            ``luma_bank_pipe`` to ``product_q`` 24     24  63.2  77.7   865.3 9.8  18.4  -41.7
+adder tree          ``product_q`` to ``partial_q``      26     25  90.1  102.5  827.6 2.3  38.3  -15.1
+total and shift     ``partial_q`` to ``shifted_q``      23     23  90.8  126.5  821.0 4.3  19.3  -14.0
+centre add and clip ``shifted_q`` to ``out_luma_data``  15     0   125.1 113.1  779.9 1.9  22.1  -33.9
 =================== =================================== ====== === ===== ====== ===== ==== ===== =====
 
-The worst path that ends on a register of the filter is also the worst one that starts on one, and the partition's worst setup path: the clip and pair sum of tap 10 (``first_stage[0][100]`` to ``pair_q[10][10]``), with 45.8 ps. Its 870 ps of logic is a ripple of full adders through the difference to the centre sample, the comparison with the clipping limit and the sum of the pair. 22 of its 27 cells are LVT and its wires add 2.7 ps, so the logic depth of the stage sets it, not placement. The products and the adder tree keep 61 to 64 ps, and the sample select before them and the centre add after them over 200 ps.
+The worst path that ends on a register of the filter is a product, from the coefficient bank select (``luma_bank_pipe[2]``) to ``product_q[5][19]``, with 63.2 ps. In release 1.0 the filter's worst path, the clip and pair sum, had 45.8 ps. Two repeaters carry the bank select to the coefficient selects, and the path goes on through four AND-OR gates and an XOR2, a NAND2, five full adders and a carry chain of nine gates, four of them majority gates. All 24 cells are LVT and the wires add 9.8 ps, so the logic depth of the stage sets it, not placement.
+
+The worst path that starts on a register of the filter is the clip and pair sum of tap 10, with 64.0 ps and the filter's longest logic of 894.3 ps. It now starts at the centre sample (``centre_stage[0][0]`` to ``pair_q[10][10]``), which two repeaters carry to the differences of all twelve taps. A NAND2 and a ripple of eight full adders form the difference, six gates the comparison with the clipping limit and nine more, three of them full adders, the sum of the pair. All 29 cells are LVT. The adder tree and the total and shift keep about 90 ps (63.8 and 75.4 ps in release 1.0). The centre add and clip, now built of RVT cells only, keeps 125.1 ps against 284.5 ps, and the sample select before the filter 141.0 ps against 203.7 ps.
 
 Line-buffer read
 ~~~~~~~~~~~~~~~~
 
-======================= ====================== =============================== ====== === ===== ====== ===== ===== ===== =====
-read of                 start                  end                             stages LVT slack launch logic wire  setup skew
-======================= ====================== =============================== ====== === ===== ====== ===== ===== ===== =====
-CTU luma buffer         ``u_ctu_luma_0``       ``luma_fill``                   4      0   480.4 239.8  342.4 11.0  20.6  18.2
-CTU chroma              ``u_ctu_chroma_2``     ``chroma_fill``                 5      0   378.1 239.8  425.3 32.8  20.7  20.7
-luma line buffer        ``u_line_luma_0``      ``luma_fill``                   5      0   381.9 239.8  346.8 111.2 20.4  24.1
-chroma line             ``u_line_chroma_1``    ``chroma_fill``                 4      0   481.6 239.8  307.1 15.8  32.9  1.2
-left columns            ``u_left_columns``     ``luma_fill``                   4      0   383.0 239.8  286.6 130.5 19.7  -16.4
-halo                    ``u_halo``             ``chroma_fill``                 2      0   472.4 239.8  155.1 165.4 20.2  -23.0
-filter sets             ``u_set_0``            ``u_window.u_fetch.luma_coeff`` 4      0   457.4 239.8  320.0 21.2  32.9  -4.7
-column stream to window ``u_window.band_h_q``  ``u_window.luma_body``          19     14  100.4 91.6   800.5 23.2  30.4  -29.8
-window to filters       ``u_window.luma_head`` ``u_window.u_classifier.acc``   24     23  57.9  123.2  834.7 2.9   18.7  -38.5
-======================= ====================== =============================== ====== === ===== ====== ===== ===== ===== =====
+======================= ====================== ================================ ====== === ===== ====== ===== ===== ===== =====
+read of                 start                  end                              stages LVT slack launch logic wire  setup skew
+======================= ====================== ================================ ====== === ===== ====== ===== ===== ===== =====
+CTU luma buffer         ``u_ctu_luma_5``       ``luma_fill``                    4      0   458.6 239.8  331.5 16.0  31.6  1.4
+CTU chroma              ``u_ctu_chroma_1``     ``chroma_fill``                  5      0   340.5 239.8  431.5 43.4  20.1  -0.6
+luma line buffer        ``u_line_luma_1``      ``luma_fill``                    5      0   382.6 239.8  388.2 18.9  19.6  -26.8
+chroma line             ``u_line_chroma_1``    ``chroma_fill``                  4      0   522.6 239.8  325.7 24.4  31.2  67.7
+left columns            ``u_left_columns``     ``luma_fill``                    4      0   429.1 239.8  322.0 106.6 20.5  42.0
+halo                    ``u_halo``             ``chroma_fill``                  2      0   578.2 239.8  151.2 132.0 37.3  62.4
+filter sets             ``u_set_1``            ``u_window.u_fetch.luma_coeff``  4      0   509.9 239.8  320.2 23.9  31.8  49.7
+column stream to window ``u_window.band_s_q``  ``u_window.luma_body``           12     0   140.6 107.5  721.9 19.3  44.1  -42.7
+window to filters       ``u_window.luma_head`` ``u_window.u_classifier.edge_v`` 20     20  47.0  106.6  863.2 4.6   19.5  -35.2
+======================= ====================== ================================ ====== === ===== ====== ===== ===== ===== =====
 
-As built, a memory's read data does not reach the window registers in the cycle of the read. The line buffer's memories are read into the 660 registers of ``u_line_buffer.u_fetch.luma_fill`` and ``chroma_fill``, and the filter-set memories into registers of ``u_window.u_fetch``. The padding of the band's rows and columns lies on the way into the window's column registers (``luma_head``, ``luma_body`` and their chroma twins), and the sample select, which also limits the taps at virtual boundaries, on the way out of them. The read keeps at least 378.1 ps, set by the memory's clock-to-output of 239.8 ps (its typical view with the 10% derate) and a select of two to five RVT gates, while the halo and left-column memories above the east end of the band lose 165 and 131 ps in wire.
+As built, a memory's read data does not reach the window registers in the cycle of the read. The line buffer's memories are read into the 660 registers of ``u_line_buffer.u_fetch.luma_fill`` and ``chroma_fill``, and the filter-set memories into registers of ``u_window.u_fetch``. The padding of the band's rows and columns lies on the way into the window's column registers (``luma_head``, ``luma_body`` and their chroma twins), and the sample select, which also limits the taps at virtual boundaries, on the way out of them. The read keeps at least 340.5 ps (378.1 ps in release 1.0), set by the memory's clock-to-output of 239.8 ps (its typical view with the 10% derate) and two to five RVT cells. The least is a CTU chroma read from ``u_ctu_chroma_1``, whose five AND-OR gates take 431.5 ps. The halo and left-column reads lose 132.0 and 106.6 ps in wire (165.4 and 130.5 ps in release 1.0), most of it between the memory's output pin and the first gate, and keep 578.2 and 429.1 ps.
+
+The tightest path of the partition's tables lies behind the window's column registers. From ``luma_head[1][31]`` to the classifier's ``edge_v[3]`` it keeps 47.0 ps, against 57.9 ps to ``acc`` in release 1.0. Its 20 stages are LVT full adders, majority and AND-OR gates, with 4.6 ps of wire. The column stream into the window keeps 140.6 ps with RVT cells only, against 100.4 ps.
 
 Top crossings
 ~~~~~~~~~~~~~
@@ -416,35 +420,40 @@ Top crossings
 =============================== ============================ ============================ ====== === ==== ===== ====== ===== ==== ===== ======
 link                            start                        end                          stages LVT hold slack launch logic wire setup skew
 =============================== ============================ ============================ ====== === ==== ===== ====== ===== ==== ===== ======
-``sao`` port to port slice      ``sao0_valid``               ``g_spine[0].u_sao_port``    15     11  10   102.8 456.4  402.9 5.5  16.3  -92.1
-``sao`` link in the spine       ``g_spine[3].u_sao_port``    ``g_spine[3].u_sao_link``    8      0   0    274.8 100.9  634.7 24.8 20.5  -20.3
-``pix_``, ``cfg_``              ``g_spine[3].u_rx``          ``u_stripe_3/u_pix_skid``    19     12  6    124.3 98.1   661.4 65.6 18.6  -108.0
-``pix_ready``, ``cfg_ready``    ``u_stripe_4/u_cfg_skid``    ``g_spine[4].u_rx``          12     4   0    213.7 102.1  643.5 68.4 21.5  -26.9
-halo into the neighbour         ``g_spine[3].u_rx``          ``u_stripe_2/u_halo_e_skid`` 25     12  9    98.1  84.5   728.9 54.6 17.3  -92.7
-halo ready                      ``u_stripe_2/u_halo_e_skid`` ``g_spine[3].u_rx``          13     11  0    179.1 104.7  597.0 75.4 21.0  -98.8
-``out_`` to the merge           ``u_stripe_2/u_window``      ``u_merge``                  11     7   0    156.4 92.7   626.7 99.1 23.0  -78.1
-``out_`` link in the spine      ``g_spine[0].u_out_link``    ``u_merge``                  15     5   6    125.0 108.2  721.6 38.7 19.9  -62.6
-``out_hold`` into the partition ``u_merge``                  ``u_stripe_2/hold_q``        7      0   4    483.7 119.8  318.5 20.8 30.9  -102.3
+``sao`` port to port slice      ``sao5_data``                ``g_spine[5].u_sao_port``    11     2   9    100.4 456.2  394.6 3.0  15.7  -106.1
+``sao`` link in the spine       ``g_spine[4].u_sao_port``    ``g_spine[4].u_sao_link``    8      0   0    250.9 78.3   651.3 25.3 21.0  -49.3
+``pix_``, ``cfg_``              ``g_spine[2].u_rx``          ``u_stripe_2/u_pix_skid``    15     9   2    201.2 77.8   635.4 62.5 29.3  -69.9
+``pix_ready``, ``cfg_ready``    ``u_stripe_0/u_cfg_skid``    ``g_spine[0].u_rx``          13     0   5    183.2 92.4   682.8 22.2 29.8  -65.6
+halo into the neighbour         ``g_spine[2].u_rx``          ``u_stripe_3/u_halo_w_skid`` 12     3   0    199.0 77.8   632.8 71.2 31.8  -63.4
+halo ready                      ``u_stripe_4/u_halo_w_skid`` ``g_spine[3].u_rx``          11     9   0    176.5 116.2  600.4 99.2 18.1  -65.6
+``out_`` to the merge           ``u_stripe_2/u_window``      ``u_merge``                  13     0   0    171.1 91.3   675.4 70.7 33.3  -34.2
+``out_`` link in the spine      ``g_spine[1].u_out_link``    ``scan_out``                 5      5   0    123.7 86.7   221.8 54.9 500.0 -88.8
+``out_hold`` link in the spine  ``g_reset[1].u_reset_spine`` ``g_spine[1].u_hold_link``   5      0   0    523.8 100.8  318.4 49.7 35.2  -48.0
+``out_hold`` into the partition ``u_merge``                  ``u_stripe_2/hold_q``        3      0   0    579.7 133.0  199.0 34.4 44.6  -85.3
 =============================== ============================ ============================ ====== === ==== ===== ====== ===== ==== ===== ======
 
-Every link keeps at least 98 ps. The worst is the halo link from stripe 3's decoder across the spine to the ``halo_e_`` skid buffer of stripe 2, through the decoder's select (90 ps) and seven repeaters (194 ps) in the spine, then nine hold buffers of the partition's own repair (270 ps) and four gates (137 ps). On this link and on ``pix_`` the partition's register has its clock 40 and 56 ps before the spine's register without derate, and the 5% derate on the clock paths that the two do not share takes another 53 ps.
+Every link keeps at least 100.4 ps, against 98.1 ps in release 1.0. The worst is now a ``sao`` input, from ``sao5_data[23]`` to the port slice of spine 5 (``g_spine[5].u_sao_port.entry[71]``). After the 445 ps input delay and 11.2 ps of the driving cell it passes five hold buffers, the input buffer, an AND-OR gate and four more hold buffers, so the top's hold repair takes 339 ps of its 394.6 ps of logic. The input delay counts from a reference register whose clock the late derate puts at 812.5 ps, while the port slice's clock is taken early at 706.4 ps and no common path is given back, which costs 106.1 ps of skew.
+
+The halo link into the neighbour, the worst link of release 1.0, keeps 199.0 ps. It runs from the decoder of spine 2 through four cells of its output logic and six repeaters in the spine (425 ps), then through stripe 3's input buffer and one AND-OR gate to the ``halo_w_`` skid buffer. It has no hold buffer, where release 1.0's path had nine. The decoder's links into the partitions (``pix_``, ``cfg_``) gained 77 ps with two hold buffers in place of six, and every link into or out of a partition keeps 171.1 to 201.2 ps.
+
+The worst path out of the ``out_`` links no longer ends at the merge. It runs from ``g_spine[1].u_out_link.g_stage[0].u_pipe.out_data[19]`` through five LVT buffers to the scan output ``scan_out[7]``, against the port's 500 ps output delay, and keeps 123.7 ps (125.0 ps into the merge in release 1.0). The worst path into the ``out_hold`` links is their synchronous reset, from the last stage of the spine's reset pipeline (``g_reset[1].u_reset_spine.chain[3]``) through three buffers, an inverter and a NAND2, with 523.8 ps. Release 1.0's table had no row for these links.
 
 Spine cross-section
 ~~~~~~~~~~~~~~~~~~~
 
-The routed top of top_17 was cut across the spine (y = 221.4 to 261.4 um) at the lower row's partition edges and middles, and at every micrometre from x = 0.5 um to find the busiest cut, which lies at the east edge of the west port region. Each cell gives the signal nets, clocks included, whose wires cross the cut, and the tracks of the layer across the spine's height less those that the supply rails and straps take. M3, M5 and M7 run along the cut and offer no track across it.
+The routed top of top_23 was cut across the spine (y = 221.4 to 261.4 um) at the lower row's partition edges and middles, and at every micrometre from x = 0.5 um to find the busiest cut, which lies at the east edge of the west port region as in top_17. Each cell gives the signal nets, clocks included, whose wires cross the cut, and the tracks of the layer across the spine's height less those that the supply rails and straps take. The last column counts each net once, whatever its layers. M3, M5 and M7 run along the cut and offer no track across it, although up to eight nets cross some cuts on M3 and M5.
 
 ====== =========================== ========= ========= ========= ============= ==========
 x (um) place                       M2        M4        M6        M4 and M6     all layers
 ====== =========================== ========= ========= ========= ============= ==========
-24.5   west port region, east edge 500 / 904 621 / 833 414 / 529 1,035 / 1,362 1,524
-124.0  ``u_stripe_0`` middle       120 / 904 188 / 833 111 / 529 299 / 1,362   419
-248.0  ``u_stripe_0`` east edge    129 / 904 219 / 833 141 / 529 360 / 1,362   489
-258.0  ``u_stripe_1`` west edge    134 / 904 215 / 833 143 / 529 358 / 1,362   492
-382.0  ``u_stripe_1`` middle       225 / 904 452 / 833 262 / 529 714 / 1,362   931
-506.0  ``u_stripe_1`` east edge    237 / 904 507 / 833 280 / 529 787 / 1,362   1,007
-516.0  ``u_stripe_2`` west edge    183 / 904 412 / 833 274 / 529 686 / 1,362   858
-640.0  ``u_stripe_2`` middle       129 / 904 161 / 833 123 / 529 284 / 1,362   413
+24.5   west port region, east edge 494 / 904 636 / 833 407 / 529 1,043 / 1,362 1,524
+124.0  ``u_stripe_0`` middle       110 / 904 216 / 833 122 / 529 338 / 1,362   446
+248.0  ``u_stripe_0`` east edge    157 / 904 202 / 833 139 / 529 341 / 1,362   498
+258.0  ``u_stripe_1`` west edge    156 / 904 211 / 833 128 / 529 339 / 1,362   495
+382.0  ``u_stripe_1`` middle       231 / 904 454 / 833 247 / 529 701 / 1,362   922
+506.0  ``u_stripe_1`` east edge    244 / 904 442 / 833 262 / 529 704 / 1,362   942
+516.0  ``u_stripe_2`` west edge    253 / 904 443 / 833 263 / 529 706 / 1,362   950
+640.0  ``u_stripe_2`` middle       132 / 904 199 / 833 134 / 529 333 / 1,362   465
 ====== =========================== ========= ========= ========= ============= ==========
 
-No signal net of the top crosses any of the four 10 um channels between the partitions, which offer 277 or 278 tracks of M3, 207 or 208 of M5 and 104 or 105 of M7 with the reserved tracks left out. Across the spine M4 and M6 offer 1,362 free tracks of 1,458, close to the 1,450 of the plan (design review, R17). They carry up to 1,035 nets at the busiest cut and up to 787 at a partition edge, against the plan's figure of about 510 nets. Global routing of top_17 ended with no overflow and detailed routing with no violation at this load.
+No signal net of the top crosses any of the four 10 um channels between the partitions, which offer 277 or 278 tracks of M3, 207 or 208 of M5 and 104 or 105 of M7 with the reserved tracks left out. Across the spine M4 and M6 offer 1,362 free tracks. They carry 1,043 nets at the busiest cut and up to 706 at a partition edge (1,035 and 787 in top_17), against the plan's figure of about 510 nets (design review, R17).
