@@ -123,7 +123,9 @@ Scan
 
 After the floorplan every DFFHQN flop is replaced by the SDFH of the same drive and threshold voltage. SDFH stores the complement of D as DFFHQN does, so D and QN keep their nets, and the scan path inverts from one flop to the next. Synthesis is barred from DFFHQx4 and the low-edge flops, which have no scan twin. The partition is full scan, and a flop without a scan twin stops the flow.
 
-After global placement the flops are sorted by x into four strips of equal count, one chain each. A chain runs from ``scan_in[c]`` down the west half of its strip and back up the east half, in bands of 8.64 um, and ends in a buffer that drives ``scan_out[c]``. ``scan_en`` reaches the SE pins through a tree of buffers with at most 24 loads each, every buffer placed at the centre of its loads (512, 32 and 2 buffers at f5120be).
+After global placement, and before the stitch, the spare cells are inserted and fixed (``flow/spare_cells.tcl``, specification, section Spare cells). The 24 spare flops are scan flops like the rest and join the chains, which grow by 6 flops each to 2,050 and 2,051. The flops are then sorted by x into four strips of equal count, one chain each. A chain runs from ``scan_in[c]`` down the west half of its strip and back up the east half, in bands of 8.64 um, and ends in a buffer that drives ``scan_out[c]``. ``scan_en`` reaches the SE pins through a tree of buffers with at most 24 loads each, every buffer placed at the centre of its loads (512, 32 and 2 buffers at f5120be).
+
+The spare flops' clock pins are taken off ``core_clk`` before the tree is built and hung on the nearest ungated leaf after it, before the memories' branches and the re-stitch (``flow/spare_clocks.tcl``), so that the tree is built for the design's own registers. In run 30 they stand at most 21.5 um from their leaf's buffer.
 
 Once the clock tree is built, and before its repairs, every chain is stitched again on the tree's leaves (``flow/scan_restitch.tcl``). A leaf is the net at a flop's CLK pin, so the output of a clock gate is a leaf too. A chain keeps its flops and its ends, with ``scan_in[c]`` on the first SI and the last QN on the buffer to ``scan_out[c]``, so the chain lengths do not change. Each leaf stands at the centroid of the chain's flops on it. The leaves are split into two halves of equal flops, and the chain runs out through the half nearer ``scan_in[c]`` and back through the other, in serpentine bands one leaf pitch high. Within a leaf the chain enters at the flop nearest the one before and leaves at the flop nearest the next leaf, on a short path found by nearest neighbour and 2-opt. Buffers and inverters that fed only the old scan inputs are removed. The stage stops if a flop has an open SI or feeds two SI pins, or if a chain as wired differs from its new order. In run 25, 7,810 of the 8,174 neighbour pairs share a leaf (3,975 before), and the repairs put 160 hold buffers on scan inputs (1,423 in run 24).
 

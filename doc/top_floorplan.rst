@@ -161,7 +161,7 @@ The top's own flops are swapped for the kit's scan flop after the floorplan, eac
 
 The timer drops every exception that names a replaced instance, which removed the FIFO's crossing bounds in the first trial (a false -612 ps at the ``fs_`` registers). The flow therefore reads the constraints again right after the swap.
 
-After global placement the scan flops are split by the clock port behind their clock pin and stitched by location. The 206 ``fab_clk`` flops form chain 25 alone, since the two clocks may come from two tester sources. The ``core_clk`` flops are shared among the 25 ``core_clk`` chains, so that the load is as short as the chains allow. Each of chains 0 to 23 already holds a partition chain of n flops and the two port registers, n + 2 stages between the top's ports, where chain j of a partition with N scan flops holds N (j + 1) / 4 - N j / 4 of them in integer division. N is counted in the partition's netlist (``TOP_STRIPE_NETLIST``, the hand-off's by default). Each of these chains takes a segment of the top's flops that brings it to the mean length over the 25 chains, rounded up, and chain 24 takes the rest.
+After global placement the spare cells are inserted and fixed ahead of the stitch (``flow/spare_cells.tcl``, specification, section Spare cells): 48 ``core_clk`` spare flops in the clusters along the spine that lie within 10 um of the top's own flops, and 8 ``fab_clk`` spare flops in a cluster at the middle of the ``fab_clk`` flops. Their clock pins leave the clock nets while the trees are built and go onto the nearest ungated leaf of their clock after them (``flow/spare_clocks.tcl``), at most 57.0 um from the leaf's buffer in top_23. The scan flops are then split by the clock port behind their clock pin and stitched by location. The 214 ``fab_clk`` flops, 8 of them spares, form chain 25 alone, since the two clocks may come from two tester sources. The ``core_clk`` flops are shared among the 25 ``core_clk`` chains, so that the load is as short as the chains allow. Each of chains 0 to 23 already holds a partition chain of n flops and the two port registers, n + 2 stages between the top's ports, where chain j of a partition with N scan flops holds N (j + 1) / 4 - N j / 4 of them in integer division. N is counted in the partition's netlist (``TOP_STRIPE_NETLIST``, the hand-off's by default). Each of these chains takes a segment of the top's flops that brings it to the mean length over the 25 chains, rounded up, and chain 24 takes the rest.
 
 A segment is spliced in between ``scan_out_q[k]`` and its port. The first flop's SI takes the net that fed the port buffer (``scan_out_q[k]`` through its inverter) and the last flop's QN drives the port buffer. No flop can go in front of a partition's chain, because the RTL joins ``scan_in_q[k]`` straight to the partition and equivalence would then fail. The port registers and the ``scan_out`` pins lie at the east end, so the segments take the flops nearest that end. The twelve chains whose port registers lie lower take the south half of those flops and the others the north half, and each half is cut into slices from east to west in chain order. A segment runs west through the north half of its slice in columns of 6 um and comes back east through the south half. Chains 24 and 25 run from ``scan_in[k]`` at the west end to a new buffer at ``scan_out[k]``, through columns of 6 um from west to east, upwards in one column and downwards in the next. Chain 24 ends on the eight flops nearest the east end, so that its path into the ``scan_out`` pin, which has only the port's budget, stays short, and the way east from its flops at the west end is a path between two flops. In a trial of top_18_scan_balance without them, its last flop stood 470 um from the pin and flat timing met that path by 0.0 ps at SS. A chain never ends on a synchronizer's first stage. The stitch logs every chain as a ``FLW-0902`` line, which the scan benches read.
 
@@ -175,7 +175,7 @@ chain      clock      top's flops  x (um)         stages     contents
 25         fab_clk    206          346 to 573     206        the FIFO's read half and ``fs_`` port registers
 ========== ========== ============ ============== ========== ===========================================
 
-The figures are those of top_18_scan_balance, with partitions of 8,178 scan flops: 59,736 ``core_clk`` stages, 2,389.4 a chain. The segments lie where the output merge puts most of the top's flops, about 75 to 470 um west of the port registers, so each adds two long nets to its chain. The last of them runs into the ``scan_out`` pin against the port's budget, and flat timing at SS met it by 3.2 ps at ``scan_out[11]``, whose slice is the farthest west (top_18_scan_balance).
+The figures are those of top_18_scan_balance, with partitions of 8,178 scan flops: 59,736 ``core_clk`` stages, 2,389.4 a chain. In top_23, the release 1.2 top, the partitions hold 8,202 scan flops and the top 48 ``core_clk`` and 8 ``fab_clk`` spare flops more, so the ``core_clk`` chains hold 59,928 stages: 2,398 in each of chains 0 to 23 and 2,376 in chain 24, with 214 in chain 25. The segments lie where the output merge puts most of the top's flops, about 75 to 470 um west of the port registers, so each adds two long nets to its chain. The last of them runs into the ``scan_out`` pin against the port's budget, and flat timing at SS met it by 3.2 ps at ``scan_out[11]``, whose slice is the farthest west (top_18_scan_balance).
 
 After the clock tree each chain keeps its flops and is stitched again, so that neighbours share a leaf of the tree, which is the net at their clock pins, clock gate outputs included (``flow/alf_top/scan_restitch.tcl``, before the tree's hook reads the constraints again). A shift path between two leaves carries their skew, which the hold repair then pays for in buffers. The re-stitch walks each chain back from its ``scan_out`` pin through buffers, groups its flops by leaf, and orders the leaves' centres as the placement's stitch ordered the flops, out and back for a segment and in columns of 12 um for chains 24 and 25. Inside a leaf the flops run along the line from the leaf before to the leaf after. The new last flop drives the port buffer itself, because a buffer behind it can also drive the old last flop's functional loads. Buffers that carried only the old order are removed. The script stops if a chain does not start at its ``scan_in`` pin or ``scan_out_q`` register, or if the chains do not hold every scan flop. Each chain reaches the most neighbours on one leaf that its leaves allow: in top_18_scan_balance 9,704 of the 10,800 pairs on 1,122 leaves, against 4,470 in the order of the placement. The fault run of ``top-check-selftest`` ties one SI of chain 24 to ``scan_en`` in the tree stage's database, and the re-stitch must stop on it.
 
