@@ -383,6 +383,20 @@ check-reset-x-final: $(STAMPS)/final.done $(TOP_STAMPS)/final.done
 	scripts/reset_x_check.sh --out $(RESET_X_FINAL) \
 		--netlist "$(TOP_FINAL).v $(TOP_BUILD)/stripe/alf_stripe.v $(RESET_X_FINAL)/cells.v $(SCAN_MODELS)" alf_top
 
+# the check fails on the routed partition with its pix_ready port buffer left
+# without a driver
+check-reset-x-final-selftest: $(STAMPS)/final.done
+	rm -rf $(RESET_X_FINAL)_selftest && mkdir -p $(RESET_X_FINAL)_selftest
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(RESET_X_FINAL)_selftest/cells.v
+	python3 -c "import re, sys; text, count = re.subn(r'(\(\.A\()[^)]*(\),\s*\.Y\(pix_ready\)\))', r'\1pix_ready_open\2', open(sys.argv[1]).read()); \
+		sys.exit('no pix_ready port buffer') if count != 1 else open(sys.argv[2], 'w').write(text)" \
+		$(RESULTS)/6_final.v $(RESET_X_FINAL)_selftest/open_ready.v
+	! scripts/reset_x_check.sh --out $(RESET_X_FINAL)_selftest \
+		--netlist "$(RESET_X_FINAL)_selftest/open_ready.v $(RESET_X_FINAL)_selftest/cells.v $(SCAN_MODELS)" alf_stripe \
+		> $(RESET_X_FINAL)_selftest/check.log
+	grep -q 'unknown ready in reset: pix x' $(RESET_X_FINAL)_selftest/alf_stripe/run.log
+	@echo "check-reset-x-final-selftest: the check fails on a routed netlist with an undriven ready"
+
 
 # the hand-off views of both levels
 include flow/handoff.mk

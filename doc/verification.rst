@@ -266,7 +266,9 @@ bench                     no unknown value on                                   
 
 A run also fails when no sample or beat came out, since the check then saw no pipeline busy. Unlike the sign-off benches, the top's reset bench reaches into the design for the partitions' ports.
 
-The script takes its file list from the level's design description, with ``tb/alf_reset_x_tb.sv`` in place of the sign-off bench, and runs it through the make function ``simulate`` of ``tools/tools.mk`` on three threads, with the bench's plusargs after the files. A level passes when the simulator exits with 0 and the bench's last verdict is ``BENCH PASS``. Without that function the script fails at once. ``TOOLS_MK`` names another make include to take it from, ``--rtl DIR`` takes every file of ``DIR`` in place of the RTL file of the same name, ``--out`` gives the work folder (``build/reset_x`` by default) and ``--case`` the case.
+The script takes its file list from the level's design description, with ``tb/alf_reset_x_tb.sv`` in place of the sign-off bench, and runs it through the make function ``simulate`` of ``tools/tools.mk`` on three threads, with the bench's plusargs after the files. A level passes when the simulator exits with 0 and the bench's last verdict is ``BENCH PASS``. Without that function the script fails at once. ``TOOLS_MK`` names another make include to take it from, ``--rtl DIR`` takes every file of ``DIR`` in place of the RTL file of the same name, ``--out`` gives the work folder (``build/reset_x`` by default) and ``--case`` the case. ``--netlist "FILES"`` keeps only the level's packages and takes the given netlists and models in place of its RTL.
+
+``make check-reset-x-final`` runs the same bench on the routed netlists of both levels (the top with the partition's netlist in each of its six places), with the kit's cell models from ``scripts/cell_models.py`` and the memories' models, as ``make signoff`` does after the top's sign-off. On the release 1.2 netlists both levels pass with the counts of the RTL runs. ``make check-reset-x-final-selftest`` leaves the partition's ``pix_ready`` port buffer without a driver, and the check must fail on the unknown ready.
 
 On the RTL of commit ccc52a5 both levels pass. The partition bench saw 4,096 luma and 2,048 chroma samples, the whole of ``flat``, and the top bench 2,216 of its 2,304 beats. The check was seen to fail on two damaged copies under ``build/``. A window without the reset of ``out_chroma_valid`` failed the partition with 16 errors (the valid unknown at every edge of the reset after the first), and the top with 36,055, since every partition's unknown valid also spreads into the merge. A FIFO without the reset of its read valid failed the top with 22 errors (``fs_valid`` unknown in the fabric reset). With a make include that lacks ``simulate`` the script fails and says so.
 
