@@ -3,7 +3,7 @@ Handbell-ALF integration
 
 ``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
 
-The figures come from the release 1.1 run unless a table names another: ``make release`` from a clean clone of b3a3d92, which built and signed off the partition as run 29 (RTL of f8eee8f) and the top as top_22 (RTL of 4f935d0), both with ``SIGNOFF PASS`` under sign-off's release bars. The top's floorplan, pins and grid are those of top_15, and figures of release 1.0's runs (24, top_17) or earlier ones that release 1.1 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on release 1.0's top.
+The figures come from the release 1.2 runs unless a table names another. These are run 30 (partition, RTL of f8eee8f) and top_23 (top, RTL of 4f935d0), built at c1c96fa with the spare cells of both levels, and the release run, ``make release`` from a clean clone of RELEASE_COMMIT, which builds both levels again as run 30 and top_23 and signs them off under sign-off's release bars. Run 30 passed the whole sign-off (``SIGNOFF PASS``), and top_23 passed sign-off's figure checks (bench, size, placement, routing, timing and power) and every check of the project's own. The top's floorplan, pins and grid are those of top_15, and figures of earlier runs that release 1.2 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on release 1.0's top and not made again since.
 
 Outline and partitions
 ----------------------
@@ -85,12 +85,12 @@ Reserved M7 tracks
 
 M7 is vertical with a pitch of 0.064 um, and its tracks start at x = 0.016 um. Every third track, counted from the die's west edge, is reserved for the chip's motion-compensation reference bus. These are the tracks at x = 0.144 + 0.192 k um, 3,979 of them, each over the whole die height, over the partitions and the spine alike. No shape of ``alf_top`` lies on a reserved track or closer to one than the M7 spacing of 0.032 um, so the chip can route a minimum-width M7 wire (0.032 um) on every one of them. The partitions have no shape on M7. The top's M7 power straps lie on kept tracks, 0.064 um from the nearest reserved track, and the router's M7 grid holds the kept tracks alone.
 
-``make -f flow/alf_top/top.mk top-check-routed`` counts every M7 shape of the routed top (supply wires and their vias, pins and signal wires) on or beside a reserved track, and every signal shape above M7. On top_15 it gave:
+``make -f flow/alf_top/top.mk top-check-routed`` counts every M7 shape of the routed top (supply wires and their vias, pins and signal wires) on or beside a reserved track, and every signal shape above M7. On top_23 it gave:
 
 ::
 
-   [INFO FLW-0921] reserved M7 tracks: 117369 shapes of the top checked, 0 on or beside a reserved track
-   [INFO FLW-0951] signal layers: 45260 routed signal nets checked, 0 shapes above M7
+   [INFO FLW-0921] reserved M7 tracks: 116466 shapes of the top checked, 0 on or beside a reserved track
+   [INFO FLW-0951] signal layers: 41437 routed signal nets checked, 0 shapes above M7
    [INFO FLW-0952] routed check: clean
 
 Its fault run (``top-check-selftest``) puts a signal wire on a reserved track and one on M8, and sees the check fail on both.
@@ -110,18 +110,20 @@ clock        period   pin                 tree                                  
 
 The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge, and the top's tree balances the partitions' registers, behind the insertion delay of their timing views, against its own.
 
-Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_22, the release 1.1 top, in func mode, and the shift and scan_change modes give the same.
+Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_23, the release 1.2 top, in func mode, and the shift and scan_change modes give the same.
 
 ======================================================== ========== ========== ==========
-figure (top_22, sign-off)                                SS         TT         FF
+figure (top_23, sign-off)                                SS         TT         FF
 ======================================================== ========== ========== ==========
-``core_clk`` pin to the mean register arrival            707.1 ps   511.5 ps   398.7 ps
-``fab_clk`` pin to the mean register arrival             298.0 ps   223.0 ps   179.2 ps
+``core_clk`` pin to the mean register arrival            773.2 ps   571.6 ps   452.4 ps
+``fab_clk`` pin to the mean register arrival             404.7 ps   298.7 ps   236.4 ps
 ======================================================== ========== ========== ==========
 
-These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. The port registers lie at most 39.3 ps from their clock's mean (``port_skew_ns``), against sign-off's bar of 5% of the period (55.5 ps for ``core_clk``, 62.5 ps for ``fab_clk``). Its tree skew figure (``clock_skew_ns``) is 63.6 ps and the worst clock pin slew 33.6 ps at TT, against 60 ps. Inside a partition the register insertion delay is 291.1 ps at SS and 161.3 ps at FF from the partition's own clock pin (run 29, sign-off). Release 1.0 (top_17) had 765.9 ps and 439.6 ps on ``core_clk``, 337.8 ps and 212.9 ps on ``fab_clk``, and 17.4 ps of port skew.
+These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. In func mode the port registers lie at most 21.0 ps (``core_clk``) and 7.3 ps (``fab_clk``) from their clock's mean, against sign-off's bar of 5% of the period (55.5 ps and 62.5 ps). Sign-off's ``port_skew_ns`` of 41.1 ps is that of the scan_change mode, in which every register behind ``scan_en`` counts as a port register against a bar of 0.5 ns. Its tree skew figure (``clock_skew_ns``) is 68.1 ps and the worst clock pin slew 37.3 ps at TT, against 60 ps. Inside a partition the register insertion delay is 346.6 ps at SS and 183.5 ps at FF from the partition's own clock pin (run 30, sign-off).
 
-The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 707.1 ps at SS and 398.7 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 298.0 ps at SS and 179.2 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
+Release 1.1 (top_22) had 707.1 ps and 398.7 ps on ``core_clk`` and 298.0 ps and 179.2 ps on ``fab_clk``. The ``core_clk`` arrivals rose with the partition's insertion delay (291.1 ps at SS in run 29), since the top's tree balances its own registers against the partitions' (run record Spare cells). Chip clock branches balanced to release 1.1 must be moved by the difference at both corners.
+
+The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 773.2 ps at SS and 452.4 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 404.7 ps at SS and 236.4 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
 
