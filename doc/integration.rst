@@ -153,30 +153,30 @@ In test mode the synchronizers are bypassed, so both reset inputs reach the logi
 Scan
 ----
 
-The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 start with the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), each carried from its port through a register at the west end (``scan_in_q``) into the partition and out through one at the east end (``scan_out_q``). After ``scan_out_q`` each of them holds a segment of the top's own ``core_clk`` flops before its ``scan_out`` port, so that every ``core_clk`` chain is about as long as the mean. Chain 24 holds the rest of the top's ``core_clk`` flops, and chain 25 its ``fab_clk`` flops. The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 22 and top_18_scan_balance).
+The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 start with the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), each carried from its port through a register at the west end (``scan_in_q``) into the partition and out through one at the east end (``scan_out_q``). After ``scan_out_q`` each of them holds a segment of the top's own ``core_clk`` flops before its ``scan_out`` port, so that every ``core_clk`` chain is about as long as the mean. Chain 24 holds the rest of the top's ``core_clk`` flops, and chain 25 its ``fab_clk`` flops. The chains hold the spare flops too, 24 in each partition and 56 at the top (section ECOs). The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 30 and top_23).
 
 ================================== ======================================= ============ ================ =====================
 chains                             ports                                   clock        scan flops       stages between ports
 ================================== ======================================= ============ ================ =====================
-0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,044 + 344      2,390
-1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,045 + 343      2,390
+0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,050 + 346      2,398
+1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,051 + 345      2,398
 24                                 ``scan_in[24]``, ``scan_out[24]``       ``core_clk`` 2,376            2,376
-25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  206              206
+25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  214              214
 ================================== ======================================= ============ ================ =====================
 
-The scan flops of chains 0 to 23 are the partition's and the top's. Each of these chains is two stages longer than its flops, for ``scan_in_q`` and ``scan_out_q``. A load takes 2,390 shift cycles, or 23.9 us at 100 MHz. In top_18_scan_balance the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 208.8 ps at SS and hold by 9.6 ps at FF in top_18_scan_balance.
+The scan flops of chains 0 to 23 are the partition's and the top's. Each of these chains is two stages longer than its flops, for ``scan_in_q`` and ``scan_out_q``. A load takes 2,398 shift cycles, or 23.98 us at 100 MHz. In top_23 the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 364.9 ps at SS and hold by 11.9 ps at FF in top_23.
 
-``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
+``scan_en`` reaches the 10,882 scan flops and 506 clock gates of the top through a tree of 446 buffers with at most 46 loads a net (top_23), and in each partition the 8,202 scan flops and 8 clock gates through 379 buffers and one inverter pair with at most 44 loads a net (run 30). These are counts of the final netlists, in which timing repair has rebuilt the trees that the scan stitch builds. ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
 
 =============================================== ================ ================ ================ ================
-worst ``scan_en`` path (top_22, flat)           setup, SS        setup, FF        hold, SS         hold, FF
+worst ``scan_en`` path (top_23, flat)           setup, SS        setup, FF        hold, SS         hold, FF
 =============================================== ================ ================ ================ ================
-top's ``core_clk`` flops and gates              3,669.5 ps       4,254.4 ps       184.4 ps         321.4 ps
-top's ``fab_clk`` flops                         3,842.7 ps       4,302.8 ps       754.4 ps         643.9 ps
-partitions' flops                               3,669.5 ps       4,254.4 ps       758.4 ps         657.5 ps
+every ``core_clk`` flop and gate                3,562.7 ps       4,179.9 ps       278.1 ps         337.7 ps
+top's ``fab_clk`` flops                         3,837.4 ps       4,310.1 ps       830.6 ps         691.1 ps
+partitions' flops                               3,562.7 ps       4,179.9 ps       549.9 ps         517.3 ps
 =============================================== ================ ================ ================ ================
 
-The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 707.1 ps at SS and 398.7 ps at FF, and the ``fab_clk`` pin plus 298.0 ps and 179.2 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.21 ns to 5.18 ns after the shared edge at the pins meets both windows at SS and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
+The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 773.2 ps at SS and 452.4 ps at FF, and the ``fab_clk`` pin plus 404.7 ps and 236.4 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.28 ns to 5.23 ns after the shared edge at the pins meets both windows at SS and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
 
 Power
 -----
