@@ -198,19 +198,19 @@ The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the level
 ================================================ =========== ================== ================== =========
 drop (sign-off)                                  run         VDD                VSS                limit
 ================================================ =========== ================== ================== =========
-partition, from its M6 pins                      29          0.62% (4.31 mV)    0.58% (4.05 mV)    1.0%
+partition, from its M6 pins                      30          0.73% (5.10 mV)    0.65% (4.53 mV)    1.0%
 top, fed at every M9 pin                         top_22      1.04% (7.26 mV)    1.05% (7.36 mV)    2.0%
-sum of the two levels                            29, top_22  1.65%              1.63%              3%
+sum of the two levels                            30, top_22  1.77%              1.70%              3%
 ================================================ =========== ================== ================== =========
 
 ============================================ =========== =================================================
 power on the workload (sign-off, TT)         run         value
 ============================================ =========== =================================================
-``alf_top`` in all                           top_22      578.6 mW (``test=workload``, 46.8 us simulated)
-six partitions                               top_22      564.4 mW, each at its own run's 94.07 mW
-top's own cells                              top_22      14.2 mW (4.2 mW of it in the clock trees)
-one partition                                29          94.1 mW (``test=max_rate``, 44.0 us simulated)
-memories of one partition                    29          77.9 mW, from their Liberty and the specification's per-instance figures
+``alf_top`` in all                           top_23      579.5 mW (``test=workload``, 46.8 us simulated)
+six partitions                               top_23      564.7 mW, each at its own run's 94.12 mW
+top's own cells                              top_23      14.8 mW (4.5 mW of it in the clock trees)
+one partition                                30          94.1 mW (``test=max_rate``, 44.0 us simulated)
+memories of one partition                    30          77.9 mW, from their Liberty and the specification's per-instance figures
 ============================================ =========== =================================================
 
 The whole block draws about 830 mA on each rail at 0.7 V, 1.57 W/mm\ :sup:`2` over the die.
@@ -231,7 +231,7 @@ every M9 pin fed                  top_15                   1.04% (7.28 mV)  1.05
 100 um grid, centred on the die   top_15_bumps_100         5.97% (41.8 mV)  5.87% (41.1 mV)  17, 18
 ================================= ======================== ================ ================ =========
 
-These runs were made on top_15. The release's top (top_17) draws 581.0 mW against 580.9 mW and drops the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. The other two patterns were not run again. The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
+These runs were made on top_15, of release 1.0. That release's top (top_17) drew 581.0 mW against 580.9 mW and dropped the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. No pattern was run again for release 1.1 or 1.2, whose tops draw 578.6 mW (top_22) and 579.5 mW (top_23). The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.73% on VDD and 0.65% on VSS, run 30) the two levels then reach at most 2.67% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
 
 ``scripts/bump_sources.py`` writes a copy of the top's sign-off configuration with the pattern as its feed (``power.sources``), and ``make top-ir-bumps`` (``flow/alf_top/bumps.mk``) writes it and runs sign-off's drop check on the routed top into ``build/flow/alf_top/signoff_bumps``. ``TOP_BUMP_PITCH``, ``TOP_BUMP_PAD`` and ``TOP_BUMP_SHIFT`` give another grid, pad and alignment, with ``TOP_BUMPS_OUT`` as its own output folder, since a run empties its folder. The check needs what the whole run needs for power, that is the top's routed layout and synthesized netlist and the partition's views, GDS and sign-off report, and took about 18 minutes a pattern on 2 cores.
 
