@@ -271,14 +271,14 @@ Each partition holds 18 of the kit's memories: fifteen ``fakeram_256x128``, two 
 =================================================== ============== ===============================================================================
 figure                                              run            why it is an estimate
 =================================================== ============== ===============================================================================
-partition setup +30.7 ps at SS, hold +12.0 ps at FF 29             the memories' arcs are the typical view's with a 10% derate at both corners
-memory clock lead, -15.1 to 77.3 ps at SS           29             aimed at the typical view's 50 ps input hold
-flat timing of the top, +30.3 ps setup, +11.2 ps    top_22         the partitions' inner paths with the same derated memories
+partition setup +41.6 ps at SS, hold +11.4 ps at FF 30             the memories' arcs are the typical view's with a 10% derate at both corners
+memory clock lead, 13.0 to 112.5 ps at SS           30             aimed at the typical view's 50 ps input hold
+flat timing of the top, +38.9 ps setup, +11.5 ps    top_23         the partitions' inner paths with the same derated memories
 hold
-partition power 94.1 mW, top 578.6 mW               29, top_22     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
+partition power 94.1 mW, top 579.5 mW               30, top_23     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
 every drop figure in section Power                  all            the drop follows that power
 partition outline and die size                      20             the memories' sizes are the abstracts' (the requirements give them as estimates in area)
-partition and top DRC and LVS                       24, top_17     the memories are empty cells, and sign-off takes their pins from the LEF
+partition and top DRC and LVS                       30, top_17     the memories are empty cells, and sign-off takes their pins from the LEF
 =================================================== ============== ===============================================================================
 
 With the real memories the following must be checked again:
@@ -366,14 +366,14 @@ requirements                                       design                       
 ================================================== =========================================== ============================================================
 the upper row mirrored about the spine             turned by 180 degrees                       under mirroring four halo links would run 331 to 362 um,
                                                                                                over the 270 um slice spacing (design review, D5)
-a partition of about 28,000 cells                  41,710 synthesized, 47,477 routed (run 29)  the window and filters are larger than planned (design review,
+a partition of about 28,000 cells                  41,710 synthesized, 47,485 routed (run 30)  the window and filters are larger than planned (design review,
                                                                                                D8), so the outline grew at the RTL freeze to keep 54%
-the top of about 16,000 cells                      28,510 synthesized, 39,634 routed (top_22)  the merge's sample buffers (about 5,800 flops), the FIFO and
+the top of about 16,000 cells                      28,541 synthesized, 41,012 routed (top_23)  the merge's sample buffers (about 5,800 flops), the FIFO and
                                                                                                the two-entry slices, sized by the hold path (D8)
-about 184,000 cells as placed                      324,496 routed (6 x 47,477 + 39,634)        the two rows above
+about 184,000 cells as placed                      325,922 routed (6 x 47,485 + 41,012)        the two rows above
 ================================================== =========================================== ============================================================
 
-The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
+The routed counts include the spare cells (specification, section Spare cells). The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
 
 No item of ``signoff/pending`` is left. At top_15 it held one ``tool:`` row, for the top's design rule item ``alf_top:drc:rule/M4.S.2``. That run found 178 markers of M4.S.2, every one on the pins of the three west memories inside the partitions, where a grid via on a memory's supply pin came 37 nm from the wire that leaves a signal pin. The partition's grid now keeps those vias 48 nm from the memories' signal pins, the platform's deck found no M4.S.2 on the partition's west strip (run 23), and the release run's design rule check of the top passed (top_17), so the row was removed.
 
@@ -387,9 +387,10 @@ drop at the chip's bumps                         top_15,    known for the three 
                                                  top_17     top_15_bumps_50_shifted, top_15_bumps_100 and top_17_bumps_50); the
                                                             chip's bump plan decides whether the top's 2.0% share holds
 the real memories                                none       every figure in section Memories
-partition output budgets                         top_22     the top gives -18.7 ps at the data outputs and -13.5 ps at the
-                                                            ``ready`` outputs against a minimum output delay of 0; the top's
-                                                            own repair covers it (interface, section Partition port timing)
+partition output budgets                         top_23     the top gives -18.6 ps at the data outputs and -14.0 ps at the
+                                                            ``ready`` outputs at SS against a minimum output delay of 0, which
+                                                            the top's own repair covers (interface, section Partition port
+                                                            timing)
 ================================================ ========== =====================================================================
 
 Hand-off files
