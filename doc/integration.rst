@@ -3,7 +3,7 @@ Handbell-ALF integration
 
 ``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
 
-The figures come from the release 1.2 runs unless a table names another. These are run 30 (partition, RTL of f8eee8f) and top_23 (top, RTL of 4f935d0), built at c1c96fa with the spare cells of both levels, and the release run, ``make release`` from a clean clone of RELEASE_COMMIT, which builds both levels again as run 30 and top_23 and signs them off under sign-off's release bars. Run 30 passed the whole sign-off (``SIGNOFF PASS``), and top_23 passed sign-off's figure checks (bench, size, placement, routing, timing and power) and every check of the project's own. The top's floorplan, pins and grid are those of top_15, and figures of earlier runs that release 1.2 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on release 1.0's top and not made again since.
+The figures come from the release 1.2 runs unless a table names another. These are run 30 (partition, RTL of f8eee8f) and top_23 (top, RTL of 4f935d0), built at c1c96fa with the spare cells of both levels, and the release run, ``make release`` from a clean clone of RELEASE_COMMIT, which builds both levels again as run 30 and top_23 and signs them off under sign-off's release bars. Run 30 passed the whole sign-off (``SIGNOFF PASS``), and top_23 passed sign-off's figure checks (bench, size, placement, routing, timing and power) and every check of the project's own. The top's floorplan, pins and grid are those of top_15, and figures of earlier runs that release 1.2 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on the tops of release 1.0 and the layout before it (top_17 and top_15) and not made again since.
 
 Outline and partitions
 ----------------------
@@ -231,7 +231,7 @@ every M9 pin fed                  top_15                   1.04% (7.28 mV)  1.05
 100 um grid, centred on the die   top_15_bumps_100         5.97% (41.8 mV)  5.87% (41.1 mV)  17, 18
 ================================= ======================== ================ ================ =========
 
-These runs were made on top_15, of release 1.0. That release's top (top_17) drew 581.0 mW against 580.9 mW and dropped the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. No pattern was run again for release 1.1 or 1.2, whose tops draw 578.6 mW (top_22) and 579.5 mW (top_23). The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.73% on VDD and 0.65% on VSS, run 30) the two levels then reach at most 2.67% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
+These runs were made on top_15, ahead of release 1.0. Release 1.0's top (top_17) drew 581.0 mW against 580.9 mW and dropped the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. No pattern was run again for release 1.1 or 1.2, whose tops draw 578.6 mW (top_22) and 579.5 mW (top_23). The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.73% on VDD and 0.65% on VSS, run 30) the two levels then reach at most 2.67% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
 
 ``scripts/bump_sources.py`` writes a copy of the top's sign-off configuration with the pattern as its feed (``power.sources``), and ``make top-ir-bumps`` (``flow/alf_top/bumps.mk``) writes it and runs sign-off's drop check on the routed top into ``build/flow/alf_top/signoff_bumps``. ``TOP_BUMP_PITCH``, ``TOP_BUMP_PAD`` and ``TOP_BUMP_SHIFT`` give another grid, pad and alignment, with ``TOP_BUMPS_OUT`` as its own output folder, since a run empties its folder. The check needs what the whole run needs for power, that is the top's routed layout and synthesized netlist and the partition's views, GDS and sign-off report, and took about 18 minutes a pattern on 2 cores.
 
