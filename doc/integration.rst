@@ -3,7 +3,7 @@ Handbell-ALF integration
 
 ``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
 
-The figures come from the release 1.1 run unless a table names another: ``make release`` from a clean clone of b3a3d92, which built and signed off the partition as run 29 (RTL of f8eee8f) and the top as top_22 (RTL of 4f935d0), both with ``SIGNOFF PASS`` under sign-off's release bars. The top's floorplan, pins and grid are those of top_15, and figures of release 1.0's runs (24, top_17) or earlier ones that release 1.1 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on release 1.0's top.
+The figures come from the release 1.2 runs unless a table names another. These are run 30 (partition, RTL of f8eee8f) and top_23 (top, RTL of 4f935d0), built at c1c96fa with the spare cells of both levels, and the release run, ``make release`` from a clean clone of RELEASE_COMMIT, which builds both levels again as run 30 and top_23 and signs them off under sign-off's release bars. Run 30 passed the whole sign-off (``SIGNOFF PASS``), and top_23 passed sign-off's figure checks (bench, size, placement, routing, timing and power) and every check of the project's own. The top's floorplan, pins and grid are those of top_15, and figures of earlier runs that release 1.2 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on the tops of release 1.0 and the layout before it (top_17 and top_15) and not made again since.
 
 Outline and partitions
 ----------------------
@@ -85,12 +85,12 @@ Reserved M7 tracks
 
 M7 is vertical with a pitch of 0.064 um, and its tracks start at x = 0.016 um. Every third track, counted from the die's west edge, is reserved for the chip's motion-compensation reference bus. These are the tracks at x = 0.144 + 0.192 k um, 3,979 of them, each over the whole die height, over the partitions and the spine alike. No shape of ``alf_top`` lies on a reserved track or closer to one than the M7 spacing of 0.032 um, so the chip can route a minimum-width M7 wire (0.032 um) on every one of them. The partitions have no shape on M7. The top's M7 power straps lie on kept tracks, 0.064 um from the nearest reserved track, and the router's M7 grid holds the kept tracks alone.
 
-``make -f flow/alf_top/top.mk top-check-routed`` counts every M7 shape of the routed top (supply wires and their vias, pins and signal wires) on or beside a reserved track, and every signal shape above M7. On top_15 it gave:
+``make -f flow/alf_top/top.mk top-check-routed`` counts every M7 shape of the routed top (supply wires and their vias, pins and signal wires) on or beside a reserved track, and every signal shape above M7. On top_23 it gave:
 
 ::
 
-   [INFO FLW-0921] reserved M7 tracks: 117369 shapes of the top checked, 0 on or beside a reserved track
-   [INFO FLW-0951] signal layers: 45260 routed signal nets checked, 0 shapes above M7
+   [INFO FLW-0921] reserved M7 tracks: 116466 shapes of the top checked, 0 on or beside a reserved track
+   [INFO FLW-0951] signal layers: 41437 routed signal nets checked, 0 shapes above M7
    [INFO FLW-0952] routed check: clean
 
 Its fault run (``top-check-selftest``) puts a signal wire on a reserved track and one on M8, and sees the check fail on both.
@@ -110,18 +110,20 @@ clock        period   pin                 tree                                  
 
 The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge, and the top's tree balances the partitions' registers, behind the insertion delay of their timing views, against its own.
 
-Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_22, the release 1.1 top, in func mode, and the shift and scan_change modes give the same.
+Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_23, the release 1.2 top, in func mode, and the shift and scan_change modes give the same.
 
 ======================================================== ========== ========== ==========
-figure (top_22, sign-off)                                SS         TT         FF
+figure (top_23, sign-off)                                SS         TT         FF
 ======================================================== ========== ========== ==========
-``core_clk`` pin to the mean register arrival            707.1 ps   511.5 ps   398.7 ps
-``fab_clk`` pin to the mean register arrival             298.0 ps   223.0 ps   179.2 ps
+``core_clk`` pin to the mean register arrival            773.2 ps   571.6 ps   452.4 ps
+``fab_clk`` pin to the mean register arrival             404.7 ps   298.7 ps   236.4 ps
 ======================================================== ========== ========== ==========
 
-These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. The port registers lie at most 39.3 ps from their clock's mean (``port_skew_ns``), against sign-off's bar of 5% of the period (55.5 ps for ``core_clk``, 62.5 ps for ``fab_clk``). Its tree skew figure (``clock_skew_ns``) is 63.6 ps and the worst clock pin slew 33.6 ps at TT, against 60 ps. Inside a partition the register insertion delay is 291.1 ps at SS and 161.3 ps at FF from the partition's own clock pin (run 29, sign-off). Release 1.0 (top_17) had 765.9 ps and 439.6 ps on ``core_clk``, 337.8 ps and 212.9 ps on ``fab_clk``, and 17.4 ps of port skew.
+These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. In func mode the port registers lie at most 21.0 ps (``core_clk``) and 7.3 ps (``fab_clk``) from their clock's mean, against sign-off's bar of 5% of the period (55.5 ps and 62.5 ps). Sign-off's ``port_skew_ns`` of 41.1 ps is that of the scan_change mode, in which every register behind ``scan_en`` counts as a port register against a bar of 0.5 ns. Its tree skew figure (``clock_skew_ns``) is 68.1 ps and the worst clock pin slew 37.3 ps at TT, against 60 ps. Inside a partition the register insertion delay is 346.6 ps at SS and 183.5 ps at FF from the partition's own clock pin (run 30, sign-off).
 
-The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 707.1 ps at SS and 398.7 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 298.0 ps at SS and 179.2 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
+Release 1.1 (top_22) had 707.1 ps and 398.7 ps on ``core_clk`` and 298.0 ps and 179.2 ps on ``fab_clk``. The ``core_clk`` arrivals rose with the partition's insertion delay (291.1 ps at SS in run 29), since the top's tree balances its own registers against the partitions' (run record Spare cells). Chip clock branches balanced to release 1.1 must be moved by the difference at both corners.
+
+The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 773.2 ps at SS and 452.4 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 404.7 ps at SS and 236.4 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
 
@@ -151,30 +153,30 @@ In test mode the synchronizers are bypassed, so both reset inputs reach the logi
 Scan
 ----
 
-The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 start with the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), each carried from its port through a register at the west end (``scan_in_q``) into the partition and out through one at the east end (``scan_out_q``). After ``scan_out_q`` each of them holds a segment of the top's own ``core_clk`` flops before its ``scan_out`` port, so that every ``core_clk`` chain is about as long as the mean. Chain 24 holds the rest of the top's ``core_clk`` flops, and chain 25 its ``fab_clk`` flops. The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 22 and top_18_scan_balance).
+The design is full scan with the kit's scan flop. The only non-scan flops are the 12 flops of the top's reset synchronizers. Each chain has a single clock, so no lockup latch is needed. Chains 0 to 23 start with the partitions' own (stripe ``k`` chain ``j`` is ``4k + j``), each carried from its port through a register at the west end (``scan_in_q``) into the partition and out through one at the east end (``scan_out_q``). After ``scan_out_q`` each of them holds a segment of the top's own ``core_clk`` flops before its ``scan_out`` port, so that every ``core_clk`` chain is about as long as the mean. Chain 24 holds the rest of the top's ``core_clk`` flops, and chain 25 its ``fab_clk`` flops. The chains hold the spare flops too, 24 in each partition and 56 at the top (section ECOs). The lengths are those that the flow logged when it stitched the chains (``scan: chain`` in the global placement logs of run 30 and top_23).
 
 ================================== ======================================= ============ ================ =====================
 chains                             ports                                   clock        scan flops       stages between ports
 ================================== ======================================= ============ ================ =====================
-0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,044 + 344      2,390
-1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,045 + 343      2,390
+0, 2, 4, ..., 22 (``j`` = 0 or 2)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,050 + 346      2,398
+1, 3, 5, ..., 23 (``j`` = 1 or 3)  ``scan_in[4k+j]``, ``scan_out[4k+j]``   ``core_clk`` 2,051 + 345      2,398
 24                                 ``scan_in[24]``, ``scan_out[24]``       ``core_clk`` 2,376            2,376
-25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  206              206
+25                                 ``scan_in[25]``, ``scan_out[25]``       ``fab_clk``  214              214
 ================================== ======================================= ============ ================ =====================
 
-The scan flops of chains 0 to 23 are the partition's and the top's. Each of these chains is two stages longer than its flops, for ``scan_in_q`` and ``scan_out_q``. A load takes 2,390 shift cycles, or 23.9 us at 100 MHz. In top_18_scan_balance the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 208.8 ps at SS and hold by 9.6 ps at FF in top_18_scan_balance.
+The scan flops of chains 0 to 23 are the partition's and the top's. Each of these chains is two stages longer than its flops, for ``scan_in_q`` and ``scan_out_q``. A load takes 2,398 shift cycles, or 23.98 us at 100 MHz. In top_23 the top's scan bench shifted a pseudo-random stream through all 26 chains of the final netlists, with the partitions' routed netlists and the memories' models (``top-scan-partitions``), and every chain returned it after its length. That simulation has no cell delays. Shift timing is sign-off's shift mode, which met setup by 364.9 ps at SS and hold by 11.9 ps at FF in top_23.
 
-``scan_en`` reaches the 10,826 scan flops of the top through a tree of 448 buffers with at most 48 loads a net (top_15), and in each partition the 8,178 flops through 546 buffers with at most 24 loads each (run 22). ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
+``scan_en`` reaches the 10,882 scan flops and 506 clock gates of the top through a tree of 446 buffers with at most 46 loads a net (top_23), and in each partition the 8,202 scan flops and 8 clock gates through 379 buffers and one inverter pair with at most 44 loads a net (run 30). These are counts of the final netlists, in which timing repair has rebuilt the trees that the scan stitch builds. ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
 
 =============================================== ================ ================ ================ ================
-worst ``scan_en`` path (top_22, flat)           setup, SS        setup, FF        hold, SS         hold, FF
+worst ``scan_en`` path (top_23, flat)           setup, SS        setup, FF        hold, SS         hold, FF
 =============================================== ================ ================ ================ ================
-top's ``core_clk`` flops and gates              3,669.5 ps       4,254.4 ps       184.4 ps         321.4 ps
-top's ``fab_clk`` flops                         3,842.7 ps       4,302.8 ps       754.4 ps         643.9 ps
-partitions' flops                               3,669.5 ps       4,254.4 ps       758.4 ps         657.5 ps
+every ``core_clk`` flop and gate                3,562.7 ps       4,179.9 ps       278.1 ps         337.7 ps
+top's ``fab_clk`` flops                         3,837.4 ps       4,310.1 ps       830.6 ps         691.1 ps
+partitions' flops                               3,562.7 ps       4,179.9 ps       549.9 ps         517.3 ps
 =============================================== ================ ================ ================ ================
 
-The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 707.1 ps at SS and 398.7 ps at FF, and the ``fab_clk`` pin plus 298.0 ps and 179.2 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.21 ns to 5.18 ns after the shared edge at the pins meets both windows at SS and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
+The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 773.2 ps at SS and 452.4 ps at FF, and the ``fab_clk`` pin plus 404.7 ps and 236.4 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.28 ns to 5.23 ns after the shared edge at the pins meets both windows at SS and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
 
 Power
 -----
@@ -196,19 +198,19 @@ The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the level
 ================================================ =========== ================== ================== =========
 drop (sign-off)                                  run         VDD                VSS                limit
 ================================================ =========== ================== ================== =========
-partition, from its M6 pins                      29          0.62% (4.31 mV)    0.58% (4.05 mV)    1.0%
+partition, from its M6 pins                      30          0.73% (5.10 mV)    0.65% (4.53 mV)    1.0%
 top, fed at every M9 pin                         top_22      1.04% (7.26 mV)    1.05% (7.36 mV)    2.0%
-sum of the two levels                            29, top_22  1.65%              1.63%              3%
+sum of the two levels                            30, top_22  1.77%              1.70%              3%
 ================================================ =========== ================== ================== =========
 
 ============================================ =========== =================================================
 power on the workload (sign-off, TT)         run         value
 ============================================ =========== =================================================
-``alf_top`` in all                           top_22      578.6 mW (``test=workload``, 46.8 us simulated)
-six partitions                               top_22      564.4 mW, each at its own run's 94.07 mW
-top's own cells                              top_22      14.2 mW (4.2 mW of it in the clock trees)
-one partition                                29          94.1 mW (``test=max_rate``, 44.0 us simulated)
-memories of one partition                    29          77.9 mW, from their Liberty and the specification's per-instance figures
+``alf_top`` in all                           top_23      579.5 mW (``test=workload``, 46.8 us simulated)
+six partitions                               top_23      564.7 mW, each at its own run's 94.12 mW
+top's own cells                              top_23      14.8 mW (4.5 mW of it in the clock trees)
+one partition                                30          94.1 mW (``test=max_rate``, 44.0 us simulated)
+memories of one partition                    30          77.9 mW, from their Liberty and the specification's per-instance figures
 ============================================ =========== =================================================
 
 The whole block draws about 830 mA on each rail at 0.7 V, 1.57 W/mm\ :sup:`2` over the die.
@@ -229,7 +231,7 @@ every M9 pin fed                  top_15                   1.04% (7.28 mV)  1.05
 100 um grid, centred on the die   top_15_bumps_100         5.97% (41.8 mV)  5.87% (41.1 mV)  17, 18
 ================================= ======================== ================ ================ =========
 
-These runs were made on top_15. The release's top (top_17) draws 581.0 mW against 580.9 mW and drops the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. The other two patterns were not run again. The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.54% on VDD and 0.58% on VSS, run 22) the two levels then reach at most 2.48% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
+These runs were made on top_15, ahead of release 1.0. Release 1.0's top (top_17) drew 581.0 mW against 580.9 mW and dropped the same 1.04% and 1.05% when fed at every M9 pin, and the centred 50 um grid, run again on it (top_17_bumps_50), gave the same 1.87% and 1.81%. No pattern was run again for release 1.1 or 1.2, whose tops draw 578.6 mW (top_22) and 579.5 mW (top_23). The 50 um grid meets the top's share of 2.0% at both alignments, with 0.06 points left on VDD in the worse one. Together with the partition's own drop (0.73% on VDD and 0.65% on VSS, run 30) the two levels then reach at most 2.67% of the 3% per rail. The 100 um grid is three times over the share. The top therefore needs bumps of each rail on a grid of about 50 um or finer with pads of this size, or a feed that spreads more widely above M9 than the pads modelled here. In every run the worst point lies at a partition. The top's own cells, in the spine, see at most 7.4 mV on the 50 um grid (read from the check's voltage files). The pad layer, bump, package and board resistance are not included.
 
 ``scripts/bump_sources.py`` writes a copy of the top's sign-off configuration with the pattern as its feed (``power.sources``), and ``make top-ir-bumps`` (``flow/alf_top/bumps.mk``) writes it and runs sign-off's drop check on the routed top into ``build/flow/alf_top/signoff_bumps``. ``TOP_BUMP_PITCH``, ``TOP_BUMP_PAD`` and ``TOP_BUMP_SHIFT`` give another grid, pad and alignment, with ``TOP_BUMPS_OUT`` as its own output folder, since a run empties its folder. The check needs what the whole run needs for power, that is the top's routed layout and synthesized netlist and the partition's views, GDS and sign-off report, and took about 18 minutes a pattern on 2 cores.
 
@@ -269,14 +271,14 @@ Each partition holds 18 of the kit's memories: fifteen ``fakeram_256x128``, two 
 =================================================== ============== ===============================================================================
 figure                                              run            why it is an estimate
 =================================================== ============== ===============================================================================
-partition setup +30.7 ps at SS, hold +12.0 ps at FF 29             the memories' arcs are the typical view's with a 10% derate at both corners
-memory clock lead, -15.1 to 77.3 ps at SS           29             aimed at the typical view's 50 ps input hold
-flat timing of the top, +30.3 ps setup, +11.2 ps    top_22         the partitions' inner paths with the same derated memories
+partition setup +41.6 ps at SS, hold +11.4 ps at FF 30             the memories' arcs are the typical view's with a 10% derate at both corners
+memory clock lead, 13.0 to 112.5 ps at SS           30             aimed at the typical view's 50 ps input hold
+flat timing of the top, +38.9 ps setup, +11.5 ps    top_23         the partitions' inner paths with the same derated memories
 hold
-partition power 94.1 mW, top 578.6 mW               29, top_22     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
+partition power 94.1 mW, top 579.5 mW               30, top_23     77.9 mW of each partition is the memories', from their Liberty and the specification's figures
 every drop figure in section Power                  all            the drop follows that power
 partition outline and die size                      20             the memories' sizes are the abstracts' (the requirements give them as estimates in area)
-partition and top DRC and LVS                       24, top_17     the memories are empty cells, and sign-off takes their pins from the LEF
+partition and top DRC and LVS                       30, top_17     the memories are empty cells, and sign-off takes their pins from the LEF
 =================================================== ============== ===============================================================================
 
 With the real memories the following must be checked again:
@@ -364,14 +366,14 @@ requirements                                       design                       
 ================================================== =========================================== ============================================================
 the upper row mirrored about the spine             turned by 180 degrees                       under mirroring four halo links would run 331 to 362 um,
                                                                                                over the 270 um slice spacing (design review, D5)
-a partition of about 28,000 cells                  41,710 synthesized, 47,477 routed (run 29)  the window and filters are larger than planned (design review,
+a partition of about 28,000 cells                  41,710 synthesized, 47,485 routed (run 30)  the window and filters are larger than planned (design review,
                                                                                                D8), so the outline grew at the RTL freeze to keep 54%
-the top of about 16,000 cells                      28,510 synthesized, 39,634 routed (top_22)  the merge's sample buffers (about 5,800 flops), the FIFO and
+the top of about 16,000 cells                      28,541 synthesized, 41,012 routed (top_23)  the merge's sample buffers (about 5,800 flops), the FIFO and
                                                                                                the two-entry slices, sized by the hold path (D8)
-about 184,000 cells as placed                      324,496 routed (6 x 47,477 + 39,634)        the two rows above
+about 184,000 cells as placed                      325,922 routed (6 x 47,485 + 41,012)        the two rows above
 ================================================== =========================================== ============================================================
 
-The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
+The routed counts include the spare cells (specification, section Spare cells). The sign-off limits hold 56,000 cells for the partition and 32,000 for the top, a ceiling for the size check at twice the first estimate, not a planned size (specification, section Budgets).
 
 No item of ``signoff/pending`` is left. At top_15 it held one ``tool:`` row, for the top's design rule item ``alf_top:drc:rule/M4.S.2``. That run found 178 markers of M4.S.2, every one on the pins of the three west memories inside the partitions, where a grid via on a memory's supply pin came 37 nm from the wire that leaves a signal pin. The partition's grid now keeps those vias 48 nm from the memories' signal pins, the platform's deck found no M4.S.2 on the partition's west strip (run 23), and the release run's design rule check of the top passed (top_17), so the row was removed.
 
@@ -385,9 +387,10 @@ drop at the chip's bumps                         top_15,    known for the three 
                                                  top_17     top_15_bumps_50_shifted, top_15_bumps_100 and top_17_bumps_50); the
                                                             chip's bump plan decides whether the top's 2.0% share holds
 the real memories                                none       every figure in section Memories
-partition output budgets                         top_22     the top gives -18.7 ps at the data outputs and -13.5 ps at the
-                                                            ``ready`` outputs against a minimum output delay of 0; the top's
-                                                            own repair covers it (interface, section Partition port timing)
+partition output budgets                         top_23     the top gives -18.6 ps at the data outputs and -14.0 ps at the
+                                                            ``ready`` outputs at SS against a minimum output delay of 0, which
+                                                            the top's own repair covers (interface, section Partition port
+                                                            timing)
 ================================================ ========== =====================================================================
 
 Hand-off files
