@@ -309,7 +309,7 @@ The mix follows each level's synthesized netlist, so a change made of the functi
 A change changes routing and via layers only: M2 to M6 and V1 to V5 in the partition, M2 to M7 and V1 to V6 at the top. Every cell, filler, tap and tie cell stays where the released layout has it, and no M1 shape changes. A taken spare keeps its name. The top's reserved M7 tracks stay free, since the router keeps the released blockages on them.
 
 Running a change
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 A change is a folder ``eco/NAME`` with three files: ``change.patch``, a unified patch of ``rtl/`` and, where the change needs it, ``tb/``, whose leading lines describe the change, ``settings.mk``, which names the level (``ECO_LEVEL``), and optionally ``signoff.toml``, settings that the change adds to the level's own, such as a coverage exclusion. The repository's RTL and testbench are never edited. The released databases must be built first.
 
@@ -337,7 +337,7 @@ The replaced logic is cut off at the changed registers' data pins and left in pl
 The ECO's sign-off configurations include the level's locked limits and repeat its own settings, with the patched copy as the design, the resynthesized netlist as ``files.synth`` and a ``[frozen]`` table against the released DEF that keeps the base layers, pins and outline. Their own goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. For a partition change the stage also writes the top's configuration, with the released top merged with the changed partition's GDS and the partition's ``[[macro]]`` on its new views and sign-off report, so that the top's level check, the merged DRC and LVS and the flat timing run again.
 
 Trials
-^^^^^^
+~~~~~~
 
 Three changes test the stage. None is part of the released design.
 
