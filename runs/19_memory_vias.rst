@@ -52,7 +52,7 @@ flat figure (ps)               top_15       top_16
 ============================== ============ ============
 extraction                     flow         sign-off
 setup, func SS                 34.7         45.8
-hold, func SS                              1.1
+hold, func SS                               1.1
 hold, func FF                  -4.6         9.3
 setup, shift SS                             319.2
 hold, shift FF                 -4.6         9.3

@@ -62,7 +62,7 @@ trial                                       cells   hold    on SI  setup, hold  
 =========================================== ======= ======= ====== ============ ==========================
 2: no tail                                  40,063  5,183   1,121  40.8, 16.7   flat 0.0 ps at scan_out[24]
 3: wiring kept where neighbours stay        40,529  5,372   1,165  32.2, 15.8
-4: tails of 4, leaves in the stitch order  43,396  7,921   1,521  56.5, 6.4
+4: tails of 4, leaves in the stitch order   43,396  7,921   1,521  56.5, 6.4
 5: tails of 8 on all 25 chains              40,431  5,157   1,288  35.7, -2.8   one hold miss in the flow
 6: tail of 8 on chain 24 (this run)         40,828  5,918   963    84.8, 11.1
 =========================================== ======= ======= ====== ============ ==========================
