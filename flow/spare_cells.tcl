@@ -173,9 +173,8 @@ proc spare_nearest_enable {x y} {
   return $best
 }
 
-# the core_clk spare flops go only to clusters among the level's own flops,
-# one after another, since a spare flop beyond them would lengthen every path
-# of the clock tree
+# the core_clk spare flops go in turn to the clusters among the level's own
+# flops, so that each has a leaf of the clock tree nearby
 set clusters {}
 set eligible {}
 foreach cluster $::spare_clusters {
