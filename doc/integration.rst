@@ -3,7 +3,7 @@ Handbell-ALF integration
 
 ``alf_top`` is a hard macro of 764 x 482.8 um on ASAP7 (RVT and LVT cells only) that filters the ALF and CC-ALF stage of the decoder's VVC Main 10 path. It holds six copies of the partition ``alf_stripe`` in two rows of three and the top's own logic in a spine between the rows. It takes six 48-bit sample streams from the SAO stripes on ``core_clk`` (900 MHz) at its west edge and gives one 160-bit stream to the frame-store writer on ``fab_clk`` (800 MHz) at its east edge. Every signal pin lies on one of these two edges, and every supply pin is an M9 strap. The ports and beats are those of the Handbell-ALF interface document.
 
-The figures come from the release 1.2 runs unless a table names another. These are run 30 (partition, RTL of f8eee8f) and top_23 (top, RTL of 4f935d0), built at c1c96fa with the spare cells of both levels, and the release run, ``make release`` from a clean clone of RELEASE_COMMIT, which builds both levels again as run 30 and top_23 and signs them off under sign-off's release bars. Run 30 passed the whole sign-off (``SIGNOFF PASS``), and top_23 passed sign-off's figure checks (bench, size, placement, routing, timing and power) and every check of the project's own. The top's floorplan, pins and grid are those of top_15, and figures of earlier runs that release 1.2 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on the tops of release 1.0 and the layout before it (top_17 and top_15) and not made again since.
+The figures come from the release 1.2 runs unless a table names another. These are run 30 (partition, RTL of f8eee8f) and top_23 (top, RTL of 4f935d0), built at c1c96fa with the spare cells of both levels, and the release run, ``make release`` from a clean clone of f65fe00, which builds both levels again as run 30 and top_23 and signs them off under sign-off's release bars. Run 30 passed the whole sign-off (``SIGNOFF PASS``), and top_23 passed sign-off's figure checks (bench, size, placement, routing, timing and power) and every check of the project's own. The top's floorplan, pins and grid are those of top_15, and figures of earlier runs that release 1.2 did not make again are given under their own names. Each table and sentence names the run that gave its figures. The drop at a bump pattern comes from the runs of the run record Top drop at bump patterns, made on the tops of release 1.0 and the layout before it (top_17 and top_15) and not made again since.
 
 Outline and partitions
 ----------------------
@@ -199,8 +199,8 @@ The static drop limit of 3% per rail (21 mV at 0.7 V) is split between the level
 drop (sign-off)                                  run         VDD                VSS                limit
 ================================================ =========== ================== ================== =========
 partition, from its M6 pins                      30          0.73% (5.10 mV)    0.65% (4.53 mV)    1.0%
-top, fed at every M9 pin                         top_22      1.04% (7.26 mV)    1.05% (7.36 mV)    2.0%
-sum of the two levels                            30, top_22  1.77%              1.70%              3%
+top, fed at every M9 pin                         top_23      1.04% (7.26 mV)    1.05% (7.36 mV)    2.0%
+sum of the two levels                            30, top_23  1.77%              1.70%              3%
 ================================================ =========== ================== ================== =========
 
 ============================================ =========== =================================================
@@ -415,14 +415,14 @@ file (for ``alf_top``)                       content
 The top timed from its hand-off files is compared here with sign-off's figures.
 
 =================================== ================ ================ ================
-figure (top_22)                     sign-off         hand-off files   difference
+figure (top_23)                     sign-off         hand-off files   difference
 =================================== ================ ================ ================
-setup slack, func at SS             106.2 ps         106.1 ps         -0.1 ps
-hold slack, func at FF              11.2 ps          11.2 ps          0.0 ps
-setup slack, func at FF             313.6 ps         313.5 ps         -0.1 ps
-setup slack, shift at SS            367.7 ps         363.3 ps         -4.4 ps
-setup slack, shift at FF            694.9 ps         692.6 ps         -2.3 ps
-hold slack, func and shift at SS    36.1 ps          36.1 ps          0.0 ps
+setup slack, func at SS             87.2 ps          85.6 ps          -1.6 ps
+hold slack, func at FF              11.9 ps          11.9 ps          0.0 ps
+setup slack, func at FF             335.6 ps         321.6 ps         -14.0 ps
+setup slack, shift at SS            364.9 ps         360.1 ps         -4.8 ps
+setup slack, shift at FF            719.0 ps         716.7 ps         -2.3 ps
+hold slack, func and shift at SS    34.7 ps          34.6 ps          -0.1 ps
 =================================== ================ ================ ================
 
-``make handoff-timing`` reads only the hand-off files, with the partitions as their Liberty views, and gives the worst setup and hold within 0.1 ps of sign-off's. The larger differences lie on paths with over 300 ps of slack and come from the timer that the target runs, not from the files. In shift mode the worst setup path is the ``fab_rst_n`` path through about 25 buffers, whose delays come out about 0.5% longer there. In release 1.0 (top_17) the worst setup path at FF in func mode ended at the output ``fs_tag[13]``, whose output delay counts from a reference pin, and that timer took the pin's clock at its early arrival with the 5% derate where sign-off takes the late one (-9.0 ps). Sign-off's own timer, reading the same kind of hand-off files of top_15, reproduced sign-off's setup figures in both modes.
+``make handoff-timing`` reads only the hand-off files, with the partitions as their Liberty views. On the release 1.2 hand-off (written by ``make handoff`` in the release clone of f65fe00, 22 files) it gives the worst hold within 0.1 ps of sign-off's and the worst setup 1.6 ps below it, against 0.1 ps in release 1.1 (top_22). The path behind that difference was not traced. The larger differences lie on paths with over 300 ps of slack and come from the timer that the target runs, not from the files. In shift mode the worst setup path is the ``fab_rst_n`` path through about 25 buffers, whose delays come out about 0.5% longer there. In release 1.0 (top_17) the worst setup path at FF in func mode ended at the output ``fs_tag[13]``, whose output delay counts from a reference pin, and that timer took the pin's clock at its early arrival with the 5% derate where sign-off takes the late one (-9.0 ps). Sign-off's own timer, reading the same kind of hand-off files of top_15, reproduced sign-off's setup figures in both modes.

@@ -68,3 +68,5 @@ top_spares_no_flops,2026-12-21,5f5088f,alf_top,final_flow,60.3,0.0,,,,,40139
 30_record,2026-12-21,c1c96fa,alf_stripe,signoff,41.6,0.0,11.4,0,0,7102,47485
 top_23_record,2026-12-21,c1c96fa,alf_top,signoff_figures,87.2,0.0,11.9,,0,7062,41012
 top_23_flat,2026-12-21,c1c96fa,alf_top,flat,38.9,0.0,11.5,,,,
+30_release,2026-12-21,f65fe00,alf_stripe,signoff_release,41.6,0.0,11.4,0,0,7102,47485
+top_23_release,2026-12-22,f65fe00,alf_top,signoff_release,87.2,0.0,11.9,,0,7062,41012
