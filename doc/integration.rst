@@ -320,7 +320,8 @@ target                                   result
                                          and after, and the sign-off configurations, all under ``build/eco/NAME``
 ``make eco-check ECO=NAME``              no SLVT cell, the scan shift through every chain of the changed netlist, the netlist
                                          proved equal to the patched RTL, and at the top the reserved tracks and signal layers
-``make eco-signoff ECO=NAME``            whole sign-off runs of the changed level and, for a partition change, of the top on it
+``make eco-signoff ECO=NAME``            whole sign-off runs of the changed level and, for a partition change, of the top on it,
+                                         then flat timing across the hierarchy on what they judged
 ``make eco-selftest ECO=NAME``           the stage's own checks seen to fail on bad inputs, after a finished change NAME
 ======================================== ======================================================================================
 
@@ -354,9 +355,13 @@ farthest pin from its spare      37.8 um                                     37.
 worst setup at SS, before/after  +30.5 / +30.6 ps                            +77.4 / +70.9 ps
 worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
 stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
+partition sign-off               ``SIGNOFF PASS``, 29 checks, 76 min                                     
+top sign-off                     level check passed; whole run unfinished    25 checks passed;
+                                                                             DRC unfinished
+flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
-The slack is the stage's own timing on each database's extraction. Sign-off's verdicts and the other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+The slack is the stage's own timing on each database's extraction. The whole sign-off runs of the top did not end within the session that started them: the kit's DRC deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
 
 Departures from the requirements
 --------------------------------
