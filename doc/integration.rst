@@ -361,7 +361,7 @@ top sign-off                     level check passed; whole run unfinished    25 
 flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
-The slack is the stage's own timing on each database's extraction. The whole sign-off runs of the top did not end within the session that started them: the kit's DRC deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+The slack is the stage's own timing on each database's extraction. The trials' whole sign-off runs of the top were stopped before their DRC ended, since the kit's deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine, so neither has a verdict yet. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
 
 Departures from the requirements
 --------------------------------
