@@ -351,7 +351,7 @@ changed points                   3 registers and 1 new register              6 r
 spares taken                     15 gates and 1 flop                         6 ``OR2``             stopped: 140 gates needed
 nets routed again                39                                          24, and 97 around     none
                                                                              router violations
-farthest pin from its spare      37.8 um                                     37.2 um
+farthest pin from its spare      37.3 um                                     37.2 um
 worst setup at SS, before/after  +30.5 / +30.6 ps                            +77.4 / +70.9 ps
 worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
 stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
