@@ -356,8 +356,9 @@ worst setup at SS, before/after  +30.5 / +30.6 ps                            +77
 worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
 stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
 partition sign-off               ``SIGNOFF PASS``, 29 checks, 65 min                                     
-top sign-off                     levels, lvs, slack and 12 more passed in    25 checks passed;
-                                 partial runs; whole run unfinished          DRC unfinished
+top sign-off                     levels, lvs, slack and 12 more passed in    all but DRC passed,
+                                 partial runs; whole run unfinished          mutants and levels
+                                                                             apart; DRC unfinished
 flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 

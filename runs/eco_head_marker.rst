@@ -81,5 +81,5 @@ The whole sign-off run of the ECO's configuration (``build/eco/head_marker/confi
    PASS  lvs          7 of 7 items passed, 2525 s
    PASS  gatesim      10 of 10 items passed, 3106 s
 
-DRC, mutants, levels, goals and record were still open. The DRC runs the kit's deck on 755 windows of the merged GDS, and with four at a time on a loaded machine it finished about one window a minute. At 23:57, after 2 hours 9 minutes and 119 windows, the run was ended from outside the stage, together with the top run of stripe_fault, and left no verdict line. At that rate the DRC alone needs some 12 hours on 4 threads, so it was not started again. A run of the level check alone (``--only levels``) passed on the released partition's report. The whole run has to be repeated with more cores before the trial's verdict stands.
+DRC, mutants, levels, goals and record were still open. The DRC runs the kit's deck on 755 windows of the merged GDS, and with four at a time on a loaded machine it finished about one window a minute. At 23:57, after 2 hours 9 minutes and 119 windows, the run was ended from outside the stage, together with the top run of stripe_fault, and left no verdict line. At that rate the DRC alone needs some 12 hours on 4 threads, so it was not started again. Runs of the level check alone (``--only levels``) and of the mutants alone (``--only mutants``, 25 minutes) passed: the partition is taken as signed off on the released report, and the benches caught 26 of 30 mutants, 17 of 20 in control logic (bars 85% and 70%), none of them in the changed line. Of the whole run's checks only the DRC, and the goals and record that follow it, were left unjudged. The whole run has to be repeated with more cores before the trial's verdict stands.
 
