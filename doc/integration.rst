@@ -325,7 +325,9 @@ target                                   result
 ``make eco-selftest ECO=NAME``           the stage's own checks seen to fail on bad inputs, after a finished change NAME
 ======================================== ======================================================================================
 
-``ECO_RELEASED_BUILD`` names the folder of the released flow builds (``build/flow`` by default). The stage copies what it reads of them into ``build/eco/NAME/released``.
+``ECO_RELEASED_BUILD`` names the folder of the released flow builds (``build/flow`` by default). The stage copies what it reads of them into ``build/eco/NAME/released``. ``ECO_SIGNOFF_THREADS`` sets the sign-off runs' thread count (4 by default).
+
+An ECO's sign-off configurations carry the level's name, so a recording run with one would write the ECO's figures into the release's rows of ``runs/signoff.csv``. ``make eco-signoff`` therefore stops before it runs anything when its arguments (``ECO_SIGNOFF_ARGS``) ask for a record, and it compares ``runs/signoff.csv`` with a copy taken before the runs, puts the copy back and fails if a run changed the file.
 
 The stage applies the patch to a copy, synthesizes the copy with the release's settings and compares the new netlist with the released synthesized netlist register by register. Every register, output and memory pin whose function differs, or whose proof is undecided, is a changed point. The rest is then proved equal with the changed points cut off, and the stage stops if that proof fails. A register that only the new netlist holds is a new register.
 

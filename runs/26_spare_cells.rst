@@ -33,7 +33,7 @@ spare flops seen by the tree builder            yes       yes       partition no
                                                                     only
 partition insertion delay at SS (views, ps)     332.1     296.1     296.1     347.7
 top registers' mean clock arrival at SS (ps)    891.3     836.7     770.6     870.7
-top hold buffers                                6,792     7,322     4,541     5,543
+top hold buffers                                6,792     7,322     4,541     5,546
 =============================================== ========= ========= ========= =========
 
 The partition's insertion delay moves between builds with the tree builder's choice of leaves: runs 30's tree has 341 leaf buffers with up to 38 sinks, against 366 with up to 33 in run 29, on the same wire length of 11,697 um, and 348.6 to 355.7 ps of latency against 302.0 to 307.4 ps. The spare flops are not among its sinks in run 30. The top's hold buffers follow the partition's insertion, since the top balances its own registers against it, and stay within the bar of 6,297.
@@ -62,7 +62,7 @@ cells routed                            47,477       47,485       39,634       4
 standard-cell area                      7,027 um2    7,102 um2    6,811 um2    7,062 um2
 setup slack at SS (sign-off)            +30.7 ps     +41.6 ps     +106.2 ps    +87.2 ps
 hold slack at FF (sign-off)             +12.0 ps     +11.4 ps     +11.2 ps     +11.9 ps
-hold buffers                            448          628          4,813        5,543
+hold buffers                            448          628          4,813        5,546
 longest scan chain                      2,045        2,051        2,390        2,398
 memory clock slew at SS                 44.6 ps      44.7 ps
 memory inputs behind hold buffers       43           22
@@ -70,6 +70,6 @@ power on the workload                   94.07 mW     94.12 mW     578.6 mW     5
 IR drop                                 0.62%        0.73%        1.04%        (release)
 ======================================= ============ ============ ============ ============
 
-The top's drop is not among its figure checks: the release run gives it (run record Release 1.2). Flat timing of top_23 on both levels' sign-off netlists and extraction: ``func`` setup +38.9 ps and hold +34.6 ps at SS, hold +11.5 ps at FF; ``shift`` hold +34.6 and +11.5 ps. The partition budgets keep 21.3 to 39.1 ps below the flat relation, and the output relation is -18.6 ps (data) and -14.0 ps (ready) at SS, covered by the top's repair as in release 1.1.
+The hold buffer counts are the instances named ``hold`` in each final netlist. An earlier version of this record gave 5,543 for top_23, which its final netlist does not bear out. The top's drop is not among its figure checks: the release run gives it (run record Release 1.2). Flat timing of top_23 on both levels' sign-off netlists and extraction: ``func`` setup +38.9 ps and hold +34.6 ps at SS, hold +11.5 ps at FF; ``shift`` hold +34.6 and +11.5 ps. The partition budgets keep 21.3 to 39.1 ps below the flat relation, and the output relation is -18.6 ps (data) and -14.0 ps (ready) at SS, covered by the top's repair as in release 1.1.
 
 Two changes in the partition were seen and not traced further. The ``scan_en`` tree that the stitch builds (546 buffers in run 29) was rebuilt by timing repair: 335 of the 360 nets on SE pins now come from repair buffers, and 24 of the stitch's buffers remain. The scan-enable tree check (every SE pin reached from ``scan_en`` through buffers, none inverted) and ``make -f flow/alf_top/top.mk top-scan-enable`` pass on it. The partition's hold buffers rose from 448 to 628, of which 193 are on scan inputs (181 in run 29) and 375 on data inputs (133).

@@ -283,15 +283,33 @@ eco-check-flat:
 
 # whole sign-off runs of the changed level and, for a partition change, of
 # the top on it, then flat timing; the top's run needs the partition's report
+# An ECO's configurations carry the level's name, so a recording run would
+# put the ECO's figures in the release's rows of runs/signoff.csv. The stage
+# refuses --record, and fails and puts the file back if a run changed it.
 ECO_SIGNOFF := $(ECO_BUILD)/signoff
-eco-signoff: $(ECO_STAMPS)/configs.done
+ECO_SIGNOFF_THREADS ?= $(ECO_THREADS)
+ECO_SIGNOFF_ARGS ?=
+ECO_RECORD := runs/signoff.csv
+
+ifneq ($(filter --record%,$(ECO_SIGNOFF_ARGS)),)
+$(error eco: an ECO's sign-off never records, since $(ECO_RECORD) holds the release's figures)
+endif
+
+eco-signoff: $(ECO_STAMPS)/configs.done $(if $(filter alf_stripe,$(ECO_LEVEL)),$(ECO_STAMPS)/top_config.done)
 	mkdir -p $(ECO_SIGNOFF)
+	cp $(ECO_RECORD) $(ECO_SIGNOFF)/record.csv
 	status=0; \
-	signoff run $(ECO_CONFIGS)/$(ECO_LEVEL).toml --out $(ECO_SIGNOFF)/$(ECO_LEVEL) -j $(ECO_THREADS) > $(ECO_SIGNOFF)/$(ECO_LEVEL).log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIGS)/$(ECO_LEVEL).toml --out $(ECO_SIGNOFF)/$(ECO_LEVEL) -j $(ECO_SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) \
+		> $(ECO_SIGNOFF)/$(ECO_LEVEL).log 2>&1 || status=1; \
 	tail -1 $(ECO_SIGNOFF)/$(ECO_LEVEL).log; \
 	if [ $(ECO_LEVEL) = alf_stripe ]; then \
-		signoff run $(ECO_CONFIGS)/alf_top.toml --out $(ECO_SIGNOFF)/alf_top -j $(ECO_THREADS) > $(ECO_SIGNOFF)/alf_top.log 2>&1 || status=1; \
+		signoff run $(ECO_CONFIGS)/alf_top.toml --out $(ECO_SIGNOFF)/alf_top -j $(ECO_SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) \
+			> $(ECO_SIGNOFF)/alf_top.log 2>&1 || status=1; \
 		tail -1 $(ECO_SIGNOFF)/alf_top.log; \
+	fi; \
+	if ! cmp -s $(ECO_RECORD) $(ECO_SIGNOFF)/record.csv; then \
+		cp $(ECO_SIGNOFF)/record.csv $(ECO_RECORD); \
+		echo "eco: a sign-off run changed $(ECO_RECORD), which is put back"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory eco-check-flat ECO=$(ECO) ECO_RELEASED_BUILD=$(ECO_RELEASED_BUILD) || status=1; \
 	exit $$status
