@@ -330,6 +330,7 @@ early: $(STAMPS)/place.done
 # the own checks of the placed partition each fail on a bad input, and for that input's fault
 check-selftest: $(STAMPS)/place.done
 	mkdir -p $(BUILD)/selftest
+	$(MAKE) --no-print-directory check-clock-stages-selftest
 	printf 'module bad (input a, output y);\n  INVx1_ASAP7_75t_SL u_bad (.A(a), .Y(y));\nendmodule\n' > $(BUILD)/selftest/slvt.v
 	! python3 scripts/count_slvt.py $(BUILD)/selftest/slvt.v > $(BUILD)/selftest/slvt.log
 	grep -q ': 1 instances, 1 SLVT' $(BUILD)/selftest/slvt.log
@@ -396,6 +397,31 @@ check-reset-x-final-selftest: $(STAMPS)/final.done
 		> $(RESET_X_FINAL)_selftest/check.log
 	grep -q 'unknown ready in reset: pix x' $(RESET_X_FINAL)_selftest/alf_stripe/run.log
 	@echo "check-reset-x-final-selftest: the check fails on a routed netlist with an undriven ready"
+
+# one clock stage of each buffer on M4 to M7 at SS and FF, alone and between
+# ground lines, and the clock gate's; each layer is a block of its own
+CLOCK_STAGES := build/clock_stages
+CLOCK_STAGE_LAYERS := M4 M5 M6 M7
+.PHONY: report-clock-stages check-clock-stages-selftest
+report-clock-stages: $(STAMPS)/setup.done
+	for layer in $(CLOCK_STAGE_LAYERS); do \
+		rm -rf $(CLOCK_STAGES)/$$layer && mkdir -p $(CLOCK_STAGES)/$$layer; \
+		PLATFORM_DIR=$(PLATFORM_DIR) LAYER=$$layer WORK=$(CLOCK_STAGES)/$$layer \
+			$(call layout_script,flow/clock_stages.tcl) > $(CLOCK_STAGES)/$$layer/run.log 2>&1 || exit 1; \
+	done
+	python3 scripts/clock_stages.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --table $(CLOCK_STAGES)/clock_stages.tsv \
+		$(foreach layer,$(CLOCK_STAGE_LAYERS),$(CLOCK_STAGES)/$(layer)/clock_stages.tsv) > $(CLOCK_STAGES)/summary.txt
+	cat $(CLOCK_STAGES)/summary.txt
+
+# the stage report stops when a stage wire leaves the layer under test, here
+# with the router free to use M2 to M7 for M5
+check-clock-stages-selftest: $(STAMPS)/setup.done
+	rm -rf $(CLOCK_STAGES)/selftest && mkdir -p $(CLOCK_STAGES)/selftest
+	! PLATFORM_DIR=$(PLATFORM_DIR) LAYER=M5 ROUTE_LAYERS=M2-M7 WORK=$(CLOCK_STAGES)/selftest \
+		$(call layout_script,flow/clock_stages.tcl) > $(CLOCK_STAGES)/selftest/run.log 2>&1
+	grep -Eq 'clock stages: [A-Za-z0-9_]+ has [0-9.]+ um on M[0-9]' $(CLOCK_STAGES)/selftest/run.log
+	test ! -e $(CLOCK_STAGES)/selftest/clock_stages.tsv
+	@echo "check-clock-stages-selftest: the report stops on a stage wire off the layer under test"
 
 
 # the hand-off views of both levels
