@@ -83,3 +83,24 @@ The whole sign-off run of the ECO's configuration (``build/eco/head_marker/confi
 
 DRC, mutants, levels, goals and record were still open. The DRC runs the kit's deck on 755 windows of the merged GDS, and with four at a time on a loaded machine it finished about one window a minute. At 23:57, after 2 hours 9 minutes and 119 windows, the run was ended from outside the stage, together with the top run of stripe_fault, and left no verdict line. At that rate the DRC alone needs some 12 hours on 4 threads, so it was not started again. Runs of the level check alone (``--only levels``) and of the mutants alone (``--only mutants``, 25 minutes) passed: the partition is taken as signed off on the released report, and the benches caught 26 of 30 mutants, 17 of 20 in control logic (bars 85% and 70%), none of them in the changed line. Of the whole run's checks only the DRC, and the goals and record that follow it, were left unjudged. The whole run has to be repeated with more cores before the trial's verdict stands.
 
+Whole run on the release 1.2 build
+----------------------------------
+
+The whole run was repeated on its own: ``make eco-signoff ECO=head_marker ECO_SIGNOFF_THREADS=12`` on the release 1.2 build (its DEFs byte-identical to the release clone's), with the stage rebuilt from the current scripts, so that the layout now rests on the corrected netlist reader. The mapping, the six ``OR2`` spares, the 24 nets and the router's second pass came out as above. Only a partition clock trial of three threads shared the machine. The run gave ``SIGNOFF PASS`` with 31 checks passed in 1 hour 15 minutes, the DRC on the 755 windows taking 4,433 s of it, and flat timing across the hierarchy met setup and hold in both modes at both corners:
+
+::
+
+   PASS  frozen       3 of 3 items passed, 223 s
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  slack        63 of 63 items passed, 194 s
+   PASS  lvs          7 of 7 items passed, 1532 s
+   PASS  mutants      2 of 2 items passed, 1632 s
+   PASS  drc          3 of 3 items passed, 4433 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS alf_top: 31 passed; not applicable: antenna, rebuilt, faults
+   [INFO FLW-0940] flat: func slow setup WNS 38.9 ps TNS 0.0 ps, hold WNS 34.6 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: func fast setup WNS 291.1 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
+
+Sign-off's setup and hold are 81.1 and 11.9 ps (top_23: 87.2 and 11.9 ps). The loss of 6.1 ps of setup is close to the 6.5 ps that the stage's own timing showed on the port net of ``sao5_data[23]`` (section Layout); sign-off's worst path itself was not read. The record check held the run's 16 figures within 2% of the release's rows, and ``runs/signoff.csv`` was the same before and after the run. The trial's verdict on release 1.2 is ``SIGNOFF PASS``.
