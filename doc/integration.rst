@@ -357,14 +357,13 @@ farthest pin from its spare      37.3 um                                     37.
 worst setup at SS, before/after  +30.5 / +30.6 ps                            +77.4 / +70.9 ps
 worst hold at FF, before/after   +11.9 / +11.9 ps                            +10.8 / +10.8 ps
 stage time, patch to views       4.3 min                                     3.7 min               2.2 min to the stop
-partition sign-off               ``SIGNOFF PASS``, 29 checks, 65 min                                     
-top sign-off                     levels, lvs, slack and 12 more passed in    all but DRC passed,
-                                 partial runs; whole run unfinished          mutants and levels
-                                                                             apart; DRC unfinished
+partition sign-off               ``SIGNOFF PASS``, 30 checks, 21 min                                     
+top sign-off                     ``SIGNOFF PASS``, 30 checks, 88 min         ``SIGNOFF PASS``, 31
+                                                                             checks, 75 min
 flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
-The slack is the stage's own timing on each database's extraction. The trials' whole sign-off runs of the top were stopped before their DRC ended, since the kit's deck on the top's 755 windows ran at about one window a minute with four at a time on a loaded machine, so neither has a verdict yet. A partition change leaves the top's own layout as released, so the top's configuration then has no frozen table, since sign-off refuses a start that is the final layout. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+The slack is the stage's own timing on each database's extraction. The sign-off rows are the trials' whole runs on the release 1.2 build, each made with 12 threads on a machine that the other runs left nearly free (``make eco-signoff ECO=NAME ECO_SIGNOFF_THREADS=12``); at the top the kit's DRC deck on 755 windows takes most of a run (4,433 and 5,252 s). Both trials have ``SIGNOFF PASS`` at every level they touch, and ``runs/signoff.csv`` was unchanged by them. A partition change leaves the top's own layout as released, so the top's configuration then has no frozen table, since sign-off refuses a start that is the final layout. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
 
 Departures from the requirements
 --------------------------------

@@ -129,3 +129,21 @@ Flat timing across the hierarchy, on the top's netlist and extraction of the par
    [INFO FLW-0940] flat: shift fast setup WNS 716.7 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
 
 The top's whole run (``make eco-signoff ECO=stripe_fault``) has to be repeated with more cores before the trial's verdict at the top stands.
+
+Whole runs on the release 1.2 build
+-----------------------------------
+
+Both whole runs and flat timing were repeated in one ``make eco-signoff ECO=stripe_fault ECO_SIGNOFF_THREADS=12`` on the release 1.2 build, after the top trial's own run and with only partition clock trials of three threads beside it. The stage was rebuilt from the current scripts first and gave the same mapping (16 spares, 39 nets, cut at ``net254``). The make target now builds the top's configuration ahead of the runs, which it had left to ``make eco`` before. The whole run took 1 hour 50 minutes:
+
+::
+
+   SIGNOFF PASS alf_stripe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 1519 s
+   PASS  drc          3 of 3 items passed, 5252 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS alf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   [INFO FLW-0940] flat: func slow setup WNS 39.0 ps TNS 0.0 ps, hold WNS 34.6 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: func fast setup WNS 299.5 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
+
+The partition's run took 21 minutes and gave the figures of the earlier runs (setup 0.041631 ns, hold 0.011435 ns, 0 cells added, removed, moved or resized); the lock check, which the configuration now includes, makes 30 checks. The top's run passed every check on the released top merged with the changed partition, its levels check on the partition run just made, and its DRC on the 755 windows took 5,252 s. Its setup and hold are top_23's to the last digit (0.087205 and 0.01187 ns), since the top's own layout is the released one. ``runs/signoff.csv`` was the same before and after the runs. The trial's verdict on release 1.2 is ``SIGNOFF PASS`` at both levels.
