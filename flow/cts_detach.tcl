@@ -26,3 +26,5 @@ set_wire_rc -clock -layer M5
 
 source [file join [file dirname [info script]] spare_clocks.tcl]
 spare_clocks_detach
+
+source [file join [file dirname [info script]] clock_distribution.tcl]

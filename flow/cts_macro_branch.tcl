@@ -3,9 +3,9 @@
 set block [ord::get_db_block]
 set ::macro_unit [expr {double([$block getDbUnitsPerMicron])}]
 set ::branch_step $::env(MEMORY_BRANCH_STEP)
-set ::repeater_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f}
-set ::repeater_master BUFx4_ASAP7_75t_R
-set ::end_master BUFx12f_ASAP7_75t_R
+set ::repeater_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+set ::repeater_master BUFx8_ASAP7_75t_L
+set ::end_master BUFx12f_ASAP7_75t_L
 
 if {![info exists ::macro_clock_pins] || ![llength $::macro_clock_pins]} {
   error "cts: no memory clock pins were taken off before the tree"
@@ -81,6 +81,18 @@ proc tree_taps {tree} {
   return $taps
 }
 
+# with a designed distribution the branches hang only on its memory nodes,
+# so that their feeders load no net of the registers' distribution
+proc memory_node_taps {} {
+  set taps {}
+  foreach node $::clock_memory_nodes {
+    set output [$node findITerm Y]
+    lassign [centre_of [$output getBBox]] x y
+    lappend taps [list [$output getNet] [rise_arrival [$node getName]/Y] $x $y]
+  }
+  return $taps
+}
+
 proc nearest_row_point {block x y} {
   set best {}
   set best_distance 1e18
@@ -124,7 +136,9 @@ proc pick_tap {taps aim x y} {
 }
 
 # a branch: the end buffer at the row point nearest the pin, then the
-# repeaters and the feeder, spread evenly back to the tap
+# repeaters and the feeder, spread evenly back to the tap; a memory node of
+# the distribution feeds nothing else, so there the first repeater stands a
+# step away from it
 proc hang_branch {name tap stages x y} {
   set block [ord::get_db_block]
   lassign $tap net arrival tap_x tap_y
@@ -137,7 +151,7 @@ proc hang_branch {name tap stages x y} {
   set end [[[$term getNet] getFirstOutput] getInst]
   set load [$end findITerm A]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set share [expr {($stage - 1.0) / $stages}]
+    set share [expr {[info exists ::clock_memory_nodes] ? double($stage) / ($stages + 1) : ($stage - 1.0) / $stages}]
     set px [expr {($tap_x + $share * ($x - $tap_x)) / $::macro_unit}]
     set py [expr {($tap_y + $share * ($y - $tap_y)) / $::macro_unit}]
     insert_buffer -buffer_cell $::repeater_master -load_pins [list [[$load getInst] getName]/A] \
@@ -215,10 +229,10 @@ proc tune_branches {branches aims} {
         continue
       }
       set cell [lindex $cells [expr {$pass % [llength $cells]}]]
-      set size [regsub {_ASAP7_75t_R$} [[$cell getMaster] getName] {}]
+      set size [regsub {_ASAP7_75t_L$} [[$cell getMaster] getName] {}]
       set index [expr {[lsearch -exact $::repeater_sizes $size] + ($error > 0 ? 1 : -1)}]
       if {$index >= 0 && $index < [llength $::repeater_sizes]} {
-        $cell swapMaster [$db findMaster [lindex $::repeater_sizes $index]_ASAP7_75t_R]
+        $cell swapMaster [$db findMaster [lindex $::repeater_sizes $index]_ASAP7_75t_L]
         incr changed
       }
     }
@@ -285,7 +299,11 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
     estimate_parasitics -placement
   }
-  set taps [tree_taps $tree]
+  if {[info exists ::clock_memory_nodes]} {
+    set taps [memory_node_taps]
+  } else {
+    set taps [tree_taps $tree]
+  }
   set branches [build_branches $taps $aims]
   tune_branches $branches $aims
   fit_stages $branches

@@ -3,6 +3,7 @@
 # tree, and setup and hold repair with propagated clocks
 source [file join [file dirname [info script]] spare_clocks.tcl]
 spare_clocks_attach
+source [file join [file dirname [info script]] clock_tap_balance.tcl]
 source [file join [file dirname [info script]] cts_macro_branch.tcl]
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
@@ -22,7 +23,7 @@ while {[llength $frontier]} {
     set master [[$inst getMaster] getName]
     if {[$term isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG)} $master]} {
       set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-      if {[$output getNet] ne "NULL" && ![$inst isDoNotTouch]} {
+      if {[$output getNet] ne "NULL" && [lsearch -exact $clock_cells $inst] < 0} {
         $inst setDoNotTouch 1
         lappend clock_cells $inst
         lappend frontier [$output getNet]

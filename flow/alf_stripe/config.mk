@@ -76,6 +76,26 @@ export SPARE_TIE_LOADS = 16
 # their own (design review R9), then ports, setup and hold repaired against
 # the built tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
+
+# clock distribution (specification, section Clocking): an H-tree of 16
+# taps over the registers, buffered at the centre, the quarters and the
+# taps, the clock gates and the memory groups' early nodes fed from the
+# root by buffers of their own, and the leaf level below the taps and gates built by the tree
+# builder with one master and fanout
+export CLOCK_TAP_LEVELS = 4
+export CLOCK_WIRE_LEVELS = 1 3
+export CLOCK_ROOT_MASTER = BUFx24_ASAP7_75t_L
+export CLOCK_NODE_MASTERS = 0 BUFx24_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_MASTER = BUFx12f_ASAP7_75t_L
+export CLOCK_MEMORY_MASTER = BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+export CLOCK_LEAF_MASTER = BUFx8_ASAP7_75t_R
+export CLOCK_LEAF_FANOUT = 24
+export CLOCK_TREE_MASTERS = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 4
+export CLOCK_DELAY_STEP = 24
+export CLOCK_DELAY_MASTER = BUFx4_ASAP7_75t_R
+export CLOCK_NODE_STEP = 110
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -85,7 +105,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # apart left the far memories 37 to 60 ps behind their aim, so they stand
 # up to 55 um apart.
 export MACRO_CLOCK_LEAD = 60
-export MEMORY_BRANCH_STEP = 55
+export MEMORY_BRANCH_STEP = 90
 export MEMORY_HOLD_AIM = 50
 export MEMORY_SETUP_RESERVE = 20
 

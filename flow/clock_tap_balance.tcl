@@ -1,0 +1,170 @@
+# The distribution's taps and clock gates differ in the wire and the
+# registers they drive, so their registers' mean arrivals differ after the
+# leaf level is built. Each pass sizes every driver one step, or puts a
+# delay buffer ahead of it, until the groups' mean arrivals at SS lie
+# within twice CLOCK_BALANCE_TOLERANCE ps.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc balance_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising core_clk arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# the registers below a driver, through buffers and at most one gate
+proc balance_registers {driver} {
+  set registers {}
+  set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+  set frontier [list [[$driver findITerm $output] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDFH|DFF)} $master] && ![string match spare_* [$inst getName]]} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $registers
+}
+
+# mean arrival of up to 48 registers spread over the group
+proc balance_mean {registers} {
+  set step [expr {max(1, [llength $registers] / 48)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    set sum [expr {$sum + [balance_arrival [lindex $registers $index]]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+proc balance_size {inst error sizes suffix} {
+  set size [regsub "_ASAP7_75t_$suffix\$" [[$inst getMaster] getName] {}]
+  set index [expr {[lsearch -exact $sizes $size] + ($error > 0 ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $sizes]} {
+    return 0
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$suffix]
+  $inst setDoNotTouch 1
+  return 1
+}
+
+set buffer_sizes {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+set delay_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+
+set groups [dict create]
+foreach tap $::clock_distribution_taps {
+  dict set groups $tap [balance_registers $tap]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set groups $inst [balance_registers $inst]
+  }
+}
+set ::balance_unit [expr {double([$block getDbUnitsPerMicron])}]
+set ::clock_delay_count 0
+
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < 10} {incr pass} {
+  estimate_parasitics -placement
+  set means [dict create]
+  set total 0.0
+  set count 0
+  dict for {driver registers} $groups {
+    set mean [balance_mean $registers]
+    dict set means $driver $mean
+    set total [expr {$total + $mean * [llength $registers]}]
+    incr count [llength $registers]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  utl::info FLW 923 [format "clock: balance pass %d, registers' mean %.1f ps at SS, groups from %.1f to %.1f ps" \
+    $pass [expr {$total / $count}] $earliest $latest]
+  if {$pass == 0} {
+    dict for {driver mean} $means {
+      utl::info FLW 924 [format "clock: %s %s, %d registers at %.1f ps" [$driver getName] [[$driver getMaster] getName] \
+        [llength [dict get $groups $driver]] $mean]
+    }
+  }
+  if {$latest - $earliest <= 2 * $tolerance} {
+    break
+  }
+
+  # the latest groups come earlier where their drivers can grow; the rest
+  # are held back to a tolerance short of the latest, by a smaller driver
+  # or, where that is not enough or not left, by a delay buffer ahead of it. The aim
+  # never moves later, so that a group held back too far is pulled in again
+  # rather than followed.
+  if {$pass == 0 || $latest - $tolerance < $target} {
+    set target [expr {$latest - $tolerance}]
+  }
+  set changed 0
+  dict for {driver mean} $means {
+    set error [expr {$mean - $target}]
+    if {abs($error) <= $tolerance} {
+      continue
+    }
+    set gate [string match ICG* [[$driver getMaster] getName]]
+    set sizes [expr {$gate ? $gate_sizes : $buffer_sizes}]
+    set suffix [expr {$gate ? "R" : "L"}]
+    set input [expr {$gate ? "CLK" : "A"}]
+
+    # a delay buffer put in by an earlier pass is sized first
+    set feeder [[[$driver findITerm $input] getNet] getFirstOutput]
+    if {$feeder ne "NULL" && [string match clock_delay_* [[$feeder getInst] getName]]} {
+      if {[balance_size [$feeder getInst] $error $delay_sizes R]} {
+        incr changed
+        continue
+      }
+    }
+    if {$error > 0 || $error >= -$::env(CLOCK_DELAY_STEP)} {
+      if {[balance_size $driver $error $sizes $suffix]} {
+        incr changed
+        continue
+      }
+      if {$error > 0} {
+        continue
+      }
+    }
+    if {$error < 0} {
+      lassign [$driver getLocation] x y
+      set name clock_delay_$::clock_delay_count
+      set above [[$driver findITerm $input] getNet]
+      $above setDoNotTouch 0
+      $driver setDoNotTouch 0
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_MASTER) -load_pins [list [$driver getName]/$input] \
+        -location [list [expr {$x / $::balance_unit}] [expr {$y / $::balance_unit}]] -buffer_name $name -net_name $name
+      set delay [[[$driver findITerm $input] getNet] getFirstOutput]
+      [$delay getInst] setDoNotTouch 1
+      $above setDoNotTouch 1
+      $driver setDoNotTouch 1
+      [[$driver findITerm $input] getNet] setDoNotTouch 1
+      incr ::clock_delay_count
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+dict for {driver mean} $means {
+  utl::info FLW 925 [format "clock: %s %s, %d registers at %.1f ps" [$driver getName] [[$driver getMaster] getName] \
+    [llength [dict get $groups $driver]] $mean]
+}
+detailed_placement
+estimate_parasitics -placement
