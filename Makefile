@@ -398,6 +398,26 @@ check-reset-x-final-selftest: $(STAMPS)/final.done
 	grep -q 'unknown ready in reset: pix x' $(RESET_X_FINAL)_selftest/alf_stripe/run.log
 	@echo "check-reset-x-final-selftest: the check fails on a routed netlist with an undriven ready"
 
+# each level's built clock latency, sign-off's clock arrivals on the routed
+# extraction, against the stated latency and its band
+CLOCK_CONTRACT := constraints/clock_latency.json
+.PHONY: check-clock-contract check-clock-contract-selftest
+check-clock-contract:
+	python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level $(LEVEL) --report $(SIGNOFF_OUT)/report.json
+
+# the check passes on the stated figures themselves and fails on a figure
+# just outside the band and on a report without one
+check-clock-contract-selftest:
+	rm -rf $(BUILD)/clock_contract_selftest && mkdir -p $(BUILD)/clock_contract_selftest
+	for shift in 0 10.5 drop; do \
+		python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level alf_top --stated-report $$shift \
+			> $(BUILD)/clock_contract_selftest/$$shift.json || exit 1; \
+	done
+	python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level alf_top --report $(BUILD)/clock_contract_selftest/0.json
+	! python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level alf_top --report $(BUILD)/clock_contract_selftest/10.5.json
+	! python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level alf_top --report $(BUILD)/clock_contract_selftest/drop.json
+	@echo "check-clock-contract-selftest: the contract check fails on a latency outside the band and on a missing figure"
+
 # one clock stage of each buffer on M4 to M7 at SS and FF, alone and between
 # ground lines, and the clock gate's; each layer is a block of its own
 CLOCK_STAGES := build/clock_stages

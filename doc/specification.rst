@@ -191,6 +191,59 @@ In run 29, 43 of the 2,258 memory inputs have a hold buffer in front of them, ag
 
 Clock gates (``alf_clock_gate`` around the kit's integrated clock gate) stop each filter unit when its filter is off for the band and when the pipeline is idle. Every gate is enabled while its reset is asserted, and takes ``scan_en`` on its test enable.
 
+Clocking
+--------
+
+The clock of each level is distributed by a structure of buffers at fixed places, which the flow's clock tree stage builds by script, and the tree builder builds only the leaf level below it. The latency from each clock pin to the registers' mean arrival is stated below, at SS and FF, as the figure that the chip builds its clock to. The figures are sign-off's: the clock arrival at the level's registers, midway between early and late arrival, on the routed extraction.
+
+Stage delays
+~~~~~~~~~~~~
+
+The distribution is sized from stage delays measured on the kit by ``make report-clock-stages``: a buffer driving a wire of one layer at least width into the next buffer of its kind, routed, extracted with the kit's rules and timed at SS and FF, with the wire alone and with grounded wires on both neighbouring tracks, as in dense routing. The wire between neighbours has about 0.25 fF/um on M4 to M7 (0.07 to 0.10 alone), and 18.0, 19.0, 11.9 and 12.5 ohm/um on M4, M5, M6 and M7.
+
+====================================== ================== ================== ===================
+repeated ``BUFx12f`` line, per 100 um  SS (ps)            FF (ps)            best spacing
+====================================== ================== ================== ===================
+M5, RVT, between neighbours            74.8               53.4               120 um
+M6, RVT, between neighbours            60.7               42.8               160 um
+M6, LVT, between neighbours            49.9               36.4               120 um
+M7, LVT, between neighbours            51.9               38.3               120 um
+M7, LVT, alone                         28.6               22.7               240 um
+====================================== ================== ================== ===================
+
+A stage's SS/FF ratio falls as its wire grows: 2.0 (RVT) and 1.8 (LVT) for a 20 um stage, whose wire is 5% of the delay, and 1.36 and 1.25 for a 240 um stage between neighbours, where the wire is about half. The kit's clock gate (``ICGx1``) takes 56 to 59 ps at SS and 24 to 25 ps at FF from CLK to a buffer 20 um away, a ratio of 2.26. These two ratios are the two knobs that hold a latency at both corners (section Latency contract).
+
+Partition
+~~~~~~~~~
+
+The registers (8,178 without spares) fill the logic region from x = 43 to 208 um and y = 88 to 220 um, and the clock pin is at the middle of its north edge. 4,812 of them are clocked straight from the pin, and 3,366 behind eight clock gates, which stand near the region's middle (x = 84 to 161 um, y = 112 to 195 um) and clock 120 to 880 registers each. The memories lie at the region's edges: twelve in the band to the south, with their clock pins about 220 um below the pin, four to the west and two to the east. The registers fill a rectangle with the pin on one edge, so the distribution is an H-tree, whose taps all lie the same number of stages and the same length of wire from the pin, so that their ratio between SS and FF is one. A fishbone from the pin would reach its far ribs through more wire than its near ones, and could be balanced at one corner only.
+
+================================ ======================================================================
+part                             structure (``flow/clock_distribution.tcl``, ``flow/alf_stripe/config.mk``)
+================================ ======================================================================
+root                             ``BUFx24`` LVT at the pin, driving the H-tree's first buffer beside it, the memory chains and the gates' buffer
+H-tree                           4 levels, each cell of the register region halved at the median of its registers, across x and then y, so each of the 16 taps drives 300 registers; buffered at the first level (``BUFx24`` LVT at the pin), the quarters (``BUFx16f`` LVT) and the taps (``BUFx12f`` LVT); levels 1 and 3 are junctions of the wire
+leaf level                       built by the tree builder below each tap and each gate: ``BUFx8`` RVT, 24 registers a leaf, no non-default rule
+clock gates                      sized up to ``ICGx4`` and fed by a ``BUFx24`` LVT amid them from the root; the tree builder builds a middle level below the largest
+memories                         a chain from the root to an early node for each group (band, west, east), one ``BUFx12f`` LVT every 110 um, the memory branches hung only on these nodes
+wires                            the distribution held to M5 and M6 at least width
+balance                          after the leaf level, each tap and gate is sized, or given a delay buffer, until the groups' mean arrivals at SS lie within 8 ps (``flow/clock_tap_balance.tcl``)
+================================ ======================================================================
+
+A tap reaches its registers through the root, the first buffer, a quarter, the tap and a leaf, five cell stages and about 200 um of wire, which the stage figures above put at 210 to 250 ps at SS. A gate's registers go through the root, the gates' buffer, the gate, a middle buffer for the larger gates and a leaf, so the gates are fed from the root and not from a tap. The memory chains start at the root, so that a memory's node leads the registers' mean by its lead plus its branch's own least delay (design review, C1), and the branches' loads fall on no net of the registers.
+
+The first build of this structure is trial run 31 (run record Clock distribution): sign-off's partial run on its routed layout gave a latency of 243.7 ps at SS and 151.4 ps at FF (184.7 ps at TT), 32.3 ps of register skew, a clock power of 4.15 mW (3.95 mW in release 1.2) and 552 hold buffers (628). The skew and the clock power are not yet within the plan's aims (section Latency contract).
+
+Top
+~~~
+
+Planned, not yet built. ``core_clk`` enters at the west end of the spine, and the six partition pins stand in pairs 40 um apart across the spine at x = 124, 382 and 640 um. The trunk runs east along the spine on M6 and M7, off the reserved M7 tracks, from the west pin to a tap between each pair, with ``BUFx12f`` LVT repeaters every 120 um. The nearer taps are padded with the trunk's own stages (buffer and wire of the trunk's pitch, folded in the spine), so that every partition tap holds the same stages and wire as the farthest and the match holds at both corners. The far pair is 640 um and six stages from the pin, about 330 ps at SS with the wire between neighbours. The top's own registers hang on taps of the trunk through a delay of RVT and LVT stages in a mix solved from the partitions' timing views at SS and at FF together, so that they are matched to the partitions' registers at both corners (design review, C5). ``fab_clk`` has a short trunk from the east pin to the output merge and the FIFO's read side.
+
+Latency contract
+~~~~~~~~~~~~~~~~
+
+Each level's stated latency is in ``constraints/clock_latency.json`` with its band of 10 ps, and ``make check-clock-contract`` compares sign-off's figures of a whole run with it. The figures there now are the plan's aims, derived above: the partition at 255 ps at SS and 140 ps at FF, the top's ``core_clk`` at 560 and 320 ps, and ``fab_clk`` at 230 and 125 ps. They become the contract once the adjust step (below) holds each level to them. The adjust step is planned as a scripted ECO on the routed database, checked against sign-off's figures: a removable root delay of stages that are swapped between RVT and LVT, centred on the stated figure so that it can move the latency both ways, and a cell-dominated and a wire-dominated stage as two knobs with different SS/FF ratios. It is not built yet, and nothing of the tree stage counts toward the contract (design review, C3). The routed hold repair's input shifts at both corners will be raised by the band, and the integration notes will state the band beside the figures, as the part of the port hold margin that the block keeps for it (design review, C4).
+
 Resets
 ------
 

@@ -1,0 +1,67 @@
+Clock distribution
+==================
+
+The first builds of the partition's designed clock distribution (specification, section Clocking). Until release 1.2 the tree builder built the whole tree from the clock pin with ``-max_skew 30`` as its only setting, and its latency moved from 291.1 ps (run 29) to 346.6 ps (run 30) at SS with no change of the RTL. The aim is at most 260 ps at SS, a skew within 30 ps, no more clock power than release 1.2's 3.95 mW and no more than its 628 hold buffers.
+
+Every build below started from the placement of run 30 (the same netlist and placement, byte for byte) and changed only the clock tree stage. Trials 1 to 4 ran scripts that were changed between the runs and not committed, so they are reported only for what they decided. Trial 5 is commit 506923b.
+
+Tree stage trials
+-----------------
+
+The figures are the registers' mean clock arrival at SS and its spread, from the flow's placement estimate after the tree and its repairs (and for trial 5 also from sign-off's routed extraction).
+
+========= =================================================================== =================== ===============
+trial     structure                                                           mean at SS (ps)     spread (ps)
+========= =================================================================== =================== ===============
+1         H-tree buffered at every level (RVT ``BUFx12f``), each gate behind  368.9               315.6 to 424.2
+          a buffer of its own on the quarters' net
+2         levels 1 and 3 wire only, LVT nodes, the gates on the centre's net  283.0               231.4 to 328.0
+3         the root driving the quarters, the gates and the memory chains      251 before balance  196 to 317
+4         the H-tree's first buffer at the pin, the gates' buffer amid the    232.0 before        199.8 to 249.7
+          gates                                                               balance
+5         the memory chains back on the root, LVT memory repeaters, balance   248.0 before,       258.1 to 278.5
+          by size and by delay buffers                                        265.0 after balance after balance
+========= =================================================================== =================== ===============
+
+What each step showed:
+
+- Trial 1 took seven cell stages from the pin to a register, each 35 to 52 ps at SS with its wire, and the H-tree's net from the centre carried the eight gates' wires as well, 48 ps of wire to one quarter. Every level's buffer cost more than the wire it saved.
+- In trial 2 the gates on the centre's net were 60 to 80 ps later than the taps, since a gate and the middle level that the tree builder puts below its larger groups stand where a tap alone stands.
+- In trial 3 the root drove about 500 um of wire on one net: the gates' buffer saw 183 ps of slew at its input. The root now drives only short nets and one wire of 75 um.
+- With the gates fed from the root by a buffer of their own (trial 4), the gates and the taps came within 50 ps of each other before balance.
+- The tree builder's leaf level under each tap came out at 58 to 88 ps, since the taps' cells differ in size. The balance step sizes each tap and gate, and puts a delay buffer ahead of a group that is early by more than a buffer's delay. Its first form aimed at the registers' mean and held the early groups back while the late ones could not come earlier, so the mean rose by 20 to 40 ps; it now aims at the latest group less the tolerance and takes out a delay buffer that overshoots. In trial 5 it had not settled after 10 passes (258.1 to 278.5 ps).
+- The band memories hung on nodes fed through a buffer of their own beside the root came out 60 to 120 ps behind their aim. With the chains on the root itself and LVT repeaters (trial 5) every memory input had positive hold at the tree stage (7 to 52 ps), the band memories leading the registers by 4 to 32 ps at SS and the others by 41 to 82 ps.
+
+Trial 5 on the routed layout (run 31)
+-------------------------------------
+
+Trial 5 was routed with the release's flow (3 threads) and timed by sign-off in a partial run (``--only slack,clocks,electrical,parasitics,corners,power``), which signs nothing off but gives the figures that the plan's aims compare:
+
+::
+
+   PASS  slack        36 of 36 items passed, 607 s
+   PASS  power        3 of 3 items passed, 618 s
+   SIGNOFF PARTIAL alf_stripe (not signed off): 6 passed
+
+=============================================== ================== ================== ==============
+figure (sign-off's extraction)                  run 30 (1.2)       run 31 (trial 5)   aim
+=============================================== ================== ================== ==============
+pin to mean register arrival, SS / FF / TT      346.6 / 183.5 /    243.7 / 151.4 /    at most 260
+                                                241.8 ps           184.7 ps           at SS
+SS/FF ratio of the latency                      1.889              1.610
+register clock skew                             18.0 ps            32.3 ps            30 ps
+clock slew at the registers                     29.2 ps            27.2 ps
+clock power                                     3.95 mW            4.15 mW            at most 3.95
+hold buffers                                    628                552                at most 628
+setup at SS, hold at FF                         +41.6, +11.4 ps    +42.0, +10.9 ps
+power on the workload                           94.12 mW           94.43 mW
+=============================================== ================== ================== ==============
+
+The latency is 102.9 ps shorter than release 1.2's and within the aim. The skew misses the 30 ps bound by 2.3 ps, since the balance step had not settled, and the clock power is 0.20 mW higher, from the LVT distribution, the gates sized up and the 13 delay buffers of the balance step. The latency's SS/FF ratio fell from 1.889 to 1.610, since a larger share of it is now wire. Not run on run 31: the whole sign-off run (DRC, LVS, equivalence, the benches), the own checks (scan shift, SLVT count, the four-state reset check, the spare check), the memory clock report and the top on its views.
+
+Open
+----
+
+- The balance step does not settle within its passes; the next build runs it with 16 passes, a tap range down to ``BUFx4`` and the overshooting delay buffers taken out again.
+- Clock power: the distribution is LVT throughout, and the gates are sized up. An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try.
+- The top's trunk, the adjust step on the routed database and the contract figures are not built yet. The contract check (``scripts/clock_contract.py``) and its self-test are. On release 1.2's partition run it fails by +91.6 ps at SS and +43.5 ps at FF against the planned 255 and 140 ps. On run 31 it fails too, by -11.3 ps at SS and +11.4 ps at FF: the latency came out shorter than the plan at SS and longer at FF, since the plan's ratio of 1.82 was taken from cell-dominated stages and the built ratio is 1.61. No single root delay can move both figures into the band, which is the case of design review row C3, so the adjust step needs its two knobs.
