@@ -1,8 +1,8 @@
 # The distribution's taps and clock gates differ in the wire and the
 # registers they drive, so their registers' mean arrivals differ after the
 # leaf level is built. Each pass sizes every driver one step, or puts a
-# delay buffer ahead of it, until the groups' mean arrivals at SS lie
-# within twice CLOCK_BALANCE_TOLERANCE ps.
+# delay buffer ahead of it, toward the groups' median, until the groups'
+# mean arrivals at SS lie within twice CLOCK_BALANCE_TOLERANCE ps.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -62,7 +62,7 @@ proc balance_size {inst error sizes suffix} {
   return 1
 }
 
-set buffer_sizes {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set buffer_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
 set delay_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
@@ -78,9 +78,10 @@ foreach inst [$block getInsts] {
 }
 set ::balance_unit [expr {double([$block getDbUnitsPerMicron])}]
 set ::clock_delay_count 0
+set ways [dict create]
 
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 10} {incr pass} {
+for {set pass 0} {$pass < 16} {incr pass} {
   estimate_parasitics -placement
   set means [dict create]
   set total 0.0
@@ -105,19 +106,32 @@ for {set pass 0} {$pass < 10} {incr pass} {
     break
   }
 
-  # the latest groups come earlier where their drivers can grow; the rest
-  # are held back to a tolerance short of the latest, by a smaller driver
-  # or, where that is not enough or not left, by a delay buffer ahead of it. The aim
-  # never moves later, so that a group held back too far is pulled in again
-  # rather than followed.
-  if {$pass == 0 || $latest - $tolerance < $target} {
-    set target [expr {$latest - $tolerance}]
-  }
+  # each group is brought to the groups' median: a late one by a larger
+  # driver or a smaller delay buffer ahead of it, an early one by a smaller
+  # driver or, where that is not enough or not left, by a delay buffer
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
   set changed 0
   dict for {driver mean} $means {
     set error [expr {$mean - $target}]
     if {abs($error) <= $tolerance} {
       continue
+    }
+
+    # a group that has crossed the aim twice is left where it is, since a
+    # step back would only cross it again
+    set way [expr {$error > 0 ? 1 : -1}]
+    if {[dict exists $ways $driver]} {
+      lassign [dict get $ways $driver] last turns
+      if {$last != $way} {
+        incr turns
+      }
+      if {$turns > 2} {
+        continue
+      }
+      dict set ways $driver [list $way $turns]
+    } else {
+      dict set ways $driver [list $way 0]
     }
     set gate [string match ICG* [[$driver getMaster] getName]]
     set sizes [expr {$gate ? $gate_sizes : $buffer_sizes}]
@@ -127,7 +141,29 @@ for {set pass 0} {$pass < 10} {incr pass} {
     # a delay buffer put in by an earlier pass is sized first
     set feeder [[[$driver findITerm $input] getNet] getFirstOutput]
     if {$feeder ne "NULL" && [string match clock_delay_* [[$feeder getInst] getName]]} {
-      if {[balance_size [$feeder getInst] $error $delay_sizes R]} {
+      set delay [$feeder getInst]
+      if {[balance_size $delay $error $delay_sizes R]} {
+        incr changed
+        continue
+      }
+
+      # a delay buffer at its largest that still holds the group back too
+      # far is taken out again
+      if {$error > 0} {
+        set above [[$delay findITerm A] getNet]
+        set below [[$delay findITerm Y] getNet]
+        set term [$driver findITerm $input]
+        $above setDoNotTouch 0
+        $below setDoNotTouch 0
+        $driver setDoNotTouch 0
+        $delay setDoNotTouch 0
+        $term disconnect
+        [$delay findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $below
+        $term connect $above
+        $above setDoNotTouch 1
+        $driver setDoNotTouch 1
         incr changed
         continue
       }
