@@ -59,9 +59,27 @@ power on the workload                           94.12 mW           94.43 mW
 
 The latency is 102.9 ps shorter than release 1.2's and within the aim. The skew misses the 30 ps bound by 2.3 ps, since the balance step had not settled, and the clock power is 0.20 mW higher, from the LVT distribution, the gates sized up and the 13 delay buffers of the balance step. The latency's SS/FF ratio fell from 1.889 to 1.610, since a larger share of it is now wire. Not run on run 31: the whole sign-off run (DRC, LVS, equivalence, the benches), the own checks (scan shift, SLVT count, the four-state reset check, the spare check), the memory clock report and the top on its views.
 
+Trial 6 (run 32)
+----------------
+
+The balance step of commit eda5a25 aims at the groups' median in place of the latest group, takes out a delay buffer that overshoots, sizes taps down to ``BUFx4`` and leaves a group that has crossed the aim twice. At the tree stage it stopped after 10 passes with the groups at 248.9 to 274.8 ps and a mean of 256.5 ps. Routed and timed by sign-off as run 31 was:
+
+=============================================== ================== ================== ==============
+figure (sign-off's extraction)                  run 31 (trial 5)   run 32 (trial 6)   aim
+=============================================== ================== ================== ==============
+pin to mean register arrival, SS / FF / TT      243.7 / 151.4 /    235.7 / 147.8 /    at most 260
+                                                184.7 ps           179.5 ps           at SS
+register clock skew                             32.3 ps            36.7 ps            30 ps
+clock power                                     4.15 mW            4.09 mW            at most 3.95
+hold buffers                                    552                458                at most 628
+setup at SS, hold at FF                         +42.0, +10.9 ps    +41.5, +11.4 ps
+=============================================== ================== ================== ==============
+
+The groups' mean arrivals on sign-off's extraction, measured with the project's own timing session (which gives sign-off's mean of 235.7 ps to 0.1 ps), lie at 223.4 to 246.3 ps but for one: the registers of ``u_gate_chroma_body`` at 257.0 ps, a gate that the step had sized down to ``ICGx2`` and then left after it crossed the aim twice. Without that group the spread is 25 ps. The placement estimate put the same group at 274.8 ps and the rest within 249 to 266 ps, so the step's aim on the estimate was not far off, and the skew comes from the one group it left. The next build sizes gates only between ``ICGx4`` and ``ICGx5`` and holds an early gate back by a delay buffer alone, whose sizes give finer steps.
+
 Open
 ----
 
-- The balance step does not settle within its passes; the next build runs it with 16 passes, a tap range down to ``BUFx4`` and the overshooting delay buffers taken out again.
+- The balance step works on the placement estimate, and the skew of each build rests on the group it leaves furthest out. The adjust step on the routed database should balance on sign-off's extraction as well.
 - Clock power: the distribution is LVT throughout, and the gates are sized up. An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try.
 - The top's trunk, the adjust step on the routed database and the contract figures are not built yet. The contract check (``scripts/clock_contract.py``) and its self-test are. On release 1.2's partition run it fails by +91.6 ps at SS and +43.5 ps at FF against the planned 255 and 140 ps. On run 31 it fails too, by -11.3 ps at SS and +11.4 ps at FF: the latency came out shorter than the plan at SS and longer at FF, since the plan's ratio of 1.82 was taken from cell-dominated stages and the built ratio is 1.61. No single root delay can move both figures into the band, which is the case of design review row C3, so the adjust step needs its two knobs.

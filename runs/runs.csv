@@ -72,5 +72,5 @@ top_23_flat,2026-12-21,c1c96fa,alf_top,flat,38.9,0.0,11.5,,,,
 top_23_release,2026-12-22,f65fe00,alf_top,signoff_release,87.2,0.0,11.9,,0,7062,41012
 eco_stripe_fault,2026-12-22,18641bd,alf_stripe,eco_signoff,41.6,0.0,11.4,0,0,7102,47485
 eco_head_marker,2026-12-21,9b30493,alf_top,eco_final_unsigned,70.9,0.0,10.8,,,,41012
-eco_head_marker_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,81.1,0.0,11.9,,0,7062,41012
 31_clock_trial,2026-12-22,506923b,alf_stripe,signoff_partial,42.0,0.0,10.9,,,,
+32_clock_trial,2026-12-22,eda5a25,alf_stripe,signoff_partial,41.5,0.0,11.4,,,,
