@@ -63,7 +63,7 @@ proc balance_size {inst error sizes suffix} {
 }
 
 set buffer_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+set gate_sizes {ICGx4 ICGx5}
 set delay_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 
@@ -81,7 +81,7 @@ set ::clock_delay_count 0
 set ways [dict create]
 
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 16} {incr pass} {
+for {set pass 0} {$pass < 20} {incr pass} {
   estimate_parasitics -placement
   set means [dict create]
   set total 0.0
@@ -118,15 +118,15 @@ for {set pass 0} {$pass < 16} {incr pass} {
       continue
     }
 
-    # a group that has crossed the aim twice is left where it is, since a
-    # step back would only cross it again
+    # a group that has crossed the aim four times is left where it is,
+    # since a step back would only cross it again
     set way [expr {$error > 0 ? 1 : -1}]
     if {[dict exists $ways $driver]} {
       lassign [dict get $ways $driver] last turns
       if {$last != $way} {
         incr turns
       }
-      if {$turns > 2} {
+      if {$turns > 4} {
         continue
       }
       dict set ways $driver [list $way $turns]
