@@ -75,3 +75,5 @@ eco_head_marker,2026-12-21,9b30493,alf_top,eco_final_unsigned,70.9,0.0,10.8,,,,4
 eco_stripe_fault_signoff,2026-12-22,fa969b5,alf_stripe,eco_signoff,41.6,0.0,11.4,0,0,7102,47485
 eco_stripe_fault_top_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,87.2,0.0,11.9,,0,7062,41012
 eco_head_marker_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,81.1,0.0,11.9,,0,7062,41012
+31_clock_trial,2026-12-22,506923b,alf_stripe,signoff_partial,42.0,0.0,10.9,,,,
+32_clock_trial,2026-12-22,eda5a25,alf_stripe,signoff_partial,41.5,0.0,11.4,,,,
