@@ -331,6 +331,7 @@ early: $(STAMPS)/place.done
 check-selftest: $(STAMPS)/place.done
 	mkdir -p $(BUILD)/selftest
 	$(MAKE) --no-print-directory check-clock-stages-selftest
+	$(MAKE) --no-print-directory check-clock-contract-selftest
 	printf 'module bad (input a, output y);\n  INVx1_ASAP7_75t_SL u_bad (.A(a), .Y(y));\nendmodule\n' > $(BUILD)/selftest/slvt.v
 	! python3 scripts/count_slvt.py $(BUILD)/selftest/slvt.v > $(BUILD)/selftest/slvt.log
 	grep -q ': 1 instances, 1 SLVT' $(BUILD)/selftest/slvt.log
