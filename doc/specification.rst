@@ -227,12 +227,12 @@ leaf level                       built by the tree builder below each tap and ea
 clock gates                      sized up to ``ICGx4`` and fed by a ``BUFx24`` LVT amid them from the root; the tree builder builds a middle level below the largest
 memories                         a chain from the root to an early node for each group (band, west, east), one ``BUFx12f`` LVT every 110 um, the memory branches hung only on these nodes
 wires                            the distribution held to M5 and M6 at least width
-balance                          after the leaf level, each tap and gate is sized, or given a delay buffer, until the groups' mean arrivals at SS lie within 8 ps (``flow/clock_tap_balance.tcl``)
+balance                          after the leaf level, each tap and gate is sized, or given a delay buffer, toward the groups' median until their mean arrivals at SS lie within 10 ps (``flow/clock_tap_balance.tcl``)
 ================================ ======================================================================
 
 A tap reaches its registers through the root, the first buffer, a quarter, the tap and a leaf, five cell stages and about 200 um of wire, which the stage figures above put at 210 to 250 ps at SS. A gate's registers go through the root, the gates' buffer, the gate, a middle buffer for the larger gates and a leaf, so the gates are fed from the root and not from a tap. The memory chains start at the root, so that a memory's node leads the registers' mean by its lead plus its branch's own least delay (design review, C1), and the branches' loads fall on no net of the registers.
 
-The first build of this structure is trial run 31 (run record Clock distribution): sign-off's partial run on its routed layout gave a latency of 243.7 ps at SS and 151.4 ps at FF (184.7 ps at TT), 32.3 ps of register skew, a clock power of 4.15 mW (3.95 mW in release 1.2) and 552 hold buffers (628). The skew and the clock power are not yet within the plan's aims (section Latency contract).
+The first routed builds of this structure are trial runs 31 to 33 (run record Clock distribution). Sign-off's partial runs on them gave a latency of 235.7 to 243.7 ps at SS and 147.8 to 151.4 ps at FF, 458 to 552 hold buffers (628 in release 1.2), 32.3 to 42.9 ps of register skew and a clock power of 4.09 to 4.15 mW (3.95 mW). The skew and the clock power are not yet within the plan's aims: the balance step works on the placement estimate, and in each build one clock gate's group came out 15 to 20 ps beyond the rest.
 
 Top
 ~~~

@@ -77,6 +77,24 @@ setup at SS, hold at FF                         +42.0, +10.9 ps    +41.5, +11.4 
 
 The groups' mean arrivals on sign-off's extraction, measured with the project's own timing session (which gives sign-off's mean of 235.7 ps to 0.1 ps), lie at 223.4 to 246.3 ps but for one: the registers of ``u_gate_chroma_body`` at 257.0 ps, a gate that the step had sized down to ``ICGx2`` and then left after it crossed the aim twice. Without that group the spread is 25 ps. The placement estimate put the same group at 274.8 ps and the rest within 249 to 266 ps, so the step's aim on the estimate was not far off, and the skew comes from the one group it left. The next build sizes gates only between ``ICGx4`` and ``ICGx5`` and holds an early gate back by a delay buffer alone, whose sizes give finer steps.
 
+Trial 7 (run 33)
+----------------
+
+Commit f3b4224 sizes the gates only between ``ICGx4`` and ``ICGx5``, holds an early gate back by a delay buffer alone, lets a group cross the aim four times and runs up to 20 passes. The step again did not settle (248.9 to 279.9 ps after 16 passes on the estimate), and routed it gave:
+
+=============================================== ================== ================== ==================
+figure (sign-off's extraction)                  run 31             run 32             run 33 (trial 7)
+=============================================== ================== ================== ==================
+pin to mean register arrival, SS / FF / TT (ps) 243.7 / 151.4 /    235.7 / 147.8 /    237.5 / 149.2 /
+                                                184.7              179.5              181.0
+register clock skew                             32.3 ps            36.7 ps            42.9 ps
+clock power                                     4.15 mW            4.09 mW            4.10 mW
+hold buffers                                    552                458                522
+setup at SS, hold at FF                         +42.0, +10.9 ps    +41.5, +11.4 ps    +31.2, +10.8 ps
+=============================================== ================== ================== ==================
+
+On sign-off's extraction the taps' groups lie at 224.1 to 243.6 ps and the gates' at 234.4 to 248.3 ps, but for ``u_gate_chroma`` at 264.2 ps. In all three routed builds the gates came out 5 to 10 ps later against the taps than the placement estimate put them, and one group that the step left at the edge of its range set the skew. Balancing on the placement estimate is not enough: the balance has to be judged on the global routes or on the routed extraction, which is where the adjust step works.
+
 Open
 ----
 

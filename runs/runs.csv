@@ -77,3 +77,4 @@ eco_stripe_fault_top_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,87.2,0.0,11.
 eco_head_marker_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,81.1,0.0,11.9,,0,7062,41012
 31_clock_trial,2026-12-22,506923b,alf_stripe,signoff_partial,42.0,0.0,10.9,,,,
 32_clock_trial,2026-12-22,eda5a25,alf_stripe,signoff_partial,41.5,0.0,11.4,,,,
+33_clock_trial,2026-12-22,f3b4224,alf_stripe,signoff_partial,31.2,0.0,10.8,,,,
