@@ -139,6 +139,8 @@ Clock tree
 
 The tree builder takes the registers (8,178 at f8eee8f) and the eight clock gates alone. The memories' clock pins are taken off ``core_clk`` before the tree is built (``flow/cts_detach.tcl``), since the builder would otherwise balance them with the registers, and clock wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um. The builder's skew is bounded at 30 ps, which leaves room under sign-off's bar of 5% of the period (55.5 ps) on the registers at the ports.
 
+After release 1.2 the tree builder builds only the leaf level. ``flow/clock_distribution.tcl`` first builds the distribution that the specification gives in section Clocking: the root at the pin, the H-tree's buffers at the median cuts of the registers, the gates' buffer and the memory chains, all fixed in place, kept from the repairs and held to M5 and M6. It then names the taps' and gates' nets to the tree builder (``-clk_nets``), with ``BUFx8`` as the only leaf master, 24 registers a leaf and no non-default rule. After the leaf level, ``flow/clock_tap_balance.tcl`` sizes each tap and gate, or puts a delay buffer ahead of it, toward the groups' median at SS, and the memory branches then hang on the memory nodes alone. The text below describes the memory branches as release 1.2 built them; with the distribution their repeaters are LVT ``BUFx8`` (sizes ``BUFx4`` to ``BUFx12f``) 90 um apart, and the first repeater stands a step from its node. Trial builds are in the run record Clock distribution.
+
 Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``): a feeder at a tap of the register tree, repeaters at most ``MEMORY_BRANCH_STEP`` = 55 um apart, and an end buffer at the row nearest the memory's clock pin. The branch is made of cells, so its lead on the registers scales between SS and FF as the tree does. Taps are the input pins of the tree's buffers and inverters below the root where the clock is upright, so no branch loads the port net. The tap and the number of stages are picked for the arrival they give with the measured stage delays, and the repeaters' sizes then take up what is left, a size step at a time.
 
 The branches are built four times. The first build aims every memory ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS. Each later build aims each memory at the lead at FF that leaves ``MEMORY_HOLD_AIM`` = 50 ps of hold on its worst input before repair, converted to SS by the ratio of the registers' mean arrivals at the two corners. That lead is held within ``MEMORY_SETUP_RESERVE`` = 20 ps of the setup slack into the memory and of the slack of the paths out of it, and each build learns the miss of the one before. The memories of the band have their clock pins at the far, south end of their pin channels, 86 to 112 um of wire from the nearest row, so their end stage is mostly wire and does not scale with the cells. Their end nets are held to M5 and M6, since the global router otherwise takes them down M3 and the estimates at global routing then put their clock up to 58 ps later than extraction. A wide-wire rule on these nets (0.12 um on M5, 0.16 um on M6, widths of the layers' width tables, which the router builds) cut the slew at the band's pins to 65 ps in the flow's extraction, but sign-off's extraction prices every wire at the least width, so it was dropped (run 26).
