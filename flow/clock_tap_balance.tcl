@@ -1,8 +1,9 @@
 # The distribution's taps and clock gates differ in the wire and the
 # registers they drive, so their registers' mean arrivals differ after the
-# leaf level is built. Each pass sizes every driver one step, or puts a
-# delay buffer ahead of it, toward the groups' median, until the groups'
-# mean arrivals at SS lie within twice CLOCK_BALANCE_TOLERANCE ps.
+# leaf level is built. Each pass routes the design globally, and sizes every
+# driver one step, or puts a delay buffer ahead of it, toward the groups'
+# median, until their mean arrivals at SS lie within twice
+# CLOCK_BALANCE_TOLERANCE ps.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -80,9 +81,16 @@ set ::balance_unit [expr {double([$block getDbUnitsPerMicron])}]
 set ::clock_delay_count 0
 set ways [dict create]
 
+# the groups are timed on global routes, since on the placement estimate
+# the gates' groups came out 5 to 10 ps earlier against the taps' than on
+# the routed extraction (run record Clock distribution)
+set_routing_layers -signal $::env(CLOCK_BALANCE_LAYERS)
+source [file join [file dirname [info script]] route_layers.tcl]
+
 set_propagated_clock [all_clocks]
 for {set pass 0} {$pass < 20} {incr pass} {
-  estimate_parasitics -placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   set means [dict create]
   set total 0.0
   set count 0
