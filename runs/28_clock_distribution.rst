@@ -95,6 +95,28 @@ setup at SS, hold at FF                         +42.0, +10.9 ps    +41.5, +11.4 
 
 On sign-off's extraction the taps' groups lie at 224.1 to 243.6 ps and the gates' at 234.4 to 248.3 ps, but for ``u_gate_chroma`` at 264.2 ps. In all three routed builds the gates came out 5 to 10 ps later against the taps than the placement estimate put them, and one group that the step left at the edge of its range set the skew. Balancing on the placement estimate is not enough: the balance has to be judged on the global routes or on the routed extraction, which is where the adjust step works.
 
+Trial 8 (commit b27c9be)
+------------------------
+
+Commit b27c9be times the groups on global routes in place of the placement estimate: each pass of the balance step routes the clock nets globally (layers M2 to M6, with the layer adjustments of the global route stage, now in ``flow/route_layers.tcl`` and shared by both), estimates their parasitics from the routes and then sizes or holds back the groups as before. Routed and timed by sign-off as the runs above:
+
+=============================================== ================== ================== ==================
+figure (sign-off's extraction)                  run 31             run 33             trial 8
+=============================================== ================== ================== ==================
+pin to mean register arrival, SS / FF / TT (ps) 243.7 / 151.4 /    237.5 / 149.2 /    243.8 / 151.6 /
+                                                184.7              181.0              184.9
+register clock skew                             32.3 ps            42.9 ps            41.0 ps
+clock power                                     4.15 mW            4.10 mW            4.08 mW
+hold buffers                                    552                522                576
+setup at SS, hold at FF                         +42.0, +10.9 ps    +31.2, +10.8 ps    +33.1, +11.3 ps
+=============================================== ================== ================== ==================
+
+Timing on global routes did not take the skew back under run 31's. The step still moved every group that was out of tolerance in the same pass; a change at one tap also moves the groups beside it, since they share the quarter's net, so groups crossed the aim to and fro and were frozen where they stood when they had crossed it four times.
+
+Trial 9 (not committed) changed only that: each pass moved the four groups furthest from the aim and no others, for up to 30 passes. At the tree stage it ended with the groups at 253.7 to 283.5 ps on global routes, the gates of ``u_gate_chroma`` and ``u_gate_classifier`` frozen at 283 ps, no better than trial 8, and it was not routed.
+
+The skew aim of 30 ps has now been missed by five builds with three different balancing methods (on the placement estimate aiming at the latest group, on the placement estimate aiming at the median, on global routes); the best is run 31's 32.3 ps. What limits it: a tap or gate can be moved only in steps of one cell size or one delay buffer (5 to 25 ps at SS), the groups share the quarters' nets, and the routed gates come out 5 to 10 ps later against the taps than either estimate puts them. The skew is to be taken on the routed extraction by the adjust step.
+
 Open
 ----
 
