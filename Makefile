@@ -91,7 +91,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) constraints/$(LEVEL).sdc \
-		flow/cts_detach.tcl flow/clock_distribution.tcl flow/clock_tap_balance.tcl flow/route_layers.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/memory_hold_margin.tcl \
+		flow/cts_detach.tcl flow/clock_cells.tcl flow/clock_distribution.tcl flow/clock_tap_balance.tcl flow/route_layers.tcl flow/cts_macro_branch.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/memory_hold_margin.tcl \
 		flow/spare_clocks.tcl $(LAYOUT_HOOKS),"$(LAYOUT_FLOW_ARGS)")
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(addprefix $(STAMPS)/,$(addsuffix .*,grt route final views))

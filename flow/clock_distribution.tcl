@@ -13,28 +13,7 @@ set levels $::env(CLOCK_TAP_LEVELS)
 set tap_master $::env(CLOCK_TAP_MASTER)
 set node_master $::env(CLOCK_MEMORY_MASTER)
 
-proc point_of {term} {
-  set box [$term getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
-}
-
-proc pin_name {term} {
-  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
-}
-
-proc add_buffer {master name loads x y} {
-  insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] -buffer_name $name -net_name $name
-  set first [lindex $loads 0]
-  set slash [string last / $first]
-  set term [[[ord::get_db_block] findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]]
-  set driver [[$term getNet] getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $master} {
-    error "clock: no buffer $name was inserted"
-  }
-  set inst [$driver getInst]
-  lappend ::distribution $inst
-  return $inst
-}
+source [file join [file dirname [info script]] clock_cells.tcl]
 
 # sinks on the clock net: the registers and the clock gates
 set registers {}

@@ -96,6 +96,30 @@ export SPARE_TIE_LOADS = 16
 # clock trees from the clock pins, then the port budgets against the built
 # trees and setup and hold repaired with propagated clocks
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+
+# clock distribution (specification, section Clocking, Top): a trunk along
+# the spine with stations at most CLOCK_TRUNK_STEP um apart, a tap at each
+# pair of partition pins padded to the farthest pair's stages, and the top's
+# groups behind a delay of long (trunk master, a step of wire) and short
+# stages whose counts meet the partitions' views at SS and FF. The stage
+# figures (SS FF, ps) are from the clock stage report (long, short) and the
+# partition's trials (tap, branch, leaf).
+# The distribution is on trial (run record Clock distribution, top trial 1):
+# its clock gates' registers are not yet balanced, so the release's flow
+# keeps the tree builder from the pins unless TOP_CLOCK_TRUNK is 1.
+export TOP_CLOCK_TRUNK ?= 0
+export CLOCK_TRUNK_STEP = 130
+export CLOCK_ROOT_MASTER = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_MASTER = BUFx12f_ASAP7_75t_L
+export CLOCK_TAP_MASTER = BUFx12f_ASAP7_75t_L
+export CLOCK_GROUP_MASTER = BUFx12f_ASAP7_75t_L
+export CLOCK_SHORT_MASTER = BUFx4_ASAP7_75t_R
+export CLOCK_SHORT_PITCH = 4
+export CLOCK_GATE_LEAD = 1
+export CLOCK_STAGE_FIGURES = tap {20 10} branch {30 18} long {65 47} short {22 11} leaf {70 38}
+export CLOCK_LEAF_MASTER = BUFx8_ASAP7_75t_R
+export CLOCK_LEAF_FANOUT = 24
+export CLOCK_TREE_MASTERS = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC ?= $(SDC_FILE)

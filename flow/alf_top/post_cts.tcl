@@ -9,11 +9,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 report_partition_balance
+if {$::env(TOP_CLOCK_TRUNK)} {
+  report_group_balance
+}
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_partition_balance
+if {$::env(TOP_CLOCK_TRUNK)} {
+  report_group_balance
+}
 report_worst_slack -max
 report_worst_slack -min
