@@ -237,7 +237,9 @@ The first routed builds of this structure are trial runs 31 to 33 (run record Cl
 Top
 ~~~
 
-Planned, not yet built. ``core_clk`` enters at the west end of the spine, and the six partition pins stand in pairs 40 um apart across the spine at x = 124, 382 and 640 um. The trunk runs east along the spine on M6 and M7, off the reserved M7 tracks, from the west pin to a tap between each pair, with ``BUFx12f`` LVT repeaters every 120 um. The nearer taps are padded with the trunk's own stages (buffer and wire of the trunk's pitch, folded in the spine), so that every partition tap holds the same stages and wire as the farthest and the match holds at both corners. The far pair is 640 um and six stages from the pin, about 330 ps at SS with the wire between neighbours. The top's own registers hang on taps of the trunk through a delay of RVT and LVT stages in a mix solved from the partitions' timing views at SS and at FF together, so that they are matched to the partitions' registers at both corners (design review, C5). ``fab_clk`` has a short trunk from the east pin to the output merge and the FIFO's read side.
+Built to the tree stage only, on trial (``flow/alf_top/clock_trunk.tcl``, with ``TOP_CLOCK_TRUNK`` set; run record Clock distribution, top trial 1), and not in the release's flow. ``core_clk`` enters at the west end of the spine, and the six partition pins stand in pairs 40 um apart across the spine at x = 124, 382 and 640 um. The trunk runs east along the spine on M6 and M7, off the reserved M7 tracks, from the west pin to a tap between each pair, with ``BUFx12f`` LVT repeaters every 120 um. The nearer taps are padded with the trunk's own stages (buffer and wire of the trunk's pitch, folded in the spine), so that every partition tap holds the same stages and wire as the farthest and the match holds at both corners. The far pair is 640 um and six stages from the pin, about 330 ps at SS with the wire between neighbours. The top's own registers hang on taps of the trunk through a delay of RVT and LVT stages in a mix solved from the partitions' timing views at SS and at FF together, so that they are matched to the partitions' registers at both corners (design review, C5). ``fab_clk`` has a short trunk from the east pin to the output merge and the FIFO's read side.
+
+In the first trial the padded trunk held the six partition pins within 3.2 ps of each other at the placement estimate, at 324 to 327 ps at SS. The top's groups came out 6 to 81 ps after the partitions' registers at SS where ungated, since a group's first long stage carries the wire from its pair's branch and that wire differs between groups, and up to 169 ps after them behind the 506 clock gates, whose trees the tree builder builds one by one and does not balance. Both are open: each group needs its own stage counts, and the gates a structure of their own.
 
 Latency contract
 ~~~~~~~~~~~~~~~~

@@ -117,9 +117,37 @@ Trial 9 (not committed) changed only that: each pass moved the four groups furth
 
 The skew aim of 30 ps has now been missed by five builds with three different balancing methods (on the placement estimate aiming at the latest group, on the placement estimate aiming at the median, on global routes); the best is run 31's 32.3 ps. What limits it: a tap or gate can be moved only in steps of one cell size or one delay buffer (5 to 25 ps at SS), the groups share the quarters' nets, and the routed gates come out 5 to 10 ps later against the taps than either estimate puts them. The skew is to be taken on the routed extraction by the adjust step.
 
+Top trial 1 (tree stage only)
+-----------------------------
+
+``flow/alf_top/clock_trunk.tcl`` builds the top's plan (specification, section Clocking, Top): a ``BUFx24`` LVT root at the west pin, a trunk of ``BUFx12f`` LVT buffers along the spine's middle with stations at x = 124, 253, 382, 511 and 640 um, a tap amid each pair of partition pins, and for the nearer pairs pad stages of the trunk's master and pitch folded east and back (four for the pair at 124 um, two for the pair at 382 um). The top's own registers and clock gates are grouped by their nearest station; each group's tap is fed from a branch beside its pair's tap through two long stages (the trunk's master, folded about the group) and three short ``BUFx4`` RVT stages, counts solved from the partition views' clock tree path (271.0 ps at SS, 166.2 ps at FF) and estimated stage figures. A group's clock gates have a tap of their own, one short stage earlier. ``fab_clk`` has a root at the east pin, one repeater and a tap amid its 212 registers. The tree builder is given the group taps' nets and the 506 gates' nets.
+
+It was built on the partition of trial 8's flow and the top's placement with the flow of commit 7ebe69c and ``TOP_CLOCK_TRUNK=1``, to the tree stage only; the figures are the flow's placement estimate after the tree (log lines FLW-0930 to 0935), not sign-off's:
+
+=================================================== ============================ ============================
+figure (placement estimate after the tree, SS)      tree builder from the pins   top trial 1
+=================================================== ============================ ============================
+partition clock pins                                498.5 to 509.8 ps            324.2 to 327.4 ps
+partitions' registers (pin and the views' 271.0)    769.6 to 780.9 ps            595.2 to 598.5 ps
+top's core_clk registers, mean and range            792.3 ps, 780.4 to 812.5     729.1 ps, 617.7 to 940.7
+ungated groups against the partitions (SS / FF)                                  +6.1 to +81.3 / -8.7 to +34.1
+gated groups (7,366 registers behind 506 gates)                                  +97.3 and +169.4 / +35.8 and
+                                                                                 +86.3, spread up to 219 ps
+``fab_clk`` registers                                                            255.2 ps (158.8 at FF)
+=================================================== ============================ ============================
+
+What it showed:
+
+- The padded trunk holds the six partition pins within 3.2 ps of each other at the estimate, 175 ps earlier than the tree builder's tree from the pin put them on the same partition.
+- The ungated groups lie 6 to 81 ps late at SS. A group's first long stage drives the wire from its pair's branch to the group, which is 0 um for a group at its pair's station and about 129 um for one between pairs, so the groups' chains differ by that wire; the counts were solved for one chain. Each group needs its own counts, or a fold that gives every chain the same wire.
+- The clock gates' registers are the top's largest share (7,366 of 10,722) and its worst: the tree builder builds each gate's net on its own and does not balance the gates' trees against each other or against the registers, and the gates' tap nets (about 250 gates each, over 130 um) came out with 220 ps of spread. ``-balance_levels`` changed nothing. The gates need a structure of their own (gates grouped by size, each group's gates on a tap of matched depth) before the trial is routed.
+- ``fab_clk``'s registers came to 255.2 ps at SS against 404.7 ps on sign-off's extraction in release 1.2; the aim is 250 ps on sign-off's extraction.
+
+The trial was not routed and has no sign-off figures. The flow keeps the tree builder from the pins (``TOP_CLOCK_TRUNK`` = 0) until the gates are balanced.
+
 Open
 ----
 
 - The balance step works on the placement estimate, and the skew of each build rests on the group it leaves furthest out. The adjust step on the routed database should balance on sign-off's extraction as well.
 - Clock power: the distribution is LVT throughout, and the gates are sized up. An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try.
-- The top's trunk, the adjust step on the routed database and the contract figures are not built yet. The contract check (``scripts/clock_contract.py``) and its self-test are. On release 1.2's partition run it fails by +91.6 ps at SS and +43.5 ps at FF against the planned 255 and 140 ps. On run 31 it fails too, by -11.3 ps at SS and +11.4 ps at FF: the latency came out shorter than the plan at SS and longer at FF, since the plan's ratio of 1.82 was taken from cell-dominated stages and the built ratio is 1.61. No single root delay can move both figures into the band, which is the case of design review row C3, so the adjust step needs its two knobs.
+- The top's trunk is built to the tree stage only (top trial 1); the adjust step on the routed database and the contract figures are not built yet. The contract check (``scripts/clock_contract.py``) and its self-test are. On release 1.2's partition run it fails by +91.6 ps at SS and +43.5 ps at FF against the planned 255 and 140 ps. On run 31 it fails too, by -11.3 ps at SS and +11.4 ps at FF: the latency came out shorter than the plan at SS and longer at FF, since the plan's ratio of 1.82 was taken from cell-dominated stages and the built ratio is 1.61. No single root delay can move both figures into the band, which is the case of design review row C3, so the adjust step needs its two knobs.

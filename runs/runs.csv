@@ -79,3 +79,4 @@ eco_head_marker_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,81.1,0.0,11.9,,0,
 32_clock_trial,2026-12-22,eda5a25,alf_stripe,signoff_partial,41.5,0.0,11.4,,,,
 33_clock_trial,2026-12-22,f3b4224,alf_stripe,signoff_partial,31.2,0.0,10.8,,,,
 trial_8_clock,2026-12-22,b27c9be,alf_stripe,signoff_partial,33.1,0.0,11.3,,,,
+top_trial_1_clock,2026-12-22,7ebe69c,alf_top,cts_estimate,,,,,,,
