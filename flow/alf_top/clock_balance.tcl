@@ -100,7 +100,7 @@ proc report_group_balance {} {
   }
   utl::info FLW 934 [format "clock: partition registers at %.1f / %.1f ps at SS / FF" {*}$partition]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^clock_(group|gates|fab_tap)} [$inst getName]]} {
+    if {![regexp {^clock_(unit|fab_tap)} [$inst getName]]} {
       continue
     }
     set registers [group_registers $inst]

@@ -8,21 +8,20 @@
 # and back in the spine, so that every partition pin lies behind the same
 # stages and lengths of wire and the match holds at both corners.
 #
-# The top's own registers and clock gates are grouped by the trunk station
-# nearest them. Each group's tap is fed from a branch beside its nearest
-# pair's tap through a delay of wire-dominated LVT stages (the trunk's master, a
-# trunk step of wire each, folded about the group) and cell-dominated RVT
-# stages, in numbers solved from the partitions' timing views at SS and FF
-# together, so that the group's registers arrive with the partitions' at
-# both corners (design review, C5). A group's clock gates hang on a tap of
-# their own, CLOCK_GATE_LEAD short stages earlier, since a gate and the
-# leaf below it stand where a leaf alone stands.
+# The top's own sinks form units: its registers and its narrow clock gates
+# (at most CLOCK_GATE_DIRECT registers, which they drive themselves) by the
+# trunk station nearest them, and its wide clock gates by the number of
+# leaves below them, so that the gates of one unit lie behind equal stages.
+# Each unit has a tap amid its sinks, fed from a head beside its nearest
+# pair's tap. Once the tree is built, clock_unit_balance.tcl puts between
+# head and tap the delay that brings the unit's registers to the
+# partitions' at SS and FF together (design review, C5).
 #
 # fab_clk: a root at the east pin and a chain at most CLOCK_TRUNK_STEP um a
 # stage to a tap amid its registers.
 #
-# The tree builder builds only the level below each group tap, gate tap
-# and clock gate.
+# The tree builder builds only the level below each unit tap and each wide
+# clock gate.
 global unit distribution
 set block [ord::get_db_block]
 set distribution {}
@@ -49,47 +48,98 @@ proc view_insertion {lib} {
 }
 set insertion [list [view_insertion $::env(TOP_STRIPE_SLOW_LIB)] [view_insertion $::env(TOP_STRIPE_FAST_LIB)]]
 
-# stage delays at SS and FF (ps): the pair tap, the branch beside it, a long
-# and a short delay stage, and a group tap with the leaf level below it
-set figures [dict create {*}$::env(CLOCK_STAGE_FIGURES)]
-foreach key {tap branch long short leaf} {
-  if {![dict exists $figures $key] || [llength [dict get $figures $key]] != 2} {
-    error "clock: CLOCK_STAGE_FIGURES gives no SS and FF figure for $key"
+utl::info FLW 932 [format "clock: partition insertion %.1f / %.1f ps at SS / FF from the views" {*}$insertion]
+
+proc centroid_of {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+# registers {pin x y} in a given number of compact clusters: runs of equal
+# count along x to start, then ten rounds of moving each register to its
+# nearest centre
+proc cluster_registers {registers count} {
+  set registers [lsort -real -index 1 $registers]
+  set clusters {}
+  for {set run 0} {$run < $count} {incr run} {
+    lappend clusters [lrange $registers [expr {$run * [llength $registers] / $count}] [expr {($run + 1) * [llength $registers] / $count - 1}]]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set centres [lmap cluster $clusters {
+      if {![llength $cluster]} {
+        continue
+      }
+      centroid_of $cluster
+    }]
+    set clusters [lmap centre $centres {list}]
+    foreach item $registers {
+      set best 0
+      set best_distance 1e12
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs([lindex $item 1] - [lindex $centre 0]) + abs([lindex $item 2] - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset clusters $best [concat [lindex $clusters $best] [list $item]]
+    }
+  }
+  lmap cluster $clusters {
+    if {![llength $cluster]} {
+      continue
+    }
+    set cluster
   }
 }
 
-# the delay of a group's chain at SS and FF: the pair tap's stage and the
-# partition's insertion, less the branch, the group tap and its leaf level;
-# a long and a short stage differ in their ratio, so two counts meet both
-# corners
-proc delay_counts {insertion figures} {
-  set need {}
-  foreach corner {0 1} {
-    lappend need [expr {[lindex [dict get $figures tap] $corner] + [lindex $insertion $corner] \
-      - [lindex [dict get $figures branch] $corner] - [lindex [dict get $figures leaf] $corner]}]
+# wide clock gates, with more than CLOCK_GATE_DIRECT registers: the gate's
+# registers in compact clusters, as many as CLOCK_WIDE_FANOUT registers a
+# cluster needs, a leaf buffer amid each cluster, the gate moved amid its leaves and a driver
+# beside it that drives them all, so that every wide gate has the same
+# stages below it and its registers spread no more than its leaves' wire
+set wide_count 0
+foreach term [[[$block findBTerm core_clk] getNet] getITerms] {
+  set gate [$term getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
   }
-  lassign [dict get $figures long] long_ss long_ff
-  lassign [dict get $figures short] short_ss short_ff
-  lassign $need need_ss need_ff
-  set det [expr {$long_ss * $short_ff - $long_ff * $short_ss}]
-  if {abs($det) < 1e-6} {
-    error "clock: the long and short stages have one SS/FF ratio"
-  }
-  set long [expr {max(0, round(($need_ss * $short_ff - $need_ff * $short_ss) / $det))}]
-  # the short count that leaves the least error at the worse corner
-  set best ""
-  for {set short 0} {$short <= 12} {incr short} {
-    set error [expr {max(abs($need_ss - $long * $long_ss - $short * $short_ss), \
-      abs($need_ff - $long * $long_ff - $short * $short_ff))}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $short $error]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach load [$gclk getITerms] {
+    if {[$load isInputSignal]} {
+      lappend registers [list [pin_name $load] {*}[point_of $load]]
     }
   }
-  list $long [lindex $best 0] $need
+  if {[llength $registers] <= $::env(CLOCK_GATE_DIRECT)} {
+    continue
+  }
+  set runs [expr {int(ceil(double([llength $registers]) / $::env(CLOCK_WIDE_FANOUT)))}]
+  set clusters [cluster_registers $registers $runs]
+  set leaves {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set run 0
+  foreach cluster $clusters {
+    lassign [centroid_of $cluster] x y
+    set leaf [add_buffer $::env(CLOCK_LEAF_MASTER) clock_leaf_${wide_count}_$run [lmap item $cluster {lindex $item 0}] $x $y]
+    lappend leaves [$leaf getName]/A
+    set sum_x [expr {$sum_x + $x / [llength $clusters]}]
+    set sum_y [expr {$sum_y + $y / [llength $clusters]}]
+    incr run
+  }
+  $gate setLocation [expr {round($sum_x * $unit)}] [expr {round($sum_y * $unit)}]
+  $gate setPlacementStatus PLACED
+  add_buffer $::env(CLOCK_TAP_MASTER) clock_wide_$wide_count $leaves $sum_x $sum_y
+  incr wide_count
 }
-lassign [delay_counts $insertion $figures] long_stages short_stages need
-utl::info FLW 932 [format "clock: partition insertion %.1f / %.1f ps at SS / FF from the views; group delay %.1f / %.1f ps by %d long and %d short stages" \
-  {*}$insertion {*}$need $long_stages $short_stages]
 
 # sinks of core_clk: the partitions' pins, the registers and the clock gates
 set clock_port [$block findBTerm core_clk]
@@ -141,105 +191,65 @@ foreach x $pair_xs {
 }
 set trunk_length [expr {[llength $stations] - 1}]
 
-# group the top's sinks by their nearest station, the root's included
-set groups [dict create]
-foreach item $sinks {
-  set x [lindex $item 1]
+# the top's sinks in units, each with a tap of its own: the registers and
+# the narrow clock gates by their nearest station, and the wide clock gates
+# by their number of leaves. A narrow gate (at most CLOCK_GATE_DIRECT
+# registers) drives its registers itself, and a wide gate drives a tree of
+# its own, so the gates of one unit lie behind the same stages.
+proc nearest_station {stations x} {
   set best 0
   for {set index 1} {$index < [llength $stations]} {incr index} {
     if {abs([lindex $stations $index] - $x) < abs([lindex $stations $best] - $x)} {
       set best $index
     }
   }
-  dict lappend groups $best $item
+  return $best
+}
+set units [dict create]
+set direct 0
+foreach item $sinks {
+  lassign $item pin x y gated
+  set station [nearest_station $stations $x]
+  if {!$gated} {
+    dict lappend units regs_$station $item
+    continue
+  }
+  # a narrow gate drives its registers; a wide one its driver, whose leaves
+  # name its unit
+  set gate [$block findInst [file dirname $pin]]
+  set loads [lmap term [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match clock_wide_* [$first getName]]} {
+    set leaves [llength [lmap term [[[$first findITerm Y] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    dict lappend units wide_$leaves $item
+  } else {
+    dict lappend units gates_$station $item
+    incr direct
+  }
 }
 
 # built from the leaves up: the taps first, then the chains and the trunk
-# ahead of them; ::pending holds the pins that each station's net feeds
-proc centroid_of {items} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach item $items {
-    set sum_x [expr {$sum_x + [lindex $item 1]}]
-    set sum_y [expr {$sum_y + [lindex $item 2]}]
-  }
-  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
-}
+# ahead of them
 
-# each group: its tap amid its registers, its gates' tap, the short stages
-# and the long stages folded about the group, fed by its nearest pair's
-# branch
+# each unit: its tap amid its sinks, and a head beside its nearest pair's
+# tap that drives the wire to it; the delay that matches the unit to the
+# partitions is put between the head and the tap once the tree is built
+# (clock_unit_balance.tcl)
 set pair_chains [dict create]
 set group_master $::env(CLOCK_GROUP_MASTER)
-set short_master $::env(CLOCK_SHORT_MASTER)
-set short_pitch $::env(CLOCK_SHORT_PITCH)
-set gate_lead $::env(CLOCK_GATE_LEAD)
 set group_nets {}
-set gate_nets {}
-dict for {station items} $groups {
-  set registers {}
-  set gates {}
-  foreach item $items {
-    if {[lindex $item 3]} {
-      lappend gates $item
-    } else {
-      lappend registers $item
-    }
-  }
-  lassign [centroid_of $items] group_x group_y
-  # the chain's end loads, at its last short stage and at the gate lead
-  set ends [dict create]
-  if {[llength $registers]} {
-    lassign [centroid_of $registers] x y
-    set tap [add_buffer $group_master clock_group_$station [lmap item $registers {lindex $item 0}] $x $y]
-    lappend group_nets [[[$tap findITerm Y] getNet] getName]
-    dict lappend ends 0 [$tap getName]/A
-  }
-  if {[llength $gates]} {
-    lassign [centroid_of $gates] x y
-    set tap [add_buffer $group_master clock_gates_$station [lmap item $gates {lindex $item 0}] $x $y]
-    lappend group_nets [[[$tap findITerm Y] getNet] getName]
-    dict lappend ends $gate_lead [$tap getName]/A
-    foreach item $gates {
-      set gate [[ord::get_db_block] findInst [file dirname [lindex $item 0]]]
-      lappend gate_nets [[[$gate findITerm GCLK] getNet] getName]
-    }
-  }
-  set loads [expr {[dict exists $ends 0] ? [dict get $ends 0] : {}}]
-  for {set stage 1} {$stage <= $short_stages} {incr stage} {
-    set x [expr {$group_x - $stage * $short_pitch}]
-    if {![llength $loads]} {
-      if {[dict exists $ends $stage]} {
-        set loads [dict get $ends $stage]
-      }
-      continue
-    }
-    set loads [list [[add_buffer $short_master clock_short_${station}_$stage $loads $x $spine_y] getName]/A]
-    if {[dict exists $ends $stage]} {
-      lappend loads {*}[dict get $ends $stage]
-    }
-  }
-  if {[dict exists $ends [expr {$short_stages + 1}]] || $gate_lead > $short_stages} {
-    error "clock: CLOCK_GATE_LEAD ($gate_lead) is not below the $short_stages short stages"
-  }
-  # the nearest pair feeds the chain; the long stages end at the group,
-  # and each lies a step from the one ahead of it, on the side of the pair
+dict for {unit_name items} $units {
+  lassign [centroid_of $items] x y
+  set tap [add_buffer $group_master clock_unit_$unit_name [lmap item $items {lindex $item 0}] $x $y]
+  lappend group_nets [[[$tap findITerm Y] getNet] getName]
   set pair_x [lindex $pair_xs 0]
-  foreach x $pair_xs {
-    if {abs($x - $group_x) < abs($pair_x - $group_x)} {
-      set pair_x $x
+  foreach candidate $pair_xs {
+    if {abs($candidate - $x) < abs($pair_x - $x)} {
+      set pair_x $candidate
     }
   }
-  set side [expr {$pair_x >= $group_x ? 1.0 : -1.0}]
-  set fold_x [expr {$group_x + $side * $step}]
-  if {$fold_x < $die_x0 || $fold_x > $die_x1} {
-    set fold_x [expr {$group_x - $side * $step}]
-  }
-  for {set stage 1} {$stage <= $long_stages} {incr stage} {
-    set x [expr {$stage % 2 ? $group_x : $fold_x}]
-    set loads [list [[add_buffer $trunk_master clock_long_${station}_$stage $loads $x $spine_y] getName]/A]
-  }
-  dict lappend pair_chains $pair_x {*}$loads
+  set head [add_buffer $trunk_master clock_head_$unit_name [list [$tap getName]/A] $pair_x $spine_y]
+  dict lappend pair_chains $pair_x [$head getName]/A
 }
 
 set tap_master $::env(CLOCK_TAP_MASTER)
@@ -309,23 +319,23 @@ for {set stage $stages} {$stage >= 1} {incr stage -1} {
 add_buffer $::env(CLOCK_ROOT_MASTER) clock_fab_root [list $load] $fab_root_x $fab_pin_y
 
 # legal places, then fixed; the tree builder and the repairs keep the nets
-# above the group taps, which run on M6 and M7
+# above the unit taps and the wide gates' leaves, which run on M6 and M7
 detailed_placement
 set held {}
 foreach inst $distribution {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
   set net [[$inst findITerm Y] getNet]
-  if {[lsearch -exact $group_nets [$net getName]] < 0} {
+  if {[lsearch -exact $group_nets [$net getName]] < 0 && ![string match clock_leaf_* [$inst getName]]} {
     $net setDoNotTouch 1
     lappend held [$net getName]
   }
 }
 source $::env(NET_LAYERS_TCL)
 hold_net_layers M6 M7 $held
-utl::info FLW 933 [format "clock: %d distribution buffers, %d trunk stations, %d top groups, %d clock gates" \
-  [llength $distribution] $trunk_length [dict size $groups] [llength $gate_nets]]
+utl::info FLW 933 [format "clock: %d distribution buffers, %d trunk stations, %d top units, %d narrow clock gates driving their registers, %d wide ones with leaves of their own" \
+  [llength $distribution] $trunk_length [dict size $units] $direct $wide_count]
 
-set ::env(CTS_ARGS) [list -clk_nets [concat $group_nets $gate_nets] -sink_clustering_size $::env(CLOCK_LEAF_FANOUT) \
+set ::env(CTS_ARGS) [list -clk_nets $group_nets -sink_clustering_size $::env(CLOCK_LEAF_FANOUT) \
   -sink_clustering_buffer $::env(CLOCK_LEAF_MASTER) -buf_list $::env(CLOCK_TREE_MASTERS) \
   -apply_ndr none -no_gate_clones -max_skew 30]

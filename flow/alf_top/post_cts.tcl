@@ -8,6 +8,10 @@ read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+if {$::env(TOP_CLOCK_TRUNK)} {
+  source [file join [file dirname [info script]] clock_unit_balance.tcl]
+  balance_units
+}
 report_partition_balance
 if {$::env(TOP_CLOCK_TRUNK)} {
   report_group_balance

@@ -173,12 +173,12 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 top-cts: $(TOP_STAMPS)/cts.done
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk \
-		$(addprefix $(TOP_DIR)/,pre_cts.tcl clock_trunk.tcl post_cts.tcl scan_restitch.tcl clock_balance.tcl) flow/clock_cells.tcl flow/spare_clocks.tcl tools/top_layout.mk)
+		$(addprefix $(TOP_DIR)/,pre_cts.tcl clock_trunk.tcl clock_unit_balance.tcl post_cts.tcl scan_restitch.tcl clock_balance.tcl) flow/clock_cells.tcl flow/spare_clocks.tcl tools/top_layout.mk)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,grt route eco final))
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	$(call top_defs,4_cts)
-	grep -h 'FLW-093[0-5]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
+	grep -h 'FLW-093[0-6]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
 	touch $@
 
 # global routing with its repairs and antenna repair
