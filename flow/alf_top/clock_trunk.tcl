@@ -223,6 +223,13 @@ foreach item $sinks {
     set leaves [llength [lmap term [[[$first findITerm Y] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
     dict lappend units wide_$leaves $item
   } else {
+    # driving its registers itself, the gate takes a stronger master, as
+    # the kit's ICGx1 leaves them a clock slew of over 200 ps at SS
+    set stronger [[ord::get_db] findMaster $::env(CLOCK_NARROW_GATE_MASTER)]
+    if {$stronger eq "NULL"} {
+      error "clock: no master $::env(CLOCK_NARROW_GATE_MASTER)"
+    }
+    $gate swapMaster $stronger
     dict lappend units gates_$station $item
     incr direct
   }
@@ -294,7 +301,8 @@ if {[llength [$clock_net getITerms]] != 1} {
   error "clock: core_clk drives [llength [$clock_net getITerms]] pins besides the root"
 }
 
-# fab_clk: a root at the east pin and a chain to a tap amid its registers
+# fab_clk: a root at the east pin, a chain to a tap amid its registers, and
+# the tap driving leaves of its own
 set fab_port [$block findBTerm fab_clk]
 set fab_net [$fab_port getNet]
 set fab_registers {}
@@ -305,9 +313,17 @@ foreach term [$fab_net getITerms] {
   }
   lappend fab_registers [list [pin_name $term] {*}[point_of $term]]
 }
+# the registers in compact clusters with a leaf buffer each, as a wide
+# gate's, and the tap amid the leaves
 lassign [centroid_of $fab_registers] fab_x fab_y
-set tap [add_buffer $::env(CLOCK_GROUP_MASTER) clock_fab_tap [lmap item $fab_registers {lindex $item 0}] $fab_x $spine_y]
-lappend group_nets [[[$tap findITerm Y] getNet] getName]
+set leaves {}
+set run 0
+foreach cluster [cluster_registers $fab_registers [expr {int(ceil(double([llength $fab_registers]) / $::env(CLOCK_WIDE_FANOUT)))}]] {
+  lassign [centroid_of $cluster] x y
+  lappend leaves [[add_buffer $::env(CLOCK_LEAF_MASTER) clock_leaf_fab_$run [lmap item $cluster {lindex $item 0}] $x $y] getName]/A
+  incr run
+}
+set tap [add_buffer $::env(CLOCK_GROUP_MASTER) clock_fab_tap $leaves $fab_x $spine_y]
 lassign [point_of [lindex [$fab_port getBPins] 0]] fab_pin_x fab_pin_y
 set fab_root_x [expr {min($die_x1, $fab_pin_x - 3.0)}]
 set stages [expr {max(0, int(ceil(abs($fab_root_x - $fab_x) / $step - 0.05)) - 1)}]

@@ -8,8 +8,9 @@
 # differ in their SS/FF ratio, so a count of each meets both corners. The
 # first pass solves the counts from CLOCK_STAGE_FIGURES; each later pass
 # measures what the stages gave and adds shorts where a unit is still early
-# by more than half a short stage. A unit later than the partitions is
-# reported and left.
+# by more than half a short stage, and the fine passes swap a late unit's
+# shorts to a faster threshold voltage one at a time. A unit later than the
+# partitions with no short left is reported and left.
 source [file join [file dirname [info script]] .. clock_cells.tcl]
 
 proc unit_target {} {
@@ -155,6 +156,46 @@ proc balance_units {} {
       lappend held [$net getName]
     }
     hold_net_layers M6 M7 $held
+    estimate_parasitics -placement
+  }
+
+  # fine passes: a unit still later than the partitions by more than
+  # CLOCK_UNIT_FINE ps at SS has one of its shorts swapped for the faster
+  # threshold voltage of the same footprint, so nothing moves
+  set faster [[ord::get_db] findMaster $::env(CLOCK_SHORT_FAST_MASTER)]
+  if {$faster eq "NULL"} {
+    error "clock: no master $::env(CLOCK_SHORT_FAST_MASTER)"
+  }
+  for {set pass 1} {$pass <= $::env(CLOCK_UNIT_FINE_PASSES)} {incr pass} {
+    set target [unit_target]
+    set swapped 0
+    foreach tap $taps {
+      set means [unit_means $tap]
+      set late [expr {[lindex $means 0] - [lindex $target 0]}]
+      if {$late <= $::env(CLOCK_UNIT_FINE)} {
+        continue
+      }
+      set name [regsub {^clock_unit_} [$tap getName] {}]
+      set shorts {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "clock_short_${name}_*" [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_SHORT_MASTER)} {
+          lappend shorts $inst
+        }
+      }
+      if {![llength $shorts]} {
+        utl::info FLW 937 [format "clock: fine pass %d, %s %+.1f ps at SS and no short left to swap" $pass [$tap getName] $late]
+        continue
+      }
+      set short [lindex $shorts 0]
+      $short setDoNotTouch 0
+      $short swapMaster $faster
+      $short setDoNotTouch 1
+      incr swapped
+      utl::info FLW 937 [format "clock: fine pass %d, %s %+.1f ps at SS, one short swapped to %s" $pass [$tap getName] $late $::env(CLOCK_SHORT_FAST_MASTER)]
+    }
+    if {!$swapped} {
+      break
+    }
     estimate_parasitics -placement
   }
 }
