@@ -8,18 +8,12 @@ set margin $::env(TOP_ECO_HOLD_MARGIN)
 set shift [expr {$step eq "ports" ? $::env(TOP_ECO_SLOW_SHIFT) : $::env(TOP_ECO_FAST_SHIFT)}]
 
 # flat timing counts the port budgets from a mean clock arrival that takes in
-# the partitions' registers and lies earlier than the top's own, so the sao
-# and core scan inputs are timed that much earlier here: the fast corner's
-# shift in the round with both corners, the slow one's in the slow round
-set core_outside [at_mean_arrival core_clk]
-set shifted [get_ports {sao*_data* sao*_valid}]
-foreach port [get_ports {scan_in[*]}] {
-  if {![string match {*\[25\]} [get_name $port]]} {
-    lappend shifted $port
-  }
-}
-set_input_delay {*}$core_outside -min [expr {-$shift}] $shifted
-utl::info FLW 980 "eco $step: [llength $shifted] core_clk inputs timed $shift ps earlier for hold"
+# the partitions' registers, so the sao and core scan inputs are timed that
+# much earlier here: the fast corner's shift in the round with both corners,
+# the slow one's in the slow round; every input also the contract's band
+source [file join [file dirname [info script]] port_band.tcl]
+lassign [apply_port_band $shift] core_count fab_count
+utl::info FLW 980 "eco $step: $core_count core_clk inputs timed $shift ps and the band of $::port_band_ps ps earlier for hold, $fab_count fab_clk inputs the band earlier"
 
 # routed wires, extracted
 define_process_corner -ext_model_index 0 X

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] port_band.tcl]
+lassign [apply_port_band 0] core_count fab_count
+utl::info FLW 938 "cts: $core_count core_clk and $fab_count fab_clk inputs timed the band of $::port_band_ps ps earlier for hold"
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 if {$::env(TOP_CLOCK_TRUNK)} {

@@ -173,12 +173,12 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 top-cts: $(TOP_STAMPS)/cts.done
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done TOP_FORCE
 	$(call top_inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_DIR)/config.mk \
-		$(addprefix $(TOP_DIR)/,pre_cts.tcl clock_trunk.tcl clock_unit_balance.tcl post_cts.tcl scan_restitch.tcl clock_balance.tcl) flow/clock_cells.tcl flow/spare_clocks.tcl tools/top_layout.mk)
+		$(addprefix $(TOP_DIR)/,pre_cts.tcl clock_trunk.tcl clock_unit_balance.tcl post_cts.tcl port_band.tcl scan_restitch.tcl clock_balance.tcl) constraints/clock_latency.json flow/clock_cells.tcl flow/spare_clocks.tcl tools/top_layout.mk)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(addprefix $(TOP_STAMPS)/,$(addsuffix .*,grt route eco final))
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 	$(call top_defs,4_cts)
-	grep -h 'FLW-093[0-6]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
+	grep -h 'FLW-093[0-8]' $(TOP_BUILD)/orfs/logs/asap7/alf_top/base/4_1_cts.log
 	touch $@
 
 # global routing with its repairs and antenna repair
@@ -215,7 +215,7 @@ top_eco_check = grep -h 'FLW-098[0-4]' $(1); grep -q 'FLW-0983' $(1) || { tail -
 # the result replaces 5_route
 top-eco: $(TOP_STAMPS)/eco.done
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/route.done TOP_FORCE
-	$(call top_inputs,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl \
+	$(call top_inputs,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_DIR)/eco.tcl $(TOP_DIR)/port_band.tcl constraints/clock_latency.json \
 		$(TOP_DIR)/endpoint_slack.tcl tools/top_eco.mk)
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
 	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/6_* $(TOP_STAMPS)/final.*
