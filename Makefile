@@ -236,7 +236,7 @@ stripe-signoff: stripe-handoff
 	status=0; \
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/reports/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(BUILD)/reports/signoff.log || status=1; \
-	for check in check-scan check-slvt check-layout check-figures; do \
+	for check in check-scan check-slvt check-layout check-figures check-clock-contract; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -476,10 +476,15 @@ top-signoff: $(TOP_STAMPS)/final.done
 	status=0; \
 	signoff run signoff/alf_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_ARGS) > $(TOP_REPORTS)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|N/A|OPEN|ERROR|SIGNOFF)' $(TOP_REPORTS)/signoff.log || status=1; \
-	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable top-budgets; do \
+	for check in top-check-slvt top-check-routed top-scan top-scan-partitions top-flat top-scan-enable top-budgets top-check-clock-contract; do \
 		$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk $$check || status=1; \
 	done; \
 	exit $$status
+
+# the top's built clock latency, sign-off's clock arrivals of both clocks,
+# against the stated latency and its band
+top-check-clock-contract:
+	python3 scripts/clock_contract.py --contract constraints/clock_latency.json --level alf_top --report $(TOP_SIGNOFF_OUT)/report.json
 
 # cells, spine utilization, slow-corner timing of the top's paths and the spine's congestion
 top-report: $(TOP_STAMPS)/report.done

@@ -312,6 +312,9 @@ eco-signoff: $(ECO_STAMPS)/configs.done $(if $(filter alf_stripe,$(ECO_LEVEL)),$
 		echo "eco: a sign-off run changed $(ECO_RECORD), which is put back"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory eco-check-flat ECO=$(ECO) ECO_RELEASED_BUILD=$(ECO_RELEASED_BUILD) || status=1; \
+	for level in $(ECO_LEVEL) $(if $(filter alf_stripe,$(ECO_LEVEL)),alf_top); do \
+		python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level $$level --report $(ECO_SIGNOFF)/$$level/report.json || status=1; \
+	done; \
 	exit $$status
 
 # the stage's own checks each fail on a bad input: the mapping stops on a
