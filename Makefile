@@ -406,6 +406,18 @@ CLOCK_CONTRACT := constraints/clock_latency.json
 check-clock-contract:
 	python3 scripts/clock_contract.py --contract $(CLOCK_CONTRACT) --level $(LEVEL) --report $(SIGNOFF_OUT)/report.json
 
+# the partition's mean clock arrival at SS and FF on its routed layout, on the
+# flow's extraction and on sign-off's, as the latency contract counts it
+report-clock-arrival: $(STAMPS)/final.done
+	for corner in SS FF; do \
+		libs="$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_$${corner}_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$${corner}_nldm_*.lib* | grep -v FAKE) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib"; \
+		for spef in $(RESULTS)/6_final.spef $(SIGNOFF_OUT)/parasitics/$$corner.spef; do \
+			env ARRIVAL_LIBS="$$libs" ARRIVAL_DB=$(RESULTS)/6_final.odb ARRIVAL_SDC=constraints/$(LEVEL).sdc ARRIVAL_SPEF=$$spef \
+				ARRIVAL_CORNER=$$corner ARRIVAL_CLOCKS=core_clk $(call layout_script,flow/clock_arrival.tcl) 2>&1 \
+				| grep 'FLW-0937' | sed "s|$$| ($$spef)|" || exit 1; \
+		done; \
+	done
+
 # the check passes on the stated figures themselves and fails on a figure
 # just outside the band and on a report without one
 check-clock-contract-selftest:

@@ -481,6 +481,19 @@ top-signoff: $(TOP_STAMPS)/final.done
 	done; \
 	exit $$status
 
+# the mean clock arrival of both clocks at SS and FF on the routed top, on the
+# flow's extraction and on sign-off's, as the latency contract counts it
+top-report-clock-arrival: $(TOP_STAMPS)/final.done
+	for corner in SS FF; do \
+		if [ $$corner = SS ]; then libs='$(TOP_LIBS_slow) $(TOP_BUILD)/stripe/alf_stripe_slow.lib'; \
+		else libs='$(TOP_LIBS_fast) $(TOP_BUILD)/stripe/alf_stripe_fast.lib'; fi; \
+		for spef in $(TOP_RESULTS)/6_final.spef $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef; do \
+			env ARRIVAL_LIBS="$$libs" ARRIVAL_DB=$(TOP_RESULTS)/6_final.odb ARRIVAL_SDC=$(TOP_SDC) ARRIVAL_SPEF=$$spef \
+				ARRIVAL_CORNER=$$corner ARRIVAL_CLOCKS='core_clk fab_clk' $(call layout_script,flow/clock_arrival.tcl) 2>&1 \
+				| grep 'FLW-0937' | sed "s|$$| ($$spef)|" || exit 1; \
+		done; \
+	done
+
 # the top's built clock latency, sign-off's clock arrivals of both clocks,
 # against the stated latency and its band
 top-check-clock-contract:
