@@ -98,16 +98,16 @@ export SPARE_TIE_LOADS = 16
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 # clock distribution (specification, section Clocking, Top): a trunk along
-# the spine with stations at most CLOCK_TRUNK_STEP um apart, a tap at each
-# pair of partition pins padded to the farthest pair's stages, and the top's
-# groups behind a delay of long (trunk master, a step of wire) and short
-# stages whose counts meet the partitions' views at SS and FF. The stage
-# figures (SS FF, ps) are from the clock stage report (long, short) and the
-# partition's trials (tap, branch, leaf).
-# The distribution is on trial (run record Clock distribution, top trial 1):
-# its clock gates' registers are not yet balanced, so the release's flow
-# keeps the tree builder from the pins unless TOP_CLOCK_TRUNK is 1.
-export TOP_CLOCK_TRUNK ?= 0
+# the spine with stations at most CLOCK_TRUNK_STEP um apart and a tap at each
+# pair of partition pins, padded to the farthest pair's stages; the top's
+# sinks in units (registers and narrow clock gates by station, wide gates by
+# their leaves), each on a tap of its own behind a head at its pair's tap,
+# and after the tree long pairs and shorts ahead of each unit's tap that
+# match it to the partitions' registers at SS and FF. The stage figures (SS
+# FF, ps) are what a pair and a short gave in top trial 2 at the placement
+# estimate. TOP_CLOCK_TRUNK at 0 builds both trees from the pins with the
+# tree builder, as in release 1.2.
+export TOP_CLOCK_TRUNK ?= 1
 export CLOCK_TRUNK_STEP = 130
 export CLOCK_ROOT_MASTER = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_MASTER = BUFx12f_ASAP7_75t_L
