@@ -135,10 +135,12 @@ export TOP_FLOW_SDC ?= $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 
 # hold repair on the routed wires, with the core_clk inputs timed earlier by
-# the shift of flat timing's mean clock arrival at FF and at SS
+# the shift of flat timing's mean clock arrival at FF and at SS, as measured
+# on top trial 3 (26.1 and 39.4 ps on every sao input path), and every input
+# by the latency contract's band besides
 export TOP_ECO_HOLD_MARGIN = 10
-export TOP_ECO_FAST_SHIFT = 8
-export TOP_ECO_SLOW_SHIFT = 41
+export TOP_ECO_FAST_SHIFT = 27
+export TOP_ECO_SLOW_SHIFT = 40
 
 # routing, with antenna repair after global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
