@@ -80,3 +80,9 @@ eco_head_marker_signoff,2026-12-22,fa969b5,alf_top,eco_signoff,81.1,0.0,11.9,,0,
 33_clock_trial,2026-12-22,f3b4224,alf_stripe,signoff_partial,31.2,0.0,10.8,,,,
 trial_8_clock,2026-12-22,b27c9be,alf_stripe,signoff_partial,33.1,0.0,11.3,,,,
 top_trial_1_clock,2026-12-22,7ebe69c,alf_top,cts_estimate,,,,,,,
+34_clock,2026-12-22,ad957ee,alf_stripe,signoff,33.1,0.0,11.3,0,0,7134,47762
+top_trial_2_clock,2026-12-22,ad957ee,alf_top,signoff,116.6,0.0,12.7,,0,6759,
+top_trial_3_clock,2026-12-22,6f5ade5,alf_top,signoff,41.2,0.0,5.7,,0,6868,39714
+35_record,2026-12-22,228b20b,alf_stripe,signoff,33.1,0.0,11.3,0,0,7134,47762
+top_24_record,2026-12-22,228b20b,alf_top,signoff,15.8,0.0,5.7,,0,6868,39714
+top_24_flat,2026-12-22,228b20b,alf_top,flat,33.0,0.0,5.8,,,,
