@@ -288,25 +288,25 @@ Rows C1 to C5 come from a review of the plan for release 1.3, which replaces the
      - A memory branch hung on a tap of the distribution leads the registers only by the leaf level below the tap, 35 to 50 ps at SS and about twice that behind a clock gate. A memory away from the band needs 63.6 to 77.3 ps at SS and 32.2 to 40.7 ps at FF (run 29), plus its feeder and end stages, so at FF it would lead by about 0 to 20 ps, as in release 1.0, which needed 1,072 memory-input hold buffers.
      - high
      - The memories get early nodes of their own: a chain from the root to a node for each group (the band, the west side, the east side), fed by its own buffer at the root so that the chains load no net of the registers. The branches hang only on these nodes, with their first repeater a step away from the node. The aiming rounds and the bars on memory-input hold buffers and memory clock slew stay.
-     - partition clock trials at the tree stage (run record Clock distribution); the bars at sign-off are not yet judged on a routed build
+     - run 34 (the release's partition, whole sign-off run): memory clock slew at most 38.8 ps at SS (bar 100 ps), 135 hold buffers on memory inputs alone and 21 on chains shared with data inputs (bar 268), 98 of 2,258 memory inputs behind them (``make report-cells report-memory-clock``). The lead is 5.8 to 70.4 ps at SS but -12.3 to 47.4 ps at FF: the band's CTU and line luma memories are clocked up to 12.3 ps after the registers' mean at FF, so C1's aim is met at SS only and the hold repair covers the rest
    * - C2
      - A wide-wire rule on clock nets is timed one way by the flow and another by sign-off. In run 13 the router drew such wires at least width, and in run 22 sign-off's extraction, which holds one width per layer, gave 132.1 ps of slew where the flow saw 53 to 65 ps, put the clocks 24 to 31 ps later at FF and failed memory hold. That error is three times the band. M5 and M6 are also over capacity at the luma channel mouths.
      - high
      - The distribution is routed at least width, with no non-default rule (the tree builder's leaf level too, ``-apply_ndr none``), held to M5 and M6, and its buffers are sized for slew from the stage figures of ``make report-clock-stages``. No spacing rule is used, since no run has yet shown the two extractions to agree on such nets.
-     - ``make report-clock-stages``; the routed check of the two extractions is not yet made
+     - ``make report-clock-stages``; ``make report-clock-arrival`` on run 34: the flow's and sign-off's extractions give the partition's latency within 0.8 ps. At the top they differ by 21 to 24 ps on the trunk's long M6 and M7 stages (top trial 3), which no clock figure of the flow is used for
    * - C3
      - One root delay set at the tree stage cannot place sign-off's figure within the band at both corners. The tree stage's figures differ from sign-off's by 19 to 98 ps, that difference moved by 8.6 ps between two builds with the same settings, and the SS/FF ratio moved between releases (top 1.773 and 1.709, partition 1.805 and 1.889). A root delay can take out only the delay that it holds.
      - high
      - The band is held by an adjust step on the routed database, checked against sign-off's ``clock_arrival_*`` figures, with two knobs whose SS/FF ratios differ (an RVT against an LVT stage), and a removable root delay centred on the stated figure so that the latency can move both ways. No figure of the tree stage counts.
-     - open: the adjust step is not yet built; ``scripts/clock_contract.py`` compares sign-off's figures with the stated ones
+     - open: the adjust step is not built. The contract states sign-off's figures of the reference build (run 34, top trial 3) in place of the plan's aims, which the built SS/FF ratio missed (1.61 against 1.82), and the check (``scripts/clock_contract.py``, in ``make signoff`` and ``make eco-signoff``) fails a layout outside the band
    * - C4
      - The band is not budgeted at the ports. A top 10 ps later than its stated figure at FF passes the band check, yet the chip, built to the figure, then drives ``sao`` 10 ps early. The routed repair leaves some ``sao`` inputs 1.7 ps of flat hold at FF, and ``fs_ready`` is exposed in the same way.
      - medium
      - The routed hold repair's input shifts at both corners, the ``fab_clk`` inputs included, are raised by the band, and the integration notes state the band beside the figures as the part of the port hold margin that the block keeps for it.
-     - open: the top is not yet rebuilt on the distribution
+     - ``flow/alf_top/port_band.tcl`` in the repair after the tree and in both routed rounds; top trial 3 and the release run (integration notes, section Clocks)
    * - C5
      - The top's register taps are matched to the partitions at one corner only. A tap delay set from the partition's SS view (260 ps) leaves the top's registers 14.5 ps late at FF, since the ratios are 1.889 for the partition and 1.709 for the top's tree, and that comes off hold on every partition-to-top path, whose output relation is already -18.6 and -14.0 ps at SS.
      - medium
      - The top's register taps get a delay of RVT and LVT stages in a mix solved from the partitions' timing views at SS and at FF together, so that the match holds at both corners.
-     - open: the top is not yet rebuilt on the distribution
+     - top trial 3: each unit's delay counted from its lag at SS and FF together puts the units 15.0 ps before to 12.3 ps after the partitions' registers at SS and 17.5 ps before to 4.7 ps after at FF (placement estimate; run record Clock distribution). The match is to the views' clock tree path, the partition's latest register, which lies 27 ps after its mean at SS
 

@@ -141,6 +141,8 @@ The tree builder takes the registers (8,178 at f8eee8f) and the eight clock gate
 
 After release 1.2 the tree builder builds only the leaf level. ``flow/clock_distribution.tcl`` first builds the distribution that the specification gives in section Clocking: the root at the pin, the H-tree's buffers at the median cuts of the registers, the gates' buffer and the memory chains, all fixed in place, kept from the repairs and held to M5 and M6. It then names the taps' and gates' nets to the tree builder (``-clk_nets``), with ``BUFx8`` as the only leaf master, 24 registers a leaf and no non-default rule. After the leaf level, ``flow/clock_tap_balance.tcl`` sizes each tap and gate, or puts a delay buffer ahead of it, toward the groups' median at SS, and the memory branches then hang on the memory nodes alone. The text below describes the memory branches as release 1.2 built them; with the distribution their repeaters are LVT ``BUFx8`` (sizes ``BUFx4`` to ``BUFx12f``) 90 um apart, and the first repeater stands a step from its node. Trial builds are in the run record Clock distribution.
 
+At the top, ``flow/alf_top/clock_trunk.tcl`` (in the clock tree stage's hook ``flow/alf_top/pre_cts.tcl``) builds ``core_clk``'s trunk along the spine with a padded tap at each pair of partition pins, and eleven units for the top's own sinks, each with a tap fed from a head at its pair's tap. It sizes the narrow clock gates to ``ICGx4``, moves each wide gate amid leaves of its own behind one driver, and builds ``fab_clk``'s chain, tap and leaves. It fixes every distribution cell, keeps it and its nets from the repairs and holds the nets above the taps to M6 and M7, then names the unit taps' nets to the tree builder. After the tree, ``flow/alf_top/clock_unit_balance.tcl`` (from ``post_cts.tcl``) matches each unit to the partitions' registers at SS and FF with long pairs and shorts ahead of its tap and then by swapping shorts to LVT. ``TOP_CLOCK_TRUNK`` = 0 gives back the tree builder's trees from the pins.
+
 Each memory then gets a branch of its own (``flow/cts_macro_branch.tcl``): a feeder at a tap of the register tree, repeaters at most ``MEMORY_BRANCH_STEP`` = 55 um apart, and an end buffer at the row nearest the memory's clock pin. The branch is made of cells, so its lead on the registers scales between SS and FF as the tree does. Taps are the input pins of the tree's buffers and inverters below the root where the clock is upright, so no branch loads the port net. The tap and the number of stages are picked for the arrival they give with the measured stage delays, and the repeaters' sizes then take up what is left, a size step at a time.
 
 The branches are built four times. The first build aims every memory ``MACRO_CLOCK_LEAD`` = 60 ps ahead of the mean register arrival at SS. Each later build aims each memory at the lead at FF that leaves ``MEMORY_HOLD_AIM`` = 50 ps of hold on its worst input before repair, converted to SS by the ratio of the registers' mean arrivals at the two corners. That lead is held within ``MEMORY_SETUP_RESERVE`` = 20 ps of the setup slack into the memory and of the slack of the paths out of it, and each build learns the miss of the one before. The memories of the band have their clock pins at the far, south end of their pin channels, 86 to 112 um of wire from the nearest row, so their end stage is mostly wire and does not scale with the cells. Their end nets are held to M5 and M6, since the global router otherwise takes them down M3 and the estimates at global routing then put their clock up to 58 ps later than extraction. A wide-wire rule on these nets (0.12 um on M5, 0.16 um on M6, widths of the layers' width tables, which the router builds) cut the slew at the band's pins to 65 ps in the flow's extraction, but sign-off's extraction prices every wire at the least width, so it was dropped (run 26).
@@ -248,9 +250,11 @@ The stage runs two rounds, each in a session of its own:
 ======= ============= ====================================== ================
 round   corners       core_clk inputs timed earlier by       database written
 ======= ============= ====================================== ================
-both    SS and FF     ``TOP_ECO_FAST_SHIFT`` = 8 ps          ``5_4_eco_both.odb``
-ports   SS            ``TOP_ECO_SLOW_SHIFT`` = 41 ps         ``5_route.odb``
+both    SS and FF     ``TOP_ECO_FAST_SHIFT`` = 27 ps         ``5_4_eco_both.odb``
+ports   SS            ``TOP_ECO_SLOW_SHIFT`` = 40 ps         ``5_route.odb``
 ======= ============= ====================================== ================
+
+In release 1.3 every input of both clocks is also timed the latency contract's band of 10 ps earlier, in these rounds and in the repair after the tree (``flow/alf_top/port_band.tcl``, which reads the band from ``constraints/clock_latency.json``; design review, C4). The shifts were measured again on top trial 3, whose units are matched to the partitions' views: every ``sao`` input path read 39.4 ps worse flat than routed alone at SS and 26.1 ps at FF (run record Clock distribution).
 
 Each round reads the routed database and the top's constraints with the tree built, extracts the routed wires with the platform's extraction rules and reads the result for each corner. It then removes the filler cells and repairs hold alone to ``TOP_ECO_HOLD_MARGIN`` = 10 ps, padding only the endpoints under the margin and resizing cells only within their footprint. The new and resized cells are legalized with every other cell locked, the nets on them lose their wires, and the incremental global route and the detailed router wire them again. Where the router leaves an open at a crowded pin, the signal nets on the cells of the reported nets are routed again, up to three times and only while the count falls. Port and clock nets keep their wires, since the router did not reach the port pins again once they had been taken off at the spine's west end. Antennas are repaired as in the routing stage, and the filler cells are placed again. The round reports the worst setup and hold before and after on its own extraction, and fails if setup falls below zero. The stage fails when a round did not save its database or left a router violation. Its messages are FLW-0980 to FLW-0984.
 

@@ -232,19 +232,49 @@ balance                          after the leaf level, each tap and gate is size
 
 A tap reaches its registers through the root, the first buffer, a quarter, the tap and a leaf, five cell stages and about 200 um of wire, which the stage figures above put at 210 to 250 ps at SS. A gate's registers go through the root, the gates' buffer, the gate, a middle buffer for the larger gates and a leaf, so the gates are fed from the root and not from a tap. The memory chains start at the root, so that a memory's node leads the registers' mean by its lead plus its branch's own least delay (design review, C1), and the branches' loads fall on no net of the registers.
 
-The first routed builds of this structure are trial runs 31 to 33 (run record Clock distribution). Sign-off's partial runs on them gave a latency of 235.7 to 243.7 ps at SS and 147.8 to 151.4 ps at FF, 458 to 552 hold buffers (628 in release 1.2), 32.3 to 42.9 ps of register skew and a clock power of 4.09 to 4.15 mW (3.95 mW). The skew and the clock power are not yet within the plan's aims: the balance step works on the placement estimate, and in each build one clock gate's group came out 15 to 20 ps beyond the rest.
+The first routed builds of this structure are trial runs 31 to 33 (run record Clock distribution). Sign-off's partial runs on them gave a latency of 235.7 to 243.7 ps at SS and 147.8 to 151.4 ps at FF, 458 to 552 hold buffers (628 in release 1.2), 32.3 to 42.9 ps of register skew and a clock power of 4.09 to 4.15 mW (3.95 mW). The skew and the clock power are not yet within the plan's aims: the balance step works on the placement estimate, and in each build one clock gate's group came out 15 to 20 ps beyond the rest. Run 34, the whole sign-off run of the build that release 1.3 takes (trial 8's flow), passed every check but the record of release 1.2's figures (its wire is 4.5% longer): 243.8 ps at SS and 151.6 ps at FF, 41.0 ps of register skew, 577 hold buffers and 4.08 mW of clock power. The skew aim of 30 ps and the clock power aim are missed; they stay open.
 
 Top
 ~~~
 
-Built to the tree stage only, on trial (``flow/alf_top/clock_trunk.tcl``, with ``TOP_CLOCK_TRUNK`` set; run record Clock distribution, top trial 1), and not in the release's flow. ``core_clk`` enters at the west end of the spine, and the six partition pins stand in pairs 40 um apart across the spine at x = 124, 382 and 640 um. The trunk runs east along the spine on M6 and M7, off the reserved M7 tracks, from the west pin to a tap between each pair, with ``BUFx12f`` LVT repeaters every 120 um. The nearer taps are padded with the trunk's own stages (buffer and wire of the trunk's pitch, folded in the spine), so that every partition tap holds the same stages and wire as the farthest and the match holds at both corners. The far pair is 640 um and six stages from the pin, about 330 ps at SS with the wire between neighbours. The top's own registers hang on taps of the trunk through a delay of RVT and LVT stages in a mix solved from the partitions' timing views at SS and at FF together, so that they are matched to the partitions' registers at both corners (design review, C5). ``fab_clk`` has a short trunk from the east pin to the output merge and the FIFO's read side.
+``core_clk`` enters at the west end of the spine, and the six partition pins stand in pairs 40 um apart across the spine at x = 124, 382 and 640 um. ``flow/alf_top/clock_trunk.tcl`` builds the distribution; ``flow/alf_top/config.mk`` holds its settings, and ``TOP_CLOCK_TRUNK`` = 0 gives back release 1.2's trees from the pins.
 
-In the first trial the padded trunk held the six partition pins within 3.2 ps of each other at the placement estimate, at 324 to 327 ps at SS. The top's groups came out 6 to 81 ps after the partitions' registers at SS where ungated, since a group's first long stage carries the wire from its pair's branch and that wire differs between groups, and up to 169 ps after them behind the 506 clock gates, whose trees the tree builder builds one by one and does not balance. Both are open: each group needs its own stage counts, and the gates a structure of their own.
+================================ ======================================================================
+part                             structure
+================================ ======================================================================
+root and trunk                   ``BUFx24`` LVT at the west pin; ``BUFx12f`` LVT repeaters along the spine's middle, on M6 and M7 off the reserved M7 tracks, with stations at the three pairs and at most 130 um apart
+partition taps                   a ``BUFx12f`` LVT tap amid each pair of pins; the nearer pairs padded with the trunk's own stages (buffer and wire of the trunk's pitch, folded in the spine), so that every pin lies behind the same stages and wire as the farthest, at both corners
+units                            the top's sinks in eleven units: its registers and its narrow clock gates (at most 16 registers) by their nearest station, and its wide gates by the number of their leaves; each unit has a ``BUFx12f`` tap amid its sinks, fed from a head beside its pair's tap
+clock gates                      a narrow gate (480 of them, 10 registers each) is sized to ``ICGx4`` and drives its registers itself; a wide gate (26, with 51 to 188 registers over up to 233 um) is moved amid leaves of its own, ``BUFx8`` RVT over compact clusters of at most 16 registers, behind one ``BUFx12f`` driver
+leaf level                       built by the tree builder below each register unit's and gate unit's tap: ``BUFx8`` RVT, 24 sinks a leaf
+match                            after the tree, each unit gets long pairs (``BUFx12f`` LVT, each driving 65 um out and back) and short stages (``BUFx4`` RVT) ahead of its tap, counted from its lag behind the partitions' registers at SS and FF together (their SS/FF ratios are 1.6 and 1.9), then shorts by the SS lag alone, then a late unit's shorts swapped to LVT one at a time (``flow/alf_top/clock_unit_balance.tcl``)
+``fab_clk``                      ``BUFx24`` LVT at the east pin, one repeater, a tap amid the 212 registers driving 14 ``BUFx8`` leaves over compact clusters
+================================ ======================================================================
+
+The partitions' registers arrive at their pins' arrival plus the views' clock tree path (271.0 ps at SS, 166.2 ps at FF from run 34's views), and the units are matched to that at both corners (design review, C5). At the placement estimate the eleven units lie 15 ps before to 12 ps after the partitions' registers at SS, and 17.5 ps before to 4.7 ps after at FF.
+
+Built and timed by sign-off on the routed top (top trial 3, run record Clock distribution), ``core_clk`` reaches the top's registers at 594.6 ps at SS and 388.8 ps at FF (release 1.2: 773.2 and 452.4 ps), and ``fab_clk`` at 235.6 and 152.0 ps (404.7 and 236.4 ps). The first trial left the clock gates' registers up to 169 ps late, since the tree builder builds each gate's net on its own; the second drove the narrow gates' registers from ``ICGx1`` and failed sign-off's clock slew limit (144 ps at TT against 60 ps).
 
 Latency contract
 ~~~~~~~~~~~~~~~~
 
-Each level's stated latency is in ``constraints/clock_latency.json`` with its band of 10 ps, and ``make check-clock-contract`` compares sign-off's figures of a whole run with it. The figures there now are the plan's aims, derived above: the partition at 255 ps at SS and 140 ps at FF, the top's ``core_clk`` at 560 and 320 ps, and ``fab_clk`` at 230 and 125 ps. They become the contract once the adjust step (below) holds each level to them. The adjust step is planned as a scripted ECO on the routed database, checked against sign-off's figures: a removable root delay of stages that are swapped between RVT and LVT, centred on the stated figure so that it can move the latency both ways, and a cell-dominated and a wire-dominated stage as two knobs with different SS/FF ratios. It is not built yet, and nothing of the tree stage counts toward the contract (design review, C3). The routed hold repair's input shifts at both corners will be raised by the band, and the integration notes will state the band beside the figures, as the part of the port hold margin that the block keeps for it (design review, C4).
+The plan's aims, derived from the stage figures before the distributions were built, were 255 ps at SS and 140 ps at FF for the partition, 560 and 320 ps for the top's ``core_clk`` and 230 and 125 ps for ``fab_clk``. The built partition came out at 243.8 and 151.6 ps (run 34): its SS/FF ratio is 1.61, where the aim took 1.82 from cell-dominated stages, and no root delay can move a latency by -11 ps at FF and +11 ps at SS together (design review, C3). The top, built on that partition, came out at 594.6 and 388.8 ps.
+
+The contract is therefore sign-off's figures of release 1.3's reference build, which ``constraints/clock_latency.json`` states with its band of 10 ps:
+
+=========== ============== ============== ==============
+level        clock          SS (ps)        FF (ps)
+=========== ============== ============== ==============
+partition    ``core_clk``   244            152
+top          ``core_clk``   595            389
+top          ``fab_clk``    236            152
+=========== ============== ============== ==============
+
+``make check-clock-contract`` (in ``make stripe-signoff``), ``top-check-clock-contract`` (in ``top-signoff``) and ``make eco-signoff`` compare sign-off's figures of each whole run with it, and fail outside the band or on a missing figure. ``make report-clock-arrival`` and ``top-report-clock-arrival`` give the same figures on the flow's own extraction: the partition's agree with sign-off's within 0.8 ps, the top's read 21 to 24 ps early, since the trunk's long M6 and M7 wires extract about 1.5 ps a stage slower in sign-off.
+
+The adjust step, a scripted ECO on the routed database that would bring a rebuilt or changed layout back into the band with a removable root delay and two knobs of different SS/FF ratio, is not built. Two findings bound it: the top lies 5.4 ps under its 600 ps target at SS, so a root delay centred on the stated figure (a short stage is about 33 ps at SS) does not fit under the target; and the flow's extraction at the top is 21 to 24 ps early, so the step would have to aim by sign-off's extraction. Until it exists, a layout whose clock moves is held by the check alone, which fails it.
+
+Every input of both clocks is timed the band earlier in the top's hold repairs, after the tree and on the routed database (``flow/alf_top/port_band.tcl``), so that a block up to 10 ps later than its stated figure keeps its inputs' hold against a chip built to the figure (design review, C4). The integration notes state the band beside the figures.
 
 Resets
 ------

@@ -145,9 +145,65 @@ What it showed:
 
 The trial was not routed and has no sign-off figures. The flow keeps the tree builder from the pins (``TOP_CLOCK_TRUNK`` = 0) until the gates are balanced.
 
+Run 34: the partition's whole run
+----------------------------------
+
+Run 34 is a whole sign-off run (``make stripe-signoff SIGNOFF_CORES=8``, 15 minutes 26 seconds, no record) of the partition that trial 8's flow builds, rebuilt from the RTL at commit ad957ee, whose partition flow is trial 8's. Every check passed but ``record``, which held the wire length (517,119 um) against release 1.2's 494,927 um within 2% and failed it; a recording run writes the release's new figures. Equivalence, LVS, DRC, gate-level simulation, the IR check and the mutants passed with the sized clock gates, and so did the own checks (scan, SLVT, layout, the figure bounds).
+
+=============================================== ==================
+figure (sign-off, run 34)                       value
+=============================================== ==================
+pin to mean register arrival, SS / TT / FF      243.8 / 184.9 / 151.6 ps
+register clock skew, port skew                  41.0 ps, 21.1 ps
+clock power                                     4.08 mW
+hold buffers                                    577
+setup at SS, hold at FF                         +33.1 ps, +11.3 ps
+=============================================== ==================
+
+The flow's own extraction of the routed partition gives 243.2 and 150.8 ps by the same measure (``make report-clock-arrival``), within 0.8 ps of sign-off's.
+
+Top trial 2 (commit ad957ee)
+----------------------------
+
+The second trial gives each of the top's units a tap of its own: the registers and the narrow clock gates (at most 16 registers) by their nearest station, and the wide gates by their number of leaves. A unit's tap is fed from a head beside its pair's tap. A narrow gate drives its registers itself. A wide gate (the FIFO's eight entries, 188 registers each over 233 um, six luma and twelve chroma buffers) is moved amid leaves of its own, one ``BUFx8`` for each compact cluster of at most 16 registers, behind one ``BUFx12f``. After the tree, ``flow/alf_top/clock_unit_balance.tcl`` puts long pairs and short stages ahead of each unit's tap, counted from the unit's lag at SS and FF together, then adds shorts by the SS lag alone.
+
+At the placement estimate the eleven units came within -16 to +17 ps of the partitions' registers at SS and -15 to +5 ps at FF (trial 1: up to +169 ps). A short stage gave 31 to 34 ps at SS, not the 22 ps of the first figure; the figures were set to what a pair and a short gave (64 / 40 and 33 / 17 ps). The wide gates' leaves were first cut in runs of equal count along x, which left a leaf's 24 registers over 30 by 30 um and the FIFO's unit spread over 84 ps; compact clusters of 16 took it to 50 ps.
+
+It was routed (1 minute 18 seconds) and run through a whole sign-off run (38 minutes, 12 threads) on run 34's partition: 27 checks passed, and ``clocks`` failed on clock slew (143.6 ps at TT against 60 ps on 1,557 of 10,942 clock pins, all behind narrow gates whose ``ICGx1`` drives its ten registers), as did ``levels`` (run 34's report) and ``record``. Flat timing met in both modes (func SS +33.0 / +31.9 ps, FF hold +8.8 ps).
+
+Top trial 3 (commit 6f5ade5)
+----------------------------
+
+Trial 3 sizes the narrow gates to ``ICGx4``, gives ``fab_clk``'s tap leaves of its own over compact clusters, adds fine passes that swap a late unit's short stages to LVT one at a time (about 9 ps at SS each), and times every input the contract's band of 10 ps earlier in the hold repairs (design review, C4). The first build of the band in the routed repair alone resized two cells at the ``sao`` ports and left five opens at M1 pins there; with the band in the repair after the tree as well, the routed repair had nothing left to do and the route closed.
+
+=================================================== ============================ ============================
+figure (sign-off's extraction unless stated)        release 1.2 (top_23)         top trial 3
+=================================================== ============================ ============================
+``core_clk`` pin to mean register arrival, SS / FF  773.2 / 452.4 ps             594.5 / 388.8 ps
+``fab_clk`` pin to mean register arrival, SS / FF   404.7 / 236.4 ps             235.4 / 152.0 ps
+units against the partitions (placement estimate)                                -15.0 to +12.3 ps at SS,
+                                                                                 -17.5 to +4.7 ps at FF
+tree skew (``clock_skew_ns``), port skew            68.1 ps, 41.1 ps             103.1 ps, 61.4 ps
+worst clock pin slew (TT)                           37.3 ps                      47.2 ps
+clock power                                         not recorded                 4.50 mW
+hold buffers                                        5,546                        4,710
+setup at SS, hold at FF                             +87.2, +11.9 ps              +41.2, +5.7 ps
+flat: func SS setup / hold, FF hold                 +38.9 / +34.6, +11.5 ps      +33.0 / +34.0, +5.8 ps
+=================================================== ============================ ============================
+
+Its whole sign-off run (43 minutes with the own checks, 12 threads) passed 27 checks; ``levels`` failed on run 34's report and ``record`` on release 1.2's figures (setup 41.2 against 87.2 ps, within 22.2 ps), both of which a recording run of the release resolves. The scan benches through all 26 chains, the top's budgets check, the routed and SLVT checks and flat timing passed. The same commit's flow rebuilt the top in the main build byte for byte (final DEF and netlist).
+
+What it showed:
+
+- The top's latency target is met with 5.4 ps to spare at SS, and ``fab_clk``'s with 14.6 ps. The top's flow extraction reads both clocks 21 to 24 ps earlier than sign-off's (``make top-report-clock-arrival``): the trunk's nets extract within 1% of sign-off's resistance, but each of the trunk's long M6 and M7 stages comes out about 1.5 ps slower in sign-off's timing.
+- The tree skew figure is 103.1 ps. The units lie within 28 ps of each other at the estimate, but the FIFO's wide unit still spreads over 50 ps and ``fab_clk``'s leaves over 40 ps (a tap driving 14 leaves over 300 um); the 30 ps bound is missed at the top as well.
+- The units are matched to the views' clock tree path (271.0 / 166.2 ps), which is the partition's latest register and lies 27 ps (SS) and 15 ps (FF) beyond its mean (243.8 / 151.6 ps). Flat timing, whose port budgets count from the mean of all registers, the partitions' included, therefore reads every ``sao`` input path 39.4 ps worse than the routed top alone at SS and 26.1 ps at FF (release 1.2: 41.0 and 7.3 ps). The routed repair's shifts are raised to 40 and 27 ps on that measure (``TOP_ECO_SLOW_SHIFT``, ``TOP_ECO_FAST_SHIFT``), with the band on top.
+- Hold buffers fell from 5,546 to 4,710; the flat hold at FF is 5.8 ps, against 11.5 ps in release 1.2.
+
 Open
 ----
 
-- The balance step works on the placement estimate, and the skew of each build rests on the group it leaves furthest out. The adjust step on the routed database should balance on sign-off's extraction as well.
-- Clock power: the distribution is LVT throughout, and the gates are sized up. An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try.
-- The top's trunk is built to the tree stage only (top trial 1); the adjust step on the routed database and the contract figures are not built yet. The contract check (``scripts/clock_contract.py``) and its self-test are. On release 1.2's partition run it fails by +91.6 ps at SS and +43.5 ps at FF against the planned 255 and 140 ps. On run 31 it fails too, by -11.3 ps at SS and +11.4 ps at FF: the latency came out shorter than the plan at SS and longer at FF, since the plan's ratio of 1.82 was taken from cell-dominated stages and the built ratio is 1.61. No single root delay can move both figures into the band, which is the case of design review row C3, so the adjust step needs its two knobs.
+- The balance step works on the placement estimate, and the skew of each build rests on the group it leaves furthest out: the partition's skew aim of 30 ps is missed (best 32.3 ps, run 31; 41.0 ps in run 34), and the top's tree skew is 103.1 ps.
+- Clock power: the partition's distribution is LVT throughout, and the gates are sized up (4.08 mW against 3.95). An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try. Release 1.2's top clock power was not recorded, so the top's 4.50 mW has no figure beside it.
+- The adjust step is not built. The contract therefore states sign-off's figures of the reference build (run 34 and top trial 3, specification, section Latency contract) in place of the plan's aims, which the built ratios missed (C3); the check fails a build or ECO whose clock moves by more than the band, but nothing brings it back. A root delay centred on the stated figure does not fit under the top's 600 ps target (5.4 ps to spare), and the step would have to aim by sign-off's extraction at the top, since the flow's reads 21 to 24 ps early.
+- The top's units are matched to the partition's latest register (the views' clock tree path) and not to its mean, 27 ps earlier at SS; matching the mean would shorten the top's latency by about that and take the flat shift of the ``sao`` inputs to near 0.
