@@ -101,29 +101,36 @@ Clocks
 ============ ======== =================== ======================================== =========================================
 clock        period   pin                 tree                                     registers
 ============ ======== =================== ======================================== =========================================
-``core_clk`` 1.111 ns west, M6, y=239.824 trunk along the spine to each            partitions and the top, except those below
-                                          partition's clock pin and the top's
-                                          registers
-``fab_clk``  1.250 ns east, M4, y=252.924 the output merge only                    the FIFO's read half and the ``fs_`` port
+``core_clk`` 1.111 ns west, M6, y=239.824 a padded trunk along the spine to a tap   partitions and the top, except those below
+                                          at each pair of partition pins, and
+                                          taps for the top's register and clock
+                                          gate units, matched to the partitions
+``fab_clk``  1.250 ns east, M4, y=252.924 a chain to one tap and its leaves        the FIFO's read half and the ``fs_`` port
                                                                                    registers
 ============ ======== =================== ======================================== =========================================
 
-The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge, and the top's tree balances the partitions' registers, behind the insertion delay of their timing views, against its own.
+The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge. From release 1.3 both levels' clocks are designed distributions (specification, section Clocking), and the top's units are matched to the partitions' registers, behind the clock tree path of their timing views, at SS and at FF.
 
-Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. They are sign-off's figures of top_23, the release 1.2 top, in func mode, and the shift and scan_change modes give the same.
+Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. Release 1.3 states them as a contract (specification, section Latency contract): each later build and ECO of the block is held within the band of 10 ps of the stated figure at SS and at FF, and a sign-off run outside it fails the block's own contract check. The built figures are sign-off's of top_24, the release 1.3 top, in func mode; the shift and scan_change modes give the same.
 
-======================================================== ========== ========== ==========
-figure (top_23, sign-off)                                SS         TT         FF
-======================================================== ========== ========== ==========
-``core_clk`` pin to the mean register arrival            773.2 ps   571.6 ps   452.4 ps
-``fab_clk`` pin to the mean register arrival             404.7 ps   298.7 ps   236.4 ps
-======================================================== ========== ========== ==========
+======================================================== ========== ========== ========== ============
+figure                                                   SS         TT         FF         band
+======================================================== ========== ========== ========== ============
+``core_clk`` pin to the mean register arrival, stated    595 ps                389 ps     10 ps
+``core_clk``, built (top_24)                             594.5 ps   463.2 ps   388.9 ps
+``fab_clk`` pin to the mean register arrival, stated     236 ps                152 ps     10 ps
+``fab_clk``, built (top_24)                              235.4 ps   182.3 ps   152.0 ps
+partition ``core_clk`` pin to its registers, stated      244 ps                152 ps     10 ps
+partition, built (run 35)                                243.8 ps   184.9 ps   151.6 ps
+======================================================== ========== ========== ========== ============
 
-These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. In func mode the port registers lie at most 21.0 ps (``core_clk``) and 7.3 ps (``fab_clk``) from their clock's mean, against sign-off's bar of 5% of the period (55.5 ps and 62.5 ps). Sign-off's ``port_skew_ns`` of 41.1 ps is that of the scan_change mode, in which every register behind ``scan_en`` counts as a port register against a bar of 0.5 ns. Its tree skew figure (``clock_skew_ns``) is 68.1 ps and the worst clock pin slew 37.3 ps at TT, against 60 ps. Inside a partition the register insertion delay is 346.6 ps at SS and 183.5 ps at FF from the partition's own clock pin (run 30, sign-off).
+These are sign-off's figures ``clock_arrival_<clock>_func_<corner>_ns``. In func mode the port registers lie at most 38.4 ps (``core_clk``) and 22.4 ps (``fab_clk``) from their clock's mean at SS, against sign-off's bar of 5% of the period (55.5 ps and 62.5 ps). Sign-off's ``port_skew_ns`` of 61.4 ps is that of the scan_change mode, in which every register behind ``scan_en`` counts as a port register against a bar of 0.5 ns. Its tree skew figure (``clock_skew_ns``) is 103.1 ps and the worst clock pin slew 47.2 ps at TT, against 60 ps.
 
-Release 1.1 (top_22) had 707.1 ps and 398.7 ps on ``core_clk`` and 298.0 ps and 179.2 ps on ``fab_clk``. The ``core_clk`` arrivals rose with the partition's insertion delay (291.1 ps at SS in run 29), since the top's tree balances its own registers against the partitions' (run record Spare cells). Chip clock branches balanced to release 1.1 must be moved by the difference at both corners.
+The band is the part of the port hold margin that the block keeps for it: the top's hold repairs time every input of both clocks 10 ps earlier than the budgets (design review, C4), so a block built up to 10 ps later than its stated figure still meets hold against a chip built to the figure. The chip keeps the rest of the margin on its own side.
 
-The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 773.2 ps at SS and 452.4 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 404.7 ps at SS and 236.4 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, which the top assumes to be zero. The top's tree is made of the kit's buffers and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
+Release 1.2 (top_23) had 773.2 and 452.4 ps on ``core_clk`` and 404.7 and 236.4 ps on ``fab_clk``, release 1.1 (top_22) 707.1 and 398.7 ps and 298.0 and 179.2 ps. Chip clock branches balanced to release 1.2 must be moved by the difference at both corners, once: 178.7 ps earlier at SS and 63.5 ps at FF on ``core_clk``, 169.3 and 84.4 ps on ``fab_clk``.
+
+The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 595 ps at SS and 389 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 236 ps at SS and 152 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, of which the top keeps the band for itself and assumes the rest to be zero. The top's distribution is made of the kit's buffers and wire and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
 

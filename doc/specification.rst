@@ -232,7 +232,7 @@ balance                          after the leaf level, each tap and gate is size
 
 A tap reaches its registers through the root, the first buffer, a quarter, the tap and a leaf, five cell stages and about 200 um of wire, which the stage figures above put at 210 to 250 ps at SS. A gate's registers go through the root, the gates' buffer, the gate, a middle buffer for the larger gates and a leaf, so the gates are fed from the root and not from a tap. The memory chains start at the root, so that a memory's node leads the registers' mean by its lead plus its branch's own least delay (design review, C1), and the branches' loads fall on no net of the registers.
 
-The first routed builds of this structure are trial runs 31 to 33 (run record Clock distribution). Sign-off's partial runs on them gave a latency of 235.7 to 243.7 ps at SS and 147.8 to 151.4 ps at FF, 458 to 552 hold buffers (628 in release 1.2), 32.3 to 42.9 ps of register skew and a clock power of 4.09 to 4.15 mW (3.95 mW). The skew and the clock power are not yet within the plan's aims: the balance step works on the placement estimate, and in each build one clock gate's group came out 15 to 20 ps beyond the rest. Run 34, the whole sign-off run of the build that release 1.3 takes (trial 8's flow), passed every check but the record of release 1.2's figures (its wire is 4.5% longer): 243.8 ps at SS and 151.6 ps at FF, 41.0 ps of register skew, 577 hold buffers and 4.08 mW of clock power. The skew aim of 30 ps and the clock power aim are missed; they stay open.
+The first routed builds of this structure are trial runs 31 to 33 (run record Clock distribution). Sign-off's partial runs on them gave a latency of 235.7 to 243.7 ps at SS and 147.8 to 151.4 ps at FF, 458 to 552 hold buffers (628 in release 1.2), 32.3 to 42.9 ps of register skew and a clock power of 4.09 to 4.15 mW (3.95 mW). The skew and the clock power are not yet within the plan's aims: the balance step works on the placement estimate, and in each build one clock gate's group came out 15 to 20 ps beyond the rest. Run 34, the whole sign-off run of the build that release 1.3 takes (trial 8's flow), passed every check but the record of release 1.2's figures (its wire is 4.5% longer): 243.8 ps at SS and 151.6 ps at FF, 41.0 ps of register skew, 576 hold buffers and 4.08 mW of clock power. The skew aim of 30 ps and the clock power aim are missed; they stay open.
 
 Top
 ~~~

@@ -156,7 +156,7 @@ figure (sign-off, run 34)                       value
 pin to mean register arrival, SS / TT / FF      243.8 / 184.9 / 151.6 ps
 register clock skew, port skew                  41.0 ps, 21.1 ps
 clock power                                     4.08 mW
-hold buffers                                    577
+hold buffers                                    576
 setup at SS, hold at FF                         +33.1 ps, +11.3 ps
 =============================================== ==================
 
@@ -186,7 +186,7 @@ units against the partitions (placement estimate)                               
 tree skew (``clock_skew_ns``), port skew            68.1 ps, 41.1 ps             103.1 ps, 61.4 ps
 worst clock pin slew (TT)                           37.3 ps                      47.2 ps
 clock power                                         not recorded                 4.50 mW
-hold buffers                                        5,546                        4,710
+hold buffers                                        5,546                        4,709
 setup at SS, hold at FF                             +87.2, +11.9 ps              +41.2, +5.7 ps
 flat: func SS setup / hold, FF hold                 +38.9 / +34.6, +11.5 ps      +33.0 / +34.0, +5.8 ps
 =================================================== ============================ ============================
@@ -198,7 +198,7 @@ What it showed:
 - The top's latency target is met with 5.4 ps to spare at SS, and ``fab_clk``'s with 14.6 ps. The top's flow extraction reads both clocks 21 to 24 ps earlier than sign-off's (``make top-report-clock-arrival``): the trunk's nets extract within 1% of sign-off's resistance, but each of the trunk's long M6 and M7 stages comes out about 1.5 ps slower in sign-off's timing.
 - The tree skew figure is 103.1 ps. The units lie within 28 ps of each other at the estimate, but the FIFO's wide unit still spreads over 50 ps and ``fab_clk``'s leaves over 40 ps (a tap driving 14 leaves over 300 um); the 30 ps bound is missed at the top as well.
 - The units are matched to the views' clock tree path (271.0 / 166.2 ps), which is the partition's latest register and lies 27 ps (SS) and 15 ps (FF) beyond its mean (243.8 / 151.6 ps). Flat timing, whose port budgets count from the mean of all registers, the partitions' included, therefore reads every ``sao`` input path 39.4 ps worse than the routed top alone at SS and 26.1 ps at FF (release 1.2: 41.0 and 7.3 ps). The routed repair's shifts are raised to 40 and 27 ps on that measure (``TOP_ECO_SLOW_SHIFT``, ``TOP_ECO_FAST_SHIFT``), with the band on top.
-- Hold buffers fell from 5,546 to 4,710; the flat hold at FF is 5.8 ps, against 11.5 ps in release 1.2.
+- Hold buffers fell from 5,546 to 4,709; the flat hold at FF is 5.8 ps, against 11.5 ps in release 1.2.
 
 Open
 ----

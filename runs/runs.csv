@@ -86,3 +86,5 @@ top_trial_3_clock,2026-12-22,6f5ade5,alf_top,signoff,41.2,0.0,5.7,,0,6868,39714
 35_record,2026-12-22,228b20b,alf_stripe,signoff,33.1,0.0,11.3,0,0,7134,47762
 top_24_record,2026-12-22,228b20b,alf_top,signoff,15.8,0.0,5.7,,0,6868,39714
 top_24_flat,2026-12-22,228b20b,alf_top,flat,33.0,0.0,5.8,,,,
+35_release,2026-12-22,439b0e7,alf_stripe,signoff_release,33.1,0.0,11.3,0,0,7134,47762
+top_24_release,2026-12-22,439b0e7,alf_top,signoff_release,15.8,0.0,5.7,,0,6868,39714
