@@ -104,3 +104,30 @@ The whole run was repeated on its own: ``make eco-signoff ECO=head_marker ECO_SI
    [INFO FLW-0940] flat: func fast setup WNS 291.1 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
 
 Sign-off's setup and hold are 81.1 and 11.9 ps (top_23: 87.2 and 11.9 ps). The loss of 6.1 ps of setup is close to the 6.5 ps that the stage's own timing showed on the port net of ``sao5_data[23]`` (section Layout); sign-off's worst path itself was not read. The record check held the run's 16 figures within 2% of the release's rows, and ``runs/signoff.csv`` was the same before and after the run. The trial's verdict on release 1.2 is ``SIGNOFF PASS``.
+
+Whole run on the release 1.3 build
+----------------------------------
+
+The trial was made again on the release 1.3 build (the main build of commit 228b20b, whose final DEFs and netlists are byte for byte those of the release clone) with ``make eco ECO=head_marker`` (1 minute 22 seconds) and ``make eco-signoff ECO=head_marker ECO_SIGNOFF_THREADS=4`` (2 hours, beside the release run and the other trial). The stage took the same 6 ``OR2x2`` spares as on release 1.2, created 6 nets and routed 24 again with no router violation; its own timing moved setup at FF from 272.7 to 272.6 ps and nothing else.
+
+::
+
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  frozen       3 of 3 items passed, 180 s
+   PASS  slack        63 of 63 items passed, 839 s
+   PASS  lvs          7 of 7 items passed, 1027 s
+   PASS  drc          3 of 3 items passed, 7163 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS alf_top: 31 passed; not applicable: antenna, rebuilt, faults
+   [INFO FLW-0940] flat: func slow setup WNS 33.0 ps TNS 0.0 ps, hold WNS 34.0 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: func fast setup WNS 254.3 ps TNS 0.0 ps, hold WNS 5.8 ps TNS 0.0 ps
+   level       clock     corner stated_ps  built_ps  off_ps  verdict
+   alf_top     core_clk  SS         595.0     594.5    -0.5  pass
+   alf_top     core_clk  FF         389.0     389.0    -0.0  pass
+   alf_top     fab_clk   SS         236.0     235.6    -0.4  pass
+   alf_top     fab_clk   FF         152.0     152.1    +0.1  pass
+   PASS clock contract alf_top: every clock within 10 ps of its stated latency at SS and FF
+
+Sign-off's setup and hold are 16.1 and 5.7 ps (top_24: 15.8 and 5.7 ps). The contract check on the ECO layout passed, with the clock within 0.5 ps of the stated figures, since the change touched no clock net. ``runs/signoff.csv`` was unchanged by the run, and the target exited with 0.
