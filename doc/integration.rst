@@ -370,7 +370,7 @@ top sign-off                     ``SIGNOFF PASS``, 30 checks, 88 min         ``S
 flat timing, setup SS / hold FF  +39.0 / +11.5 ps                            +38.9 / +11.5 ps
 ================================ =========================================== ===================== ================================
 
-The slack is the stage's own timing on each database's extraction. The sign-off rows are the trials' whole runs on the release 1.2 build, each made with 12 threads on a machine that the other runs left nearly free (``make eco-signoff ECO=NAME ECO_SIGNOFF_THREADS=12``); at the top the kit's DRC deck on 755 windows takes most of a run (4,433 and 5,252 s). Both trials have ``SIGNOFF PASS`` at every level they touch, and ``runs/signoff.csv`` was unchanged by them. A partition change leaves the top's own layout as released, so the top's configuration then has no frozen table, since sign-off refuses a start that is the final layout. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
+The slack is the stage's own timing on each database's extraction. The sign-off rows are the trials' whole runs on the release 1.2 build, each made with 12 threads on a machine that the other runs left nearly free (``make eco-signoff ECO=NAME ECO_SIGNOFF_THREADS=12``); at the top the kit's DRC deck on 755 windows takes most of a run (4,433 and 5,252 s). Both trials have ``SIGNOFF PASS`` at every level they touch, and ``runs/signoff.csv`` was unchanged by them. Both trials were made again on the release 1.3 build (``ECO_SIGNOFF_THREADS=4``): ``stripe_fault`` gave ``SIGNOFF PASS`` at the partition (30 checks) and the top (30), and ``head_marker`` at the top (31), with flat timing met and the latency contract check passing on every ECO layout, within 0.6 ps of the stated figures. A partition change leaves the top's own layout as released, so the top's configuration then has no frozen table, since sign-off refuses a start that is the final layout. The other figures are in the run records ECO stripe_fault, ECO head_marker and ECO too_many.
 
 Departures from the requirements
 --------------------------------

@@ -185,7 +185,7 @@ units against the partitions (placement estimate)                               
                                                                                  -17.5 to +4.7 ps at FF
 tree skew (``clock_skew_ns``), port skew            68.1 ps, 41.1 ps             103.1 ps, 61.4 ps
 worst clock pin slew (TT)                           37.3 ps                      47.2 ps
-clock power                                         not recorded                 4.50 mW
+clock power                                         4.46 mW (tag rebuilt)        4.50 mW
 hold buffers                                        5,546                        4,709
 setup at SS, hold at FF                             +87.2, +11.9 ps              +41.2, +5.7 ps
 flat: func SS setup / hold, FF hold                 +38.9 / +34.6, +11.5 ps      +33.0 / +34.0, +5.8 ps
@@ -204,6 +204,6 @@ Open
 ----
 
 - The balance step works on the placement estimate, and the skew of each build rests on the group it leaves furthest out: the partition's skew aim of 30 ps is missed (best 32.3 ps, run 31; 41.0 ps in run 34), and the top's tree skew is 103.1 ps.
-- Clock power: the partition's distribution is LVT throughout, and the gates are sized up (4.08 mW against 3.95). An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try. Release 1.2's top clock power was not recorded, so the top's 4.50 mW has no figure beside it.
+- Clock power: the partition's distribution is LVT throughout, and the gates are sized up (4.08 mW against 3.95). An RVT distribution where the slack allows, and fewer delay buffers once the balance settles, are the next things to try. Release 1.2's top clock power was not recorded; a rebuild of its tag timed by sign-off's power check alone gave 4.46 mW, against the top's 4.50 mW in release 1.3.
 - The adjust step is not built. The contract therefore states sign-off's figures of the reference build (run 34 and top trial 3, specification, section Latency contract) in place of the plan's aims, which the built ratios missed (C3); the check fails a build or ECO whose clock moves by more than the band, but nothing brings it back. A root delay centred on the stated figure does not fit under the top's 600 ps target (5.4 ps to spare), and the step would have to aim by sign-off's extraction at the top, since the flow's reads 21 to 24 ps early.
 - The top's units are matched to the partition's latest register (the views' clock tree path) and not to its mean, 27 ps earlier at SS; matching the mean would shorten the top's latency by about that and take the flat shift of the ``sao`` inputs to near 0.

@@ -147,3 +147,31 @@ Both whole runs and flat timing were repeated in one ``make eco-signoff ECO=stri
    [INFO FLW-0940] flat: func fast setup WNS 299.5 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
 
 The partition's run took 21 minutes and gave the figures of the earlier runs (setup 0.041631 ns, hold 0.011435 ns, 0 cells added, removed, moved or resized); the lock check, which the configuration now includes, makes 30 checks. The top's run passed every check on the released top merged with the changed partition, its levels check on the partition run just made, and its DRC on the 755 windows took 5,252 s. Its setup and hold are top_23's to the last digit (0.087205 and 0.01187 ns), since the top's own layout is the released one. ``runs/signoff.csv`` was the same before and after the runs. The trial's verdict on release 1.2 is ``SIGNOFF PASS`` at both levels.
+
+Whole runs on the release 1.3 build
+-----------------------------------
+
+The trial was made again on the release 1.3 build (the main build of commit 228b20b, byte for byte the release clone's final DEFs and netlists) with ``make eco ECO=stripe_fault`` (2 minutes 11 seconds) and ``make eco-signoff ECO=stripe_fault ECO_SIGNOFF_THREADS=4`` (2 hours 27 minutes, beside the release run and the other trial). The stage took the same 16 spares as on release 1.2 (the spare flop among them), created 15 nets and routed 39 again with no router violation; its own timing moved setup at SS from 27.8 to 27.5 ps.
+
+::
+
+   SIGNOFF PASS alf_stripe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  equiv        6 of 6 items passed, 447 s
+   PASS  slack        63 of 63 items passed, 574 s
+   PASS  lvs          7 of 7 items passed, 875 s
+   PASS  drc          3 of 3 items passed, 6800 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS alf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   [INFO FLW-0940] flat: func slow setup WNS 32.9 ps TNS 0.0 ps, hold WNS 34.0 ps TNS 0.0 ps
+   [INFO FLW-0940] flat: func fast setup WNS 266.2 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
+   alf_stripe  core_clk  SS         244.0     244.0    +0.0  pass
+   alf_stripe  core_clk  FF         152.0     151.8    -0.2  pass
+   PASS clock contract alf_stripe: every clock within 10 ps of its stated latency at SS and FF
+   alf_top     core_clk  SS         595.0     594.5    -0.5  pass
+   alf_top     core_clk  FF         389.0     388.9    -0.1  pass
+   alf_top     fab_clk   SS         236.0     235.4    -0.6  pass
+   alf_top     fab_clk   FF         152.0     152.0    -0.0  pass
+   PASS clock contract alf_top: every clock within 10 ps of its stated latency at SS and FF
+
+The partition's run held its 0-cell goals (added, removed, moved, resized) and the frozen table, with setup 32.9 ps and hold 11.3 ps (run 35: 33.1 and 11.3 ps). The top on the changed partition gave 15.8 and 6.0 ps (top_24: 15.8 and 5.7 ps). The contract check passed at both levels on the ECO layouts: the new register hangs on a leaf of the luma clock gate and moved the partition's mean clock arrival by 0.2 ps at SS and FF. ``runs/signoff.csv`` was unchanged by the runs, and the target exited with 0.
