@@ -54,7 +54,7 @@ module alf_classifier (
   logic [15:0] sum_d0;
   logic [15:0] sum_d1;
   logic [16:0] activity_sum;
-  logic [17:0] activity_scaled;
+  logic [18:0] activity_scaled;
   logic [2:0] activity_class;
   logic order_valid;
   logic [4:0] order_block;
@@ -200,8 +200,8 @@ module alf_classifier (
 
   // ordering and activity
   assign activity_sum = {1'b0, sum_v} + {1'b0, sum_h};
-  assign activity_scaled = block_reduced ? (({1'b0, activity_sum} + {activity_sum, 1'b0}) >> 9) : 18'(activity_sum >> 8);
-  assign activity_class = activity_scaled > 18'd15 ? ACTIVITY_TABLE[15] : ACTIVITY_TABLE[activity_scaled[3:0]];
+  assign activity_scaled = block_reduced ? (({2'b00, activity_sum} + {1'b0, activity_sum, 1'b0}) >> 9) : 19'(activity_sum >> 8);
+  assign activity_class = activity_scaled > 19'd15 ? ACTIVITY_TABLE[15] : ACTIVITY_TABLE[activity_scaled[3:0]];
 
   always_ff @(posedge clk) begin
     if (block_valid) begin
