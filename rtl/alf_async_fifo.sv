@@ -181,14 +181,18 @@ module alf_async_fifo #(
     end
   end
 
-  // fs_ready only steers the load of the port register
+  // the port register loads only an entry that the crossed write pointer covers, and
+  // never in the read half's reset, when the live flag's copy can be stale; fs_ready
+  // only steers the load
   always_ff @(posedge rd_clk) begin
-    if (!rd_valid) begin
-      if (have_head) begin
-        rd_data <= memory[read_count_q[ADDR-1:0]];
+    if (read_reset_n) begin
+      if (!rd_valid) begin
+        if (have_head) begin
+          rd_data <= memory[read_count_q[ADDR-1:0]];
+        end
+      end else if (rd_ready && have_next) begin
+        rd_data <= memory[read_count_next[ADDR-1:0]];
       end
-    end else if (rd_ready) begin
-      rd_data <= memory[read_count_next[ADDR-1:0]];
     end
   end
 
@@ -213,8 +217,11 @@ module alf_async_fifo #(
     if (read_reset_n === 1'b0 && read_reset_low == 2'd3) read_reset_seen <= 1'b1;
   end
 
-  // a write may meet the read half going into a core reset, which empties the FIFO anyway
-  a_no_write_when_full : assert property (@(posedge wr_clk) disable iff (!write_reset_seen || write_reset_n !== 1'b1)
+  // a write may meet the read half going into a core reset, which empties the FIFO anyway;
+  // the read half takes the early reset, so its zero pointer can arrive a cycle before the
+  // pipelined reset reaches the write half
+  a_no_write_when_full : assert property (@(posedge wr_clk)
+    disable iff (!write_reset_seen || write_reset_n !== 1'b1 || wr_rst_early_n !== 1'b1)
     !(wr_valid && pointers_full));
   a_no_read_when_empty : assert property (@(posedge rd_clk) disable iff (!read_reset_seen || read_reset_n !== 1'b1)
     rd_valid |-> read_fill != '0);
