@@ -26,7 +26,13 @@ module alf_stream_rx
 
   output logic        east_valid,
   input  logic        east_ready,
-  output logic [47:0] east_data
+  output logic [47:0] east_data,
+
+  // CTU heads taken: rows begun (modulo 16) and the column of the last one
+  output logic [3:0]  head_row,
+  output logic [3:0]  head_column,
+  input  logic [3:0]  east_head_row,
+  input  logic [3:0]  east_head_column
 );
 
   localparam int BAND_BEATS = 192;
@@ -77,12 +83,43 @@ module alf_stream_rx
     end
   end
 
+  // drift bound: a CTU head is taken only once the east stream has taken the head one
+  // CTU row up and one column to the right, or a later one. The east stripe takes a head
+  // only while it processes the CTU before, so no stripe runs more than one CTU row and
+  // one CTU ahead of its east neighbour. The east position comes a cycle late, which only
+  // delays a head. Row 0 with column 15 stands for the start of the stream.
+  logic [3:0] head_row_q;
+  logic [3:0] head_column_q;
+  logic [3:0] east_row_q;
+  logic [3:0] east_column_q;
+  logic [3:0] head_next_row;
+  logic [3:0] row_lead;
+  logic       head_allowed;
+
+  assign head_next_row = beat[39:36] == 4'd0 ? head_row_q + 4'd1 : head_row_q;
+  assign row_lead = head_next_row - east_row_q;
+  assign head_allowed = !HAS_EAST || row_lead == 4'd0 || row_lead[3]
+                      || (row_lead == 4'd1 && east_column_q > beat[39:36]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_row_q <= '0;
+      east_column_q <= 4'hf;
+    end else begin
+      east_row_q <= east_head_row;
+      east_column_q <= east_head_column;
+    end
+  end
+
+  assign head_row = head_row_q;
+  assign head_column = head_column_q;
+
   // configuration output register
   logic cfg_free;
   logic head_take;
 
   assign cfg_free = !cfg_valid || cfg_ready;
-  assign head_take = is_ctu && cfg_free;
+  assign head_take = is_ctu && cfg_free && head_allowed;
 
   // set words: the halves of a word come in turn, so the lower one waits in a register
   logic        set_upper;
@@ -120,6 +157,16 @@ module alf_stream_rx
     end else if (head_take) begin
       cfg_addr <= CFG_CTU_HEAD;
       cfg_data <= head_fields;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_row_q <= '0;
+      head_column_q <= 4'hf;
+    end else if (head_take) begin
+      head_row_q <= head_next_row;
+      head_column_q <= beat[39:36];
     end
   end
 

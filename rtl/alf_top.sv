@@ -167,6 +167,8 @@ module alf_top
   logic [5:0][47:0]           east_data;
   logic [5:0]                 east_valid;
   logic [5:0]                 east_ready;
+  logic [5:0][3:0]            head_row;
+  logic [5:0][3:0]            head_column;
 
   logic [5:0][LANES-1:0]      luma_valid;
   logic [5:0][10*LANES-1:0]   luma_data;
@@ -250,7 +252,11 @@ module alf_top
       .west_data(west_data[stripe]),
       .east_valid(east_valid[stripe]),
       .east_ready(east_ready[stripe]),
-      .east_data(east_data[stripe])
+      .east_data(east_data[stripe]),
+      .head_row(head_row[stripe]),
+      .head_column(head_column[stripe]),
+      .east_head_row(head_row[stripe == 5 ? 5 : stripe + 1]),
+      .east_head_column(head_column[stripe == 5 ? 5 : stripe + 1])
     );
 
     alf_top_slice_chain #(
