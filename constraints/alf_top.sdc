@@ -24,7 +24,10 @@ if {$alf_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 if {$slow_clocks} {
-  # shift and scan_change: the reset synchronizers are bypassed
+  # shift and scan_change: the reset synchronizers are bypassed, so the east
+  # reset pipeline's last stage and the FIFO's write live flag, both core_clk
+  # scan flops, reach fab_clk registers; a capture pulses one clock at a time,
+  # so these paths are timed only here, with both clocks at 10 ns
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # func and the flow: the reset synchronizers are in use; the test-mode
@@ -111,9 +114,10 @@ set_false_path -hold -from $write_pointer -to [get_cells $fifo?u_write_pointer?f
 set_max_delay 1111 -ignore_clock_latency -from $read_pointer -to [get_cells [list $fifo?u_read_pointer?first* $fifo?u_read_live?first*]]
 set_false_path -hold -from $read_pointer -to [get_cells [list $fifo?u_read_pointer?first* $fifo?u_read_live?first*]]
 
-# output FIFO: an entry is written at least two fab_clk cycles before the read
-# side can see the pointer that covers it, so its path to the fs_ registers is
-# bounded to one core_clk period and has no hold relation
+# output FIFO: the fs_ registers load an entry only once the write pointer that
+# covers it has crossed, at least two fab_clk edges after the write, and never
+# in the read half's reset, so the entry's path to them is bounded to one
+# core_clk period and has no hold relation
 set entries [get_cells $fifo?g_entry*stored*]
 set_max_delay 1111 -ignore_clock_latency -from $entries -to [get_cells $fifo?rd_data*]
 set_false_path -hold -from $entries -to [get_cells $fifo?rd_data*]
