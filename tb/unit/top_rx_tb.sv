@@ -91,6 +91,7 @@ module top_rx_tb;
   logic        east_valid;
   logic        east_ready;
   logic [47:0] east_data;
+  logic [3:0]  head_row;
 
   alf_stream_rx #(
     .HAS_WEST(1'b1),
@@ -113,7 +114,11 @@ module top_rx_tb;
     .west_data(west_data),
     .east_valid(east_valid),
     .east_ready(east_ready),
-    .east_data(east_data)
+    .east_data(east_data),
+    .head_row(head_row),
+    .head_column(),
+    .east_head_row(head_row + 4'd1),
+    .east_head_column(4'd0)
   );
 
   // an edge stripe sees the same stream and must send no halo beat
@@ -147,7 +152,11 @@ module top_rx_tb;
     .west_data(),
     .east_valid(edge_east_valid),
     .east_ready(1'b1),
-    .east_data()
+    .east_data(),
+    .head_row(),
+    .head_column(),
+    .east_head_row(4'd0),
+    .east_head_column(4'd0)
   );
 
   assign edge_in_valid = rst_n && edge_position < stream.size();
