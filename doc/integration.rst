@@ -109,7 +109,7 @@ clock        period   pin                 tree                                  
                                                                                    registers
 ============ ======== =================== ======================================== =========================================
 
-The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. Each partition's clock pin is at the centre of its spine edge. From release 1.3 both levels' clocks are designed distributions (specification, section Clocking), and the top's units are matched to the partitions' registers, behind the clock tree path of their timing views, at SS and at FF.
+The two clocks are asynchronous, and the only data between them is the output FIFO, whose crossings are bounded inside the top. The chip may run them from unrelated sources. The ``core_clk`` period must not exceed twice the ``fab_clk`` period. Each partition's clock pin is at the centre of its spine edge. From release 1.3 both levels' clocks are designed distributions (specification, section Clocking), and the top's units are matched to the partitions' registers, behind the clock tree path of their timing views, at SS and at FF.
 
 Sign-off counts the port budgets from the mean clock arrival at the registers, so the figures below are what the chip's clocks must be balanced against. Release 1.3 states them as a contract (specification, section Latency contract): each later build and ECO of the block is held within the band of 10 ps of the stated figure at SS and at FF, and a sign-off run outside it fails the block's own contract check. The built figures are sign-off's of top_24, the release 1.3 top, in func mode; the shift and scan_change modes give the same.
 
@@ -132,12 +132,12 @@ Release 1.2 (top_23) had 773.2 and 452.4 ps on ``core_clk`` and 404.7 and 236.4 
 
 The chip's registers that drive ``sao<k>_data`` and ``sao<k>_valid`` and take ``sao<k>_ready`` must be clocked at the arrival that the chip's ``core_clk`` has at the ``core_clk`` pin plus 595 ps at SS and 389 ps at FF. The frame-store writer's registers on ``fs_`` must be clocked at the ``fab_clk`` pin's arrival plus 236 ps at SS and 152 ps at FF. A later chip clock at a driving register, or an earlier one at a capturing register, comes out of the port budget (section Port budgets). An earlier one at a driving register, or a later one at a capturing register, comes out of the hold margin, of which the top keeps the band for itself and assumes the rest to be zero. The top's distribution is made of the kit's buffers and wire and its delay scales between corners as the table shows, so the chip's matching branches should be built from the same kind of cells and wire to keep the match at both corners.
 
-In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture runs at the functional clocks and is covered by the func mode.
+In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high. Each chain has one clock (section Scan), so the two clocks may come from one tester source, as the top's scan bench drives them, or from two. Capture pulses one clock domain at a time; func times each domain's capture, and no mode times a capture that pulses both clocks (section Scan).
 
 Resets
 ------
 
-Each domain has an asynchronous, low-active reset input that the top synchronizes: asserted at once, released on the clock. The 12 synchronizer flops are the only ones with an asynchronous reset, and every other register is reset synchronously or not at all, so each clock must run while its reset is low. The release may come at any time against the clocks. Inside the top, the path from each reset pin to its synchronizer is bounded to one ``core_clk`` period.
+Each domain has an asynchronous, low-active reset input that the top synchronizes: asserted at once, released on the clock. The 12 synchronizer flops are the only ones with an asynchronous reset, and every other register is reset synchronously or not at all, so both clocks must run while either reset is low and for ten cycles of the slower clock after it rises. The release may come at any time against the clocks. Inside the top, the path from each reset pin to its synchronizer is bounded to one ``core_clk`` period.
 
 =============== ============= ========================== ===============================================================================================
 input           clock         synchronizer               sequence
@@ -150,7 +150,7 @@ input           clock         synchronizer               sequence
                                                          again with a picture head.
 ``fab_rst_n``   ``fab_clk``   two stages, east end       ``fs_valid`` is low from the first ``fab_clk`` edge. After the rise the read side honours
                                                          ``fs_ready`` from its first cycle out of reset, and the first beat is on ``fs_`` within 16
-                                                         ``fab_clk`` cycles.
+                                                         ``fab_clk`` cycles, where a whole block waits in the merge, at the rated clocks.
 =============== ============= ========================== ===============================================================================================
 
 A reset of either domain alone empties the output FIFO. A core reset alone loses every sample and configuration inside the core domain, so the pictures that were open on ``fs_`` stay incomplete. A fabric reset alone loses at most 8 beats (those in the FIFO and the port register), while the merge holds the partitions and every sample behind it is kept and sent once the reset ends. Both together act as a core reset. The outcome at every port is stated in the Handbell-ALF interface document, section Resets, and the reset logic in the Top document, section Resets.
@@ -175,6 +175,8 @@ The scan flops of chains 0 to 23 are the partition's and the top's. Each of thes
 
 ``scan_en`` reaches the 10,882 scan flops and 506 clock gates of the top through a tree of 446 buffers with at most 46 loads a net (top_23), and in each partition the 8,202 scan flops and 8 clock gates through 379 buffers and one inverter pair with at most 44 loads a net (run 30). These are counts of the final netlists, in which timing repair has rebuilt the trees that the scan stitch builds. ``scan_en`` and ``test_mode`` have no functional budget. The flow times ``scan_en`` from the ``core_clk`` edge into every ``core_clk`` flop at the functional period and leaves its paths into the ``fab_clk`` flops untimed. Sign-off's func and shift modes hold ``scan_en`` by case analysis. Its scan_change mode leaves ``scan_en`` free, with ``test_mode`` high and both clocks at 10 ns, and gives it a window against each clock: it changes no sooner than 0.5 ns and no later than 5 ns after the mean register arrival of that clock. That mode times the top's own flops and clock gates, and ``top-scan-enable`` times the same windows across the hierarchy, into the partitions' flops too, since the partition's timing views carry no check on its ``scan_en`` pin.
 
+The worst paths below come from ``top-scan-enable`` on top_23, the release 1.2 top, and are older than release 1.3.
+
 =============================================== ================ ================ ================ ================
 worst ``scan_en`` path (top_23, flat)           setup, SS        setup, FF        hold, SS         hold, FF
 =============================================== ================ ================ ================ ================
@@ -183,7 +185,9 @@ top's ``fab_clk`` flops                         3,837.4 ps       4,310.1 ps     
 partitions' flops                               3,562.7 ps       4,179.9 ps       549.9 ps         517.3 ps
 =============================================== ================ ================ ================ ================
 
-The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 773.2 ps at SS and 452.4 ps at FF, and the ``fab_clk`` pin plus 404.7 ps and 236.4 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.28 ns to 5.23 ns after the shared edge at the pins meets both windows at SS and FF. When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
+The chip's test controller must keep ``test_mode`` high through a test session and change ``scan_en`` only inside both windows, at the change into shift as well as at the change into capture. Each change must therefore come at least 0.5 ns after the mean register arrival of the last edge of each clock, and at least 5 ns before that of the next edge of each clock. The arrivals are the ``core_clk`` pin plus 595 ps at SS and 389 ps at FF, and the ``fab_clk`` pin plus 236 ps and 152 ps (section Clocks). When one tester source drives both clocks with their edges aligned at the pins, as the mode times them, a change from 1.10 ns to 5.15 ns after the shared edge at the pins meets both windows at SS and FF. The earliest change is 0.5 ns after the latest arrival, that of ``core_clk`` at SS (0.595 + 0.5 = 1.10 ns), and the latest is 5 ns after the earliest arrival, that of ``fab_clk`` at FF (0.152 + 5 = 5.15 ns). When the clocks come from two sources, the controller can place a change in both windows only if it knows their phase. The two sources must then either keep a fixed phase that leaves the windows overlapping, or both clocks must stop while ``scan_en`` changes, so that the last edge of each clock lies at least 0.5 ns before the change and the first edge after it at least 5 ns after it, both counted at the register arrival. A change between two capture pulses at the functional periods, as in a launch from the last shift, is timed by no mode and must not be used.
+
+The test controller must also pulse one clock domain at a time in a capture, or mask the ``fab_clk`` flops that the following paths reach whenever a capture pulses both clocks. With ``test_mode`` high the FIFO's read-side reset synchronizer (``u_read_cross``) and its live-flag synchronizer (``u_write_live``) are bypassed, so ``core_clk`` scan flops drive ``fab_clk`` registers directly. The last stage of the east reset pipeline (``u_reset_east``) reaches the read half's valid flag, read pointer and live flag through their synchronous reset, and the ``fs_`` port register through its load. The FIFO's write live flag (``write_live_q``) reaches the valid flag and the port register's load through the head flag. The func mode holds ``test_mode`` low and does not time these paths, and the shift and scan_change modes time them only at 10 ns.
 
 Power
 -----

@@ -64,9 +64,11 @@ Within a set, at word offset ``o`` from the set's first word:
 54             flags: ``[0]`` luma ALF on, ``[1]`` Cb ALF on, ``[2]`` Cr ALF on, ``[3]`` CC-ALF Cb on, ``[4]`` CC-ALF Cr on, ``[5]`` pad left, ``[6]`` pad right, ``[7]`` pad top, ``[8]`` pad bottom
 ============== =================================================================
 
+``c0`` to ``c11`` and ``c0`` to ``c5``, with their clip indices, are the coefficients of index ``j`` of ITU-T H.266 clauses 8.8.5.2 and 8.8.5.4, and ``f0`` to ``f6`` are ``f[0]`` to ``f[6]`` of clause 8.8.5.7. Bits that the table does not list are reserved.
+
 Coefficients are two's complement. Luma and chroma coefficients lie in -128 to 127, CC-ALF coefficients in -64 to 64. Luma coefficients are the CTB's filter for each class after its filter set is resolved, before the transpose that classification selects. Clip index ``k`` selects the clipping value 1024, 128, 32 or 8 (``k`` = 0 to 3; ITU-T H.266, clause 7.4.3.18, at a bit depth of 10).
 
-The pad flags say that filtering across that edge of the CTB is disabled (tile, slice or subpicture boundary, as ITU-T H.266 clause 8.8.5.5 derives it). A read across a flagged edge takes the nearest sample inside the CTB, as at the picture edge (the sample padding of clause 8.8.5.6), in classification, luma, chroma and CC-ALF, with the shift and the classification window unchanged. The halo columns across such an edge are still consumed.
+The pad flags say that filtering across that edge of the CTB is disabled (tile, slice or subpicture boundary, as ITU-T H.266 clause 8.8.5.5 derives it). A set's flags apply to the samples that it filters, not to those of its neighbours. A read across a flagged edge takes the nearest sample inside the CTB, as at the picture edge (the sample padding of clause 8.8.5.6), in classification, luma, chroma and CC-ALF, with the shift and the classification window unchanged. The halo columns across such an edge are still consumed.
 
 Fabric output
 -------------
@@ -90,7 +92,7 @@ A writer places every beat from its tag alone. Beats of one stripe and component
 Pictures open at once
 ~~~~~~~~~~~~~~~~~~~~~
 
-The stripes drift apart by up to one CTU row each (specification, section Stripe drift), so stripe 5 can trail stripe 0 by up to five CTU rows. Pictures are at least one CTU row high, so at most six pictures have beats on ``fs_`` at once, and the three-bit picture number tells them apart. The writer must keep a picture's buffer until all its beats have arrived.
+Stripe 5 is always less than five CTU rows behind stripe 0, whatever the pattern of valid on the input streams (specification, section Stripe drift). Pictures are at least one CTU row high, so at most six pictures have beats on ``fs_`` at once, and the three-bit picture number tells them apart. The writer must keep a picture's buffer until all its beats have arrived.
 
 Top ports
 ---------
@@ -209,7 +211,7 @@ event                     outcome
 ``fab_rst_n`` low         every ``fab_clk`` register is reset and the output FIFO is emptied: beats in it are lost. ``fs_valid`` is low. The core side sees the FIFO full, so the merge holds the partitions, and samples already in the merge buffers and partitions are kept and sent once the reset ends.
 both                      as a core reset.
 after a core reset        every stream restarts with a picture head. ``sao<k>_ready`` rises at the eighth ``core_clk`` edge after ``core_rst_n`` rises, or at the ninth where the release meets an edge, and a transfer in that first cycle is accepted.
-after a fabric reset      the FIFO's read side honours ``fs_ready`` from the first ``fab_clk`` cycle after the synchronized reset ends. The FIFO has just been emptied, so the first beat, taken from the kept samples, is on ``fs_`` within 16 ``fab_clk`` cycles after ``fab_rst_n`` rises; at most 8 beats (those in the FIFO and the port register) are lost.
+after a fabric reset      the FIFO's read side honours ``fs_ready`` from the first ``fab_clk`` cycle after the synchronized reset ends. The FIFO has just been emptied, so the first beat, taken from the kept samples, is on ``fs_`` within 16 ``fab_clk`` cycles after ``fab_rst_n`` rises, where a whole block waits in the merge, at the rated clocks; at most 8 beats (those in the FIFO and the port register) are lost.
 ========================= ======================================================================================================
 
 The partition's ``rst_n`` is synchronous and clears every register of the partition. While it is low, ``pix_ready``, ``cfg_ready``, ``halo_w_ready`` and ``halo_e_ready`` are low and every ``out_`` valid is low.

@@ -21,7 +21,7 @@ processing row     luma rows
 
 The first four rows of processing row ``r >= 1`` are the deferred rows of CTU row ``r-1``. They are filtered with the filter set of the CTB that holds them, which the configuration of CTU ``(r, c)`` carries as its set above.
 
-Where the last CTU row is 128 rows high (``hL = 128``), its rows 124 to 127 lie below a virtual boundary with no CTU row after them. They are filtered as a 33rd band of each CTU of the last processing row, right after its band 31, with the CTU's own set, the virtual boundary above and the picture edge below. Its columns come from the line buffer and, at the stripe edges, from the halo rings.
+Where the last CTU row is 128 rows high (``hL = 128``), its rows 124 to 127 lie below a virtual boundary with no CTU row after them. They are filtered as a last band of each CTU of the last processing row, right after its band 31 (band 30 in processing row 0), with the CTU's own set, the virtual boundary above and the picture edge below. Its columns come from the line buffer and, at the stripe edges, from the halo rings.
 
 Each processing row is filtered CTU by CTU from the west, and each CTU in bands of four luma rows (two chroma rows) from the top. Band 0 of processing row ``r >= 1`` is the deferred band. The partition reads one column of a band at a time, 10 luma rows high (band rows -3 to +6) and 6 chroma rows high (band rows -2 to +3), from the CTU buffer, the line buffer, the left-column memory and the halo memory. The columns of a band run from ``-3`` to ``135`` relative to the CTU's first column, 139 columns for 128 that are filtered, so that the classification and the delayed filter window both see every column they need. Columns that no filter reads carry the nearest valid sample.
 
@@ -55,7 +55,7 @@ The luma line buffer is a ring of 17 slots of 43 words, one slot for the deferre
 
 The left-column memory holds, for each band of the last three CTUs, one word of luma (columns 125 to 127, four rows) and one of chroma. The next CTU reads them as its columns -3 to -1 (chroma -2 and -1).
 
-Each halo link fills a ring of bands of its own, in the order of the neighbour's stream, so band 31 of a CTU row is stored like any other band. The west ring takes the fourth quarter of the left-column memory (words 192 to 255), 32 bands of one luma and one chroma word laid out as a left-column entry, so the first CTU of a row reads its west columns as the other CTUs read their left columns. The east ring holds 36 bands of seven words in the halo memory. Words 0 to 3 carry the three luma columns of one row each, and words 4 to 6 the eight chroma samples. A band is admitted once the band one ring length older on the same link has been read for the last time. Input band ``j`` of a CTU row is read for the last time by band ``j+2`` of its processing row, and band 31 by band 1 of the next processing row (or by the 33rd band).
+Each halo link fills a ring of bands of its own, in the order of the neighbour's stream, so band 31 of a CTU row is stored like any other band. The west ring takes the fourth quarter of the left-column memory (words 192 to 255), 32 bands of one luma and one chroma word laid out as a left-column entry, so the first CTU of a row reads its west columns as the other CTUs read their left columns. The east ring holds 36 bands of seven words in the halo memory. Words 0 to 3 carry the three luma columns of one row each, and words 4 to 6 the eight chroma samples. A band is admitted once the band one ring length older on the same link has been read for the last time. Input band ``j`` of a CTU row is read for the last time by band ``j+2`` of its processing row, and band 31 by band 1 of the next processing row (or by the last band).
 
 The ring lengths follow from a cycle of waits at two CTUs a stripe. Stripe ``k`` cannot start a processing row before stream ``k`` has sent its first CTU of the row, whose west edge fills stripe ``k-1``'s east ring, and stripe ``k-1`` reads that ring only in its last CTU, which in turn needs stream ``k-1`` to have sent its last CTU into stripe ``k``'s west ring. One of the two rings must therefore hold a whole CTU row and band 31 of the row above. The stripe progress model runs with a west ring of 32 bands, or with an east ring of 33, and deadlocks with 31 and 32. The west ring takes what the left-column memory leaves free. The east ring takes what the halo memory holds, and its four bands beyond the bound raise the 8K rate from 917.9 to 920.9 luma samples per 1,000 cycles in the model.
 
@@ -125,7 +125,9 @@ Throughput
 Stripe drift
 ------------
 
-Stripe ``k`` needs the last three columns of its west neighbour's last CTU of a row before it filters the first CTU of that processing row, and the first three columns of its east neighbour's first CTU before it filters its own last CTU. Stripe ``k`` therefore trails stripe ``k-1`` by up to one CTU row less one CTU. Stripe 5 trails stripe 0 by up to five CTU rows. This is a fixed offset, not a loss of rate. Picture numbers tell the pictures apart on ``fs_`` (interface, section Pictures open at once).
+Stripe ``k`` needs the last three columns of its west neighbour's last CTU of a row before it filters the first CTU of that processing row, and the first three columns of its east neighbour's first CTU before it filters its own last CTU. Stripe ``k`` therefore trails stripe ``k-1`` by about one CTU row less one CTU. This is a fixed offset, not a loss of rate.
+
+The top bounds how far a stripe can lead its east neighbour. Each stream decoder takes a CTU head only once the east neighbour's decoder has taken the head one CTU row up and one column to the right, or a later one, with rows counted across pictures (Top, section Stream decode). A partition takes a CTU head only while it processes the CTU before it, into its second filter-set slot. Stripe ``k`` therefore never leads stripe ``k+1`` by more than one CTU row and one CTU, for every pattern of valid on the streams, and when stripe 0 is at CTU ``(r, c)``, stripe 5 is at ``(r-5, c+3)`` or later, less than five CTU rows behind. In the steady state the east head is taken as the stripe asks for its own, so the bound costs no rate. Picture numbers tell the pictures apart on ``fs_`` (interface, section Pictures open at once).
 
 Each halo link has a ring of its own (section Memories), so the two links never wait for each other. A band on the west link waits only for stripe ``k`` to read the west ring of its first CTU, and a band on the east link for stripe ``k`` to read the east ring of its last CTU. At two CTUs a stripe the next row's halo bands fill the rings while the current row is still filtered, so a stripe does not stand still between rows. The stripe progress model simulates the six stripes with these capacities and finds no deadlock (Verification, section Reference model).
 
@@ -164,7 +166,7 @@ clock        period      registers
 both         10 ns       scan shift
 ============ =========== ========================================================================
 
-The two functional clocks are asynchronous. Three modes are timed: ``func`` (``scan_en`` and ``test_mode`` low), ``shift`` (both high, both clocks at 10 ns) and ``scan_change`` (``test_mode`` high, both clocks at 10 ns, and ``scan_en`` free, changing between 0 and 5 ns after the mean register arrival of each clock). Capture runs at the functional clocks and is covered by ``func``. Every mode is timed at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV on cells and nets, 10% on the macros (which have a typical view only), 35 ps setup and 8 ps hold uncertainty.
+The two functional clocks are asynchronous. Three modes are timed: ``func`` (``scan_en`` and ``test_mode`` low), ``shift`` (both high, both clocks at 10 ns) and ``scan_change`` (``test_mode`` high, both clocks at 10 ns, and ``scan_en`` free, changing between 0.5 and 5 ns after the mean register arrival of each clock). Capture pulses one clock domain at a time; ``func`` times each domain's capture, and no mode times a capture that pulses both clocks (integration notes, section Scan). Every mode is timed at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV on cells and nets, 10% on the macros (which have a typical view only), 35 ps setup and 8 ps hold uncertainty.
 
 ``core_clk`` enters at the west end. The top builds a trunk along the spine to the clock pin at the centre of each partition's spine edge and to its own registers, balanced against the insertion delay in the partitions' timing views. ``fab_clk`` enters at the east end and serves only the output merge.
 

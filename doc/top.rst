@@ -41,6 +41,8 @@ Stream decode
 
 Each stream enters a two-entry slice and is decoded at its head. A picture head updates the picture number, ``S`` and ``H`` that the next CTU head carries. A CTU head becomes the ``cfg_`` write at ``0x80``. A sample beat goes to ``pix_`` and, at the stripe's edges, to the neighbours' halo links. The beat leaves the head only when every destination it needs has taken it, and a flag for each destination keeps a beat from being delivered twice while another destination waits.
 
+A CTU head is taken only once the east neighbour's decoder has taken the head one CTU row up and one column to the right, or a later one, which bounds the stripes' drift (specification, section Stripe drift). Each decoder passes its position to its west neighbour in two 4-bit signals: ``head_row``, the CTU rows that it has begun, counted across pictures modulo 16, and ``head_column``, the column of its last CTU head. The west decoder registers them and so compares against a position one cycle old, which can only delay a head. The decoder of stripe 5 has no east neighbour and takes its heads without waiting.
+
 Set words come in ascending order of their half-word index (interface, section Packet order), so the upper half of a word always follows its lower half. The decoder keeps the lower half in a 32-bit register and writes the whole word to ``cfg_`` when the upper half arrives. A lower half is taken at once, and an upper half as soon as the configuration register is free, so the 220 set words of a CTU take 220 cycles when ``cfg_`` does not wait. The top therefore holds no memory. The assertion ``a_halves_in_turn`` stops a simulation in which an upper half does not follow the lower half of its own word.
 
 Halo beats are the sample beats at these places of a band, with bit 44 set in band 31 of the CTU. Band 31 exists only in a CTU of 128 rows, and every such CTU row has a virtual boundary.
@@ -163,7 +165,7 @@ The round-robin arbiter grants at most one block a cycle. The granted block is w
 Output FIFO
 -----------
 
-The FIFO carries ``{fs_tag, fs_data}``, 188 bits, in 8 entries. The ``fs_`` port register is the head entry: the read pointer moves on when a beat leaves the port, so the FIFO holds at most 8 beats in all, the port register included. ``fs_ready`` only selects what the port register loads next. Pointers cross in Gray code through ``alf_sync``.
+The FIFO carries ``{fs_tag, fs_data}``, 188 bits, in 8 entries. The ``fs_`` port register is the head entry: the read pointer moves on when a beat leaves the port, so the FIFO holds at most 8 beats in all, the port register included. The port register loads only an entry that the crossed write pointer covers: the head entry while the port is empty, and after a beat leaves, the next entry only once it is covered too. It never loads while the read half is in reset, so ``fs_data`` and ``fs_tag`` change only when a beat is loaded, and ``fs_ready`` only selects which covered entry the port register loads next. Pointers cross in Gray code through ``alf_sync``. Since an entry reaches the port register only after the pointer that covers it has crossed, the entries' paths into the port register carry a maximum delay of one ``core_clk`` period and no hold check.
 
 The depth follows from the pointer round trip. A written entry reaches the read side after the write pointer register and two ``fab_clk`` flops. It is loaded into the port register and leaves at the next ``fab_clk`` edge at the earliest, and its freed place reaches the write side after the read pointer register and two ``core_clk`` flops. That is about four ``core_clk`` and four ``fab_clk`` cycles, 9.4 ns or 7.5 ``fab_clk`` cycles. To keep the port busy in every ``fab_clk`` cycle, the FIFO must cover one round trip at the fabric rate, so it needs 8 entries, which is also a power of two for the Gray code. With one lane the write side needs at most 0.75 beats per ``core_clk`` cycle (six stripes, each with one luma and one chroma block per 16 cycles), or 0.84 per ``fab_clk`` cycle. With two lanes the fabric port is the limit, and the merge holds the partitions.
 
@@ -197,7 +199,7 @@ These are the only flops with an asynchronous reset, and ``test_mode`` bypasses 
 
 ``sao<k>_ready`` is the ready register of the port slice, the first ``alf_spine_slice`` of each ``sao_`` link, with no gate between it and the pin. The six port slices are reset by the AND of the synchronizer output and a pipeline of their own (``u_reset_port``), which sits with them at the west end. The slices are therefore cleared at the first or second ``core_clk`` edge of a core reset, so that ``sao<k>_ready`` falls there, and released with every other unit. The ready register is low in reset and rises one edge after the release, when the units behind the port slice are already running. The path from ``core_rst_n`` through the synchronizer's clear to the port slices is bounded by the reset ports' maximum delay of one ``core_clk`` period, and ends at a register rather than at the pin.
 
-The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset. In the other direction the read half takes no beat until ``u_write_live`` shows the write half live. That synchronizer clears at once when the write half goes into reset, because after a fabric reset shorter than two ``fab_clk`` cycles the read half can leave reset before its copy of the write pointer has seen the pointer return to zero. The pointer and flag synchronizers (``alf_sync``) have no reset. Both halves stay in reset longer than these two stages take to flush.
+The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core reset is the AND of the synchronizer output, which falls at once, and the merge's pipelined reset, which rises last. The four stages of ``u_core_reset_sync`` keep its output low until the pipelined reset has fallen, so the AND is a single pulse even for the shortest ``core_rst_n``. The read half is thus in reset before the write pointer can jump to zero, and stays in reset until that pointer has crossed. The write half is reset by the core reset and by the synchronized fabric reset, and it sees the FIFO full until a synchronized flag shows that the read half has left reset. In the other direction the read half takes no beat until ``u_write_live`` shows the write half live. That synchronizer clears at once when the write half goes into reset, because after a fabric reset shorter than two ``fab_clk`` cycles the read half can leave reset before its copy of the write pointer has seen the pointer return to zero. The pointer and flag synchronizers (``alf_sync``) have no reset. Both halves stay in reset longer than these two stages take to flush, while both clocks run and the ``core_clk`` period is at most twice the ``fab_clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ The FIFO's read half is reset by ``fab_rst_n`` and by the core reset. Its core r
    * - ``fab_rst_n`` low
      - ``fs_valid`` falls at the first ``fab_clk`` edge. The FIFO's write half is reset at the first ``core_clk`` edge through ``u_write_cross``, and up to 8 beats, those in the FIFO and the port register, are lost. The write side sees the FIFO full, the buffers fill, and ``out_hold`` holds the partitions. Samples in the buffers and partitions are kept.
    * - ``fab_rst_n`` released
-     - The read half runs two ``fab_clk`` edges after ``fab_rst_n`` rises and honours ``fs_ready`` from its first cycle. The write half follows two ``core_clk`` edges later and writes once the read half's flag has crossed. With blocks waiting, the first beat is on ``fs_`` about ten ``fab_clk`` edges after ``fab_rst_n`` rises.
+     - The read half runs two ``fab_clk`` edges after ``fab_rst_n`` rises and honours ``fs_ready`` from its first cycle. The write half follows two ``core_clk`` edges later and writes once the read half's flag has crossed. With blocks waiting, at the rated clocks, the first beat is on ``fs_`` about ten ``fab_clk`` edges after ``fab_rst_n`` rises.
    * - both
      - as a core reset
 
@@ -250,7 +252,7 @@ Verification
      - a sample buffer, the arbiter and the FIFO, each run with one fault after the reset
      - clean, and one run for each fault below
 
-Every assertion of the top is off until its reset has been low at four edges in a row and has then been released. A reset pipeline holds at most three power-up values, which can look like a short reset followed by a release. The benches drop their resets with an edge after time zero, as the system bench does, so that the synchronizers clear at once as they do in silicon. Each bench also runs from a random power-up state (``+verilator+rand+reset+2``), the FIFO and the merge with three seeds each.
+Every assertion of the top is off until its reset has been low at four edges in a row and has then been released. A reset pipeline holds at most three power-up values, which can look like a short reset followed by a release. ``a_no_write_when_full`` is also off while the FIFO's write half is in reset and while the early core reset is low. The read half takes the early reset, so its zero read pointer can reach the write side a cycle before the pipelined reset resets the write half, and a write that the merge starts in that cycle finds the FIFO full. The reset empties the FIFO, so such a write loses nothing. The benches drop their resets with an edge after time zero, as the system bench does, so that the synchronizers clear at once as they do in silicon. Each bench also runs from a random power-up state (``+verilator+rand+reset+2``), the FIFO and the merge with three seeds each.
 
 .. list-table::
    :header-rows: 1

@@ -158,7 +158,7 @@ reason = "each FIFO half is also reset by the other domain's reset, and the read
 scheme = "other"
 from = ["core_rst_n", "fab_rst_n", "u_core_reset_sync.chain", "u_reset_east.*", "u_fab_reset_sync.chain", "u_merge.u_fifo.write_live_q"]
 modes = ["shift", "scan_change"]
-reason = "test_mode bypasses the reset synchronizers in the scan modes, where the resets are held inactive through shift and capture"
+reason = "test_mode bypasses the reset synchronizers in the scan modes, where the reset pins are held inactive through shift and capture; the core_clk scan flops listed (u_reset_east and the FIFO's write_live_q) reach fab_clk registers through the bypass only in a capture that pulses both clocks, which the capture rule excludes (integration notes, section Scan), so these paths see only the shift's 10 ns relation, which the shift and scan_change modes time"
 
 # coverage points that no input of the interface reaches, or that only a far longer run reaches
 [[coverage.exclude]]
