@@ -160,7 +160,7 @@ module alf_async_fifo #(
   );
 
   assign read_count_next = read_count_q + 1'b1;
-  assign have_head = write_live_seen && read_gray_q != write_gray_seen;
+  assign have_head = read_live_q && write_live_seen && read_gray_q != write_gray_seen;
   assign have_next = to_gray(read_count_next) != write_gray_seen;
 
   always_ff @(posedge rd_clk) begin
@@ -181,18 +181,17 @@ module alf_async_fifo #(
     end
   end
 
-  // the port register loads only an entry that the crossed write pointer covers, and
-  // never in the read half's reset, when the live flag's copy can be stale; fs_ready
-  // only steers the load
+  // The port register loads only an entry that the crossed write pointer covers, and
+  // not in the read half's reset, when the live flag's copy can be stale. The reset is
+  // taken through read_live_q, a register, so that its asynchronous assertion never
+  // reaches the load; fs_ready only steers it.
   always_ff @(posedge rd_clk) begin
-    if (read_reset_n) begin
-      if (!rd_valid) begin
-        if (have_head) begin
-          rd_data <= memory[read_count_q[ADDR-1:0]];
-        end
-      end else if (rd_ready && have_next) begin
-        rd_data <= memory[read_count_next[ADDR-1:0]];
+    if (!rd_valid) begin
+      if (have_head) begin
+        rd_data <= memory[read_count_q[ADDR-1:0]];
       end
+    end else if (rd_ready && have_next) begin
+      rd_data <= memory[read_count_next[ADDR-1:0]];
     end
   end
 
