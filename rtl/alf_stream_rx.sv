@@ -84,10 +84,11 @@ module alf_stream_rx
   end
 
   // drift bound: a CTU head is taken only once the east stream has taken the head one
-  // CTU row up and one column to the right, or a later one. The east stripe takes a head
-  // only while it processes the CTU before, so no stripe runs more than one CTU row and
-  // one CTU ahead of its east neighbour. The east position comes a cycle late, which only
-  // delays a head. Row 0 with column 15 stands for the start of the stream.
+  // CTU row up and one column to the right, or a later one. A decoder takes heads at most
+  // two CTUs ahead of the CTU that its partition filters, so no stripe runs more than one
+  // CTU row and one CTU ahead of its east neighbour. The east position comes a cycle
+  // late, which only delays a head. Row 0 with column 15 stands for the start of the
+  // stream.
   logic [3:0] head_row_q;
   logic [3:0] head_column_q;
   logic [3:0] east_row_q;
