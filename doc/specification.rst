@@ -57,7 +57,7 @@ The left-column memory holds, for each band of the last three CTUs, one word of 
 
 Each halo link fills a ring of bands of its own, in the order of the neighbour's stream, so band 31 of a CTU row is stored like any other band. The west ring takes the fourth quarter of the left-column memory (words 192 to 255), 32 bands of one luma and one chroma word laid out as a left-column entry, so the first CTU of a row reads its west columns as the other CTUs read their left columns. The east ring holds 36 bands of seven words in the halo memory. Words 0 to 3 carry the three luma columns of one row each, and words 4 to 6 the eight chroma samples. A band is admitted once the band one ring length older on the same link has been read for the last time. Input band ``j`` of a CTU row is read for the last time by band ``j+2`` of its processing row, and band 31 by band 1 of the next processing row (or by the last band).
 
-The ring lengths follow from a cycle of waits at two CTUs a stripe. Stripe ``k`` cannot start a processing row before stream ``k`` has sent its first CTU of the row, whose west edge fills stripe ``k-1``'s east ring, and stripe ``k-1`` reads that ring only in its last CTU, which in turn needs stream ``k-1`` to have sent its last CTU into stripe ``k``'s west ring. One of the two rings must therefore hold a whole CTU row and band 31 of the row above. The stripe progress model runs with a west ring of 32 bands, or with an east ring of 33, and deadlocks with 31 and 32. The west ring takes what the left-column memory leaves free. The east ring takes what the halo memory holds, and its four bands beyond the bound raise the 8K rate from 917.9 to 920.9 luma samples per 1,000 cycles in the model.
+The ring lengths follow from a cycle of waits at two CTUs a stripe. Stripe ``k`` cannot start a processing row before stream ``k`` has sent its first CTU of the row, whose west edge fills stripe ``k-1``'s east ring, and stripe ``k-1`` reads that ring only in its last CTU, which in turn needs stream ``k-1`` to have sent its last CTU into stripe ``k``'s west ring. One of the two rings must therefore hold a whole CTU row and band 31 of the row above. The stripe progress model runs with a west ring of 32 bands, or with an east ring of 33, and deadlocks with 31 and 32. The west ring takes what the left-column memory leaves free. The east ring takes what the halo memory holds, four bands beyond the bound. Without the stripes' drift bound (section Stripe drift) they raise the 8K rate from 917.9 to 920.9 luma samples per 1,000 cycles in the model, and with it the model gives 918.9 at 33 bands and at 36.
 
 Occupancy of the memories at ``S = 10``:
 
@@ -127,7 +127,7 @@ Stripe drift
 
 Stripe ``k`` needs the last three columns of its west neighbour's last CTU of a row before it filters the first CTU of that processing row, and the first three columns of its east neighbour's first CTU before it filters its own last CTU. Stripe ``k`` therefore trails stripe ``k-1`` by about one CTU row less one CTU. This is a fixed offset, not a loss of rate.
 
-The top bounds how far a stripe can lead its east neighbour. Each stream decoder takes a CTU head only once the east neighbour's decoder has taken the head one CTU row up and one column to the right, or a later one, with rows counted across pictures (Top, section Stream decode). A partition takes a CTU head only while it processes the CTU before it, into its second filter-set slot. Stripe ``k`` therefore never leads stripe ``k+1`` by more than one CTU row and one CTU, for every pattern of valid on the streams, and when stripe 0 is at CTU ``(r, c)``, stripe 5 is at ``(r-5, c+3)`` or later, less than five CTU rows behind. In the steady state the east head is taken as the stripe asks for its own, so the bound costs no rate. Picture numbers tell the pictures apart on ``fs_`` (interface, section Pictures open at once).
+The top bounds how far a stripe can lead its east neighbour. Each stream decoder takes a CTU head only once the east neighbour's decoder has taken the head one CTU row up and one column to the right, or a later one, with rows counted across pictures (Top, section Stream decode). A decoder takes a CTU head at most two CTUs ahead of the CTU that its partition filters, since the head waits in the partition's input registers for a filter-set slot. Stripe ``k`` therefore never leads stripe ``k+1`` by more than one CTU row and one CTU, for every pattern of valid on the streams, and when stripe 0 is at CTU ``(r, c)``, stripe 5 is at ``(r-5, c+3)`` or later, less than five CTU rows behind. The bound costs rate only where a picture ends in a short CTU row: there the west stripes wait for their east neighbours' heads, and at 8K the stripe progress model gives 918.9 luma samples per 1,000 cycles over two pictures, against 920.9 without the bound (Verification, section Stripe progress model). Picture numbers tell the pictures apart on ``fs_`` (interface, section Pictures open at once).
 
 Each halo link has a ring of its own (section Memories), so the two links never wait for each other. A band on the west link waits only for stripe ``k`` to read the west ring of its first CTU, and a band on the east link for stripe ``k`` to read the east ring of its last CTU. At two CTUs a stripe the next row's halo bands fill the rings while the current row is still filtered, so a stripe does not stand still between rows. The stripe progress model simulates the six stripes with these capacities and finds no deadlock (Verification, section Reference model).
 

@@ -165,7 +165,7 @@ The round-robin arbiter grants at most one block a cycle. The granted block is w
 Output FIFO
 -----------
 
-The FIFO carries ``{fs_tag, fs_data}``, 188 bits, in 8 entries. The ``fs_`` port register is the head entry: the read pointer moves on when a beat leaves the port, so the FIFO holds at most 8 beats in all, the port register included. The port register loads only an entry that the crossed write pointer covers: the head entry while the port is empty, and after a beat leaves, the next entry only once it is covered too. It never loads while the read half is in reset, so ``fs_data`` and ``fs_tag`` change only when a beat is loaded, and ``fs_ready`` only selects which covered entry the port register loads next. Pointers cross in Gray code through ``alf_sync``. Since an entry reaches the port register only after the pointer that covers it has crossed, the entries' paths into the port register carry a maximum delay of one ``core_clk`` period and no hold check.
+The FIFO carries ``{fs_tag, fs_data}``, 188 bits, in 8 entries. The ``fs_`` port register is the head entry: the read pointer moves on when a beat leaves the port, so the FIFO holds at most 8 beats in all, the port register included. The port register loads only an entry that the crossed write pointer covers: the head entry while the port is empty, and after a beat leaves, the next entry only once it is covered too. It takes the read half's reset through the live flag ``read_live_q``, a register that is low from the first ``fab_clk`` edge of a reset to the edge after it ends, so it does not load in a reset and the reset's asynchronous assertion does not reach its load. ``fs_data`` and ``fs_tag`` change only when a beat is loaded, and ``fs_ready`` only selects which covered entry is loaded next. One asynchronous path to the load remains: ``u_write_live`` clears at once when the write half goes into reset, and at the first ``fab_clk`` edge of a fabric reset that clear can meet a load of the head entry, so ``fs_data`` and ``fs_tag`` can go metastable at that edge while ``fs_valid`` falls. Pointers cross in Gray code through ``alf_sync``. Since an entry reaches the port register only after the pointer that covers it has crossed, the entries' paths into the port register carry a maximum delay of one ``core_clk`` period and no hold check.
 
 The depth follows from the pointer round trip. A written entry reaches the read side after the write pointer register and two ``fab_clk`` flops. It is loaded into the port register and leaves at the next ``fab_clk`` edge at the earliest, and its freed place reaches the write side after the read pointer register and two ``core_clk`` flops. That is about four ``core_clk`` and four ``fab_clk`` cycles, 9.4 ns or 7.5 ``fab_clk`` cycles. To keep the port busy in every ``fab_clk`` cycle, the FIFO must cover one round trip at the fabric rate, so it needs 8 entries, which is also a power of two for the Gray code. With one lane the write side needs at most 0.75 beats per ``core_clk`` cycle (six stripes, each with one luma and one chroma block per 16 cycles), or 0.84 per ``fab_clk`` cycle. With two lanes the fabric port is the limit, and the merge holds the partitions.
 

@@ -55,22 +55,24 @@ test                                     hand-worked value                      
 Stripe progress model
 ~~~~~~~~~~~~~~~~~~~~~
 
-``model/progress.py`` simulates the six input streams and the six partitions at band granularity with the capacities of the specification (section Memories). A stream sends one beat a cycle and stops on a beat that any of its destinations cannot take: its own partition (a CTU buffer or line buffer slot, a left-column entry, a filter-set slot for a CTU head) and the halo links of both neighbours, each of which fills a ring of bands of its own (interface, section Halo links). A band of the column stream takes 139 beats of ``4/L`` cycles. It starts once its own rows, its west columns (left-column memory or west halo) and its CTU's configuration are in, and it ends no earlier than eight beats after the first columns of the next CTU (or the east halo) have arrived. Slots and halo ring entries are freed when the last band that reads them ends, a filter-set slot 16 cycles later. The output side never holds the partition. Every allocation waits for the release that is one capacity older, so a cyclic wait shows as a state in which no event can be computed, which the model reports as a deadlock. A watchdog also fails a run in which a partition makes no output for 5,000,000 cycles.
+``model/progress.py`` simulates the six input streams and the six partitions at band granularity with the capacities of the specification (section Memories). A stream sends one beat a cycle and stops on a beat that any of its destinations cannot take: its own partition (a CTU buffer or line buffer slot, a left-column entry, a filter-set slot for a CTU head) and the halo links of both neighbours, each of which fills a ring of bands of its own (interface, section Halo links). A band of the column stream takes 139 beats of ``4/L`` cycles. It starts once its own rows, its west columns (left-column memory or west halo) and its CTU's configuration are in, and it ends no earlier than eight beats after the first columns of the next CTU (or the east halo) have arrived. Slots and halo ring entries are freed when the last band that reads them ends, a filter-set slot 16 cycles later. The output side never holds the partition. A stream takes a CTU head only once its east neighbour has taken the head one CTU row up and one column to the right, or a later one, as the top's decoders do (specification, section Stripe drift). Every allocation waits for the release that is one capacity older, so a cyclic wait shows as a state in which no event can be computed, which the model reports as a deadlock. A watchdog also fails a run in which a partition makes no output for 5,000,000 cycles.
 
 The figures below come from ``python3 -m model.progress``: two pictures of 8K (``S`` = 10, ``H`` = 4,320), and two pictures of two CTUs a stripe, 64 rows high as the top bench's workload and 1,080 rows high, with the rate measured between a quarter and three quarters of each stripe's bands. A CTU time is 17,792 cycles, the filtering of one CTU at one lane.
 
 ===================================== ======== ===================== ======================== ==============
 scenario                              deadlock luma per 1,000 cycles stripe 5 behind stripe 0 last band ends
 ===================================== ======== ===================== ======================== ==============
-one lane                              none     920.9 on every stripe 42 CTUs                  12,729,692
-two lanes                             none     1,840.7               42 CTUs                  6,372,489
-stream 2 starts 20 CTU times late     none     916.3 to 920.9        44 CTUs                  12,800,002
-stream 3 stalled for 2,000,000 cycles none     695.4 to 920.9        46 CTUs                  14,717,246
+one lane                              none     918.9 on every stripe 41 CTUs                  12,742,448
+two lanes                             none     1,836.5               41 CTUs                  6,379,285
+stream 2 starts 20 CTU times late     none     915.3 to 918.9        42 CTUs                  12,812,758
+stream 3 stalled for 2,000,000 cycles none     691.7 to 918.9        42 CTUs                  14,730,002
 two CTUs a stripe, 64 rows            none     889.8 to 920.9        0 CTUs                   40,104
 two CTUs a stripe, 1,080 rows         none     920.3 to 920.9        0 CTUs                   609,359
 ===================================== ======== ===================== ======================== ==============
 
-At 8K each stripe trails its west neighbour by at most 10 or 11 CTUs, about one CTU row. In the stalled run the stall reaches every stripe through the halo links, and it falls inside the measured part of stripe 0 only, hence its lower figure. At two CTUs a stripe and 64 rows, stripes 2 to 5 wait between the two pictures for the west neighbour's last CTU of the new picture, which its stream can only send once a filter-set slot is free. With three filter-set slots the model gives 920.9 there.
+Without the drift bound (``--head-bound off``) the 8K runs give 920.9 luma samples per 1,000 cycles (1,840.7 at two lanes) and stripe 5 runs 42 CTUs behind. The bound makes the west stripes wait for their east neighbours' heads where a picture ends in its short last CTU row of 96 rows. Pictures of a few CTU rows lose more: 10 CTUs a stripe at 200 and 256 rows with 6 CTUs at 136 rows give 639.0 against 740.4, and one-row pictures of two CTUs a stripe with stream 5 held from reset leave at most four pictures open with the bound and nine without it (``python3 -m model.progress --head-bound both``).
+
+At 8K each stripe trails its west neighbour by 9 CTUs and leads its east neighbour by at most 10, about one CTU row. In the stalled run the stall reaches every stripe through the halo links, and it falls inside the measured part of stripe 0 only, hence its lower figure. At two CTUs a stripe and 64 rows, stripes 2 to 5 wait between the two pictures for the west neighbour's last CTU of the new picture, which its stream can only send once a filter-set slot is free. With three filter-set slots the model gives 920.9 there.
 
 The peak occupancy in the 8K runs:
 
