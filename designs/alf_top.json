@@ -80,13 +80,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 28,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=stream_stall +case=tall",
       "+test=fs_random +case=many_pictures +seed=1",
       "+test=fs_long +case=flat +seed=2",
-      "+test=resets +case=flat +seed=3"
+      "+test=resets +case=flat +seed=3",
+      "+test=basic +case=vb_activity",
+      "+test=drift +case=drift",
+      "+test=edge_resets +case=small +fab_period_ns=1.112 +seed=4",
+      "+test=drift_random +case=mixed +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,7 +116,7 @@ file           digits   content
 ``fs.hex``     47       ``{tag[27:0], data[159:0]}`` for every block of every stripe
 ============== ======== =========================================================================================================
 
-The output order is the one of the interface (section Partition output), one sample a line. It is the same sequence for one and two lanes, so every case is made for any ``LUMA_LANES``. ``fs.hex`` lists the pictures in stream order, so where pictures reuse a number the n-th beat of a tag belongs to the n-th picture with that number. In CTU row 0 the set above is sent with arbitrary words from a fixed seed, so a partition that used it would fail.
+The output order is the one of the interface (section Partition output), one sample a line. It is the same sequence for one and two lanes, so every case is made for any ``LUMA_LANES``. ``fs.hex`` lists the pictures in stream order, and a bench splits it into pictures wherever the picture number changes. In CTU row 0 the set above is sent with arbitrary words from a fixed seed, so a partition that used it would fail.
 
 All cases but ``wide`` and ``three`` have ``S`` = 2 (1,536 columns). Samples are directional sawtooth patterns per 64 x 64 region with noise, so that classes and transposes vary, except in ``workload``. Coefficients are mostly small, with the range limits (-128, 127 and -64, 64) one time in ten, and clip indices are random.
 
@@ -133,6 +133,10 @@ case              stripe pictures  ``H``             content
 ``flat``          1      1         16                only CC-ALF enabled
 ``h256``          4      1         256               two full CTU rows, so the last row's deferred rows close each CTU of the last processing row; luma off in one CTB and Cb in another
 ``wide``          2      1         136               ten CTUs a stripe (``S`` = 10, 7,680 columns); one pass fills 10 of the line buffer's 17 slots, so the bench plays it twice to wrap the ring
+``vb_activity``   0      1         136               a near checkerboard of 0 and 1023 (each sample up to 72 off) in rows 116 to 130, which puts ``sumH + sumV`` of many blocks at CTB rows 120 and 124 between 87,382 and 89,941, where the activity at the virtual boundary needs 19 bits; the generator asserts that one block at least falls there
+``drift``         5      12        8                 one-row pictures numbered 0 to 7 and 0 to 3
+``small``         3      2         8, 16             picture numbers 6 and 7
+``mixed``         2      11        8 to 24           one-row pictures whose ``S`` changes between 2 and 3 from picture to picture, numbers 0 to 7 and 0 to 2
 ``three``         5      1         136               three CTUs a stripe, east picture edge
 ``tall``          1      3         24, 512, 8        heights change between pictures, the middle one with a last CTU row of 128 rows and four CTU rows; a few CTBs with a filter off or a padded edge
 ================= ====== ========= ================= ===========================================================================
@@ -212,9 +216,13 @@ run               case              review      stimulus
 ``fs_random``     ``many_pictures`` S4, R4      ``fs_ready`` in random runs of 1 to 10 ``fab_clk`` cycles, 20% random gaps on the streams
 ``fs_long``       ``flat``          R4          ``fs_ready`` low for 1,500 to 2,500 ``fab_clk`` cycles and high for 800 to 1,200
 ``resets``        ``flat``          R5, R6      three resets, each once a third of the beats since the last one are in: ``core_rst_n`` low for 16 cycles, then a ``core_rst_n`` pulse of 0.2 ns between two ``core_clk`` edges, after each of which every stream restarts from the start of the case, then ``fs_ready`` held low for 200 ``fab_clk`` cycles to fill the FIFO and ``fab_rst_n`` low for 16
+``basic``         ``vb_activity``   none        ``fs_ready`` high; the activity at CTB rows 120 and 124 at its largest
+``drift``         ``drift``         S4          streams 0 to 4 valid in every cycle, stream 5 held low for 24,000 cycles from the reset, by when the others stand still, then valid; ``fs_ready`` high
+``edge_resets``   ``small``         R5          ``fab_clk`` at 1.112 ns, ``fs_ready`` high in 85% of cycles, 40 core resets that fall in the time step of a ``core_clk`` edge and rise 1 to 10 cycles later, each followed by the case again
+``drift_random``  ``mixed``         S4          every stream valid in 95% of cycles at random, ``fs_ready`` high in 95%
 ================= ================= =========== ============================================================================
 
-The sign-off list holds five runs, which carry every check of the nine runs that the top bench had before: the stall moved to a case of changing heights, the random ``fs_ready`` to ``many_pictures``, and the core and fabric resets share one run. ``basic`` is not run at the top, since its random filters with every enable on are also in ``tall``, ``many_pictures`` and ``workload``. The tests ``basic``, ``heights``, ``many_pictures``, ``core_reset`` and ``fab_reset`` remain in the bench for runs by hand. The whole top simulates at 7,500 to 13,000 ``core_clk`` cycles a second in Verilator, so each run has to earn its place.
+The sign-off list holds nine runs. The first five carry every check of the nine runs that the top bench had before: the stall moved to a case of changing heights, the random ``fs_ready`` to ``many_pictures``, and the core and fabric resets share one run. ``basic`` is not run at the top, since its random filters with every enable on are also in ``tall``, ``many_pictures`` and ``workload``. The tests ``basic``, ``heights``, ``many_pictures``, ``core_reset`` and ``fab_reset`` remain in the bench for runs by hand. The whole top simulates at 7,500 to 13,000 ``core_clk`` cycles a second in Verilator, so each run has to earn its place.
 
 ``tall`` (pictures of 24, 512 and 8 rows, numbered 6, 7 and 0, stripe 1 for the partition's files) replaces ``heights`` in ``stream_stall``. It keeps the changes of height between pictures that design review R14 asks for, and it is the top's only picture with a last CTU row of 128 rows, so that the last row's deferred rows close each of its CTUs, and the only one higher than 256 rows. A few of its CTBs have one filter off or an edge padded, which no other top run has. It costs 21 of the top's 33.6 seconds. In ``stream_stall`` the other streams send 3,200 to 3,900 beats during the stall and are then held for the rest of it, so every stripe waits on stripe 2 through the halo links before the stall ends.
 
@@ -223,6 +231,7 @@ The pulse of the ``resets`` run is shorter than a cycle, so the partitions see o
 ============================= ======================================================================================================
 check                         rule
 ============================= ======================================================================================================
+open pictures                 at most six pictures have beats on ``fs_`` at once (interface, section Pictures open at once). A picture opens with its first beat and closes with its last, beats being assigned in the order of their stripe and component. More than six open, a beat whose picture number belongs to an open picture that is not the oldest with that number, or a beat after the last picture, fails.
 frame store                   a beat is placed by its tag alone. A tag that ``fs.hex`` does not hold for the open picture with that number, or one already placed, fails. A beat whose data differs fails with its first differing sample. A picture's buffer is released once all its beats are in, and the next picture with its number opens then.
 end of run                    every expected beat is in, after the streams have ended and ``fs_`` has been quiet for 4,000 ``core_clk`` cycles at most
 ``fs_`` link                  a beat that waits for ``fs_ready`` stays valid with the same tag and data
@@ -345,6 +354,8 @@ top run          cycles  CPU seconds note
 ``fs_long``      8,402   1.1         longest ``fs_`` burst 21 beats
 ``resets``       16,625  1.8         ready seen at edge 9 after each of the three releases, 8 beats lost, first beat 8 ``fab_clk`` cycles after the fabric release, no beat after the 16 pulses
 ================ ======= =========== ==========================================================================================================================================================
+
+The four runs added last (``basic`` on ``vb_activity``, ``drift``, ``edge_resets`` and ``drift_random``) took 2.3, 2.3, 2.7 and 4.6 CPU seconds, and the nine runs 25.8 seconds together. Each fails on the RTL of release 1.3 (tag v1.3): ``basic`` with 461 wrong beats, exactly the blocks whose sums fall in the range, ``drift`` with nine pictures open and repeated numbers, ``edge_resets`` on ``a_no_write_when_full`` at its 13th reset, and ``drift_random`` with seven pictures open. ``edge_resets`` reaches that fault at about one reset in 25, in Verilator only: the team's simulator did not fire the assertion in 150 resets on release 1.3.
 
 The top's nine runs of the first bench took 42 to 53 seconds, and five carry their checks now. With ``heights`` in the stall run in place of ``tall`` the five took 19.4 seconds, but the top's mutants missed their bar by two. The exact ready edge answers one, and ``tall``, whose 512-row picture alone reaches the other, brings the sum to 33.6 seconds, above the 30 aimed at and below the 40 allowed. The partition's runs take 6.1 seconds.
 

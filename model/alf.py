@@ -202,7 +202,8 @@ def read(plane, limits, x, y):
 
 # clause 8.8.5.3
 
-def classify_block(picture, x0, y0):
+def block_gradients(picture, x0, y0):
+    # (sumV, sumH, sumD0, sumD1, activity scale) of the 4 x 4 block at (x0, y0)
     ctu_row = y0 // CTB_SIZE
     ctu_col = x0 // CTB_SIZE
     row_in_ctb = y0 % CTB_SIZE
@@ -235,6 +236,15 @@ def classify_block(picture, x0, y0):
             sum_v += abs(centre - read(plane, limits, x, y - 1) - read(plane, limits, x, y + 1))
             sum_d0 += abs(centre - read(plane, limits, x - 1, y - 1) - read(plane, limits, x + 1, y + 1))
             sum_d1 += abs(centre - read(plane, limits, x + 1, y - 1) - read(plane, limits, x - 1, y + 1))
+    return sum_v, sum_h, sum_d0, sum_d1, scale
+
+
+def block_activity(sum_v, sum_h, scale):
+    return clip3(0, 15, ((sum_v + sum_h) * scale) >> (BIT_DEPTH + 4))
+
+
+def classify_block(picture, x0, y0):
+    sum_v, sum_h, sum_d0, sum_d1, scale = block_gradients(picture, x0, y0)
 
     # direction
     if sum_v > sum_h:
@@ -257,8 +267,7 @@ def classify_block(picture, x0, y0):
         strength = 0
 
     # activity and class
-    activity = clip3(0, 15, ((sum_v + sum_h) * scale) >> (BIT_DEPTH + 4))
-    class_index = ACTIVITY_TABLE[activity]
+    class_index = ACTIVITY_TABLE[block_activity(sum_v, sum_h, scale)]
     if strength:
         class_index += (((dir1 & 1) << 1) + strength) * 5
     transpose = TRANSPOSE_TABLE[dir1 * 2 + (dir2 >> 1)]

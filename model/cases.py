@@ -2,7 +2,7 @@ import argparse
 import os
 import random
 
-from model.alf import CTB_SIZE, FLAG_NAMES, SAMPLE_MAX, FilterSet, Picture, alf_picture
+from model.alf import CTB_SIZE, FLAG_NAMES, SAMPLE_MAX, FilterSet, Picture, alf_picture, block_gradients
 from model.streams import (
     STRIPES, cfg_writes, chroma_output, fabric_beats, halo_e_beats, halo_w_beats, luma_output, pix_beats, stream,
 )
@@ -174,6 +174,34 @@ def case_flat(generator):
     return 2, 1, [picture]
 
 
+def case_vb_activity(generator):
+    # a near checkerboard of 0 and 1023 around the virtual boundary, each sample up to 72 off, puts sumH + sumV
+    # of many blocks at CTB rows 120 and 124 between 87,382 and 89,941, where (sumH + sumV) * 3 needs 19 bits
+    picture = make_picture(generator, 2, 136, 1)
+    for y in range(116, 131):
+        for x in range(picture.width):
+            offset = generator.randint(0, 72)
+            picture.luma[y][x] = SAMPLE_MAX - offset if (x + y) % 2 else offset
+    sums = [sum(block_gradients(picture, x0, y0)[:2]) for y0 in (120, 124) for x0 in range(0, picture.width, 4)]
+    assert any(87382 <= total <= 89941 for total in sums)
+    return 2, 0, [picture]
+
+
+def case_drift(generator):
+    return 2, 5, [make_picture(generator, 2, 8, index % 8) for index in range(12)]
+
+
+def case_small(generator):
+    return 2, 3, [make_picture(generator, 2, height, number) for height, number in ((8, 6), (16, 7))]
+
+
+def case_mixed(generator):
+    # eleven one-row pictures whose S and H change from picture to picture
+    geometry = ((3, 16), (3, 24), (2, 16), (3, 8), (2, 24), (2, 8), (2, 8), (2, 8), (3, 16), (2, 24), (3, 24))
+    pictures = [make_picture(generator, ctus, height, index % 8) for index, (ctus, height) in enumerate(geometry)]
+    return geometry[0][0], 2, pictures
+
+
 CASES = {
     "basic": case_basic,
     "vb_sets": case_vb_sets,
@@ -187,6 +215,10 @@ CASES = {
     "wide": case_wide,
     "three": case_three,
     "tall": case_tall,
+    "vb_activity": case_vb_activity,
+    "drift": case_drift,
+    "small": case_small,
+    "mixed": case_mixed,
 }
 
 
@@ -202,16 +234,16 @@ def write_case(folder, ctus_per_stripe, stripe, pictures):
     os.makedirs(folder, exist_ok=True)
     filtered = [alf_picture(picture) for picture in pictures]
 
-    streams = [stream(pictures, ctus_per_stripe, k) for k in range(STRIPES)]
-    pix = pix_beats(pictures, ctus_per_stripe, stripe)
-    cfg = [(address << 64) | data for address, data in cfg_writes(pictures, ctus_per_stripe, stripe)]
-    halo_w = halo_w_beats(pictures, ctus_per_stripe, stripe)
-    halo_e = halo_e_beats(pictures, ctus_per_stripe, stripe)
+    streams = [stream(pictures, k) for k in range(STRIPES)]
+    pix = pix_beats(pictures, stripe)
+    cfg = [(address << 64) | data for address, data in cfg_writes(pictures, stripe)]
+    halo_w = halo_w_beats(pictures, stripe)
+    halo_e = halo_e_beats(pictures, stripe)
     luma = [(number << 34) | (y << 21) | (x << 10) | value
-            for number, y, x, value in luma_output(pictures, filtered, ctus_per_stripe, stripe)]
+            for number, y, x, value in luma_output(pictures, filtered, stripe)]
     chroma = [(number << 33) | (component << 32) | (y << 20) | (x << 10) | value
-              for number, component, y, x, value in chroma_output(pictures, filtered, ctus_per_stripe, stripe)]
-    fabric = [(tag << 160) | data for tag, data in fabric_beats(pictures, filtered, ctus_per_stripe)]
+              for number, component, y, x, value in chroma_output(pictures, filtered, stripe)]
+    fabric = [(tag << 160) | data for tag, data in fabric_beats(pictures, filtered)]
 
     for k, beats in enumerate(streams):
         write_hex(os.path.join(folder, f"sao{k}.hex"), beats, 12)

@@ -40,6 +40,10 @@ def beat_kind(beat):
 
 # geometry
 
+def stripe_ctus(picture):
+    return picture.width // (STRIPES * CTB_SIZE)
+
+
 def ctu_rows(height):
     return -(-height // CTB_SIZE)
 
@@ -125,19 +129,20 @@ def ctu_order(picture, ctus_per_stripe):
 
 # input stream sao<k>
 
-def stream(pictures, ctus_per_stripe, stripe):
+def stream(pictures, stripe):
     beats = []
     for picture in pictures:
-        beats.append(picture_head(picture.number, ctus_per_stripe, picture.height))
-        for row, column in ctu_order(picture, ctus_per_stripe):
-            beats += ctu_packet(picture, ctus_per_stripe, stripe, row, column)
+        ctus = stripe_ctus(picture)
+        beats.append(picture_head(picture.number, ctus, picture.height))
+        for row, column in ctu_order(picture, ctus):
+            beats += ctu_packet(picture, ctus, stripe, row, column)
     return beats
 
 
 # partition links
 
-def pix_beats(pictures, ctus_per_stripe, stripe):
-    return [beat for beat in stream(pictures, ctus_per_stripe, stripe) if beat_kind(beat) == KIND_SAMPLE]
+def pix_beats(pictures, stripe):
+    return [beat for beat in stream(pictures, stripe) if beat_kind(beat) == KIND_SAMPLE]
 
 
 def cfg_head_data(picture, ctus_per_stripe, row, column):
@@ -145,22 +150,24 @@ def cfg_head_data(picture, ctus_per_stripe, row, column):
             | (row << 20) | (column << 26))
 
 
-def cfg_writes(pictures, ctus_per_stripe, stripe):
+def cfg_writes(pictures, stripe):
     writes = []
     for picture in pictures:
-        for row, column in ctu_order(picture, ctus_per_stripe):
-            writes.append((CFG_CTU_HEAD, cfg_head_data(picture, ctus_per_stripe, row, column)))
-            writes += ctu_words(picture, ctus_per_stripe, stripe, row, column)
+        ctus = stripe_ctus(picture)
+        for row, column in ctu_order(picture, ctus):
+            writes.append((CFG_CTU_HEAD, cfg_head_data(picture, ctus, row, column)))
+            writes += ctu_words(picture, ctus, stripe, row, column)
     return writes
 
 
-def edge_beats(pictures, ctus_per_stripe, source, east_edge):
+def edge_beats(pictures, source, east_edge):
     # the edge columns of stream source, as the neighbour on that side receives them
-    column = ctus_per_stripe - 1 if east_edge else 0
     luma_columns = (125, 126, 127) if east_edge else (0, 1, 2)
     chroma_columns = (62, 63) if east_edge else (0, 1)
     beats = []
     for picture in pictures:
+        ctus_per_stripe = stripe_ctus(picture)
+        column = ctus_per_stripe - 1 if east_edge else 0
         for row in range(ctu_rows(picture.height)):
             vb = has_virtual_boundary(picture.height, row)
             for band, chroma, ctu_column, beat in ctu_sample_beats(picture, ctus_per_stripe, source, row, column):
@@ -172,21 +179,22 @@ def edge_beats(pictures, ctus_per_stripe, source, east_edge):
     return beats
 
 
-def halo_w_beats(pictures, ctus_per_stripe, stripe):
-    return [] if stripe == 0 else edge_beats(pictures, ctus_per_stripe, stripe - 1, True)
+def halo_w_beats(pictures, stripe):
+    return [] if stripe == 0 else edge_beats(pictures, stripe - 1, True)
 
 
-def halo_e_beats(pictures, ctus_per_stripe, stripe):
-    return [] if stripe == STRIPES - 1 else edge_beats(pictures, ctus_per_stripe, stripe + 1, False)
+def halo_e_beats(pictures, stripe):
+    return [] if stripe == STRIPES - 1 else edge_beats(pictures, stripe + 1, False)
 
 
 # partition output
 
-def luma_output(pictures, filtered, ctus_per_stripe, stripe):
+def luma_output(pictures, filtered, stripe):
     # (picture number, y, x within the stripe, value) in output order
     result = []
-    x_base = stripe * ctus_per_stripe * CTB_SIZE
     for picture, (luma, _, _) in zip(pictures, filtered):
+        ctus_per_stripe = stripe_ctus(picture)
+        x_base = stripe * ctus_per_stripe * CTB_SIZE
         for band_tops in output_bands(picture.height):
             for column in range(ctus_per_stripe):
                 for band_top in band_tops:
@@ -196,11 +204,12 @@ def luma_output(pictures, filtered, ctus_per_stripe, stripe):
     return result
 
 
-def chroma_output(pictures, filtered, ctus_per_stripe, stripe):
+def chroma_output(pictures, filtered, stripe):
     # (picture number, cr, yc, xc within the stripe, value) in output order
     result = []
-    xc_base = stripe * ctus_per_stripe * CTB_SIZE // 2
     for picture, (_, cb, cr) in zip(pictures, filtered):
+        ctus_per_stripe = stripe_ctus(picture)
+        xc_base = stripe * ctus_per_stripe * CTB_SIZE // 2
         for band_tops in output_bands(picture.height):
             for column in range(ctus_per_stripe):
                 for band_top in band_tops:
@@ -224,10 +233,10 @@ def pack_samples(values):
     return data
 
 
-def fabric_beats(pictures, filtered, ctus_per_stripe):
+def fabric_beats(pictures, filtered):
     beats = []
-    stripe_width = ctus_per_stripe * CTB_SIZE
     for picture, (luma, cb, cr) in zip(pictures, filtered):
+        stripe_width = stripe_ctus(picture) * CTB_SIZE
         for stripe in range(STRIPES):
             x_base = stripe * stripe_width
             for block_row in range(picture.height // 4):

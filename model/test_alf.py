@@ -1,6 +1,6 @@
 import random
 
-from model.alf import FLAG_NAMES, FilterSet, Picture, alf_picture, classify_block
+from model.alf import FLAG_NAMES, FilterSet, Picture, alf_picture, block_gradients, classify_block
 
 WIDTH = 256
 HEIGHT = 256
@@ -173,6 +173,17 @@ def test_classification():
     assert classify_block(picture, 64, 120) == (23, 3)
     assert classify_block(picture, 64, 124) == (23, 3)
     assert classify_block(picture, 64, 128) == (22, 3)
+
+
+def test_classification_activity_at_boundary():
+    # a checkerboard of 0 and 960: (sumH + sumV) * 3 is 264,960 at rows 120 and 124, past 2^18
+    picture = make_picture()
+    picture.luma = [[960 if (x + y) % 2 else 0 for x in range(WIDTH)] for y in range(HEIGHT)]
+    assert block_gradients(picture, 64, 120)[:2] == (42240, 46080)
+    assert block_gradients(picture, 64, 124)[:2] == (42240, 46080)
+    assert block_gradients(picture, 64, 116)[:2] == (61440, 61440)
+    for y0 in (112, 116, 120, 124, 128):
+        assert classify_block(picture, 64, y0) == (4, 3), y0
 
 
 def test_chroma_virtual_boundary_padding():

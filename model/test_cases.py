@@ -11,7 +11,7 @@ DIGITS = {"meta": 8, "pix": 12, "cfg": 18, "halo_w": 12, "halo_e": 12, "luma": 1
 DIGITS.update({f"sao{k}": 12 for k in range(6)})
 
 # cases small enough to filter again here
-REFILTERED = ("basic", "flat", "many_pictures")
+REFILTERED = ("basic", "flat", "many_pictures", "small")
 
 
 def read_hex(folder, name):
@@ -160,17 +160,20 @@ def test_partition_links(case):
         assert files[name] == expected
 
 
+def stripe_ctus(picture):
+    return picture.width // (6 * 128)
+
+
 def test_output_order(case):
     _, files, _, pictures = case
-    stripe, s = files["meta"][1], files["meta"][0]
     picture_index = []
     for index, picture in enumerate(pictures):
-        picture_index += [index] * (picture.height * 128 * s)
+        picture_index += [index] * (picture.height * 128 * stripe_ctus(picture))
     luma = [(field(v, 36, 34), field(v, 33, 21), field(v, 20, 10)) for v in files["luma"]]
     assert len(luma) == len(picture_index)
     heights = []
     for picture in pictures:
-        heights += [picture.height] * (picture.height * 128 * s)
+        heights += [picture.height] * (picture.height * 128 * stripe_ctus(picture))
 
     def processing_row(n, y):
         # the deferred rows of a last CTU row of 128 rows close the processing row above
@@ -192,22 +195,28 @@ def test_output_order(case):
 
 
 def fabric_values(files, pictures):
-    # the n-th beat of a tag belongs to the n-th picture with that number
-    seen = {}
+    # the pictures follow one another, and consecutive pictures differ in number
+    uses = {}
     values = {}
+    number = None
+    count = 0
     for entry in files["fs"]:
         tag = entry >> 160
-        generation = seen.get(tag, 0)
-        seen[tag] = generation + 1
-        values[(generation, tag)] = [field(entry, 10 * i + 9, 10 * i) for i in range(16)]
+        if field(tag, 27, 25) != number:
+            number = field(tag, 27, 25)
+            uses[number] = uses.get(number, -1) + 1
+            count += 1
+        assert (uses[number], tag) not in values
+        values[(uses[number], tag)] = [field(entry, 10 * i + 9, 10 * i) for i in range(16)]
+    assert count == len(pictures)
     return values
 
 
 def test_fabric_matches_partition_output(case):
     _, files, _, pictures = case
-    stripe, s = files["meta"][1], files["meta"][0]
+    stripe = files["meta"][1]
     values = fabric_values(files, pictures)
-    blocks = sum(6 * (p.height // 4) * (32 * s + 16 * s) for p in pictures)
+    blocks = sum(6 * (p.height // 4) * 48 * stripe_ctus(p) for p in pictures)
     assert len(values) == len(files["fs"]) == blocks
 
     generation = {}
@@ -217,7 +226,7 @@ def test_fabric_matches_partition_output(case):
         generation[picture.number] = index_generation[-1] + 1
     picture_of = []
     for index, picture in enumerate(pictures):
-        picture_of += [index] * (picture.height * 128 * s)
+        picture_of += [index] * (picture.height * 128 * stripe_ctus(picture))
     for n, value in enumerate(files["luma"]):
         number, y, x, sample = field(value, 36, 34), field(value, 33, 21), field(value, 20, 10), field(value, 9, 0)
         tag = (number << 25) | (stripe << 22) | ((y // 4) << 9) | (x // 4)
@@ -232,10 +241,10 @@ def test_fabric_matches_partition_output(case):
 @pytest.mark.parametrize("name", REFILTERED)
 def test_fabric_values(name):
     _, files, _, pictures = load_case(name)
-    s = files["meta"][0]
     values = fabric_values(files, pictures)
     generation = {}
     for picture in pictures:
+        s = stripe_ctus(picture)
         g = generation.get(picture.number, 0)
         generation[picture.number] = g + 1
         luma, cb, cr = alf_picture(picture)

@@ -20,6 +20,7 @@ module alf_top_tb;
   localparam int CORE_RESET_FAB_EDGES = 1;
   localparam int SAO_BURST = 16;
   localparam int IDLE_FAB_PULSES = 16;
+  localparam int OPEN_PICTURES = 6;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -79,6 +80,10 @@ module alf_top_tb;
   int stalled_stream = -1;
   int stall_at = -1;
   int stall_cycles = 0;
+  int late_stream = -1;
+  int late_cycles = 0;
+  int ready_percent = 0;
+  int edge_resets = 0;
   bit random_ready = 1'b0;
   bit long_ready_stalls = 1'b0;
   bit core_reset_in_traffic = 1'b0;
@@ -115,14 +120,16 @@ module alf_top_tb;
   endtask
 
   // clocks
+  real core_period = 1.111;
+  real fab_period = FAB_PERIOD;
+
   initial begin
-    real period;
     real high;
 
-    if (!$value$plusargs("period_ns=%f", period)) period = 1.111;
-    high = $floor(period * 500.0 + 0.5) / 1000.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(period - high) core_clk = 1'b1;
+      #(core_period - high) core_clk = 1'b1;
       #(high) core_clk = 1'b0;
     end
   end
@@ -132,12 +139,13 @@ module alf_top_tb;
     int unsigned jitter_state;
     real jitter;
 
+    void'($value$plusargs("fab_period_ns=%f", fab_period));
     jitter_state = seed_of(41);
     #(FAB_OFFSET);
     forever begin
       jitter = (real'(next_random(jitter_state) % 7) - 3.0) / 1000.0;
-      #(FAB_PERIOD / 2 + jitter) fab_clk = 1'b1;
-      #(FAB_PERIOD / 2 - jitter) fab_clk = 1'b0;
+      #(fab_period / 2 + jitter) fab_clk = 1'b1;
+      #(fab_period / 2 - jitter) fab_clk = 1'b0;
     end
   end
 
@@ -157,13 +165,15 @@ module alf_top_tb;
   for (genvar k = 0; k < STREAMS; k++) begin : g_stream
     int pause_at;
     int pause_cycles;
+    int start_delay;
 
     assign pause_at = k == stalled_stream ? stall_at : -1;
     assign pause_cycles = k == stalled_stream ? stall_cycles : 0;
+    assign start_delay = k == late_stream ? late_cycles : 0;
 
     alf_tb_source #(.FILE("sao"), .INDEX(k), .WIDTH(48), .DIGITS(12), .SALT(30 + k)) u_source (
       .clk(core_clk), .rst_n(core_rst_n), .restart(restart),
-      .gap_percent(gap_percent), .start_delay(none), .pause_every(none), .pause_at(pause_at),
+      .gap_percent(gap_percent), .start_delay(start_delay), .pause_every(none), .pause_at(pause_at),
       .pause_cycles(pause_cycles), .passes(1),
       .valid(sao_valid[k]), .data(sao_data[k]), .ready(sao_ready[k]),
       .count(sao_count[k]), .sent(sao_sent[k]), .loaded(sao_loaded[k]), .broken(sao_broken[k])
@@ -182,9 +192,11 @@ module alf_top_tb;
   int sao_burst[STREAMS];
   int sao_longest_burst[STREAMS];
   longint core_released_at = -1;
+  realtime core_fell_at = -1.0;
 
+  // a reset that falls in the time step of an edge counts from the next edge, whichever order the two take
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && $realtime != core_fell_at) begin
       // the first edge after the assertion may still show the ready of the cycle before
       core_low_edges++;
       if (core_low_edges >= 2 && sao_ready !== '0) error($sformatf("sao ready %b in core reset", sao_ready));
@@ -243,6 +255,16 @@ module alf_top_tb;
                  sao_sent[k] - stall_sent[k], stall_held[k]);
   end
 
+  // what the other streams sent before the late one started
+  bit late_reported = 1'b0;
+
+  always @(posedge core_clk)
+    if (late_stream >= 0 && !late_reported && sao_sent[late_stream] > 0) begin
+      late_reported = 1'b1;
+      $display("stream %0d starts at core cycle %0d; streams 0 to 5 had sent %0d %0d %0d %0d %0d %0d beats",
+               late_stream, core_cycle, sao_sent[0], sao_sent[1], sao_sent[2], sao_sent[3], sao_sent[4], sao_sent[5]);
+    end
+
   // fabric output
   int unsigned ready_state;
   int ready_left = 0;
@@ -258,6 +280,8 @@ module alf_top_tb;
       fs_ready <= 1'b0;
     end else if (ready_left > 0) begin
       ready_left <= ready_left - 1;
+    end else if (ready_percent > 0) begin
+      fs_ready <= next_random(ready_state) % 100 < ready_percent;
     end else if (random_ready) begin
       fs_ready <= !fs_ready;
       ready_left <= next_random(ready_state) % (fs_ready ? 6 : 10);
@@ -272,7 +296,6 @@ module alf_top_tb;
   // expected frame store, keyed by {generation, tag}: a tag comes once for each picture that reuses its number
   word_t fs_expected[$];
   logic [159:0] expected_data[logic [35:0]];
-  int tag_uses[logic [27:0]];
   int picture_beats[logic [10:0]];
   int luma_beats[STREAMS];
 
@@ -289,7 +312,91 @@ module alf_top_tb;
                      tag[19:9], tag[8:0]);
   endfunction
 
+  // open pictures on fs_
+  // beats of one stripe and component come in the order of the filtering, so a beat is taken to the picture that
+  // its stripe and component have reached, and a picture is open from its first beat to its last
+  localparam int PARTS = 3 * STREAMS;
+
+  int picture_count = 0;
+  int number_uses[8];
+  int picture_number[$];
+  int picture_generation[$];
+  int picture_total[$];
+  int part_total[];
+  int part_seen[];
+  int picture_seen[];
+  bit picture_closed[];
+  int part_picture[PARTS];
+  bit part_tag_seen[longint];
+  int open_count = 0;
+  int open_peak = 0;
+  int open_reported = OPEN_PICTURES;
+
+  function automatic void clear_open_pictures();
+    part_tag_seen.delete();
+    foreach (part_seen[i]) part_seen[i] = 0;
+    foreach (picture_seen[j]) begin
+      picture_seen[j] = 0;
+      picture_closed[j] = 1'b0;
+    end
+    foreach (part_picture[part]) part_picture[part] = 0;
+    open_count = 0;
+  endfunction
+
+  function automatic void close_picture(int index);
+    if (picture_seen[index] > 0 && !picture_closed[index]) open_count--;
+    picture_closed[index] = 1'b1;
+  endfunction
+
+  function automatic void track_beat(logic [27:0] tag);
+    int part;
+    int index;
+    int oldest;
+
+    if (tag[24:22] >= STREAMS || tag[21:20] == 2'd3) return;
+    part = 3 * tag[24:22] + tag[21:20];
+
+    // a tag that the picture already had belongs to a later one, as after beats lost in a fabric reset
+    index = part_picture[part];
+    while (index < picture_count && (part_seen[index * PARTS + part] == part_total[index * PARTS + part]
+                                     || part_tag_seen.exists(longint'(index) << 25 | longint'(tag[24:0]))))
+      index++;
+    part_picture[part] = index;
+    if (index == picture_count) begin
+      error($sformatf("fs_ beat %s after the last picture of its stripe and component", tag_text(tag)));
+      return;
+    end
+    part_tag_seen[longint'(index) << 25 | longint'(tag[24:0])] = 1'b1;
+    part_seen[index * PARTS + part]++;
+
+    if (tag[27:25] != picture_number[index])
+      error($sformatf("fs_ beat %s in the place of picture %0d of the case, which is numbered %0d", tag_text(tag),
+                      index, picture_number[index]));
+    for (int j = 0; j < index; j++)
+      if (picture_number[j] == tag[27:25] && picture_seen[j] > 0 && !picture_closed[j]) begin
+        error($sformatf("fs_ beat %s of picture %0d of the case while picture %0d with the same number is open",
+                        tag_text(tag), index, j));
+        break;
+      end
+
+    if (picture_seen[index] == 0) open_count++;
+    picture_seen[index]++;
+    if (open_count > open_peak) open_peak = open_count;
+    if (open_count > open_reported) begin
+      error($sformatf("%0d pictures open on fs_, more than %0d", open_count, OPEN_PICTURES));
+      open_reported = open_count;
+    end
+    if (picture_seen[index] == picture_total[index]) close_picture(index);
+
+    // every stripe and component past a picture closes it, even with beats missing
+    oldest = picture_count;
+    foreach (part_picture[other])
+      if (part_picture[other] < oldest) oldest = part_picture[other];
+    for (int j = 0; j < oldest; j++) close_picture(j);
+  endfunction
+
   function automatic void clear_store();
+    clear_open_pictures();
     received.delete();
     picture_left = picture_beats;
     for (int p = 0; p < 8; p++) generation[p] = 0;
@@ -349,12 +456,22 @@ module alf_top_tb;
   int fab_resets = 0;
   int fs_burst = 0;
   int fs_longest_burst = 0;
+  realtime core_fall_time = -1.0;
+  realtime fab_edge_time = 0.0;
+
+  always @(negedge core_rst_n) core_fall_time = $realtime;
 
   always @(posedge fab_clk) begin
     bit transfer;
+    bit core_fell;
 
+    // a core reset empties the FIFO from the first fab_clk edge after its fall, however short it is, and a
+    // fall in the time step of the edge before may have acted there already
     transfer = 1'b0;
-    core_reset_fab_edges = core_rst_n ? 0 : core_reset_fab_edges + 1;
+    core_fell = core_fall_time >= fab_edge_time;
+
+    // as on the core side, an edge in the time step of the fall does not count
+    core_reset_fab_edges = core_rst_n || $realtime == core_fell_at ? 0 : core_reset_fab_edges + 1;
 
     if (!fab_rst_n) begin
       fab_low_edges++;
@@ -370,7 +487,8 @@ module alf_top_tb;
         error($sformatf("fs_valid high %0d fab_clk cycles into a core reset", core_reset_fab_edges));
 
       // link rule on fs_
-      if (waiting_beat && core_reset_fab_edges == 0 && (fs_valid !== 1'b1 || {fs_tag, fs_data} !== waiting_value))
+      if (waiting_beat && core_reset_fab_edges == 0 && !core_fell
+          && (fs_valid !== 1'b1 || {fs_tag, fs_data} !== waiting_value))
         error($sformatf("fs_ withdrew or changed a beat that was waiting for fs_ready (tag %h)", waiting_value[187:160]));
 
       transfer = fs_valid === 1'b1 && fs_ready;
@@ -381,15 +499,17 @@ module alf_top_tb;
         else if (fab_released_at >= 0)
           $display("first fs_ beat %0d fab_clk cycles after the fabric reset release", fab_cycle - fab_released_at);
         fab_released_at = -1;
+        track_beat(fs_tag);
         place_beat(fs_tag, fs_data);
         last_progress = core_cycle;
       end else if (fab_released_at >= 0 && fab_cycle - fab_released_at > FAB_RELEASE_LIMIT) begin
         error($sformatf("no fs_ beat within %0d fab_clk cycles of the fabric reset release", FAB_RELEASE_LIMIT));
         fab_released_at = -1;
       end
-      waiting_beat = fs_valid === 1'b1 && !fs_ready;
+      waiting_beat = fs_valid === 1'b1 && !fs_ready && !core_fell;
       waiting_value = {fs_tag, fs_data};
     end
+    fab_edge_time = $realtime;
     fs_burst = transfer ? fs_burst + 1 : 0;
     if (fs_burst > fs_longest_burst) fs_longest_burst = fs_burst;
   end
@@ -418,6 +538,7 @@ module alf_top_tb;
 
   task automatic load_case();
     string problem;
+    int part_count[int];
 
     if (case_name() == "") begin
       error("no +case=<folder> given");
@@ -438,22 +559,42 @@ module alf_top_tb;
     if (meta_word(META_FS) != fs_expected.size())
       error($sformatf("fs.hex holds %0d beats, meta.hex says %0d", fs_expected.size(), meta_word(META_FS)));
 
+    // fs.hex holds the pictures one after another, and the numbers of consecutive pictures differ
     foreach (fs_expected[i]) begin
       logic [27:0] tag;
       logic [35:0] key;
-      int uses;
+      int part;
 
       tag = fs_expected[i][187:160];
-      uses = tag_uses.exists(tag) ? tag_uses[tag] : 0;
-      tag_uses[tag] = uses + 1;
-      key = {8'(uses), tag};
+      if (picture_count == 0 || tag[27:25] != picture_number[picture_count - 1]) begin
+        picture_number.push_back(tag[27:25]);
+        picture_generation.push_back(number_uses[tag[27:25]]++);
+        picture_total.push_back(0);
+        picture_count++;
+      end
+      key = {8'(picture_generation[picture_count - 1]), tag};
+      if (expected_data.exists(key)) error($sformatf("fs.hex holds tag %h twice in one picture", tag));
       expected_data[key] = fs_expected[i][159:0];
-      if (picture_beats.exists({8'(uses), tag[27:25]})) picture_beats[{8'(uses), tag[27:25]}]++;
-      else picture_beats[{8'(uses), tag[27:25]}] = 1;
+      picture_total[picture_count - 1]++;
+      if (tag[24:22] < STREAMS && tag[21:20] != 2'd3) begin
+        part = (picture_count - 1) * PARTS + 3 * tag[24:22] + tag[21:20];
+        part_count[part] = part_count.exists(part) ? part_count[part] + 1 : 1;
+      end
       if (tag[21:20] == 2'd0 && tag[24:22] < STREAMS) luma_beats[tag[24:22]]++;
       if (tag[21:20] == 2'd3 || tag[24:22] >= STREAMS) error($sformatf("fs.hex holds a bad tag %h", tag));
     end
+    for (int j = 0; j < picture_count; j++)
+      picture_beats[{8'(picture_generation[j]), 3'(picture_number[j])}] = picture_total[j];
     if (fs_expected.size() == 0) error("the case expects no fs_ beat");
+    if (errors > 0) finish_run();
+
+    part_total = new[picture_count * PARTS];
+    part_seen = new[picture_count * PARTS];
+    picture_seen = new[picture_count];
+    picture_closed = new[picture_count];
+    foreach (part_count[i]) part_total[i] = part_count[i];
+    if (picture_count != meta_word(META_PICTURES))
+      error($sformatf("fs.hex holds %0d pictures, meta.hex says %0d", picture_count, meta_word(META_PICTURES)));
     if (errors > 0) finish_run();
 
     clear_store();
@@ -521,6 +662,32 @@ module alf_top_tb;
     last_progress = core_cycle;
   endtask
 
+  // core_rst_n falls in the time step of a core_clk edge and rises at a random time 1 to 10 cycles later, and a
+  // beat at the first fab_clk edge after the fall still belongs to the old store, even after the release
+  task automatic apply_edge_core_reset(ref int unsigned state);
+    longint fab_cycle_at_fall;
+    int low_cycles;
+
+    @(posedge core_clk);
+    core_fell_at = $realtime;
+    core_rst_n = 1'b0;
+    fab_cycle_at_fall = fab_cycle;
+    low_cycles = 1 + next_random(state) % 10;
+    $display("core_rst_n asserted at the core_clk edge of cycle %0d for %0d cycles, %0d of %0d fs_ beats in", core_cycle,
+             low_cycles, received_count, fs_expected.size());
+    repeat (low_cycles) @(posedge core_clk);
+    #(real'(1 + next_random(state) % (int'(core_period * 1000.0) - 1)) / 1000.0);
+    if (fab_cycle == fab_cycle_at_fall) begin
+      core_rst_n = 1'b1;
+      @(posedge fab_clk);
+      #0.01 clear_store();
+    end else begin
+      clear_store();
+      core_rst_n = 1'b1;
+    end
+    last_progress = core_cycle;
+  endtask
+
   // fab_rst_n pulses shorter than a fab_clk cycle once the traffic is over: the FIFO is empty, so no beat may
   // follow, though the read half's copy of the write pointer may be stale when it leaves reset
   task automatic apply_idle_fab_pulses(int count);
@@ -568,6 +735,19 @@ module alf_top_tb;
         short_resets = 1'b1;
       end
       "stream_stall": stalled_stream = 2;
+      "drift": begin
+        late_stream = 5;
+        late_cycles = 24000;
+      end
+      "drift_random": begin
+        gap_percent = 5;
+        ready_percent = 95;
+      end
+      "edge_resets": begin
+        edge_resets = 40;
+        ready_percent = 85;
+        check_first_cycle = 1'b1;
+      end
       default: begin
         error($sformatf("unknown test %s", test));
         finish_run();
@@ -584,7 +764,8 @@ module alf_top_tb;
       stall_at = sao_count[stalled_stream] / 3;
       stall_cycles = 10000;
     end
-    cycle_limit = 300000 + 20 * longint'(fs_expected.size()) * 16 / STREAMS + longint'(stall_cycles);
+    cycle_limit = 300000 + 20 * longint'(fs_expected.size()) * 16 / STREAMS + longint'(stall_cycles) + longint'(late_cycles)
+                  + 4000 * longint'(edge_resets);
 
     repeat (RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -603,6 +784,18 @@ module alf_top_tb;
     if (fab_reset_in_traffic) begin
       while (received_count < fs_expected.size() / 3) @(posedge core_clk);
       apply_fab_reset();
+    end
+    if (edge_resets > 0) begin
+      int unsigned reset_state;
+      reset_state = seed_of(71);
+      // each reset falls once 40 to 160 beats are in, so that the merge is writing the FIFO when it comes
+      for (int reset = 0; reset < edge_resets; reset++) begin
+        int target;
+        target = 40 + next_random(reset_state) % 121;
+        while (received_count < target) @(posedge core_clk);
+        apply_edge_core_reset(reset_state);
+      end
+      $display("%0d core resets at core_clk edges", edge_resets);
     end
 
     // end of traffic: every beat in, or quiet where a fabric reset may have lost some
@@ -636,6 +829,7 @@ module alf_top_tb;
       if (lowest >= 0) $display("FIGURE luma_per_kcycle %.1f", lowest);
     end
 
+    $display("at most %0d pictures open on fs_ at once", open_peak);
     $display("longest bursts: fs_ %0d beats, sao %0d %0d %0d %0d %0d %0d beats", fs_longest_burst, sao_longest_burst[0],
              sao_longest_burst[1], sao_longest_burst[2], sao_longest_burst[3], sao_longest_burst[4],
              sao_longest_burst[5]);
