@@ -93,10 +93,13 @@ proc memory_node_taps {} {
   return $taps
 }
 
-proc nearest_row_point {block x y} {
+proc nearest_row_point {block x y {logic_rows_only 0}} {
   set best {}
   set best_distance 1e18
   foreach row [$block getRows] {
+    if {$logic_rows_only && [string match MEMORY_SITE_* [$row getName]]} {
+      continue
+    }
     set box [$row getBBox]
     set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $::macro_unit)}]
     set py [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
@@ -138,7 +141,10 @@ proc pick_tap {taps aim x y} {
 # a branch: the end buffer at the row point nearest the pin, then the
 # repeaters and the feeder, spread evenly back to the tap; a memory node of
 # the distribution feeds nothing else, so there the first repeater stands a
-# step away from it
+# step away from it. The repeaters go to the logic rows, not to the buffer
+# sites: a site row's rails are fed from one M5 strap, at one end of the
+# channel where the pitch puts it, and two memories' end buffers with their
+# repeaters in one channel dropped 1.25% of VDD at its far end.
 proc hang_branch {name tap stages x y} {
   set block [ord::get_db_block]
   lassign $tap net arrival tap_x tap_y
@@ -152,10 +158,11 @@ proc hang_branch {name tap stages x y} {
   set load [$end findITerm A]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
     set share [expr {[info exists ::clock_memory_nodes] ? double($stage) / ($stages + 1) : ($stage - 1.0) / $stages}]
-    set px [expr {($tap_x + $share * ($x - $tap_x)) / $::macro_unit}]
-    set py [expr {($tap_y + $share * ($y - $tap_y)) / $::macro_unit}]
+    lassign [nearest_row_point $block [expr {$tap_x + $share * ($x - $tap_x)}] \
+      [expr {$tap_y + $share * ($y - $tap_y)}] 1] px py
     insert_buffer -buffer_cell $::repeater_master -load_pins [list [[$load getInst] getName]/A] \
-      -location [list $px $py] -buffer_name macro_clock_feed_$::repeater_count \
+      -location [list [expr {$px / $::macro_unit}] [expr {$py / $::macro_unit}]] \
+      -buffer_name macro_clock_feed_$::repeater_count \
       -net_name macro_clock_feed_$::repeater_count
     incr ::repeater_count
     set cell [[[$load getNet] getFirstOutput] getInst]

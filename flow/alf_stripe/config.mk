@@ -47,6 +47,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# slew is repaired with 20% in hand, since the estimates before detailed
+# routing read lower than the routed extraction: a net across the memory band
+# repaired to the limit read 374 ps against 320 at sign-off
+export SLEW_MARGIN = 20
+
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -110,11 +115,12 @@ export MEMORY_BRANCH_STEP = 90
 export MEMORY_HOLD_AIM = 50
 export MEMORY_SETUP_RESERVE = 20
 
-# the extra hold margin at the memories' inputs covered branch wires that
-# extracted slower than global routing priced them; global routing now
-# puts no memory's clock at FF more than 2.3 ps earlier than extraction
-# does (run 26)
-export MEMORY_HOLD_MARGIN = 0
+# the extra hold margin at the memories' inputs covers branch wires that
+# extract slower than global routing prices them. The repeaters stand in the
+# logic rows, so each branch ends in a wire of about 85 um over its memory,
+# and one memory input that the flow had met read -4.2 ps at FF once
+# extracted.
+export MEMORY_HOLD_MARGIN = 10
 
 # routing: antenna repair after global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
