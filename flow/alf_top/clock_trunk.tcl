@@ -230,7 +230,14 @@ foreach item $sinks {
       error "clock: no master $::env(CLOCK_NARROW_GATE_MASTER)"
     }
     $gate swapMaster $stronger
-    dict lappend units gates_$station $item
+
+    # placement leaves a gate by its enable logic, one of them 70 um from its
+    # registers with 80.6 ps of clock slew at TT, so it moves amid them
+    lassign [centroid_of [lmap term $loads {list [pin_name $term] {*}[point_of $term]}]] x y
+    $gate setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+    $gate setPlacementStatus PLACED
+    set station [nearest_station $stations $x]
+    dict lappend units gates_$station [list $pin $x $y $gated]
     incr direct
   }
 }

@@ -116,7 +116,8 @@ for {set chain 0} {$chain < 26} {incr chain} {
       error "scan: chain $chain does not start at scan_in\[$chain\]"
     }
   } else {
-    if {[string match INV* [master_of $source]]} {
+    # synthesis may invert scan_out_q with a clock inverter (CKINVDC) too
+    if {[regexp {^(CK)?INV} [master_of $source]]} {
       set source [lindex [through_buffers [[$source findITerm A] getNet]] 1]
     }
     if {$source eq "" || ![string match "scan_out_q\\\[$chain\\\]*" [plain_name $source]]} {
