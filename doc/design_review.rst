@@ -310,3 +310,28 @@ Rows C1 to C5 come from a review of the plan for release 1.3, which replaces the
      - The top's register taps get a delay of RVT and LVT stages in a mix solved from the partitions' timing views at SS and at FF together, so that the match holds at both corners.
      - top trial 3: each unit's delay counted from its lag at SS and FF together puts the units 15.0 ps before to 12.3 ps after the partitions' registers at SS and 17.5 ps before to 4.7 ps after at FF (placement estimate; run record Clock distribution). The match is to the views' clock tree path, the partition's latest register, which lies 27 ps after its mean at SS
 
+
+Release 1.4 review
+------------------
+
+Rows B1 and B2 come from a review of the stripes' drift bound of release 1.4 (specification, section Stripe drift), worked through the stripe progress model with the bound added as the decoders have it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The bound's argument assumed that a decoder takes a CTU head only while its partition filters the CTU before. In the steady state at 8K, and at two CTUs a stripe and 64 rows, the head of CTU ``n+2`` is taken while CTU ``n`` is filtered: the samples of ``n+1`` are all in the CTU buffer, and the head of ``n+2`` waits in the partition's input registers (two entries) for the filter-set slot that ``n`` frees 16 cycles after it ends. A decoder's position therefore runs up to two CTUs ahead of the work.
+     - low
+     - The argument counts two CTUs: stripe ``k`` leads stripe ``k+1`` by at most one CTU row and one CTU, and stripe 5 is at ``(r-5, c+3)`` or later when stripe 0 is at ``(r, c)``, so six pictures still bound the pictures open. The margin rests on two filter-set slots; a third would add a CTU to the lead.
+     - ``model/test_progress.py`` (heads two CTUs ahead of the work, which fails with three slots; at most six pictures open with a stream held); the top bench's ``drift`` and ``drift_random`` runs with the open-picture monitor
+   * - B2
+     - The bound is not free. At 8K over two pictures the last CTU row has 24 bands, so the west streams reach the head of row 33, column 5 before their east neighbours have taken row 32, column 6, and wait 2,291 cycles. The rate falls from 920.9 to 918.9 luma samples per 1,000 cycles (1,840.7 to 1,836.5 at two lanes), and for pictures of a few CTU rows from 740.4 to 639.0.
+     - low
+     - None in the design: 918.9 is 24.6% above the 737.3 that 8K at 120 frames/s needs. A bound looser by one column gives the rate back but lets seven pictures open (two CTUs a stripe, 8 rows, stream 5 held before band 1 of its first CTU). The figures are stated in the specification and the verification document.
+     - ``model/test_progress.py``: the 8K rate with the bound at least 737.3 (passes), and the same rate as without it (fails, kept as an expected failure)
